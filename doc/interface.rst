@@ -1,0 +1,642 @@
+==========================
+Cornflower-ATSSS interface
+==========================
+
+This is what the block ``atsss`` shows at its ports and registers: the ports, the
+descriptor and table formats, the register map, the timing of each handshake, the
+behaviour of each reset, and the outcome wherever two requests meet on one flow,
+row or resource. The rules of steering and reorder themselves are in the
+specification, sections Downlink steering and Uplink reorder.
+
+Ports
+=====
+
+Every input goes only into a register stage at its own port (a skid buffer or an
+input register), and every output comes straight from a register. A ready input
+drives only the register stage at its port. L is the lane, 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 9 57
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 709.22 ps
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 2.5 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized inside
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB reset, active low, released on an ``hclk`` edge
+   * - ``cls_L_valid``
+     - in
+     - 1
+     - ``clk``
+     - classifier descriptor valid
+   * - ``cls_L_ready``
+     - out
+     - 1
+     - ``clk``
+     - classifier lane ready
+   * - ``cls_L_desc``
+     - in
+     - 128
+     - ``clk``
+     - downlink descriptor
+   * - ``tun_L_valid``
+     - out
+     - 1
+     - ``clk``
+     - tunnel descriptor valid
+   * - ``tun_L_ready``
+     - in
+     - 1
+     - ``clk``
+     - queue manager ready
+   * - ``tun_L_desc``
+     - out
+     - 160
+     - ``clk``
+     - tunnel descriptor
+   * - ``acc_L_valid``
+     - in
+     - 1
+     - ``clk``
+     - uplink descriptor valid from access L (0 is 3GPP, 1 is non-3GPP)
+   * - ``acc_L_ready``
+     - out
+     - 1
+     - ``clk``
+     - access lane ready
+   * - ``acc_L_desc``
+     - in
+     - 128
+     - ``clk``
+     - uplink descriptor
+   * - ``n6_L_valid``
+     - out
+     - 1
+     - ``clk``
+     - released uplink descriptor valid
+   * - ``n6_L_ready``
+     - in
+     - 1
+     - ``clk``
+     - N6 side ready
+   * - ``n6_L_desc``
+     - out
+     - 128
+     - ``clk``
+     - released uplink descriptor, unchanged
+   * - ``prb_valid``
+     - in
+     - 1
+     - ``clk``
+     - probe result valid
+   * - ``prb_ready``
+     - out
+     - 1
+     - ``clk``
+     - probe port ready
+   * - ``prb_data``
+     - in
+     - 64
+     - ``clk``
+     - probe result
+   * - ``hsel``, ``hwrite``, ``hready``
+     - in
+     - 1
+     - ``hclk``
+     - AHB-Lite select, direction, bus ready
+   * - ``haddr``
+     - in
+     - 32
+     - ``hclk``
+     - address, of which only ``haddr[11:0]`` is decoded
+   * - ``hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data
+   * - ``htrans``
+     - in
+     - 2
+     - ``hclk``
+     - transfer type
+   * - ``hsize``
+     - in
+     - 3
+     - ``hclk``
+     - transfer size, of which only 2 (32 bits) is legal
+   * - ``hburst``
+     - in
+     - 3
+     - ``hclk``
+     - ignored
+   * - ``hprot``
+     - in
+     - 4
+     - ``hclk``
+     - ignored
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - transfer done
+   * - ``hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 OKAY, 1 ERROR
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 17
+     -
+     - chain inputs, 16 chains on ``clk`` and one on ``hclk``
+   * - ``scan_out``
+     - out
+     - 17
+     -
+     - chain outputs, tied low in the RTL and driven by the stitched chains
+
+In the functional mode ``scan_en`` must be held low. The external delay budget of
+each interface is given in the specification, section Port budgets.
+
+Descriptor formats
+==================
+
+Downlink descriptor, 128 bits, on ``cls_L_desc``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [11:0]
+     - flow, with the bank in [11:8] and the flow within the bank in [7:0]
+   * - [19:12]
+     - session
+   * - [33:20]
+     - length in bytes, 0 to 16,383
+   * - [127:34]
+     - opaque, carried unchanged
+
+Tunnel descriptor, 160 bits, on ``tun_L_desc``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [127:0]
+     - the downlink descriptor, unchanged
+   * - [143:128]
+     - sequence number of the flow
+   * - [144]
+     - chosen access (0 3GPP, 1 non-3GPP)
+   * - [159:145]
+     - tunnel index of the chosen access
+
+Uplink descriptor, 128 bits, on ``acc_L_desc`` and ``n6_L_desc``. It leaves on N6
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [11:0]
+     - flow
+   * - [27:12]
+     - sequence number stamped by the peer
+   * - [127:28]
+     - opaque
+
+Probe result, 64 bits, on ``prb_data``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [7:0]
+     - session
+   * - [8]
+     - access
+   * - [15:9]
+     - ignored
+   * - [31:16]
+     - RTT, unsigned
+   * - [39:32]
+     - loss, unsigned
+   * - [63:40]
+     - ignored
+
+A probe writes the RTT and loss of its session's access into both lane copies of
+the path-metrics table, as one 32-bit half of the row with the upper byte zero.
+All 256 sessions exist at every bank count.
+
+Handshakes
+==========
+
+Streams
+-------
+
+Every stream port uses valid and ready. A transfer takes place at each rising
+edge of ``clk`` at which valid and ready are both high. The block, as a sender,
+raises valid only from a register, holds valid and the data unchanged until the
+transfer, and never makes valid depend on ready. Its ready outputs are registered
+and may fall in any cycle. As a receiver the block takes whatever is on the data
+inputs at the transfer edge and does not rely on the sender holding them before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - interface
+     - timing
+   * - classifier
+     - ``cls_L_ready`` is low in reset and during the sweep, and falls when the lane has no credit or loses its bank and its skid buffer fills. A descriptor of a built bank accepted at edge 0 is offered on ``tun_L`` (same L) from edge 8 when no other request delays it. Descriptors leave each tunnel lane in the order they were accepted on the classifier lane of the same number. A descriptor of a bank that is not built is accepted, dropped and counted in DL_UNBUILT, and produces no tunnel descriptor.
+   * - tunnel egress
+     - ``tun_L_ready`` may be low in any cycle. No descriptor is lost or repeated while it is low, and the classifier lane stops once its credits are spent. With ready held high a lane carries one descriptor per cycle.
+   * - access lanes
+     - ``acc_L_ready`` is low in reset and during the sweep, and falls when the lane's skid buffer fills because its bank is busy or taken by the other lane. A descriptor of a bank that is not built is accepted, dropped and counted in UL_UNBUILT.
+   * - N6
+     - A flow's descriptors leave on lane ``bank[0]`` of the flow, in sequence order and without duplicates. Descriptors of different flows interleave in any order. ``n6_L_ready`` may be low in any cycle, and the banks behind it then stop releasing once their release queues fill.
+   * - probe
+     - ``prb_ready`` is low in reset and during the sweep. A probe accepted at edge p writes both copies of the path-metrics table at edge p + 1. An AHB metrics write takes the write port first and delays the waiting probe, and any probe behind it, by one edge.
+
+The uplink latency from an access lane to N6 is not fixed. An early arrival is
+held until its gap is filled or given up, and a held descriptor leaves between
+2,048 and 2,200 cycles after it was held when nothing fills the gap below it and
+its N6 lane is ready.
+
+AHB-Lite
+--------
+
+The slave decodes ``haddr[11:0]`` in an address phase at an ``hclk`` edge where
+``hsel``, ``hready`` and ``htrans[1]`` are high (NONSEQ or SEQ). It answers in the
+data phase that follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - transfer
+     - response
+   * - IDLE or BUSY, or ``hsel`` low
+     - OKAY with no wait state
+   * - NONSEQ or SEQ while the core is in reset (``rst_n`` or its ``hclk`` copy asserted)
+     - ERROR
+   * - NONSEQ or SEQ during the initialization sweep
+     - wait states until the sweep ends, then as below
+   * - ``hsize`` other than 2, an address not a multiple of 4, an unmapped address, a bank register of a bank that is not built
+     - ERROR
+   * - write of TABLE_CMD naming a bank that is not built or a table from 4 to 7
+     - ERROR, no operation, TABLE_CMD unchanged
+   * - write of a read-only register
+     - OKAY, ignored
+   * - any other read or write
+     - OKAY after wait states
+
+An ERROR takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp``
+high with ``hreadyout`` high. The core reset, size and alignment errors are
+answered at once. The other errors are decided in the core and come after wait
+states. A transfer still waiting for the core when the core reset reaches the
+``hclk`` side ends with ERROR. An OKAY ends with ``hreadyout`` high and ``hresp``
+low, and a read's ``hrdata`` is valid in that cycle only. Every mapped access
+crosses to the core and back, so a transfer takes several wait states. Their
+number is not fixed, and a write of TABLE_CMD lasts until its table operation is
+done. Table operations take their bank ahead of the descriptors, so every
+transfer ends within a bounded time under any traffic. While ``hresetn`` is low
+``hreadyout`` is high and ``hresp`` low, and no transfer is sampled. A transfer
+in the first cycle after ``hresetn`` rises is taken.
+
+Register map
+============
+
+Registers are 32-bit words at ``haddr[11:0]``, little endian. Counters are 32
+bits and wrap. The reset values are those after the core reset. ``hresetn`` alone
+changes no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 8 8 50
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x41545353
+     - block identifier
+   * - 0x004
+     - PARAMS
+     - RO
+     -
+     - [7:0] ``NUM_BANKS``, other bits 0
+   * - 0x008
+     - STATUS
+     - RO
+     -
+     - [0] initialization done, other bits 0
+   * - 0x010
+     - ROW_LO
+     - RW
+     - 0
+     - staged row bits [31:0], also loaded by a table read
+   * - 0x014
+     - ROW_HI
+     - RW
+     - 0
+     - staged row bits [63:32], also loaded by a table read
+   * - 0x018
+     - TABLE_CMD
+     - RW
+     - 0
+     - a write issues a table operation (below), a read returns the last command accepted
+   * - 0x020
+     - SNAPSHOT
+     - WO
+     -
+     - a write copies every counter into its snapshot register in one cycle, a read returns 0
+   * - 0x0C0
+     - DL_UNBUILT
+     - RO
+     - 0
+     - snapshot of downlink descriptors dropped for a bank that is not built
+   * - 0x0C4
+     - UL_UNBUILT
+     - RO
+     - 0
+     - snapshot of uplink descriptors dropped for a bank that is not built
+   * - 0x100 + 0x10 b
+     - BANKb_DL
+     - RO
+     - 0
+     - snapshot of descriptors steered by bank b
+   * - 0x104 + 0x10 b
+     - BANKb_RELEASED
+     - RO
+     - 0
+     - snapshot of uplink descriptors released by bank b
+   * - 0x108 + 0x10 b
+     - BANKb_DROPPED
+     - RO
+     - 0
+     - snapshot of uplink descriptors dropped by bank b (late, duplicate, or discarded by a flow setup)
+   * - 0x10C + 0x10 b
+     - BANKb_SKIPPED
+     - RO
+     - 0
+     - snapshot of gaps given up by bank b (timeout, beyond the window, no free context), one count per run of missing numbers
+
+Every other offset is unmapped. The bank registers exist for b below
+``NUM_BANKS``. Because a transfer made during the sweep waits for its end, a read
+of STATUS always returns 1. A table operation never counts as a steered,
+released or dropped descriptor, except that the descriptors discarded by a flow
+setup count as dropped.
+
+Table operations
+----------------
+
+TABLE_CMD holds the index in [11:0] (a flow, or a session for the path metrics),
+the table in [14:12] and the direction in [15] (1 writes the staged row, 0 reads
+the row into ROW_LO and ROW_HI). Bits [31:16] are ignored and read 0. The write
+of TABLE_CMD completes when the operation is done, so a read of ROW_LO after it
+returns the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 36
+
+   * - table
+     - name
+     - write (from the staged row)
+     - read (into ROW_LO and ROW_HI)
+   * - 0
+     - configuration
+     - the whole 64-bit row, as one operation
+     - the whole row
+   * - 1
+     - downlink live state
+     - ROW_LO[15:0] sets the next sequence number s and ROW_LO[31:16] the credit difference d, and ROW_HI is ignored
+     - {d, s} in ROW_LO, zero in ROW_HI
+   * - 2
+     - uplink flow state
+     - flow setup, which discards every held descriptor of the flow, frees its context, stops its timers and then sets e to ROW_LO[15:0] and the unsynchronized bit to ROW_LO[16] (other bits are ignored)
+     - the uplink flow state below in ROW_LO, zero in ROW_HI
+   * - 3
+     - path metrics
+     - the whole row into both lane copies, with the session in index [7:0] and [11:8] ignored
+     - the row of lane 0's copy
+
+For tables 0 to 2, a flow whose bank is not built gives ERROR. The other flow of
+a live-state row is never changed by an operation.
+
+Row formats
+===========
+
+Configuration, per flow, 64 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [1:0]
+     - mode: 0 active-standby, 1 smallest delay, 2 weighted load balancing, 3 priority on loss
+   * - [2]
+     - primary access p
+   * - [17:3]
+     - tunnel index of access 0
+   * - [32:18]
+     - tunnel index of access 1
+   * - [39:33]
+     - cost of access 0, 0 to 127
+   * - [46:40]
+     - cost of access 1, 0 to 127
+   * - [54:47]
+     - loss threshold
+   * - [63:55]
+     - RTT threshold, in units of 128 RTT units (compared with rtt[15:7])
+
+Downlink live state, per flow, 32 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [15:0]
+     - next sequence number s
+   * - [31:16]
+     - credit difference d, two's complement, saturating at -32,768 and +32,767
+
+Uplink flow state as read, 32 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [15:0]
+     - expected sequence number e
+   * - [16]
+     - unsynchronized
+   * - [17]
+     - the flow holds a context
+   * - [21:18]
+     - context number, valid when [17] is set
+   * - [26:22]
+     - number of descriptors held, 0 to 15
+   * - [31:27]
+     - 0
+
+Path metrics, per session, 64 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [15:0]
+     - RTT of access 0
+   * - [23:16]
+     - loss of access 0
+   * - [31:24]
+     - zero after a probe or the sweep, and as written after an AHB write
+   * - [47:32]
+     - RTT of access 1
+   * - [55:48]
+     - loss of access 1
+   * - [63:56]
+     - as [31:24]
+
+After the sweep every configuration, live-state and metrics row is zero, and
+every uplink flow reads e = 0, unsynchronized, with no context.
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - port
+     - ``rst_n`` asserted
+     - after ``rst_n`` ends
+     - ``hresetn`` alone
+   * - ``cls_L_ready``, ``acc_L_ready``, ``prb_ready``
+     - low
+     - low until the sweep ends, then high
+     - unchanged
+   * - ``tun_L_valid``, ``n6_L_valid``
+     - low
+     - low until a descriptor is due
+     - unchanged
+   * - AHB
+     - ERROR to every NONSEQ or SEQ
+     - wait states until the sweep ends
+     - ``hreadyout`` high, ``hresp`` low, nothing sampled
+   * - tables
+     - contents lost
+     - cleared by the sweep
+     - kept
+   * - counters, snapshots, ROW_LO, ROW_HI, TABLE_CMD
+     - cleared
+     - zero
+     - kept
+
+``rst_n`` passes a two-flop synchronizer and one register before it reaches the
+core. Counting from the first ``clk`` edge after ``rst_n`` falls, the ready
+outputs are low by the fourth edge and the valid outputs by the fifth. A transfer
+completed before then is lost without count. When ``rst_n`` rises, the sweep
+starts within five edges and lasts 256 cycles, and the ready outputs rise on the
+edge after it ends, so at least 257 cycles after ``rst_n`` rises. Verification
+waits for ready rather than counting. The
+``hclk`` side sees ``rst_n`` through its own synchronizer. A transfer whose
+address phase falls within that synchronizer's delay of either edge of ``rst_n``
+may get ERROR or a normal response. An operation that the core accepted before
+``hresetn`` fell completes inside the core, its response is discarded, and a
+transfer after ``hresetn`` rises waits until it has finished. The minimum length of
+each reset is given in the specification, section Minimum reset lengths.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - both classifier lanes want one bank in one cycle
+     - Served one after the other. The lane that lost the previous conflict for that bank goes first, and lane 0 wins the first conflict after the core reset. The second descriptor leaves one cycle later than without contention.
+   * - both classifier lanes carry one flow in one cycle
+     - As above. The first served gets sequence number s and the second s + 1, and the second is steered with the credit difference left by the first.
+   * - one flow on consecutive cycles, on either lane
+     - Each descriptor sees the update of every earlier one that its bank took, and no sequence number is used twice.
+   * - table operation and descriptors on one bank in one cycle
+     - The operation takes the bank first. The lanes follow, and their turn for that bank is unchanged.
+   * - configuration or downlink live-state operation against descriptors of that flow
+     - Ordered with them in the order the bank takes them. Which descriptors come before it is free. Each descriptor sees the whole old row or the whole new row. A read returns the state after every descriptor taken before it.
+   * - flow setup against arrivals of that flow
+     - Ordered in the decide stage. Arrivals before it are judged against the old state, and any of them still held are discarded by it and counted as dropped. Arrivals after it are judged against the new state.
+   * - uplink flow-state read against arrivals of that flow
+     - Returns the state after every operation taken before it. Which arrivals come before it is free.
+   * - probe write against a descriptor's metrics read of the same session
+     - A read sampled on the same edge as the write returns the old values, and one sampled later the new. A descriptor accepted on the same edge as the probe and issued at once sees the old values. One accepted at least one edge after the probe sees the new values.
+   * - probe write against an AHB metrics read or write of the same session
+     - The AHB write takes the write port first when both are due on one edge, and the probe is written on the next. Across the crossing the relative order is otherwise free. A read returns the row as it stood before or after the probe.
+   * - both access lanes want one bank in one cycle, different flows
+     - Served one after the other. The lane that lost the previous conflict for that bank decided by turn goes first, and lane 0 wins the first after the core reset.
+   * - both access lanes carry one flow to one bank in one cycle
+     - The lower sequence number goes first, where a is lower than b when (b - a) mod 2^16 is 1 to 32,767, and the turn is unchanged. With equal numbers the turn decides, as for different flows. The first is judged as usual and the second is dropped as a duplicate or as late.
+   * - both access lanes carry one flow in different cycles
+     - Arrivals of one lane reach the bank in their acceptance order. Between the lanes the order is free, and each arrival is judged against the state left by the operations taken before it.
+   * - drain step against an arrival
+     - The drain step takes the bank's cycle, and the arrival waits. An arrival of the same flow is judged against the state after every drain step taken before it, so the flow still leaves in order.
+   * - timeout against an arrival that fills the gap
+     - Whichever reaches the decide stage first wins. If the arrival is first, it leaves in order. If the timeout is first, the gap is given up and the arrival is late and dropped.
+   * - two flows need the last free context of a bank
+     - The first in the decide stage takes it. The second is released at once and counted as a skip.
+   * - SNAPSHOT write against descriptors being counted
+     - A descriptor counted in the cycle of the copy may or may not be in the snapshot. At rest the snapshots are exact.

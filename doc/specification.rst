@@ -1,0 +1,1020 @@
+==============================
+Cornflower-ATSSS specification
+==============================
+
+Cornflower-ATSSS is the traffic steering and reorder block of the user-plane
+SmartNIC. On the downlink it takes flow descriptors from the classifier on two
+lanes, chooses the 3GPP or the non-3GPP tunnel for each from the flow's steering
+mode and the session's path metrics, stamps a per-flow sequence number and hands a
+tunnel descriptor to the queue manager. On the uplink it takes descriptors from the
+two access decapsulation paths, puts each flow back in sequence order and releases
+it to the N6 side. An early arrival waits for the gap before it, and a gap that
+has not filled after 2,048 cycles is given up.
+
+The block is one flat level, ``atsss``, in ASAP7 at 1.41 GHz (709.22 ps). At the
+planned size it has about 80,000 placed cells and 36 SRAM macros. Peak throughput
+is four descriptors per cycle, two in each direction. The ports, registers,
+descriptor and table formats are given in the interface specification, which this
+document does not repeat.
+
+Size
+====
+
+The parameter ``NUM_BANKS`` sets the size. It is planned at 8 and accepted from 4
+to 10. A flow number has 12 bits. Its upper four bits (``flow[11:8]``) select the
+context bank and its lower eight the flow within the bank, so a bank serves 256
+flows and the planned size serves 2,048. A flow whose bank is not built is
+accepted on either side, dropped and counted. At 4 banks the block loses about a
+third of its area. At 9 or 10 banks the floorplan must be redrawn (section
+Floorplan).
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - unit
+     - count
+     - function
+   * - downlink ingress (``atsss_dl_ingress``)
+     - 2
+     - skid buffer into R0, metrics lookup, egress credits, bank request, payload delay line
+   * - path-metrics table (``atsss_metrics``)
+     - 1
+     - four two-port macros, one 256-session copy per downlink lane, probe port
+   * - crossbar (``atsss_xbar``)
+     - 1
+     - lane-to-bank arbitration for both directions, request broadcast, results to the lanes, N6 arbiters and merge
+   * - context bank (``atsss_bank``)
+     - ``NUM_BANKS``
+     - downlink steering pipeline (``atsss_bank_dl``), uplink reorder pipeline with 16 contexts, replay buffer and release queue (``atsss_bank_ul``), four macros, counters
+   * - tunnel egress (``atsss_tun_egress``)
+     - 2
+     - result and payload merge, FIFO, output register, credit return
+   * - access ingress (``atsss_acc_ingress``)
+     - 2
+     - skid buffer, uplink bank request
+   * - N6 egress (``atsss_n6_egress``)
+     - 2
+     - output register stage with a skid entry
+   * - AHB slave (``atsss_ahb_slave``, ``atsss_regs``)
+     - 1
+     - bus protocol on ``hclk``, crossing, register map, staged row, table operations, counter snapshot
+   * - reset and initialization (``atsss_reset``)
+     - 1
+     - reset synchronizers in both clocks, initialization sweep
+
+Lane L of the classifier, tunnel and N6 interfaces is numbered 0 or 1. Access 0 is
+the 3GPP path and access 1 the non-3GPP path, on the access lanes as in the
+steering fields. Only the bank request and its result pass through the crossbar.
+The downlink payload travels in a delay line of the same latency inside the
+ingress and egress, and joins its result at the egress.
+
+Downlink steering
+=================
+
+Pipeline
+--------
+
+A descriptor accepted on the classifier port at edge 0 drives ``tun_L_valid`` from
+edge 8 when no other request delays it. This latency of eight cycles is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 70
+
+   * - edge
+     - register
+     - unit
+     - work
+   * - 0
+     - R0
+     - ingress
+     - descriptor captured at the classifier handshake
+   * - 1
+     - R1
+     - bank
+     - arbitration, credit check and crossbar transit in one cycle, after which the request lands and the configuration and metrics memories sample their addresses
+   * - 2
+     - R2
+     - bank
+     - configuration captured, live-state memory samples the flow, metrics captured at the ingress
+   * - 3
+     - R3
+     - bank
+     - live-state data, the metrics (from the ingress through the crossbar), both cost products and the same-flow compare bits captured
+   * - 4
+     - R4
+     - bank
+     - forward stage: newest state, credit update, compare, choice, sequence increment
+   * - 5
+     - R5
+     - bank
+     - sequence stamp, access and tunnel index registered, live state written from R4
+   * - 6
+     - R6
+     - egress
+     - result lands and is merged with the payload from the delay line
+   * - 7
+     - R7
+     - egress
+     - written into the FIFO
+   * - 8
+     - R8
+     - egress
+     - output register, loaded from the FIFO head, drives ``tun_L_*``
+
+Arbitration is done on the ingress side of the crossbar, where both lanes and the
+table operation source are registered, so no combinational path returns from a
+bank to a lane. Two lanes that want one bank in one cycle are served one after
+the other. The lane that lost the previous conflict for that bank wins the next,
+and lane 0 wins the first after the core reset. A table operation for a bank is
+granted ahead of both lanes and leaves their turn unchanged. The configuration is
+read a cycle ahead of the live state so that the products of the length with each
+access's cost have the whole stage from R2 to R3.
+
+Newest state and the bypass window
+----------------------------------
+
+The forward stage from R3 to R4 is the one-cycle loop of the block. It takes the
+flow's newest state from one of four sources: the memory data, R4, or the two
+write-back registers WB1 and WB2, which hold R4 delayed by one and two cycles. The
+memory returns only writes made on an earlier edge. A descriptor issued k cycles
+after another of the same flow reads the live state at edge 2 + k, while the
+earlier one writes it at edge 5, so the memory serves only k of 4 or more and the
+registers serve k of 1, 2 and 3. The bypass window is therefore three updates. No
+stall exists inside a bank, so the window never changes size. The flow
+comparisons that drive the select are made at R3 and registered.
+
+R4 holds the state after the update, with the sequence increment, so the bypass
+never returns a number already used. Same-flow descriptors on consecutive cycles,
+on either lane, see each other's updates in the order the bank took them.
+Downlink table operations pass the same stages, so the bypass sees them too.
+
+Steering modes
+--------------
+
+Each flow's configuration row gives its mode, primary access p, a tunnel index per
+access, a cost per access and two thresholds. The metrics of the descriptor's
+session come from its lane's copy of the path-metrics table: rtt[a] and loss[a]
+for access a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - mode
+     - name
+     - chosen access a
+   * - 0
+     - active-standby
+     - p, or the other access when rtt[p][15:7] is greater than the RTT threshold
+   * - 1
+     - smallest delay
+     - the access with the lower rtt, or p when both are equal
+   * - 2
+     - weighted load balancing
+     - 1 when the credit difference d is greater than zero, else 0
+   * - 3
+     - priority on loss
+     - p, or the other access when loss[p] is greater than the loss threshold
+
+In every mode the tunnel descriptor carries the flow's next sequence number s, the
+chosen access and that access's tunnel index, and the stored number becomes
+s + 1 modulo 2^16.
+
+Credit difference and cost range
+--------------------------------
+
+Weighted load balancing keeps one signed 16-bit credit difference d per flow.
+Lengths are counted in units of 64 bytes, u = ceil(length / 64), so u runs from 0
+to 256. After the choice, d becomes d + u * cost0 when access 0 was used and
+d - u * cost1 when access 1 was used, saturating at -32,768 and +32,767. The
+other modes leave d unchanged.
+
+Costs run from 0 to 127, so one descriptor moves d by at most 256 * 127 = 32,512.
+When d is positive, access 1 is used and d falls, but not below -32,511. When d
+is zero or negative, access 0 is used and d rises, but not above +32,512. This
+holds from any starting value, including one written by software, so the
+saturation is never reached and only bounds the arithmetic.
+Over a long sequence the units sent on each access settle in inverse proportion
+to the costs. The weighted totals (units times cost) of the two accesses differ
+by at most 32,512 plus the magnitude of the starting d. A cost of zero keeps the
+flow on that access once d has reached its side.
+
+Flow control by credits
+-----------------------
+
+The tunnel egress has about 250 ps of the cycle for ``tun_L_ready`` inside the
+block (section Timing budgets). That input therefore drives only the egress
+output register and the FIFO read side. It never reaches the crossbar or a bank,
+which cannot stall. Instead each classifier lane holds credits for the FIFO
+entries of its egress, and issues a descriptor only with a credit in hand. The
+egress returns one credit to its lane for each descriptor that leaves on
+``tun_L``.
+
+The credit count and the FIFO depth are set by the loop from a credit's use to
+its return. A credit is taken at issue (edge 1). The descriptor reaches R8 at edge
+8 and leaves at edge 9 at the earliest. The egress registers the returned credit
+at that edge, and the ingress counter takes it at edge 10, so the credit can pay
+for an issue at edge 11. One credit thus covers ten cycles, and ten credits let a
+lane issue every cycle while ready is high. Each further register on the return
+path adds one credit and one entry. The FIFO and R8 together hold one
+descriptor per credit, so the FIFO has nine entries. When ``tun_L_ready`` falls,
+every credited descriptor still in the bank stages and at R6 finds a place,
+because the pipeline cannot stop. Descriptors of a bank that
+is not built take no credit and never reach the egress.
+
+Uplink reorder
+==============
+
+Pipeline
+--------
+
+An uplink descriptor enters its access lane's skid buffer and requests its bank
+through the crossbar. Every change to a flow's uplink state passes one decide
+stage, U4, in order. The operations are arrivals, drain steps, timeout steps,
+replayed operations, flow setups and table reads. A bank issues at most one
+operation per cycle. Its own drain, timeout and replay steps take the cycle ahead
+of a new arrival, and the bank then shows the crossbar a registered busy signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - edge
+     - stage
+     - work
+   * - 1
+     - U1
+     - the operation lands: an arrival or table operation from the crossbar, or the bank's own drain, timeout or replay step
+   * - 2
+     - U2
+     - the live-state memory samples the flow
+   * - 3
+     - U3
+     - live-state data and the same-flow compare bits captured
+   * - 4
+     - U4
+     - decide: newest state, rule applied, new state
+   * - 5
+     - U5
+     - live state written from U4, slot memory written (hold) or read (drain) but not both
+   * - 6
+     - U6
+     - release queue entry
+
+The newest state comes from the memory data, U4 or two write-back registers, with
+the same window of three updates as the downlink. Slot reads and writes both
+happen at edge 5, so the single-port slot memory never sees two requests in one
+cycle. The edges are counted from the cycle the operation lands in the bank. How
+many cycles an arrival spends in the access ingress and the crossbar, and how
+many a release spends between the release queue and ``n6_L_valid``, belongs to
+the design and is not part of the ordering rules.
+
+Reorder rules
+-------------
+
+Each flow has an expected sequence number e (16 bits) and an unsynchronized bit.
+An arrival with sequence number s is judged by its distance d = (s - e) mod 2^16
+against the newest state, after every operation that the bank took before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - distance
+     - outcome
+   * - 0
+     - released and e advances by one, then every held descriptor that is now next is released in turn by drain steps, one per bank cycle
+   * - 1 to 15 (early)
+     - held in slot s[3:0] of the flow's context, which is taken from the free contexts if the flow has none
+   * - 16 to 32,767 (beyond the window)
+     - the gap is given up, as described below
+   * - 32,768 to 65,535 (late)
+     - dropped and counted, like a duplicate of a descriptor already released
+
+An early arrival whose slot is already occupied is a duplicate of the held
+descriptor. It is dropped and counted. A gap is a run of consecutive numbers that
+have not arrived. Giving one up moves e past it and counts one skip, whatever its
+length. A context belongs to one flow while it
+holds anything and is freed when it holds nothing. Each bank has 16 contexts of 16
+slots, in the reorder-slot memory at row {context, s[3:0]}.
+
+The window is 15 and not 16. With a window of 16, an arrival 16 ahead of the
+expected number would be written into the slot of the expected number while that
+slot's own descriptor still waits for its drain step (design review, finding R1).
+
+Give-up and replay
+------------------
+
+An arrival beyond the window whose flow holds nothing is released at once, e
+becomes s + 1, and one skip is counted. When the flow holds descriptors, the
+arrival cannot be released ahead of them nor written over their slots. It is
+parked in the bank's replay buffer (three entries), together with up to two
+operations that were already behind it in the pipeline. The bank stays busy while
+the context drains completely in sequence order, each gap being given up and
+counted as one skip. The parked operations then re-enter U1 in their original
+order, and the arrival is judged again against the new expected number.
+
+Timeout
+-------
+
+Each held descriptor keeps its own arrival time. The time is kept coarse, in
+epochs of some tens of cycles, so that the release falls within the window
+below. When a descriptor has been held 2,048 cycles, every gap below it is given
+up. The expected number moves up to it, releasing in order the held descriptors
+below it and then itself, and the drain continues while the next number is held.
+The release happens no earlier than 2,048 and no later than 2,200 cycles after the
+descriptor was held, provided its N6 lane is ready. Each gap given up counts one
+skip. A steady skew between the accesses below 2,048 cycles therefore never times
+out a descriptor (finding R3), and descriptors held together all leave within the
+same window (second review, case 4).
+
+Unsynchronized flows and resynchronization
+------------------------------------------
+
+The initialization sweep sets the unsynchronized bit of every flow, and a flow
+setup may set it. The first arrival s of an unsynchronized flow sets e to s - 8
+and clears the bit, and is then judged as above. It is therefore 8 ahead and
+held, so up to eight earlier descriptors of the flow that arrive late still leave
+in order, and s itself leaves at the latest at its timeout. A peer that kept
+counting through a core reset is thus picked up wherever its numbers stand
+(finding R11, second review case 1).
+
+Context exhaustion
+------------------
+
+An early arrival that needs a context when none of the bank's 16 is free is
+released at once. The expected number becomes s + 1 and one skip is counted. The
+numbers it passed over are late if they arrive afterwards.
+
+Flow setup
+----------
+
+A write of a flow's uplink row through the AHB slave is one ordered operation
+through U4. It discards every descriptor the flow holds (each counted as dropped),
+frees its context, stops its timers, and then sets e and the unsynchronized bit
+from the staged row. Arrivals the bank took before it are judged against the old
+state, and those after it against the new. Software normally writes the peer's
+starting number with the bit clear, so the flow's first descriptors are early or
+next as they arrive (second review, cases 1 and 2).
+
+Release queues and N6 lanes
+---------------------------
+
+A flow leaves on the N6 lane given by its bank's parity (lane ``bank[0]``), so
+each flow leaves on one lane, in sequence order and without duplicates. Each bank
+keeps its own release queue. The queue grants a credit per operation, and the bank
+takes no operation without one, so a drain never overflows it. The N6 arbiter of
+each lane grants round robin among the banks of its parity and pops the granted
+bank's head onto one 129-bit bus per N6 lane (descriptor and valid), which runs
+west to the N6 egress. Releases of different flows interleave freely.
+
+Memories
+========
+
+Every macro sits behind a wrapper. The project's behavioural models of the macros
+are used in simulation and by sign-off, never by synthesis. The macros have one
+timing view (clock to output 218 ps, setup and hold 50 ps), which sign-off derates
+by 10%, and every figure that rests on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 15 17 8 20 24
+
+   * - role
+     - wrapper
+     - macro
+     - count
+     - addressing
+     - read and write edges
+   * - downlink live state
+     - ``ram_2p_128x64``
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 1 per bank
+     - row flow[7:1], half flow[0] (even flows in [31:0])
+     - read sampled at edge 2 with data at R3, masked half written at edge 5 from R4
+   * - uplink live state
+     - ``ram_2p_128x64``
+     - ``fakeregfile_128x64``
+     - 1 per bank
+     - as the downlink live state
+     - read sampled at U2 with data at U3, masked half written at U5 from U4
+   * - configuration
+     - ``ram_1p_256x64``
+     - ``fakeram_256x64``, 16.72 x 42.0 um
+     - 1 per bank
+     - row flow[7:0]
+     - read sampled at edge 1 with data at R2, and a configuration write takes edge 1 of its operation
+   * - reorder slots
+     - ``ram_1p_256x128``
+     - ``fakeram_256x128``, 16.72 x 84.0 um
+     - 1 per bank
+     - row {context[3:0], s[3:0]}
+     - read (drain) or write (hold) at U5
+   * - path metrics
+     - ``ram_2p_128x64``
+     - ``fakeregfile_128x64``
+     - 2 per lane copy
+     - macro session[7], row session[6:0]
+     - read sampled at the lane's issue edge (edge 1) with data at R2 in the ingress, and a probe writes one masked half in both copies at one edge
+
+All of them read synchronously. The data is valid after the sampling edge and
+holds until the next read. A read returns only writes made on an earlier edge, so
+a read and a write of one row on the same edge return the old row. The two-port
+write mask writes only the masked bits. A single-port write leaves the read data
+unchanged. Contents start unknown and the initialization sweep clears them.
+
+A live-state row holds two flows of 32 bits, so both flows of a row are written
+with the write mask and a write of one never disturbs the other. The
+configuration and slot memories have one port and no mask. The AHB slave
+therefore collects a whole configuration row in a staging register and commits
+it as one operation, so no descriptor sees half a row (finding R12).
+
+Table operations
+================
+
+Tables are read and written through the AHB slave, one operation at a time in the
+whole block. The operation enters the owning pipeline like a descriptor: a
+configuration or downlink live-state operation through the bank's downlink
+stages, an uplink flow-state operation through U4, a path-metrics operation
+through the metrics table. A metrics write takes the shared write port of both
+copies ahead of a probe, and a metrics read takes lane 0's read port for one
+cycle, in which classifier lane 0 issues nothing. The bypass logic sees it, and it is ordered with the
+descriptors of its flow in the order the bank takes them. Which descriptors come
+before it is not fixed. The register write that issues an operation completes
+only when the operation is done. The operations and their row formats are given in
+the interface specification.
+
+Clocks, resets and initialization
+=================================
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 709.22 ps (1.41 GHz)
+     - everything except the bus side of the AHB slave
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - bus side of the AHB slave and its half of the crossing
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - mode
+     - clocks
+     - case analysis
+   * - func
+     - ``clk`` 709.22 ps, ``hclk`` 2.5 ns
+     - ``scan_en`` = 0
+   * - shift
+     - ``clk`` and ``hclk`` 10 ns (100 MHz)
+     - ``scan_en`` = 1
+
+Resets
+------
+
+Both resets are active low. ``rst_n`` is asynchronous at the pin and passes a
+two-flop synchronizer into ``clk``. ``hresetn`` follows AMBA and is released on an
+``hclk`` edge, so the bus side of the AHB slave uses it directly as a synchronous
+reset and it is timed as an AHB input. A transfer in the first cycle after
+``hresetn`` rises is therefore taken (finding R10). Each reset is also
+synchronized into the other clock. No flip-flop in the block has an asynchronous
+reset, because no ASAP7 scan flip-flop has one. Control registers (valid bits,
+pointers, credit counters, arbiters, counters) are reset synchronously. Datapath
+registers have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The core is reset. Descriptors and operations in flight inside it are lost without count. Contexts, replay buffers, release queues and credits return to their empty state, and the counters clear. The classifier, access and probe ports are not ready and no valid is driven. The AHB slave answers every transfer with ERROR while the core or its ``hclk`` copy of the reset is asserted. The crossing's toggles and last-seen copies are held in reset on both sides. When the reset ends, the initialization sweep runs.
+   * - ``hresetn`` alone
+     - The bus side of the AHB slave is reset. The crossing's toggles and last-seen copies are held in reset on both sides. The core keeps its tables, counters and staged row, and traffic on the other ports goes on. An operation that the core had already accepted completes, its response is discarded, and the core takes no new request until it has finished (second review, case 3).
+   * - both
+     - Both effects. The sweep runs after ``rst_n`` ends.
+
+The toggles and last-seen copies of the crossing are held in reset while either
+reset is active. A reset of one side alone can therefore neither replay a request
+nor carry out one that was answered with ERROR (finding R9).
+
+Minimum reset lengths
+---------------------
+
+A reset must reach both clocks through their synchronizers, clear the core's
+valid bits, and hold the crossing's toggles on both sides at the same time. An
+asynchronous pulse of length T is captured by a two-flop synchronizer on at least
+floor(T / P) - 1 edges of a clock of period P, because the edges at either end may
+resolve either way. Two captured edges in each clock are enough for all of this,
+so each reset must last at least three periods of the slower clock, 7.5 ns. One
+``hclk`` cycle is added as margin, which gives 4 ``hclk`` cycles or 10 ns. In the
+core clock 10 ns is 14.1 cycles, rounded up to 16. Each reset must meet both
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - reset
+     - minimum
+     - in ``clk`` cycles
+     - in ``hclk`` cycles
+   * - ``rst_n``
+     - 11.35 ns
+     - 16
+     - 4.54
+   * - ``hresetn``
+     - 12.5 ns
+     - 17.6
+     - 5 (whole cycles, as AMBA releases it on an edge)
+
+At the nominal periods the 16 ``clk`` cycles are the longer bound for both
+resets. The testbench applies each reset at this length, alone and with the other,
+from a random state and in each cycle of a transfer across the clocks.
+
+Initialization sweep
+--------------------
+
+After the core's synchronized reset ends, a sweep of 256 ``clk`` cycles writes
+every row of the downlink live state (zero), configuration (zero), path metrics
+(zero) and uplink live state (expected number 0, unsynchronized, no context). All
+contexts are free and the replay buffers and release queues are empty. The
+classifier, access and probe ports stay not ready until the sweep ends, and an
+AHB transfer made during the sweep waits (``hreadyout`` low) until it ends. A
+zero configuration row selects active-standby on access 0 with zero costs,
+thresholds and tunnel indices.
+
+AHB crossing
+------------
+
+The only crossing between the clocks is the AHB slave. A request (address, write
+flag, write data) is held in ``hclk`` registers and announced by a toggle through
+a two-flop synchronizer (``atsss_sync``). The core completes it and returns the
+read data and error flag in the same way. All other data that crosses is held
+stable while its toggle travels, and is constrained as qualified data with a
+maximum delay, not as a false path. The core side keeps an outstanding flag that
+``hresetn`` does not clear, as described under Resets.
+
+Scan and clock gates
+====================
+
+The block has full scan: 16 chains on ``clk`` and one on ``hclk``, with ports
+``scan_in[16:0]``, ``scan_out[16:0]`` and ``scan_en``. The RTL ties ``scan_out`` low.
+The chains are stitched by location after global placement, no chain mixes
+clocks, and none ends on a synchronizer's first stage. The synchronizer flip-flops
+are the only ones left out of scan. ASAP7 scan flip-flops have only an inverting
+output, so the chains invert along their length. Shift runs at 100 MHz on both
+clocks. The lengths of the chains come from the stitched placement.
+
+Every clock gate is ``atsss_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_R``
+with its test enable on ``scan_en``, so that every gated register shifts. Gates
+serve wide enabled register groups such as the payload delay lines, the egress
+FIFOs and the reorder state. The flow's own constraints leave ``scan_en`` free, so
+that repair sees the gated registers in both modes, and only the sign-off mode
+constraints set it by case analysis (finding R16).
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The core is a 2:1 rectangle with its long edges north and south, sized at 63%
+utilization, macros included, and routed on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - macro
+     - area (um2)
+     - count
+     - total (um2)
+   * - ``fakeram_256x128``
+     - 1,404.5
+     - 8
+     - 11,235.8
+   * - ``fakeram_256x64``
+     - 702.2
+     - 8
+     - 5,617.9
+   * - ``fakeregfile_128x64``
+     - 280.9
+     - 20
+     - 5,617.9
+   * - all macros
+     -
+     - 36
+     - 22,471.7
+
+The planning estimate of the standard cells is 14,000 to 15,000 um2, which counts
+about 25,000 scan flip-flops and the hold buffers on the macro inputs (finding
+R17). Macros and cells together take 36,472 to 37,472 um2, so the core needs 57,890
+to 59,480 um2 at 63%. A 2:1 rectangle of that area is 340 x 170 um to 345 x 172 um,
+near 343 x 171 um. The first synthesis replaces the cell estimate, and the outline
+is then fixed from it.
+
+Zones and bank columns
+----------------------
+
+- West zone, about 23 um wide: the four path-metrics macros as two stacks of two
+  against the north edge under the probe pins, and below them the downlink
+  ingress and the N6 egress.
+- Bank columns, west to east in bank order. Each holds its reorder-slot macro and
+  its two live-state macros against the north edge, stacked beside a pin channel
+  of at least 6 um (16.72 + 6 + 8.36 = 31.08 um), and its configuration macro
+  against the south edge. The bank's logic fills the band between them and may
+  use the area beside the configuration macro. The pitch must be at least 32 um,
+  and the floorplan script fails below it.
+- East zone, sized from its contents: tunnel egress and its FIFOs in the upper
+  part, access lane 0 ingress in the middle, access lane 1 ingress in the
+  south-east corner and the AHB slave in the north-east corner.
+- The south edge east of the last bank column stays free of macros for at least
+  40 um, in the east half of that edge, for the revision-B pins of access lane 1.
+
+At 8 banks the columns share 343 - 23 - 40 = 280 um, a pitch of 35 um. At 9 banks
+the pitch falls to 31.1 um, below the limit, so 9 or 10 banks need a redrawn
+floorplan.
+
+Macros are placed in R0, MX, MY or R180 only, because their pins are on one
+vertical edge on M4, and the pin edges face the logic band. The crossbar buses run
+east and west through the band, and on M6 over the macros, whose blockages stop at
+M4. The scripts find macros and pins by query and derive every position from the
+core size and ``NUM_BANKS``.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 12 36
+
+   * - interface
+     - edge
+     - pins
+     - note
+   * - classifier, 2 lanes
+     - west, upper
+     - 260
+     -
+   * - N6, 2 lanes
+     - west, lower
+     - 260
+     -
+   * - tunnel egress, 2 lanes
+     - east, upper
+     - 324
+     -
+   * - access lane 0
+     - east, middle
+     - 130
+     -
+   * - access lane 1
+     - east, lowest 50 um
+     - 130
+     - revision B: east half of the south edge
+   * - probe
+     - north, west end
+     - 66
+     -
+   * - AHB-Lite
+     - north, east end
+     - 113
+     -
+   * - clocks and resets
+     - north, centre
+     - 4
+     -
+   * - scan
+     - south, west half
+     - 35
+     -
+
+The east edge carries 584 pins on 171 um in revision A, one per 0.29 um, or about
+six M4 tracks of 48 nm per pin. Horizontal pins use M4 and M6, vertical pins M5.
+
+Power grid
+----------
+
+The grid follows the kit's M1 and M2 rails, with M5 and M6 straps and M7 straps
+that are the block's supply pins. Each macro's M4 rails are tied through M5.
+Static IR drop must stay within 2% per rail at this level, with the macros taken at 1.6 mW per 256x128, 1.0 mW per 256x64 and
+0.8 mW per 128x64 (36.8 mW for the 36 macros).
+
+Clock tree
+----------
+
+The ``clk`` tree is built by the tree builder from the pin in the middle of the
+north edge, with the clock wires estimated on M5 and LVT buffers. No trunk is
+built by hand, so gated and free branches are balanced together (finding R8). The
+macro clock pins hang on the register tree. The targets at the slow corner are at
+most 380 ps of insertion and 60 ps of skew. The macro inputs have 50 ps of hold
+on about 4,500 pins, so the macro clocks may arrive early within the 60 ps window,
+and the remaining hold buffers are in the cell estimate. SLVT cells stay at 25%
+of the cells or fewer. The ``hclk`` tree serves only the bus side of the AHB slave
+in the north-east corner. Revision B keeps the tree buffer for buffer.
+
+Revision B
+==========
+
+Revision B moves the 130 pins of access lane 1 into the macro-free stretch of the
+south edge east of the last bank column, and raises the classifier and N6
+external delays to 370 and 355 ps. The access lane 1 ingress is already in the
+south-east corner in revision A, and revision A is held to the revision-B budgets.
+The change is made as an ECO on the routed revision-A database. It moves the pins,
+reroutes their nets and repairs timing, with the macros and the clock tree
+frozen and at most 3% of the standard cells added, resized or moved. It has its
+own sign-off configuration and is proved equivalent to the frozen RTL.
+
+Timing budgets
+==============
+
+Stage budget
+------------
+
+Timing is signed off at SS, 0.63 V and 100 C with 5% derates on cells and nets,
+10% on the macros, and 21 ps of setup uncertainty. The kit's LVT scan flip-flop
+(``SDFHx1``) at SS has a clock to output of about 73 to 78 ps at a 20 to 40 ps clock
+slew and 3 fF, taken as 80 ps, and a setup of about 30 ps. Below the common point of the clock
+tree, the 5% derate on the launch and capture branches costs about 15 ps for
+150 ps of divergent tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 19 19
+
+   * - item (ps)
+     - flop to flop
+     - macro to flop
+     - flop to macro
+   * - period
+     - 709.2
+     - 709.2
+     - 709.2
+   * - uncertainty
+     - -21.0
+     - -21.0
+     - -21.0
+   * - clock to output, derated
+     - -84.0
+     - -239.8
+     - -84.0
+   * - setup
+     - -30.0
+     - -30.0
+     - -55.0
+   * - clock path derate
+     - -15.0
+     - -15.0
+     - -15.0
+   * - left for logic and wire, derated by 5%
+     - 532.6
+     - 384.2
+     - 508.8
+
+A flop-to-flop stage thus has about 530 ps of logic and wire. A stage that starts
+at a macro output has about 384 ps, which is why the cost products are computed
+from registered configuration data in the stage after it (finding R5). A path
+into a macro loses whatever its macro clock arrives early, up to 60 ps. The
+tightest such path is edge 1, where the arbitration and the crossbar's transit
+across the block drive the configuration macro's address directly, so the
+crossbar wires must be buffered for speed.
+
+Port budgets
+------------
+
+The external delays are measured from the mean clock arrival at the port
+registers. Every input goes only into a register stage at its own port, every
+output comes straight from a register, and every ready input drives only the
+register stage at its port. The inside share is the period less the external
+delay. For an input it covers the wire and buffers to the port register with the
+setup, and for an output the clock to output and the wire to the pin. The
+register's own deviation from the mean clock arrival also comes out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - interface
+     - external (ps)
+     - inside (ps)
+     - inside, revision B (ps)
+   * - classifier in
+     - 285 (370 in revision B)
+     - 424
+     - 339
+   * - tunnel egress
+     - 460
+     - 249
+     - 249
+   * - access lanes
+     - 320
+     - 389
+     - 389
+   * - N6 out
+     - 285 (355 in revision B)
+     - 424
+     - 354
+   * - probe
+     - 320
+     - 389
+     - 389
+   * - AHB-Lite (``hclk``)
+     - 1,000 (40%)
+     - 1,500
+     - 1,500
+
+Revision A is held to the revision-B classifier and N6 budgets from the first
+placement. The tunnel egress is the tightest interface. Its ready input has
+249 - 21 - 30 = 198 ps, or 189 ps of logic and wire after the derate, which
+reaches the output register's load enable and the FIFO read pointer and nothing
+further (section Flow control by credits).
+
+Sustained throughput
+====================
+
+Each bank takes one downlink request and one uplink operation per cycle, through
+separate pipelines and memories, so the two directions do not compete. The
+derivation assumes flows spread evenly over B banks, all four input ports offered
+every cycle and all outputs ready.
+
+On the downlink each lane issues in a cycle unless the other lane takes its bank.
+The two heads name the same bank with probability 1/B, and the loser's head and
+the winner's next descriptor are again independent, so the downlink carries
+
+.. math::
+
+   D = 2 - \frac{1}{B}
+
+descriptors per cycle.
+
+On the uplink each arrival costs its bank one cycle and each held descriptor a
+second one for its drain. Let h be the fraction of uplink arrivals that are held
+(early). At U arrivals per cycle a bank spends a fraction q = U h / B of its cycles
+on drains. A lane's arrival issues unless its bank is draining or the other lane
+takes it, so U = (1 - q)(2 - 1/B), which gives
+
+.. math::
+
+   U = \frac{2 - 1/B}{1 + (2 - 1/B)\,h / B}
+
+and a sustained throughput of T = D + U. A blocked lane retries the same bank and
+the drains of one context come in runs, so the figure is a first-order estimate.
+Any busy cycle that the design spends per held descriptor beyond its drain step
+counts as extra h. The estimate also assumes that a bank's release-queue credit
+never holds back an arrival, which holds while the N6 lanes are ready and the
+flows are spread over the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - h
+     - 0
+     - 0.1
+     - 0.2
+     - 0.3
+     - 0.4
+     - 0.5
+   * - T at 8 banks
+     - 3.75
+     - 3.71
+     - 3.67
+     - 3.63
+     - 3.59
+     - 3.55
+   * - T at 4 banks
+     - 3.50
+     - 3.43
+     - 3.36
+     - 3.30
+     - 3.24
+     - 3.19
+
+The requirement of 3.5 descriptors per cycle at 8 banks holds for h up to 0.66,
+and that of 3.2 at 4 banks for h up to 0.47. For the sustained workload of the
+testbench, whose held fraction h is reported by ``+test=workload``, the estimate
+is T(8, h) and T(4, h) from the formula above. The same run, built at 8 and at 4
+banks, gives the measured figures, which are still to be measured.
+
+N6 cap at odd bank counts
+-------------------------
+
+A flow leaves on the N6 lane of its bank's parity, and an N6 lane carries at most
+one descriptor per cycle. At an odd bank count one lane serves (B + 1) / 2 banks
+and carries that share of the uplink, so the uplink is capped at
+
+.. math::
+
+   U \le \frac{2B}{B + 1}
+
+which is 1.67 at 5 banks, 1.75 at 7 and 1.80 at 9 (finding R15). At 5 banks the
+cap binds for h below 0.22 and holds T at 3.47 there, short of 3.5. Even bank
+counts have no cap beyond the two lanes.
+
+Verification
+============
+
+Reference model
+---------------
+
+The specification and a reference model come before the RTL. The reference model
+is a transaction-level model of the block in the testbench, written from this
+specification and the interface specification by an engineer other than the RTL's
+author. It predicts, for each flow, the tunnel descriptors (sequence number,
+access, tunnel index) and the uplink releases in order, and the counters and
+table rows that the register map returns. It fixes latency only where the
+specifications do: the eight-cycle downlink latency without contention and the
+timeout window of 2,048 to 2,200 cycles. Where an order is left free, it accepts
+every allowed outcome.
+
+Models of the protocol
+----------------------
+
+The reorder protocol and the bank pipeline are model-checked in Murphi before the
+RTL is written, at the smallest size at which requests collide. The message model
+covers two access lanes carrying one flow, early, late, beyond-window and
+duplicate arrivals, contexts and their exhaustion, the timeout, give-up and replay,
+flow setup, and a core reset with resynchronization. The pipeline model covers one
+bank cycle by cycle with all its tables, both forward stages with their bypass,
+slot accesses at edge 5, drains, timeouts and table operations. Both check
+ownership, data, order and deadlock. Each keeps a switch that restores a rule
+before its fix (findings R1, R2 and R11), and ``make model`` shows the unfixed rule
+failing. The models' own notes give their scaled sizes, state counts, run times
+and what they leave out, and each counterexample becomes a testbench case.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - content
+   * - ``+test=workload``
+     - sustained workload at full size, printing the throughput, the downlink latency without contention and the held fraction h
+   * - ``+test=steering``
+     - every mode with probe-written metrics, weighted load balancing over a long sequence, one flow on both lanes on consecutive cycles
+   * - ``+test=reorder``
+     - every reorder rule, the cases of findings R1 to R3 and of the second review
+   * - ``+test=ahb``
+     - register map, errors, table rows, configuration rewritten under traffic, counters and snapshot
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic and in each cycle of an AHB transfer
+   * - ``+test=reset_bus``
+     - ``hresetn`` alone in mid-traffic, an access in the first cycle after it, an operation in flight
+   * - ``+test=reset_both``
+     - both resets at their minimum length from a random state
+   * - ``+test=backpressure``
+     - random ready on the tunnel and N6 ports, credit and FIFO limits
+
+Figures to be measured
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - figure
+     - source
+     - value
+   * - sustained throughput at 8 banks
+     - ``+test=workload``
+     - to be measured
+   * - sustained throughput at 4 banks
+     - ``+test=workload`` built at 4 banks
+     - to be measured
+   * - held fraction h of the workload
+     - ``+test=workload``
+     - to be measured
+   * - downlink latency without contention
+     - ``+test=workload``
+     - to be measured (8 by design)
+   * - cell count and area
+     - first synthesis and placement
+     - to be measured
+   * - setup slack at SS of the forward stage and the cost products
+     - the placed timing report
+     - to be measured
+   * - congestion at the bank cuts
+     - the global-route congestion map
+     - to be measured
+   * - insertion delay and skew
+     - the clock-tree script
+     - to be measured
