@@ -1,0 +1,24 @@
+module ram_2p_128x64 (
+  input  wire        clk,
+  input  wire        read_enable,
+  input  wire [6:0]  read_address,
+  output wire [63:0] read_data,
+  input  wire        write_enable,
+  input  wire [6:0]  write_address,
+  input  wire [63:0] write_mask,
+  input  wire [63:0] write_data
+);
+
+  fakeregfile_128x64 memory (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wmask_in  (write_mask),
+    .wdata_in  (write_data)
+  );
+
+endmodule
