@@ -1,0 +1,559 @@
+module atsss #(
+  parameter NUM_BANKS = 8
+) (
+  input  wire         clk,
+  input  wire         hclk,
+  input  wire         rst_n,
+  input  wire         hresetn,
+
+  // classifier lanes
+  input  wire         cls_0_valid,
+  output wire         cls_0_ready,
+  input  wire [127:0] cls_0_desc,
+  input  wire         cls_1_valid,
+  output wire         cls_1_ready,
+  input  wire [127:0] cls_1_desc,
+
+  // tunnel lanes
+  output wire         tun_0_valid,
+  input  wire         tun_0_ready,
+  output wire [159:0] tun_0_desc,
+  output wire         tun_1_valid,
+  input  wire         tun_1_ready,
+  output wire [159:0] tun_1_desc,
+
+  // access lanes
+  input  wire         acc_0_valid,
+  output wire         acc_0_ready,
+  input  wire [127:0] acc_0_desc,
+  input  wire         acc_1_valid,
+  output wire         acc_1_ready,
+  input  wire [127:0] acc_1_desc,
+
+  // n6 lanes
+  output wire         n6_0_valid,
+  input  wire         n6_0_ready,
+  output wire [127:0] n6_0_desc,
+  output wire         n6_1_valid,
+  input  wire         n6_1_ready,
+  output wire [127:0] n6_1_desc,
+
+  // probe results
+  input  wire         prb_valid,
+  output wire         prb_ready,
+  input  wire [63:0]  prb_data,
+
+  // ahb-lite
+  input  wire         hsel,
+  input  wire [31:0]  haddr,
+  input  wire [1:0]   htrans,
+  input  wire         hwrite,
+  input  wire [2:0]   hsize,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [2:0]   hburst,
+  input  wire [3:0]   hprot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire [31:0]  hwdata,
+  input  wire         hready,
+  output wire         hreadyout,
+  output wire         hresp,
+  output wire [31:0]  hrdata,
+
+  // scan
+  input  wire         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [16:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output wire [16:0]  scan_out
+);
+
+  // chains are stitched after placement
+  assign scan_out = 17'd0;
+
+  // resets and initialization
+  wire       rst;
+  wire       core_bus_reset;
+  wire       bus_core_reset;
+  wire       sweep_active;
+  wire [7:0] sweep_address;
+  wire       init_done;
+  wire       port_enable;
+  wire       port_reset;
+
+  atsss_reset reset_unit (
+    .clk            (clk),
+    .hclk           (hclk),
+    .rst_n          (rst_n),
+    .hresetn        (hresetn),
+    .core_reset     (rst),
+    .core_bus_reset (core_bus_reset),
+    .bus_core_reset (bus_core_reset),
+    .sweep_active   (sweep_active),
+    .sweep_address  (sweep_address),
+    .init_done      (init_done),
+    .port_enable    (port_enable),
+    .port_reset     (port_reset)
+  );
+
+  // downlink ingress
+  wire         hold_0;
+  wire         dl_request_valid_0;
+  wire [11:0]  dl_request_flow_0;
+  wire [13:0]  dl_request_length_0;
+  wire         dl_grant_0;
+  wire         metrics_read_enable_0;
+  wire [7:0]   metrics_read_session_0;
+  wire [63:0]  metrics_read_data_0;
+  wire [63:0]  dl_metrics_0;
+  wire         payload_valid_0;
+  wire [127:0] payload_desc_0;
+  wire         credit_return_0;
+  wire         dl_unbuilt_0;
+
+  wire         dl_request_valid_1;
+  wire [11:0]  dl_request_flow_1;
+  wire [13:0]  dl_request_length_1;
+  wire         dl_grant_1;
+  wire         metrics_read_enable_1;
+  wire [7:0]   metrics_read_session_1;
+  wire [63:0]  metrics_read_data_1;
+  wire [63:0]  dl_metrics_1;
+  wire         payload_valid_1;
+  wire [127:0] payload_desc_1;
+  wire         credit_return_1;
+  wire         dl_unbuilt_1;
+
+  atsss_dl_ingress #(.NUM_BANKS(NUM_BANKS)) dl_ingress_0 (
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .port_enable          (port_enable),
+    .cls_valid            (cls_0_valid),
+    .cls_ready            (cls_0_ready),
+    .cls_desc             (cls_0_desc),
+    .hold                 (hold_0),
+    .request_valid        (dl_request_valid_0),
+    .request_flow         (dl_request_flow_0),
+    .request_length       (dl_request_length_0),
+    .grant                (dl_grant_0),
+    .metrics_read_enable  (metrics_read_enable_0),
+    .metrics_read_session (metrics_read_session_0),
+    .metrics_read_data    (metrics_read_data_0),
+    .dl_metrics           (dl_metrics_0),
+    .payload_valid        (payload_valid_0),
+    .payload_desc         (payload_desc_0),
+    .credit_return        (credit_return_0),
+    .dropped              (dl_unbuilt_0)
+  );
+
+  atsss_dl_ingress #(.NUM_BANKS(NUM_BANKS)) dl_ingress_1 (
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .port_enable          (port_enable),
+    .cls_valid            (cls_1_valid),
+    .cls_ready            (cls_1_ready),
+    .cls_desc             (cls_1_desc),
+    .hold                 (1'b0),
+    .request_valid        (dl_request_valid_1),
+    .request_flow         (dl_request_flow_1),
+    .request_length       (dl_request_length_1),
+    .grant                (dl_grant_1),
+    .metrics_read_enable  (metrics_read_enable_1),
+    .metrics_read_session (metrics_read_session_1),
+    .metrics_read_data    (metrics_read_data_1),
+    .dl_metrics           (dl_metrics_1),
+    .payload_valid        (payload_valid_1),
+    .payload_desc         (payload_desc_1),
+    .credit_return        (credit_return_1),
+    .dropped              (dl_unbuilt_1)
+  );
+
+  // table operations
+  wire        op_issue;
+  wire [1:0]  op_table;
+  wire [3:0]  op_bank;
+  wire [7:0]  op_index;
+  wire        op_write;
+  wire [63:0] op_data;
+  wire        metrics_op_done;
+  wire [63:0] metrics_op_read_data;
+
+  // path metrics
+  atsss_metrics metrics (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .port_enable    (port_enable),
+    .sweep_active   (sweep_active),
+    .sweep_address  (sweep_address[6:0]),
+    .prb_valid      (prb_valid),
+    .prb_ready      (prb_ready),
+    .prb_data       (prb_data),
+    .read_enable_0  (metrics_read_enable_0),
+    .read_session_0 (metrics_read_session_0),
+    .read_data_0    (metrics_read_data_0),
+    .hold_0         (hold_0),
+    .read_enable_1  (metrics_read_enable_1),
+    .read_session_1 (metrics_read_session_1),
+    .read_data_1    (metrics_read_data_1),
+    .op_issue       (op_issue & (op_table == 2'd3)),
+    .op_write       (op_write),
+    .op_session     (op_index),
+    .op_data        (op_data),
+    .op_done        (metrics_op_done),
+    .op_read_data   (metrics_op_read_data)
+  );
+
+  // access ingress
+  wire         ul_head_valid_0;
+  wire [3:0]   ul_head_bank_0;
+  wire [1:0]   ul_head_slot_0;
+  wire [3:0]   ul_second_bank_0;
+  wire [1:0]   ul_second_slot_0;
+  wire [71:0]  ul_slot_keys_0;
+  wire [127:0] ul_head_desc_0;
+  wire         ul_head_grant_0;
+  wire         ul_second_valid_0;
+  wire [127:0] ul_second_desc_0;
+  wire         ul_second_grant_0;
+  wire         ul_unbuilt_0;
+  wire         ul_head_valid_1;
+  wire [3:0]   ul_head_bank_1;
+  wire [1:0]   ul_head_slot_1;
+  wire [3:0]   ul_second_bank_1;
+  wire [1:0]   ul_second_slot_1;
+  wire [71:0]  ul_slot_keys_1;
+  wire [127:0] ul_head_desc_1;
+  wire         ul_head_grant_1;
+  wire         ul_second_valid_1;
+  wire [127:0] ul_second_desc_1;
+  wire         ul_second_grant_1;
+  wire         ul_unbuilt_1;
+
+  atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_0 (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .port_enable   (port_enable),
+    .acc_valid     (acc_0_valid),
+    .acc_ready     (acc_0_ready),
+    .acc_desc      (acc_0_desc),
+    .head_valid        (ul_head_valid_0),
+    .head_bank         (ul_head_bank_0),
+    .head_order_slot   (ul_head_slot_0),
+    .head_desc         (ul_head_desc_0),
+    .head_grant        (ul_head_grant_0),
+    .second_valid      (ul_second_valid_0),
+    .second_bank       (ul_second_bank_0),
+    .second_order_slot (ul_second_slot_0),
+    .second_desc       (ul_second_desc_0),
+    .second_grant      (ul_second_grant_0),
+    .slot_keys         (ul_slot_keys_0),
+    .dropped       (ul_unbuilt_0)
+  );
+
+  atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_1 (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .port_enable   (port_enable),
+    .acc_valid     (acc_1_valid),
+    .acc_ready     (acc_1_ready),
+    .acc_desc      (acc_1_desc),
+    .head_valid        (ul_head_valid_1),
+    .head_bank         (ul_head_bank_1),
+    .head_order_slot   (ul_head_slot_1),
+    .head_desc         (ul_head_desc_1),
+    .head_grant        (ul_head_grant_1),
+    .second_valid      (ul_second_valid_1),
+    .second_bank       (ul_second_bank_1),
+    .second_order_slot (ul_second_slot_1),
+    .second_desc       (ul_second_desc_1),
+    .second_grant      (ul_second_grant_1),
+    .slot_keys         (ul_slot_keys_1),
+    .dropped       (ul_unbuilt_1)
+  );
+
+  // crossbar
+  wire [NUM_BANKS-1:0]     bank_dl_valid;
+  wire [NUM_BANKS-1:0]     bank_dl_lane;
+  wire [NUM_BANKS*8-1:0]   bank_dl_flow;
+  wire [NUM_BANKS*14-1:0]  bank_dl_length;
+  wire [NUM_BANKS-1:0]     bank_dl_op;
+  wire [1:0]               dl_op_table;
+  wire                     dl_op_write;
+  wire [NUM_BANKS-1:0]     bank_result_valid;
+  wire [NUM_BANKS-1:0]     bank_result_lane;
+  wire [NUM_BANKS*16-1:0]  bank_result_sequence;
+  wire [NUM_BANKS-1:0]     bank_result_access;
+  wire [NUM_BANKS*15-1:0]  bank_result_tunnel;
+  wire [15:0]              result_sequence_0;
+  wire                     result_access_0;
+  wire [14:0]              result_tunnel_0;
+  wire [15:0]              result_sequence_1;
+  wire                     result_access_1;
+  wire [14:0]              result_tunnel_1;
+  wire [NUM_BANKS-1:0]     bank_ul_busy;
+  wire [NUM_BANKS-1:0]     bank_ul_valid;
+  wire [NUM_BANKS*128-1:0] bank_ul_descriptor;
+  wire [NUM_BANKS-1:0]     bank_ul_op;
+  wire                     ul_op_write;
+  wire [7:0]               ul_op_flow;
+  wire [NUM_BANKS-1:0]     bank_release_valid;
+  wire [NUM_BANKS*128-1:0] bank_release_descriptor;
+  wire [NUM_BANKS-1:0]     bank_release_pop;
+  wire                     n6_can_accept_0;
+  wire                     n6_bus_valid_0;
+  wire [127:0]             n6_bus_desc_0;
+  wire                     n6_can_accept_1;
+  wire                     n6_bus_valid_1;
+  wire [127:0]             n6_bus_desc_1;
+
+  atsss_xbar #(.NUM_BANKS(NUM_BANKS)) xbar (
+    .clk                     (clk),
+    .rst                     (rst),
+    .dl_request_valid_0      (dl_request_valid_0),
+    .dl_request_flow_0       (dl_request_flow_0),
+    .dl_request_length_0     (dl_request_length_0),
+    .dl_grant_0              (dl_grant_0),
+    .dl_request_valid_1      (dl_request_valid_1),
+    .dl_request_flow_1       (dl_request_flow_1),
+    .dl_request_length_1     (dl_request_length_1),
+    .dl_grant_1              (dl_grant_1),
+    .op_issue                (op_issue),
+    .op_table                (op_table),
+    .op_bank                 (op_bank),
+    .op_index                (op_index),
+    .op_write                (op_write),
+    .bank_dl_valid           (bank_dl_valid),
+    .bank_dl_lane            (bank_dl_lane),
+    .bank_dl_flow            (bank_dl_flow),
+    .bank_dl_length          (bank_dl_length),
+    .bank_dl_op              (bank_dl_op),
+    .dl_op_table             (dl_op_table),
+    .dl_op_write             (dl_op_write),
+    .bank_result_valid       (bank_result_valid),
+    .bank_result_lane        (bank_result_lane),
+    .bank_result_sequence    (bank_result_sequence),
+    .bank_result_access      (bank_result_access),
+    .bank_result_tunnel      (bank_result_tunnel),
+    .result_sequence_0       (result_sequence_0),
+    .result_access_0         (result_access_0),
+    .result_tunnel_0         (result_tunnel_0),
+    .result_sequence_1       (result_sequence_1),
+    .result_access_1         (result_access_1),
+    .result_tunnel_1         (result_tunnel_1),
+    .ul_head_valid_0         (ul_head_valid_0),
+    .ul_head_bank_0          (ul_head_bank_0),
+    .ul_head_slot_0          (ul_head_slot_0),
+    .ul_head_desc_0          (ul_head_desc_0),
+    .ul_head_grant_0         (ul_head_grant_0),
+    .ul_second_valid_0       (ul_second_valid_0),
+    .ul_second_bank_0        (ul_second_bank_0),
+    .ul_second_slot_0        (ul_second_slot_0),
+    .ul_second_desc_0        (ul_second_desc_0),
+    .ul_second_grant_0       (ul_second_grant_0),
+    .ul_slot_keys_0          (ul_slot_keys_0),
+    .ul_head_valid_1         (ul_head_valid_1),
+    .ul_head_bank_1          (ul_head_bank_1),
+    .ul_head_slot_1          (ul_head_slot_1),
+    .ul_head_desc_1          (ul_head_desc_1),
+    .ul_head_grant_1         (ul_head_grant_1),
+    .ul_second_valid_1       (ul_second_valid_1),
+    .ul_second_bank_1        (ul_second_bank_1),
+    .ul_second_slot_1        (ul_second_slot_1),
+    .ul_second_desc_1        (ul_second_desc_1),
+    .ul_second_grant_1       (ul_second_grant_1),
+    .ul_slot_keys_1          (ul_slot_keys_1),
+    .bank_ul_busy            (bank_ul_busy),
+    .bank_ul_valid           (bank_ul_valid),
+    .bank_ul_descriptor      (bank_ul_descriptor),
+    .bank_ul_op              (bank_ul_op),
+    .ul_op_write             (ul_op_write),
+    .ul_op_flow              (ul_op_flow),
+    .bank_release_valid      (bank_release_valid),
+    .bank_release_descriptor (bank_release_descriptor),
+    .bank_release_pop        (bank_release_pop),
+    .n6_can_accept_0         (n6_can_accept_0),
+    .n6_bus_valid_0          (n6_bus_valid_0),
+    .n6_bus_desc_0           (n6_bus_desc_0),
+    .n6_can_accept_1         (n6_can_accept_1),
+    .n6_bus_valid_1          (n6_bus_valid_1),
+    .n6_bus_desc_1           (n6_bus_desc_1)
+  );
+
+  // context banks
+  wire [NUM_BANKS-1:0]    bank_op_done;
+  wire [NUM_BANKS*64-1:0] bank_op_read_data;
+  wire [NUM_BANKS*32-1:0] count_steered;
+  wire [NUM_BANKS*32-1:0] count_released;
+  wire [NUM_BANKS*32-1:0] count_dropped;
+  wire [NUM_BANKS*32-1:0] count_skipped;
+
+  genvar b;
+  generate
+    for (b = 0; b < NUM_BANKS; b = b + 1) begin : bank
+      atsss_bank #(.BANK(b)) context_bank (
+        .clk                (clk),
+        .rst                (rst),
+        .scan_en            (scan_en),
+        .sweep_active       (sweep_active),
+        .sweep_address      (sweep_address),
+        .dl_valid           (bank_dl_valid[b]),
+        .dl_lane            (bank_dl_lane[b]),
+        .dl_flow            (bank_dl_flow[8*b +: 8]),
+        .dl_length          (bank_dl_length[14*b +: 14]),
+        .dl_op              (bank_dl_op[b]),
+        .dl_op_table        (dl_op_table),
+        .dl_op_write        (dl_op_write),
+        .dl_op_data         (op_data),
+        .dl_metrics_0       (dl_metrics_0),
+        .dl_metrics_1       (dl_metrics_1),
+        .dl_result_valid    (bank_result_valid[b]),
+        .dl_result_lane     (bank_result_lane[b]),
+        .dl_result_sequence (bank_result_sequence[16*b +: 16]),
+        .dl_result_access   (bank_result_access[b]),
+        .dl_result_tunnel   (bank_result_tunnel[15*b +: 15]),
+        .ul_busy            (bank_ul_busy[b]),
+        .ul_valid           (bank_ul_valid[b]),
+        .ul_descriptor      (bank_ul_descriptor[128*b +: 128]),
+        .ul_op              (bank_ul_op[b]),
+        .ul_op_write        (ul_op_write),
+        .ul_op_flow         (ul_op_flow),
+        .ul_op_data         (op_data),
+        .release_valid      (bank_release_valid[b]),
+        .release_descriptor (bank_release_descriptor[128*b +: 128]),
+        .release_pop        (bank_release_pop[b]),
+        .op_done            (bank_op_done[b]),
+        .op_read_data       (bank_op_read_data[64*b +: 64]),
+        .count_steered      (count_steered[32*b +: 32]),
+        .count_released     (count_released[32*b +: 32]),
+        .count_dropped      (count_dropped[32*b +: 32]),
+        .count_skipped      (count_skipped[32*b +: 32])
+      );
+    end
+  endgenerate
+
+  // tunnel egress
+  atsss_tun_egress tun_egress_0 (
+    .clk             (clk),
+    .rst             (port_reset),
+    .scan_en         (scan_en),
+    .payload_valid   (payload_valid_0),
+    .payload_desc    (payload_desc_0),
+    .result_sequence (result_sequence_0),
+    .result_access   (result_access_0),
+    .result_tunnel   (result_tunnel_0),
+    .tun_valid       (tun_0_valid),
+    .tun_ready       (tun_0_ready),
+    .tun_desc        (tun_0_desc),
+    .credit_return   (credit_return_0)
+  );
+
+  atsss_tun_egress tun_egress_1 (
+    .clk             (clk),
+    .rst             (port_reset),
+    .scan_en         (scan_en),
+    .payload_valid   (payload_valid_1),
+    .payload_desc    (payload_desc_1),
+    .result_sequence (result_sequence_1),
+    .result_access   (result_access_1),
+    .result_tunnel   (result_tunnel_1),
+    .tun_valid       (tun_1_valid),
+    .tun_ready       (tun_1_ready),
+    .tun_desc        (tun_1_desc),
+    .credit_return   (credit_return_1)
+  );
+
+  // n6 egress
+  atsss_n6_egress n6_egress_0 (
+    .clk        (clk),
+    .rst        (port_reset),
+    .scan_en    (scan_en),
+    .bus_valid  (n6_bus_valid_0),
+    .bus_desc   (n6_bus_desc_0),
+    .can_accept (n6_can_accept_0),
+    .n6_valid   (n6_0_valid),
+    .n6_ready   (n6_0_ready),
+    .n6_desc    (n6_0_desc)
+  );
+
+  atsss_n6_egress n6_egress_1 (
+    .clk        (clk),
+    .rst        (port_reset),
+    .scan_en    (scan_en),
+    .bus_valid  (n6_bus_valid_1),
+    .bus_desc   (n6_bus_desc_1),
+    .can_accept (n6_can_accept_1),
+    .n6_valid   (n6_1_valid),
+    .n6_ready   (n6_1_ready),
+    .n6_desc    (n6_1_desc)
+  );
+
+  // ahb-lite slave and register map
+  wire        request_toggle;
+  wire [9:0]  request_address;
+  wire        request_write;
+  wire [31:0] request_data;
+  wire        response_toggle;
+  wire [31:0] response_data;
+  wire        response_error;
+
+  atsss_ahb_slave ahb_slave (
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .core_reset      (bus_core_reset),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .hrdata          (hrdata),
+    .request_toggle  (request_toggle),
+    .request_address (request_address),
+    .request_write   (request_write),
+    .request_data    (request_data),
+    .response_toggle (response_toggle),
+    .response_data   (response_data),
+    .response_error  (response_error)
+  );
+
+  atsss_regs #(.NUM_BANKS(NUM_BANKS)) regs (
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .bus_reset            (core_bus_reset),
+    .init_done            (init_done),
+    .request_toggle       (request_toggle),
+    .request_address      (request_address),
+    .request_write        (request_write),
+    .request_data         (request_data),
+    .response_toggle      (response_toggle),
+    .response_data        (response_data),
+    .response_error       (response_error),
+    .op_issue             (op_issue),
+    .op_table             (op_table),
+    .op_bank              (op_bank),
+    .op_index             (op_index),
+    .op_write             (op_write),
+    .op_data              (op_data),
+    .bank_op_done         (bank_op_done),
+    .bank_op_read_data    (bank_op_read_data),
+    .metrics_op_done      (metrics_op_done),
+    .metrics_op_read_data (metrics_op_read_data),
+    .count_steered        (count_steered),
+    .count_released       (count_released),
+    .count_dropped        (count_dropped),
+    .count_skipped        (count_skipped),
+    .dl_unbuilt_0         (dl_unbuilt_0),
+    .dl_unbuilt_1         (dl_unbuilt_1),
+    .ul_unbuilt_0         (ul_unbuilt_0),
+    .ul_unbuilt_1         (ul_unbuilt_1)
+  );
+
+endmodule
