@@ -1,0 +1,117 @@
+# design and run
+set design atsss
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set report_dir $flow_dir/reports
+set num_banks [expr {[info exists ::env(NUM_BANKS)] ? $::env(NUM_BANKS) : 8}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set rtl_dir rtl
+set synth_netlist $flow_dir/1_synth.v
+set sdc_file constraints/atsss_flow.sdc
+set floorplan_database $flow_dir/2_floorplan.odb
+set place_database $flow_dir/3_place.odb
+set place_def $flow_dir/3_place.def
+
+# kit
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeram_256x128}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$group
+  }
+}
+foreach master $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+set rc_script $platform_dir/setRC.tcl
+set track_script $platform_dir/openRoad/make_tracks.tcl
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# floorplan
+set core_utilization 0.63
+set core_aspect 0.5
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_halo 2.0
+set pin_channel 6.0
+set bank_pitch_min 32.0
+set revision_b_stretch 40.0
+set east_zone_modules {atsss_tun_egress atsss_acc_ingress atsss_ahb_slave}
+set east_zone_density 0.55
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0
+
+# macro orientations: MY turns the pins to the east edge, R0 keeps them west
+set macro_orientation(metrics_west) MY
+set macro_orientation(metrics_east) R0
+set macro_orientation(slots) MY
+set macro_orientation(live) R0
+set macro_orientation(config) MY
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_corner_avoidance 2.0
+set clock_pin_span 8.0
+set access_lane_1_span 50.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 1.0}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# placement
+set place_density 0.65
+
+# port register strips by interface and edge
+set port_strips {
+  cls_* west
+  n6_* west
+  tun_* east
+  acc_0_* east
+  acc_1_* east
+  prb_* north
+  h* north
+}
+set port_strip_except {clk hclk rst_n hresetn}
+set port_strip_modules {tun_* atsss_tun_egress}
+set port_strip_depth 2.0
+set port_strip_margin 1.0
+
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains_clk 16
+set scan_chains_hclk 1
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_buffer BUFx12f_ASAP7_75t_R
+set synchronizer_module atsss_sync
+
+# reports
+set worst_path_count 20
