@@ -12,12 +12,12 @@ const
   RESYNC: 2;
   FLOWS: 2;
   CONTEXTS: 1;
-  REPLAY: 3;
-  SENDS: 7;
-  SENDS_OTHER: 2;
+  REPLAY: 4;
+  SENDS: 6;
+  SENDS_OTHER: 1;
   LOSSES: 1;
   DUPLICATES: 1;
-  EVENTS: 1;
+  EVENTS: 0;
 
   -- rule switches, all true for the specified rules
   FIXED_WINDOW: true;
@@ -56,6 +56,7 @@ type
     unsynchronized: boolean;
     has_context: boolean;
     context: context_t;
+    drain: boolean;
     give_up: boolean;
     target: sequence_t;
     flush: boolean;
@@ -168,6 +169,7 @@ begin
   clear contexts[flows[f].context];
   flows[f].has_context := false;
   flows[f].context := 0;
+  flows[f].drain := false;
   flows[f].give_up := false;
   flows[f].target := 0;
   flows[f].flush := false;
@@ -209,6 +211,7 @@ begin
     else
       release(f, x);
       flows[f].expected := (s + 1) % SPACE;
+      flows[f].drain := holds(f, flows[f].expected);
     end;
 
   elsif d <= window() then
@@ -236,6 +239,7 @@ begin
     if !flows[f].has_context | !FIXED_PARKING then
       release(f, x);
       flows[f].expected := (s + 1) % SPACE;
+      flows[f].drain := holds(f, flows[f].expected);
     else
       parked := true;
       flows[f].flush := true;
@@ -261,6 +265,8 @@ begin
     flows[f].expected := sequence(f, x);
     flows[f].unsynchronized := false;
     floor[f] := x;
+    last_released[f] := -1;
+    newest_judged[f] := -1;
   end;
 end;
 
@@ -347,7 +353,7 @@ end;
 ruleset f: flow_t do
   rule "step"
     flows[f].has_context
-    & (holds(f, flows[f].expected) | flows[f].give_up | flows[f].flush)
+    & (flows[f].drain | flows[f].give_up | flows[f].flush)
   ==>
   var
     c: context_t;
@@ -359,12 +365,15 @@ ruleset f: flow_t do
       assert sequence(f, contexts[c].slot[e % SLOTS].index) = e "released descriptor is not the expected one";
       release(f, contexts[c].slot[e % SLOTS].index);
       clear contexts[c].slot[e % SLOTS];
+    else
+      assert flows[f].give_up | flows[f].flush "drain step found no descriptor";
     end;
     if flows[f].give_up & flows[f].target = e then
       flows[f].give_up := false;
       flows[f].target := 0;
     end;
     flows[f].expected := (e + 1) % SPACE;
+    flows[f].drain := holds(f, flows[f].expected);
     if held_count(c) = 0 then
       free_context(f);
     end;
