@@ -206,73 +206,53 @@ module atsss #(
   );
 
   // access ingress
-  wire         ul_head_valid_0;
-  wire [3:0]   ul_head_bank_0;
-  wire [1:0]   ul_head_slot_0;
-  wire [3:0]   ul_second_bank_0;
-  wire [1:0]   ul_second_slot_0;
+  wire [2:0]   ul_slot_valid_0;
+  wire [11:0]  ul_slot_bank_0;
+  wire [2:0]   ul_slot_older_0;
+  wire [383:0] ul_slot_desc_0;
   wire [71:0]  ul_slot_keys_0;
-  wire [127:0] ul_head_desc_0;
-  wire         ul_head_grant_0;
-  wire         ul_second_valid_0;
-  wire [127:0] ul_second_desc_0;
-  wire         ul_second_grant_0;
+  wire [2:0]   ul_slot_taken_0;
   wire         ul_unbuilt_0;
-  wire         ul_head_valid_1;
-  wire [3:0]   ul_head_bank_1;
-  wire [1:0]   ul_head_slot_1;
-  wire [3:0]   ul_second_bank_1;
-  wire [1:0]   ul_second_slot_1;
+  wire [2:0]   ul_slot_valid_1;
+  wire [11:0]  ul_slot_bank_1;
+  wire [2:0]   ul_slot_older_1;
+  wire [383:0] ul_slot_desc_1;
   wire [71:0]  ul_slot_keys_1;
-  wire [127:0] ul_head_desc_1;
-  wire         ul_head_grant_1;
-  wire         ul_second_valid_1;
-  wire [127:0] ul_second_desc_1;
-  wire         ul_second_grant_1;
+  wire [2:0]   ul_slot_taken_1;
   wire         ul_unbuilt_1;
 
   atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_0 (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .port_enable   (port_enable),
-    .acc_valid     (acc_0_valid),
-    .acc_ready     (acc_0_ready),
-    .acc_desc      (acc_0_desc),
-    .head_valid        (ul_head_valid_0),
-    .head_bank         (ul_head_bank_0),
-    .head_order_slot   (ul_head_slot_0),
-    .head_desc         (ul_head_desc_0),
-    .head_grant        (ul_head_grant_0),
-    .second_valid      (ul_second_valid_0),
-    .second_bank       (ul_second_bank_0),
-    .second_order_slot (ul_second_slot_0),
-    .second_desc       (ul_second_desc_0),
-    .second_grant      (ul_second_grant_0),
-    .slot_keys         (ul_slot_keys_0),
-    .dropped       (ul_unbuilt_0)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .port_enable (port_enable),
+    .acc_valid   (acc_0_valid),
+    .acc_ready   (acc_0_ready),
+    .acc_desc    (acc_0_desc),
+    .slot_valid  (ul_slot_valid_0),
+    .slot_bank   (ul_slot_bank_0),
+    .slot_older  (ul_slot_older_0),
+    .slot_desc   (ul_slot_desc_0),
+    .slot_keys   (ul_slot_keys_0),
+    .slot_taken  (ul_slot_taken_0),
+    .dropped     (ul_unbuilt_0)
   );
 
   atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_1 (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .port_enable   (port_enable),
-    .acc_valid     (acc_1_valid),
-    .acc_ready     (acc_1_ready),
-    .acc_desc      (acc_1_desc),
-    .head_valid        (ul_head_valid_1),
-    .head_bank         (ul_head_bank_1),
-    .head_order_slot   (ul_head_slot_1),
-    .head_desc         (ul_head_desc_1),
-    .head_grant        (ul_head_grant_1),
-    .second_valid      (ul_second_valid_1),
-    .second_bank       (ul_second_bank_1),
-    .second_order_slot (ul_second_slot_1),
-    .second_desc       (ul_second_desc_1),
-    .second_grant      (ul_second_grant_1),
-    .slot_keys         (ul_slot_keys_1),
-    .dropped       (ul_unbuilt_1)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .port_enable (port_enable),
+    .acc_valid   (acc_1_valid),
+    .acc_ready   (acc_1_ready),
+    .acc_desc    (acc_1_desc),
+    .slot_valid  (ul_slot_valid_1),
+    .slot_bank   (ul_slot_bank_1),
+    .slot_older  (ul_slot_older_1),
+    .slot_desc   (ul_slot_desc_1),
+    .slot_keys   (ul_slot_keys_1),
+    .slot_taken  (ul_slot_taken_1),
+    .dropped     (ul_unbuilt_1)
   );
 
   // crossbar
@@ -344,28 +324,18 @@ module atsss #(
     .result_sequence_1       (result_sequence_1),
     .result_access_1         (result_access_1),
     .result_tunnel_1         (result_tunnel_1),
-    .ul_head_valid_0         (ul_head_valid_0),
-    .ul_head_bank_0          (ul_head_bank_0),
-    .ul_head_slot_0          (ul_head_slot_0),
-    .ul_head_desc_0          (ul_head_desc_0),
-    .ul_head_grant_0         (ul_head_grant_0),
-    .ul_second_valid_0       (ul_second_valid_0),
-    .ul_second_bank_0        (ul_second_bank_0),
-    .ul_second_slot_0        (ul_second_slot_0),
-    .ul_second_desc_0        (ul_second_desc_0),
-    .ul_second_grant_0       (ul_second_grant_0),
+    .ul_slot_valid_0         (ul_slot_valid_0),
+    .ul_slot_bank_0          (ul_slot_bank_0),
+    .ul_slot_older_0         (ul_slot_older_0),
+    .ul_slot_desc_0          (ul_slot_desc_0),
     .ul_slot_keys_0          (ul_slot_keys_0),
-    .ul_head_valid_1         (ul_head_valid_1),
-    .ul_head_bank_1          (ul_head_bank_1),
-    .ul_head_slot_1          (ul_head_slot_1),
-    .ul_head_desc_1          (ul_head_desc_1),
-    .ul_head_grant_1         (ul_head_grant_1),
-    .ul_second_valid_1       (ul_second_valid_1),
-    .ul_second_bank_1        (ul_second_bank_1),
-    .ul_second_slot_1        (ul_second_slot_1),
-    .ul_second_desc_1        (ul_second_desc_1),
-    .ul_second_grant_1       (ul_second_grant_1),
+    .ul_slot_taken_0         (ul_slot_taken_0),
+    .ul_slot_valid_1         (ul_slot_valid_1),
+    .ul_slot_bank_1          (ul_slot_bank_1),
+    .ul_slot_older_1         (ul_slot_older_1),
+    .ul_slot_desc_1          (ul_slot_desc_1),
     .ul_slot_keys_1          (ul_slot_keys_1),
+    .ul_slot_taken_1         (ul_slot_taken_1),
     .bank_ul_busy            (bank_ul_busy),
     .bank_ul_valid           (bank_ul_valid),
     .bank_ul_descriptor      (bank_ul_descriptor),

@@ -8,48 +8,52 @@ module atsss_acc_ingress #(
   input  wire         acc_valid,
   output wire         acc_ready,
   input  wire [127:0] acc_desc,
-  output wire         head_valid,
-  output wire [3:0]   head_bank,
-  output wire [1:0]   head_order_slot,
-  output wire [127:0] head_desc,
-  input  wire         head_grant,
-  output wire         second_valid,
-  output wire [3:0]   second_bank,
-  output wire [1:0]   second_order_slot,
-  output wire [127:0] second_desc,
-  input  wire         second_grant,
+  output wire [2:0]   slot_valid,
+  output wire [11:0]  slot_bank,
+  output wire [2:0]   slot_older,
+  output wire [383:0] slot_desc,
   output wire [71:0]  slot_keys,
+  input  wire [2:0]   slot_taken,
   output wire         dropped
 );
 
-  // three slots that never move their data, so a grant changes only the
-  // order registers and valid bits, never a wide multiplexer select
-  reg [2:0]   slot_valid;
-  reg [1:0]   head_slot;
-  reg [1:0]   second_slot;
-  reg [1:0]   third_slot;
-  reg [1:0]   head_key_slot;
-  reg [1:0]   second_key_slot;
-  reg [1:0]   count;
-  reg         ready_reg;
-  reg         dropped_reg;
+  // three slots that never move their data. Every slot is offered to its bank
+  // at once, and slot_taken (the banks' registered grants) removes it one cycle
+  // after its grant. An age matrix keeps the arrival order.
+  reg [2:0] slot_full;
+  reg [2:0] slot_built;
+  reg       older_0_1;
+  reg       older_0_2;
+  reg       older_1_2;
+  reg       ready_reg;
+  reg       dropped_reg;
 
-  wire [383:0] slot_desc;
+  wire accept = acc_valid & ready_reg;
 
-  wire [11:0]  slot_banks;
+  // oldest full slot, the only one that may be dropped
+  wire [2:0] oldest;
+  assign oldest[0] = slot_full[0] & ~(slot_full[1] & ~older_0_1) & ~(slot_full[2] & ~older_0_2);
+  assign oldest[1] = slot_full[1] & ~(slot_full[0] & older_0_1) & ~(slot_full[2] & ~older_1_2);
+  assign oldest[2] = slot_full[2] & ~(slot_full[0] & older_0_2) & ~(slot_full[1] & older_1_2);
 
-  wire [1:0] write_slot = ~slot_valid[0] ? 2'd0 : ~slot_valid[1] ? 2'd1 : 2'd2;
+  wire [2:0] drop_slot = oldest & ~slot_built;
+  wire       drop = drop_slot != 3'b000;
+  wire [2:0] kept = slot_full & ~slot_taken & ~drop_slot;
+
+  // a slot being removed this cycle may take the arrival
+  wire [2:0] write_slot = ~kept[0] ? 3'b001 : ~kept[1] ? 3'b010 : 3'b100;
+  wire [2:0] written = {3{accept}} & write_slot;
+  wire [2:0] full_next = kept | written;
 
   genvar k;
   generate
     for (k = 0; k < 3; k = k + 1) begin : slot
-      localparam [1:0] SLOT = k;
       wire        slot_clk;
       reg [127:0] desc;
 
       atsss_clock_gate slot_gate (
         .clk         (clk),
-        .enable      (ready_reg & (write_slot == SLOT)),
+        .enable      (written[k]),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
@@ -60,67 +64,48 @@ module atsss_acc_ingress #(
 
       assign slot_desc[128*k +: 128] = desc;
       assign slot_keys[24*k +: 24] = {desc[27:12], desc[7:0]};
-      assign slot_banks[4*k +: 4] = desc[11:8];
+      assign slot_bank[4*k +: 4] = desc[11:8];
     end
   endgenerate
 
-  assign head_desc = slot_desc[128*head_slot +: 128];
-  assign second_desc = slot_desc[128*second_slot +: 128];
-
-  // the arbitration path reads the banks through its own copies of the order
-  // registers, so the wide data multiplexers do not load it
-  assign head_bank = slot_banks[4*head_key_slot +: 4];
-  assign second_bank = slot_banks[4*second_key_slot +: 4];
-  assign head_order_slot = head_key_slot;
-  assign second_order_slot = second_key_slot;
-
-  wire head_built = {28'd0, head_bank} < NUM_BANKS;
-  wire second_built = {28'd0, second_bank} < NUM_BANKS;
-
-  // the second entry may go ahead of a blocked head when it names another
-  // bank, so descriptors of one flow never pass each other
-  assign head_valid = (count != 2'd0) & head_built;
-  assign second_valid = count[1] & second_built & (second_bank != head_bank);
-
-  wire drop = (count != 2'd0) & ~head_built;
-  wire remove_head = (head_valid & head_grant) | drop;
-  wire remove_second = second_valid & second_grant;
-  wire accept = acc_valid & ready_reg;
-
-  // order after removals, then the arrival joins at the end
-  wire [1:0] kept = count - {1'b0, remove_head} - {1'b0, remove_second};
-  wire [1:0] kept_first = remove_head ? (remove_second ? third_slot : second_key_slot) : head_key_slot;
-  wire [1:0] kept_second = (remove_head | remove_second) ? third_slot : second_key_slot;
-
-  wire [2:0] removed = ({3{remove_head}} & (3'b001 << head_key_slot)) | ({3{remove_second}} & (3'b001 << second_key_slot));
-  wire [2:0] written = {3{accept}} & (3'b001 << write_slot);
-  wire [1:0] count_next = kept + {1'b0, accept};
+  wire arrival_built = {28'd0, acc_desc[11:8]} < NUM_BANKS;
 
   always @(posedge clk) begin
     if (rst) begin
-      slot_valid <= 3'b000;
-      count <= 2'd0;
+      slot_full <= 3'b000;
       ready_reg <= 1'b0;
       dropped_reg <= 1'b0;
     end else begin
-      slot_valid <= (slot_valid & ~removed) | written;
-      count <= count_next;
-      ready_reg <= port_enable & (count_next != 2'd3);
+      slot_full <= full_next;
+      ready_reg <= port_enable & (full_next != 3'b111);
       dropped_reg <= drop;
     end
   end
 
-  wire [1:0] head_next = (kept == 2'd0) ? write_slot : kept_first;
-  wire [1:0] second_next = (kept == 2'd1) ? write_slot : kept_second;
-
+  // the arrival is younger than every slot it joins
   always @(posedge clk) begin
-    head_slot <= head_next;
-    second_slot <= second_next;
-    head_key_slot <= head_next;
-    second_key_slot <= second_next;
-    third_slot <= (kept == 2'd2) ? write_slot : third_slot;
+    if (written[0]) begin
+      slot_built[0] <= arrival_built;
+    end
+    if (written[1]) begin
+      slot_built[1] <= arrival_built;
+    end
+    if (written[2]) begin
+      slot_built[2] <= arrival_built;
+    end
+    if (written[0] | written[1]) begin
+      older_0_1 <= written[1];
+    end
+    if (written[0] | written[2]) begin
+      older_0_2 <= written[2];
+    end
+    if (written[1] | written[2]) begin
+      older_1_2 <= written[2];
+    end
   end
 
+  assign slot_valid = slot_full & slot_built;
+  assign slot_older = {older_1_2, older_0_2, older_0_1};
   assign acc_ready = ready_reg;
   assign dropped = dropped_reg;
 

@@ -123,37 +123,77 @@ module atsss_metrics (
   assign op_done = op_done_reg;
   assign op_read_data = op_read_reg;
 
-  // shared write port of both copies
+  // shared write port of both copies, chosen here and registered per copy
   wire [7:0]  probe_session = probe_data[7:0];
   wire        probe_access = probe_data[8];
   wire [31:0] probe_half = {8'd0, probe_data[32:9]};
 
-  reg        write_any;
-  reg        write_macro;
+  reg        write_low;
+  reg        write_high;
   reg [6:0]  write_row;
-  reg [63:0] write_mask;
+  reg [1:0]  write_halves;
   reg [63:0] write_data;
 
   always @* begin
     if (sweep_active) begin
-      write_any = 1'b1;
-      write_macro = 1'b0;
+      write_low = 1'b1;
+      write_high = 1'b1;
       write_row = sweep_address;
-      write_mask = {64{1'b1}};
+      write_halves = 2'b11;
       write_data = 64'd0;
     end else if (op_stage_store) begin
-      write_any = 1'b1;
-      write_macro = op_stage_session[7];
+      write_low = ~op_stage_session[7];
+      write_high = op_stage_session[7];
       write_row = op_stage_session[6:0];
-      write_mask = {64{1'b1}};
+      write_halves = 2'b11;
       write_data = op_data;
     end else begin
-      write_any = probe_write;
-      write_macro = probe_session[7];
+      write_low = probe_write & ~probe_session[7];
+      write_high = probe_write & probe_session[7];
       write_row = probe_session[6:0];
-      write_mask = {{32{probe_access}}, {32{~probe_access}}};
+      write_halves = {probe_access, ~probe_access};
       write_data = {probe_half, probe_half};
     end
+  end
+
+  // The write port of every macro is driven from a register of its own lane
+  // copy, placed beside it, because the select above fans out to 256 mask
+  // and data pins. A probe therefore reaches the memories one edge later.
+  reg [1:0]  copy_write_low;
+  reg [1:0]  copy_write_high;
+  reg [6:0]  copy0_row;
+  reg [1:0]  copy0_halves;
+  reg [63:0] copy0_data;
+  reg [6:0]  copy1_row;
+  reg [1:0]  copy1_halves;
+  reg [63:0] copy1_data;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      copy_write_low <= 2'b00;
+      copy_write_high <= 2'b00;
+    end else begin
+      copy_write_low <= {2{write_low}};
+      copy_write_high <= {2{write_high}};
+    end
+  end
+
+  wire write_clk;
+
+  atsss_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (write_low | write_high),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    copy0_row <= write_row;
+    copy0_halves <= write_halves;
+    copy0_data <= write_data;
+    copy1_row <= write_row;
+    copy1_halves <= write_halves;
+    copy1_data <= write_data;
   end
 
   // read ports: lane 0 copy yields to a table read
@@ -179,10 +219,10 @@ module atsss_metrics (
     .read_enable   (port_enable_0 & ~port_session_0[7]),
     .read_address  (port_session_0[6:0]),
     .read_data     (copy0_low_data),
-    .write_enable  (write_any & (sweep_active | ~write_macro)),
-    .write_address (write_row),
-    .write_mask    (write_mask),
-    .write_data    (write_data)
+    .write_enable  (copy_write_low[0]),
+    .write_address (copy0_row),
+    .write_mask    ({{32{copy0_halves[1]}}, {32{copy0_halves[0]}}}),
+    .write_data    (copy0_data)
   );
 
   ram_2p_128x64 copy0_high (
@@ -190,10 +230,10 @@ module atsss_metrics (
     .read_enable   (port_enable_0 & port_session_0[7]),
     .read_address  (port_session_0[6:0]),
     .read_data     (copy0_high_data),
-    .write_enable  (write_any & (sweep_active | write_macro)),
-    .write_address (write_row),
-    .write_mask    (write_mask),
-    .write_data    (write_data)
+    .write_enable  (copy_write_high[0]),
+    .write_address (copy0_row),
+    .write_mask    ({{32{copy0_halves[1]}}, {32{copy0_halves[0]}}}),
+    .write_data    (copy0_data)
   );
 
   ram_2p_128x64 copy1_low (
@@ -201,10 +241,10 @@ module atsss_metrics (
     .read_enable   (read_enable_1 & ~read_session_1[7]),
     .read_address  (read_session_1[6:0]),
     .read_data     (copy1_low_data),
-    .write_enable  (write_any & (sweep_active | ~write_macro)),
-    .write_address (write_row),
-    .write_mask    (write_mask),
-    .write_data    (write_data)
+    .write_enable  (copy_write_low[1]),
+    .write_address (copy1_row),
+    .write_mask    ({{32{copy1_halves[1]}}, {32{copy1_halves[0]}}}),
+    .write_data    (copy1_data)
   );
 
   ram_2p_128x64 copy1_high (
@@ -212,10 +252,10 @@ module atsss_metrics (
     .read_enable   (read_enable_1 & read_session_1[7]),
     .read_address  (read_session_1[6:0]),
     .read_data     (copy1_high_data),
-    .write_enable  (write_any & (sweep_active | write_macro)),
-    .write_address (write_row),
-    .write_mask    (write_mask),
-    .write_data    (write_data)
+    .write_enable  (copy_write_high[1]),
+    .write_address (copy1_row),
+    .write_mask    ({{32{copy1_halves[1]}}, {32{copy1_halves[0]}}}),
+    .write_data    (copy1_data)
   );
 
   assign read_data_0 = read_macro_0 ? copy0_high_data : copy0_low_data;

@@ -39,9 +39,11 @@ module atsss_regs #(
   input  wire                    ul_unbuilt_1
 );
 
-  localparam [1:0] STATE_IDLE   = 2'd0;
-  localparam [1:0] STATE_DECODE = 2'd1;
-  localparam [1:0] STATE_TABLE  = 2'd2;
+  localparam [2:0] STATE_IDLE   = 3'd0;
+  localparam [2:0] STATE_DECODE = 3'd1;
+  localparam [2:0] STATE_TABLE  = 3'd2;
+  localparam [2:0] STATE_SELECT = 3'd3;
+  localparam [2:0] STATE_MERGE  = 3'd4;
 
   // word addresses
   localparam [9:0] ADDRESS_ID         = 10'h000;
@@ -59,7 +61,7 @@ module atsss_regs #(
 
   reg        request_level;
   reg        request_seen;
-  reg [1:0]  state;
+  reg [2:0]  state;
   reg        discard;
   reg [9:0]  address;
   reg        write;
@@ -138,12 +140,12 @@ module atsss_regs #(
   wire       command_write = write & (address == ADDRESS_TABLE_CMD);
 
   wire decode_error = ~mapped | (command_write & ~command_valid);
-  wire decode_done = (state == STATE_DECODE) & ~(command_write & command_valid);
+  wire decode_read = (state == STATE_DECODE) & ~(command_write & command_valid);
 
   wire [15:0] bank_done_padded = {{(16-NUM_BANKS){1'b0}}, bank_op_done};
   wire table_done = (op_table_reg == 2'd3) ? metrics_op_done : bank_done_padded[op_bank_reg];
   wire [63:0] table_data = (op_table_reg == 2'd3) ? metrics_op_read_data : bank_op_read_data[64*op_bank_reg +: 64];
-  wire finish = decode_done | ((state == STATE_TABLE) & table_done);
+  wire finish = (state == STATE_MERGE) | ((state == STATE_TABLE) & table_done);
 
   wire snapshot_take = (state == STATE_DECODE) & write & (address == ADDRESS_SNAPSHOT);
 
@@ -164,6 +166,10 @@ module atsss_regs #(
         end
         if (finish) begin
           state <= STATE_IDLE;
+        end else if (decode_read) begin
+          state <= STATE_SELECT;
+        end else if (state == STATE_SELECT) begin
+          state <= STATE_MERGE;
         end else if ((state == STATE_DECODE) & command_write & command_valid) begin
           state <= STATE_TABLE;
           op_issue_reg <= 1'b1;
@@ -172,29 +178,60 @@ module atsss_regs #(
     end
   end
 
-  // read data
-  reg [31:0] read_value;
+  // read data in three steps: the selects are registered at decode, each
+  // bank's snapshot word and the bank are then picked by an and-or tree, and
+  // the result is merged with the other registers. Every source holds still
+  // from the request to the response.
+  reg [NUM_BANKS-1:0] select_bank;
+  reg [3:0]           select_word;
+  reg [7:0]           select_register;
+  reg                 select_zero;
+  reg                 select_error;
+
+  always @(posedge clk) begin
+    if (decode_read) begin
+      select_bank <= {NUM_BANKS{bank_space & ~write & ~decode_error}} & ({{(NUM_BANKS-1){1'b0}}, 1'b1} << bank_select);
+      select_word <= 4'b0001 << address[1:0];
+      select_register[0] <= (address == ADDRESS_ID);
+      select_register[1] <= (address == ADDRESS_PARAMS);
+      select_register[2] <= (address == ADDRESS_STATUS);
+      select_register[3] <= (address == ADDRESS_ROW_LO);
+      select_register[4] <= (address == ADDRESS_ROW_HI);
+      select_register[5] <= (address == ADDRESS_TABLE_CMD);
+      select_register[6] <= (address == ADDRESS_DL_UNBUILT);
+      select_register[7] <= (address == ADDRESS_UL_UNBUILT);
+      select_zero <= write | decode_error;
+      select_error <= decode_error;
+    end
+  end
+
+  // counter snapshot word
+  reg [31:0] counter_value;
+  integer k;
   always @* begin
-    read_value = 32'd0;
-    if (bank_space & bank_built) begin
-      case (address[1:0])
-        2'd0: read_value = snapshot_steered[32*bank_select +: 32];
-        2'd1: read_value = snapshot_released[32*bank_select +: 32];
-        2'd2: read_value = snapshot_dropped[32*bank_select +: 32];
-        default: read_value = snapshot_skipped[32*bank_select +: 32];
-      endcase
-    end else begin
-      case (address)
-        ADDRESS_ID: read_value = 32'h4154_5353;
-        ADDRESS_PARAMS: read_value = NUM_BANKS;
-        ADDRESS_STATUS: read_value = {31'd0, init_done};
-        ADDRESS_ROW_LO: read_value = row_low;
-        ADDRESS_ROW_HI: read_value = row_high;
-        ADDRESS_TABLE_CMD: read_value = {16'd0, table_command};
-        ADDRESS_DL_UNBUILT: read_value = snapshot_dl_unbuilt;
-        ADDRESS_UL_UNBUILT: read_value = snapshot_ul_unbuilt;
-        default: read_value = 32'd0;
-      endcase
+    counter_value = 32'd0;
+    for (k = 0; k < NUM_BANKS; k = k + 1) begin
+      counter_value = counter_value |
+                      ({32{select_bank[k] & select_word[0]}} & snapshot_steered[32*k +: 32]) |
+                      ({32{select_bank[k] & select_word[1]}} & snapshot_released[32*k +: 32]) |
+                      ({32{select_bank[k] & select_word[2]}} & snapshot_dropped[32*k +: 32]) |
+                      ({32{select_bank[k] & select_word[3]}} & snapshot_skipped[32*k +: 32]);
+    end
+  end
+
+  reg [31:0] counter_read;
+  reg [31:0] register_read;
+  always @(posedge clk) begin
+    if (state == STATE_SELECT) begin
+      counter_read <= counter_value;
+      register_read <= ({32{select_register[0] & ~select_zero}} & 32'h4154_5353) |
+                       ({32{select_register[1] & ~select_zero}} & NUM_BANKS) |
+                       ({32{select_register[2] & ~select_zero}} & {31'd0, init_done}) |
+                       ({32{select_register[3] & ~select_zero}} & row_low) |
+                       ({32{select_register[4] & ~select_zero}} & row_high) |
+                       ({32{select_register[5] & ~select_zero}} & {16'd0, table_command}) |
+                       ({32{select_register[6] & ~select_zero}} & snapshot_dl_unbuilt) |
+                       ({32{select_register[7] & ~select_zero}} & snapshot_ul_unbuilt);
     end
   end
 
@@ -206,9 +243,9 @@ module atsss_regs #(
       response_error_reg <= 1'b1;
     end else if (finish & ~discard) begin
       response_toggle_reg <= ~response_toggle_reg;
-      if (state == STATE_DECODE) begin
-        response_error_reg <= decode_error;
-        response_data_reg <= (write | decode_error) ? 32'd0 : read_value;
+      if (state == STATE_MERGE) begin
+        response_error_reg <= select_error;
+        response_data_reg <= counter_read | register_read;
       end else begin
         response_error_reg <= 1'b0;
         response_data_reg <= 32'd0;

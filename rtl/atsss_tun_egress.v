@@ -17,17 +17,20 @@ module atsss_tun_egress #(
 
   reg         r6_valid;
   reg [159:0] r6_desc;
-  reg [3:0]   write_pointer;
-  reg [3:0]   read_pointer;
-  reg [3:0]   fill_count;
-  reg         r8_valid;
-  reg [159:0] r8_desc;
-  reg         credit_reg;
-  reg [159:0] fifo_head;
+  reg [3:0]            write_pointer;
+  reg [FIFO_DEPTH-1:0] read_select;
+  reg [3:0]            entry_count;
+  reg                  read_event;
+  reg                  fifo_nonempty;
+  reg                  r8_valid;
+  reg [159:0]          r8_desc;
+  reg                  credit_reg;
+  reg [159:0]          fifo_head;
 
   wire [160*FIFO_DEPTH-1:0] entry_bus;
 
-  wire fifo_nonempty = fill_count != 4'd0;
+  // tun_ready arrives late in the cycle, so it only loads r8 and moves the
+  // one-hot read select; the entry count takes the read a cycle later
   wire r8_load = ~r8_valid | tun_ready;
   wire fifo_read = r8_load & fifo_nonempty;
 
@@ -79,19 +82,24 @@ module atsss_tun_egress #(
 
   integer j;
   always @* begin
-    fifo_head = entry_bus[159:0];
-    for (j = 1; j < FIFO_DEPTH; j = j + 1) begin
-      if (read_pointer == j[3:0]) begin
-        fifo_head = entry_bus[160*j +: 160];
-      end
+    fifo_head = 160'd0;
+    for (j = 0; j < FIFO_DEPTH; j = j + 1) begin
+      fifo_head = fifo_head | ({160{read_select[j]}} & entry_bus[160*j +: 160]);
     end
   end
+
+  // entry_count lags by the read of the previous cycle
+  wire [3:0] count_ahead = entry_count + {3'd0, r6_valid} - {3'd0, read_event};
+  wire       ahead_one = count_ahead != 4'd0;
+  wire       ahead_two = count_ahead > 4'd1;
 
   always @(posedge clk) begin
     if (rst) begin
       write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
-      fill_count <= 4'd0;
+      read_select <= {{(FIFO_DEPTH-1){1'b0}}, 1'b1};
+      entry_count <= 4'd0;
+      read_event <= 1'b0;
+      fifo_nonempty <= 1'b0;
     end else begin
       if (r6_valid) begin
         if (write_pointer == FIFO_DEPTH - 1) begin
@@ -101,17 +109,11 @@ module atsss_tun_egress #(
         end
       end
       if (fifo_read) begin
-        if (read_pointer == FIFO_DEPTH - 1) begin
-          read_pointer <= 4'd0;
-        end else begin
-          read_pointer <= read_pointer + 4'd1;
-        end
+        read_select <= {read_select[FIFO_DEPTH-2:0], read_select[FIFO_DEPTH-1]};
       end
-      if (r6_valid & ~fifo_read) begin
-        fill_count <= fill_count + 4'd1;
-      end else if (fifo_read & ~r6_valid) begin
-        fill_count <= fill_count - 4'd1;
-      end
+      entry_count <= count_ahead;
+      read_event <= fifo_read;
+      fifo_nonempty <= fifo_read ? ahead_two : ahead_one;
     end
   end
 

@@ -43,29 +43,19 @@ module atsss_xbar #(
   output reg                      result_access_1,
   output reg  [14:0]              result_tunnel_1,
 
-  // uplink lanes
-  input  wire                     ul_head_valid_0,
-  input  wire [3:0]               ul_head_bank_0,
-  input  wire [1:0]               ul_head_slot_0,
-  input  wire [127:0]             ul_head_desc_0,
-  output wire                     ul_head_grant_0,
-  input  wire                     ul_second_valid_0,
-  input  wire [3:0]               ul_second_bank_0,
-  input  wire [1:0]               ul_second_slot_0,
-  input  wire [127:0]             ul_second_desc_0,
-  output wire                     ul_second_grant_0,
+  // uplink lanes, every slot offered at once
+  input  wire [2:0]               ul_slot_valid_0,
+  input  wire [11:0]              ul_slot_bank_0,
+  input  wire [2:0]               ul_slot_older_0,
+  input  wire [383:0]             ul_slot_desc_0,
   input  wire [71:0]              ul_slot_keys_0,
-  input  wire                     ul_head_valid_1,
-  input  wire [3:0]               ul_head_bank_1,
-  input  wire [1:0]               ul_head_slot_1,
-  input  wire [127:0]             ul_head_desc_1,
-  output wire                     ul_head_grant_1,
-  input  wire                     ul_second_valid_1,
-  input  wire [3:0]               ul_second_bank_1,
-  input  wire [1:0]               ul_second_slot_1,
-  input  wire [127:0]             ul_second_desc_1,
-  output wire                     ul_second_grant_1,
+  output wire [2:0]               ul_slot_taken_0,
+  input  wire [2:0]               ul_slot_valid_1,
+  input  wire [11:0]              ul_slot_bank_1,
+  input  wire [2:0]               ul_slot_older_1,
+  input  wire [383:0]             ul_slot_desc_1,
   input  wire [71:0]              ul_slot_keys_1,
+  output wire [2:0]               ul_slot_taken_1,
 
   // uplink requests to the banks
   input  wire [NUM_BANKS-1:0]     bank_ul_busy,
@@ -89,25 +79,16 @@ module atsss_xbar #(
 
   // table operation, registered on the ingress side
   reg       dl_op_pending;
-  reg       ul_op_pending;
   reg [1:0] op_table_local;
   reg [3:0] op_bank_local;
   reg [7:0] op_index_local;
   reg       op_write_local;
 
-  wire ul_op_taken;
-
   always @(posedge clk) begin
     if (rst) begin
       dl_op_pending <= 1'b0;
-      ul_op_pending <= 1'b0;
     end else begin
       dl_op_pending <= op_issue & ~op_table[1];
-      if (op_issue & (op_table == 2'd2)) begin
-        ul_op_pending <= 1'b1;
-      end else if (ul_op_taken) begin
-        ul_op_pending <= 1'b0;
-      end
     end
   end
 
@@ -150,11 +131,8 @@ module atsss_xbar #(
 
   wire [NUM_BANKS-1:0] dl_grant_0_bank;
   wire [NUM_BANKS-1:0] dl_grant_1_bank;
-  wire [NUM_BANKS-1:0] ul_head_grant_0_bank;
-  wire [NUM_BANKS-1:0] ul_second_grant_0_bank;
-  wire [NUM_BANKS-1:0] ul_head_grant_1_bank;
-  wire [NUM_BANKS-1:0] ul_second_grant_1_bank;
-  wire [NUM_BANKS-1:0] ul_op_bank;
+  wire [3*NUM_BANKS-1:0] ul_taken_bank_0;
+  wire [3*NUM_BANKS-1:0] ul_taken_bank_1;
 
   reg [NUM_BANKS-1:0] dl_priority;
   reg [NUM_BANKS-1:0] ul_priority;
@@ -188,55 +166,98 @@ module atsss_xbar #(
                                       dl_grant_1_bank[b] ? dl_request_flow_1[7:0] : dl_request_flow_0[7:0];
       assign bank_dl_length[14*b +: 14] = dl_grant_1_bank[b] ? dl_request_length_1 : dl_request_length_0;
 
-      // uplink: table operation first, then the lower sequence number of one flow, else round robin.
-      // A lane's two entries never name the same bank.
+      // uplink, arbitrated beside the bank against its own busy flag: table
+      // operation first, then the lower sequence number of one flow, else round
+      // robin. The grant is registered here and removes the slot at the ingress
+      // a cycle later, and until then this bank masks the slot it took.
+      reg       ul_op_pending;
+      reg [2:0] ul_taken_0;
+      reg [2:0] ul_taken_1;
+
       wire ul_free = ~bank_ul_busy[b];
-      wire ul_op_here = ul_op_pending & (op_bank_local == BANK_ID) & ul_free;
-      wire ul_head_here_0 = ul_head_valid_0 & (ul_head_bank_0 == BANK_ID);
-      wire ul_second_here_0 = ul_second_valid_0 & (ul_second_bank_0 == BANK_ID);
-      wire ul_head_here_1 = ul_head_valid_1 & (ul_head_bank_1 == BANK_ID);
-      wire ul_second_here_1 = ul_second_valid_1 & (ul_second_bank_1 == BANK_ID);
-      wire ul_want_0 = (ul_head_here_0 | ul_second_here_0) & ul_free & ~ul_op_here;
-      wire ul_want_1 = (ul_head_here_1 | ul_second_here_1) & ul_free & ~ul_op_here;
-      wire [1:0] ul_slot_0 = ul_head_here_0 ? ul_head_slot_0 : ul_second_slot_0;
-      wire [1:0] ul_slot_1 = ul_head_here_1 ? ul_head_slot_1 : ul_second_slot_1;
+      wire ul_op_here = ul_op_pending & ul_free;
+
+      wire [2:0] ul_here_0;
+      wire [2:0] ul_here_1;
+      wire [2:0] ul_first_0;
+      wire [2:0] ul_first_1;
+
+      for (i = 0; i < 3; i = i + 1) begin : slot_match
+        assign ul_here_0[i] = ul_slot_valid_0[i] & (ul_slot_bank_0[4*i +: 4] == BANK_ID) & ~ul_taken_0[i];
+        assign ul_here_1[i] = ul_slot_valid_1[i] & (ul_slot_bank_1[4*i +: 4] == BANK_ID) & ~ul_taken_1[i];
+      end
+
+      // only the oldest offered slot of a lane may go, so one flow keeps its order
+      assign ul_first_0[0] = ul_here_0[0] & ~(ul_here_0[1] & ~ul_slot_older_0[0]) & ~(ul_here_0[2] & ~ul_slot_older_0[1]);
+      assign ul_first_0[1] = ul_here_0[1] & ~(ul_here_0[0] & ul_slot_older_0[0]) & ~(ul_here_0[2] & ~ul_slot_older_0[2]);
+      assign ul_first_0[2] = ul_here_0[2] & ~(ul_here_0[0] & ul_slot_older_0[1]) & ~(ul_here_0[1] & ul_slot_older_0[2]);
+      assign ul_first_1[0] = ul_here_1[0] & ~(ul_here_1[1] & ~ul_slot_older_1[0]) & ~(ul_here_1[2] & ~ul_slot_older_1[1]);
+      assign ul_first_1[1] = ul_here_1[1] & ~(ul_here_1[0] & ul_slot_older_1[0]) & ~(ul_here_1[2] & ~ul_slot_older_1[2]);
+      assign ul_first_1[2] = ul_here_1[2] & ~(ul_here_1[0] & ul_slot_older_1[1]) & ~(ul_here_1[1] & ul_slot_older_1[2]);
+
+      wire ul_want_0 = (ul_first_0 != 3'b000) & ul_free & ~ul_op_here;
+      wire ul_want_1 = (ul_first_1 != 3'b000) & ul_free & ~ul_op_here;
+      wire [1:0] ul_slot_0 = {ul_first_0[2], ul_first_0[1]};
+      wire [1:0] ul_slot_1 = {ul_first_1[2], ul_first_1[1]};
       wire [3:0] ul_pair = {2'd0, ul_slot_0} * 4'd3 + {2'd0, ul_slot_1};
       wire ul_by_sequence = pair_by_sequence[ul_pair];
       wire ul_conflict = ul_want_0 & ul_want_1;
       wire ul_winner = ul_by_sequence ? pair_lane1_first[ul_pair] : ul_priority[b];
       wire ul_grant_0 = ul_want_0 & (~ul_want_1 | ~ul_winner);
       wire ul_grant_1 = ul_want_1 & (~ul_want_0 | ul_winner);
-
-      assign ul_head_grant_0_bank[b] = ul_grant_0 & ul_head_here_0;
-      assign ul_second_grant_0_bank[b] = ul_grant_0 & ~ul_head_here_0;
-      assign ul_head_grant_1_bank[b] = ul_grant_1 & ul_head_here_1;
-      assign ul_second_grant_1_bank[b] = ul_grant_1 & ~ul_head_here_1;
-      assign ul_op_bank[b] = ul_op_here;
+      wire [2:0] ul_grant_slot_0 = ul_first_0 & {3{ul_grant_0}};
+      wire [2:0] ul_grant_slot_1 = ul_first_1 & {3{ul_grant_1}};
 
       always @(posedge clk) begin
         if (rst) begin
           ul_priority[b] <= 1'b0;
-        end else if (ul_conflict & ~ul_by_sequence) begin
-          ul_priority[b] <= ~ul_priority[b];
+          ul_op_pending <= 1'b0;
+          ul_taken_0 <= 3'b000;
+          ul_taken_1 <= 3'b000;
+        end else begin
+          if (ul_conflict & ~ul_by_sequence) begin
+            ul_priority[b] <= ~ul_priority[b];
+          end
+          if (op_issue & (op_table == 2'd2) & (op_bank == BANK_ID)) begin
+            ul_op_pending <= 1'b1;
+          end else if (ul_op_here) begin
+            ul_op_pending <= 1'b0;
+          end
+          ul_taken_0 <= ul_grant_slot_0;
+          ul_taken_1 <= ul_grant_slot_1;
         end
       end
 
+      assign ul_taken_bank_0[3*b +: 3] = ul_taken_0;
+      assign ul_taken_bank_1[3*b +: 3] = ul_taken_1;
       assign bank_ul_valid[b] = ul_op_here | ul_grant_0 | ul_grant_1;
       assign bank_ul_op[b] = ul_op_here;
-      assign bank_ul_descriptor[128*b +: 128] = ({128{ul_head_grant_0_bank[b]}} & ul_head_desc_0) |
-                                                ({128{ul_second_grant_0_bank[b]}} & ul_second_desc_0) |
-                                                ({128{ul_head_grant_1_bank[b]}} & ul_head_desc_1) |
-                                                ({128{ul_second_grant_1_bank[b]}} & ul_second_desc_1);
+      assign bank_ul_descriptor[128*b +: 128] = ({128{ul_grant_slot_0[0]}} & ul_slot_desc_0[127:0]) |
+                                                ({128{ul_grant_slot_0[1]}} & ul_slot_desc_0[255:128]) |
+                                                ({128{ul_grant_slot_0[2]}} & ul_slot_desc_0[383:256]) |
+                                                ({128{ul_grant_slot_1[0]}} & ul_slot_desc_1[127:0]) |
+                                                ({128{ul_grant_slot_1[1]}} & ul_slot_desc_1[255:128]) |
+                                                ({128{ul_grant_slot_1[2]}} & ul_slot_desc_1[383:256]);
     end
   endgenerate
 
   assign dl_grant_0 = |dl_grant_0_bank;
   assign dl_grant_1 = |dl_grant_1_bank;
-  assign ul_head_grant_0 = |ul_head_grant_0_bank;
-  assign ul_second_grant_0 = |ul_second_grant_0_bank;
-  assign ul_head_grant_1 = |ul_head_grant_1_bank;
-  assign ul_second_grant_1 = |ul_second_grant_1_bank;
-  assign ul_op_taken = |ul_op_bank;
+  // registered grants back to the access lanes
+  reg [2:0] taken_0;
+  reg [2:0] taken_1;
+  integer t;
+  always @* begin
+    taken_0 = 3'b000;
+    taken_1 = 3'b000;
+    for (t = 0; t < NUM_BANKS; t = t + 1) begin
+      taken_0 = taken_0 | ul_taken_bank_0[3*t +: 3];
+      taken_1 = taken_1 | ul_taken_bank_1[3*t +: 3];
+    end
+  end
+
+  assign ul_slot_taken_0 = taken_0;
+  assign ul_slot_taken_1 = taken_1;
 
   // downlink results back to the lanes
   integer r;
@@ -261,7 +282,9 @@ module atsss_xbar #(
     end
   end
 
-  // n6 merge: lane n serves the banks of parity n, round robin
+  // n6 merge: lane n serves the banks of parity n, round robin. Each bank has a
+  // one-entry buffer beside it, and the arbiter grants one cycle ahead from
+  // registered valids, so neither the grant nor the data crosses the block twice.
   wire [1:0]   n6_can_accept = {n6_can_accept_1, n6_can_accept_0};
   wire [1:0]   n6_bus_valid;
   wire [255:0] n6_bus_desc;
@@ -272,20 +295,41 @@ module atsss_xbar #(
     for (n = 0; n < 2; n = n + 1) begin : n6
       localparam COUNT = (NUM_BANKS + 1 - n) / 2;
 
-      wire [COUNT-1:0] requests;
       wire [COUNT-1:0] eligible;
       wire [COUNT-1:0] masked;
       wire [COUNT-1:0] candidates;
       wire [COUNT-1:0] grant;
+      reg  [COUNT-1:0] grant_reg;
       reg  [COUNT-1:0] mask;
       reg  [127:0]     merged;
+      wire [128*COUNT-1:0] buffer_bus;
 
       for (k = 0; k < COUNT; k = k + 1) begin : member
-        assign requests[k] = bank_release_valid[2*k+n];
-        assign bank_release_pop[2*k+n] = grant[k];
+        reg         buffer_valid;
+        reg [127:0] buffer_desc;
+
+        wire pop = bank_release_valid[2*k+n] & (~buffer_valid | grant_reg[k]);
+
+        always @(posedge clk) begin
+          if (rst) begin
+            buffer_valid <= 1'b0;
+          end else if (pop | grant_reg[k]) begin
+            buffer_valid <= pop;
+          end
+        end
+
+        always @(posedge clk) begin
+          if (pop) begin
+            buffer_desc <= bank_release_descriptor[128*(2*k+n) +: 128];
+          end
+        end
+
+        // the buffer holds an entry next cycle
+        assign eligible[k] = n6_can_accept[n] & (bank_release_valid[2*k+n] | (buffer_valid & ~grant_reg[k]));
+        assign bank_release_pop[2*k+n] = pop;
+        assign buffer_bus[128*k +: 128] = buffer_desc;
       end
 
-      assign eligible = requests & {COUNT{n6_can_accept[n]}};
       assign masked = eligible & mask;
       assign candidates = (masked != {COUNT{1'b0}}) ? masked : eligible;
       assign grant = candidates & (~candidates + {{(COUNT-1){1'b0}}, 1'b1});
@@ -293,8 +337,12 @@ module atsss_xbar #(
       always @(posedge clk) begin
         if (rst) begin
           mask <= {COUNT{1'b0}};
-        end else if (grant != {COUNT{1'b0}}) begin
-          mask <= ~((grant << 1) - {{(COUNT-1){1'b0}}, 1'b1});
+          grant_reg <= {COUNT{1'b0}};
+        end else begin
+          grant_reg <= grant;
+          if (grant != {COUNT{1'b0}}) begin
+            mask <= ~((grant << 1) - {{(COUNT-1){1'b0}}, 1'b1});
+          end
         end
       end
 
@@ -302,13 +350,11 @@ module atsss_xbar #(
       always @* begin
         merged = 128'd0;
         for (m = 0; m < COUNT; m = m + 1) begin
-          if (grant[m]) begin
-            merged = merged | bank_release_descriptor[128*(2*m+n) +: 128];
-          end
+          merged = merged | ({128{grant_reg[m]}} & buffer_bus[128*m +: 128]);
         end
       end
 
-      assign n6_bus_valid[n] = grant != {COUNT{1'b0}};
+      assign n6_bus_valid[n] = grant_reg != {COUNT{1'b0}};
       assign n6_bus_desc[128*n +: 128] = merged;
     end
   endgenerate
