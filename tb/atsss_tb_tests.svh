@@ -1,0 +1,1052 @@
+  // common steps of the runs
+
+  task automatic uplink_setup(input bit [11:0] flow, input bit [15:0] expected, input bit unsynchronized);
+    table_write(TABLE_UL_STATE, flow, {47'd0, unsynchronized, expected});
+  endtask
+
+  task automatic configure_flow(input bit [11:0] flow, input bit [63:0] row);
+    table_write(TABLE_CONFIG, flow, row);
+  endtask
+
+  // send the numbers that generated flows still owe, so that nothing waits for a timeout
+  task automatic finish_uplink_flows();
+    generate_uplink = 0;
+    wait_cycles(2);
+    foreach (uplink_flows[index]) begin
+      bit [11:0] flow;
+      flow = uplink_flows[index];
+      if (uplink_deferred_valid[flow]) begin
+        send_uplink(uplink_both_lanes ? 0 : (flow[0] ^ flow[8]), flow, uplink_deferred[flow]);
+        uplink_deferred_valid[flow] = 0;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic(input int limit, input string where);
+    generate_downlink = 0;
+    finish_uplink_flows();
+    wait_quiet(limit, where);
+  endtask
+
+  task automatic choose_flows(input int downlink_per_bank, input int uplink_per_bank);
+    downlink_flows.delete();
+    uplink_flows.delete();
+    for (int bank = 0; bank < num_banks; bank++) begin
+      for (int index = 0; index < downlink_per_bank; index++)
+        downlink_flows.push_back(flow_in(bank, index));
+      for (int index = 0; index < uplink_per_bank; index++)
+        uplink_flows.push_back(flow_in(bank, 128 + index * 5));
+    end
+  endtask
+
+  // every port takes a transfer in the first cycle its ready is high
+  task automatic offer_every_port(input string where);
+    longint first_ready;
+    longint previous_cls [2];
+    longint previous_acc [2];
+    for (int lane = 0; lane < 2; lane++) begin
+      send_downlink(lane, flow_in(lane, 200), 8'd1, 14'd100);
+      send_uplink(lane, flow_in(lane + 2, 201), 16'($urandom));
+      previous_cls[lane] = cls_accepted[lane];
+      previous_acc[lane] = acc_accepted[lane];
+    end
+    send_probe(8'd250, 1'b0, 16'd5, 8'd6);
+    @(negedge clk);
+    while (cls_ready !== 2'b11 || acc_ready !== 2'b11 || prb_ready !== 1'b1)
+      @(negedge clk);
+    first_ready = cycle;
+    @(negedge clk);
+    for (int lane = 0; lane < 2; lane++)
+      if (cls_accepted[lane] != previous_cls[lane] + 1 || acc_accepted[lane] != previous_acc[lane] + 1)
+        fail($sformatf("%s: lane %0d did not take a transfer in the first ready cycle %0d", where, lane, first_ready));
+    if (prb_queue.size() != 0)
+      fail($sformatf("%s: probe not taken in the first ready cycle", where));
+  endtask
+
+  // after a core reset the ready outputs rise once the sweep has run
+  task automatic check_sweep_length(input longint release_cycle, input string where);
+    while (cls_ready !== 2'b11 || acc_ready !== 2'b11 || prb_ready !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > release_cycle + SWEEP_CYCLES + 40) begin
+        fail($sformatf("%s: ready not high %0d cycles after rst_n rose", where, cycle - release_cycle));
+        return;
+      end
+    end
+    if (cycle < release_cycle + SWEEP_CYCLES)
+      fail($sformatf("%s: ready high %0d cycles after rst_n rose", where, cycle - release_cycle));
+  endtask
+
+  // sustained workload
+
+  task automatic test_workload();
+    int latency;
+    int window;
+    longint start_cycle;
+    longint start_count;
+    longint end_count;
+    longint start_arrivals;
+    longint start_held;
+    longint start_idle [4];
+    longint start_directions [2];
+    real figure;
+    real held_fraction;
+    real target;
+
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    set_random_metrics(32);
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int index = 0; index < 4; index++)
+        configure_flow(flow_in(bank, index), random_config(2'(index)));
+
+    measure_latency(latency);
+    $display("FIGURE downlink_latency_cycles %0d", latency);
+
+    choose_flows(32, 8);
+    uplink_both_lanes = 1;
+    swap_percent = 30;
+    synchronize_uplink_flows();
+    wait_quiet(4000, "workload warm-up");
+
+    window = 12000;
+    void'($value$plusargs("window=%d", window));
+    generate_downlink = 1;
+    generate_uplink = 1;
+    wait_cycles(400);
+    start_cycle = cycle;
+    start_count = tunnel_count[0] + tunnel_count[1] + n6_count[0] + n6_count[1];
+    start_arrivals = uplink.arrivals;
+    start_held = uplink.held_arrivals;
+    for (int port = 0; port < 4; port++)
+      start_idle[port] = idle_offer[port];
+    start_directions[0] = tunnel_count[0] + tunnel_count[1];
+    start_directions[1] = n6_count[0] + n6_count[1];
+    wait_cycles(window);
+    $display("workload: downlink %0.3f and uplink %0.3f per cycle, cycles not offered %0d %0d %0d %0d",
+             real'(tunnel_count[0] + tunnel_count[1] - start_directions[0]) / real'(cycle - start_cycle),
+             real'(n6_count[0] + n6_count[1] - start_directions[1]) / real'(cycle - start_cycle),
+             idle_offer[0] - start_idle[0], idle_offer[1] - start_idle[1], idle_offer[2] - start_idle[2],
+             idle_offer[3] - start_idle[3]);
+    end_count = tunnel_count[0] + tunnel_count[1] + n6_count[0] + n6_count[1];
+    figure = real'(end_count - start_count) / real'(cycle - start_cycle);
+    held_fraction = real'(uplink.held_arrivals - start_held) / real'(uplink.arrivals - start_arrivals);
+    $display("workload window: cycles %0d to %0d, %0d banks, tunnel %0d and N6 %0d descriptors in all", start_cycle,
+             cycle, num_banks, tunnel_count[0] + tunnel_count[1], n6_count[0] + n6_count[1]);
+    $display("FIGURE descriptors_per_cycle %0.3f", figure);
+    $display("FIGURE uplink_held_fraction %0.3f", held_fraction);
+
+    stop_traffic(6000, "workload");
+    target = num_banks >= 8 ? 3.5 : 3.2;
+    if (figure < target)
+      fail($sformatf("throughput %0.3f descriptors per cycle below %0.1f at %0d banks", figure, target, num_banks));
+    check_counters();
+    for (int bank = 0; bank < num_banks; bank++) begin
+      table_check(TABLE_CONFIG, flow_in(bank, 2));
+      table_check(TABLE_DL_STATE, flow_in(bank, 2));
+      table_check(TABLE_UL_STATE, uplink_flows[bank * 8]);
+    end
+  endtask
+
+  // steering
+
+  task automatic test_steering();
+    bit [11:0] flows [$];
+    bit [11:0] flow;
+    bit [11:0] balanced;
+    bit [63:0] row;
+    longint units_before [2];
+    longint weighted [2];
+    bit signed [15:0] start_credit;
+    int loser;
+
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+
+    // metrics at the thresholds: RTT threshold 10 is 1280 to 1407, loss threshold 20
+    send_probe(8'd0, 1'b0, 16'd1407, 8'd20);
+    send_probe(8'd0, 1'b1, 16'd1408, 8'd21);
+    send_probe(8'd1, 1'b0, 16'd1408, 8'd21);
+    send_probe(8'd1, 1'b1, 16'd1407, 8'd20);
+    send_probe(8'd2, 1'b0, 16'd500, 8'd0);
+    send_probe(8'd2, 1'b1, 16'd500, 8'd0);
+    send_probe(8'd3, 1'b0, 16'd0, 8'd255);
+    send_probe(8'd3, 1'b1, 16'hffff, 8'd0);
+    send_probe(8'd4, 1'b0, 16'hffff, 8'd0);
+    send_probe(8'd4, 1'b1, 16'd0, 8'd255);
+    send_probe(8'd5, 1'b0, 16'd1279, 8'd19);
+    send_probe(8'd5, 1'b1, 16'd1280, 8'd20);
+    for (int session = 6; session < 16; session++) begin
+      send_probe(8'(session), 1'b0, 16'($urandom_range(3000, 0)), 8'($urandom_range(40, 0)));
+      send_probe(8'(session), 1'b1, 16'($urandom_range(3000, 0)), 8'($urandom_range(40, 0)));
+    end
+    send_probe(8'd255, 1'b1, 16'd77, 8'd7);
+    wait_probes();
+
+    // every mode and both primaries
+    for (int mode = 0; mode < 4; mode++)
+      for (int primary = 0; primary < 2; primary++) begin
+        flow = flow_in(mode * 2 + primary, 16 + mode * 2 + primary);
+        row = make_config(2'(mode), 1'(primary), 15'($urandom), 15'($urandom), 7'($urandom_range(9, 1)),
+                          7'($urandom_range(9, 1)), 8'd20, 9'd10);
+        configure_flow(flow, row);
+        flows.push_back(flow);
+      end
+    for (int round = 0; round < 48; round++)
+      foreach (flows[index])
+        send_downlink($urandom_range(1, 0), flows[index], 8'($urandom_range(15, 0)), random_length());
+    send_downlink(0, flows[0], 8'd255, 14'd64);
+    wait_quiet(3000, "modes");
+    foreach (flows[index])
+      table_check(TABLE_CONFIG, flows[index]);
+
+    // the metrics change and later descriptors see it
+    send_probe(8'd2, 1'b0, 16'd499, 8'd1);
+    send_probe(8'd3, 1'b1, 16'd0, 8'd0);
+    wait_probes();
+    for (int round = 0; round < 8; round++)
+      foreach (flows[index])
+        send_downlink(round % 2, flows[index], 8'($urandom_range(3, 2)), random_length());
+    wait_quiet(2000, "metrics change");
+
+    // metrics through the table port
+    row = make_metrics(16'd3000, 8'd9, 16'd100, 8'd30);
+    table_write(TABLE_METRICS, 12'h014, row);
+    table_check(TABLE_METRICS, 12'h014);
+    table_check(TABLE_METRICS, 12'h002);
+    table_check(TABLE_METRICS, 12'h0ff);
+    foreach (flows[index])
+      send_downlink(index % 2, flows[index], 8'd20, random_length());
+    wait_quiet(1000, "metrics write");
+
+    // weighted load balancing over a long sequence_number, both lanes at full rate
+    balanced = flow_in(3, 99);
+    configure_flow(balanced, make_config(2'd2, 1'b0, 15'h1111, 15'h2222, 7'd3, 7'd1, 8'd0, 9'd0));
+    start_credit = downlink.credit[balanced];
+    units_before[0] = downlink.access_units[0];
+    units_before[1] = downlink.access_units[1];
+    for (int count = 0; count < 400; count++)
+      send_downlink(count % 2, balanced, 8'($urandom_range(15, 0)), random_length());
+    wait_quiet(3000, "weighted balancing");
+    weighted[0] = (downlink.access_units[0] - units_before[0]) * 3;
+    weighted[1] = (downlink.access_units[1] - units_before[1]) * 1;
+    $display("weighted balancing: units %0d on access 0 (cost 3), %0d on access 1 (cost 1)",
+             downlink.access_units[0] - units_before[0], downlink.access_units[1] - units_before[1]);
+    if (weighted[0] - weighted[1] > 32512 + 32768 || weighted[1] - weighted[0] > 32512 + 32768
+        || weighted[0] == 0 || weighted[1] == 0)
+      fail("weighted balancing split outside its bound");
+    table_check(TABLE_DL_STATE, balanced);
+
+    // one flow on consecutive cycles on both lanes, and the two flows of one row
+    flow = flow_in(4, 50);
+    configure_flow(flow, make_config(2'd2, 1'b1, 15'h0abc, 15'h0def, 7'd5, 7'd3, 8'd0, 9'd0));
+    configure_flow(flow_in(4, 51), make_config(2'd2, 1'b0, 15'h0123, 15'h0456, 7'd2, 7'd7, 8'd0, 9'd0));
+    for (int count = 0; count < 80; count++) begin
+      send_downlink(0, flow, 8'($urandom_range(15, 0)), random_length());
+      send_downlink(1, count % 3 == 0 ? flow_in(4, 51) : flow, 8'($urandom_range(15, 0)), random_length());
+    end
+    for (int count = 0; count < 40; count++)
+      send_downlink(0, flow_in(4, 50 + count % 2), 8'd7, random_length());
+    wait_quiet(2000, "bypass");
+    table_check(TABLE_DL_STATE, flow);
+    table_check(TABLE_DL_STATE, flow_in(4, 51));
+
+    // live state written: sequence_number wrap and a software credit
+    table_write(TABLE_DL_STATE, flow, {32'd0, 16'sd30000, 16'hfffd});
+    table_write(TABLE_DL_STATE, flow_in(4, 51), {32'd0, -16'sd32768, 16'h8000});
+    table_check(TABLE_DL_STATE, flow);
+    table_check(TABLE_DL_STATE, flow_in(4, 51));
+    for (int count = 0; count < 8; count++) begin
+      send_downlink(count % 2, flow, 8'd9, 14'd16383);
+      send_downlink(1 - count % 2, flow_in(4, 51), 8'd9, 14'd16383);
+    end
+    wait_quiet(1000, "live state write");
+    table_check(TABLE_DL_STATE, flow);
+    table_check(TABLE_DL_STATE, flow_in(4, 51));
+
+    // many flows and banks at once with random configurations
+    for (int bank = 0; bank < num_banks; bank++)
+      configure_flow(flow_in(bank, 60), random_config(2'(bank)));
+    for (int count = 0; count < 300; count++)
+      send_downlink(count % 2, flow_in($urandom_range(num_banks - 1, 0), $urandom_range(61, 58)),
+                    8'($urandom_range(15, 0)), random_length());
+
+    // both lanes want one bank in one cycle: the second leaves a cycle later, and the lane
+    // that lost goes first at the next conflict for that bank
+    wait_quiet(3000, "mixed");
+    loser = -1;
+    for (int round = 0; round < 4; round++) begin
+      send_downlink(0, flow_in(2, 90), 8'd1, 14'd64);
+      send_downlink(1, flow_in(2, 91 + round % 2), 8'd1, 14'd64);
+      wait_quiet(200, "bank conflict");
+      if (!((latency_lane[0] == LATENCY && latency_lane[1] == LATENCY + 1)
+            || (latency_lane[1] == LATENCY && latency_lane[0] == LATENCY + 1)))
+        fail($sformatf("bank conflict: latencies %0d and %0d", latency_lane[0], latency_lane[1]));
+      else if (loser >= 0 && latency_lane[loser] != LATENCY)
+        fail($sformatf("bank conflict: lane %0d lost twice in a row", loser));
+      loser = latency_lane[0] == LATENCY ? 1 : 0;
+    end
+
+    // banks that are not built
+    for (int count = 0; count < 6; count++)
+      send_downlink(count % 2, {4'(num_banks + count % (16 - num_banks)), 8'(count)}, 8'd1, 14'd100);
+    wait_quiet(3000, "mixed");
+    check_counters();
+  endtask
+
+  // uplink reorder
+
+  task automatic send_gap(input int lane, input bit [11:0] flow, input bit [15:0] sequence_number);
+    send_uplink(lane, flow, sequence_number);
+    wait_cycles(25);
+  endtask
+
+  task automatic steady_skew(input bit [11:0] flow, input int count);
+    // odd numbers arrive 100 cycles behind the even ones
+    fork
+      for (int index = 0; index < count; index++) begin
+        send_uplink(0, flow, 16'(2 * index));
+        wait_cycles(40);
+      end
+      begin
+        wait_cycles(120);
+        for (int index = 0; index < count; index++) begin
+          send_uplink(1, flow, 16'(2 * index + 1));
+          wait_cycles(40);
+        end
+      end
+    join
+  endtask
+
+  bit skew_done;
+
+  task automatic test_reorder();
+    bit [11:0] lost;
+    bit [11:0] together;
+    bit [11:0] skew;
+    bit [11:0] fresh;
+    bit [11:0] flow;
+    bit [11:0] crowd [$];
+    longint skipped_before;
+    longint dropped_before;
+
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+
+    // timeouts first, since they take 2,048 cycles
+    lost = flow_in(1, 1);
+    together = flow_in(2, 2);
+    skew = flow_in(3, 3);
+    fresh = flow_in(4, 4);
+    uplink_setup(lost, 16'd100, 1'b0);
+    uplink_setup(together, 16'd1, 1'b0);
+    uplink_setup(skew, 16'd0, 1'b0);
+    for (int sequence_number = 101; sequence_number <= 105; sequence_number++) begin
+      send_uplink(0, lost, 16'(sequence_number));
+      wait_cycles(3);
+    end
+    for (int sequence_number = 2; sequence_number <= 14; sequence_number += 4) begin
+      send_uplink(0, together, 16'(sequence_number));
+      if (sequence_number + 2 <= 14)
+        send_uplink(1, together, 16'(sequence_number + 2));
+    end
+    send_uplink(1, fresh, 16'd5000);
+    skew_done = 0;
+    fork
+      begin
+        steady_skew(skew, 90);
+        skew_done = 1;
+      end
+    join_none
+
+    // in order across the wrap
+    flow = flow_in(0, 10);
+    uplink_setup(flow, 16'hfffa, 1'b0);
+    for (int step = 0; step < 10; step++)
+      send_gap(step % 2, flow, 16'hfffa + 16'(step));
+
+    // early
+    flow = flow_in(0, 11);
+    uplink_setup(flow, 16'd50, 1'b0);
+    send_gap(0, flow, 16'd52);
+    send_gap(1, flow, 16'd51);
+    send_gap(0, flow, 16'd50);
+
+    // duplicate of a held one
+    flow = flow_in(0, 12);
+    uplink_setup(flow, 16'd60, 1'b0);
+    send_gap(0, flow, 16'd62);
+    send_gap(1, flow, 16'd62);
+    send_gap(0, flow, 16'd60);
+    send_gap(1, flow, 16'd61);
+
+    // late, and a duplicate of a released one
+    flow = flow_in(0, 13);
+    uplink_setup(flow, 16'd70, 1'b0);
+    send_gap(0, flow, 16'd70);
+    send_gap(1, flow, 16'd71);
+    send_gap(0, flow, 16'd69);
+    send_gap(1, flow, 16'd70);
+    send_gap(0, flow, 16'd72);
+
+    // beyond the window with nothing held
+    flow = flow_in(5, 14);
+    uplink_setup(flow, 16'd80, 1'b0);
+    send_gap(0, flow, 16'd100);
+    send_gap(1, flow, 16'd101);
+
+    // beyond the window with held ones: drained, then released
+    flow = flow_in(5, 15);
+    uplink_setup(flow, 16'd200, 1'b0);
+    send_gap(0, flow, 16'd202);
+    send_gap(1, flow, 16'd203);
+    send_gap(0, flow, 16'd230);
+    send_gap(1, flow, 16'd231);
+
+    // beyond the window with held ones: drained, then held again
+    flow = flow_in(6, 16);
+    uplink_setup(flow, 16'd300, 1'b0);
+    send_gap(0, flow, 16'd302);
+    send_gap(1, flow, 16'd310);
+    send_gap(0, flow, 16'd317);
+    for (int sequence_number = 311; sequence_number <= 316; sequence_number++)
+      send_gap(sequence_number % 2, flow, 16'(sequence_number));
+
+    // an arrival 16 ahead of the expected one during its drain
+    flow = flow_in(6, 17);
+    uplink_setup(flow, 16'd400, 1'b0);
+    for (int sequence_number = 401; sequence_number <= 405; sequence_number++)
+      send_gap(1, flow, 16'(sequence_number));
+    send_uplink(0, flow, 16'd400);
+    wait_cycles(1);
+    send_uplink(1, flow, 16'd417);
+    wait_cycles(30);
+    for (int sequence_number = 406; sequence_number <= 416; sequence_number++)
+      send_gap(sequence_number % 2, flow, 16'(sequence_number));
+
+    // one access lagging the flow by more than 16
+    flow = flow_in(7, 18);
+    uplink_setup(flow, 16'd500, 1'b0);
+    for (int index = 0; index < 30; index++) begin
+      send_gap(0, flow, 16'(500 + 2 * index));
+      if (index >= 10)
+        send_gap(1, flow, 16'(501 + 2 * (index - 10)));
+    end
+    for (int index = 20; index < 30; index++)
+      send_gap(1, flow, 16'(501 + 2 * index));
+
+    // one flow on both lanes in one cycle: the lower number goes first
+    flow = flow_in(0, 19);
+    uplink_setup(flow, 16'd600, 1'b0);
+    wait_cycles(5);
+    send_uplink(0, flow, 16'd616);
+    send_uplink(1, flow, 16'd600);
+    wait_cycles(30);
+    for (int sequence_number = 601; sequence_number <= 615; sequence_number++)
+      send_gap(sequence_number % 2, flow, 16'(sequence_number));
+    flow = flow_in(5, 20);
+    uplink_setup(flow, 16'd700, 1'b0);
+    wait_cycles(5);
+    send_uplink(0, flow, 16'd700);
+    send_uplink(1, flow, 16'd716);
+    wait_cycles(30);
+    for (int sequence_number = 701; sequence_number <= 715; sequence_number++)
+      send_gap(sequence_number % 2, flow, 16'(sequence_number));
+
+    // flow setup while descriptors are held
+    flow = flow_in(6, 21);
+    uplink_setup(flow, 16'd800, 1'b0);
+    send_gap(0, flow, 16'd802);
+    send_gap(1, flow, 16'd803);
+    table_check(TABLE_UL_STATE, flow);
+    uplink_setup(flow, 16'd900, 1'b0);
+    table_check(TABLE_UL_STATE, flow);
+    send_gap(0, flow, 16'd900);
+    send_gap(1, flow, 16'd802);
+    send_gap(0, flow, 16'd901);
+
+    // a starting number whose first descriptors arrive out of order
+    flow = flow_in(7, 22);
+    uplink_setup(flow, 16'd1000, 1'b0);
+    send_gap(1, flow, 16'd1002);
+    send_gap(0, flow, 16'd1001);
+    send_gap(1, flow, 16'd1000);
+    send_gap(0, flow, 16'd1003);
+
+    // a setup that leaves the flow unsynchronized
+    flow = flow_in(7, 23);
+    uplink_setup(flow, 16'd0, 1'b1);
+    send_gap(0, flow, 16'd2000);
+    for (int sequence_number = 1992; sequence_number < 2000; sequence_number++)
+      send_gap(sequence_number % 2, flow, 16'(sequence_number));
+    send_gap(1, flow, 16'd2001);
+
+    // the edges of late and beyond the window
+    flow = flow_in(1, 24);
+    uplink_setup(flow, 16'd3000, 1'b0);
+    send_gap(0, flow, 16'd3000 + 16'd32768);
+    send_gap(1, flow, 16'd3000 + 16'd32767);
+    send_gap(0, flow, 16'd3000 + 16'd32768);
+
+    // context exhaustion in one bank: 16 unsynchronized flows hold, the seventeenth cannot
+    for (int index = 0; index < 17; index++) begin
+      crowd.push_back(flow_in(num_banks - 1, 64 + index));
+      send_uplink(index % 2, crowd[index], 16'd8);
+      wait_cycles(8);
+    end
+    wait_cycles(20);
+    for (int index = 0; index < 17; index++)
+      for (int sequence_number = 0; sequence_number < 8; sequence_number++)
+        send_uplink(index % 2, crowd[index], 16'(sequence_number));
+    wait_cycles(200);
+    table_check(TABLE_UL_STATE, crowd[0]);
+    table_check(TABLE_UL_STATE, crowd[16]);
+
+    // banks that are not built
+    for (int count = 0; count < 6; count++)
+      send_uplink(count % 2, {4'(num_banks + count % (16 - num_banks)), 8'(count)}, 16'(count));
+
+    // the timeouts and the skew run out
+    while (!skew_done)
+      @(negedge clk);
+    wait_quiet(3000, "reorder");
+    wait_cycles(2300);
+    wait_quiet(3000, "reorder timeouts");
+    if (uplink.held_total() != 0)
+      fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
+    table_check(TABLE_UL_STATE, lost);
+    table_check(TABLE_UL_STATE, together);
+    table_check(TABLE_UL_STATE, skew);
+    table_check(TABLE_UL_STATE, fresh);
+    check_counters();
+    skipped_before = 0;
+    dropped_before = 0;
+    for (int bank = 0; bank < num_banks; bank++) begin
+      skipped_before += uplink.skipped[bank];
+      dropped_before += uplink.dropped[bank];
+    end
+    $display("reorder: %0d released, %0d dropped, %0d skipped in the model", uplink_released_total(), dropped_before,
+             skipped_before);
+  endtask
+
+  function automatic longint uplink_released_total();
+    longint total;
+    total = 0;
+    foreach (uplink.released[bank])
+      total += uplink.released[bank];
+    return total;
+  endfunction
+
+  // AHB register map and table port
+
+  task automatic bus_pair(input bit [11:0] first_address, input bit [31:0] first_data, input bit [11:0] second_address,
+                          output bit [31:0] second_data);
+    // a write and a read back to back, the read's address phase in the write's data phase
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = {20'd0, first_address};
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    htrans = 2'b10;
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    @(negedge hclk);
+    haddr = {20'd0, second_address};
+    hwrite = 1'b0;
+    htrans = 2'b10;
+    hwdata = first_data;
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    if (hresp)
+      fail("pipelined write answered ERROR");
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = $urandom;
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    if (hresp)
+      fail("pipelined read answered ERROR");
+    second_data = hrdata;
+    @(negedge hclk);
+  endtask
+
+  task automatic bus_idle_and_busy();
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b01;
+    haddr = {20'd0, ADDRESS_ROW_LO};
+    hwrite = 1'b1;
+    @(negedge hclk);
+    htrans = 2'b00;
+    @(negedge hclk);
+    htrans = 2'b01;
+    hwrite = 1'b0;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b10;
+    @(negedge hclk);
+    htrans = 2'b00;
+  endtask
+
+  task automatic test_ahb();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [63:0] row;
+    bit [11:0] flow;
+    bit [11:0] flows [$];
+    bit [11:0] unmapped [$];
+    bit [31:0] snapshot;
+    int rounds;
+
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+
+    // identity and reset values
+    bus_expect(ADDRESS_ID, ID_VALUE, '1);
+    bus_expect(ADDRESS_PARAMS, 32'(num_banks), '1);
+    bus_expect(ADDRESS_STATUS, 32'd1, '1);
+    bus_expect(ADDRESS_ROW_LO, 32'd0, '1);
+    bus_expect(ADDRESS_ROW_HI, 32'd0, '1);
+    bus_expect(ADDRESS_TABLE_CMD, 32'd0, '1);
+    bus_expect(ADDRESS_SNAPSHOT, 32'd0, '1);
+
+    // staged row
+    for (int count = 0; count < 4; count++) begin
+      value = $urandom;
+      bus_write(ADDRESS_ROW_LO, value);
+      bus_write(ADDRESS_ROW_HI, ~value);
+      bus_expect(ADDRESS_ROW_LO, value, '1);
+      bus_expect(ADDRESS_ROW_HI, ~value, '1);
+    end
+    value = $urandom;
+    bus_pair(ADDRESS_ROW_HI, value, ADDRESS_ROW_HI, data);
+    if (data != value)
+      fail($sformatf("pipelined read back %h, written %h", data, value));
+    row_hi_model = value;
+    bus_idle_and_busy();
+
+    // read-only registers ignore writes
+    bus_write(ADDRESS_ID, 32'h0);
+    bus_write(ADDRESS_PARAMS, 32'hff);
+    bus_write(ADDRESS_STATUS, 32'h0);
+    bus_write(ADDRESS_DL_UNBUILT, 32'h1234);
+    bus_write(12'h100, 32'h55);
+    bus_write(12'h10c, 32'h55);
+    bus_expect(ADDRESS_ID, ID_VALUE, '1);
+    bus_expect(ADDRESS_PARAMS, 32'(num_banks), '1);
+    bus_expect(ADDRESS_STATUS, 32'd1, '1);
+
+    // errors
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        bus_expect_error(1'b1, ADDRESS_ROW_LO, 3'(size));
+        bus_expect_error(1'b0, ADDRESS_ID, 3'(size));
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      bus_expect_error(1'b0, ADDRESS_ROW_LO + 12'(offset), 3'd2);
+      bus_expect_error(1'b1, ADDRESS_ROW_LO + 12'(offset), 3'd2);
+    end
+    unmapped = '{12'h00c, 12'h01c, 12'h024, 12'h040, 12'h0bc, 12'h0c8, 12'h0fc, 12'h200, 12'h3f0, 12'hffc};
+    unmapped.push_back(12'h100 + 12'(num_banks * 16));
+    unmapped.push_back(12'h10c + 12'(num_banks * 16));
+    unmapped.push_back(12'h1fc);
+    foreach (unmapped[index]) begin
+      bus_expect_error(1'b0, unmapped[index], 3'd2);
+      bus_expect_error(1'b1, unmapped[index], 3'd2);
+    end
+    bus_expect(ADDRESS_ROW_LO, row_lo_model, '1);
+    bus_expect(ADDRESS_ROW_HI, row_hi_model, '1);
+    table_check(TABLE_CONFIG, flow_in(0, 3));
+    for (int table_number = 4; table_number < 8; table_number++) begin
+      bus_result_t result;
+      bus_transfer(1'b1, {20'd0, ADDRESS_TABLE_CMD}, {16'd0, 1'($urandom), 3'(table_number), 12'($urandom)}, 3'd2,
+                   result);
+      if (!result.error)
+        fail($sformatf("TABLE_CMD with table %0d answered OKAY", table_number));
+    end
+    for (int table_number = 0; table_number < 3; table_number++) begin
+      bus_result_t result;
+      bus_transfer(1'b1, {20'd0, ADDRESS_TABLE_CMD},
+                   {16'hffff, 1'($urandom), 3'(table_number), 4'($urandom_range(15, num_banks)), 8'($urandom)}, 3'd2,
+                   result);
+      if (!result.error)
+        fail($sformatf("TABLE_CMD of table %0d for a bank that is not built answered OKAY", table_number));
+    end
+    bus_expect(ADDRESS_TABLE_CMD, table_cmd_model, '1);
+
+    // table rows written and read back in every bank, with the other flow of the row untouched
+    for (int bank = 0; bank < num_banks; bank++) begin
+      flow = flow_in(bank, $urandom_range(255, 0));
+      configure_flow(flow, {$urandom, $urandom});
+      bus_expect(ADDRESS_TABLE_CMD, table_cmd_model, '1);
+      table_check(TABLE_CONFIG, flow);
+      table_check(TABLE_CONFIG, flow ^ 12'd1);
+      table_write(TABLE_DL_STATE, flow, {$urandom, $urandom});
+      table_check(TABLE_DL_STATE, flow);
+      table_check(TABLE_DL_STATE, flow ^ 12'd1);
+      table_write(TABLE_UL_STATE, flow, {$urandom, $urandom});
+      table_check(TABLE_UL_STATE, flow);
+      table_check(TABLE_UL_STATE, flow ^ 12'd1);
+      bus_expect(ADDRESS_TABLE_CMD, table_cmd_model, '1);
+    end
+    for (int count = 0; count < 6; count++) begin
+      bit [11:0] session;
+      session = 12'($urandom);
+      table_write(TABLE_METRICS, session, {$urandom, $urandom});
+      table_check(TABLE_METRICS, session & 12'h0ff);
+      table_check(TABLE_METRICS, (session ^ 12'h080) & 12'h0ff);
+    end
+
+    // configuration rewritten under full traffic
+    set_random_metrics(16);
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int index = 0; index < 2; index++) begin
+        flows.push_back(flow_in(bank, 40 + index));
+        configure_flow(flow_in(bank, 40 + index), random_config(2'($urandom)));
+      end
+    downlink_flows = flows;
+    session_count = 16;
+    generate_downlink = 1;
+    wait_cycles(50);
+    for (int round = 0; round < 2; round++)
+      foreach (flows[index])
+        configure_flow(flows[index], random_config(2'($urandom)));
+    generate_downlink = 0;
+    wait_quiet(3000, "configuration under traffic");
+    foreach (flows[index]) begin
+      if (downlink.config_version[flows[index]].size() != 1) begin
+        send_downlink(0, flows[index], 8'd1, 14'd1);
+        wait_quiet(100, "configuration settle");
+      end
+      table_check(TABLE_CONFIG, flows[index]);
+      table_check(TABLE_DL_STATE, flows[index]);
+    end
+
+    // counters and snapshot
+    check_counters();
+    for (int count = 0; count < 10; count++)
+      send_downlink(count % 2, flow_in(0, 7), 8'd1, 14'd64);
+    wait_quiet(500, "snapshot");
+    bus_expect(12'h100, downlink.steered[0][31:0] - 32'd10, '1);
+    check_counters();
+    bus_expect(ADDRESS_SNAPSHOT, 32'd0, '1);
+  endtask
+
+  // core reset alone
+
+  task automatic test_reset_core();
+    longint release_cycle;
+    bus_result_t result;
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit [31:0] value;
+
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    set_random_metrics(16);
+    choose_flows(8, 4);
+    session_count = 16;
+    uplink_both_lanes = 0;
+    foreach (uplink_flows[index])
+      uplink_counter[uplink_flows[index]] = $urandom;
+    generate_downlink = 1;
+    generate_uplink = 1;
+
+    // mid-traffic, peers at arbitrary numbers, each time at another length
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(1500 + $urandom_range(200, 0));
+      core_reset(RESET_CLK_CYCLES + round * 7);
+      release_cycle = cycle;
+      check_sweep_length(release_cycle, "rst_n in traffic");
+    end
+    wait_cycles(2000);
+    stop_traffic(6000, "after rst_n");
+    wait_cycles(2300);
+    wait_quiet(3000, "after rst_n timeouts");
+    check_counters();
+
+    // an access on every port in the first cycle after the sweep
+    fork
+      core_reset(RESET_CLK_CYCLES);
+      begin
+        wait_cycles(8);
+        offer_every_port("rst_n");
+      end
+    join
+    wait_quiet(1000, "first cycle after rst_n");
+    wait_cycles(2300);
+    wait_quiet(1000, "first cycle after rst_n");
+
+    // every transfer answered ERROR while the core is in reset, and none of them written
+    fork
+      core_reset(120);
+      begin
+        wait_cycles(12);
+        bus_expect_error(1'b0, ADDRESS_ID, 3'd2);
+        bus_expect_error(1'b1, ADDRESS_ROW_LO, 3'd2);
+        bus_expect_error(1'b1, ADDRESS_SNAPSHOT, 3'd2);
+        bus_expect_error(1'b1, ADDRESS_TABLE_CMD, 3'd2);
+        bus_expect_error(1'b0, ADDRESS_ROW_LO, 3'd2);
+      end
+    join
+    wait_ready("long rst_n");
+    bus_expect(ADDRESS_ROW_LO, 32'd0, '1);
+    bus_expect(ADDRESS_TABLE_CMD, 32'd0, '1);
+    for (int bank = 0; bank < num_banks; bank++)
+      bus_expect(12'h104 + 12'(bank * 16), 32'd0, '1);
+
+    // rst_n in each cycle of an AHB transfer
+    for (int offset = 0; offset < 26; offset++) begin
+      previous = $urandom;
+      value = $urandom;
+      bus_write(ADDRESS_ROW_LO, previous);
+      fork
+        bus_transfer(1'b1, {20'd0, ADDRESS_ROW_LO}, value, 3'd2, result);
+        begin
+          @(negedge hclk);
+          repeat (offset) @(negedge clk);
+          core_reset(RESET_CLK_CYCLES);
+        end
+      join
+      wait_ready("rst_n in an AHB transfer");
+      bus_read(ADDRESS_ROW_LO, data);
+      if (!(data == 0 || (data == value && !result.error)))
+        fail($sformatf("rst_n %0d cycles into a write: ROW_LO reads %h, written %h, answered error %0d", offset,
+                       data, value, result.error));
+      bus_write(ADDRESS_ROW_LO, ~value);
+      bus_expect(ADDRESS_ROW_LO, ~value, '1);
+      bus_expect(ADDRESS_ID, ID_VALUE, '1);
+      bus_expect(ADDRESS_TABLE_CMD, 32'd0, '1);
+    end
+  endtask
+
+  // bus reset alone
+
+  task automatic bus_reset_then_transfer(input int length, input bit [31:0] value);
+    bus_result_t result;
+    bus_reset(length);
+    bus_transfer_from(1'b1, 1'b1, {20'd0, ADDRESS_ROW_LO}, value, 3'd2, result);
+    if (result.error || result.aborted)
+      fail("write in the first cycle after hresetn not taken");
+    row_lo_model = value;
+    bus_expect(ADDRESS_ROW_LO, value, '1);
+  endtask
+
+  task automatic test_reset_bus();
+    bit [11:0] flow;
+    bus_result_t result;
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit [31:0] value;
+    bit [63:0] row;
+
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    set_random_metrics(16);
+    choose_flows(8, 4);
+    session_count = 16;
+    uplink_both_lanes = 1;
+    synchronize_uplink_flows();
+    wait_quiet(3000, "warm-up");
+    generate_downlink = 1;
+    generate_uplink = 1;
+
+    // in mid-traffic, with and without a transfer in flight
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(300);
+      if (round % 2 == 0) begin
+        fork
+          bus_transfer(1'b0, {20'd0, ADDRESS_ID}, 32'd0, 3'd2, result);
+          begin
+            repeat (1 + round) @(negedge hclk);
+            bus_reset_then_transfer(RESET_HCLK_CYCLES + round, $urandom);
+          end
+        join
+      end else begin
+        bus_reset_then_transfer(RESET_HCLK_CYCLES, $urandom);
+      end
+    end
+    stop_traffic(6000, "hresetn in traffic");
+    check_counters();
+
+    // a transfer offered while hresetn is low is not sampled
+    bus_write(ADDRESS_ROW_LO, 32'h600d600d);
+    fork
+      bus_reset(8);
+      begin
+        @(negedge hclk);
+        @(negedge hclk);
+        hsel = 1'b1;
+        haddr = {20'd0, ADDRESS_ROW_LO};
+        hwrite = 1'b1;
+        htrans = 2'b10;
+        hsize = 3'd2;
+        @(negedge hclk);
+        hwdata = 32'hbad0bad0;
+        htrans = 2'b00;
+        @(negedge hclk);
+        hsel = 1'b0;
+      end
+    join
+    bus_expect(ADDRESS_ROW_LO, 32'h600d600d, '1);
+
+    // hresetn in each cycle of a write
+    for (int offset = 0; offset < 14; offset++) begin
+      previous = $urandom;
+      value = $urandom;
+      bus_write(ADDRESS_ROW_HI, previous);
+      fork
+        bus_transfer(1'b1, {20'd0, ADDRESS_ROW_HI}, value, 3'd2, result);
+        begin
+          repeat (offset) @(negedge hclk);
+          bus_reset_then_transfer(RESET_HCLK_CYCLES, $urandom);
+        end
+      join
+      bus_read(ADDRESS_ROW_HI, data);
+      if (result.aborted ? (data != previous && data != value) : data != value)
+        fail($sformatf("hresetn %0d cycles into a write: ROW_HI reads %h, previous %h, written %h", offset, data, previous,
+                       value));
+      bus_expect(ADDRESS_ID, ID_VALUE, '1);
+    end
+
+    // a table operation in flight when hresetn pulses answers no later request
+    for (int offset = 0; offset < 10; offset++) begin
+      flow = flow_in(offset, 9);
+      configure_flow(flow, {$urandom, $urandom});
+      bus_write(ADDRESS_ROW_LO, 32'h5a5a0000 + offset);
+      fork
+        bus_transfer(1'b1, {20'd0, ADDRESS_TABLE_CMD}, {16'd0, 1'b0, 3'(TABLE_CONFIG), flow}, 3'd2, result);
+        begin
+          repeat (offset + 1) @(negedge hclk);
+          bus_reset(RESET_HCLK_CYCLES);
+          bus_transfer_from(1'b1, 1'b0, {20'd0, ADDRESS_ID}, 32'd0, 3'd2, result);
+          if (result.error || result.data != ID_VALUE)
+            fail($sformatf("read of ID after hresetn during a table read returns %h error %0d", result.data,
+                           result.error));
+        end
+      join
+      bus_read(ADDRESS_ROW_LO, data);
+      if (data != 32'h5a5a0000 + offset && data != downlink.config_of(flow)[31:0])
+        fail($sformatf("ROW_LO reads %h after an interrupted table read", data));
+      bus_expect(ADDRESS_ID, ID_VALUE, '1);
+    end
+    table_check(TABLE_CONFIG, flow);
+    check_counters();
+  endtask
+
+  // both resets
+
+  task automatic test_reset_both();
+    int skew;
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    set_random_metrics(16);
+    choose_flows(8, 4);
+    session_count = 16;
+    uplink_both_lanes = 0;
+    foreach (uplink_flows[index])
+      uplink_counter[uplink_flows[index]] = $urandom;
+    generate_downlink = 1;
+    generate_uplink = 1;
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(600);
+      skew = $urandom_range(6, 0);
+      fork
+        core_reset(RESET_CLK_CYCLES);
+        begin
+          repeat (skew) @(negedge hclk);
+          bus_reset(RESET_HCLK_CYCLES);
+        end
+      join
+      repeat (4) @(negedge hclk);
+      bus_expect(ADDRESS_ID, ID_VALUE, '1);
+      bus_expect(ADDRESS_ROW_LO, 32'd0, '1);
+    end
+    stop_traffic(6000, "both resets");
+    wait_cycles(2300);
+    wait_quiet(3000, "both resets");
+    check_counters();
+
+    // each alone at its minimum length, then an access on every port
+    fork
+      core_reset(RESET_CLK_CYCLES);
+      begin
+        wait_cycles(8);
+        offer_every_port("rst_n at its minimum");
+      end
+    join
+    bus_reset_then_transfer(RESET_HCLK_CYCLES, $urandom);
+    fork
+      begin
+        core_reset(RESET_CLK_CYCLES);
+      end
+      bus_reset(RESET_HCLK_CYCLES);
+      begin
+        wait_cycles(8);
+        offer_every_port("both at their minimum");
+      end
+    join
+    wait_cycles(2300);
+    wait_quiet(2000, "resets at their minimum");
+    check_counters();
+  endtask
+
+  // back-pressure
+
+  task automatic test_backpressure();
+    longint previous;
+    longint most;
+    most = 0;
+
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    set_random_metrics(32);
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int index = 0; index < 4; index++)
+        configure_flow(flow_in(bank, index), random_config(2'(index)));
+    choose_flows(16, 8);
+    uplink_both_lanes = 1;
+    synchronize_uplink_flows();
+    wait_quiet(4000, "warm-up");
+    check_idle_ready = 0;
+    generate_downlink = 1;
+    generate_uplink = 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        cls_rate[lane] = $urandom_range(100, 40);
+        acc_rate[lane] = $urandom_range(100, 40);
+        tun_ready_rate[lane] = $urandom_range(100, 20);
+        n6_ready_rate[lane] = $urandom_range(100, 20);
+      end
+      wait_cycles(600);
+      // a long stall of one tunnel lane: the classifier lane stops within its credits
+      tun_hold_low[phase % 2] = 300;
+      previous = cls_accepted[phase % 2];
+      wait_cycles(290);
+      if (cls_accepted[phase % 2] - previous > most)
+        most = cls_accepted[phase % 2] - previous;
+      if (cls_ready[phase % 2] !== 1'b0)
+        fail($sformatf("cls_%0d_ready high after a stall of tun_%0d_ready", phase % 2, phase % 2));
+      n6_hold_low[phase % 2] = 300;
+      wait_cycles(400);
+    end
+    $display("back-pressure: at most %0d descriptors taken by a classifier lane while its tunnel lane stalled", most);
+    if (most > 24)
+      fail("a classifier lane took more descriptors than its credits allow in a stall");
+    for (int lane = 0; lane < 2; lane++) begin
+      tun_ready_rate[lane] = 100;
+      n6_ready_rate[lane] = 100;
+    end
+    stop_traffic(8000, "back-pressure");
+    check_idle_ready = 1;
+    wait_cycles(2300);
+    wait_quiet(3000, "back-pressure");
+    check_counters();
+  endtask
+
+  // control outputs known after reset, for a four-state run
+
+  task automatic test_xcheck();
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    set_random_metrics(4);
+    choose_flows(4, 2);
+    session_count = 4;
+    uplink_both_lanes = 0;
+    generate_downlink = 1;
+    generate_uplink = 1;
+    wait_cycles(300);
+    stop_traffic(3000, "xcheck");
+    bus_expect(ADDRESS_ID, ID_VALUE, '1);
+  endtask
