@@ -2,7 +2,13 @@
 set design atsss
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set report_dir $flow_dir/reports
-set num_banks [expr {[info exists ::env(NUM_BANKS)] ? $::env(NUM_BANKS) : 8}]
+if {[info exists ::env(NUM_BANKS)]} {
+  set num_banks $::env(NUM_BANKS)
+} else {
+  set rtl_top [open rtl/atsss.v]
+  regexp {parameter NUM_BANKS = ([0-9]+)} [read $rtl_top] -> num_banks
+  close $rtl_top
+}
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 set rtl_dir rtl
 set synth_netlist $flow_dir/1_synth.v

@@ -1,5 +1,5 @@
 module atsss #(
-  parameter NUM_BANKS = 8
+  parameter NUM_BANKS = 4
 ) (
   input  wire         clk,
   input  wire         hclk,
