@@ -5,8 +5,10 @@ Cornflower-ATSSS design review
 The plan was reviewed against the requirements before design work started. Each
 finding below was shown with a concrete failing case, and the plan was changed
 before the RTL was written. A later review of the reorder and crossing rules, as
-revised, found four more cases, listed in the second table. A cover marked
-planned has not run yet.
+revised, found four more cases, listed in the second table. The Murphi models of
+the reorder rules and the bank pipeline found two more, listed in the third. A
+cover marked planned has not run yet. The model checks are those that ``make
+model`` runs, and the testbench runs pass at the default of 4 banks.
 
 Review of the plan
 ==================
@@ -24,42 +26,42 @@ Review of the plan
      - A flow expects e and holds e+1. Arrival e is released and a drain step for e+1 is due. An arrival of e+17 on the other lane, one cycle behind, is 16 ahead of the bypassed expected number and is written into slot (e+1)[3:0], so e+1 is lost and e+2 to e+16 leave out of order.
      - serious
      - The window is 15. An arrival 16 or more ahead gives up the gap.
-     - * the pipeline model (planned)
-       * ``+test=reorder``, arrival 16 ahead during a drain (planned)
+     - * ``make model``: messages-window-16 and pipeline-window-16 fail as expected, pipeline-uplink passes
+       * ``+test=reorder``, arrival 16 ahead during a drain
    * - R2
      - A flow expects 100 and holds 114 in slot 2. Arrival 130 can neither be released, which would pass 114, nor held, which would overwrite slot 2.
      - serious
-     - The arrival is parked with up to two operations behind it in a three-entry replay buffer while the context drains, then replayed in order.
-     - * the message model (planned)
-       * the pipeline model (planned)
-       * ``+test=reorder``, one access lagging a flow by more than 16 (planned)
+     - The arrival is parked in a replay buffer with the operations in U3 and U2 behind it, the operation in U1 waits, the context is flushed in order, and the parked operations re-enter one at a time.
+     - * ``make model``: messages-release-beyond and pipeline-release-beyond fail as expected, messages-traffic and pipeline-uplink pass
+       * ``+test=reorder``, one access lagging a flow by more than 16, and beyond the window with held ones
    * - R3
      - A flow alternates accesses with one 100 cycles slower. A timer started at the first held descriptor never sees the context empty, expires after 2,048 cycles and drops the stragglers as late, about 2.5% loss.
      - serious
-     - Each held descriptor times out on its own arrival time (this replaced the plan's gap timer, see the second review, case 4).
-     - * ``+test=reorder``, steady skew below 2,048 cycles with no drop (planned)
-       * ``+test=reorder``, a lost descriptor released at the timeout (planned)
+     - Each held slot times out on its own coarse arrival epoch (this replaced the plan's gap timer, see the review of the revised rules, case 4).
+     - * ``+test=reorder``, steady skew below 2,048 cycles with no drop
+       * ``+test=reorder``, a lost descriptor released at the timeout
    * - R4
      - Two 8-bit credits per flow cannot hold a 1,000-byte length at cost 1, and the third descriptor goes to the wrong access.
      - serious
-     - One signed, saturating 16-bit credit difference, lengths in 64-byte units and costs from 0 to 127, so the difference never reaches its limits.
-     - * the reference model (planned)
-       * ``+test=steering``, weighted split over a long sequence (planned)
+     - One signed 16-bit credit difference, lengths in 64-byte units and costs from 0 to 127, so the difference never reaches its limits and needs no saturation.
+     - * the reference model in the testbench
+       * ``+test=steering``, weighted split over a long sequence
    * - R5
      - Configuration read at edge 2 leaves about 384 ps before R3 for a length-by-cost product that needs about 630 ps at SS.
      - serious
      - The configuration is read at edge 1, and the products have the whole stage from R2 to R3.
-     - * the placed timing report (planned)
+     - * the placed timing report (planned, being run)
    * - R6
      - Release queues in the west zone fill 66% of it, and their buses put about 1,726 wires across the cut between banks 0 and 1, 106% of M6.
      - serious
      - Each bank keeps its release queue, and the crossbar merges the granted release onto one 129-bit bus per N6 lane, about 1,080 wires.
-     - * the global-route congestion map (planned)
+     - * the global-route congestion map (planned, being run)
    * - R7
      - Keeping the east third of the south edge free for the revision-B pins needs a bank pitch of 25.4 um, below a column's 31.1 um, and two configuration macros sit in it.
      - serious
      - The revision-B pins go in a macro-free stretch of at least 40 um east of the last bank column. The east zone is sized from its contents, and 9 or 10 banks need a redrawn floorplan.
      - * the floorplan check (planned)
+       * the revision-B ECO run (planned)
    * - R8
      - Under a hand-built trunk the tree builder does not balance gated against free branches (84 ps of skew seen with 72 gates), and revision B freezes the tree.
      - serious
@@ -69,37 +71,38 @@ Review of the plan
      - After ``hresetn`` alone the core replays the last request. After ``rst_n`` alone with a request in flight the core performs a write that was answered with ERROR.
      - serious
      - Each reset is synchronized into the other clock, and the toggles and last-seen copies on both sides are held in reset while either is active.
-     - * ``+test=reset_core``, ``+test=reset_bus`` and ``+test=reset_both``, each reset in each cycle of a transfer (planned)
+     - * ``+test=reset_core``, ``+test=reset_bus`` and ``+test=reset_both``, each reset in each cycle of a transfer
    * - R10
      - With ``hresetn`` synchronized on the bus side, a write in the first cycle after its release is taken while the slave is still in reset and lost with OKAY.
      - serious
      - The bus side uses ``hresetn`` directly as a synchronous reset, and only the core's copy is synchronized.
-     - * ``+test=reset_bus``, write and read back in the first cycle after ``hresetn`` rises (planned)
+     - * ``+test=reset_bus``, write and read back in the first cycle after ``hresetn`` rises
    * - R11
      - Zeroing the expected numbers on ``rst_n`` makes every arrival of a flow whose peer is at 40,000 late, or lets a straggler move the flow backwards.
      - serious
      - An unsynchronized bit per flow, set by the sweep and by a flow setup, lets the first arrival set the expected number. Late is the upper half of the number space.
-     - * the message model (planned)
-       * ``+test=reset_core``, ``rst_n`` in mid-traffic with peers at arbitrary numbers (planned)
+     - * ``make model``: messages-zeroed-expected and pipeline-zeroed-expected fail as expected, messages-events and pipeline-uplink-events pass
+       * ``+test=reset_core``, ``rst_n`` in mid-traffic with peers at arbitrary numbers
    * - R12
      - A 32-bit write of a configuration row needs a read and a write of a single-port memory with no mask, and a descriptor granted in between loses either its data or the write. Two word writes are also seen half applied.
      - serious
      - The AHB slave stages the whole row and commits it as one operation.
-     - * ``+test=ahb``, configuration rewritten under full traffic (planned)
+     - * ``+test=ahb``, configuration rewritten under full traffic
    * - R13
      - A sequence increment after the forward stage returns a used number through the bypass.
      - minor
      - R4 holds the state after the increment, and the live state is written from R4.
-     - * ``+test=steering``, one flow on consecutive cycles on both lanes (planned)
+     - * ``+test=steering``, one flow on consecutive cycles on both lanes
+       * ``make model``: pipeline-downlink passes and pipeline-downlink-bypass-2 fails as expected
    * - R14
      - Each held descriptor costs its bank a drain cycle, and at 4 banks a held fraction of 0.3 gives about 3.25 descriptors per cycle.
      - minor
-     - The specification derives the throughput from the held fraction. Both access lanes with one flow to one bank send the lower number first.
-     - * ``+test=workload`` at 8 and at 4 banks (planned)
+     - The specification derives the throughput from the held fraction and compares it with the measurement. Both access lanes with one flow to one bank send the lower number first.
+     - * ``+test=workload``: 3.267 at 4 banks and 3.630 at 8, with h about 0.23
    * - R15
      - At 5 banks one N6 lane carries 3/5 of the uplink.
      - minor
-     - None in the design, because the planned size is even. The specification states the cap at odd sizes.
+     - None in the design, because the default size is even. The specification states the cap at odd sizes.
      - * the specification, section N6 cap at odd bank counts
    * - R16
      - With ``scan_en`` set in the flow's constraints, shift mode hid the gated registers from hold repair.
@@ -109,8 +112,8 @@ Review of the plan
    * - R17
      - The cell and area estimate left out the hold buffers on the macro inputs.
      - minor
-     - The estimate counts them and about 25,000 scan flip-flops. The first synthesis replaces it.
-     - * the floorplan check at the first placement (planned)
+     - The estimate counts them and about 25,000 scan flip-flops. The first synthesis replaced it, and the outline is now sized from the synthesized cell area.
+     - * first trial synthesis: 142,394 cells at 8 banks and 81,307 at 4 (see runs/), which set the default of 4 banks
 
 Review of the revised rules
 ===========================
@@ -128,22 +131,48 @@ Review of the revised rules
      - A flow split over two accesses starts out of order. Its first arrival synchronizes the flow to its own number, so the descriptors before it arrive late and are dropped.
      - serious
      - A flow setup writes the peer's starting number as the expected one. After a core reset the expected number is set 8 below the first arrival, which is held under the normal timeout.
-     - * the message model (planned)
-       * ``+test=reorder``, flow set up with a starting number, first descriptors out of order (planned)
-       * ``+test=reset_core`` (planned)
+     - * ``make model``: messages-events passes
+       * ``+test=reorder``, flow set up with a starting number, first descriptors out of order
+       * ``+test=reset_core``
    * - 2
      - A flow setup while descriptors are held leaves them in the context, and they later leave as part of the new flow.
      - serious
      - A flow setup is one ordered operation that discards and counts the held descriptors, frees the context, stops its timers and then writes the row.
-     - * the message model (planned)
-       * ``+test=reorder``, flow setup while held (planned)
+     - * ``make model``: messages-events and pipeline-uplink-events pass
+       * ``+test=reorder``, flow setup while held
    * - 3
      - After ``hresetn`` alone, an operation still running in the core answers a later request.
      - serious
      - A core-side outstanding flag that ``hresetn`` does not clear. The core finishes the operation, drops its response, and takes no new request until then.
-     - * ``+test=reset_bus``, ``hresetn`` pulse with an operation in flight (planned)
+     - * ``+test=reset_bus``, ``hresetn`` pulse with an operation in flight
    * - 4
      - A gap timer restarted at each advance holds descriptors far beyond 2,048 cycles. Descriptors 2, 4, ..., 14 arriving together with 1 missing leave at 2,048, 4,096, ... 14,336 cycles.
      - serious
-     - Each held descriptor keeps its own coarse arrival time, and its expiry gives up every gap below it, so all leave within 2,048 to 2,200 cycles.
-     - * ``+test=reorder``, descriptors 2, 4, ..., 14 held together and all released by 2,200 cycles (planned)
+     - Each held slot keeps its own arrival epoch of 82 cycles, and its expiry gives up every gap below it, so all leave within 2,048 to 2,200 cycles. When several contexts of one bank expire together the last can leave up to about 2,211 cycles after it was held, which stays a listed weakness.
+     - * ``+test=reorder``, descriptors 2, 4, ..., 14 held together and released in the window the testbench accepts (2,048 to 2,240 cycles after acceptance, with the ingress and egress)
+
+Findings of the models
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - M1
+     - A flow holds e+2, and its timeout gives up e and e+1. Before the step that reaches e+2 is decided, a duplicate of e+2 arrives at distance 0 and is released. The give-up then runs past its target, gives up e+3, and e+3 is dropped as late when it arrives.
+     - serious
+     - An arrival at distance 0 whose slot holds a descriptor is a duplicate. It is dropped and counted, and the held one leaves with its drain step.
+     - * ``make model``: messages-expected-duplicate fails as expected, messages-traffic passes
+       * ``+test=reorder``, this sequence (planned)
+   * - M2
+     - The flow expects e and holds e+1. Arrivals e+20, e, e+2 and e+3 reach the bank on four consecutive cycles. e+20 is parked at U4 while the other three are in U1 to U3, and busy rises only after the decision, so a replay buffer of three overflows.
+     - serious
+     - The operation in U1 stays in U1 until the replay has finished, so the buffer holds the parked arrival and the operations in U3 and U2, three entries. The pipeline model keeps U1 moving and checks four entries instead.
+     - * ``make model``: pipeline-replay-3 fails as expected, pipeline-uplink passes with four entries and reaches a full buffer
+       * the RTL's three entries with U1 held are not model-checked
+       * ``+test=reorder``, this sequence (planned)

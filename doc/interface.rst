@@ -1,6 +1,6 @@
-==========================
-Cornflower-ATSSS interface
-==========================
+========================================
+Cornflower-ATSSS interface specification
+========================================
 
 This is what the block ``atsss`` shows at its ports and registers: the ports, the
 descriptor and table formats, the register map, the timing of each handshake, the
@@ -11,8 +11,8 @@ specification, sections Downlink steering and Uplink reorder.
 Ports
 =====
 
-Every input goes only into a register stage at its own port (a skid buffer or an
-input register), and every output comes straight from a register. A ready input
+Each input goes only into a register stage at its port (a skid buffer or an
+input register), and each output comes straight from a register. A ready input
 drives only the register stage at its port. L is the lane, 0 or 1.
 
 .. list-table::
@@ -272,10 +272,10 @@ Handshakes
 Streams
 -------
 
-Every stream port uses valid and ready. A transfer takes place at each rising
+The stream ports use valid and ready. A transfer takes place at each rising
 edge of ``clk`` at which valid and ready are both high. The block, as a sender,
 raises valid only from a register, holds valid and the data unchanged until the
-transfer, and never makes valid depend on ready. Its ready outputs are registered
+transfer, and does not make valid depend on ready. Its ready outputs are registered
 and may fall in any cycle. As a receiver the block takes whatever is on the data
 inputs at the transfer edge and does not rely on the sender holding them before it.
 
@@ -286,15 +286,15 @@ inputs at the transfer edge and does not rely on the sender holding them before 
    * - interface
      - timing
    * - classifier
-     - ``cls_L_ready`` is low in reset and during the sweep, and falls when the lane has no credit or loses its bank and its skid buffer fills. A descriptor of a built bank accepted at edge 0 is offered on ``tun_L`` (same L) from edge 8 when no other request delays it. Descriptors leave each tunnel lane in the order they were accepted on the classifier lane of the same number. A descriptor of a bank that is not built is accepted, dropped and counted in DL_UNBUILT, and produces no tunnel descriptor.
+     - ``cls_L_ready`` is low in reset and during the sweep, and falls when the lane's skid buffer fills while it waits for one of its 10 egress credits, for its bank, or for lane 0's metrics port (lane 0 only). A descriptor of a built bank accepted at edge 0 is offered on ``tun_L`` (same L) from edge 8 when no other request delays it. Descriptors leave each tunnel lane in the order they were accepted on the classifier lane of the same number. A descriptor of a bank that is not built is accepted, dropped and counted in DL_UNBUILT, and produces no tunnel descriptor.
    * - tunnel egress
-     - ``tun_L_ready`` may be low in any cycle. No descriptor is lost or repeated while it is low, and the classifier lane stops once its credits are spent. With ready held high a lane carries one descriptor per cycle.
+     - ``tun_L_ready`` may be low in any cycle. It drives only the output register (R8) and the read side of the FIFO of 9 entries. No descriptor is lost or repeated while it is low, and the classifier lane stops once its 10 credits are spent. With ready held high a lane carries one descriptor per cycle.
    * - access lanes
-     - ``acc_L_ready`` is low in reset and during the sweep, and falls when the lane's skid buffer fills because its bank is busy or taken by the other lane. A descriptor of a bank that is not built is accepted, dropped and counted in UL_UNBUILT.
+     - ``acc_L_ready`` is low in reset and during the sweep, and falls only when all three slots of the lane's buffer are full. A slot is free again two edges after its grant is decided. A descriptor of a bank that is not built is accepted, dropped when it is the lane's oldest slot, and counted in UL_UNBUILT.
    * - N6
-     - A flow's descriptors leave on lane ``bank[0]`` of the flow, in sequence order and without duplicates. Descriptors of different flows interleave in any order. ``n6_L_ready`` may be low in any cycle, and the banks behind it then stop releasing once their release queues fill.
+     - A flow's descriptors leave on lane ``bank[0]`` of the flow, in sequence order and without duplicates. Descriptors of different flows interleave in any order. ``n6_L_ready`` drives only the output register and its two skid entries. It may be low in any cycle, and the banks behind it then stop releasing once their release queues fill.
    * - probe
-     - ``prb_ready`` is low in reset and during the sweep. A probe accepted at edge p writes both copies of the path-metrics table at edge p + 1. An AHB metrics write takes the write port first and delays the waiting probe, and any probe behind it, by one edge.
+     - ``prb_ready`` is low in reset and during the sweep. A probe accepted at edge p writes both copies of the path-metrics table at edge p + 2. An AHB metrics write takes the write port first and delays the waiting probe, and any probe behind it, by one edge.
 
 The uplink latency from an access lane to N6 is not fixed. An early arrival is
 held until its gap is filled or given up, and a held descriptor leaves between
@@ -329,15 +329,17 @@ data phase that follows.
    * - any other read or write
      - OKAY after wait states
 
-An ERROR takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp``
+A register read is answered with its data after three core stages once the
+request is seen in the core, and a table operation when the bank or the metrics
+table signals completion. An ERROR takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp``
 high with ``hreadyout`` high. The core reset, size and alignment errors are
 answered at once. The other errors are decided in the core and come after wait
 states. A transfer still waiting for the core when the core reset reaches the
 ``hclk`` side ends with ERROR. An OKAY ends with ``hreadyout`` high and ``hresp``
-low, and a read's ``hrdata`` is valid in that cycle only. Every mapped access
+low, and a read's ``hrdata`` is valid in that cycle only. A mapped access
 crosses to the core and back, so a transfer takes several wait states. Their
 number is not fixed, and a write of TABLE_CMD lasts until its table operation is
-done. Table operations take their bank ahead of the descriptors, so every
+done. Table operations take their bank ahead of the descriptors, so a
 transfer ends within a bounded time under any traffic. While ``hresetn`` is low
 ``hreadyout`` is high and ``hresp`` low, and no transfer is sampled. A transfer
 in the first cycle after ``hresetn`` rises is taken.
@@ -347,7 +349,8 @@ Register map
 
 Registers are 32-bit words at ``haddr[11:0]``, little endian. Counters are 32
 bits and wrap. The reset values are those after the core reset. ``hresetn`` alone
-changes no register.
+changes no register. A write of a read-only register is ignored and answered
+with OKAY. A read that ends with ERROR returns zero on ``hrdata``.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +390,7 @@ changes no register.
      - TABLE_CMD
      - RW
      - 0
-     - a write issues a table operation (below), a read returns the last command accepted
+     - a write issues a table operation (below), a read returns the last command that issued one
    * - 0x020
      - SNAPSHOT
      - WO
@@ -424,9 +427,9 @@ changes no register.
      - 0
      - snapshot of gaps given up by bank b (timeout, beyond the window, no free context), one count per run of missing numbers
 
-Every other offset is unmapped. The bank registers exist for b below
+All other offsets are unmapped. The bank registers exist for b below
 ``NUM_BANKS``. Because a transfer made during the sweep waits for its end, a read
-of STATUS always returns 1. A table operation never counts as a steered,
+of STATUS always returns 1. A table operation does not count as a steered,
 released or dropped descriptor, except that the descriptors discarded by a flow
 setup count as dropped.
 
@@ -457,7 +460,7 @@ returns the row.
      - {d, s} in ROW_LO, zero in ROW_HI
    * - 2
      - uplink flow state
-     - flow setup, which discards every held descriptor of the flow, frees its context, stops its timers and then sets e to ROW_LO[15:0] and the unsynchronized bit to ROW_LO[16] (other bits are ignored)
+     - flow setup, which discards the held descriptors of the flow, frees its context, stops its timers and then sets e to ROW_LO[15:0] and the unsynchronized bit to ROW_LO[16] (other bits are ignored)
      - the uplink flow state below in ROW_LO, zero in ROW_HI
    * - 3
      - path metrics
@@ -465,7 +468,7 @@ returns the row.
      - the row of lane 0's copy
 
 For tables 0 to 2, a flow whose bank is not built gives ERROR. The other flow of
-a live-state row is never changed by an operation.
+a live-state row is not changed by an operation.
 
 Row formats
 ===========
@@ -506,7 +509,7 @@ Downlink live state, per flow, 32 bits:
    * - [15:0]
      - next sequence number s
    * - [31:16]
-     - credit difference d, two's complement, saturating at -32,768 and +32,767
+     - credit difference d, two's complement, which steering never moves past its limits (the specification, section Credit difference and cost range)
 
 Uplink flow state as read, 32 bits:
 
@@ -529,6 +532,9 @@ Uplink flow state as read, 32 bits:
    * - [31:27]
      - 0
 
+The read reports the state after the operation. A read or a flow setup that meets
+a pending drain of its flow waits until the drain has finished.
+
 Path metrics, per session, 64 bits:
 
 .. list-table::
@@ -550,8 +556,8 @@ Path metrics, per session, 64 bits:
    * - [63:56]
      - as [31:24]
 
-After the sweep every configuration, live-state and metrics row is zero, and
-every uplink flow reads e = 0, unsynchronized, with no context.
+After the sweep the configuration, live-state and metrics rows are zero, and
+all uplink flows read e = 0, unsynchronized, with no context.
 
 Resets at the ports
 ===================
@@ -573,7 +579,7 @@ Resets at the ports
      - low until a descriptor is due
      - unchanged
    * - AHB
-     - ERROR to every NONSEQ or SEQ
+     - ERROR to NONSEQ and SEQ
      - wait states until the sweep ends
      - ``hreadyout`` high, ``hresp`` low, nothing sampled
    * - tables
@@ -586,18 +592,22 @@ Resets at the ports
      - kept
 
 ``rst_n`` passes a two-flop synchronizer and one register before it reaches the
-core. Counting from the first ``clk`` edge after ``rst_n`` falls, the ready
-outputs are low by the fourth edge and the valid outputs by the fifth. A transfer
-completed before then is lost without count. When ``rst_n`` rises, the sweep
+core. Counting from the first ``clk`` edge after ``rst_n`` falls, the ready and
+valid outputs are low after the third edge, or after the fourth when the
+synchronizer resolves late, and the core's own registers are reset one edge
+later. A transfer completed before the readies fall is lost without count. When ``rst_n`` rises, the sweep
 starts within five edges and lasts 256 cycles, and the ready outputs rise on the
 edge after it ends, so at least 257 cycles after ``rst_n`` rises. Verification
-waits for ready rather than counting. The
-``hclk`` side sees ``rst_n`` through its own synchronizer. A transfer whose
+waits for ready rather than counting.
+
+The ``hclk`` side sees ``rst_n`` through a synchronizer of its own. A transfer whose
 address phase falls within that synchronizer's delay of either edge of ``rst_n``
 may get ERROR or a normal response. An operation that the core accepted before
 ``hresetn`` fell completes inside the core, its response is discarded, and a
-transfer after ``hresetn`` rises waits until it has finished. The minimum length of
-each reset is given in the specification, section Minimum reset lengths.
+transfer after ``hresetn`` rises waits until it has finished. A transfer made
+while the ``hclk`` copy of the core reset is asserted, or still waiting for the
+core when that copy arrives, ends with ERROR. The minimum length
+of each reset is given in the specification, section Minimum reset lengths.
 
 Requests that meet
 ==================
@@ -613,30 +623,40 @@ Requests that meet
    * - both classifier lanes carry one flow in one cycle
      - As above. The first served gets sequence number s and the second s + 1, and the second is steered with the credit difference left by the first.
    * - one flow on consecutive cycles, on either lane
-     - Each descriptor sees the update of every earlier one that its bank took, and no sequence number is used twice.
+     - Each descriptor sees the updates of the earlier ones that its bank took, and no sequence number is used twice.
    * - table operation and descriptors on one bank in one cycle
-     - The operation takes the bank first. The lanes follow, and their turn for that bank is unchanged.
+     - A downlink operation takes the bank first, one cycle after it is issued. The lanes follow, and their turn for that bank is unchanged. An uplink operation takes the bank first as soon as the bank is not busy, and does not change the turn of the access lanes.
    * - configuration or downlink live-state operation against descriptors of that flow
-     - Ordered with them in the order the bank takes them. Which descriptors come before it is free. Each descriptor sees the whole old row or the whole new row. A read returns the state after every descriptor taken before it.
+     - Ordered with them in the order the bank takes them. Which descriptors come before it is free. Each descriptor sees the whole old row or the whole new row, and a descriptor that lands one cycle after a configuration write sees the new row. A read returns the state after the descriptors taken before it.
    * - flow setup against arrivals of that flow
-     - Ordered in the decide stage. Arrivals before it are judged against the old state, and any of them still held are discarded by it and counted as dropped. Arrivals after it are judged against the new state.
+     - Ordered in the decide stage, after any drain of the flow that is under way. Arrivals before it are judged against the old state, and any of them still held are discarded by it and counted as dropped. Arrivals after it are judged against the new state.
    * - uplink flow-state read against arrivals of that flow
-     - Returns the state after every operation taken before it. Which arrivals come before it is free.
+     - Returns the state after the operations taken before it and after any drain of the flow under way, so e does not name a held descriptor. Which arrivals come before it is free.
    * - probe write against a descriptor's metrics read of the same session
-     - A read sampled on the same edge as the write returns the old values, and one sampled later the new. A descriptor accepted on the same edge as the probe and issued at once sees the old values. One accepted at least one edge after the probe sees the new values.
+     - The probe accepted at edge p is written at edge p + 2. A descriptor's read is sampled at its issue edge. A read sampled at edge p + 2 or earlier returns the old values, and one sampled later the new. A descriptor accepted at edge p + 2 or later therefore sees the new values, and one accepted at p or p + 1 sees the old values when it issues at once.
    * - probe write against an AHB metrics read or write of the same session
-     - The AHB write takes the write port first when both are due on one edge, and the probe is written on the next. Across the crossing the relative order is otherwise free. A read returns the row as it stood before or after the probe.
+     - The AHB write takes the write port for one cycle when both are due, and the probe waits in its skid buffer and is written one edge later. An AHB read takes lane 0's read port for one cycle, in which classifier lane 0 issues nothing. Their order against probes is free, and a read returns the row as it stood before or after the probe.
    * - both access lanes want one bank in one cycle, different flows
-     - Served one after the other. The lane that lost the previous conflict for that bank decided by turn goes first, and lane 0 wins the first after the core reset.
+     - Served one after the other, taking turns. The lane that lost the last such conflict for that bank goes first, and lane 0 wins the first after the core reset. Conflicts settled by sequence number (below) and table operations leave the turn unchanged. Each lane offers only its oldest slot for that bank.
    * - both access lanes carry one flow to one bank in one cycle
-     - The lower sequence number goes first, where a is lower than b when (b - a) mod 2^16 is 1 to 32,767, and the turn is unchanged. With equal numbers the turn decides, as for different flows. The first is judged as usual and the second is dropped as a duplicate or as late.
+     - The lower sequence number goes first, where a is lower than b when (b - a) mod 2^16 is 1 to 32,767, and the turn is unchanged. A difference of exactly 32,768 sends lane 0 first, also without changing the turn. With equal numbers the turn decides, as for different flows, and the first is judged as usual and the second is dropped as a duplicate or as late.
    * - both access lanes carry one flow in different cycles
-     - Arrivals of one lane reach the bank in their acceptance order. Between the lanes the order is free, and each arrival is judged against the state left by the operations taken before it.
+     - Arrivals of one flow on one lane reach the bank in their acceptance order. Between the lanes the order is free, and each arrival is judged against the state left by the operations taken before it.
+   * - arrivals of different flows on one access lane
+     - They can reach their banks out of order, because every slot is offered at once and each bank grants its own.
    * - drain step against an arrival
-     - The drain step takes the bank's cycle, and the arrival waits. An arrival of the same flow is judged against the state after every drain step taken before it, so the flow still leaves in order.
+     - The drain step takes the bank's cycle, and the arrival waits while the bank is busy. An arrival of the same flow is judged against the state after the drain steps taken before it, so the flow still leaves in order. An arrival of the number whose drain step is still due (distance 0 while its slot holds it) is a duplicate and is dropped, and the held one leaves with the step.
+   * - arrival beyond the window against the operations behind it
+     - The arrival is parked with the operations in the two stages behind it, and the operation that has just landed waits. The context is flushed in order, and the parked operations re-enter one at a time in their order. Arrivals and table operations that come during the flush are parked or wait. The bank's own steps are not parked.
    * - timeout against an arrival that fills the gap
-     - Whichever reaches the decide stage first wins. If the arrival is first, it leaves in order. If the timeout is first, the gap is given up and the arrival is late and dropped.
+     - A timeout starts only when the two stages ahead of the decide stage (U2 and U3) hold no arrival or table operation. An arrival already past U1 is judged first and leaves in order. One still in U1, or taken later, is judged after the timeout's flush, finds the gap given up, and is late and dropped.
+   * - timeouts of several contexts of one bank at once
+     - Served one after another in the order of the bank's scan. The last can leave later than 2,200 cycles after it was held (the specification, section Timeout).
    * - two flows need the last free context of a bank
-     - The first in the decide stage takes it. The second is released at once and counted as a skip.
+     - The first in the decide stage takes it, and a flow always takes the lowest free context. The second is released at once and counted as a skip.
+   * - uplink table operation against a busy bank
+     - The operation waits until the bank is not busy, and while a drain of its flow is pending it is parked until the drain has finished.
+   * - two AHB transfers
+     - One table operation is outstanding in the whole block at a time. The core takes the next request only when the previous one has been answered.
    * - SNAPSHOT write against descriptors being counted
      - A descriptor counted in the cycle of the copy may or may not be in the snapshot. At rest the snapshots are exact.

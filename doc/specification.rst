@@ -11,22 +11,54 @@ two access decapsulation paths, puts each flow back in sequence order and releas
 it to the N6 side. An early arrival waits for the gap before it, and a gap that
 has not filled after 2,048 cycles is given up.
 
-The block is one flat level, ``atsss``, in ASAP7 at 1.41 GHz (709.22 ps). At the
-planned size it has about 80,000 placed cells and 36 SRAM macros. Peak throughput
-is four descriptors per cycle, two in each direction. The ports, registers,
-descriptor and table formats are given in the interface specification, which this
-document does not repeat.
+The block is one flat level, ``atsss``, in ASAP7 at 1.41 GHz (709.22 ps). It is
+built with 4 context banks by default, which gives about 81,000 synthesized cells
+and 20 SRAM macros. Peak throughput is four descriptors per cycle, two in each
+direction. The ports, registers, descriptor and table formats are given in the
+interface specification, which this document does not repeat.
 
 Size
 ====
 
-The parameter ``NUM_BANKS`` sets the size. It is planned at 8 and accepted from 4
-to 10. A flow number has 12 bits. Its upper four bits (``flow[11:8]``) select the
-context bank and its lower eight the flow within the bank, so a bank serves 256
-flows and the planned size serves 2,048. A flow whose bank is not built is
-accepted on either side, dropped and counted. At 4 banks the block loses about a
-third of its area. At 9 or 10 banks the floorplan must be redrawn (section
-Floorplan).
+The parameter ``NUM_BANKS`` sets the size. It was planned at 8 and is accepted
+from 4 to 10. The RTL default is 4. A flow number has 12 bits. Its upper four bits
+(``flow[11:8]``) select the context bank and its lower eight the flow within the
+bank, so a bank serves 256 flows and the default size serves 1,024. A flow whose
+bank is not built is accepted on either side, dropped and counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - banks
+     - synthesized cells
+     - registers
+     - macros
+     - flows
+   * - 4
+     - 81,307
+     - 24,296
+     - 20
+     - 1,024
+   * - 6
+     - 114,153
+     -
+     - 28
+     - 1,536
+   * - 8
+     - 142,394
+     - 41,002
+     - 36
+     - 2,048
+
+The cell counts come from the first trial synthesis (see runs/). At 8 banks the
+first placement held 171,991 cells without tap cells. Sign-off fits this machine
+up to about 110,000 synthesized cells in one level, so 8 and 6 banks do not fit,
+and 4 is the count nearest the 80,000 placed cells of the target. The uplink
+pipeline dominates a bank, at 12,000 to 13,000 cells and about 3,600
+flip-flops, of which 1,280 hold the per-slot arrival epochs of the timeout. Every other figure of this
+document is given for any bank count, or at 4 banks where it depends on the
+count. At 9 or 10 banks the floorplan must be redrawn (section Floorplan).
 
 Units
 =====
@@ -46,19 +78,19 @@ Units
      - four two-port macros, one 256-session copy per downlink lane, probe port
    * - crossbar (``atsss_xbar``)
      - 1
-     - lane-to-bank arbitration for both directions, request broadcast, results to the lanes, N6 arbiters and merge
+     - lane-to-bank arbitration for both directions, request broadcast, results to the lanes, one release buffer per bank, N6 arbiters and merge
    * - context bank (``atsss_bank``)
      - ``NUM_BANKS``
-     - downlink steering pipeline (``atsss_bank_dl``), uplink reorder pipeline with 16 contexts, replay buffer and release queue (``atsss_bank_ul``), four macros, counters
+     - downlink steering pipeline (``atsss_bank_dl``), uplink reorder pipeline (``atsss_bank_ul`` with ``atsss_ul_contexts``, ``atsss_ul_sequencer`` and ``atsss_ul_release_queue``), four macros, counters
    * - tunnel egress (``atsss_tun_egress``)
      - 2
      - result and payload merge, FIFO, output register, credit return
    * - access ingress (``atsss_acc_ingress``)
      - 2
-     - skid buffer, uplink bank request
+     - three-slot buffer, every slot offered to its bank
    * - N6 egress (``atsss_n6_egress``)
      - 2
-     - output register stage with a skid entry
+     - output register with two skid entries
    * - AHB slave (``atsss_ahb_slave``, ``atsss_regs``)
      - 1
      - bus protocol on ``hclk``, crossing, register map, staged row, table operations, counter snapshot
@@ -131,8 +163,11 @@ table operation source are registered, so no combinational path returns from a
 bank to a lane. Two lanes that want one bank in one cycle are served one after
 the other. The lane that lost the previous conflict for that bank wins the next,
 and lane 0 wins the first after the core reset. A table operation for a bank is
-granted ahead of both lanes and leaves their turn unchanged. The configuration is
-read a cycle ahead of the live state so that the products of the length with each
+granted ahead of both lanes and leaves their turn unchanged. Table operations are
+registered for one cycle on the ingress side, and a downlink operation takes its
+bank in the cycle after that. A configuration write is made at edge 1 of its
+operation, and a descriptor that lands one cycle later reads the new row. The
+configuration is read a cycle ahead of the live state so that the products of the length with each
 access's cost have the whole stage from R2 to R3.
 
 Newest state and the bypass window
@@ -145,13 +180,19 @@ memory returns only writes made on an earlier edge. A descriptor issued k cycles
 after another of the same flow reads the live state at edge 2 + k, while the
 earlier one writes it at edge 5, so the memory serves only k of 4 or more and the
 registers serve k of 1, 2 and 3. The bypass window is therefore three updates. No
-stall exists inside a bank, so the window never changes size. The flow
-comparisons that drive the select are made at R3 and registered.
+stall exists inside a bank, so the window does not change size. The choice among
+WB1, WB2 and the memory data is made in the stage from R2 to R3 and registered,
+so the forward stage itself selects only between R4 and that older state. Flows
+F, G, G and F on consecutive cycles need WB2, because the second F reads the
+memory on the edge at which the first F writes it.
 
 R4 holds the state after the update, with the sequence increment, so the bypass
 never returns a number already used. Same-flow descriptors on consecutive cycles,
 on either lane, see each other's updates in the order the bank took them.
-Downlink table operations pass the same stages, so the bypass sees them too.
+Downlink table operations pass the same stages, so the bypass sees them too. A
+live-state read or write is a bypass source like a descriptor, and a read is
+never written back. The tunnel descriptor carries the number that R4 held before
+the increment, formed at R5 as R4's number minus one.
 
 Steering modes
 --------------
@@ -181,7 +222,7 @@ for access a.
      - priority on loss
      - p, or the other access when loss[p] is greater than the loss threshold
 
-In every mode the tunnel descriptor carries the flow's next sequence number s, the
+In all modes the tunnel descriptor carries the flow's next sequence number s, the
 chosen access and that access's tunnel index, and the stored number becomes
 s + 1 modulo 2^16.
 
@@ -190,15 +231,16 @@ Credit difference and cost range
 
 Weighted load balancing keeps one signed 16-bit credit difference d per flow.
 Lengths are counted in units of 64 bytes, u = ceil(length / 64), so u runs from 0
-to 256. After the choice, d becomes d + u * cost0 when access 0 was used and
-d - u * cost1 when access 1 was used, saturating at -32,768 and +32,767. The
-other modes leave d unchanged.
+to 256 and a length of 0 leaves d unchanged. After the choice, d becomes
+d + u * cost0 when access 0 was used and d - u * cost1 when access 1 was used.
+The other modes leave d unchanged.
 
 Costs run from 0 to 127, so one descriptor moves d by at most 256 * 127 = 32,512.
 When d is positive, access 1 is used and d falls, but not below -32,511. When d
 is zero or negative, access 0 is used and d rises, but not above +32,512. This
-holds from any starting value, including one written by software, so the
-saturation is never reached and only bounds the arithmetic.
+holds from any starting value, including one written by software, because d
+only moves towards zero and crosses it by at most 32,512. The 16-bit sum
+therefore never overflows, and the RTL has no saturation logic.
 Over a long sequence the units sent on each access settle in inverse proportion
 to the costs. The weighted totals (units times cost) of the two accesses differ
 by at most 32,512 plus the magnitude of the starting d. A cost of zero keeps the
@@ -209,7 +251,7 @@ Flow control by credits
 
 The tunnel egress has about 250 ps of the cycle for ``tun_L_ready`` inside the
 block (section Timing budgets). That input therefore drives only the egress
-output register and the FIFO read side. It never reaches the crossbar or a bank,
+output register and the FIFO read side. It does not reach the crossbar or a bank,
 which cannot stall. Instead each classifier lane holds credits for the FIFO
 entries of its egress, and issues a descriptor only with a credit in hand. The
 egress returns one credit to its lane for each descriptor that leaves on
@@ -225,7 +267,7 @@ path adds one credit and one entry. The FIFO and R8 together hold one
 descriptor per credit, so the FIFO has nine entries. When ``tun_L_ready`` falls,
 every credited descriptor still in the bank stages and at R6 finds a place,
 because the pipeline cannot stop. Descriptors of a bank that
-is not built take no credit and never reach the egress.
+is not built take no credit and do not reach the egress.
 
 Uplink reorder
 ==============
@@ -233,12 +275,13 @@ Uplink reorder
 Pipeline
 --------
 
-An uplink descriptor enters its access lane's skid buffer and requests its bank
+An uplink descriptor enters its access lane's buffer and requests its bank
 through the crossbar. Every change to a flow's uplink state passes one decide
-stage, U4, in order. The operations are arrivals, drain steps, timeout steps,
-replayed operations, flow setups and table reads. A bank issues at most one
-operation per cycle. Its own drain, timeout and replay steps take the cycle ahead
-of a new arrival, and the bank then shows the crossbar a registered busy signal.
+stage, U4, in order. The operations are arrivals, drain steps, flush steps (for
+a give-up or a timeout), replayed operations, flow setups and table reads. A bank
+takes at most one operation per cycle. Its own steps and replays are formed from
+registered state and enter at edge 2 in place of U1, and the bank then shows the
+crossbar a registered busy signal (section Busy and release credits).
 
 .. list-table::
    :header-rows: 1
@@ -249,37 +292,68 @@ of a new arrival, and the bank then shows the crossbar a registered busy signal.
      - work
    * - 1
      - U1
-     - the operation lands: an arrival or table operation from the crossbar, or the bank's own drain, timeout or replay step
+     - an arrival or a table operation from the crossbar lands
    * - 2
      - U2
-     - the live-state memory samples the flow
+     - the live-state memory samples the flow, the same-flow bits against U3, U4 and U5 and the context-owner match are computed, or a step or replay of the bank enters here while U1 keeps its operation
    * - 3
      - U3
-     - live-state data and the same-flow compare bits captured
+     - live-state data, same-flow bits, owner match and the one-hot slot registered
    * - 4
      - U4
-     - decide: newest state, rule applied, new state
+     - decide: newest state, rule applied, new state, and the context table updated at this edge
    * - 5
      - U5
-     - live state written from U4, slot memory written (hold) or read (drain) but not both
+     - live state written, slot memory written (hold) or read (drain) but not both, counters
    * - 6
      - U6
-     - release queue entry
+     - release queue entry, and the second write-back register for the bypass
 
-The newest state comes from the memory data, U4 or two write-back registers, with
-the same window of three updates as the downlink. Slot reads and writes both
+The newest state comes from the memory data or from U4, U5 and U6, so the bypass
+window is exactly three updates, as on the downlink. Slot reads and writes both
 happen at edge 5, so the single-port slot memory never sees two requests in one
 cycle. The edges are counted from the cycle the operation lands in the bank. How
 many cycles an arrival spends in the access ingress and the crossbar, and how
 many a release spends between the release queue and ``n6_L_valid``, belongs to
 the design and is not part of the ordering rules.
 
+The uplink live-state row of a flow holds e in [15:0], the unsynchronized bit in
+[16], a context-held bit in [17] and the context number in [21:18], with [31:22]
+zero. A table read and the response to a flow setup report the state after the
+operation, with the number of held descriptors added in [26:22].
+
+Access lanes and bank arbitration
+---------------------------------
+
+Each access lane has a buffer of three slots. A descriptor stays in the slot it
+was written to, and an age matrix keeps the order of arrival. Every full slot is
+offered to its bank at once. Each bank arbitrates beside itself against its own
+busy flag and registers its grant, and the slot is removed at the ingress one
+cycle later, so a slot is free again two edges after its grant is decided.
+``acc_L_ready`` falls only when all three slots are full.
+
+Only a lane's oldest slot for a given bank may be granted, so the arrivals of
+one flow on one lane reach the bank in the order they were accepted. Arrivals of
+different flows on one lane can reach their banks out of order, and arrivals of
+one flow on both lanes in different cycles reach the bank in free order. A
+descriptor of a bank that is not built is dropped when it becomes the oldest slot
+of its lane.
+
+A bank takes a pending uplink table operation first, and only while it is not
+busy. When both lanes want the bank, and their candidate slots carry the same
+flow with different sequence numbers, the lower number goes first. Here a is
+lower than b when (b - a) mod 2^16 lies from 1 to 32,767, and a difference of
+exactly 32,768 sends lane 0 first. Such a conflict leaves the turn unchanged.
+Otherwise, and for equal numbers, the lanes take turns: the lane that lost the
+last conflict for that bank goes first, and lane 0 wins the first after the core
+reset. A table operation does not change the turn.
+
 Reorder rules
 -------------
 
 Each flow has an expected sequence number e (16 bits) and an unsynchronized bit.
 An arrival with sequence number s is judged by its distance d = (s - e) mod 2^16
-against the newest state, after every operation that the bank took before it.
+against the newest state, after all operations that the bank took before it.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +362,7 @@ against the newest state, after every operation that the bank took before it.
    * - distance
      - outcome
    * - 0
-     - released and e advances by one, then every held descriptor that is now next is released in turn by drain steps, one per bank cycle
+     - released and e advances by one, then each held descriptor that is now next is released in turn by drain steps, one per bank cycle
    * - 1 to 15 (early)
      - held in slot s[3:0] of the flow's context, which is taken from the free contexts if the flow has none
    * - 16 to 32,767 (beyond the window)
@@ -297,52 +371,91 @@ against the newest state, after every operation that the bank took before it.
      - dropped and counted, like a duplicate of a descriptor already released
 
 An early arrival whose slot is already occupied is a duplicate of the held
-descriptor. It is dropped and counted. A gap is a run of consecutive numbers that
-have not arrived. Giving one up moves e past it and counts one skip, whatever its
-length. A context belongs to one flow while it
-holds anything and is freed when it holds nothing. Each bank has 16 contexts of 16
+descriptor. It is dropped and counted. An arrival at distance 0 is also a
+duplicate, dropped and counted, when the slot of e still holds e itself, waiting
+for its drain step. The held one leaves with that step. Releasing the arrival
+instead would let a give-up under way run past its target (section Timeout).
+
+A gap is a run of consecutive numbers that have not arrived. Giving one up moves
+e past it and counts one skip, whatever its length. A context belongs to one flow
+while it holds anything. It is freed by the decision that empties it, and a flow
+that needs one takes the lowest free context. Each bank has 16 contexts of 16
 slots, in the reorder-slot memory at row {context, s[3:0]}.
 
 The window is 15 and not 16. With a window of 16, an arrival 16 ahead of the
 expected number would be written into the slot of the expected number while that
-slot's own descriptor still waits for its drain step (design review, finding R1).
+slot's own descriptor still waits for its drain step (the design review, finding
+R1).
+
+Drain steps
+-----------
+
+A drain step releases the slot of the newest e when that slot is held, and
+otherwise changes nothing. Each context has a drain request, which is set when a
+decision leaves e held and no step of that flow is already behind it in U2. The
+bank issues one step for each request, so a run of held descriptors leaves at one
+per bank cycle.
 
 Give-up and replay
 ------------------
 
 An arrival beyond the window whose flow holds nothing is released at once, e
 becomes s + 1, and one skip is counted. When the flow holds descriptors, the
-arrival cannot be released ahead of them nor written over their slots. It is
-parked in the bank's replay buffer (three entries), together with up to two
-operations that were already behind it in the pipeline. The bank stays busy while
-the context drains completely in sequence order, each gap being given up and
-counted as one skip. The parked operations then re-enter U1 in their original
-order, and the arrival is judged again against the new expected number.
+arrival can neither be released ahead of them nor be written over their slots.
+It is parked at U4 in the bank's replay buffer. The buffer has three entries: the
+parked arrival and the operations in U3 and U2 behind it. The operation in U1
+stays in U1 until the replay has finished. The bank then flushes the context in
+sequence order, giving up each gap and counting one skip for it. When a drain of
+the flow is already pending, only the contiguous run from e is drained first and
+the arrival is judged again. The parked operations re-enter one at a time, each
+after the previous one has passed U4, and an arrival that is again beyond the
+window is parked again. Behind a parked arrival, arrivals and table operations
+are parked too, while the bank's own drain and flush steps are not.
+
+A flush issues exactly as many steps as the offset of its target slot from e,
+plus one. A flush step that finds e not held gives up one number only while its
+target slot is still held, and otherwise changes nothing. The replay buffer of
+the RTL has three entries because U1 waits. The pipeline model in Murphi lets U1
+proceed and therefore needs four (section Models of the protocol).
 
 Timeout
 -------
 
-Each held descriptor keeps its own arrival time. The time is kept coarse, in
-epochs of some tens of cycles, so that the release falls within the window
-below. When a descriptor has been held 2,048 cycles, every gap below it is given
-up. The expected number moves up to it, releasing in order the held descriptors
-below it and then itself, and the drain continues while the next number is held.
-The release happens no earlier than 2,048 and no later than 2,200 cycles after the
-descriptor was held, provided its N6 lane is ready. Each gap given up counts one
-skip. A steady skew between the accesses below 2,048 cycles therefore never times
-out a descriptor (finding R3), and descriptors held together all leave within the
-same window (second review, case 4).
+Each held slot keeps a 5-bit arrival epoch. An epoch lasts 82 cycles, and a slot
+has expired when its age reaches 26 epochs, which is 2,051 to 2,132 cycles after
+it was held. A scanner visits one context per cycle and flags every context that
+has an expired slot. A flagged context is flushed up to its highest expired slot:
+every gap below it is given up, the held descriptors below it and the slot itself
+are released in order, and the drain then continues while the next number is
+held. A timeout starts only when U2 and U3 hold nothing but steps, so it never
+overtakes an arrival. A timeout whose descriptor has already left changes
+nothing.
+
+The release must happen no earlier than 2,048 and no later than 2,200 cycles
+after the descriptor was held, provided its N6 lane is ready. A single timeout
+is released within 2,183 cycles. When several contexts of one bank expire
+together they are served one after another, each taking about three cycles plus
+one per flush step, so the last can pass the bound. Randomized runs of the uplink
+pipeline alone released 8 of 2,459 timeouts late, at up to 2,211 cycles. This is
+a known weakness of the design as built. The testbench accepts a release from
+2,048 to 2,240 cycles after acceptance at the port, which adds 40 cycles for the
+ingress and the egress to the bank's 2,200.
+
+A steady skew between the accesses below 2,048 cycles does not time out a
+descriptor (the design review, finding R3), and descriptors held together all
+leave within the same window (the review of the revised rules, case 4).
 
 Unsynchronized flows and resynchronization
 ------------------------------------------
 
-The initialization sweep sets the unsynchronized bit of every flow, and a flow
-setup may set it. The first arrival s of an unsynchronized flow sets e to s - 8
-and clears the bit, and is then judged as above. It is therefore 8 ahead and
-held, so up to eight earlier descriptors of the flow that arrive late still leave
-in order, and s itself leaves at the latest at its timeout. A peer that kept
-counting through a core reset is thus picked up wherever its numbers stand
-(finding R11, second review case 1).
+The initialization sweep sets the unsynchronized bit of all flows, and a flow
+setup may set it. The first arrival s of an unsynchronized flow is held, e
+becomes s - 8 and the bit clears. The eight numbers below s can therefore still
+arrive and leave in order before it, and s itself leaves at the latest at its
+timeout. A peer that kept counting through a core reset is thus picked up
+wherever its numbers stand (finding R11, and the review of the revised rules,
+case 1). When no context is free, the first arrival is released at once, e
+becomes s + 1 and one skip is counted.
 
 Context exhaustion
 ------------------
@@ -351,35 +464,61 @@ An early arrival that needs a context when none of the bank's 16 is free is
 released at once. The expected number becomes s + 1 and one skip is counted. The
 numbers it passed over are late if they arrive afterwards.
 
-Flow setup
-----------
+Flow setup and table reads
+--------------------------
 
 A write of a flow's uplink row through the AHB slave is one ordered operation
-through U4. It discards every descriptor the flow holds (each counted as dropped),
-frees its context, stops its timers, and then sets e and the unsynchronized bit
-from the staged row. Arrivals the bank took before it are judged against the old
-state, and those after it against the new. Software normally writes the peer's
-starting number with the bit clear, so the flow's first descriptors are early or
-next as they arrive (second review, cases 1 and 2).
+through U4. When a drain of the flow is pending, the setup, like a table read, is
+parked until the drain has finished, so the descriptors already next are released
+first. The setup then discards the descriptors the flow holds (each counted as
+dropped), frees its context, stops its timers, and sets e and the unsynchronized
+bit from the staged row. Arrivals the bank took before it are judged against the
+old state, and those after it against the new. Software normally writes the
+peer's starting number with the bit clear, so the flow's first descriptors are
+early or next as they arrive (the review of the revised rules, cases 1 and 2).
+After a core reset or a flow setup, order holds among the descriptors released
+after it. A straggler up to 8 below the first arrival after a core reset can
+leave after a descriptor that left before the reset.
+
+Busy and release credits
+------------------------
+
+The bank's busy output is a register, set in a cycle for the next one. It is
+high when any of these holds:
+
+- the core reset or the initialization sweep is active,
+- the decision of this cycle parks an operation,
+- the sequencer of drains, flushes and replays is not idle in the next cycle,
+- any drain request is pending,
+- the release credit is low.
+
+The bank injects its own steps only in a busy cycle and only with a release
+credit. Each bank has a release queue of six entries with a registered head. The
+credit is low when the queue count, plus the valid operations in U1, U2 and U3,
+plus the releasing operations in U4 and U5, plus 2, exceeds 6. A drain therefore
+never overflows the queue.
 
 Release queues and N6 lanes
 ---------------------------
 
 A flow leaves on the N6 lane given by its bank's parity (lane ``bank[0]``), so
-each flow leaves on one lane, in sequence order and without duplicates. Each bank
-keeps its own release queue. The queue grants a credit per operation, and the bank
-takes no operation without one, so a drain never overflows it. The N6 arbiter of
-each lane grants round robin among the banks of its parity and pops the granted
-bank's head onto one 129-bit bus per N6 lane (descriptor and valid), which runs
-west to the N6 egress. Releases of different flows interleave freely.
+each flow leaves on one lane, in sequence order and without duplicates. Beside
+each bank the crossbar has a one-entry buffer, which is filled from the bank's
+release queue. The N6 arbiter of each lane grants round robin among the banks of
+its parity. It decides one cycle ahead from registered signals, so neither the
+grant nor the data crosses the block twice in one cycle. The granted buffer
+drives one 129-bit bus per N6 lane (descriptor and valid), which runs west to the
+N6 egress. The egress has an output register and two skid entries, and it takes
+a grant only when its output register, its skid entries and the beat in flight
+hold 2 or fewer. Releases of different flows interleave freely.
 
 Memories
 ========
 
-Every macro sits behind a wrapper. The project's behavioural models of the macros
+Each macro sits behind a wrapper. The project's behavioural models of the macros
 are used in simulation and by sign-off, never by synthesis. The macros have one
 timing view (clock to output 218 ps, setup and hold 50 ps), which sign-off derates
-by 10%, and every figure that rests on it is an estimate.
+by 10%, and the figures that rest on it are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +559,7 @@ by 10%, and every figure that rests on it is an estimate.
      - ``fakeregfile_128x64``
      - 2 per lane copy
      - macro session[7], row session[6:0]
-     - read sampled at the lane's issue edge (edge 1) with data at R2 in the ingress, and a probe writes one masked half in both copies at one edge
+     - read sampled at the lane's issue edge (edge 1) with data at R2 in the ingress, and a probe accepted at edge p writes one masked half in both copies at edge p + 2
 
 All of them read synchronously. The data is valid after the sampling edge and
 holds until the next read. A read returns only writes made on an earlier edge, so
@@ -429,7 +568,7 @@ write mask writes only the masked bits. A single-port write leaves the read data
 unchanged. Contents start unknown and the initialization sweep clears them.
 
 A live-state row holds two flows of 32 bits, so both flows of a row are written
-with the write mask and a write of one never disturbs the other. The
+with the write mask and a write of one leaves the other unchanged. The
 configuration and slot memories have one port and no mask. The AHB slave
 therefore collects a whole configuration row in a staging register and commits
 it as one operation, so no descriptor sees half a row (finding R12).
@@ -441,13 +580,25 @@ Tables are read and written through the AHB slave, one operation at a time in th
 whole block. The operation enters the owning pipeline like a descriptor: a
 configuration or downlink live-state operation through the bank's downlink
 stages, an uplink flow-state operation through U4, a path-metrics operation
-through the metrics table. A metrics write takes the shared write port of both
-copies ahead of a probe, and a metrics read takes lane 0's read port for one
-cycle, in which classifier lane 0 issues nothing. The bypass logic sees it, and it is ordered with the
+through the metrics table. The bypass logic sees it, and it is ordered with the
 descriptors of its flow in the order the bank takes them. Which descriptors come
-before it is not fixed. The register write that issues an operation completes
-only when the operation is done. The operations and their row formats are given in
-the interface specification.
+before it is not fixed. The operation is registered for one cycle on the ingress
+side of the crossbar. A downlink operation then takes its bank in the next cycle,
+and an uplink operation waits until its bank is not busy. The bank answers with
+a single registered pulse: at edge 3 for a configuration operation and at edge 5
+for a downlink live-state operation, counted from the edge at which it lands. The
+register write that issues an operation completes only when the operation is
+done. The operations and their row formats are given
+in the interface specification.
+
+A probe accepted at edge p is registered once more beside each lane copy and
+writes both copies at edge p + 2, because the write port's select fans out to
+256 mask and data pins. A descriptor accepted at edge p + 2 or later sees the new
+values. A metrics write takes the shared write port of both copies for one cycle
+ahead of a probe, which waits in its skid buffer. A metrics read takes lane 0's
+read port for one cycle, in which classifier lane 0 issues nothing. The order of
+these accesses against probes is free. For table 3 the session is index[7:0],
+and index[11:8] is ignored.
 
 Clocks, resets and initialization
 =================================
@@ -487,8 +638,11 @@ Resets
 ------
 
 Both resets are active low. ``rst_n`` is asynchronous at the pin and passes a
-two-flop synchronizer into ``clk``. ``hresetn`` follows AMBA and is released on an
-``hclk`` edge, so the bus side of the AHB slave uses it directly as a synchronous
+two-flop synchronizer into ``clk`` and one register that drives the core's reset
+tree. The port readies fall, and the tunnel and N6 output stages are reset, from
+the synchronizer's output one edge before the core's registers, so no port takes
+or offers a transfer while the logic behind it is in reset. ``hresetn`` follows
+AMBA and is released on an ``hclk`` edge, so the bus side of the AHB slave uses it directly as a synchronous
 reset and it is timed as an AHB input. A transfer in the first cycle after
 ``hresetn`` rises is therefore taken (finding R10). Each reset is also
 synchronized into the other clock. No flip-flop in the block has an asynchronous
@@ -503,15 +657,19 @@ registers have no reset.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The core is reset. Descriptors and operations in flight inside it are lost without count. Contexts, replay buffers, release queues and credits return to their empty state, and the counters clear. The classifier, access and probe ports are not ready and no valid is driven. The AHB slave answers every transfer with ERROR while the core or its ``hclk`` copy of the reset is asserted. The crossing's toggles and last-seen copies are held in reset on both sides. When the reset ends, the initialization sweep runs.
+     - The core is reset. Descriptors and operations in flight inside it are lost without count. Contexts, replay buffers, release queues and credits return to their empty state, and the counters clear. The classifier, access and probe ports are not ready and no valid is driven. The AHB slave answers with ERROR every transfer made while its ``hclk`` copy of the core reset is asserted, and every transfer still waiting for the core when that copy arrives. The crossing's toggles and last-seen copies are held in reset on both sides. When the reset ends, the initialization sweep runs.
    * - ``hresetn`` alone
-     - The bus side of the AHB slave is reset. The crossing's toggles and last-seen copies are held in reset on both sides. The core keeps its tables, counters and staged row, and traffic on the other ports goes on. An operation that the core had already accepted completes, its response is discarded, and the core takes no new request until it has finished (second review, case 3).
+     - The bus side of the AHB slave is reset. The crossing's toggles and last-seen copies are held in reset on both sides. The core keeps its tables, counters and staged row, and traffic on the other ports goes on. An operation that the core had already accepted completes, its response is discarded, and the core takes no new request until it has finished (the review of the revised rules, case 3).
    * - both
      - Both effects. The sweep runs after ``rst_n`` ends.
 
 The toggles and last-seen copies of the crossing are held in reset while either
 reset is active. A reset of one side alone can therefore neither replay a request
-nor carry out one that was answered with ERROR (finding R9).
+nor carry out one that was answered with ERROR (finding R9). The core's error
+flag resets high, so a response toggle moved by a reset reads as ERROR. The
+request toggle passes one register after its synchronizer in the core, so the
+core's synchronized copy of ``hresetn`` arrives no later than a toggle that
+``hresetn`` has cleared, and no request is replayed.
 
 Minimum reset lengths
 ---------------------
@@ -524,7 +682,8 @@ resolve either way. Two captured edges in each clock are enough for all of this,
 so each reset must last at least three periods of the slower clock, 7.5 ns. One
 ``hclk`` cycle is added as margin, which gives 4 ``hclk`` cycles or 10 ns. In the
 core clock 10 ns is 14.1 cycles, rounded up to 16. Each reset must meet both
-figures.
+figures. ``hresetn`` is asserted and released on ``hclk`` edges, so its length is
+a whole number of ``hclk`` cycles, and 16 ``clk`` cycles (11.35 ns) then need 5.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +702,9 @@ figures.
      - 17.6
      - 5 (whole cycles, as AMBA releases it on an edge)
 
-At the nominal periods the 16 ``clk`` cycles are the longer bound for both
-resets. The testbench applies each reset at this length, alone and with the other,
+In short, ``rst_n`` must last at least 16 ``clk`` and 4 ``hclk`` cycles, and
+``hresetn`` at least 5 ``hclk`` and 16 ``clk`` cycles. The testbench applies
+each reset at this length, alone and with the other,
 from a random state and in each cycle of a transfer across the clocks.
 
 Initialization sweep
@@ -552,10 +712,12 @@ Initialization sweep
 
 After the core's synchronized reset ends, a sweep of 256 ``clk`` cycles writes
 every row of the downlink live state (zero), configuration (zero), path metrics
-(zero) and uplink live state (expected number 0, unsynchronized, no context). All
-contexts are free and the replay buffers and release queues are empty. The
+(zero), uplink live state (expected number 0, unsynchronized, no context) and
+reorder slots (zero). The sweep has priority on every memory port. All contexts
+are free and the replay buffers and release queues are empty. The
 classifier, access and probe ports stay not ready until the sweep ends, and an
-AHB transfer made during the sweep waits (``hreadyout`` low) until it ends. A
+AHB transfer made during the sweep waits (``hreadyout`` low) until it ends. The
+readies rise one cycle after the sweep ends. A
 zero configuration row selects active-standby on access 0 with zero costs,
 thresholds and tunnel indices.
 
@@ -565,26 +727,56 @@ AHB crossing
 The only crossing between the clocks is the AHB slave. A request (address, write
 flag, write data) is held in ``hclk`` registers and announced by a toggle through
 a two-flop synchronizer (``atsss_sync``). The core completes it and returns the
-read data and error flag in the same way. All other data that crosses is held
+read data and error flag in the same way. A register read takes three core
+stages after the request is seen (decode, select, merge). All other data that crosses is held
 stable while its toggle travels, and is constrained as qualified data with a
-maximum delay, not as a false path. The core side keeps an outstanding flag that
-``hresetn`` does not clear, as described under Resets.
+maximum delay, not as a false path. The core side keeps its operation state,
+which ``hresetn`` does not clear, as described under Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - direction
+     - synchronized signal and its stages
+     - qualified data
+   * - bus to core
+     - ``ahb_slave.request_toggle_reg``, through ``regs.request_sync`` then ``regs.request_level``
+     - ``ahb_slave.address_reg[9:0]``, ``write_reg``, ``data_reg[31:0]``
+   * - core to bus
+     - ``regs.response_toggle_reg``, through ``ahb_slave.response_sync``
+     - ``regs.response_data_reg[31:0]``, ``regs.response_error_reg``
+   * - ``rst_n`` to core
+     - ``reset_unit.core_reset_sync`` then ``reset_unit.core_reset_reg``
+     -
+   * - ``rst_n`` to bus
+     - ``reset_unit.core_to_bus_sync``
+     -
+   * - ``hresetn`` to core
+     - ``reset_unit.bus_to_core_sync``
+     -
+
+No other signal crosses between the clocks.
 
 Scan and clock gates
 ====================
 
 The block has full scan: 16 chains on ``clk`` and one on ``hclk``, with ports
 ``scan_in[16:0]``, ``scan_out[16:0]`` and ``scan_en``. The RTL ties ``scan_out`` low.
-The chains are stitched by location after global placement, no chain mixes
-clocks, and none ends on a synchronizer's first stage. The synchronizer flip-flops
+The flip-flops are swapped for scan flip-flops before the constraints are read,
+and the chains are stitched by location after global placement. Chains 0 to 15
+serve ``clk``: its flip-flops are split into 16 strips from west to east, and
+each chain runs north then south through its strip. Chain 16 serves ``hclk``. No
+chain mixes clocks, none ends on a synchronizer's first stage, and the stitching
+removes the RTL's ties on ``scan_out``. The synchronizer flip-flops
 are the only ones left out of scan. ASAP7 scan flip-flops have only an inverting
 output, so the chains invert along their length. Shift runs at 100 MHz on both
 clocks. The lengths of the chains come from the stitched placement.
 
 Every clock gate is ``atsss_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_R``
-with its test enable on ``scan_en``, so that every gated register shifts. Gates
+with its test enable on ``scan_en``, so that the gated registers shift. Gates
 serve wide enabled register groups such as the payload delay lines, the egress
-FIFOs and the reorder state. The flow's own constraints leave ``scan_en`` free, so
+FIFOs and the reorder state. The flow's constraints leave ``scan_en`` free, so
 that repair sees the gated registers in both modes, and only the sign-off mode
 constraints set it by case analysis (finding R16).
 
@@ -594,94 +786,129 @@ Floorplan and clocking
 Outline
 -------
 
-The core is a 2:1 rectangle with its long edges north and south, sized at 63%
-utilization, macros included, and routed on M1 to M7.
+The core is a 2:1 rectangle with its long edges north and south, routed on M1 to
+M7. Its area is the synthesized cell area before the scan swap plus the macro
+area, at 63% utilization. The width is snapped to the site width and the height
+to a pair of rows, and the die has a margin of 1.08 um around the core. The
+outline therefore follows the netlist, and its figures for each run are kept
+with the runs (see runs/).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 34 14 12 20 20
 
    * - macro
      - area (um2)
-     - count
-     - total (um2)
+     - count at 4 banks
+     - total at 4 banks (um2)
+     - total at 8 banks (um2)
    * - ``fakeram_256x128``
      - 1,404.5
-     - 8
+     - 4
+     - 5,617.9
      - 11,235.8
    * - ``fakeram_256x64``
      - 702.2
-     - 8
+     - 4
+     - 2,809.0
      - 5,617.9
    * - ``fakeregfile_128x64``
      - 280.9
-     - 20
+     - 12
+     - 3,370.8
      - 5,617.9
    * - all macros
      -
-     - 36
+     - 20
+     - 11,797.6
      - 22,471.7
 
-The planning estimate of the standard cells is 14,000 to 15,000 um2, which counts
-about 25,000 scan flip-flops and the hold buffers on the macro inputs (finding
-R17). Macros and cells together take 36,472 to 37,472 um2, so the core needs 57,890
-to 59,480 um2 at 63%. A 2:1 rectangle of that area is 340 x 170 um to 345 x 172 um,
-near 343 x 171 um. The first synthesis replaces the cell estimate, and the outline
-is then fixed from it.
+The plan estimated 14,000 to 15,000 um2 of standard cells at 8 banks (finding
+R17). The first trial synthesis at 8 banks gave 43,883 um2 with the macros (see
+runs/), well above the plan, which is one reason for the default of 4 banks.
 
 Zones and bank columns
 ----------------------
 
-- West zone, about 23 um wide: the four path-metrics macros as two stacks of two
-  against the north edge under the probe pins, and below them the downlink
-  ingress and the N6 egress.
+- West zone: the four path-metrics macros as two stacks of two against the north
+  edge under the probe pins, facing each other across a pin channel, and below
+  them the downlink ingress and the N6 egress.
 - Bank columns, west to east in bank order. Each holds its reorder-slot macro and
-  its two live-state macros against the north edge, stacked beside a pin channel
-  of at least 6 um (16.72 + 6 + 8.36 = 31.08 um), and its configuration macro
-  against the south edge. The bank's logic fills the band between them and may
-  use the area beside the configuration macro. The pitch must be at least 32 um,
-  and the floorplan script fails below it.
-- East zone, sized from its contents: tunnel egress and its FIFOs in the upper
-  part, access lane 0 ingress in the middle, access lane 1 ingress in the
-  south-east corner and the AHB slave in the north-east corner.
-- The south edge east of the last bank column stays free of macros for at least
-  40 um, in the east half of that edge, for the revision-B pins of access lane 1.
+  its two live-state macros against the north edge, facing each other across a
+  pin channel of 6.02 um (16.72 + 6.02 + 8.36 = 31.10 um), and its configuration
+  macro against the south edge under the slot macro. The downlink live-state
+  macro sits above the uplink one. The bank's logic fills the band between them
+  and may use the area beside the configuration macro. The pitch must be at
+  least 32 um, and the floorplan script stops below it.
+- East zone, as wide as the larger of 40 um and its contents at 55% density:
+  tunnel egress and its FIFOs in the upper part, access lane 0 ingress in the
+  middle, access lane 1 ingress in the south-east corner and the AHB slave in
+  the north-east corner.
+- The south edge under the east zone, east of the last bank column, is free of
+  macros for at least 40 um, in the east half of that edge, for the revision-B
+  pins of access lane 1.
 
-At 8 banks the columns share 343 - 23 - 40 = 280 um, a pitch of 35 um. At 9 banks
-the pitch falls to 31.1 um, below the limit, so 9 or 10 banks need a redrawn
-floorplan.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - macro
+     - orientation
+     - pins face
+   * - reorder slots
+     - MY
+     - east, the bank's channel
+   * - live state, stack of two
+     - R0
+     - west, the bank's channel
+   * - configuration
+     - MY
+     - east
+   * - path metrics, west stack
+     - MY
+     - east, the west zone's channel
+   * - path metrics, east stack
+     - R0
+     - west, the west zone's channel
 
 Macros are placed in R0, MX, MY or R180 only, because their pins are on one
-vertical edge on M4, and the pin edges face the logic band. The crossbar buses run
-east and west through the band, and on M6 over the macros, whose blockages stop at
-M4. The scripts find macros and pins by query and derive every position from the
-core size and ``NUM_BANKS``.
+vertical edge on M4. Their y position is a multiple of 0.048 um, on the M4
+tracks, and their x position puts the pins under an M5 track. Each macro has a
+halo of 2 um, and row pieces shorter than 14 um are removed. The crossbar buses
+run east and west through the band, and on M6 over the macros, whose blockages
+stop at M4. The scripts find macros and pins by query and derive all positions
+from the core size and ``NUM_BANKS``, so a change of either needs no edit.
+
+The first register stage of each interface is held in a placement region along
+its edge at 50% density, and the whole tunnel egress sits in the east one. At 9
+or 10 banks the pitch falls below 32 um in an outline of this kind, so those
+sizes need a redrawn floorplan.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 12 36
+   :widths: 34 30 12 24
 
    * - interface
      - edge
      - pins
      - note
    * - classifier, 2 lanes
-     - west, upper
+     - west, upper half
      - 260
      -
    * - N6, 2 lanes
-     - west, lower
+     - west, lower half
      - 260
      -
    * - tunnel egress, 2 lanes
-     - east, upper
+     - east, above access lane 0
      - 324
      -
    * - access lane 0
-     - east, middle
+     - east, from 50 um up
      - 130
      -
    * - access lane 1
@@ -689,15 +916,15 @@ Pins
      - 130
      - revision B: east half of the south edge
    * - probe
-     - north, west end
+     - north, over the west zone
      - 66
      -
    * - AHB-Lite
-     - north, east end
+     - north, over the east zone
      - 113
      -
    * - clocks and resets
-     - north, centre
+     - north, within 4 um of the centre
      - 4
      -
    * - scan
@@ -705,16 +932,19 @@ Pins
      - 35
      -
 
-The east edge carries 584 pins on 171 um in revision A, one per 0.29 um, or about
-six M4 tracks of 48 nm per pin. Horizontal pins use M4 and M6, vertical pins M5.
+The tunnel and access lane 0 pins share the east edge above the lowest 50 um in
+proportion to their counts. Pins on the east and west edges use M4 and M6, and
+pins on the north and south edges M5.
 
 Power grid
 ----------
 
-The grid follows the kit's M1 and M2 rails, with M5 and M6 straps and M7 straps
-that are the block's supply pins. Each macro's M4 rails are tied through M5.
-Static IR drop must stay within 2% per rail at this level, with the macros taken at 1.6 mW per 256x128, 1.0 mW per 256x64 and
-0.8 mW per 128x64 (36.8 mW for the 36 macros).
+The grid follows the kit's M1 and M2 rails. Straps of 0.12 um on M5 and of
+0.288 um on M6 run at a pitch of 5.4 um, and straps of 0.544 um on M7 at 10.8 um
+are the block's supply pins. The M6 to M7 vias use a cut pitch of 0.34 by 0.08
+um. Each macro's M4 rails are tied to the M5 straps. Static IR drop must stay
+within 2% per rail at this level, with the macros taken at 1.6 mW per 256x128,
+1.0 mW per 256x64 and 0.8 mW per 128x64 (20.0 mW for the 20 macros at 4 banks).
 
 Clock tree
 ----------
@@ -724,8 +954,8 @@ north edge, with the clock wires estimated on M5 and LVT buffers. No trunk is
 built by hand, so gated and free branches are balanced together (finding R8). The
 macro clock pins hang on the register tree. The targets at the slow corner are at
 most 380 ps of insertion and 60 ps of skew. The macro inputs have 50 ps of hold
-on about 4,500 pins, so the macro clocks may arrive early within the 60 ps window,
-and the remaining hold buffers are in the cell estimate. SLVT cells stay at 25%
+on about 2,600 pins at 4 banks (about 4,600 at 8), so the macro clocks may arrive early within the 60 ps window,
+and the remaining hold buffers are placed on the macro inputs. SLVT cells stay at 25%
 of the cells or fewer. The ``hclk`` tree serves only the bus side of the AHB slave
 in the north-east corner. Revision B keeps the tree buffer for buffer.
 
@@ -799,12 +1029,12 @@ Port budgets
 ------------
 
 The external delays are measured from the mean clock arrival at the port
-registers. Every input goes only into a register stage at its own port, every
-output comes straight from a register, and every ready input drives only the
+registers. Each input goes only into a register stage at its port, each output
+comes straight from a register, and a ready input drives only the
 register stage at its port. The inside share is the period less the external
 delay. For an input it covers the wire and buffers to the port register with the
 setup, and for an output the clock to output and the wire to the pin. The
-register's own deviation from the mean clock arrival also comes out of it.
+register's deviation from the mean clock arrival also comes out of it.
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +1107,7 @@ and a sustained throughput of T = D + U. A blocked lane retries the same bank an
 the drains of one context come in runs, so the figure is a first-order estimate.
 Any busy cycle that the design spends per held descriptor beyond its drain step
 counts as extra h. The estimate also assumes that a bank's release-queue credit
-never holds back an arrival, which holds while the N6 lanes are ready and the
+does not hold back an arrival, which holds while the N6 lanes are ready and the
 flows are spread over the banks.
 
 .. list-table::
@@ -907,10 +1137,42 @@ flows are spread over the banks.
      - 3.19
 
 The requirement of 3.5 descriptors per cycle at 8 banks holds for h up to 0.66,
-and that of 3.2 at 4 banks for h up to 0.47. For the sustained workload of the
-testbench, whose held fraction h is reported by ``+test=workload``, the estimate
-is T(8, h) and T(4, h) from the formula above. The same run, built at 8 and at 4
-banks, gives the measured figures, which are still to be measured.
+and that of 3.2 at 4 banks for h up to 0.47, when each held descriptor costs one
+cycle.
+
+The sustained workload of the testbench (``+test=workload``) prints the measured
+throughput as ``descriptors_per_cycle`` and the held fraction as
+``uplink_held_fraction``. Built at 4 banks (the default) and at 8 banks (the
+bench's bank-count script), it gives the figures below, with h from 0.227 to
+0.231 in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - banks
+     - required
+     - formula, one cycle per held descriptor
+     - formula, two cycles per held descriptor
+     - measured
+   * - 4
+     - 3.2
+     - 3.34
+     - 3.21
+     - 3.267
+   * - 8
+     - 3.5
+     - 3.65
+     - 3.57
+     - 3.630
+
+The measurement lies below the first-order estimate, because the uplink bank is
+busy for about two cycles per held descriptor and not one. Charged with two
+cycles (h doubled), the formula falls below the measurement. The difference is
+attributed to the access lanes' three slots: a lane offers all of them at once,
+so a slot for another bank can go while one bank is busy, which the formula's
+single head per lane does not allow. Both
+requirements are met, with a margin of 0.067 at 4 banks and 0.130 at 8.
 
 N6 cap at odd bank counts
 -------------------------
@@ -946,17 +1208,57 @@ every allowed outcome.
 Models of the protocol
 ----------------------
 
-The reorder protocol and the bank pipeline are model-checked in Murphi before the
-RTL is written, at the smallest size at which requests collide. The message model
-covers two access lanes carrying one flow, early, late, beyond-window and
-duplicate arrivals, contexts and their exhaustion, the timeout, give-up and replay,
-flow setup, and a core reset with resynchronization. The pipeline model covers one
-bank cycle by cycle with all its tables, both forward stages with their bypass,
-slot accesses at edge 5, drains, timeouts and table operations. Both check
-ownership, data, order and deadlock. Each keeps a switch that restores a rule
-before its fix (findings R1, R2 and R11), and ``make model`` shows the unfixed rule
-failing. The models' own notes give their scaled sizes, state counts, run times
-and what they leave out, and each counterexample becomes a testbench case.
+The reorder protocol and the bank pipeline are model-checked in Murphi (rumur)
+at the smallest size at which requests collide, and ``make model`` runs the
+checks. The message model covers two flows on one context, arrivals in any
+order, losses and duplicates, the timeout, give-up and replay, flow setup, and a
+core reset with resynchronization. The pipeline model covers one bank edge by
+edge with all its tables, both forward stages with their bypass, slot accesses at
+edge 5, drains, timeouts, replays and table operations. Both check ownership,
+data, order, loss, deadlock and the bounds of the replay buffer and the release
+queue. The checks of the specified rules pass. Each unfixed rule has a check that
+must fail on its property, which shows the counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - rule or run
+     - outcome
+   * - messages-traffic, messages-events
+     - specified rules, with duplicates and a loss, or with a setup or a reset
+     - pass
+   * - pipeline-uplink, pipeline-uplink-contexts, pipeline-uplink-events, pipeline-downlink
+     - specified rules of the pipeline
+     - pass
+   * - messages-window-16, pipeline-window-16
+     - a window of 16 (finding R1)
+     - fails as expected
+   * - messages-release-beyond, pipeline-release-beyond
+     - an arrival beyond the window released while the flow holds (finding R2)
+     - fails as expected
+   * - messages-zeroed-expected, pipeline-zeroed-expected
+     - the sweep clears e without an unsynchronized bit (finding R11)
+     - fails as expected
+   * - messages-expected-duplicate
+     - an arrival at distance 0 released while its slot holds it
+     - fails as expected
+   * - pipeline-replay-3
+     - a replay buffer of three while U1 proceeds
+     - fails as expected
+   * - pipeline-downlink-bypass-2
+     - a bypass of two updates
+     - fails as expected
+
+The models scale the sequence space to 32 and a context to 4 slots, and leave out
+cycle timing in the message model, and the crossbar, the N6 arbiter, steering,
+the credit difference and the counters in the pipeline model. The models' own
+notes give the scaling, the state counts and the run times. Two rules of this
+specification come from them: the duplicate at distance 0 (section Reorder rules)
+and the depth of the replay buffer. The pipeline model lets U1 proceed behind a
+parked arrival and needs four entries, while the RTL holds U1 and has three. The
+RTL's arrangement is not model-checked as such.
 
 Testbench runs
 --------------
@@ -968,11 +1270,11 @@ Testbench runs
    * - run
      - content
    * - ``+test=workload``
-     - sustained workload at full size, printing the throughput, the downlink latency without contention and the held fraction h
+     - sustained workload at the built size, printing the throughput, the downlink latency without contention and the held fraction h, and failing below 3.2 at 4 banks or 3.5 at 8
    * - ``+test=steering``
-     - every mode with probe-written metrics, weighted load balancing over a long sequence, one flow on both lanes on consecutive cycles
+     - all modes with probe-written metrics, weighted load balancing over a long sequence, one flow on both lanes on consecutive cycles
    * - ``+test=reorder``
-     - every reorder rule, the cases of findings R1 to R3 and of the second review
+     - the reorder rules, the cases of findings R1 to R3 and of the review of the revised rules, context exhaustion, flow setup while held
    * - ``+test=ahb``
      - register map, errors, table rows, configuration rewritten under traffic, counters and snapshot
    * - ``+test=reset_core``
@@ -982,10 +1284,12 @@ Testbench runs
    * - ``+test=reset_both``
      - both resets at their minimum length from a random state
    * - ``+test=backpressure``
-     - random ready on the tunnel and N6 ports, credit and FIFO limits
+     - random ready on the tunnel and N6 ports, credit and FIFO limits, run with seeds 1 and 2
+   * - ``+test=xcheck``
+     - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 
-Figures to be measured
-----------------------
+Measured figures
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -994,27 +1298,30 @@ Figures to be measured
    * - figure
      - source
      - value
-   * - sustained throughput at 8 banks
-     - ``+test=workload``
-     - to be measured
    * - sustained throughput at 4 banks
-     - ``+test=workload`` built at 4 banks
-     - to be measured
+     - ``+test=workload``
+     - 3.267
+   * - sustained throughput at 8 banks
+     - ``+test=workload`` built at 8 banks
+     - 3.630
    * - held fraction h of the workload
      - ``+test=workload``
-     - to be measured
+     - 0.227 to 0.231
    * - downlink latency without contention
      - ``+test=workload``
-     - to be measured (8 by design)
-   * - cell count and area
-     - first synthesis and placement
-     - to be measured
+     - 8 cycles
+   * - synthesized cells at 4, 6 and 8 banks
+     - first trial synthesis (see runs/)
+     - 81,307, 114,153 and 142,394
+   * - placed cells at 8 banks, without tap cells
+     - first placement (see runs/)
+     - 171,991
    * - setup slack at SS of the forward stage and the cost products
      - the placed timing report
-     - to be measured
+     - being run
    * - congestion at the bank cuts
      - the global-route congestion map
-     - to be measured
+     - being run
    * - insertion delay and skew
      - the clock-tree script
-     - to be measured
+     - not yet run
