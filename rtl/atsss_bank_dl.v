@@ -78,6 +78,7 @@ module atsss_bank_dl (
   reg         r4_state_operation;
   reg         r4_write;
   reg  [31:0] r4_state;
+  reg  [15:0] r4_stamp;
   reg         r4_access;
   reg  [14:0] r4_tunnel;
 
@@ -352,6 +353,7 @@ module atsss_bank_dl (
     r4_state_operation <= r3_state_operation;
     r4_write <= r3_write & r3_state_operation;
     r4_state <= state_next;
+    r4_stamp <= sequence_number;
     r4_access <= access;
     r4_tunnel <= access ? r3_tunnel_1 : r3_tunnel_0;
   end
@@ -370,7 +372,7 @@ module atsss_bank_dl (
 
   always @(posedge r5_clock) begin
     dl_result_lane <= r4_lane;
-    dl_result_sequence <= r4_state[15:0] - 16'd1;
+    dl_result_sequence <= r4_stamp;
     dl_result_access <= r4_access;
     dl_result_tunnel <= r4_tunnel;
     writeback1_flow <= r4_flow;

@@ -162,10 +162,10 @@ module atsss_metrics (
   reg [1:0]  copy_write_low;
   reg [1:0]  copy_write_high;
   reg [6:0]  copy0_row;
-  reg [1:0]  copy0_halves;
+  reg [63:0] copy0_mask;
   reg [63:0] copy0_data;
   reg [6:0]  copy1_row;
-  reg [1:0]  copy1_halves;
+  reg [63:0] copy1_mask;
   reg [63:0] copy1_data;
 
   always @(posedge clk) begin
@@ -189,10 +189,10 @@ module atsss_metrics (
 
   always @(posedge write_clk) begin
     copy0_row <= write_row;
-    copy0_halves <= write_halves;
+    copy0_mask <= {{32{write_halves[1]}}, {32{write_halves[0]}}};
     copy0_data <= write_data;
     copy1_row <= write_row;
-    copy1_halves <= write_halves;
+    copy1_mask <= {{32{write_halves[1]}}, {32{write_halves[0]}}};
     copy1_data <= write_data;
   end
 
@@ -221,7 +221,7 @@ module atsss_metrics (
     .read_data     (copy0_low_data),
     .write_enable  (copy_write_low[0]),
     .write_address (copy0_row),
-    .write_mask    ({{32{copy0_halves[1]}}, {32{copy0_halves[0]}}}),
+    .write_mask    (copy0_mask),
     .write_data    (copy0_data)
   );
 
@@ -232,7 +232,7 @@ module atsss_metrics (
     .read_data     (copy0_high_data),
     .write_enable  (copy_write_high[0]),
     .write_address (copy0_row),
-    .write_mask    ({{32{copy0_halves[1]}}, {32{copy0_halves[0]}}}),
+    .write_mask    (copy0_mask),
     .write_data    (copy0_data)
   );
 
@@ -243,7 +243,7 @@ module atsss_metrics (
     .read_data     (copy1_low_data),
     .write_enable  (copy_write_low[1]),
     .write_address (copy1_row),
-    .write_mask    ({{32{copy1_halves[1]}}, {32{copy1_halves[0]}}}),
+    .write_mask    (copy1_mask),
     .write_data    (copy1_data)
   );
 
@@ -254,7 +254,7 @@ module atsss_metrics (
     .read_data     (copy1_high_data),
     .write_enable  (copy_write_high[1]),
     .write_address (copy1_row),
-    .write_mask    ({{32{copy1_halves[1]}}, {32{copy1_halves[0]}}}),
+    .write_mask    (copy1_mask),
     .write_data    (copy1_data)
   );
 
