@@ -188,8 +188,11 @@ proc port_names {pattern {except {}}} {
   }
   return $names
 }
-set_io_pin_constraint -pin_names [port_names cls_*] -region [span left [expr {$die_height / 2}] $die_height]
-set_io_pin_constraint -pin_names [port_names n6_*] -region [span left 0 [expr {$die_height / 2}]]
+# the classifier and N6 pins share the west edge below the path-metrics stacks,
+# so that their port registers sit next to them and not behind the macros
+set west_stack_bottom [expr {[north_bottom $regfile_height 2] - $macro_halo}]
+set_io_pin_constraint -pin_names [port_names cls_*] -region [span left [expr {$west_stack_bottom / 2}] $west_stack_bottom]
+set_io_pin_constraint -pin_names [port_names n6_*] -region [span left 0 [expr {$west_stack_bottom / 2}]]
 set_io_pin_constraint -pin_names [port_names tun_*] -region [span right $access_top $die_height]
 set_io_pin_constraint -pin_names [port_names acc_0_*] -region [span right $access_lane_1_span $access_top]
 set_io_pin_constraint -pin_names [port_names acc_1_*] -region [span right 0 $access_lane_1_span]

@@ -163,6 +163,12 @@ foreach {pattern edge} $port_strips {
     }
     incr reach $step
   }
+  # where macros leave the edge too few rows, a strip would reach deep into the
+  # banks and starve them, so its cells are left to the timing-driven placer
+  if {$free < $need || $reach > $port_strip_max_reach * $dbu} {
+    puts [format "port strip %s on the %s edge: not made, %.1f um deep would be needed" $pattern $edge [expr {double($reach) / $dbu}]]
+    continue
+  }
   lappend strips $strip $edge
   set region [odb::dbRegion_create $block "ports_[string trim $pattern *_]"]
   $region setRegionType INCLUSIVE
@@ -180,6 +186,11 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $block $report_dir/3_scan_chains.rpt
 estimate_parasitics -placement
 repair_design
+
+# setup repair on placement parasitics, so that placement is judged on what the
+# tree stage starts from; the clock is still ideal here
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 global_connect

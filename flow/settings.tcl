@@ -108,6 +108,7 @@ set port_strip_except {clk hclk rst_n hresetn}
 set port_strip_modules {tun_* atsss_tun_egress}
 set port_strip_depth 2.0
 set port_strip_margin 1.0
+set port_strip_max_reach 60.0
 
 # scan
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

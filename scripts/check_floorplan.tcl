@@ -287,9 +287,9 @@ check revision_b {
 # interface of a port, its edge and a test of its place along that edge
 proc port_rule {name} {
   if {[regexp {^cls_} $name]} {
-    return {west {$y >= $die_top / 2}}
+    return {west {$y >= $west_split && $y <= $west_stack_bottom}}
   } elseif {[regexp {^n6_} $name]} {
-    return {west {$y <= $die_top / 2}}
+    return {west {$y <= $west_split}}
   } elseif {[regexp {^tun_} $name]} {
     return {east {$y >= $access_0_top}}
   } elseif {[regexp {^acc_0_} $name]} {
@@ -310,9 +310,12 @@ proc port_rule {name} {
 
 check pins {
   set west_zone_end 0.0
+  set west_stack_bottom 1e9
   foreach inst $metrics {
     set west_zone_end [expr {max($west_zone_end, [microns [[$inst getBBox] xMax]])}]
+    set west_stack_bottom [expr {min($west_stack_bottom, [microns [[$inst getBBox] yMin]])}]
   }
+  set west_split [expr {($west_stack_bottom - $macro_halo) / 2}]
   set east_zone_begin $core_left
   foreach inst $macros {
     set east_zone_begin [expr {max($east_zone_begin, [microns [[$inst getBBox] xMax]])}]
