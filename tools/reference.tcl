@@ -1,0 +1,12 @@
+set reference [lindex $argv 0]
+file mkdir [file dirname $reference]
+set_thread_count $::env(THREADS)
+
+source tools/libraries.tcl
+
+read_rtl -top atsss {*}$parameters {*}$sources
+
+# the scan outputs are tied low in the RTL and driven by the chains after placement
+remove_ports scan_out
+
+write_reference $reference
