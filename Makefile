@@ -1,0 +1,139 @@
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+RTL_NUM_BANKS := $(shell sed -n 's/^ *parameter NUM_BANKS *= *\([0-9][0-9]*\).*/\1/p' rtl/atsss.v)
+NUM_BANKS ?= $(RTL_NUM_BANKS)
+
+# a bank count other than the RTL's is a trial, passed to synthesis as a parameter
+ifneq ($(NUM_BANKS),$(RTL_NUM_BANKS))
+SYNTH_PARAMETERS ?= NUM_BANKS=$(NUM_BANKS)
+endif
+SYNTH_PARAMETERS ?=
+
+export FLOW_DIR THREADS NUM_BANKS SYNTH_PARAMETERS
+
+include tools/tools.mk
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SDC_FILES := $(addprefix constraints/atsss_,flow.sdc environment.sdc interfaces.sdc crossing.sdc) /opt/signoff/sdc.tcl
+LAYOUT_COMMON := $(wildcard flow/settings.tcl flow/hierarchy.tcl)
+FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan.tcl flow/pdn.tcl)
+PLACE_SCRIPTS := $(wildcard flow/place.tcl flow/scan.tcl)
+CTS_SCRIPTS := $(wildcard flow/cts.tcl flow/settings_back.tcl)
+ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl)
+FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl)
+
+.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check ci model equiv equiv_place clean force
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stamp holds the content hash of every input of a stage and the settings that
+# shape it. It is rewritten only when that list changes, so a stage is redone
+# when its inputs' content changes, not their dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/1_synth.stamp: force
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_FILES),$(SYNTH_SETTINGS))
+
+$(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v force
+	$(call stamp,$(FLOW_DIR)/1_synth.v $(RTL_FILES) $(SDC_FILES) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+
+$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb force
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) $(LAYOUT_COMMON) $(PLACE_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb force
+	$(call stamp,$(FLOW_DIR)/3_place.odb $(SDC_FILES) $(LAYOUT_COMMON) $(CTS_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb force
+	$(call stamp,$(FLOW_DIR)/4_cts.odb $(SDC_FILES) $(LAYOUT_COMMON) $(ROUTE_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb force
+	$(call stamp,$(FLOW_DIR)/5_route.odb $(SDC_FILES) $(LAYOUT_COMMON) $(FINISH_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+
+$(FLOW_DIR)/equiv/synth.stamp: $(FLOW_DIR)/1_synth.v force
+	$(call stamp,$(FLOW_DIR)/1_synth.v $(RTL_FILES) $(EQUIV_FILES),$(EQUIV_SETTINGS))
+
+$(FLOW_DIR)/equiv/place.stamp: $(FLOW_DIR)/3_place.odb force
+	$(call stamp,$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/1_synth.v $(RTL_FILES) $(EQUIV_FILES),$(EQUIV_SETTINGS) "layout=$(PNR_VERSION)")
+
+# stages
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	$(SYNTH) > $(FLOW_DIR)/reports/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY)
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PNR) -exit flow/floorplan.tcl > $(FLOW_DIR)/reports/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/floorplan.log; exit 1; }
+
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PNR) -exit flow/place.tcl > $(FLOW_DIR)/reports/place.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/place.log; exit 1; }
+	@test -s $(FLOW_DIR)/3_place.def || { echo "placement wrote no $(FLOW_DIR)/3_place.def"; exit 1; }
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PNR) -exit flow/cts.tcl > $(FLOW_DIR)/reports/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/cts.log; exit 1; }
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PNR) -exit flow/route.tcl > $(FLOW_DIR)/reports/route.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/route.log; exit 1; }
+
+gds: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PNR) -exit flow/finish.tcl > $(FLOW_DIR)/reports/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/finish.log; exit 1; }
+	@test -s $(FLOW_DIR)/6_final.def && test -s $(FLOW_DIR)/6_final.gds || { echo "finishing wrote no $(FLOW_DIR)/6_final.def or .gds"; exit 1; }
+
+signoff: gds
+	signoff run signoff/atsss.toml
+
+# checks
+equiv: $(FLOW_DIR)/equiv/synth.pass
+
+equiv_place: $(FLOW_DIR)/equiv/place.pass
+
+$(FLOW_DIR)/equiv/synth.pass: $(FLOW_DIR)/equiv/synth.stamp
+	@rm -f $@
+	$(call equivalence,$(FLOW_DIR)/1_synth.v,$(FLOW_DIR)/1_synth_stages,$(FLOW_DIR)/equiv/synth)
+	@touch $@
+
+$(FLOW_DIR)/equiv/place.pass: $(FLOW_DIR)/equiv/place.stamp
+	@rm -f $@
+	$(call PNR_NETLIST,$(FLOW_DIR)/3_place.odb,$(FLOW_DIR)/3_place.v) > $(FLOW_DIR)/reports/place_netlist.log 2>&1
+	$(call equivalence,$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/1_synth_stages,$(FLOW_DIR)/equiv/place)
+	@touch $@
+
+bench:
+	signoff run signoff/atsss.toml --only lock,design,bench
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/atsss.toml --early $(FLOW_DIR)/3_place.def
+
+floorplan_check: $(FLOW_DIR)/3_place.odb
+	$(PNR) -exit scripts/check_floorplan.tcl
+
+ci: bench place floorplan_check early equiv_place
+
+model:
+	$(MAKE) -C models
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+force:
