@@ -22,7 +22,7 @@ CTS_SCRIPTS := $(wildcard flow/cts.tcl flow/settings_back.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl)
 FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl)
 
-.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check ci model equiv equiv_place clean force
+.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check place_slack ci model equiv equiv_place clean force
 .DELETE_ON_ERROR:
 
 all: place
@@ -120,7 +120,10 @@ $(FLOW_DIR)/equiv/place.pass: $(FLOW_DIR)/equiv/place.stamp
 	@touch $@
 
 bench:
-	signoff run signoff/atsss.toml --only lock,design,bench
+	signoff run signoff/atsss.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+place_slack: $(FLOW_DIR)/3_place.odb
+	tclsh scripts/check_slack.tcl $(FLOW_DIR)/reports/3_place_timing.rpt place_setup_slack
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/atsss.toml --early $(FLOW_DIR)/3_place.def
@@ -128,7 +131,17 @@ early: $(FLOW_DIR)/3_place.odb
 floorplan_check: $(FLOW_DIR)/3_place.odb
 	$(PNR) -exit scripts/check_floorplan.tcl
 
-ci: bench place floorplan_check early equiv_place
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS = bench place floorplan_check place_slack early equiv_place
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 model:
 	$(MAKE) -C models

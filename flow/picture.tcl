@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set picture_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : $place_def}]
 set picture_file [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$report_dir/3_place.png"}]
+set picture_width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -18,4 +19,4 @@ foreach kind {Signal Clock Power Ground} {
 }
 lappend options -display_option {Misc/Instances/Names false}
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 1600 {*}$options $picture_file
+save_image -width $picture_width {*}$options $picture_file
