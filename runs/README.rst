@@ -1,0 +1,82 @@
+Runs
+====
+
+One row a run that decided something; each has a record beside this table. Times
+are setup at SS 0.63 V 100 C with 5% OCV, in ps. Placement runs have ideal clocks, so
+hold, overflow and DRC are not measured there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area, um2
+     - cells
+   * - `trial_synthesis <trial_synthesis.rst>`_, 8 banks
+     - synthesis
+     - -74 (estimate)
+     -
+     -
+     -
+     -
+     - 44,599
+     - 146,408
+   * - `trial_synthesis <trial_synthesis.rst>`_, 4 banks
+     - synthesis
+     - -35 (estimate)
+     -
+     -
+     -
+     -
+     - 24,436
+     - 82,480
+   * - `placement_8_banks <placement_8_banks.rst>`_
+     - placement
+     - -481.5
+     - -1,916,396
+     - not run
+     - not run
+     - not run
+     - 49,411
+     - 171,991
+   * - `placement_4_banks <placement_4_banks.rst>`_ A
+     - detailed placement, failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `placement_4_banks <placement_4_banks.rst>`_ B
+     - placement
+     - -125.7
+     - -6,933
+     - not run
+     - not run
+     - not run
+     -
+     - 89,106
+   * - `placement_4_banks <placement_4_banks.rst>`_ C
+     - placement
+     - -53.7
+     - -431.9
+     - not run
+     - not run
+     - not run
+     -
+     - 89,597
+   * - `placement_4_banks <placement_4_banks.rst>`_ D
+     - placement
+     - -0.3
+     - -0.5
+     - not run
+     - not run
+     - not run
+     - 27,368
+     - 90,743
