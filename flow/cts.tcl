@@ -1,0 +1,265 @@
+source flow/settings.tcl
+source flow/settings_back.tcl
+set_thread_count $threads
+file mkdir $report_dir
+
+# libraries at both corners
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $place_database
+read_sdc $sdc_file
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# The tree builder would put the memories on a tree of their own and clock them
+# far from their registers, so their clock pins are taken off until it is done.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set port [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+    if {[llength $port] == 0 || ![get_property [lindex $port 0] is_clock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "clock pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+    lappend macro_clock_pins [list $iterm $net]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins held back"
+
+# register trees of clk and hclk from their pins
+# options that only the installed tree builder takes come from a hook among the tools
+set tree_options {}
+if {[file exists tools/tree_options.tcl]} {
+  source tools/tree_options.tcl
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
+set_propagated_clock [all_clocks]
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc buffer_input {buffer} {
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc late_arrival {iterm} {
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+
+# nets of the free tree, reached from the port through buffers alone and so
+# never behind a clock gate, without the port's own net
+proc free_tree {block port} {
+  set tree {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set driven [[$inst getFirstOutput] getNet]
+        lappend tree $driven
+        lappend nets $driven
+      }
+    }
+  }
+  return $tree
+}
+
+# Each memory clock pin gets a buffer of its own in the nearest rows. The
+# clock pins of the north memories lie at the far end of their pin channels,
+# so these wires are long and drawn wide. Each buffer is fed from the tree net
+# whose arrival, with the delay of buffer and wire as timed, brings the memory
+# to the mean arrival of the registers less a small advance for hold.
+foreach net [free_tree $block $memory_clock] {
+  set tap_driver([$net getName]) [$net getFirstOutput]
+  set tap_point([$net getName]) [box_centre [[$tap_driver([$net getName]) getInst] getBBox]]
+}
+if {[array size tap_driver] == 0} {
+  error "the $memory_clock tree has no buffer"
+}
+create_ndr -name memory_clock -width $memory_clock_width -spacing $memory_clock_spacing
+set memory_buffers {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm old_net
+  set name "memory_clock_[expr {[llength $memory_buffers] + 1}]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer getFirstOutput] connect $net
+  $iterm connect $net
+  assign_ndr -ndr memory_clock -net [$net getName]
+  set pin_point [box_centre [$iterm getBBox]]
+  $buffer setLocation [expr {[lindex $pin_point 0] - [[$buffer getMaster] getWidth]}] [lindex $pin_point 1]
+  $buffer setPlacementStatus PLACED
+  lappend memory_buffers $buffer
+  set memory_pin($name) $iterm
+
+  # start from the nearest tap
+  set best ""
+  foreach tap [array names tap_point] {
+    set length [distance $pin_point $tap_point($tap)]
+    if {$best eq "" || $length < $best_length} {
+      set best $tap
+      set best_length $length
+    }
+  }
+  [buffer_input $buffer] connect [$block findNet $best]
+  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set register_pins {}
+foreach pin [all_registers -clock [get_clocks $memory_clock] -edge_triggered -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_pins $pin
+  }
+}
+set total 0.0
+foreach pin $register_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set register_mean [expr {$total / [llength $register_pins]}]
+set memory_target [expr {$register_mean - $memory_clock_advance}]
+
+# Each pass times every memory on its tap, then moves it to the tap that is
+# foretold to bring it nearest the target: the tap's arrival, the wire to the
+# buffer at the mean delay per micron seen so far, and the buffer's own stage.
+# Taps already timed count by what was timed. Each memory ends on the best.
+set reach [expr {$memory_tap_reach * [$block getDbUnitsPerMicron]}]
+for {set pass 0} {$pass <= $memory_tap_passes} {incr pass} {
+  set wire_delay 0.0
+  set wire_length 0.0
+  foreach buffer $memory_buffers {
+    set name [$buffer getName]
+    set input [buffer_input $buffer]
+    set tap [[$input getNet] getName]
+    set buffer_point($name) [box_centre [$buffer getBBox]]
+    set arrival [late_arrival $memory_pin($name)]
+    dict set timed($name) $tap [expr {$arrival - $memory_target}]
+    set stage($name) [expr {$arrival - [late_arrival $input]}]
+    set wire_delay [expr {$wire_delay + [late_arrival $input] - [late_arrival $tap_driver($tap)]}]
+    set wire_length [expr {$wire_length + [distance $buffer_point($name) $tap_point($tap)]}]
+  }
+  set rate [expr {$wire_length > 0 ? $wire_delay / $wire_length : 0.0}]
+  foreach buffer $memory_buffers {
+    set name [$buffer getName]
+    set input [buffer_input $buffer]
+    set best ""
+    foreach tap [array names tap_driver] {
+      if {[dict exists $timed($name) $tap]} {
+        set miss [expr {abs([dict get $timed($name) $tap])}]
+      } elseif {$pass < $memory_tap_passes && [distance $buffer_point($name) $tap_point($tap)] <= $reach} {
+        set foretold [expr {[late_arrival $tap_driver($tap)] + $rate * [distance $buffer_point($name) $tap_point($tap)] + $stage($name)}]
+        set miss [expr {abs($foretold - $memory_target)}]
+      } else {
+        continue
+      }
+      if {$best eq "" || $miss < $best_miss} {
+        set best $tap
+        set best_miss $miss
+      }
+    }
+    if {$best ne [[$input getNet] getName]} {
+      $input disconnect
+      $input connect [$block findNet $best]
+    }
+  }
+  estimate_parasitics -placement
+}
+set earliest ""
+set latest ""
+foreach buffer $memory_buffers {
+  set arrival [late_arrival $memory_pin([$buffer getName])]
+  if {$earliest eq "" || $arrival < $earliest} {
+    set earliest $arrival
+  }
+  if {$latest eq "" || $arrival > $latest} {
+    set latest $arrival
+  }
+}
+puts [format "cts: %d memory clock buffers, memories at %.1f to %.1f ps, registers at %.1f ps on average" \
+  [llength $memory_buffers] $earliest $latest $register_mean]
+
+# port budgets now follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# timing repair at both corners
+repair_timing -setup -setup_margin $setup_margin
+# The kit's bar on the xp cells also takes the HB delay cells, which mend
+# hold with fewer cells and less area than buffers: hold repair gets them.
+# They drive weakly, so slew and load are repaired once more behind them,
+# and the few ends that this costs hold get plain buffers.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
+repair_design
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# figures
+set timing_report $report_dir/4_cts_timing.rpt
+set report [open $timing_report w]
+puts $report "after the tree and repair, placement parasitics, times in ps"
+puts $report [format "memory clock pins at %.1f to %.1f ps late, registers at %.1f ps late on average, before repair" \
+  $earliest $latest $register_mean]
+close $report
+foreach corner $corners {
+  set report [open $timing_report a]
+  puts $report "corner $corner"
+  close $report
+  report_clock_latency -clocks [all_clocks] -scenes $corner -digits 1 >> $timing_report
+  report_clock_skew -setup -scenes $corner -digits 1 >> $timing_report
+  report_clock_skew -hold -scenes $corner -digits 1 >> $timing_report
+  report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1 >> $timing_report
+}
+report_wns -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -min -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
+report_cts -out_file $report_dir/4_cts_tree.rpt
+
+write_db $cts_database

@@ -1,0 +1,62 @@
+# stage files
+set cts_database $flow_dir/4_cts.odb
+set route_database $flow_dir/5_route.odb
+set final_database $flow_dir/6_final.odb
+set final_def $flow_dir/6_final.def
+set final_netlist $flow_dir/6_final.v
+set final_spef $flow_dir/6_final.spef
+set final_gds $flow_dir/6_final.gds
+
+# timing corners, the macros keep their single view in both
+set corners {slow fast}
+set fast_libs {}
+foreach lib $slow_libs {
+  lappend fast_libs [string map {_SS_ _FF_} $lib]
+}
+set corner_libs(slow) $slow_libs
+set corner_libs(fast) $fast_libs
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew_limit 25.0
+set memory_clock clk
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_advance 10.0
+set memory_clock_width {M4:M5 0.12 M6:M7 0.16}
+set memory_clock_spacing {M4:M7 0.072}
+set memory_tap_reach 120.0
+set memory_tap_passes 3
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 10.0
+set hold_buffer_percent 30
+set hold_cells {HB*_ASAP7_75t_*}
+
+# routing
+set route_adjustment 0.25
+set route_layer_adjustments {M2 0.5 M3 0.3}
+set route_congestion_iterations 50
+set route_end_iteration 64
+# the kit has no antenna rules and no diode cell
+set diode_cell ""
+set antenna_margin 10
+
+# Fill goes in after routing, so it is plain filler: decap cells carry metal
+# that can break spacing to wires the router has already drawn.
+set filler_cells {}
+foreach tag $vt_tags {
+  foreach master {FILLERxp5 FILLER} {
+    lappend filler_cells ${master}_ASAP7_75t_$tag
+  }
+}
+set physical_only_patterns {TAPCELL* FILLER* DECAP*}
+set cell_gds {}
+foreach tag $vt_tags {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+set layer_map_file $platform_dir/KLayout/asap7.lyt
+set gds_dbu 0.00025

@@ -1,0 +1,132 @@
+source flow/settings.tcl
+source flow/settings_back.tcl
+
+# the specification's limits for clk at SS, in ps
+set clock_name clk
+set insertion_limit 380.0
+set skew_limit 60.0
+
+set input [expr {[info exists ::env(CHECK_INPUT)] ? $::env(CHECK_INPUT) : $final_database}]
+
+proc fail {message} {
+  puts "FAIL clock: $message"
+  exit 1
+}
+
+if {![file exists $input]} {
+  fail "cannot run, $input does not exist"
+}
+if {[catch {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  if {[file extension $input] eq ".def"} {
+    read_def $input
+  } else {
+    read_db $input
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  source $rc_script
+} message]} {
+  fail "cannot run, $message"
+}
+set block [ord::get_db_block]
+
+# parasitics from the wires where the design is routed
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+    fail "cannot run, extraction refused the layout: $message"
+  }
+  set wires "extracted wires"
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set wires "placement estimates"
+}
+set_propagated_clock [all_clocks]
+
+# Sinks are the register clock pins and the memory clock pins that clk reaches;
+# clock gates are part of the tree, not sinks.
+set clock [get_clocks -quiet $clock_name]
+if {[llength $clock] == 0} {
+  fail "cannot run, no clock $clock_name"
+}
+set sinks {}
+foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $cell]} {
+    lappend sinks $pin
+  }
+}
+set registers [llength $sinks]
+set memories 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set port [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+    if {[llength $port] == 0 || ![get_property [lindex $port 0] is_clock]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$clock_name ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      fail "memory clock pin [get_full_name $pin] is not on $clock_name"
+    }
+    lappend sinks $pin
+    incr memories
+  }
+}
+if {$registers == 0} {
+  fail "cannot run, no register on $clock_name"
+}
+
+# Arrivals are taken midway between early and late, which leaves out the OCV
+# derates that timing counts on top of the tree.
+set earliest_mean ""
+set latest_mean ""
+foreach pin $sinks {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
+    fail "cannot run, no clock arrival at [get_full_name $pin]"
+  }
+  set mean [expr {($late + $early) / 2.0}]
+  if {$earliest_mean eq "" || $mean < $earliest_mean} {
+    set earliest_mean $mean
+    set earliest_pin $pin
+  }
+  if {$latest_mean eq "" || $mean > $latest_mean} {
+    set latest_mean $mean
+    set latest_mean_pin $pin
+  }
+}
+set skew [expr {$latest_mean - $earliest_mean}]
+
+set failed 0
+set state [expr {$latest_mean <= $insertion_limit ? "PASS" : "FAIL"}]
+if {$state eq "FAIL"} {
+  set failed 1
+}
+puts [format "%s clock insertion %s at SS: %.1f ps at %s (limit %.0f; %d registers, %d memory pins, %s)" \
+  $state $clock_name $latest_mean [get_full_name $latest_mean_pin] $insertion_limit $registers $memories $wires]
+set state [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+if {$state eq "FAIL"} {
+  set failed 1
+}
+puts [format "%s clock skew %s at SS: %.1f ps from %s (%.1f) to %s (%.1f) (limit %.0f)" \
+  $state $clock_name $skew [get_full_name $earliest_pin] $earliest_mean [get_full_name $latest_mean_pin] $latest_mean $skew_limit]
+exit $failed
