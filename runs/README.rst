@@ -80,3 +80,12 @@ hold, overflow and DRC are not measured there.
      - not run
      - 27,368
      - 90,743
+   * - `route_first <route_first.rst>`_
+     - detailed route, 4,448 violations
+     - -52.7 (global route)
+     - -431.9
+     - -9.8
+     - 15,560 edges
+     - 4,448
+     -
+     - 104,206
