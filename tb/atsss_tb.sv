@@ -21,6 +21,8 @@ module atsss_tb;
   localparam int RESET_HCLK_CYCLES = 5;
   localparam int SWEEP_CYCLES = 256;
   localparam int LATENCY = 8;
+  // rst_n sampled high at edge 1: core reset ends at edge 3, the sweep runs from edge 4, readies high at edge 261
+  localparam int READY_AFTER_RESET = SWEEP_CYCLES + 5;
 
   // clocks and resets
 
@@ -190,6 +192,7 @@ module atsss_tb;
   longint cls_accepted [2] = '{0, 0};
   longint acc_accepted [2] = '{0, 0};
   int timeout_slack = 40;
+  bit [11:0] n6_flows [$];
   longint idle_offer [4] = '{0, 0, 0, 0};
 
   // a tunnel descriptor that is next for its flow goes through the model
@@ -251,6 +254,8 @@ module atsss_tb;
       fail($sformatf("n6_%0d releases flow %0h sequence_number %0h, nothing due", lane, flow, uplink_sequence_of(descriptor)));
       return;
     end
+    if (n6_flows.size() < 1024)
+      n6_flows.push_back(flow);
     item = uplink.releases[flow].pop_front();
     uplink.lane_pending[lane]--;
     if (item.descriptor != descriptor) begin

@@ -72,8 +72,9 @@
         return;
       end
     end
-    if (cycle < release_cycle + SWEEP_CYCLES)
-      fail($sformatf("%s: ready high %0d cycles after rst_n rose", where, cycle - release_cycle));
+    if (cycle != release_cycle + READY_AFTER_RESET)
+      fail($sformatf("%s: ready high %0d cycles after rst_n rose, expected %0d", where, cycle - release_cycle,
+                     READY_AFTER_RESET));
   endtask
 
   // sustained workload
@@ -216,6 +217,29 @@
       send_downlink(index % 2, flows[index], 8'd20, random_length());
     wait_quiet(1000, "metrics write");
 
+    // a burst of probes around each metrics write, so that some wait in the skid buffer
+    for (int round = 0; round < 4; round++) begin
+      fork
+        table_write(TABLE_METRICS, 12'h0f0, make_metrics(16'($urandom), 8'($urandom), 16'($urandom), 8'($urandom)));
+        begin
+          @(posedge hclk);
+          while (!(hsel && htrans == 2'b10 && haddr[11:0] == ADDRESS_TABLE_CMD))
+            @(posedge hclk);
+          for (int index = 0; index < 24; index++) begin
+            int bit_index;
+            bit_index = $urandom_range(15, 0);
+            if (round % 2 == 0)
+              send_probe(8'(round * 24 + index), 1'($urandom), ~(16'd1 << bit_index), ~(8'd1 << bit_index[2:0]));
+            else
+              send_probe(8'(round * 24 + index), 1'($urandom), 16'd1 << bit_index, 8'd1 << bit_index[2:0]);
+          end
+        end
+      join
+      wait_probes();
+      for (int index = 0; index < 24; index++)
+        table_check(TABLE_METRICS, 12'(round * 24 + index));
+    end
+
     // weighted load balancing over a long sequence_number, both lanes at full rate
     balanced = flow_in(3, 99);
     configure_flow(balanced, make_config(2'd2, 1'b0, 15'h1111, 15'h2222, 7'd3, 7'd1, 8'd0, 9'd0));
@@ -326,6 +350,7 @@
     bit [11:0] crowd [$];
     longint skipped_before;
     longint dropped_before;
+    int winner;
 
     power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
 
@@ -347,6 +372,15 @@
         send_uplink(1, together, 16'(sequence_number + 2));
     end
     send_uplink(1, fresh, 16'd5000);
+
+    // twelve more unsynchronized flows of one bank hold a descriptor in slot 0, so the
+    // bank's contexts up to 12 each see a timeout
+    fork
+      for (int index = 0; index < 12; index++) begin
+        send_uplink(index % 2, flow_in(0, 100 + index), 16'($urandom_range(4095, 1) * 16));
+        wait_cycles(30);
+      end
+    join_none
     skew_done = 0;
     fork
       begin
@@ -448,6 +482,28 @@
     wait_cycles(30);
     for (int sequence_number = 701; sequence_number <= 715; sequence_number++)
       send_gap(sequence_number % 2, flow, 16'(sequence_number));
+
+    // two flows of one bank on both lanes in one cycle: the lanes take turns
+    flow = flow_in(2, 30);
+    uplink_setup(flow, 16'd0, 1'b0);
+    uplink_setup(flow + 12'd1, 16'd0, 1'b0);
+    winner = -1;
+    for (int round = 0; round < 8; round++) begin
+      int first;
+      n6_flows.delete();
+      send_uplink(0, flow, 16'(round));
+      send_uplink(1, flow + 12'd1, 16'(round));
+      wait_cycles(60 + $urandom_range(7, 0));
+      first = -1;
+      foreach (n6_flows[index])
+        if (first < 0 && (n6_flows[index] == flow || n6_flows[index] == flow + 12'd1))
+          first = n6_flows[index] == flow ? 0 : 1;
+      if (first < 0)
+        fail("lane turns: neither flow released");
+      else if (first == winner)
+        fail($sformatf("lane turns: lane %0d won two conflicts in a row", first));
+      winner = first;
+    end
 
     // flow setup while descriptors are held
     flow = flow_in(6, 21);
@@ -750,6 +806,12 @@
     // mid-traffic, peers at arbitrary numbers, each time at another length
     for (int round = 0; round < 3; round++) begin
       wait_cycles(1500 + $urandom_range(200, 0));
+      // both egress ports stalled with a descriptor on offer as the reset arrives
+      tun_hold_low = '{60, 60};
+      n6_hold_low = '{60, 60};
+      wait_cycles(12);
+      if (tun_valid !== 2'b11)
+        fail($sformatf("tun_valid %b before the reset, not both lanes stalled", tun_valid));
       core_reset(RESET_CLK_CYCLES + round * 7);
       release_cycle = cycle;
       check_sweep_length(release_cycle, "rst_n in traffic");
@@ -925,6 +987,18 @@
       bus_expect(ADDRESS_ID, ID_VALUE, '1);
     end
     table_check(TABLE_CONFIG, flow);
+    check_counters();
+
+    // after an odd number of requests the toggles differ from their reset value, and
+    // hresetn must clear both sides without the core taking the last request again
+    bus_reset_then_transfer(RESET_HCLK_CYCLES, $urandom);
+    bus_write(ADDRESS_SNAPSHOT, $urandom);
+    for (int count = 0; count < 10; count++)
+      send_downlink(count % 2, flow_in(0, 7), 8'd1, 14'd64);
+    wait_quiet(500, "hresetn after a snapshot");
+    bus_reset(RESET_HCLK_CYCLES);
+    wait_cycles(40);
+    bus_expect(12'h100, downlink.steered[0][31:0] - 32'd10, '1);
     check_counters();
   endtask
 
