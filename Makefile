@@ -120,7 +120,7 @@ $(FLOW_DIR)/equiv/place.pass: $(FLOW_DIR)/equiv/place.stamp
 	@touch $@
 
 bench:
-	signoff run signoff/atsss.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/atsss.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 xcheck:
 	sh scripts/xcheck.sh

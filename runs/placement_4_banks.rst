@@ -3,8 +3,8 @@ Placement at 4 banks
 
 The default 4-bank netlist placed on the designed floorplan, with scan flops swapped
 in and 17 chains stitched, at SS 0.63 V 100 C with 5% OCV, the macros' 10% derate,
-21 ps of uncertainty and ideal clocks on placement parasitics. Four runs, 8 threads,
-``make place FLOW_DIR=build/lead/flow4``.
+21 ps of uncertainty and ideal clocks on placement parasitics. Four runs of
+``make place`` at 8 threads, in a flow folder of their own.
 
 .. list-table::
    :header-rows: 1
