@@ -597,8 +597,9 @@ valid outputs are low after the third edge, or after the fourth when the
 synchronizer resolves late, and the core's own registers are reset one edge
 later. A transfer completed before the readies fall is lost without count. When ``rst_n`` rises, the sweep
 starts within five edges and lasts 256 cycles, and the ready outputs rise on the
-edge after it ends, so at least 257 cycles after ``rst_n`` rises. Verification
-waits for ready rather than counting.
+edge after it ends. When ``rst_n`` is first sampled high at a ``clk`` edge, the
+core reset ends at the third edge from it, the sweep runs from the fourth, and the
+readies are high from the 261st. The testbench checks this figure exactly.
 
 The ``hclk`` side sees ``rst_n`` through a synchronizer of its own. A transfer whose
 address phase falls within that synchronizer's delay of either edge of ``rst_n``
