@@ -22,7 +22,7 @@ CTS_SCRIPTS := $(wildcard flow/cts.tcl flow/settings_back.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl)
 FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl)
 
-.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks ci model equiv equiv_place clean force
+.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place clean force
 .DELETE_ON_ERROR:
 
 all: place
@@ -128,6 +128,9 @@ xcheck:
 bench_8_banks:
 	sh scripts/bench_banks.sh 8
 
+scan_shift: $(FLOW_DIR)/equiv/place.pass
+	THREADS=$(THREADS) sh scripts/scan_shift.sh $(FLOW_DIR)
+
 place_slack: $(FLOW_DIR)/3_place.odb
 	tclsh scripts/check_slack.tcl $(FLOW_DIR)/reports/3_place_timing.rpt place_setup_slack
 
@@ -138,7 +141,7 @@ floorplan_check: $(FLOW_DIR)/3_place.odb
 	$(PNR) -exit scripts/check_floorplan.tcl
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS = bench xcheck bench_8_banks place floorplan_check place_slack early equiv_place
+CI_STEPS = bench xcheck bench_8_banks place floorplan_check place_slack early equiv_place scan_shift
 
 ci:
 	@passed=0; failed=0; \
