@@ -50,23 +50,23 @@ Review of the plan
      - Configuration read at edge 2 leaves about 384 ps before R3 for a length-by-cost product that needs about 630 ps at SS.
      - serious
      - The configuration is read at edge 1, and the products have the whole stage from R2 to R3.
-     - * the placed timing report (planned, being run)
+     - * the placed timing report at 4 banks: the product and forward paths meet (placement run D)
    * - R6
      - Release queues in the west zone fill 66% of it, and their buses put about 1,726 wires across the cut between banks 0 and 1, 106% of M6.
      - serious
      - Each bank keeps its release queue, and the crossbar merges the granted release onto one 129-bit bus per N6 lane, about 1,080 wires.
-     - * the global-route congestion map (planned, being run)
+     - * the global-route congestion map of the first route: 15,560 edges over capacity, mostly at the memory pin edges, so not yet closed
    * - R7
      - Keeping the east third of the south edge free for the revision-B pins needs a bank pitch of 25.4 um, below a column's 31.1 um, and two configuration macros sit in it.
      - serious
      - The revision-B pins go in a macro-free stretch of at least 40 um east of the last bank column. The east zone is sized from its contents, and 9 or 10 banks need a redrawn floorplan.
-     - * the floorplan check (planned)
+     - * the floorplan check, in CI (10 of 10)
        * the revision-B ECO run (planned)
    * - R8
      - Under a hand-built trunk the tree builder does not balance gated against free branches (84 ps of skew seen with 72 gates), and revision B freezes the tree.
      - serious
      - The tree builder builds the whole tree from the pin, with the wire estimated on M5 and the macro clock pins on the register tree.
-     - * the clock-tree script (planned)
+     - * the clock-tree script: insertion 340.3 ps passes, skew 75.7 ps fails at the tree stage (first route record)
    * - R9
      - After ``hresetn`` alone the core replays the last request. After ``rst_n`` alone with a request in flight the core performs a write that was answered with ERROR.
      - serious
