@@ -58,17 +58,26 @@ exec strm2gds -id $gds_dbu --lefdef-no-implicit-lef \
   --lefdef-lef-layouts [join $cell_gds ,] --lefdef-macro-resolution-mode 2 \
   -im $layer_map $final_def $final_gds >@ stdout 2>@ stderr
 
-# timing on extracted wires, one extraction read at each corner
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $final_spef
-foreach corner $corners {
-  read_spef -corner $corner $final_spef
+# Timing on extracted wires, one extraction read at each corner. Extraction
+# refuses a layout with shorts, which a route that did not close leaves. No
+# SPEF is written then, and the figures come from placement estimates and say
+# so.
+file delete $final_spef
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+  set parasitics "placement estimates, since extraction refused: $message"
+  estimate_parasitics -placement
+} else {
+  set parasitics "extracted parasitics read at each corner"
+  write_spef $final_spef
+  foreach corner $corners {
+    read_spef -corner $corner $final_spef
+  }
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set timing_report $report_dir/6_final_timing.rpt
 set report [open $timing_report w]
-puts $report "final, extracted parasitics read at each corner, times in ps"
+puts $report "final, $parasitics, times in ps"
 close $report
 foreach corner $corners {
   set report [open $timing_report a]

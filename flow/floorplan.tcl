@@ -107,12 +107,31 @@ proc macro_size {inst} {
 set vertical_pitch 0.048
 set vertical_offset 0.012
 set horizontal_pitch 0.048
+
+# A pin edge that falls under an M5 supply strap pair gets the pair's M4 vias
+# on the rail ends next to the pins and loses the M5 tracks in front of them,
+# so such a macro is moved east until its pin edge clears the pair.
+lassign $m5_strap strap_width strap_spacing strap_pitch strap_offset
+set strap_from [expr {$strap_offset - $strap_width / 2 - $strap_clearance}]
+set strap_to [expr {$strap_offset + $strap_width * 1.5 + $strap_spacing + $strap_clearance}]
 proc place_fixed {inst left bottom orientation} {
   lassign [macro_size $inst] width height
-  if {$orientation in {MY R180}} {
-    set left [expr {[snap [expr {$left + $width}] $::vertical_pitch [expr {2 * $::vertical_offset}] up] - $width}]
-  } else {
-    set left [snap $left $::vertical_pitch 0.0 up]
+  foreach pass {snap clear} {
+    if {$orientation in {MY R180}} {
+      set left [expr {[snap [expr {$left + $width}] $::vertical_pitch [expr {2 * $::vertical_offset}] up] - $width}]
+      set edge [expr {$left + $width}]
+    } else {
+      set left [snap $left $::vertical_pitch 0.0 up]
+      set edge $left
+    }
+    set phase [expr {fmod($edge - $::core_left - $::strap_from, $::strap_pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $::strap_pitch}]
+    }
+    set span [expr {$::strap_to - $::strap_from}]
+    if {$pass eq "snap" && $phase < $span} {
+      set left [expr {$left + $span - $phase}]
+    }
   }
   place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -123,17 +142,19 @@ proc north_bottom {height {stack 1}} {
 }
 set south_bottom [snap $core_bottom $horizontal_pitch 0.0 up]
 
-# west zone: path metrics, two stacks facing a channel
+# west zone: path metrics, two stacks
 lassign [macro_size [lindex $metrics 0]] regfile_width regfile_height
 set west_width [expr {2 * $regfile_width + $pin_channel}]
 set left $core_left
 foreach role {metrics_west metrics_east} pair {{0 1} {2 3}} {
   set stack_left($role) $left
   foreach index $pair level {1 2} {
-    set right [place_fixed [lindex $metrics $index] $left [north_bottom $regfile_height $level] $macro_orientation($role)]
+    set bottom [expr {[north_bottom $regfile_height $level] - ($level - 1) * $stack_gap}]
+    set right [place_fixed [lindex $metrics $index] $left $bottom $macro_orientation($role)]
   }
   set left [expr {$right + $pin_channel}]
 }
+set west_right $right
 
 # east zone from its contents
 set east_area 0.0
@@ -145,20 +166,24 @@ foreach module $east_zone_modules {
 }
 set east_width [expr {max($revision_b_stretch, $east_area / ($core_height * $east_zone_density))}]
 
-# bank columns, west to east in bank order
+# Bank columns, west to east in bank order. The slot macro faces its live-state
+# stack across the bank's own channel, which takes all the width the pitch
+# leaves over a gap of one narrow channel in front of the path-metrics pins and
+# between columns. Two pin edges then face each other across about 20 um of
+# bank logic at 4 banks, and across the narrow channel only at 8 banks.
 lassign [macro_size $bank_slots(0)] slots_width slots_height
-set column_width [expr {$slots_width + $pin_channel + $regfile_width}]
-set bank_pitch [expr {($core_width - $west_width - $east_width) / $num_banks}]
+set bank_pitch [expr {($core_width - $west_width - $pin_channel - $east_width) / $num_banks}]
 if {$bank_pitch < $bank_pitch_min} {
   error [format "bank pitch %.2f um is below %.1f um at %d banks" $bank_pitch $bank_pitch_min $num_banks]
 }
-set column_gap [expr {$bank_pitch - $column_width}]
+set bank_channel [expr {max($pin_channel, $bank_pitch - $slots_width - $regfile_width - $pin_channel)}]
+set column_gap [expr {$bank_pitch - $slots_width - $regfile_width - $bank_channel}]
 for {set bank 0} {$bank < $num_banks} {incr bank} {
-  set left [expr {$core_left + $west_width + $bank * $bank_pitch + $column_gap / 2}]
+  set left [expr {$west_right + $pin_channel + $bank * $bank_pitch}]
   set slots_right [place_fixed $bank_slots($bank) $left [north_bottom $slots_height] $macro_orientation(slots)]
-  set live_left [expr {$slots_right + $pin_channel}]
+  set live_left [expr {$slots_right + $bank_channel}]
   foreach inst $bank_live($bank) level {1 2} {
-    place_fixed $inst $live_left [north_bottom $regfile_height $level] $macro_orientation(live)
+    place_fixed $inst $live_left [expr {[north_bottom $regfile_height $level] - ($level - 1) * $stack_gap}] $macro_orientation(live)
   }
   place_fixed $bank_config($bank) $left $south_bottom $macro_orientation(config)
 }
@@ -190,7 +215,7 @@ proc port_names {pattern {except {}}} {
 }
 # the classifier and N6 pins share the west edge below the path-metrics stacks,
 # so that their port registers sit next to them and not behind the macros
-set west_stack_bottom [expr {[north_bottom $regfile_height 2] - $macro_halo}]
+set west_stack_bottom [expr {[north_bottom $regfile_height 2] - $stack_gap - $macro_halo}]
 set_io_pin_constraint -pin_names [port_names cls_*] -region [span left [expr {$west_stack_bottom / 2}] $west_stack_bottom]
 set_io_pin_constraint -pin_names [port_names n6_*] -region [span left 0 [expr {$west_stack_bottom / 2}]]
 set_io_pin_constraint -pin_names [port_names tun_*] -region [span right $access_top $die_height]
@@ -210,7 +235,7 @@ source flow/pdn.tcl
 set report [open $report_dir/2_floorplan.rpt w]
 puts $report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 puts $report [format "cells %.1f um2, macros %.1f um2, utilization %.2f %%" $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $report [format "west zone %.2f um, east zone %.2f um (contents %.1f um2), bank pitch %.2f um, column gap %.2f um" $west_width $east_width $east_area $bank_pitch $column_gap]
+puts $report [format "west zone %.2f um, east zone %.2f um (contents %.1f um2), bank pitch %.2f um, bank channel %.2f um, column gap %.2f um" $west_width $east_width $east_area $bank_pitch $bank_channel $column_gap]
 foreach inst [lsort -command by_name $macros] {
   set box [$inst getBBox]
   puts $report [format "%-50s %-20s %-4s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \

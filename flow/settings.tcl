@@ -30,9 +30,29 @@ foreach tag $vt_tags {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeram_256x128}
+
+# The register file's abstract leaves M4 open between its pins and its
+# obstruction, and its supply rails end 24 nm behind the pins, closer than the
+# rails' wide-metal spacing. The router then breaks that spacing at every pin
+# beside a rail. A copy in the run folder takes the M4 obstruction out to the
+# pin edge, as the kit's SRAM abstracts have it.
 set macro_lefs {}
+file mkdir $flow_dir/macros
 foreach master $macro_masters {
-  lappend macro_lefs $platform_dir/lef/$master.lef
+  set lef $platform_dir/lef/$master.lef
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set obstruction [string first "\n  OBS" $text]
+  set tail [string range $text $obstruction end]
+  if {$obstruction >= 0 && [regexp {LAYER M4 ;\s+RECT ([0-9.]+) } $tail -> left] && $left > 0} {
+    regsub {(LAYER M4 ;\s+RECT )[0-9.]+ } $tail {\10 } tail
+    set lef $flow_dir/macros/$master.lef
+    set channel [open $lef w]
+    puts -nonewline $channel "[string range $text 0 [expr {$obstruction - 1}]]$tail"
+    close $channel
+  }
+  lappend macro_lefs $lef
 }
 set slow_libs {}
 foreach vt {RVT LVT SLVT} {
@@ -55,6 +75,9 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set macro_halo 2.0
+# a register file's lowest pin lies beside its own bottom rail, so a stacked
+# pair leaves a few tracks between them for the router to reach it from below
+set stack_gap 0.48
 set pin_channel 6.0
 set bank_pitch_min 32.0
 set revision_b_stretch 40.0
@@ -64,9 +87,11 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 14.0
 
-# macro orientations: MY turns the pins to the east edge, R0 keeps them west
+# Macro orientations: MY turns the pins to the east edge, R0 keeps them west.
+# Both path-metrics stacks face east, so that no channel of the west zone is
+# faced by two pin edges.
 set macro_orientation(metrics_west) MY
-set macro_orientation(metrics_east) R0
+set macro_orientation(metrics_east) MY
 set macro_orientation(slots) MY
 set macro_orientation(live) R0
 set macro_orientation(config) MY
@@ -90,6 +115,7 @@ set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 1.0}
 set m6_m7_cut_pitch {0.34 0.08}
+set strap_clearance 0.3
 
 # placement
 set place_density 0.65

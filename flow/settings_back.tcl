@@ -38,7 +38,11 @@ set hold_cells {HB*_ASAP7_75t_*}
 
 # routing
 set route_adjustment 0.25
-set route_layer_adjustments {M2 0.5 M3 0.3}
+# Nearly all of the overflow is horizontal, in the bands between each bank's
+# configuration and slot macros and over the configuration macros, and every
+# crowded gcell still has free tracks, so the horizontal M4 and M6 keep less
+# in reserve than the default.
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.1 M6 0.1}
 set route_congestion_iterations 50
 set route_end_iteration 64
 # the kit has no antenna rules and no diode cell

@@ -186,8 +186,8 @@ check bank_columns {
         lappend problems "[$inst getName] is not against the north edge"
       }
     }
-    if {[[$lower getBBox] yMax] != [[$upper getBBox] yMin]} {
-      lappend problems "bank $bank live-state macros are not stacked"
+    if {abs([microns [[$upper getBBox] yMin]] - [microns [[$lower getBBox] yMax]] - $stack_gap) > 0.001} {
+      lappend problems "bank $bank live-state macros are not stacked $stack_gap um apart"
     }
     if {[microns [[$config($bank) getBBox] yMin]] - $core_bottom > 0.1} {
       lappend problems "[$config($bank) getName] is not against the south edge"
@@ -201,27 +201,48 @@ check bank_columns {
   result bank_columns [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? [format "%d banks west to east, least pitch %.2f um (at least %.0f)" $count $least $least_pitch] : [join [lrange $problems 0 4] "; "]}]
 }
 
+# Every pin edge faces open core at least a channel wide. Where two pin edges
+# face each other, a channel too narrow for rows must also be free of cells.
 check channels {
   set problems {}
   set narrowest 1e9
-  set pairs {}
-  for {set bank 0} {$bank < $num_banks} {incr bank} {
-    lappend pairs $slots($bank) [lindex $live($bank) 0] [lindex $live($bank) 1]
-  }
-  lappend pairs [lindex $metrics 0] [lindex $metrics 2] [lindex $metrics 3]
-  foreach {west east other} $pairs {
-    set west_box [box_microns [$west getBBox]]
-    set east_box [box_microns [$east getBBox]]
-    set width [expr {[lindex $east_box 0] - [lindex $west_box 2]}]
+  set widest_shared 0.0
+  set shared 0
+  set cell_free_width [expr {$row_min_width + 2 * $macro_halo}]
+  set channel_boxes {}
+  foreach inst $macros {
+    set side [pin_side $inst]
+    if {$side ni {east west}} {
+      lappend problems "pins of [$inst getName] are on both edges"
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] left bottom right top
+    set edge [expr {$side eq "east" ? $right : $left}]
+    set width [expr {$side eq "east" ? $core_right - $right : $left - $core_left}]
+    set facing ""
+    foreach other $macros {
+      lassign [box_microns [$other getBBox]] other_left other_bottom other_right other_top
+      if {$other eq $inst || $other_bottom >= $top || $other_top <= $bottom} {
+        continue
+      }
+      set gap [expr {$side eq "east" ? $other_left - $right : $left - $other_right}]
+      if {$gap >= 0 && $gap < $width} {
+        set width $gap
+        set facing $other
+      }
+    }
     set narrowest [expr {min($narrowest, $width)}]
     if {$width < $least_channel} {
-      lappend problems [format "%.2f um between %s and %s" $width [$west getName] [$east getName]]
+      lappend problems [format "%.2f um in front of the pins of %s" $width [$inst getName]]
     }
-    if {[pin_side $west] ne "east" || [pin_side $east] ne "west" || [pin_side $other] ne "west"} {
-      lappend problems "pins of [$west getName] and [$east getName] do not face their channel"
+    if {$facing ne "" && [pin_side $facing] eq [expr {$side eq "east" ? "west" : "east"}]} {
+      incr shared
+      set widest_shared [expr {max($widest_shared, $width)}]
+      if {$width < $cell_free_width} {
+        set channel_box [expr {$side eq "east" ? [list $right $bottom [expr {$right + $width}] $top] : [list [expr {$left - $width}] $bottom $left $top]}]
+        lappend channel_boxes $channel_box
+      }
     }
-    set channel_box [list [lindex $west_box 2] [lindex $east_box 1] [lindex $east_box 0] [lindex $east_box 3]]
-    lappend channel_boxes $channel_box
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -230,12 +251,90 @@ check channels {
     lassign [box_microns [$inst getBBox]] left bottom right top
     foreach box $channel_boxes {
       if {$left < [lindex $box 2] && $right > [lindex $box 0] && $bottom < [lindex $box 3] && $top > [lindex $box 1]} {
-        lappend problems "[$inst getName] inside a pin channel"
+        lappend problems "[$inst getName] inside a narrow pin channel"
         break
       }
     }
   }
-  result channels [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? [format "%d pin channels, narrowest %.2f um (at least %.0f), pins facing, free of cells" [llength $channel_boxes] $narrowest $least_channel] : [join [lrange $problems 0 4] "; "]}]
+  result channels [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? [format "%d pin edges, narrowest front %.2f um (at least %.0f), %d facing another pin edge across up to %.2f um" [llength $macros] $narrowest $least_channel $shared $widest_shared] : [join [lrange $problems 0 4] "; "]}]
+}
+
+# Every macro abstract blocks M4 out to its pin edge, and no M4 to M5 supply
+# via lies within the strap clearance of a pin edge.
+check pin_keepout {
+  set pin_layer [[ord::get_db_tech] findLayer M4]
+  set problems {}
+  set strips 0
+  set edges {}
+  foreach inst $macros {
+    set master [$inst getMaster]
+    set pin_depth 0
+    set rail_depth [$master getWidth]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$mterm getSigType] in {POWER GROUND}} {
+            if {[$shape getTechLayer] eq $pin_layer} {
+              set rail_depth [expr {min($rail_depth, [$shape xMin])}]
+            }
+          } else {
+            set pin_depth [expr {max($pin_depth, [$shape xMax])}]
+          }
+        }
+      }
+    }
+    set blocked_depth [$master getWidth]
+    foreach shape [$master getObstructions] {
+      if {[$shape getTechLayer] eq $pin_layer} {
+        set blocked_depth [expr {min($blocked_depth, [$shape xMin])}]
+      }
+    }
+    set box [$inst getBBox]
+    set east [expr {[pin_side $inst] eq "east"}]
+    lappend edges [list [expr {$east ? [$box xMax] : [$box xMin]}] [$box yMin] [$box yMax] [$inst getName]]
+    if {$blocked_depth > $pin_depth && $rail_depth < $blocked_depth} {
+      lappend problems "[$master getName] leaves M4 open behind its pins"
+    } else {
+      incr strips
+    }
+  }
+  set vias 0
+  set closest 1e9
+  foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
+    if {$net eq "NULL"} {
+      lappend problems "no supply net"
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {$via eq "NULL" || [$via getBottomLayer] ne $pin_layer} {
+          continue
+        }
+        incr vias
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        foreach edge $edges {
+          lassign $edge edge_x edge_bottom edge_top name
+          if {$y < $edge_bottom || $y > $edge_top} {
+            continue
+          }
+          set distance [microns [expr {abs($x - $edge_x)}]]
+          set closest [expr {min($closest, $distance)}]
+          if {$distance < $strap_clearance} {
+            lappend problems [format "supply via %.3f um from the pins of %s" $distance $name]
+          }
+        }
+      }
+    }
+  }
+  result pin_keepout [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? [format "%d macros with M4 blocked to their pin edge, %d M4 supply vias, the nearest %.3f um from a pin edge (at least %.1f)" $strips $vias $closest $strap_clearance] : "[llength $problems] problems: [join [lrange $problems 0 2] {; }]"}]
 }
 
 check halos {
