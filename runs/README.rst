@@ -89,3 +89,12 @@ hold, overflow and DRC are not measured there.
      - 4,448
      -
      - 104,206
+   * - `route_clean <route_clean.rst>`_ 4
+     - GDS (final, extracted)
+     - -107.8
+     - -13,629.7
+     - +9.7 (SS), 0.0 (FF)
+     - 193 edges
+     - 0
+     -
+     - 106,405
