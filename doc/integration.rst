@@ -122,10 +122,10 @@ Pins
      - side
      - pins
    * - ``cls_0_*``, ``cls_1_*``
-     - west, upper half
+     - west, upper half of the stretch below the path-metrics stacks
      - 260
    * - ``n6_0_*``, ``n6_1_*``
-     - west, lower half
+     - west, lower half of the stretch below the path-metrics stacks
      - 260
    * - ``tun_0_*``, ``tun_1_*``
      - east, above access lane 0

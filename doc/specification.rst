@@ -831,15 +831,19 @@ Zones and bank columns
 ----------------------
 
 - West zone: the four path-metrics macros as two stacks of two against the north
-  edge under the probe pins, facing each other across a pin channel, and below
-  them the downlink ingress and the N6 egress.
+  edge under the probe pins, both with their pins to the east, so that no channel
+  of the zone has pins on both sides, and below them the downlink ingress and the
+  N6 egress.
 - Bank columns, west to east in bank order. Each holds its reorder-slot macro and
-  its two live-state macros against the north edge, facing each other across a
-  pin channel of 6.02 um (16.72 + 6.02 + 8.36 = 31.10 um), and its configuration
-  macro against the south edge under the slot macro. The downlink live-state
-  macro sits above the uplink one. The bank's logic fills the band between them
-  and may use the area beside the configuration macro. The pitch must be at
-  least 32 um, and the floorplan script stops below it.
+  its two live-state macros against the north edge, with their pins facing each
+  other across the bank's own channel, and its configuration macro against the
+  south edge under the slot macro. The channel takes all the width that the pitch
+  leaves after a gap of 6 um between columns: 21.83 um at 4 banks (pitch 52.91
+  um), down to the least of 6 um at 8 banks. The bank's logic fills the channel
+  and the band between the north and south macros. The downlink live-state macro
+  sits above the uplink one, 0.48 um apart, because the upper macro's lowest pin
+  lies beside its own bottom supply rail. The pitch must be at least 32 um, and
+  the floorplan script stops below it.
 - East zone, as wide as the larger of 40 um and its contents at 55% density:
   tunnel egress and its FIFOs in the upper part, access lane 0 ingress in the
   middle, access lane 1 ingress in the south-east corner and the AHB slave in
@@ -868,13 +872,19 @@ Zones and bank columns
      - MY
      - east, the west zone's channel
    * - path metrics, east stack
-     - R0
-     - west, the west zone's channel
+     - MY
+     - east, towards bank 0
 
 Macros are placed in R0, MX, MY or R180 only, because their pins are on one
 vertical edge on M4. Their y position is a multiple of 0.048 um, on the M4
 tracks, and their x position puts the pins under an M5 track. Each macro has a
-halo of 2 um, and row pieces shorter than 14 um are removed. The crossbar buses
+halo of 2 um, and row pieces shorter than 14 um are removed. A macro is moved
+east when its pin edge would lie within 0.3 um of a pair of supply straps, so that
+no supply via sits next to its pins. The register file's abstract leaves M4 open
+for 0.1 um behind its pins, next to supply rails that end 24 nm from them, so the
+layout reads a copy made at run time in which the M4 obstruction reaches the pin
+edge, as the other memories' abstracts have it; without it detailed routing left
+4,448 violations there (runs/, route_clean). The crossbar buses
 run east and west through the band, and on M6 over the macros, whose blockages
 stop at M4. The scripts find macros and pins by query and derive all positions
 from the core size and ``NUM_BANKS``, so a change of either needs no edit.
@@ -896,11 +906,11 @@ Pins
      - pins
      - note
    * - classifier, 2 lanes
-     - west, upper half
+     - west, upper half of the stretch below the path-metrics stacks
      - 260
      -
    * - N6, 2 lanes
-     - west, lower half
+     - west, lower half of the stretch below the path-metrics stacks
      - 260
      -
    * - tunnel egress, 2 lanes
