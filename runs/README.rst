@@ -98,3 +98,12 @@ hold, overflow and DRC are not measured there.
      - 0
      -
      - 106,405
+   * - `signoff_first <signoff_first.rst>`_
+     - whole sign-off on route_clean run 4
+     - -99.3 (sign-off)
+     - -11,090
+     - met
+     - 
+     - 0 (drc and routing pass)
+     -
+     -
