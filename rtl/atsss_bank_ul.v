@@ -209,6 +209,8 @@ module atsss_bank_ul #(
   reg         u3_same_u6;
   reg [15:0]  u3_match;
   reg [15:0]  u3_slot;
+  reg [15:0]  u3_held;
+  reg [3:0]   u3_expected_low;
   wire [99:0] u3_payload;
 
   // U4, U5 and U6 registers used ahead of their definitions
@@ -218,6 +220,9 @@ module atsss_bank_ul #(
   reg [15:0]  u4_context;
   reg [15:0]  u4_expected;
   reg         u4_unsynchronized;
+  reg         u4_take;
+  reg         u4_hold;
+  reg [15:0]  u4_slot_bit;
   reg         u5_valid;
   reg [7:0]   u5_flow;
   reg [15:0]  u5_expected;
@@ -237,6 +242,9 @@ module atsss_bank_ul #(
       owner_match[owner_index] = context_valid[owner_index] && context_owner[owner_index*8 +: 8] == u2_flow;
     end
   end
+
+  wire [15:0] owner_held;
+  wire [3:0]  owner_expected;
 
   wire [16:0] read_half = u2_flow[0] ? state_read_data[48:32] : state_read_data[16:0];
 
@@ -262,6 +270,8 @@ module atsss_bank_ul #(
     u3_same_u6 <= (u5_flow == u2_flow);
     u3_match <= owner_match;
     u3_slot <= 16'd1 << u2_value[3:0];
+    u3_held <= owner_held;
+    u3_expected_low <= owner_expected;
   end
 
   atsss_ul_gated_register #(
@@ -302,8 +312,26 @@ module atsss_bank_ul #(
 
   wire [15:0] match_now = select_u4 ? u4_context : u3_match;
   wire        has_context = |match_now;
-  wire [15:0] lookup_held;
-  wire [3:0]  lookup_expected;
+
+  // The context row was read at U2, before the decision now in U4 was
+  // written, so that decision is applied here for the same flow. A context
+  // allocated by that decision was read as empty.
+  reg [15:0] held_ahead;
+  always @(*) begin
+    if (u4_hold) begin
+      held_ahead = u3_held | u4_slot_bit;
+    end
+    else if (u4_take) begin
+      held_ahead = u3_held & ~u4_slot_bit;
+    end
+    else begin
+      held_ahead = u3_held;
+    end
+  end
+
+  // with no context left, every use of these is masked by has_context
+  wire [15:0] lookup_held = select_u4 ? held_ahead : u3_held;
+  wire [3:0]  lookup_expected = select_u4 ? u4_expected[3:0] : u3_expected_low;
   wire [3:0]  next_expected_low = lookup_expected + 4'd1;
   wire        held_expected = lookup_held[lookup_expected];
   wire        held_next = lookup_held[next_expected_low];
@@ -486,9 +514,9 @@ module atsss_bank_ul #(
     .expected_write   (decide && has_after),
     .expected_context (context_after),
     .expected_low     (expected_after[3:0]),
-    .lookup_context   (match_now),
-    .lookup_held      (lookup_held),
-    .lookup_expected  (lookup_expected),
+    .lookup_context   (owner_match),
+    .lookup_held      (owner_held),
+    .lookup_expected  (owner_expected),
     .context_valid    (context_valid),
     .context_owner    (context_owner),
     .scan_context     (scan_context),
@@ -508,8 +536,6 @@ module atsss_bank_ul #(
   reg [3:0]   u4_context_index;
   reg         u4_write;
   reg         u4_release;
-  reg         u4_take;
-  reg         u4_hold;
   reg [7:0]   u4_slot_address;
   reg [4:0]   u4_dropped;
   reg         u4_skipped;
@@ -540,6 +566,7 @@ module atsss_bank_ul #(
     u4_release <= act_release;
     u4_take <= act_take;
     u4_hold <= act_hold;
+    u4_slot_bit <= act_hold ? u3_slot : (16'd1 << lookup_expected);
     u4_slot_address <= act_hold ? {hold_index, arrival_sequence[3:0]} : {match_index, lookup_expected};
     u4_dropped <= act_drop ? 5'd1 : ((is_setup && has_context) ? held_count : 5'd0);
     u4_skipped <= act_skip || (act_step_skip && held_next);
