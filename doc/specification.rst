@@ -295,10 +295,10 @@ crossbar a registered busy signal (section Busy and release credits).
      - an arrival or a table operation from the crossbar lands
    * - 2
      - U2
-     - the live-state memory samples the flow, the same-flow bits against U3, U4 and U5 and the context-owner match are computed, or a step or replay of the bank enters here while U1 keeps its operation
+     - the live-state memory samples the flow, the same-flow bits against U3, U4 and U5 and the context-owner match are computed and the matching context's row is read, or a step or replay of the bank enters here while U1 keeps its operation
    * - 3
      - U3
-     - live-state data, same-flow bits, owner match and the one-hot slot registered
+     - live-state data, same-flow bits, owner match, context row and the one-hot slot registered
    * - 4
      - U4
      - decide: newest state, rule applied, new state, and the context table updated at this edge
@@ -310,7 +310,12 @@ crossbar a registered busy signal (section Busy and release credits).
      - release queue entry, and the second write-back register for the bypass
 
 The newest state comes from the memory data or from U4, U5 and U6, so the bypass
-window is exactly three updates, as on the downlink. Slot reads and writes both
+window is exactly three updates, as on the downlink. The context row (held slots and
+the low bits of e) is read at U2, one edge before the decision that uses it, so the
+decision of the operation then in U4 is applied to it when both are of one flow: its
+hold sets the slot, its take clears it, and its e becomes the row's. A context that
+this decision allocated was read as empty, and one that it freed is no longer
+matched. Slot reads and writes both
 happen at edge 5, so the single-port slot memory never sees two requests in one
 cycle. The edges are counted from the cycle the operation lands in the bank. How
 many cycles an arrival spends in the access ingress and the crossbar, and how
