@@ -60,6 +60,18 @@ $(eval $(call check,pipeline-zeroed-expected,$(PIPELINE),$(EVENTS) -e 's/FIXED_U
 $(eval $(call check,pipeline-replay-3,$(PIPELINE),-e 's/REPLAY: 4;/REPLAY: 3;/',replay buffer overflow))
 $(eval $(call check,pipeline-downlink-bypass-2,$(PIPELINE),$(DOWNLINK) -e 's/BYPASS_DEPTH: 3;/BYPASS_DEPTH: 2;/',downlink sequence number used twice or skipped))
 
+# the RTL's variants: U1 waits during a replay, and the context row is read at U2
+WAITING := -e 's/HOLD_LANDING: false/HOLD_LANDING: true/'
+EARLY := -e 's/EARLY_CONTEXT_READ: false/EARLY_CONTEXT_READ: true/'
+$(eval $(call check,pipeline-waiting-u1,$(PIPELINE),$(WAITING) -e 's/REPLAY: 4;/REPLAY: 3;/',pass))
+$(eval $(call check,pipeline-waiting-u1-replay-2,$(PIPELINE),$(WAITING) -e 's/REPLAY: 4;/REPLAY: 2;/',replay buffer overflow))
+$(eval $(call check,pipeline-early-read,$(PIPELINE),$(WAITING) $(EARLY) -e 's/REPLAY: 4;/REPLAY: 3;/',pass))
+$(eval $(call check,pipeline-early-read-contexts,$(PIPELINE),$(WAITING) $(EARLY) $(CONTEXTS) -e 's/REPLAY: 4;/REPLAY: 3;/',pass))
+$(eval $(call check,pipeline-early-read-events,$(PIPELINE),$(WAITING) $(EARLY) $(EVENTS) -e 's/REPLAY: 4;/REPLAY: 3;/',pass))
+UNFORWARDED := $(WAITING) $(EARLY) -e 's/REPLAY: 4;/REPLAY: 3;/' -e 's/FORWARD_DECISION: true/FORWARD_DECISION: false/'
+$(eval $(call check,pipeline-early-read-unforwarded,$(PIPELINE),$(UNFORWARDED) -e 's/COMPARE_CONTEXT_READ: true/COMPARE_CONTEXT_READ: false/',an expected descriptor that is held has a drain step coming))
+$(eval $(call check,pipeline-early-read-compare,$(PIPELINE),$(UNFORWARDED),context row read at U2 differs from the table))
+
 RESULTS := $(addprefix $(BUILD)/,$(addsuffix .result,$(CHECKS)))
 
 .PHONY: all clean

@@ -33,6 +33,16 @@ const
   FIXED_EXPECTED_DUPLICATE: true;
   BYPASS_DEPTH: 3;
 
+  -- the RTL's variants
+  -- With HOLD_LANDING, bank work enters at U2 and the operation in U1 waits
+  -- there until the replay is done, so a replay buffer of 3 is enough. With
+  -- EARLY_CONTEXT_READ, the decide stage takes the held slots and the expected
+  -- number read at U2, with the decision just ahead forwarded for the same flow.
+  HOLD_LANDING: false;
+  EARLY_CONTEXT_READ: false;
+  FORWARD_DECISION: true;
+  COMPARE_CONTEXT_READ: true;
+
 type
   sequence_t: 0..SPACE-1;
   distance_t: 0..SPACE-1;
@@ -59,6 +69,12 @@ type
     context: context_t;
   end;
 
+  context_read_t: record
+    found: boolean;
+    held: array [slot_t] of boolean;
+    expected: slot_t;
+  end;
+
   operation_t: record
     valid: boolean;
     kind: kind_t;
@@ -67,6 +83,7 @@ type
     target: sequence_t;
     replayed: boolean;
     data: flow_row_t;
+    context_read: context_read_t;
   end;
 
   decided_t: record
@@ -97,6 +114,7 @@ type
     owner: flow_t;
     held: array [slot_t] of boolean;
     held_index: array [slot_t] of index_t;
+    expected_low: slot_t;
     give_up: boolean;
     target: sequence_t;
     flush: boolean;
@@ -384,6 +402,43 @@ begin
   replay_count := replay_count - 1;
 end;
 
+-- context row of a flow as read at U2, found by its owner
+function read_context(f: flow_t): context_read_t;
+var result: context_read_t;
+begin
+  clear result;
+  for c: context_t do
+    if contexts[c].busy & contexts[c].owner = f then
+      result.found := true;
+      result.held := contexts[c].held;
+      result.expected := contexts[c].expected_low;
+    end;
+  end;
+  return result;
+end;
+
+-- The decision now in U4 was made after that read, so it is applied here. A
+-- context it took was read as empty, and one it freed reads as none.
+function forwarded_read(operation: operation_t): context_read_t;
+var view: context_read_t;
+begin
+  view := operation.context_read;
+  if FORWARD_DECISION & stage_4.valid & stage_4.flow = operation.flow then
+    if !stage_4.row.has_context then
+      clear view;
+    else
+      view.found := true;
+      if stage_4.action = HOLD then
+        view.held[stage_4.slot] := true;
+      elsif stage_4.action = RELEASE_SLOT then
+        view.held[stage_4.slot] := false;
+      end;
+      view.expected := stage_4.row.expected % SLOTS;
+    end;
+  end;
+  return view;
+end;
+
 -- uplink decide stage (U4)
 procedure decide(operation: operation_t; var result: decided_t);
 var
@@ -395,6 +450,10 @@ var
   found: boolean;
   c: context_t;
   parked: boolean;
+  view: context_read_t;
+  viewed: context_t;
+  swapped: boolean;
+  table_held: array [slot_t] of boolean;
 begin
   clear result;
   f := operation.flow;
@@ -403,6 +462,27 @@ begin
   result.flow := f;
   result.action := NONE;
   parked := false;
+
+  -- the early read stands in for the table until the decision is made
+  swapped := false;
+  viewed := 0;
+  clear table_held;
+  if EARLY_CONTEXT_READ then
+    view := forwarded_read(operation);
+    if COMPARE_CONTEXT_READ then
+      assert view.found = row.has_context
+             & (row.has_context ->
+                  (view.expected = row.expected % SLOTS
+                   & forall i: slot_t do view.held[i] = contexts[row.context].held[i] end))
+             "context row read at U2 differs from the table";
+    end;
+    if row.has_context then
+      viewed := row.context;
+      table_held := contexts[viewed].held;
+      contexts[viewed].held := view.held;
+      swapped := true;
+    end;
+  end;
 
   if operation.replayed then
     replay_in_flight := false;
@@ -549,6 +629,18 @@ begin
     park(operation);
   end;
   schedule(row);
+
+  if swapped & contexts[viewed].busy then
+    contexts[viewed].held := table_held;
+    if result.action = HOLD then
+      contexts[viewed].held[result.slot] := true;
+    elsif result.action = RELEASE_SLOT then
+      contexts[viewed].held[result.slot] := false;
+    end;
+  end;
+  if EARLY_CONTEXT_READ & row.has_context then
+    contexts[row.context].expected_low := row.expected % SLOTS;
+  end;
   result.row := row;
 end;
 
@@ -560,6 +652,9 @@ var
   word: slot_word_t;
   read_data: flow_row_t;
   chosen: boolean;
+  landing_waits: boolean;
+  entering: operation_t;
+  leaving: operation_t;
 begin
   -- issue at U1 from the registered state: bank work first, else the crossbar
   clear issued;
@@ -594,6 +689,9 @@ begin
     replay_in_flight := true;
     chosen := true;
   end;
+  -- the RTL keeps U1 while its bank injects at U2 or a replay goes on
+  landing_waits := HOLD_LANDING & (chosen | replay_count > 0);
+  assert !(landing_waits & (arrival | table)) "crossbar request while U1 waits";
   if !chosen & arrival then
     issued.valid := true;
     issued.kind := ARRIVAL;
@@ -625,11 +723,23 @@ begin
     end;
   end;
 
+  if landing_waits then
+    entering := issued;
+  else
+    entering := stage_1;
+  end;
+
   -- live-state read for U2 returns only earlier writes
-  if stage_1.valid then
-    read_data := live[stage_1.flow];
+  if entering.valid then
+    read_data := live[entering.flow];
   else
     clear read_data;
+  end;
+
+  -- context row read at U2, before this edge's decision is written
+  leaving := stage_2;
+  if EARLY_CONTEXT_READ & leaving.valid then
+    leaving.context_read := read_context(leaving.flow);
   end;
 
   -- decide, with the three updates the memory does not return yet
@@ -652,13 +762,15 @@ begin
   end;
   stage_4 := decided;
 
-  stage_3 := stage_2;
-  stage_2 := stage_1;
+  stage_3 := leaving;
+  stage_2 := entering;
   if stage_2.valid then
     stage_2.data := read_data;
   end;
 
-  stage_1 := issued;
+  if !landing_waits then
+    stage_1 := issued;
+  end;
 end;
 
 -- uplink rules
