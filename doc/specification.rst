@@ -419,9 +419,9 @@ are parked too, while the bank's own drain and flush steps are not.
 
 A flush issues exactly as many steps as the offset of its target slot from e,
 plus one. A flush step that finds e not held gives up one number only while its
-target slot is still held, and otherwise changes nothing. The replay buffer of
-the RTL has three entries because U1 waits. The pipeline model in Murphi lets U1
-proceed and therefore needs four (section Models of the protocol).
+target slot is still held, and otherwise changes nothing. The replay buffer
+has three entries because U1 waits. Were U1 to proceed behind a parked arrival,
+four would be needed (section Models of the protocol).
 
 Timeout
 -------
@@ -1265,15 +1265,30 @@ must fail on its property, which shows the counterexample.
    * - pipeline-downlink-bypass-2
      - a bypass of two updates
      - fails as expected
+   * - pipeline-waiting-u1
+     - U1 waits behind a parked arrival, a replay buffer of three, as built
+     - pass
+   * - pipeline-waiting-u1-replay-2
+     - the same with a replay buffer of two
+     - fails as expected
+   * - pipeline-early-read, pipeline-early-read-contexts, pipeline-early-read-events
+     - as built, with the context row read at U2 and the decision ahead applied at U3
+     - pass
+   * - pipeline-early-read-unforwarded, pipeline-early-read-compare
+     - the row read at U2 with nothing applied, judged by the rules or against the table
+     - fails as expected
 
 The models scale the sequence space to 32 and a context to 4 slots, and leave out
 cycle timing in the message model, and the crossbar, the N6 arbiter, steering,
 the credit difference and the counters in the pipeline model. The models' own
 notes give the scaling, the state counts and the run times. Two rules of this
 specification come from them: the duplicate at distance 0 (section Reorder rules)
-and the depth of the replay buffer. The pipeline model lets U1 proceed behind a
-parked arrival and needs four entries, while the RTL holds U1 and has three. The
-RTL's arrangement is not model-checked as such.
+and the depth of the replay buffer. The pipeline model checks both the
+arrangement in which U1 proceeds behind a parked arrival, which needs four
+entries, and the one built, in which U1 waits and three suffice. For the built
+arrangement it leaves out that a park also removes the bank's own steps in U2 and
+U3 and requests them again, that U1 moves one edge later after the last replay,
+and the flush engine's step count and the wait before a timeout.
 
 Testbench runs
 --------------
