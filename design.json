@@ -72,7 +72,9 @@
       "+test=reset_bus",
       "+test=reset_both",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=back_to_back",
+      "+test=counterexamples"
     ],
     "timescale": "1ns/1ps"
   },

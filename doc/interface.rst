@@ -654,7 +654,7 @@ Requests that meet
    * - timeouts of several contexts of one bank at once
      - Served one after another in the order of the bank's scan. The last can leave later than 2,200 cycles after it was held (the specification, section Timeout).
    * - two flows need the last free context of a bank
-     - The first in the decide stage takes it, and a flow always takes the lowest free context. The second is released at once and counted as a skip.
+     - The first in the decide stage takes it, and a flow always takes the lowest free context. The second is released at once and counted as a skip. A context that a drain empties is free only after the drain step that releases its last held descriptor, so an arrival decided before that step finds it taken.
    * - uplink table operation against a busy bank
      - The operation waits until the bank is not busy, and while a drain of its flow is pending it is parked until the drain has finished.
    * - two AHB transfers

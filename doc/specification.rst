@@ -1315,6 +1315,10 @@ Testbench runs
      - both resets at their minimum length from a random state
    * - ``+test=backpressure``
      - random ready on the tunnel and N6 ports, credit and FIFO limits, run with seeds 1 and 2
+   * - ``+test=back_to_back``
+     - one flow's arrivals on consecutive cycles and on both lanes while its context is allocated, filled, drained and freed, two flows of a bank interleaved cycle by cycle, all 16 contexts in use, and flow setups and reads at every offset behind a hold
+   * - ``+test=counterexamples``
+     - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout
    * - ``+test=xcheck``
      - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 

@@ -973,6 +973,8 @@ module atsss_tb;
       "reset_both": test_reset_both();
       "backpressure": test_backpressure();
       "xcheck": test_xcheck();
+      "back_to_back": test_back_to_back();
+      "counterexamples": test_counterexamples();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

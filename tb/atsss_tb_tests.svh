@@ -1124,3 +1124,483 @@
     stop_traffic(3000, "xcheck");
     bus_expect(ADDRESS_ID, ID_VALUE, '1);
   endtask
+
+  // uplink operations back to back at a bank
+
+  int flow_index_used [16];
+
+  // a flow of the bank that no earlier case has touched
+  function automatic bit [11:0] unused_flow(int bank);
+    int index;
+    index = flow_index_used[bank % num_banks];
+    flow_index_used[bank % num_banks]++;
+    if (index > 255)
+      fail($sformatf("bank %0d has no unused flow left", bank));
+    return flow_in(bank, index);
+  endfunction
+
+  // numbers relative to a base, queued at once on one lane, so that they leave the lane one a cycle
+  task automatic send_run(input int lane, input bit [11:0] flow, input bit [15:0] base, input int offsets [$]);
+    foreach (offsets[index])
+      send_uplink(lane, flow, base + 16'(offsets[index]));
+  endtask
+
+  // every copy of a number carries the same payload, so a copy on the other lane is a true duplicate
+  function automatic descriptor_t uplink_copy(bit [11:0] flow, bit [15:0] sequence_number);
+    return make_uplink(flow, sequence_number, {flow, sequence_number, 72'h5a5a_0f0f_3c3c_a5a5_96});
+  endfunction
+
+  // fill the gaps of flows that still hold, until none does
+  task automatic complete_flows(input bit [11:0] flows [$], input string where);
+    bit pending;
+    int rounds;
+    rounds = 0;
+    do begin
+      wait_quiet(3000, where);
+      pending = 0;
+      foreach (flows[index])
+        if (uplink.held_count[flows[index]] != 0) begin
+          send_uplink(index % 2, flows[index], uplink.expected[flows[index]]);
+          pending = 1;
+        end
+      rounds++;
+    end while (pending && rounds < 20);
+    if (pending)
+      fail($sformatf("%s: flows still hold after %0d rounds", where, rounds));
+  endtask
+
+  task automatic check_flows(input bit [11:0] flows [$]);
+    foreach (flows[index])
+      table_check(TABLE_UL_STATE, flows[index]);
+  endtask
+
+  // one flow on one lane: each run reaches the bank on consecutive cycles in this order
+  task automatic one_flow_runs(input int bank, input int lane);
+    bit [11:0] flows [$];
+    bit [11:0] flow;
+    int runs [$][$];
+    runs.push_back('{2, 3, 1, 0, 4});
+    runs.push_back('{1, 0, 3, 2});
+    runs.push_back('{2, 2, 1, 1, 0, 2, 3});
+    runs.push_back('{1, 0, 1, 2});
+    runs.push_back('{3, 1, 0, 17, 2});
+    runs.push_back('{1, 0, 16, 2});
+    runs.push_back('{15, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0, 16, 17});
+    runs.push_back('{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 0, 16, 18, 17});
+    runs.push_back('{1, 0, 2, 4, 3, 5, 7, 6, 9, 8});
+    runs.push_back('{5, 0, 1, 2, 3, 4, 6});
+    runs.push_back('{2, 1, 0, -1, 3, 0, 4});
+    runs.push_back('{1, 0, 20, 21, 3, 23, 22});
+    foreach (runs[index]) begin
+      flow = unused_flow(bank);
+      flows.push_back(flow);
+      uplink_setup(flow, 16'(1000 * index + 65530), 1'b0);
+      send_run(lane, flow, 16'(1000 * index + 65530), runs[index]);
+      wait_cycles(2);
+    end
+    complete_flows(flows, "one flow back to back");
+    check_flows(flows);
+
+    // an unsynchronized flow whose first nine arrive back to back
+    flow = unused_flow(bank);
+    uplink_setup(flow, 16'd0, 1'b1);
+    send_run(lane, flow, 16'd4000, '{8, 0, 1, 2, 3, 4, 5, 6, 7, 9});
+    flows.delete();
+    flows.push_back(flow);
+    complete_flows(flows, "unsynchronized back to back");
+    check_flows(flows);
+  endtask
+
+  // one flow on both lanes: the same cycle, or the second lane one cycle behind
+  task automatic one_flow_both_lanes(input int bank);
+    bit [11:0] flows [$];
+    bit [11:0] flow;
+
+    // lower number first in one cycle: expected and 16 ahead with one held
+    flow = unused_flow(bank);
+    flows.push_back(flow);
+    uplink_setup(flow, 16'd100, 1'b0);
+    send_uplink(0, flow, 16'd101);
+    wait_quiet(500, "both lanes");
+    send_uplink(0, flow, 16'd116);
+    send_uplink(1, flow, 16'd100);
+    wait_quiet(500, "both lanes");
+    send_uplink(1, flow, 16'd116);
+    send_uplink(0, flow, 16'd117);
+
+    // pairs in one cycle, the higher on either lane
+    flow = unused_flow(bank);
+    flows.push_back(flow);
+    uplink_setup(flow, 16'd200, 1'b0);
+    for (int pair = 0; pair < 8; pair++) begin
+      send_uplink(pair % 2, flow, 16'(201 + 2 * pair));
+      send_uplink(1 - pair % 2, flow, 16'(200 + 2 * pair));
+    end
+
+    // a duplicate on the other lane in the same cycle and one cycle later
+    flow = unused_flow(bank);
+    flows.push_back(flow);
+    uplink_setup(flow, 16'd300, 1'b0);
+    acc_queue[0].push_back(uplink_copy(flow, 16'd302));
+    acc_queue[1].push_back(uplink_copy(flow, 16'd302));
+    acc_queue[0].push_back(uplink_copy(flow, 16'd301));
+    wait_cycles(1);
+    acc_queue[1].push_back(uplink_copy(flow, 16'd301));
+    acc_queue[1].push_back(uplink_copy(flow, 16'd300));
+    acc_queue[0].push_back(uplink_copy(flow, 16'd302));
+    acc_queue[0].push_back(uplink_copy(flow, 16'd303));
+    complete_flows(flows, "one flow on both lanes");
+    check_flows(flows);
+  endtask
+
+  // windows of 16 numbers in any order over both lanes, with copies: every order gives the same releases
+  task automatic shuffled_windows(input int rounds, input int flow_count);
+    bit [11:0] flows [$];
+    bit [15:0] base [$];
+    descriptor_t lanes [2][$];
+    int stagger;
+    for (int index = 0; index < flow_count; index++) begin
+      flows.push_back(unused_flow(index % 2 == 0 ? 1 : 2));
+      base.push_back(16'($urandom));
+      uplink_setup(flows[index], base[index], 1'b0);
+    end
+    for (int round = 0; round < rounds; round++) begin
+      lanes[0].delete();
+      lanes[1].delete();
+      foreach (flows[index]) begin
+        int order [$];
+        for (int offset = 0; offset < 16; offset++)
+          order.push_back(offset);
+        order.shuffle();
+        for (int copy = 0; copy < 3; copy++)
+          order.insert($urandom_range(order.size(), 0), $urandom_range(15, 0));
+        foreach (order[position])
+          lanes[$urandom_range(1, 0)].push_back(uplink_copy(flows[index], base[index] + 16'(order[position])));
+        base[index] += 16'd16;
+      end
+      // interleave the flows on each lane
+      for (int lane = 0; lane < 2; lane++)
+        lanes[lane].shuffle();
+      stagger = $urandom_range(1, 0);
+      foreach (lanes[0][position])
+        acc_queue[0].push_back(lanes[0][position]);
+      wait_cycles(stagger);
+      foreach (lanes[1][position])
+        acc_queue[1].push_back(lanes[1][position]);
+      complete_flows(flows, "shuffled windows");
+    end
+    check_flows(flows);
+  endtask
+
+  // two flows of one bank, cycle by cycle, while both hold
+  task automatic two_flows_interleaved(input int bank);
+    bit [11:0] flows [$];
+    bit [11:0] first;
+    bit [11:0] second;
+    bit [11:0] third;
+    first = unused_flow(bank);
+    second = unused_flow(bank);
+    third = unused_flow(bank);
+    flows = '{first, second, third};
+    foreach (flows[index])
+      uplink_setup(flows[index], 16'd200, 1'b0);
+
+    // on one lane: allocate, hold, drain and free next to each other, then take the freed contexts
+    send_uplink(0, first, 16'd202);
+    send_uplink(0, second, 16'd202);
+    send_uplink(0, first, 16'd203);
+    send_uplink(0, second, 16'd203);
+    send_uplink(0, first, 16'd201);
+    send_uplink(0, second, 16'd201);
+    send_uplink(0, first, 16'd200);
+    send_uplink(0, third, 16'd201);
+    send_uplink(0, second, 16'd200);
+    send_uplink(0, first, 16'd205);
+    send_uplink(0, second, 16'd205);
+    send_uplink(0, third, 16'd200);
+    send_uplink(0, first, 16'd204);
+    send_uplink(0, second, 16'd204);
+    send_uplink(0, third, 16'd203);
+    send_uplink(0, third, 16'd202);
+    complete_flows(flows, "two flows on one lane");
+    check_flows(flows);
+
+    // the same pattern with each flow on its own lane, so the bank interleaves them
+    for (int round = 0; round < 4; round++) begin
+      bit [15:0] base;
+      base = 16'(300 + round * 20);
+      uplink_setup(first, base, 1'b0);
+      uplink_setup(second, base, 1'b0);
+      send_run(round % 2, first, base, '{2, 3, 1, 0, 5, 4, 7, 6});
+      send_run(1 - round % 2, second, base, '{2, 1, 3, 0, 5, 6, 4, 8, 7});
+      complete_flows(flows, "two flows on two lanes");
+    end
+    check_flows(flows);
+  endtask
+
+  // every context of one bank in use, then more flows that find none, and contexts freed and taken back to back
+  task automatic contexts_exhausted(input int bank);
+    bit [11:0] crowd [$];
+    bit [11:0] filler;
+    bit [63:0] row;
+    bit [15:0] seen;
+    if (uplink.contexts_used[bank] != 0)
+      fail($sformatf("contexts: bank %0d already has %0d contexts in use", bank, uplink.contexts_used[bank]));
+    for (int index = 0; index < 18; index++) begin
+      crowd.push_back(unused_flow(bank));
+      uplink_setup(crowd[index], 16'd100, index == 16);
+    end
+    filler = unused_flow(bank);
+    uplink_setup(filler, 16'd0, 1'b0);
+
+    // lane 1 carries in-order numbers of another flow of the bank throughout
+    for (int count = 0; count < 48; count++)
+      send_uplink(1, filler, 16'(count));
+    for (int index = 0; index < 16; index++)
+      send_uplink(0, crowd[index], 16'd102);
+    send_uplink(0, crowd[16], 16'd300);
+    send_uplink(0, crowd[17], 16'd101);
+    wait_quiet(1000, "contexts in use");
+    if (uplink.contexts_used[bank] != 16)
+      fail($sformatf("contexts: the model has %0d in use, expected 16", uplink.contexts_used[bank]));
+
+    // sixteen flows hold, each in a context of its own. The reads take most of the 2,048 cycles
+    // before the held ones time out, so no other row is read here.
+    seen = 0;
+    for (int index = 0; index < 16; index++) begin
+      table_read(TABLE_UL_STATE, crowd[index], row);
+      if (row[63:22] != {37'd0, 5'd1} || row[17:0] != {2'b10, 16'd100})
+        fail($sformatf("contexts: flow %03h reads %h, expected one held in a context", crowd[index], row));
+      else if (seen[row[21:18]])
+        fail($sformatf("contexts: flow %03h has context %0d, which another flow holds", crowd[index], row[21:18]));
+      seen[row[21:18]] = 1;
+    end
+
+    // free one and take it back, find none again, and free two more. A context emptied by a
+    // drain step is free only after that step, which arrivals already in the bank may precede,
+    // so the bench waits after each such step.
+    send_uplink(0, crowd[0], 16'd100);
+    send_uplink(0, crowd[0], 16'd101);
+    wait_quiet(1000, "context freed");
+    send_uplink(0, crowd[17], 16'd104);
+    send_uplink(0, crowd[16], 16'd303);
+    send_uplink(0, crowd[1], 16'd101);
+    send_uplink(0, crowd[1], 16'd100);
+    wait_quiet(1000, "context freed");
+    send_uplink(0, crowd[16], 16'd305);
+    send_uplink(0, crowd[17], 16'd102);
+    send_uplink(0, crowd[17], 16'd103);
+    send_uplink(0, crowd[16], 16'd304);
+    send_uplink(0, crowd[2], 16'd103);
+    for (int count = 48; count < 80; count++)
+      send_uplink(1, filler, 16'(count));
+    crowd.push_back(filler);
+    complete_flows(crowd, "contexts exhausted");
+    check_flows(crowd);
+
+    // the state read back is the one the next arrival is judged by
+    foreach (crowd[index])
+      send_uplink(index % 2, crowd[index], uplink.expected[crowd[index]]);
+    wait_quiet(1000, "contexts exhausted");
+    check_flows(crowd);
+  endtask
+
+  // an uplink table operation with an arrival of its flow queued a number of cycles after the
+  // command's address phase, so that over a range of offsets the arrival lands just ahead of it
+  task automatic table_with_arrival(input bit write, input bit [11:0] flow, input bit [31:0] row, input int offset,
+                                    input int lane, input bit [15:0] sequence_number, output bit [63:0] read_row);
+    bit [63:0] data;
+    data = 0;
+    fork
+      if (write)
+        table_write(TABLE_UL_STATE, flow, {32'd0, row});
+      else
+        table_read(TABLE_UL_STATE, flow, data);
+      begin
+        @(posedge hclk);
+        while (!(hsel && htrans == 2'b10 && haddr[11:0] == ADDRESS_TABLE_CMD))
+          @(posedge hclk);
+        repeat (offset) @(negedge clk);
+        send_uplink(lane, flow, sequence_number);
+      end
+    join
+    read_row = data;
+  endtask
+
+  // flow setup and flow-state read against a hold just ahead of them
+  task automatic table_behind_hold(input int bank, input int offsets);
+    bit [11:0] flows [$];
+    bit [11:0] flow;
+    bit [63:0] row;
+    bit [63:0] mask;
+    bit [31:0] state_before;
+    bit [31:0] state_after;
+    mask = '1;
+    mask[21:18] = 4'h0;
+    for (int offset = 0; offset < offsets; offset++) begin
+      // setup: the arrival is held and then discarded, or judged late after it, dropped either way
+      flow = unused_flow(bank);
+      flows.push_back(flow);
+      uplink_setup(flow, 16'd500, 1'b0);
+      send_uplink(offset % 2, flow, 16'd502);
+      wait_quiet(500, "setup behind a hold");
+      table_with_arrival(1'b1, flow, 32'd504, offset, offset % 2, 16'd503, row);
+      wait_quiet(500, "setup behind a hold");
+      send_run(offset % 2, flow, 16'd504, '{1, 0, 2});
+
+      // read: the state before or after an arrival that allocates a context
+      flow = unused_flow(bank);
+      flows.push_back(flow);
+      uplink_setup(flow, 16'd600, 1'b0);
+      state_before = uplink.state_of(flow);
+      table_with_arrival(1'b0, flow, 32'd0, offset, offset % 2, 16'd602, row);
+      wait_quiet(500, "read behind a hold");
+      state_after = uplink.state_of(flow);
+      if ((row & mask) != ({32'd0, state_before} & mask) && (row & mask) != ({32'd0, state_after} & mask))
+        fail($sformatf("read behind a hold, offset %0d: flow %03h reads %h, expected %h or %h", offset, flow, row,
+                       state_before, state_after));
+      send_run(offset % 2, flow, 16'd600, '{0, 1});
+
+      // read: the state before an arrival that drains, or after its drain, never in between
+      flow = unused_flow(bank);
+      flows.push_back(flow);
+      uplink_setup(flow, 16'd700, 1'b0);
+      send_run(offset % 2, flow, 16'd700, '{1, 2});
+      wait_quiet(500, "read behind a drain");
+      state_before = uplink.state_of(flow);
+      table_with_arrival(1'b0, flow, 32'd0, offset, offset % 2, 16'd700, row);
+      wait_quiet(500, "read behind a drain");
+      state_after = uplink.state_of(flow);
+      if ((row & mask) != ({32'd0, state_before} & mask) && (row & mask) != ({32'd0, state_after} & mask))
+        fail($sformatf("read behind a drain, offset %0d: flow %03h reads %h, expected %h or %h", offset, flow, row,
+                       state_before, state_after));
+    end
+    complete_flows(flows, "table operations behind holds");
+    check_flows(flows);
+  endtask
+
+  task automatic test_back_to_back();
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    foreach (flow_index_used[bank])
+      flow_index_used[bank] = 0;
+    one_flow_runs(0, 0);
+    one_flow_runs(1, 1);
+    one_flow_both_lanes(2);
+    two_flows_interleaved(3);
+    two_flows_interleaved(0);
+    contexts_exhausted(num_banks - 1);
+    shuffled_windows(12, 6);
+    table_behind_hold(1, 24);
+    wait_quiet(3000, "back to back");
+    if (uplink.held_total() != 0)
+      fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
+    check_counters();
+    $display("back to back: %0d released, %0d arrivals, %0d held in the model", uplink_released_total(),
+             uplink.arrivals, uplink.held_arrivals);
+  endtask
+
+  // the counterexamples of the models of the protocol
+
+  // replay: the flow holds, and an arrival beyond the window has operations right behind it
+  task automatic replay_runs(input int bank, input int lane);
+    bit [11:0] flows [$];
+    bit [11:0] flow;
+    bit [11:0] other;
+    int held [$][$];
+    int runs [$][$];
+    held.push_back('{1});
+    runs.push_back('{20, 0, 2, 3});
+    held.push_back('{1});
+    runs.push_back('{20, 21, 22, 23});
+    held.push_back('{1, 3});
+    runs.push_back('{20, 22, 45, 21});
+    held.push_back('{2, 3, 5});
+    runs.push_back('{0, 30, 1, 31, 33, 32});
+    held.push_back('{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15});
+    runs.push_back('{16, 0, 17, 40, 41});
+    held.push_back('{4});
+    runs.push_back('{100, 3, 101, 4, 102});
+    foreach (runs[index]) begin
+      flow = unused_flow(bank);
+      flows.push_back(flow);
+      uplink_setup(flow, 16'(2000 * index + 65000), 1'b0);
+      send_run(lane, flow, 16'(2000 * index + 65000), held[index]);
+      wait_quiet(500, "replay");
+      send_run(lane, flow, 16'(2000 * index + 65000), runs[index]);
+      complete_flows(flows, "replay");
+    end
+
+    // the operations behind the parked arrival belong to other flows of the bank, on both lanes
+    flow = unused_flow(bank);
+    other = unused_flow(bank);
+    flows.push_back(flow);
+    flows.push_back(other);
+    uplink_setup(flow, 16'd10, 1'b0);
+    uplink_setup(other, 16'd50, 1'b0);
+    send_run(lane, flow, 16'd10, '{1, 2});
+    wait_quiet(500, "replay of other flows");
+    send_run(lane, flow, 16'd10, '{30, 0, 31});
+    send_run(1 - lane, other, 16'd50, '{1, 0, 2, 3, 5, 4});
+    complete_flows(flows, "replay of other flows");
+    check_flows(flows);
+  endtask
+
+  // the flow holds e+2, its timeout gives up e and e+1, and copies of e+2 arrive around the
+  // timeout; every copy is dropped, and e+3 afterwards is released, not dropped as late. Another
+  // flow of each bank parks an arrival beyond the window now and then, also while the timeout waits.
+  task automatic duplicate_at_timeout(input int round);
+    bit [11:0] flows [$];
+    bit [11:0] parking [$];
+    bit [15:0] parking_base;
+    longint held_cycle;
+    longint next_park;
+    int spacing;
+    for (int bank = 0; bank < num_banks; bank++) begin
+      flows.push_back(unused_flow(bank));
+      uplink_setup(flows[bank], 16'(round * 100 + 7), 1'b0);
+      parking.push_back(unused_flow(bank));
+      uplink_setup(parking[bank], 16'd0, 1'b0);
+    end
+    parking_base = 0;
+    foreach (flows[bank])
+      acc_queue[bank % 2].push_back(uplink_copy(flows[bank], 16'(round * 100 + 9)));
+    wait_quiet(500, "duplicate at the timeout");
+    held_cycle = cycle;
+    wait_cycles(TIMEOUT_CYCLES - 30);
+    // copies in bursts of one to four back to back, with gaps that let the timeout start
+    next_park = cycle;
+    while (cycle < held_cycle + TIMEOUT_CYCLES + 200) begin
+      spacing = (round + int'(cycle)) % 4;
+      foreach (flows[bank])
+        for (int copy = 0; copy <= spacing; copy++)
+          acc_queue[(bank + round) % 2].push_back(uplink_copy(flows[bank], 16'(round * 100 + 9)));
+      if (cycle >= next_park) begin
+        foreach (parking[bank])
+          send_run((bank + round + 1) % 2, parking[bank], parking_base, '{1, 20});
+        parking_base += 16'd21;
+        next_park = cycle + 9 + 4 * (round % 3);
+      end
+      wait_cycles(spacing + 2 + round % 3);
+    end
+    wait_quiet(1000, "duplicate at the timeout");
+    foreach (flows[bank])
+      send_run(bank % 2, flows[bank], 16'(round * 100 + 7), '{3, 4});
+    wait_quiet(500, "duplicate at the timeout");
+    check_flows(flows);
+    check_flows(parking);
+  endtask
+
+  task automatic test_counterexamples();
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    foreach (flow_index_used[bank])
+      flow_index_used[bank] = 0;
+    replay_runs(0, 0);
+    replay_runs(1, 1);
+    for (int round = 0; round < 6; round++)
+      duplicate_at_timeout(round);
+    wait_quiet(3000, "counterexamples");
+    if (uplink.held_total() != 0)
+      fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
+    check_counters();
+    $display("counterexamples: %0d released, %0d arrivals in the model", uplink_released_total(), uplink.arrivals);
+  endtask
