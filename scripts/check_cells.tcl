@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_back.tcl
+source scripts/pending.tcl
 
 # the specification's limit on SLVT cells
 set slvt_limit 25.0
@@ -65,6 +66,5 @@ if {$cells == 0} {
 }
 
 set share [expr {100.0 * $slvt / $cells}]
-set state [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}]
-puts [format "%s cells SLVT share: %.2f %% (%d of %d placed standard cells; limit %.0f %%)" $state $share $slvt $cells $slvt_limit]
-exit [expr {$state eq "PASS" ? 0 : 1}]
+set passed [judge cells_slvt [expr {$share <= $slvt_limit}] [format "cells SLVT share: %.2f %% (%d of %d placed standard cells; limit %.0f %%)" $share $slvt $cells $slvt_limit]]
+exit [expr {!$passed}]

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_back.tcl
+source scripts/pending.tcl
 
 # the specification's limits for clk at SS, in ps
 set clock_name clk
@@ -46,9 +47,19 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+  # the timer takes an extraction only through a parasitics file
+  set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks"}]
+  file mkdir $work
+  set spef $work/check_clock_[pid].spef
+  if {[catch {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    read_spef $spef
+  } message]} {
+    file delete $spef
     fail "cannot run, extraction refused the layout: $message"
   }
+  file delete $spef
   set wires "extracted wires"
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
@@ -66,7 +77,7 @@ if {[llength $clock] == 0} {
 set sinks {}
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {![string match ICG* $cell]} {
+  if {![string match ICG* $cell] && $cell ni $macro_masters} {
     lappend sinks $pin
   }
 }
@@ -94,6 +105,45 @@ if {$registers == 0} {
   fail "cannot run, no register on $clock_name"
 }
 
+# A sink is on a tree when a buffer or inverter lies between it and the
+# port; clock gates alone do not make one.
+proc buffered {net} {
+  global buffered_net
+  set key [$net getName]
+  if {[info exists buffered_net($key)]} {
+    return $buffered_net($key)
+  }
+  set result 0
+  if {[llength [$net getBTerms]] == 0} {
+    set result 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm CLK]
+        set result [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [buffered [$input getNet]]}]
+      }
+    }
+  }
+  set buffered_net($key) $result
+  return $result
+}
+set untreed {}
+foreach pin $sinks {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    fail "cannot run, no clock net at [get_full_name $pin]"
+  }
+  if {![buffered [$iterm getNet]]} {
+    lappend untreed [get_full_name $pin]
+  }
+}
+if {[llength $untreed] > 0} {
+  fail "no clock tree, [llength $untreed] of [llength $sinks] sinks reach the port $clock_name through no buffer, such as [lindex $untreed 0]"
+}
+
 # Arrivals are taken midway between early and late, which leaves out the OCV
 # derates that timing counts on top of the tree.
 set earliest_mean ""
@@ -116,17 +166,10 @@ foreach pin $sinks {
 }
 set skew [expr {$latest_mean - $earliest_mean}]
 
-set failed 0
-set state [expr {$latest_mean <= $insertion_limit ? "PASS" : "FAIL"}]
-if {$state eq "FAIL"} {
-  set failed 1
-}
-puts [format "%s clock insertion %s at SS: %.1f ps at %s (limit %.0f; %d registers, %d memory pins, %s)" \
-  $state $clock_name $latest_mean [get_full_name $latest_mean_pin] $insertion_limit $registers $memories $wires]
-set state [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
-if {$state eq "FAIL"} {
-  set failed 1
-}
-puts [format "%s clock skew %s at SS: %.1f ps from %s (%.1f) to %s (%.1f) (limit %.0f)" \
-  $state $clock_name $skew [get_full_name $earliest_pin] $earliest_mean [get_full_name $latest_mean_pin] $latest_mean $skew_limit]
-exit $failed
+set insertion_passed [judge clock_insertion [expr {$latest_mean <= $insertion_limit}] \
+  [format "clock insertion %s at SS: %.1f ps at %s (limit %.0f; %d registers, %d memory pins, %s)" \
+  $clock_name $latest_mean [get_full_name $latest_mean_pin] $insertion_limit $registers $memories $wires]]
+set skew_passed [judge clock_skew [expr {$skew <= $skew_limit}] \
+  [format "clock skew %s at SS: %.1f ps from %s (%.1f) to %s (%.1f) (limit %.0f)" \
+  $clock_name $skew [get_full_name $earliest_pin] $earliest_mean [get_full_name $latest_mean_pin] $latest_mean $skew_limit]]
+exit [expr {!($insertion_passed && $skew_passed)}]
