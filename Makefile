@@ -17,12 +17,13 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(addprefix constraints/atsss_,flow.sdc environment.sdc interfaces.sdc crossing.sdc) /opt/signoff/sdc.tcl
 LAYOUT_COMMON := $(wildcard flow/settings.tcl flow/hierarchy.tcl)
 FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan.tcl flow/pdn.tcl)
-PLACE_SCRIPTS := $(wildcard flow/place.tcl flow/scan.tcl)
+PLACE_SCRIPTS := $(wildcard flow/place.tcl flow/scan.tcl flow/ports.tcl)
 CTS_SCRIPTS := $(wildcard flow/cts.tcl flow/settings_back.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl)
-FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl)
+ECO_SCRIPTS := $(wildcard flow/eco.tcl flow/settings_back.tcl flow/ports.tcl)
+FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl) $(FLOW_DIR)/5_1_eco.odb
 
-.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place clean force
+.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place equiv_route route_check route_slack clock_check cells_check budget_check check_self_test clean force
 .DELETE_ON_ERROR:
 
 all: place
@@ -60,6 +61,13 @@ $(FLOW_DIR)/equiv/synth.stamp: $(FLOW_DIR)/1_synth.v force
 $(FLOW_DIR)/equiv/place.stamp: $(FLOW_DIR)/3_place.odb force
 	$(call stamp,$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/1_synth.v $(RTL_FILES) $(EQUIV_FILES),$(EQUIV_SETTINGS) "layout=$(PNR_VERSION)")
 
+# the last netlist of the routed flow, which CI checks and proves equal to the RTL;
+# finishing adds only fill
+ROUTED_DATABASE = $(FLOW_DIR)/5_1_eco.odb
+
+$(FLOW_DIR)/equiv/route.stamp: $(ROUTED_DATABASE) force
+	$(call stamp,$(ROUTED_DATABASE) $(FLOW_DIR)/1_synth.v $(RTL_FILES) $(EQUIV_FILES),$(EQUIV_SETTINGS) "layout=$(PNR_VERSION)")
+
 # stages
 synth: $(FLOW_DIR)/1_synth.v
 
@@ -93,6 +101,20 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 	@mkdir -p $(FLOW_DIR)/reports
 	$(PNR) -exit flow/route.tcl > $(FLOW_DIR)/reports/route.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/route.log; exit 1; }
 
+eco: $(FLOW_DIR)/5_1_eco.odb
+
+.PHONY: eco
+
+$(FLOW_DIR)/5_1_eco.stamp: $(FLOW_DIR)/5_route.odb force
+	$(call stamp,$(FLOW_DIR)/5_route.odb $(SDC_FILES) $(LAYOUT_COMMON) $(ECO_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+
+$(FLOW_DIR)/5_1_eco.odb: $(FLOW_DIR)/5_1_eco.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PNR) -exit flow/eco.tcl > $(FLOW_DIR)/reports/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/eco.log; exit 1; }
+
+# the finishing stage reads the ECO's database, whose content its stamp holds
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_1_eco.odb
+
 gds: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
@@ -119,6 +141,14 @@ $(FLOW_DIR)/equiv/place.pass: $(FLOW_DIR)/equiv/place.stamp
 	$(call equivalence,$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/1_synth_stages,$(FLOW_DIR)/equiv/place)
 	@touch $@
 
+equiv_route: $(FLOW_DIR)/equiv/route.pass
+
+$(FLOW_DIR)/equiv/route.pass: $(FLOW_DIR)/equiv/route.stamp
+	@rm -f $@
+	$(call PNR_NETLIST,$(ROUTED_DATABASE),$(FLOW_DIR)/5_1_eco.v) > $(FLOW_DIR)/reports/route_netlist.log 2>&1
+	$(call equivalence,$(FLOW_DIR)/5_1_eco.v,$(FLOW_DIR)/1_synth_stages,$(FLOW_DIR)/equiv/route)
+	@touch $@
+
 bench:
 	signoff run signoff/atsss.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
@@ -139,6 +169,29 @@ early: $(FLOW_DIR)/3_place.odb
 
 floorplan_check: $(FLOW_DIR)/3_place.odb
 	$(PNR) -exit scripts/check_floorplan.tcl
+
+# the routed block: router result, slack at both corners, clock tree, cells and the
+# revision-B budgets, each held to signoff/pending
+ROUTED_TIMING = $(FLOW_DIR)/reports/6_final_timing.rpt
+
+route_check: $(ROUTED_DATABASE)
+	CHECK_INPUT=$(ROUTED_DATABASE) CHECK_DRC=$(FLOW_DIR)/reports/5_1_eco_drc.rpt CHECK_ANTENNAS=$(FLOW_DIR)/reports/5_1_eco_antennas.rpt $(PNR) -exit scripts/check_route.tcl
+
+route_slack: $(FLOW_DIR)/6_final.odb
+	tclsh scripts/check_slack.tcl -corners $(ROUTED_TIMING) route
+
+clock_check: $(ROUTED_DATABASE)
+	CHECK_INPUT=$(ROUTED_DATABASE) $(PNR) -exit scripts/check_clock.tcl
+
+cells_check: $(ROUTED_DATABASE)
+	CHECK_INPUT=$(ROUTED_DATABASE) $(PNR) -exit scripts/check_cells.tcl
+
+budget_check: $(ROUTED_DATABASE)
+	CHECK_INPUT=$(ROUTED_DATABASE) $(PNR) -exit scripts/check_budgets.tcl
+
+# every check above and the floorplan check, each on a bad input where it must fail
+check_self_test: $(ROUTED_DATABASE)
+	PNR="$(PNR)" THREADS=$(THREADS) sh scripts/self_test.sh $(FLOW_DIR)
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS = bench xcheck bench_8_banks place floorplan_check place_slack early equiv_place scan_shift

@@ -14,7 +14,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $route_database
+read_db $eco_database
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

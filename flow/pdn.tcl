@@ -36,10 +36,13 @@ if {[$block findNet $power_net] ne "NULL" && [llength [[$block findNet $power_ne
   # default V6 arrays break the cut spacing rule
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
-  # macros: M4 rails tied to the core grid's M5 straps over them
+  # macros: M4 rails tied to straps of their own, which reach the core grid
   define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  lassign $macro_m5_strap width spacing pitch offset
+  add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
   add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
 
   pdngen
 

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/hierarchy.tcl
 source flow/scan.tcl
+source flow/ports.tcl
 set_thread_count $threads
 file mkdir $report_dir
 
@@ -184,6 +185,11 @@ global_placement -timing_driven -density $place_density
 
 # chains by location, then the scan_en tree and repair
 stitch_scan_chains $block $report_dir/3_scan_chains.rpt
+
+# port buffers, after the chains so that scan_out gets one too
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+puts "ports: [mend_port_buffers $block $port_buffer_cell] buffered by hand"
+puts "ports: [keep_port_buffers $block] buffers joined their port strip"
 estimate_parasitics -placement
 repair_design
 
@@ -194,6 +200,9 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 global_connect
+if {[report_port_buffers $block $report_dir/3_place_ports.rpt placement] > 0} {
+  error "ports without a buffer after placement, see $report_dir/3_place_ports.rpt"
+}
 
 # timing at SS, with the constraints' OCV and macro derates
 estimate_parasitics -placement

@@ -149,7 +149,12 @@ if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
   set parasitics "global route estimates, since extraction refused: $message"
   estimate_parasitics -global_routing
 } else {
-  set parasitics "extracted parasitics"
+  # the timer takes an extraction only through a SPEF, read at each corner
+  set parasitics "extracted parasitics read at each corner"
+  write_spef $flow_dir/5_route.spef
+  foreach corner $corners {
+    read_spef -corner $corner $flow_dir/5_route.spef
+  }
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -115,10 +115,17 @@ set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 1.0}
 set m6_m7_cut_pitch {0.34 0.08}
+# Each register file draws about 12 mA over 8 um of width, which a single M5
+# strap of the core grid carried down to the M6 straps through two-cut vias.
+# Straps of their own over every macro share that current out.
+set macro_m5_strap {0.12 0.072 1.08 0.9}
 set strap_clearance 0.3
 
 # placement
 set place_density 0.65
+# Port buffers are fast ones, because every port path is timed against a
+# fixed outside budget and the buffer's delay comes straight off it.
+set port_buffer_cell BUFx3_ASAP7_75t_SL
 
 # port register strips by interface and edge
 set port_strips {
@@ -131,7 +138,10 @@ set port_strips {
   h* north
 }
 set port_strip_except {clk hclk rst_n hresetn}
-set port_strip_modules {tun_* atsss_tun_egress}
+# The tunnel egress as a whole would need a strip some 61 um deep, deeper than
+# the reach allowed, and was then left loose with its output registers spread
+# over the die. Its strip holds the port stage alone.
+set port_strip_modules {}
 set port_strip_depth 2.0
 set port_strip_margin 1.0
 set port_strip_max_reach 60.0

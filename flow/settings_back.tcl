@@ -1,6 +1,7 @@
 # stage files
 set cts_database $flow_dir/4_cts.odb
 set route_database $flow_dir/5_route.odb
+set eco_database $flow_dir/5_1_eco.odb
 set final_database $flow_dir/6_final.odb
 set final_def $flow_dir/6_final.def
 set final_netlist $flow_dir/6_final.v
@@ -25,8 +26,11 @@ set clock_skew_limit 25.0
 set memory_clock clk
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_advance 10.0
-set memory_clock_width {M4:M5 0.12 M6:M7 0.16}
-set memory_clock_spacing {M4:M7 0.072}
+# Only the long M6 and M7 runs are wide. A wide M5 drop lands its via on the
+# memory's pin edge and overlaps the memory's M4 obstruction, so the short
+# hops on M4 and M5 next to the pin keep the default width.
+set memory_clock_width {M6:M7 0.16}
+set memory_clock_spacing {M6:M7 0.072}
 set memory_tap_reach 120.0
 set memory_tap_passes 3
 

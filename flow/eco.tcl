@@ -1,0 +1,199 @@
+source flow/settings.tcl
+source flow/settings_back.tcl
+source flow/ports.tcl
+set_thread_count $threads
+file mkdir $report_dir
+
+# libraries at both corners
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $route_database
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Extraction refuses a layout with shorts, which a route that did not close
+# leaves. The ECO then starts from an extraction that keeps them, and says so.
+proc read_extraction {spef} {
+  set note "extracted parasitics read at each corner"
+  if {[catch {extract_parasitics -ext_model_file $::extraction_rules} message]} {
+    extract_parasitics -ext_model_file $::extraction_rules -allow_connection_faults
+    set note "extracted parasitics read at each corner, with the faults of the layout kept ($message)"
+  }
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  return $note
+}
+
+proc report_slack {file title} {
+  set report [open $file a]
+  puts $report $title
+  close $report
+  foreach corner $::corners {
+    set report [open $file a]
+    puts $report "corner $corner"
+    close $report
+    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1 >> $file
+  }
+  report_wns -digits 1 >> $file
+  report_tns -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+}
+
+proc count_violations {file} {
+  set count 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+# cells and their nets as routed
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $state
+}
+
+# timing on extracted wires, as routed
+set timing_report $report_dir/5_1_eco_timing.rpt
+file delete $timing_report
+set parasitics [read_extraction $flow_dir/5_1_eco_before.spef]
+report_slack $timing_report "before the ECO, $parasitics, times in ps"
+set before [cell_state $block]
+
+# The clock tree stays as routed: its buffers and nets are kept from repair.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+puts "eco: $clock_nets clock nets kept"
+
+# Repair on the extracted wires, cells staying where they are. Hold repair
+# mends only the ends under a small margin, the margin by which sign-off's
+# timing has read below the flow's: padding every end, as the earlier stages
+# do, brought some 1,700 delay cells to a block that already met hold.
+set eco_hold_margin 3.0
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+set_dont_use [get_lib_cells $hold_cells]
+# the delay cells drive weakly, so slew and load are repaired behind them
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+puts "eco: [mend_port_buffers $block $port_buffer_cell] port buffers put back"
+
+# Only new and resized cells are placed; every other cell is locked.
+set after [cell_state $block]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+global_connect
+
+# the wires of every net whose pins changed or moved go, and are routed again
+set after [cell_state $block]
+set touched {}
+dict for {name state} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne $state} {
+    foreach net [lindex $state 2] {
+      dict set touched $net 1
+    }
+  }
+}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    foreach net [lindex $state 2] {
+      dict set touched $net 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [llength $changed] new or resized cells, $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/5_1_eco_congestion.rpt
+
+detailed_route -output_drc $report_dir/5_1_eco_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -droute_end_iter $route_end_iteration -verbose 1
+set violations [count_violations $report_dir/5_1_eco_drc.rpt]
+set antennas [check_antennas -report_file $report_dir/5_1_eco_antennas.rpt]
+set unbuffered [report_port_buffers $block $report_dir/5_1_eco_ports.rpt "after the ECO"]
+
+# written before extraction, which drops the router's patches
+write_db $eco_database
+
+set parasitics [read_extraction $flow_dir/5_1_eco.spef]
+set report [open $timing_report a]
+puts $report "after the ECO: [llength $changed] new or resized cells, $rerouted nets rerouted"
+puts $report "router violations: $violations"
+puts $report "nets over the antenna rules: $antennas"
+puts $report "ports without a buffer: $unbuffered"
+close $report
+report_slack $timing_report "after the ECO, $parasitics, times in ps"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
+puts "eco: $violations router violations, $antennas antenna violations"
