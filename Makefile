@@ -1,5 +1,5 @@
 FLOW_DIR ?= build/flow
-THREADS ?= 8
+THREADS ?= 4
 RTL_NUM_BANKS := $(shell sed -n 's/^ *parameter NUM_BANKS *= *\([0-9][0-9]*\).*/\1/p' rtl/atsss.v)
 NUM_BANKS ?= $(RTL_NUM_BANKS)
 
