@@ -107,3 +107,21 @@ hold, overflow and DRC are not measured there.
      - 0 (drc and routing pass)
      -
      -
+   * - `route_closed <route_closed.rst>`_ 0, new RTL, old flow
+     - GDS (final, extracted)
+     - -20.6
+     - -86.1
+     - +26.9 (SS), +7.3 (FF)
+     - 128 tracks
+     - 52
+     -
+     -
+   * - `route_closed <route_closed.rst>`_ 5
+     - GDS (final, extracted)
+     - +3.2
+     - 0
+     - +21.0 (SS), +5.6 (FF)
+     - 7 tracks
+     - 0
+     - 27,498 (placement)
+     - 109,978
