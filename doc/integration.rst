@@ -156,8 +156,8 @@ Power
 =====
 
 The supply pins are the M7 straps, 0.544 um wide at a pitch of 10.8 um, across
-the whole block. Below them are M6 and M5 straps at 5.4 um and the kit's M1 and
-M2 rails. The static IR drop inside the block must stay within 2% per rail, and
+the whole block. Below them are M6 and M5 straps at 5.4 um, M5 straps at 1.08 um
+over each macro, and the kit's M1 and M2 rails. The static IR drop inside the block must stay within 2% per rail, and
 the chip's share of the drop adds to it. The macro power used for that check is
 an estimate: 1.6 mW per 256x128, 1.0 mW per 256x64 and 0.8 mW per 128x64, 20.0 mW
 for the 20 macros at 4 banks.

@@ -957,7 +957,10 @@ Power grid
 The grid follows the kit's M1 and M2 rails. Straps of 0.12 um on M5 and of
 0.288 um on M6 run at a pitch of 5.4 um, and straps of 0.544 um on M7 at 10.8 um
 are the block's supply pins. The M6 to M7 vias use a cut pitch of 0.34 by 0.08
-um. Each macro's M4 rails are tied to the M5 straps. Static IR drop must stay
+um. Each macro has M5 straps of its own, 0.12 um wide at a pitch of 1.08 um, tied
+to its M4 rails and to the M6 straps, because a register file draws about 12 mA
+and one strap of the core grid carried too little of it. The macro grid makes no
+M6 to M7 vias of its own. Static IR drop must stay
 within 2% per rail at this level, with the macros taken at 1.6 mW per 256x128,
 1.0 mW per 256x64 and 0.8 mW per 128x64 (20.0 mW for the 20 macros at 4 banks).
 
@@ -973,6 +976,15 @@ on about 2,600 pins at 4 banks (about 4,600 at 8), so the macro clocks may arriv
 and the remaining hold buffers are placed on the macro inputs. SLVT cells stay at 25%
 of the cells or fewer. The ``hclk`` tree serves only the bus side of the AHB slave
 in the north-east corner. Revision B keeps the tree buffer for buffer.
+
+Ports and closing
+-----------------
+
+Every switching port, clocks aside, has a buffer (BUFx3 SLVT) in its port strip,
+and neither the buffer nor the port net is changed by later repair. After detailed
+routing a closing stage repairs setup and the hold ends that miss, on extracted
+parasitics and with the clock tree and unchanged cells fixed, and reroutes only the
+nets that it touched.
 
 Revision B
 ==========
