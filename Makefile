@@ -23,7 +23,7 @@ ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl)
 ECO_SCRIPTS := $(wildcard flow/eco.tcl flow/settings_back.tcl flow/ports.tcl)
 FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl) $(FLOW_DIR)/5_1_eco.odb
 
-.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place equiv_route route_check route_slack clock_check cells_check budget_check check_self_test clean force
+.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place equiv_route route_check route_slack clock_check cells_check budget_check check_self_test signoff_run clean force
 .DELETE_ON_ERROR:
 
 all: place
@@ -122,8 +122,28 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(PNR) -exit flow/finish.tcl > $(FLOW_DIR)/reports/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/finish.log; exit 1; }
 	@test -s $(FLOW_DIR)/6_final.def && test -s $(FLOW_DIR)/6_final.gds || { echo "finishing wrote no $(FLOW_DIR)/6_final.def or .gds"; exit 1; }
 
-signoff: gds
-	signoff run signoff/atsss.toml
+# hand-off views of the routed block: the physical views in one session, each corner's in its own
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_CORNERS = slow fast
+HANDOFF_SDC_FILES = constraints/atsss_func.sdc $(filter-out constraints/atsss_flow.sdc,$(SDC_FILES))
+HANDOFF_SCRIPTS := $(wildcard flow/handoff.tcl flow/settings.tcl flow/settings_back.tcl)
+HANDOFF_PHYSICAL = $(addprefix $(HANDOFF_DIR)/atsss,.lef .v .gds _func.sdc)
+HANDOFF_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/atsss_$(corner).lib $(HANDOFF_DIR)/atsss_$(corner).spef)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_PHYSICAL) $(HANDOFF_TIMING)
+
+$(FLOW_DIR)/handoff.stamp: $(FLOW_DIR)/6_final.odb force
+	$(call stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef $(HANDOFF_SDC_FILES) $(HANDOFF_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+
+$(HANDOFF_PHYSICAL) &: $(FLOW_DIR)/handoff.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	HANDOFF_VIEW=physical $(PNR) -exit flow/handoff.tcl > $(FLOW_DIR)/reports/handoff_physical.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/handoff_physical.log; exit 1; }
+
+$(HANDOFF_DIR)/atsss_%.lib $(HANDOFF_DIR)/atsss_%.spef: $(FLOW_DIR)/handoff.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	HANDOFF_VIEW=$* $(PNR) -exit flow/handoff.tcl > $(FLOW_DIR)/reports/handoff_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/handoff_$*.log; exit 1; }
 
 # checks
 equiv: $(FLOW_DIR)/equiv/synth.pass
@@ -194,16 +214,35 @@ check_self_test: $(ROUTED_DATABASE)
 	PNR="$(PNR)" THREADS=$(THREADS) sh scripts/self_test.sh $(FLOW_DIR)
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS = bench xcheck bench_8_banks place floorplan_check place_slack early equiv_place scan_shift
+# every step runs, and the last line counts them
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(2); do \
+	  echo "== $(1) step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$(1) step $$step failed"; fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+# continuous integration: the flow at full size through detailed routing and the ECO
+CI_STEPS = bench xcheck bench_8_banks place floorplan_check place_slack early equiv_place scan_shift \
+  gds route_check route_slack clock_check cells_check budget_check equiv_route check_self_test
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== ci step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,ci,$(CI_STEPS))
+
+# sign-off: the block to GDS, the command, and the project's own checks
+SIGNOFF_STEPS = gds handoff signoff_run xcheck bench_8_banks floorplan_check scan_shift route_check route_slack \
+  clock_check cells_check budget_check equiv_route check_self_test
+
+signoff:
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+signoff_run: gds
+	signoff run signoff/atsss.toml -j $(SIGNOFF_CORES)
+
+SIGNOFF_CORES ?= 8
 
 model:
 	$(MAKE) -C models

@@ -198,24 +198,72 @@ The block is delivered as:
 - the routed databases of revision A and revision B,
 - the GDS,
 - a LEF abstract and Liberty timing models,
-- the netlist, SPEF and SDC by mode (functional and scan shift),
+- the netlist, SPEF and the functional SDC (the shift constraints are in the
+  project's constraints),
 - the pin placement of each revision.
 
 Revision B is an ECO on the routed revision-A database. It moves the 130 pins of
 ``acc_1_*`` to the south edge and raises the classifier and N6 budgets, with the
 macros and the clock tree frozen and at most 3% of the standard cells changed.
 
+Hand-off views
+==============
+
+``make handoff`` writes the views of the routed block into the ``handoff``
+folder of the run, from the finished database. The physical views are written in
+one session, and each corner's parasitics and timing model in a session of its
+own, so that no view takes a delay from the other corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - ``atsss.gds``
+     - the layout as finished, with the memories as empty cells
+   * - ``atsss.lef``
+     - abstract of the block: every signal pin as a shape on its own layer at
+       the edge, ``VDD`` and ``VSS`` as the M7 straps, and an obstruction over
+       the whole block on M1 to M7
+   * - ``atsss.v``
+     - routed netlist, with the macros as instances and without tap and filler
+       cells or supply connections
+   * - ``atsss_slow.spef``, ``atsss_fast.spef``
+     - parasitics extracted from the routed wires for each corner
+   * - ``atsss_func.sdc``
+     - the functional constraints as the timer holds them on the routed block,
+       port delays with their reference clock pins included
+   * - ``atsss_slow.lib``, ``atsss_fast.lib``
+     - timing model of the block at SS and at FF: setup and hold at each timed
+       input, clock to output at each output, the clock tree's latency range,
+       minimum period and pulse width of each clock, and pin loads
+
+The timing models are written from the functional constraints with the clock
+ports undriven, because the chip's own tree drives them. The data inputs keep
+the constraints' driving cell, and each arc is tabulated against the slew at
+the pin.
+
+The views leave out the following:
+
+- The kit has one set of extraction rules, so the slow and the fast SPEF hold
+  the same resistance and capacitance.
+- The inputs that the block never reads (listed in the interface
+  specification) and ``scan_en``, which the functional mode holds at 0, have
+  no arc. No view is written for scan shift.
+- The timing model drops exceptions that end on a pin. ``rst_n`` and
+  ``hresetn`` therefore carry ordinary setup and hold checks against the
+  synchronizers, where the constraints give a bound and no hold check.
+- The memories have no layout of their own in the kit, and their timing rests
+  on the single estimated view.
+
 Open points
 ===========
 
-- The block is not signed off. Routing, the hand-off views and the revision-B
-  ECO are not finished, and placed timing and congestion are being run.
+- The block is not signed off (the README gives the state), and the revision-B
+  ECO has not been made.
 - When several reorder contexts of one bank time out together, a held descriptor
   can leave later than the specified 2,200 cycles (up to 2,211 seen in
   randomized runs of the uplink pipeline).
-- The replay buffer of three entries with U1 held is not model-checked as built.
-  The pipeline model checks four entries with U1 moving.
-- Two counterexamples of the Murphi models (the duplicate of the expected number
-  while held, and the replay-buffer depth) have no testbench case yet.
-- 9 or 10 banks need a redrawn floorplan, and 6 or more banks exceed what
-  sign-off fits on this machine.
+- Setup at SS has 3 ps to spare after routing, at the tunnel ready input, and
+  hold at FF 5.6 ps.
