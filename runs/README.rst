@@ -125,3 +125,12 @@ hold, overflow and DRC are not measured there.
      - 0
      - 27,498 (placement)
      - 109,978
+   * - `signoff_closed <signoff_closed.rst>`_
+     - whole sign-off on route_closed run 5, SIGNOFF OPEN (goal only)
+     - +6.0 (sign-off)
+     - 0
+     - +4.5 (FF)
+     -
+     - 0 (drc and routing pass)
+     -
+     - 82,857 synthesized

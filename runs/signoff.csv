@@ -1,0 +1,17 @@
+name,figure,value
+atsss,bench_descriptors_per_cycle,3.267
+atsss,bench_downlink_latency_cycles,8
+atsss,bench_uplink_held_fraction,0.231
+atsss,cell_area_um2,17139.4
+atsss,core_area_um2,39363.7
+atsss,die_area_um2,40277.2
+atsss,excepted_endpoints,336
+atsss,exceptions,10
+atsss,hold_slack_ns,0.004454
+atsss,max_delays_ns,13.2092
+atsss,period_ns,0.70922
+atsss,power_mw,197.179
+atsss,setup_slack_ns,0.005957
+atsss,synth_cells,82857
+atsss,timed_endpoints,109636
+atsss,wire_length_um,1.0973e+06
