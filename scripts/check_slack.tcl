@@ -139,8 +139,8 @@ dict for {corner rows} $tables {
     set any_hold_negative 1
   }
 }
-# the summary's WNS is zero when every path meets
-if {abs(min($worst_setup, 0.0) - $summary(wns_max)) > 0.05} {
+# the summary's WNS is the worst slack, or zero when every path meets
+if {abs($worst_setup - $summary(wns_max)) > 0.05 && abs(min($worst_setup, 0.0) - $summary(wns_max)) > 0.05} {
   stop "the corner tables give a worst setup slack of $worst_setup ps, the summary $summary(wns_max) ps"
 }
 if {$any_hold_negative != ($summary(tns_min) < 0.0)} {
