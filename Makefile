@@ -145,6 +145,22 @@ $(HANDOFF_DIR)/atsss_%.lib $(HANDOFF_DIR)/atsss_%.spef: $(FLOW_DIR)/handoff.stam
 	@mkdir -p $(FLOW_DIR)/reports
 	HANDOFF_VIEW=$* $(PNR) -exit flow/handoff.tcl > $(FLOW_DIR)/reports/handoff_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/handoff_$*.log; exit 1; }
 
+# revision B: the pin ECO on the finished revision-A database, in a folder of its own
+REVISION_B_DIR = $(FLOW_DIR)/revision_b
+REVISION_B_SCRIPTS := $(wildcard flow/revision_b.tcl flow/settings.tcl flow/settings_back.tcl flow/ports.tcl)
+
+.PHONY: revision_b revision_b_cells revision_b_route equiv_revision_b floorplan_check_revision_b signoff_revision_b
+
+$(REVISION_B_DIR)/6_final.stamp: $(FLOW_DIR)/6_final.odb force
+	$(call stamp,$(FLOW_DIR)/6_final.odb $(SDC_FILES) $(REVISION_B_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+
+revision_b: $(REVISION_B_DIR)/6_final.odb
+
+$(REVISION_B_DIR)/6_final.odb: $(REVISION_B_DIR)/6_final.stamp
+	@mkdir -p $(REVISION_B_DIR)/reports
+	$(PNR) -exit flow/revision_b.tcl > $(REVISION_B_DIR)/reports/revision_b.log 2>&1 || { tail -20 $(REVISION_B_DIR)/reports/revision_b.log; exit 1; }
+	@test -s $(REVISION_B_DIR)/6_final.def && test -s $(REVISION_B_DIR)/6_final.gds || { echo "revision B wrote no DEF or GDS"; exit 1; }
+
 # checks
 equiv: $(FLOW_DIR)/equiv/synth.pass
 
@@ -209,8 +225,28 @@ cells_check: $(ROUTED_DATABASE)
 budget_check: $(ROUTED_DATABASE)
 	CHECK_INPUT=$(ROUTED_DATABASE) $(PNR) -exit scripts/check_budgets.tcl
 
+# revision B: at most 3 % of the standard cells changed, its router result, its pins
+# on revision B's sides, its budgets, and its netlist equal to the RTL
+revision_b_cells: $(REVISION_B_DIR)/6_final.odb
+	tclsh scripts/check_changed_cells.tcl $(FLOW_DIR)/6_final.def $(REVISION_B_DIR)/6_final.def
+
+revision_b_route: $(REVISION_B_DIR)/6_final.odb
+	CHECK_INPUT=$(REVISION_B_DIR)/6_final.odb CHECK_DRC=$(REVISION_B_DIR)/reports/drc.rpt CHECK_ANTENNAS=$(REVISION_B_DIR)/reports/antennas.rpt CHECK_WORK=build/checks/revision_b $(PNR) -exit scripts/check_route.tcl
+	CHECK_INPUT=$(REVISION_B_DIR)/6_final.odb CHECK_WORK=build/checks/revision_b $(PNR) -exit scripts/check_budgets.tcl
+
+floorplan_check_revision_b: $(REVISION_B_DIR)/6_final.odb
+	FLOORPLAN_DATABASE=$(REVISION_B_DIR)/6_final.odb FLOORPLAN_REVISION=B $(PNR) -exit scripts/check_floorplan.tcl
+
+equiv_revision_b: $(REVISION_B_DIR)/equiv.pass
+
+$(REVISION_B_DIR)/equiv.pass: $(REVISION_B_DIR)/6_final.odb
+	@rm -f $@
+	$(call PNR_NETLIST,$(REVISION_B_DIR)/6_final.odb,$(REVISION_B_DIR)/equiv_netlist.v) > $(REVISION_B_DIR)/reports/netlist.log 2>&1
+	$(call equivalence,$(REVISION_B_DIR)/equiv_netlist.v,$(FLOW_DIR)/1_synth_stages,$(REVISION_B_DIR)/equiv)
+	@touch $@
+
 # every check above and the floorplan check, each on a bad input where it must fail
-check_self_test: $(ROUTED_DATABASE)
+check_self_test: $(ROUTED_DATABASE) $(REVISION_B_DIR)/6_final.odb
 	PNR="$(PNR)" THREADS=$(THREADS) sh scripts/self_test.sh $(FLOW_DIR)
 
 # continuous integration: every step runs, and the last line counts them
@@ -227,14 +263,16 @@ endef
 
 # continuous integration: the flow at full size through detailed routing and the ECO
 CI_STEPS = bench xcheck bench_8_banks place floorplan_check place_slack early equiv_place scan_shift \
-  gds route_check route_slack clock_check cells_check budget_check equiv_route check_self_test
+  gds route_check route_slack clock_check cells_check budget_check equiv_route \
+  revision_b revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b check_self_test
 
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
 # sign-off: the block to GDS, the command, and the project's own checks
 SIGNOFF_STEPS = gds handoff signoff_run xcheck bench_8_banks floorplan_check scan_shift route_check route_slack \
-  clock_check cells_check budget_check equiv_route check_self_test
+  clock_check cells_check budget_check equiv_route \
+  revision_b revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b signoff_revision_b check_self_test
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -243,6 +281,9 @@ signoff_run: gds
 	signoff run signoff/atsss.toml -j $(SIGNOFF_CORES)
 
 SIGNOFF_CORES ?= 8
+
+signoff_revision_b: revision_b
+	signoff run signoff/atsss_revision_b.toml -j $(SIGNOFF_CORES)
 
 model:
 	$(MAKE) -C models

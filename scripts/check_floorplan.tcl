@@ -3,6 +3,8 @@ source $settings_file
 source flow/hierarchy.tcl
 source flow/scan.tcl
 set database [expr {[info exists ::env(FLOORPLAN_DATABASE)] ? $::env(FLOORPLAN_DATABASE) : $place_database}]
+# revision B moves access lane 1 to the south edge
+set revision [expr {[info exists ::env(FLOORPLAN_REVISION)] ? $::env(FLOORPLAN_REVISION) : "A"}]
 
 # targets of the specification
 set target_utilization 63.0
@@ -393,6 +395,8 @@ proc port_rule {name} {
     return {east {$y >= $access_0_top}}
   } elseif {[regexp {^acc_0_} $name]} {
     return {east {$y > $lowest_access_lane_1 && $y <= $access_0_top}}
+  } elseif {[regexp {^acc_1_} $name] && $::revision eq "B"} {
+    return {south {$x >= $east_zone_begin && $x >= $die_right / 2}}
   } elseif {[regexp {^acc_1_} $name]} {
     return {east {$y <= $lowest_access_lane_1}}
   } elseif {[regexp {^prb_} $name]} {

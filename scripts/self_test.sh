@@ -123,6 +123,19 @@ if generate budget_slack sh tests/cases/bad_budgets.sh 600 "$work"; then
     env CHECK_INPUT="$flow_dir/5_route.odb" CHECK_SDC="$work/func_600.sdc" $PNR -exit scripts/check_budgets.tcl
 fi
 
+# revision B against revision A: the placed design is far from the final one
+expect_failure revision_b_cells '^FAIL changed cells: [0-9.]+ % ' \
+  tclsh scripts/check_changed_cells.tcl "$flow_dir/6_final.def" "$flow_dir/3_place.def"
+
+# revision B's pins judged by revision A's sides
+if [ -s "$flow_dir/revision_b/6_final.odb" ]; then
+  expect_failure floorplan_revision_a_sides '^FAIL pins +130 pins: acc_1_' \
+    env FLOORPLAN_DATABASE="$flow_dir/revision_b/6_final.odb" $PNR -exit scripts/check_floorplan.tcl
+else
+  echo "self_test floorplan_revision_a_sides: FAIL, no revision-B database in $flow_dir/revision_b"
+  failed=$((failed + 1))
+fi
+
 # Both bench cases run in a copy of the sources under the work folder, in
 # which rtl/atsss.v is a faulty wrapper around the real top, renamed.
 tree=$work/tree
