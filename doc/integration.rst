@@ -205,6 +205,10 @@ The block is delivered as:
 Revision B is an ECO on the routed revision-A database. It moves the 130 pins of
 ``acc_1_*`` to the south edge and raises the classifier and N6 budgets, with the
 macros and the clock tree frozen and at most 3% of the standard cells changed.
+``make revision_b`` writes its database, DEF, GDS, netlist and SPEF into the
+``revision_b`` folder of the run. Its pins lie on M5 between x = 237.6 and 280.5 um
+of the south edge, in the order that they had on the east edge read from the
+south-east corner. The pin placement of either revision is its DEF's PINS section.
 
 Hand-off views
 ==============
@@ -260,8 +264,9 @@ The views leave out the following:
 Open points
 ===========
 
-- The block is not signed off (the README gives the state), and the revision-B
-  ECO has not been made.
+- The block is not signed off (the README gives the state). ``make handoff``
+  writes the views of revision A only; revision B has its database, DEF, GDS,
+  netlist and SPEF but no abstract or timing model yet.
 - When several reorder contexts of one bank time out together, a held descriptor
   can leave later than the specified 2,200 cycles (up to 2,211 seen in
   randomized runs of the uplink pipeline).

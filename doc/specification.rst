@@ -998,6 +998,18 @@ reroutes their nets and repairs timing, with the macros and the clock tree
 frozen and at most 3% of the standard cells added, resized or moved. It has its
 own sign-off configuration and is proved equivalent to the frozen RTL.
 
+The pins keep their order around the south-east corner, so the lowest pin of the
+east edge becomes the easternmost of the south edge. They are spread evenly over
+the free M5 tracks from 2 um east of the larger of the last macro's east edge and
+the die's centre to 2 um short of the die's east edge, leaving out tracks too close
+to an M5 supply strap. Each pin is 0.024 by 0.084 um, as the other north and south
+pins. Each port buffer is set under its pin in the bottom rows and legalized with
+every other cell fixed, and the port-stage registers stay in their east strip.
+Repair then runs on extracted parasitics with no cell moved and the clock nets
+left out, and hold is repaired only where an end misses its 3 ps margin. The share
+of changed cells counts added, removed, resized and moved standard cells against
+revision A's, without fill and taps.
+
 Timing budgets
 ==============
 
