@@ -134,3 +134,12 @@ hold, overflow and DRC are not measured there.
      - 0 (drc and routing pass)
      -
      - 82,857 synthesized
+   * - `revision_b <revision_b.rst>`_
+     - revision-B ECO and whole sign-off, 28 pass (goal open)
+     - +5.8 (sign-off)
+     - 0
+     - +4.5 (FF)
+     -
+     - 0
+     -
+     - 130 moved
