@@ -168,11 +168,17 @@ Findings of the models
      - serious
      - An arrival at distance 0 whose slot holds a descriptor is a duplicate. It is dropped and counted, and the held one leaves with its drain step.
      - * ``make model``: messages-expected-duplicate fails as expected, messages-traffic passes
-       * ``+test=reorder``, this sequence (planned)
+       * ``+test=counterexamples``, duplicates of the held number around its timeout
    * - M2
      - The flow expects e and holds e+1. Arrivals e+20, e, e+2 and e+3 reach the bank on four consecutive cycles. e+20 is parked at U4 while the other three are in U1 to U3, and busy rises only after the decision, so a replay buffer of three overflows.
      - serious
      - The operation in U1 stays in U1 until the replay has finished, so the buffer holds the parked arrival and the operations in U3 and U2, three entries. The pipeline model keeps U1 moving and checks four entries instead.
      - * ``make model``: pipeline-replay-3 fails as expected, pipeline-uplink passes with four entries and reaches a full buffer
-       * the RTL's three entries with U1 held are not model-checked
-       * ``+test=reorder``, this sequence (planned)
+       * ``make model``: pipeline-waiting-u1 passes with three entries and U1 held, pipeline-waiting-u1-replay-2 fails as expected
+       * ``+test=counterexamples``, this sequence and four variants
+   * - M3
+     - With the context row read at U2 to cut the held-bit loop (setup -99.3 ps after routing), e+2, e+1 and e arrive on consecutive cycles. e's read misses the hold of e+1, so no drain step is issued and e+1 and e+2 wait for their timeout.
+     - serious
+     - The hold or take of the operation in U4 is applied at U3 to the row read at U2 when both are of one flow, and that operation's e becomes the row's.
+     - * ``make model``: pipeline-early-read and its two variants pass, pipeline-early-read-unforwarded and pipeline-early-read-compare fail as expected
+       * ``+test=back_to_back``
