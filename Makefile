@@ -249,41 +249,81 @@ $(REVISION_B_DIR)/equiv.pass: $(REVISION_B_DIR)/6_final.odb
 check_self_test: $(ROUTED_DATABASE) $(REVISION_B_DIR)/6_final.odb
 	PNR="$(PNR)" THREADS=$(THREADS) sh scripts/self_test.sh $(FLOW_DIR)
 
-# continuous integration: every step runs, and the last line counts them
-# every step runs, and the last line counts them
+# every step runs and leaves a line in build/steps, and the last line counts them
 define run_steps
-	@passed=0; failed=0; \
+	@mkdir -p build/steps; \
 	for step in $(2); do \
 	  echo "== $(1) step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$(1) step $$step failed"; fi; \
-	done; \
-	echo "$(1): $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	  if $(MAKE) --no-print-directory $$step; then echo "passed $$step" >> build/steps/$(1).tally; else echo "failed $$step" >> build/steps/$(1).tally; echo "$(1) step $$step failed"; fi; \
+	done
 endef
 
-# continuous integration: the flow at full size through detailed routing and the ECO
-CI_STEPS = bench xcheck bench_8_banks place floorplan_check place_slack early equiv_place scan_shift \
+define count_steps
+	@cat build/steps/$(1).*.tally > build/steps/$(1).all; \
+	passed=$$(grep -c '^passed' build/steps/$(1).all); \
+	failed=$$(grep -c '^failed' build/steps/$(1).all); \
+	grep '^failed' build/steps/$(1).all; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+endef
+
+# two lanes side by side, the second's log printed once both end
+define run_lanes
+	@$(MAKE) --no-print-directory $(2) > build/steps/$(2).log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory $(1); \
+	wait $$lane; \
+	echo "== lane $(2)"; \
+	cat build/steps/$(2).log
+endef
+
+# continuous integration: the testbench lane beside the flow at full size through
+# detailed routing, the ECO stage and revision B
+CI_BENCH_STEPS = bench xcheck bench_8_banks
+CI_FLOW_STEPS = place floorplan_check place_slack early equiv_place scan_shift \
   gds route_check route_slack clock_check cells_check budget_check equiv_route \
   revision_b revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b check_self_test
 
-ci:
-	$(call run_steps,ci,$(CI_STEPS))
+.PHONY: ci_bench_lane ci_flow_lane signoff_run_lane signoff_check_lane
 
-# sign-off: the block to GDS, the command, and the project's own checks
-SIGNOFF_STEPS = gds handoff signoff_run xcheck bench_8_banks floorplan_check scan_shift route_check route_slack \
+ci:
+	@rm -rf build/steps && mkdir -p build/steps
+	$(call run_lanes,ci_flow_lane,ci_bench_lane)
+	$(call count_steps,ci)
+
+ci_bench_lane:
+	$(call run_steps,ci.bench,$(CI_BENCH_STEPS))
+
+ci_flow_lane:
+	$(call run_steps,ci.flow,$(CI_FLOW_STEPS))
+
+# sign-off: both revisions to GDS, then the command on each, one after the other,
+# beside the hand-off views and the project's own checks
+SIGNOFF_FIRST_STEPS = gds revision_b
+SIGNOFF_RUN_STEPS = signoff_run signoff_revision_b
+SIGNOFF_CHECK_STEPS = handoff xcheck bench_8_banks floorplan_check scan_shift route_check route_slack \
   clock_check cells_check budget_check equiv_route \
-  revision_b revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b signoff_revision_b check_self_test
+  revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b check_self_test
+SIGNOFF_FLAGS ?=
 
 signoff:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+	@rm -rf build/steps && mkdir -p build/steps
+	$(call run_steps,signoff.first,$(SIGNOFF_FIRST_STEPS))
+	$(call run_lanes,signoff_run_lane,signoff_check_lane)
+	$(call count_steps,signoff)
+
+signoff_run_lane:
+	$(call run_steps,signoff.run,$(SIGNOFF_RUN_STEPS))
+
+signoff_check_lane:
+	$(call run_steps,signoff.check,$(SIGNOFF_CHECK_STEPS))
 
 signoff_run: gds
-	signoff run signoff/atsss.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/atsss.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 SIGNOFF_CORES ?= 8
 
 signoff_revision_b: revision_b
-	signoff run signoff/atsss_revision_b.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/atsss_revision_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 model:
 	$(MAKE) -C models
