@@ -48,9 +48,20 @@ foreach master $macro_masters {
   if {$obstruction >= 0 && [regexp {LAYER M4 ;\s+RECT ([0-9.]+) } $tail -> left] && $left > 0} {
     regsub {(LAYER M4 ;\s+RECT )[0-9.]+ } $tail {\10 } tail
     set lef $flow_dir/macros/$master.lef
-    set channel [open $lef w]
-    puts -nonewline $channel "[string range $text 0 [expr {$obstruction - 1}]]$tail"
-    close $channel
+    set copy "[string range $text 0 [expr {$obstruction - 1}]]$tail"
+    set current ""
+    if {[file exists $lef]} {
+      set channel [open $lef]
+      set current [read $channel]
+      close $channel
+    }
+    # written aside and renamed, so a session starting beside another never reads half a file
+    if {$current ne $copy} {
+      set channel [open $lef.[pid] w]
+      puts -nonewline $channel $copy
+      close $channel
+      file rename -force $lef.[pid] $lef
+    }
   }
   lappend macro_lefs $lef
 }
