@@ -122,29 +122,6 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(PNR) -exit flow/finish.tcl > $(FLOW_DIR)/reports/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/finish.log; exit 1; }
 	@test -s $(FLOW_DIR)/6_final.def && test -s $(FLOW_DIR)/6_final.gds || { echo "finishing wrote no $(FLOW_DIR)/6_final.def or .gds"; exit 1; }
 
-# hand-off views of the routed block: the physical views in one session, each corner's in its own
-HANDOFF_DIR = $(FLOW_DIR)/handoff
-HANDOFF_CORNERS = slow fast
-HANDOFF_SDC_FILES = constraints/atsss_func.sdc $(filter-out constraints/atsss_flow.sdc,$(SDC_FILES))
-HANDOFF_SCRIPTS := $(wildcard flow/handoff.tcl flow/settings.tcl flow/settings_back.tcl)
-HANDOFF_PHYSICAL = $(addprefix $(HANDOFF_DIR)/atsss,.lef .v .gds _func.sdc)
-HANDOFF_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/atsss_$(corner).lib $(HANDOFF_DIR)/atsss_$(corner).spef)
-
-.PHONY: handoff
-
-handoff: $(HANDOFF_PHYSICAL) $(HANDOFF_TIMING)
-
-$(FLOW_DIR)/handoff.stamp: $(FLOW_DIR)/6_final.odb force
-	$(call stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef $(HANDOFF_SDC_FILES) $(HANDOFF_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
-
-$(HANDOFF_PHYSICAL) &: $(FLOW_DIR)/handoff.stamp
-	@mkdir -p $(FLOW_DIR)/reports
-	HANDOFF_VIEW=physical $(PNR) -exit flow/handoff.tcl > $(FLOW_DIR)/reports/handoff_physical.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/handoff_physical.log; exit 1; }
-
-$(HANDOFF_DIR)/atsss_%.lib $(HANDOFF_DIR)/atsss_%.spef: $(FLOW_DIR)/handoff.stamp
-	@mkdir -p $(FLOW_DIR)/reports
-	HANDOFF_VIEW=$* $(PNR) -exit flow/handoff.tcl > $(FLOW_DIR)/reports/handoff_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/handoff_$*.log; exit 1; }
-
 # revision B: the pin ECO on the finished revision-A database, in a folder of its own
 REVISION_B_DIR = $(FLOW_DIR)/revision_b
 REVISION_B_SCRIPTS := $(wildcard flow/revision_b.tcl flow/settings.tcl flow/settings_back.tcl flow/ports.tcl)
@@ -160,6 +137,57 @@ $(REVISION_B_DIR)/6_final.odb: $(REVISION_B_DIR)/6_final.stamp
 	@mkdir -p $(REVISION_B_DIR)/reports
 	$(PNR) -exit flow/revision_b.tcl > $(REVISION_B_DIR)/reports/revision_b.log 2>&1 || { tail -20 $(REVISION_B_DIR)/reports/revision_b.log; exit 1; }
 	@test -s $(REVISION_B_DIR)/6_final.def && test -s $(REVISION_B_DIR)/6_final.gds || { echo "revision B wrote no DEF or GDS"; exit 1; }
+
+# hand-off views of both revisions, each in a folder of its own: the physical views
+# and the pin table in one session, and each mode's constraints and each corner's
+# parasitics and model in one session of their own
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift
+HANDOFF_SDC_FILES = constraints/atsss_func.sdc constraints/atsss_shift.sdc $(filter-out constraints/atsss_flow.sdc,$(SDC_FILES))
+HANDOFF_SCRIPTS := $(wildcard flow/handoff.tcl flow/pin_table.tcl flow/settings.tcl flow/settings_back.tcl)
+handoff_views = $(addprefix $(HANDOFF_DIR)/revision_$(1)/atsss,.odb .gds .lef .v _pins.csv \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_VIEWS = $(call handoff_views,a) $(call handoff_views,b)
+
+define check_views
+	@for view in $(1); do test -s $$view || { echo "hand-off wrote no $$view"; exit 1; }; done
+endef
+
+define handoff_session
+	@mkdir -p $(FLOW_DIR)/reports
+	HANDOFF_REVISION=$(1) HANDOFF_VIEW=$(2) $(PNR) -exit flow/handoff.tcl > $(FLOW_DIR)/reports/handoff_$(1)_$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/reports/handoff_$(1)_$(2).log; exit 1; }
+endef
+
+# revision, and the folder of its finished database
+define handoff_revision
+$(HANDOFF_DIR)/revision_$(1).stamp: $(2)/6_final.odb force
+	$$(call stamp,$(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.spef $$(HANDOFF_SDC_FILES) $$(HANDOFF_SCRIPTS),revision=$(1) NUM_BANKS=$$(NUM_BANKS) $$(PNR_SETTINGS))
+
+$(addprefix $(HANDOFF_DIR)/revision_$(1)/atsss,.odb .gds .lef .v _pins.csv) &: $(HANDOFF_DIR)/revision_$(1).stamp
+	$$(call handoff_session,$(1),physical)
+	$$(call check_views,$(addprefix $(HANDOFF_DIR)/revision_$(1)/atsss,.odb .gds .lef .v _pins.csv))
+
+$(HANDOFF_DIR)/revision_$(1)/atsss_%.sdc: $(HANDOFF_DIR)/revision_$(1).stamp
+	$$(call handoff_session,$(1),$$*)
+	$$(call check_views,$$@)
+
+$(HANDOFF_DIR)/revision_$(1)/atsss_%.lib $(HANDOFF_DIR)/revision_$(1)/atsss_%.spef: $(HANDOFF_DIR)/revision_$(1).stamp
+	$$(call handoff_session,$(1),$$*)
+	$$(call check_views,$(HANDOFF_DIR)/revision_$(1)/atsss_$$*.lib $(HANDOFF_DIR)/revision_$(1)/atsss_$$*.spef)
+endef
+
+$(eval $(call handoff_revision,a,$(FLOW_DIR)))
+$(eval $(call handoff_revision,b,$(REVISION_B_DIR)))
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+
+# Every session of the flow rewrites the copies of the macro abstracts in the
+# run folder as it starts, so a session started beside another can read one
+# half written. The hand-off sessions run one after the other.
+.NOTPARALLEL: handoff
 
 # checks
 equiv: $(FLOW_DIR)/equiv/synth.pass

@@ -2,14 +2,27 @@ source flow/settings.tcl
 source flow/settings_back.tcl
 set_thread_count $threads
 
-# one session writes the physical views, and each corner its own timing views
+# one session writes the physical views, one each mode's constraints, and one each corner's timing views
+set revision [expr {[info exists ::env(HANDOFF_REVISION)] ? $::env(HANDOFF_REVISION) : "a"}]
 set view [expr {[info exists ::env(HANDOFF_VIEW)] ? $::env(HANDOFF_VIEW) : "physical"}]
-if {$view ne "physical" && $view ni $corners} {
-  error "unknown view $view, expected physical or one of $corners"
+set handoff_corners {ss tt ff}
+set modes {func shift}
+if {$revision ni {a b}} {
+  error "unknown revision $revision, expected a or b"
 }
-set handoff_dir $flow_dir/handoff
+if {$view ne "physical" && $view ni $handoff_corners && $view ni $modes} {
+  error "unknown view $view, expected physical, one of $modes or one of $handoff_corners"
+}
+
+# revision B is the pin ECO on revision A, finished in a folder of its own
+if {$revision eq "b"} {
+  set source_dir $flow_dir/revision_b
+  set final_database $source_dir/6_final.odb
+  set final_gds $source_dir/6_final.gds
+  set final_spef $source_dir/6_final.spef
+}
+set handoff_dir $flow_dir/handoff/revision_$revision
 file mkdir $handoff_dir
-set func_sdc constraints/atsss_func.sdc
 
 proc check_written {path} {
   if {![file isfile $path] || [file size $path] == 0} {
@@ -18,19 +31,37 @@ proc check_written {path} {
   puts "wrote $path ([file size $path] bytes)"
 }
 
-# libraries
+# copied by content, because the run folder may hold links to another run's files
+proc copy_view {source target} {
+  check_written $source
+  set input [open $source rb]
+  set output [open $target wb]
+  fcopy $input $output
+  close $input
+  close $output
+  check_written $target
+}
+
+# the macros keep their single view at every corner
+foreach {corner tag} {ss _SS_ tt _TT_ ff _FF_} {
+  set handoff_libs($corner) {}
+  foreach lib $slow_libs {
+    lappend handoff_libs($corner) [string map [list _SS_ $tag] $lib]
+  }
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-if {$view eq "physical"} {
-  set view_corners $corners
-} else {
+if {$view in $handoff_corners} {
   set view_corners [list $view]
+} else {
+  set view_corners $handoff_corners
 }
 define_corners {*}$view_corners
 foreach corner $view_corners {
-  foreach lib $corner_libs($corner) {
+  foreach lib $handoff_libs($corner) {
     read_liberty -corner $corner $lib
   }
 }
@@ -38,15 +69,8 @@ read_db $final_database
 set ::clock_tree_built 1
 
 if {$view eq "physical"} {
-  # constraints of mode func on the flow's own extraction
-  foreach corner $corners {
-    read_spef -corner $corner $final_spef
-  }
-  read_sdc $func_sdc
-  set_propagated_clock [all_clocks]
-  set sdc_view $handoff_dir/${design}_func.sdc
-  write_sdc -digits 3 $sdc_view
-  check_written $sdc_view
+  copy_view $final_database $handoff_dir/$design.odb
+  copy_view $final_gds $handoff_dir/$design.gds
 
   # abstract, with every layer in use closed off around the pins
   set lef_view $handoff_dir/$design.lef
@@ -68,15 +92,20 @@ if {$view eq "physical"} {
   write_verilog -remove_cells $physical_masters $netlist_view
   check_written $netlist_view
 
-  set gds_view $handoff_dir/$design.gds
-  check_written $final_gds
-  # copied by content, because the run folder may hold links to another run's files
-  set source [open $final_gds rb]
-  set target [open $gds_view wb]
-  fcopy $source $target
-  close $source
-  close $target
-  check_written $gds_view
+  set pin_table $handoff_dir/${design}_pins.csv
+  source flow/pin_table.tcl
+  check_written $pin_table
+} elseif {$view in $modes} {
+  # The port budgets are written out against the register that the mode's
+  # constraints chose at every corner, so the file reads without the project.
+  foreach corner $handoff_corners {
+    read_spef -corner $corner $final_spef
+  }
+  read_sdc constraints/${design}_$view.sdc
+  set_propagated_clock [all_clocks]
+  set sdc_view $handoff_dir/${design}_$view.sdc
+  write_sdc -digits 3 $sdc_view
+  check_written $sdc_view
 } else {
   # parasitics of this corner
   extract_parasitics -ext_model_file $extraction_rules
@@ -86,23 +115,33 @@ if {$view eq "physical"} {
   read_spef -corner $view $spef_view
 
   # Some timers add a clock port's driving cell to every arc of the model,
-  # which the chip's own tree already counts, so the clock ports are read
-  # undriven. The constraints give every input one driver, and the wrapper
-  # below drops the clock ports from that list while they are read.
-  rename set_driving_cell set_driving_cell_constraints
-  proc set_driving_cell {args} {
-    set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
-    set ports {}
-    foreach port [lindex $args end] {
-      if {[get_full_name $port] in $data_inputs} {
-        lappend ports $port
-      }
-    }
-    set_driving_cell_constraints {*}[lrange $args 0 end-1] $ports
+  # which the chip's own tree already counts. The model is therefore written
+  # from a copy of the functional constraints in which only the data inputs
+  # are driven.
+  set copy_dir $flow_dir/handoff_sdc/revision_${revision}_$view
+  file mkdir $copy_dir
+  set channel [open constraints/${design}_environment.sdc]
+  set environment [read $channel]
+  close $channel
+  if {[regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $environment {\1[all_inputs -no_clocks]} environment] != 1} {
+    error "constraints/${design}_environment.sdc has not exactly one set_driving_cell on all inputs"
   }
-  read_sdc $func_sdc
-  rename set_driving_cell {}
-  rename set_driving_cell_constraints set_driving_cell
+  set channel [open $copy_dir/${design}_environment.sdc w]
+  puts -nonewline $channel $environment
+  close $channel
+  set channel [open constraints/${design}_func.sdc]
+  set functional [read $channel]
+  close $channel
+  set line "source constraints/${design}_environment.sdc"
+  if {[regsub -all -line "^[string map {. \\.} $line]\$" $functional "source $copy_dir/${design}_environment.sdc" functional] != 1} {
+    error "constraints/${design}_func.sdc does not source constraints/${design}_environment.sdc once"
+  }
+  set undriven_sdc $copy_dir/${design}_func.sdc
+  set channel [open $undriven_sdc w]
+  puts -nonewline $channel $functional
+  close $channel
+  check_written $undriven_sdc
+  read_sdc $undriven_sdc
   set_propagated_clock [all_clocks]
 
   set liberty_view $handoff_dir/${design}_$view.lib
