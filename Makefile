@@ -305,12 +305,12 @@ SIGNOFF_STEPS = gds handoff signoff_run xcheck bench_8_banks floorplan_check sca
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
-signoff_run: gds
+signoff_run: gds handoff
 	signoff run signoff/atsss.toml -j $(SIGNOFF_CORES)
 
 SIGNOFF_CORES ?= 8
 
-signoff_revision_b: revision_b
+signoff_revision_b: revision_b handoff
 	signoff run signoff/atsss_revision_b.toml -j $(SIGNOFF_CORES)
 
 model:

@@ -78,3 +78,7 @@ reason = "the request is held from its toggle until the response, and the core t
 scheme = "qualified"
 from = ["regs.response_data_reg", "regs.response_error_reg"]
 reason = "the response is held from its toggle until the next request, and the bus side takes it on the synchronized toggle"
+
+[[rebuilt]]
+committed = "doc/pins_revision_a.csv"
+built = "build/flow/handoff/revision_a/atsss_pins.csv"
