@@ -187,7 +187,7 @@ handoff: $(HANDOFF_VIEWS)
 # Every session of the flow rewrites the copies of the macro abstracts in the
 # run folder as it starts, so a session started beside another can read one
 # half written. The hand-off sessions run one after the other.
-.NOTPARALLEL: handoff
+.NOTPARALLEL: handoff models_check check_self_test
 
 # checks
 equiv: $(FLOW_DIR)/equiv/synth.pass
@@ -273,8 +273,28 @@ $(REVISION_B_DIR)/equiv.pass: $(REVISION_B_DIR)/6_final.odb
 	$(call equivalence,$(REVISION_B_DIR)/equiv_netlist.v,$(FLOW_DIR)/1_synth_stages,$(REVISION_B_DIR)/equiv)
 	@touch $@
 
+# the models of both revisions against their blocks at SS and FF, each timed alone
+MODELS_DIR = build/checks/models
+MODELS_LABELS = $(foreach revision,a b,$(foreach corner,ss ff,revision_$(revision)_$(corner)))
+
+.PHONY: models_check
+
+models_check: handoff
+	@rm -rf $(MODELS_DIR)
+	@mkdir -p $(MODELS_DIR)
+	@for label in $(MODELS_LABELS); do \
+	  revision=$${label#revision_}; corner=$${revision#*_}; revision=$${revision%_*}; \
+	  for view in block model; do \
+	    echo "port slacks: revision $$revision, $$corner, $$view"; \
+	    SLACK_VIEW=$$view SLACK_CORNER=$$corner SLACK_HANDOFF=$(HANDOFF_DIR)/revision_$$revision SLACK_SDC=constraints/atsss_func.sdc \
+	      SLACK_TABLE=$(MODELS_DIR)/$${label}_$$view.tsv $(PNR) -exit scripts/port_slacks.tcl > $(MODELS_DIR)/$${label}_$$view.log 2>&1 \
+	      || { tail -20 $(MODELS_DIR)/$${label}_$$view.log; exit 1; }; \
+	  done; \
+	done
+	tclsh scripts/check_models.tcl $(MODELS_DIR) $(MODELS_LABELS)
+
 # every check above and the floorplan check, each on a bad input where it must fail
-check_self_test: $(ROUTED_DATABASE) $(REVISION_B_DIR)/6_final.odb
+check_self_test: $(ROUTED_DATABASE) $(REVISION_B_DIR)/6_final.odb $(addprefix $(HANDOFF_DIR)/revision_a/atsss,.odb .lef .v _ss.spef)
 	PNR="$(PNR)" THREADS=$(THREADS) sh scripts/self_test.sh $(FLOW_DIR)
 
 # continuous integration: every step runs, and the last line counts them
@@ -298,7 +318,7 @@ ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
 # sign-off: the block to GDS, the command, and the project's own checks
-SIGNOFF_STEPS = gds handoff signoff_run xcheck bench_8_banks floorplan_check scan_shift route_check route_slack \
+SIGNOFF_STEPS = gds handoff models_check signoff_run xcheck bench_8_banks floorplan_check scan_shift route_check route_slack \
   clock_check cells_check budget_check equiv_route \
   revision_b revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b signoff_revision_b check_self_test
 

@@ -123,6 +123,23 @@ if generate budget_slack sh tests/cases/bad_budgets.sh 600 "$work"; then
     env CHECK_INPUT="$flow_dir/5_route.odb" CHECK_SDC="$work/func_600.sdc" $PNR -exit scripts/check_budgets.tcl
 fi
 
+# timing model written from the routed database without its parasitics
+handoff=$flow_dir/handoff/revision_a
+models=$work/models
+mkdir -p "$models"
+port_slacks() {
+  env SLACK_VIEW="$1" SLACK_CORNER=ss SLACK_HANDOFF="$2" SLACK_SDC=constraints/atsss_func.sdc \
+    SLACK_TABLE="$models/revision_a_ss_$1.tsv" $PNR -exit scripts/port_slacks.tcl
+}
+if generate models_unextracted env BAD_HANDOFF="$handoff" BAD_TARGET="$work/unextracted" $PNR -exit tests/cases/model_unextracted.tcl \
+  && generate models_block port_slacks block "$handoff" \
+  && generate models_model port_slacks model "$work/unextracted"; then
+  expect_failure models_unextracted '^FAIL models revision_a_ss cls setup: model [-0-9.]+ ps against the block' \
+    tclsh scripts/check_models.tcl "$models" revision_a_ss
+fi
+expect_failure models_missing '^FAIL models revision_a_tt: cannot run, no ' \
+  tclsh scripts/check_models.tcl "$models" revision_a_tt
+
 # revision B against revision A: the placed design is far from the final one
 expect_failure revision_b_cells '^FAIL changed cells: [0-9.]+ % ' \
   tclsh scripts/check_changed_cells.tcl "$flow_dir/6_final.def" "$flow_dir/3_place.def"
