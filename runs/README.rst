@@ -143,3 +143,12 @@ hold, overflow and DRC are not measured there.
      - 0
      -
      - 130 moved
+   * - `timing_models <timing_models.rst>`_
+     - hand-off views of both revisions; models within 2.8 ps of their blocks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
