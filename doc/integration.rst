@@ -198,9 +198,10 @@ The block is delivered as:
 - the routed databases of revision A and revision B,
 - the GDS,
 - a LEF abstract and Liberty timing models,
-- the netlist, SPEF and the functional SDC (the shift constraints are in the
-  project's constraints),
+- the netlist, SPEF and the constraints of both modes,
 - the pin placement of each revision.
+
+Every view is made for both revisions.
 
 Revision B is an ECO on the routed revision-A database. It moves the 130 pins of
 ``acc_1_*`` to the south edge and raises the classifier and N6 budgets, with the
@@ -208,15 +209,18 @@ macros and the clock tree frozen and at most 3% of the standard cells changed.
 ``make revision_b`` writes its database, DEF, GDS, netlist and SPEF into the
 ``revision_b`` folder of the run. Its pins lie on M5 between x = 237.6 and 280.5 um
 of the south edge, in the order that they had on the east edge read from the
-south-east corner. The pin placement of either revision is its DEF's PINS section.
+south-east corner. The pin placement of each revision is committed as a table,
+``doc/pins_revision_a.csv`` and ``doc/pins_revision_b.csv``, which the hand-off
+writes again and the sign-off command holds to the committed copy.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the routed block into the ``handoff``
-folder of the run, from the finished database. The physical views are written in
-one session, and each corner's parasitics and timing model in a session of its
-own, so that no view takes a delay from the other corner.
+``make handoff`` writes the views of each revision into its own folder of the
+run, ``handoff/revision_a`` and ``handoff/revision_b``, from that revision's
+finished database. The physical views and the pin table are written in one
+session, each mode's constraints in one, and each corner's parasitics and timing
+model in one of their own, so that no view takes a delay from another corner.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +228,8 @@ own, so that no view takes a delay from the other corner.
 
    * - file
      - contents
+   * - ``atsss.odb``
+     - the finished routed database
    * - ``atsss.gds``
      - the layout as finished, with the memories as empty cells
    * - ``atsss.lef``
@@ -233,40 +239,53 @@ own, so that no view takes a delay from the other corner.
    * - ``atsss.v``
      - routed netlist, with the macros as instances and without tap and filler
        cells or supply connections
-   * - ``atsss_slow.spef``, ``atsss_fast.spef``
+   * - ``atsss_ss.spef``, ``atsss_tt.spef``, ``atsss_ff.spef``
      - parasitics extracted from the routed wires for each corner
-   * - ``atsss_func.sdc``
-     - the functional constraints as the timer holds them on the routed block,
-       port delays with their reference clock pins included
-   * - ``atsss_slow.lib``, ``atsss_fast.lib``
-     - timing model of the block at SS and at FF: setup and hold at each timed
+   * - ``atsss_func.sdc``, ``atsss_shift.sdc``
+     - the constraints of each mode as the timer holds them on the routed
+       block, port delays with their reference clock pins included
+   * - ``atsss_ss.lib``, ``atsss_tt.lib``, ``atsss_ff.lib``
+     - timing model of the block at SS, TT and FF: setup and hold at each timed
        input, clock to output at each output, the clock tree's latency range,
        minimum period and pulse width of each clock, and pin loads
+   * - ``atsss_pins.csv``
+     - pin table: port, interface, edge, layer and the pin's centre in um
 
 The timing models are written from the functional constraints with the clock
 ports undriven, because the chip's own tree drives them. The data inputs keep
 the constraints' driving cell, and each arc is tabulated against the slew at
-the pin.
+the pin. The models' arcs include the block's clock insertion delay, while the
+port budgets count from the mean clock arrival at the registers. At the top
+level, a budget therefore lies the insertion delay after the clock edge at the
+block's ``clk`` pin (316.9 ps at SS in the sign-off run of the closed layout).
+
+The timing model drops exceptions that end on a pin inside the block.
+``rst_n`` and ``hresetn`` therefore carry ordinary setup and hold checks against
+``clk`` in the model, where the constraints give a bound and no hold check. A top
+level that reads the model must restate them at the block's pins: a bound of one
+``clk`` period from ``rst_n`` and of one ``hclk`` period from ``hresetn`` to
+``clk``, each with its clock latency ignored and without a hold check.
+
+``make models_check`` times each revision's model in a wrapper of the block's
+ports against the routed netlist and its SPEF, at SS and at FF, with the same
+functional constraints and with the port delays counted from the clock port in
+both. It fails when the worst setup or hold slack of a port group (``cls_*``,
+``n6_*``, ``tun_*``, ``acc_*``, ``prb_*``, AHB) differs by more than 5 ps.
 
 The views leave out the following:
 
-- The kit has one set of extraction rules, so the slow and the fast SPEF hold
-  the same resistance and capacitance.
+- The kit has one set of extraction rules, so the three SPEF files hold the same
+  resistance and capacitance.
 - The inputs that the block never reads (listed in the interface
   specification) and ``scan_en``, which the functional mode holds at 0, have
-  no arc. No view is written for scan shift.
-- The timing model drops exceptions that end on a pin. ``rst_n`` and
-  ``hresetn`` therefore carry ordinary setup and hold checks against the
-  synchronizers, where the constraints give a bound and no hold check.
+  no arc. No timing model is written for scan shift.
 - The memories have no layout of their own in the kit, and their timing rests
-  on the single estimated view.
+  on the single estimated view at every corner.
 
 Open points
 ===========
 
-- The block is not signed off (the README gives the state). ``make handoff``
-  writes the views of revision A only; revision B has its database, DEF, GDS,
-  netlist and SPEF but no abstract or timing model yet.
+- The block is not signed off (the README gives the state).
 - When several reorder contexts of one bank time out together, a held descriptor
   can leave later than the specified 2,200 cycles (up to 2,211 seen in
   randomized runs of the uplink pipeline).
