@@ -5,7 +5,8 @@ Timing models against the routed blocks
 finished databases of route_closed run 5 and of the revision-B ECO, copied into the
 run folder with their stamps so that no stage was redone. The hand-off wrote both
 revisions' views in 2 min 12 s, in twelve sessions of 10 to 20 s each. The check took
-12 s for its eight sessions.
+12 s for its eight sessions. ``signoff run --only rebuilt`` passed on both
+configurations, with each committed pin table equal to the one just written.
 
 Each revision's Liberty model is read into a wrapper whose ports are taken from the
 revision's abstract, and timed with ``constraints/atsss_func.sdc``. The block is its
