@@ -9,14 +9,23 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $picture_def
 
-# Cells are drawn only where a row is at least a pixel tall, hence the width.
+# A pin is marked only while its net kind is shown, so the wires and vias are
+# hidden instead of the nets.
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
-  lappend options -display_option [list Layers/$layer false]
+  lappend options -display_option [list Layers/$layer [expr {$layer in {M4 M5 M6}}]]
 }
 foreach kind {Signal Clock Power Ground} {
-  lappend options -display_option [list Nets/$kind false]
+  lappend options -display_option [list Nets/$kind [expr {$kind in {Signal Clock}}]]
 }
+lappend options -display_option {{Shape Types/Routing/Segments} false}
+lappend options -display_option {{Shape Types/Routing/Vias} false}
+
+# Rows under a pixel tall leave the cells undrawn, so the wiring demand of the
+# nets (RUDY) stands for them, with filler cells hidden.
+lappend options -display_option {{Instances/Physical/Fill cell} false}
+lappend options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true}
 lappend options -display_option {Misc/Instances/Names false}
+
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width $picture_width {*}$options $picture_file
