@@ -6,9 +6,10 @@ The plan was reviewed against the requirements before design work started. Each
 finding below was shown with a concrete failing case, and the plan was changed
 before the RTL was written. A later review of the reorder and crossing rules, as
 revised, found four more cases, listed in the second table. The Murphi models of
-the reorder rules and the bank pipeline found two more, listed in the third. A
-cover marked planned has not run yet. The model checks are those that ``make
-model`` runs, and the testbench runs pass at the default of 4 banks.
+the reorder rules and the bank pipeline found two more, listed in the third. The
+model checks are those that ``make model`` runs, and the testbench runs pass at the
+default of 4 banks. Layout and sign-off figures name the run of runs/ that made
+them.
 
 Review of the plan
 ==================
@@ -50,23 +51,27 @@ Review of the plan
      - Configuration read at edge 2 leaves about 384 ps before R3 for a length-by-cost product that needs about 630 ps at SS.
      - serious
      - The configuration is read at edge 1, and the products have the whole stage from R2 to R3.
-     - * the placed timing report at 4 banks: the product and forward paths meet (placement run D)
+     - * the placed timing report at 4 banks: the product and forward paths meet (placement_4_banks run D)
+       * setup at SS after routing, extracted: every path meets, the worst at +3.2 ps, and neither the products nor the forward stage is among the 20 worst paths of the final report, which end at +8.1 ps (route_closed run 5)
    * - R6
      - Release queues in the west zone fill 66% of it, and their buses put about 1,726 wires across the cut between banks 0 and 1, 106% of M6.
      - serious
      - Each bank keeps its release queue, and the crossbar merges the granted release onto one 129-bit bus per N6 lane, about 1,080 wires.
-     - * the global-route congestion map of the first route: 15,560 edges over capacity, mostly at the memory pin edges, so not yet closed
+     - * global route of route_closed run 5: 7 tracks over the adjusted capacity on 7 gcells, one on each and one of them at the cut between banks 0 and 1, against 15,560 edges over capacity in route_first
+       * detailed routing of route_closed run 5: 0 router violations, and sign-off's routing and drc checks pass (signoff_closed)
    * - R7
      - Keeping the east third of the south edge free for the revision-B pins needs a bank pitch of 25.4 um, below a column's 31.1 um, and two configuration macros sit in it.
      - serious
      - The revision-B pins go in a macro-free stretch of at least 40 um east of the last bank column. The east zone is sized from its contents, and 9 or 10 banks need a redrawn floorplan.
-     - * the floorplan check, in CI (10 of 10)
-       * the revision-B ECO run (planned)
+     - * the floorplan check in the CI run of commit 511f312 (11 of 11): the south edge is free of macros from x = 235.6 to 281.5 um, 45.9 um in the east half
+       * revision_b: the 130 ``acc_1_*`` pins on M5 of the south edge from x = 237.6 to 280.5 um, 130 standard cells moved (0.12 %), 0 router violations, and 28 sign-off checks pass with only the locked 8-bank throughput goal open, as in revision A
    * - R8
      - Under a hand-built trunk the tree builder does not balance gated against free branches (84 ps of skew seen with 72 gates), and revision B freezes the tree.
      - serious
      - The tree builder builds the whole tree from the pin, with the wire estimated on M5 and the macro clock pins on the register tree.
-     - * the clock-tree script: insertion 340.3 ps passes, skew 75.7 ps fails at the tree stage (first route record)
+     - * the clock-tree script on route_closed run 5, extracted: insertion 349.2 ps and skew 58.6 ps at SS with the memory clock pins counted (limits 380 and 60), where route_first had 75.7 ps of skew at the tree stage
+       * sign-off's clocks check (signoff_closed): latency 316.9 ps, skew among the registers 47.2 ps
+       * revision_b: 0 of 1,753 clock nets changed
    * - R9
      - After ``hresetn`` alone the core replays the last request. After ``rst_n`` alone with a request in flight the core performs a write that was answered with ERROR.
      - serious
@@ -108,12 +113,14 @@ Review of the plan
      - With ``scan_en`` set in the flow's constraints, shift mode hid the gated registers from hold repair.
      - minor
      - The flow's constraints leave ``scan_en`` free, and only the sign-off mode constraints set it.
-     - * the placed timing report in the shift mode (planned)
+     - * sign-off's timing of the shift mode at SS, TT and FF on the routed block (signoff_closed): setup +4,440.9 ps at SS, hold +19.5 ps at SS and +4.45 ps at FF, the same hold as the functional mode
    * - R17
      - The cell and area estimate left out the hold buffers on the macro inputs.
      - minor
      - The estimate counts them and about 25,000 scan flip-flops. The first synthesis replaced it, and the outline is now sized from the synthesized cell area.
-     - * first trial synthesis: 142,394 cells at 8 banks and 81,307 at 4 (see runs/), which set the default of 4 banks
+     - * first trial synthesis: 142,394 cells at 8 banks and 81,307 at 4 (trial_synthesis), which set the default of 4 banks
+       * synthesis of the frozen RTL: 82,857 cells, 25,762 of them registers (signoff_closed), in a core at 62.88 % utilization (floorplan check, CI run of commit 511f312)
+       * 109,978 standard cells after scan, port buffers, hold repair and routing (route_closed run 5)
 
 Review of the revised rules
 ===========================
