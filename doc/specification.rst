@@ -12,9 +12,11 @@ it to the N6 side. An early arrival waits for the gap before it, and a gap that
 has not filled after 2,048 cycles is given up.
 
 The block is one flat level, ``atsss``, in ASAP7 at 1.41 GHz (709.22 ps). It is
-built with 4 context banks by default, which gives about 81,000 synthesized cells
-and 20 SRAM macros. Peak throughput is four descriptors per cycle, two in each
-direction. The ports, registers, descriptor and table formats are given in the
+hardened as one level with no hardened block inside it, so the flat timing across
+its hierarchy is the block's own timing, taken on the routed netlist with extracted
+parasitics. It is built with 4 context banks by default, which gives about 81,000
+synthesized cells and 20 SRAM macros. Peak throughput is four descriptors per
+cycle, two in each direction. The ports, registers, descriptor and table formats are given in the
 interface specification, which this document does not repeat.
 
 Size
@@ -960,9 +962,13 @@ are the block's supply pins. The M6 to M7 vias use a cut pitch of 0.34 by 0.08
 um. Each macro has M5 straps of its own, 0.12 um wide at a pitch of 1.08 um, tied
 to its M4 rails and to the M6 straps, because a register file draws about 12 mA
 and one strap of the core grid carried too little of it. The macro grid makes no
-M6 to M7 vias of its own. Static IR drop must stay
-within 2% per rail at this level, with the macros taken at 1.6 mW per 256x128,
-1.0 mW per 256x64 and 0.8 mW per 128x64 (20.0 mW for the 20 macros at 4 banks).
+M6 to M7 vias of its own.
+
+The static IR drop limit of 2% per rail is the block's share of the chip's drop,
+since the drops of the levels add. It is measured from the block's M7 supply
+pins, and the chip's drop up to those pins comes on top of it. The macros are
+taken at 1.6 mW per 256x128, 1.0 mW per 256x64 and 0.8 mW per 128x64 (20.0 mW for
+the 20 macros at 4 banks).
 
 Clock tree
 ----------
@@ -1375,11 +1381,14 @@ Measured figures
      - first placement (see runs/)
      - 171,991
    * - setup slack at SS of the forward stage and the cost products
-     - the placed timing report
-     - being run
+     - the final timing report of route_closed run 5, extracted
+     - met, more than +8.1 ps, outside the 20 worst paths (the worst +3.2 ps)
    * - congestion at the bank cuts
-     - the global-route congestion map
-     - being run
-   * - insertion delay and skew
-     - the clock-tree script
-     - not yet run
+     - global and detailed routing of route_closed run 5
+     - 7 tracks over capacity on 7 gcells, 0 router violations
+   * - insertion delay and skew at SS, memory clock pins counted
+     - the clock-tree script on route_closed run 5, extracted
+     - 349.2 ps and 58.6 ps
+   * - static IR drop
+     - sign-off run signoff_closed
+     - 1.32 % (9.27 mV)
