@@ -2,38 +2,233 @@
 Cornflower-ATSSS integration notes
 =======================================
 
-``atsss`` is one flat block in ASAP7, built with ``NUM_BANKS`` = 4 by default. It
-has two clocks, two active-low resets, five stream interfaces of valid and ready,
-one AHB-Lite slave and 17 scan chains. These notes give what the chip team needs
-to place and connect it. The behaviour at the ports is defined in the interface
-specification, and the derivations behind the figures here are in the
-specification.
+``atsss`` is one flat block in ASAP7, built with ``NUM_BANKS`` = 4. Its die is
+282.528 by 142.560 um, with the long edges north and south. It has two clocks, two
+active-low resets, five stream interfaces of valid and ready, one AHB-Lite slave,
+17 scan chains and 20 SRAM macros inside. It is delivered in two revisions, which
+differ only in the pins of access lane 1 and the 130 port buffers under them. The
+behaviour at the ports is defined in the interface specification, and the
+derivations behind the figures here are in the specification. Every measured
+figure names the run that made it, as listed in runs/. The block is not signed off (the
+README gives the state).
+
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - revision
+     - access lane 1 pins (``acc_1_*``)
+     - made by
+   * - A
+     - east edge, below access lane 0
+     - the layout flow (route_closed run 5)
+   * - B
+     - south edge, east half, east of the last bank column
+     - ``make revision_b``, an ECO on the routed revision-A database (revision_b)
+
+Both revisions have the same outline, macros, clock tree, supply pins and every
+other pin. Revision B moves the 130 pins and their port buffers and reroutes 260
+nets. It adds, removes and resizes no cell, and changes none of the 1,753 clock
+nets. Both are timed with the classifier and N6 budgets of revision B, which are
+the tighter ones inside the block.
+
+While the decap neighbour's floorplan is pending, take revision A, whose pins match
+the present chip floorplan. It already meets the raised classifier and N6 budgets,
+so the chip may budget those interfaces with the revision-B figures from the start.
+When the floorplan is approved, revision B replaces it with nothing else changed
+at the chip level but the routes of the ``acc_1_*`` nets.
+
+Pins
+====
+
+Coordinates are pin centres from the south-west corner of the die, taken from the
+final DEF of each revision. Pins on the east and west edges alternate between M4
+and M6, and pins on the north and south edges are on M5. The full lists, with each
+port's interface, edge, layer and centre, are doc/pins_revision_a.csv and
+doc/pins_revision_b.csv, which ``make handoff`` writes from the routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 8 26 26
+
+   * - interface
+     - ports
+     - pins
+     - revision A
+     - revision B
+   * - classifier
+     - ``cls_0_*``, ``cls_1_*``
+     - 260
+     - west, y = 35.9 to 71.7 um
+     - as A
+   * - N6
+     - ``n6_0_*``, ``n6_1_*``
+     - 260
+     - west, y = 2.0 to 35.9 um
+     - as A
+   * - tunnel egress
+     - ``tun_0_*``, ``tun_1_*``
+     - 324
+     - east, y = 76.5 to 140.5 um
+     - as A
+   * - access lane 0 (3GPP)
+     - ``acc_0_*``
+     - 130
+     - east, y = 50.0 to 60.2 um
+     - as A
+   * - access lane 1 (non-3GPP)
+     - ``acc_1_*``
+     - 130
+     - east, y = 26.6 to 49.9 um
+     - south, x = 237.6 to 280.5 um
+   * - probe
+     - ``prb_*``
+     - 66
+     - north, x = 2.0 to 23.7 um
+     - as A
+   * - AHB-Lite
+     - ``h*`` except ``hclk`` and ``hresetn``
+     - 113
+     - north, x = 241.5 to 280.4 um
+     - as A
+   * - clocks and resets
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - 4
+     - north, x = 137.3 to 144.8 um
+     - as A
+   * - scan
+     - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 35
+     - south, x = 2.0 to 141.2 um
+     - as A
+
+In revision B the ``acc_1_*`` pins keep their order around the south-east corner,
+so the lowest pin of the east edge becomes the easternmost of the south edge. The
+supply pins are described under Power.
+
+Port budgets
+============
+
+The external delays are measured from the mean clock arrival at the port
+registers, and the inside share is the period less the external delay. Every input
+goes only into a register stage at its port, every output comes straight from a
+register, and a ready input drives only the register stage at its port. Each
+switching port has a buffer in its port strip. Inputs are timed with a BUFx4 (RVT)
+driving them and outputs with a 4 fF load. The minimum external delay is 0 on every
+port, so hold is checked for data that changes at the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 14 14 12 22
+
+   * - interface
+     - ports
+     - revision A (ps)
+     - revision B (ps)
+     - inside, as timed (ps)
+     - worst setup slack at SS, A / B (ps)
+   * - classifier
+     - ``cls_L_valid``, ``cls_L_desc`` in
+     - 285
+     - 370
+     - 339.2
+     - +1.7 / +3.7
+   * - classifier
+     - ``cls_L_ready`` out
+     - 285
+     - 370
+     - 339.2
+     - +77.3 / +67.8
+   * - N6
+     - ``n6_L_ready`` in
+     - 285
+     - 355
+     - 354.2
+     - +3.6 / +5.6
+   * - N6
+     - ``n6_L_valid``, ``n6_L_desc`` out
+     - 285
+     - 355
+     - 354.2
+     - +123.0 / +104.8
+   * - tunnel egress
+     - ``tun_L_ready`` in, the rest out
+     - 460
+     - 460
+     - 249.2
+     - +5.0 at ``tun_1_ready`` / not reported
+   * - access lanes
+     - ``acc_L_*``
+     - 320
+     - 320
+     - 389.2
+     - not reported
+   * - probe
+     - ``prb_*``
+     - 320
+     - 320
+     - 389.2
+     - not reported
+   * - AHB-Lite
+     - ``h*`` on ``hclk``
+     - 1,000 (40%)
+     - 1,000
+     - 1,500
+     - not reported
+
+The block uses its inside share less the slack. The classifier and N6 figures come
+from the budget check (``make budget_check``), which first confirms that every one
+of those ports carries its revision-B delay. It ran on route_closed run 5 for
+revision A and in the CI run of commit 511f312 for revision B. The tunnel figure is from the final timing report
+of route_closed run 5. Every other port path meets within the block's worst setup
+slack at SS of +3.2 ps (route_closed run 5), and none of them is among the 20 worst
+paths of that report, which end at +8.1 ps. Sign-off put the worst setup slack of
+the whole block at +5.96 ps in revision A (signoff_closed) and +5.83 ps in revision
+B (revision_b), and its worst hold at +4.45 ps at FF in both.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 22 42
+   :widths: 10 22 14 12 22 20
 
    * - clock
+     - pin
      - functional
-     - scan shift
+     - shift
+     - latency at SS / TT / FF (ps)
      - serves
    * - ``clk``
-     - 709.22 ps (1.41 GHz)
-     - 10 ns (100 MHz)
-     - every stream port, the banks and the core half of the AHB slave
+     - north, x = 144.78 um
+     - 709.22 ps
+     - 10 ns
+     - 316.9 / 234.6 / 189.7
+     - every stream port, the banks, the core half of the AHB slave
    * - ``hclk``
-     - 2.5 ns (400 MHz)
-     - 10 ns (100 MHz)
-     - the bus half of the AHB slave only
+     - north, x = 144.68 um
+     - 2.5 ns
+     - 10 ns
+     - 102.2 / 73.3 / 58.3
+     - the bus half of the AHB slave
 
-The two clocks are asynchronous. The only crossing between them is inside the
-AHB slave, as listed in the specification, section AHB crossing. The ``clk`` tree
-is built from its pin in the middle of the north edge, with at most 380 ps of
-insertion and 60 ps of skew at the slow corner. The external delays below are
-measured from the mean clock arrival at the port registers.
+The two clocks are asynchronous to each other, and the only crossing between them is
+inside the AHB slave (the specification, section AHB crossing). The latencies are
+sign-off's measure on revision A (signoff_closed), and revision B's is 317.0 ps at
+SS (revision_b). The ``clk`` tree is built from its pin, and its registers lie
+within 47.2 ps of each other at SS (signoff_closed), those on port paths within
+16.7 ps of their mean. The clock check of route_closed run 5 puts the latest
+``clk`` arrival at 349.2 ps, against the limit of 380 ps, and the skew at 58.6 ps,
+against 60 ps.
+
+That skew includes the memories' clock pins, which are allowed to arrive early
+within the 60 ps window so that their 50 ps hold needs fewer buffers. The earliest,
+a register file's write clock, arrives at 290.6 ps (route_closed run 5). The chip
+sees the block only through its ports, so this early window is inside the block's
+own timing and asks nothing of the chip's tree.
 
 Resets
 ======
@@ -55,112 +250,75 @@ Resets
      - 5 ``hclk`` and 16 ``clk`` cycles (12.5 ns)
      - resets the bus half of the AHB slave only
 
-The two resets may come in any order and at any time, alone or together. No
-port accepts a transfer while the logic behind it is in reset. After ``rst_n``
-rises the stream readies stay low until the sweep has finished, at least 257
-``clk`` cycles, and the chip should wait for ready rather than count. An AHB
-transfer during the sweep is held with wait states, and one made while the core
-is in reset is answered with ERROR. A transfer in the first ``hclk`` cycle after
-``hresetn`` rises is taken.
-
-Port budgets and edges
-======================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 12 20 20 22
-
-   * - interface
-     - edge
-     - external delay, revision A (ps)
-     - external delay, revision B (ps)
-     - direction
-   * - classifier, ``cls_L_*``
-     - west
-     - 285
-     - 370
-     - input
-   * - N6, ``n6_L_*``
-     - west
-     - 285
-     - 355
-     - output
-   * - tunnel egress, ``tun_L_*``
-     - east
-     - 460 on ready, valid and data
-     - 460
-     - output, ready input
-   * - access lanes, ``acc_L_*``
-     - east (lane 1: south in revision B)
-     - 320
-     - 320
-     - input
-   * - probe, ``prb_*``
-     - north
-     - 320
-     - 320
-     - input
-   * - AHB-Lite
-     - north
-     - 1,000 (40% of ``hclk``)
-     - 1,000
-     - both
-
-Every input goes only into a register stage at its port, and every output comes
-straight from a register. A ready input drives only the register stage at its
-port. Revision A is held to the revision-B budgets of the classifier and N6 from
-its first placement.
-
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 46 12
-
-   * - group
-     - side
-     - pins
-   * - ``cls_0_*``, ``cls_1_*``
-     - west, upper half of the stretch below the path-metrics stacks
-     - 260
-   * - ``n6_0_*``, ``n6_1_*``
-     - west, lower half of the stretch below the path-metrics stacks
-     - 260
-   * - ``tun_0_*``, ``tun_1_*``
-     - east, above access lane 0
-     - 324
-   * - ``acc_0_*``
-     - east, from 50 um up
-     - 130
-   * - ``acc_1_*``
-     - east, lowest 50 um (revision B: east half of the south edge, in the macro-free stretch east of the last bank column)
-     - 130
-   * - ``prb_*``
-     - north, over the west zone
-     - 66
-   * - AHB-Lite
-     - north, over the east zone
-     - 113
-   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
-     - north, within 4 um of the centre
-     - 4
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south, west half
-     - 35
-
-East and west pins are on M4 and M6, north and south pins on M5. The block is
-routed on M1 to M7.
+The two resets may come in any order and at any time, alone or together. No port
+accepts a transfer while the logic behind it is in reset. After ``rst_n`` rises the
+stream readies stay low until the sweep has finished, at least 257 ``clk`` cycles,
+and the chip should wait for ready rather than count. An AHB transfer during the
+sweep is held with wait states, and one made while the core is in reset is
+answered with ERROR. A transfer in the first ``hclk`` cycle after ``hresetn`` rises
+is taken. ``rst_n`` is bounded by one ``clk`` period from its pin to the two
+synchronizers and has no hold check, and ``hresetn`` is timed as an AHB input.
 
 Power
 =====
 
-The supply pins are the M7 straps, 0.544 um wide at a pitch of 10.8 um, across
-the whole block. Below them are M6 and M5 straps at 5.4 um, M5 straps at 1.08 um
-over each macro, and the kit's M1 and M2 rails. The static IR drop inside the block must stay within 2% per rail, and
-the chip's share of the drop adds to it. The macro power used for that check is
-an estimate: 1.6 mW per 256x128, 1.0 mW per 256x64 and 0.8 mW per 128x64, 20.0 mW
-for the 20 macros at 4 banks.
+The supply pins are straps on M7, 26 for ``VDD`` and 26 for ``VSS``, each 0.544 um
+wide and 140.4 um long across the whole core height. They run in pairs at a pitch
+of 10.8 um, with each ``VDD`` strap 1.088 um east of its ``VSS`` strap. The chip
+connects to them from M8. Below them the block has M6 and M5 straps at 5.4 um, M5
+straps at 1.08 um over each macro, and the kit's M1 and M2 rails.
+
+The static IR drop limit of 2% per rail is the block's share of the chip's drop,
+measured from these M7 pins, and the chip's own drop up to the pins adds to it.
+The block's drop is 1.32% in both revisions, 9.27 mV in revision A
+(signoff_closed, revision_b), and 1.33% on ``VDD`` and 1.31% on ``VSS`` on the same grid (route_closed
+run 3). The check takes the macros at the estimates of the specification, 20.0 mW
+for the 20 macros. The power of the sustained workload at TT is 197.2 mW, 14.1 mW
+of it in the clock (signoff_closed).
+
+Routing layers
+==============
+
+The block uses M1 to M7. Signals are routed on M2 to M7 and clocks on M4 to M7,
+the signal pins are on M4, M5 and M6 and the supply pins on M7 (floorplan check in
+the CI run of commit 511f312). The abstract closes M1 to M7 over the whole block,
+so the chip routes nothing over it on those layers. M8 and M9 are left to the chip.
+
+Scan
+====
+
+The block has full scan with 17 chains, 25,752 scan flip-flops in all. Chains 0 to
+15 run on ``clk`` and chain 16 on ``hclk``, and no chain mixes clocks. Chain N
+enters at ``scan_in[N]`` and leaves at ``scan_out[N]``, and ``scan_en`` is high
+for shift. The ``clk`` flip-flops are split into 16 strips from west to east, one
+a chain, and each chain runs north through the western half of its strip and back
+south through the eastern half. Only the synchronizer flip-flops are left out.
+ASAP7 scan flip-flops have only an inverting output, so a chain inverts its data
+once per flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - chains
+     - clock
+     - length (flip-flops)
+   * - 0 to 8, 10 to 15
+     - ``clk``
+     - 1,605
+   * - 9
+     - ``clk``
+     - 1,596
+   * - 16
+     - ``hclk``
+     - 81
+
+Shift runs at 100 MHz on both clocks, with the scan ports timed at half the shift
+period. Sign-off timed the shift mode at SS, TT and FF with +4,440.9 ps of setup at
+SS and +4.45 ps of hold at FF (signoff_closed). ``make scan_shift`` shifted two
+patterns through every chain of the placed netlist in the simulator, without timing,
+with no wrong bit (CI run of commit 511f312). The lengths come from route_closed run
+5, and revision B keeps the chains, because it moves only port buffers.
 
 Macros
 ======
@@ -171,7 +329,7 @@ Macros
 
    * - macro
      - size (um)
-     - count at 4 banks
+     - count
      - use
    * - ``fakeram_256x128``
      - 16.72 x 84.0
@@ -186,108 +344,74 @@ Macros
      - 12
      - live state, two per bank, and path metrics, four
 
-All macros are placed inside the block, with pins on one vertical edge on M4 and
-blockages up to M4. Their timing rests on one view (clock to output 218 ps,
-setup and hold 50 ps), so every figure that depends on them is an estimate.
-
-Hand-off
-========
-
-The block is delivered as:
-
-- the routed databases of revision A and revision B,
-- the GDS,
-- a LEF abstract and Liberty timing models,
-- the netlist, SPEF and the constraints of both modes,
-- the pin placement of each revision.
-
-Every view is made for both revisions.
-
-Revision B is an ECO on the routed revision-A database. It moves the 130 pins of
-``acc_1_*`` to the south edge and raises the classifier and N6 budgets, with the
-macros and the clock tree frozen and at most 3% of the standard cells changed.
-``make revision_b`` writes its database, DEF, GDS, netlist and SPEF into the
-``revision_b`` folder of the run. Its pins lie on M5 between x = 237.6 and 280.5 um
-of the south edge, in the order that they had on the east edge read from the
-south-east corner. The pin placement of each revision is committed as a table,
-``doc/pins_revision_a.csv`` and ``doc/pins_revision_b.csv``, which the hand-off
-writes again and the sign-off command holds to the committed copy.
+Every macro is inside the block, with its pins on one vertical edge on M4 and its
+blockages up to M4.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of each revision into its own folder of the
-run, ``handoff/revision_a`` and ``handoff/revision_b``, from that revision's
-finished database. The physical views and the pin table are written in one
-session, each mode's constraints in one, and each corner's parasitics and timing
-model in one of their own, so that no view takes a delay from another corner.
+``make handoff`` writes the views of each revision from its finished database into
+a folder of its own, ``handoff/revision_a`` and ``handoff/revision_b`` under the
+flow folder (``FLOW_DIR``, by default build/flow). The physical views and the pin
+table are written in one session, and each mode's constraints and each corner's
+parasitics and timing model in a session of their own, so that no view takes a
+delay from another corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
    * - file
      - contents
    * - ``atsss.odb``
-     - the finished routed database
+     - the routed database
    * - ``atsss.gds``
      - the layout as finished, with the memories as empty cells
    * - ``atsss.lef``
-     - abstract of the block: every signal pin as a shape on its own layer at
-       the edge, ``VDD`` and ``VSS`` as the M7 straps, and an obstruction over
-       the whole block on M1 to M7
+     - abstract of the block, with every signal pin as a shape on its own layer
+       at the edge, ``VDD`` and ``VSS`` as the M7 straps, and each layer it uses
+       closed off around the pins
    * - ``atsss.v``
      - routed netlist, with the macros as instances and without tap and filler
-       cells or supply connections
+       cells
    * - ``atsss_ss.spef``, ``atsss_tt.spef``, ``atsss_ff.spef``
-     - parasitics extracted from the routed wires for each corner
-   * - ``atsss_func.sdc``, ``atsss_shift.sdc``
-     - the constraints of each mode as the timer holds them on the routed
-       block, port delays with their reference clock pins included
+     - parasitics extracted from the routed wires at each corner
    * - ``atsss_ss.lib``, ``atsss_tt.lib``, ``atsss_ff.lib``
-     - timing model of the block at SS, TT and FF: setup and hold at each timed
-       input, clock to output at each output, the clock tree's latency range,
-       minimum period and pulse width of each clock, and pin loads
+     - timing model of the block at each corner in the functional mode: setup
+       and hold at each timed input, clock to output at each output, the clock
+       tree's latency, and pin loads
+   * - ``atsss_func.sdc``, ``atsss_shift.sdc``
+     - the constraints of each mode as the timer holds them on the routed block,
+       with the port delays written against the registers that they count from,
+       so that the files read without the project
    * - ``atsss_pins.csv``
-     - pin table: port, interface, edge, layer and the pin's centre in um
+     - the pin table: port, interface, edge, layer and centre
 
 The timing models are written from the functional constraints with the clock
-ports undriven, because the chip's own tree drives them. The data inputs keep
-the constraints' driving cell, and each arc is tabulated against the slew at
-the pin. The models' arcs include the block's clock insertion delay, while the
-port budgets count from the mean clock arrival at the registers. At the top
-level, a budget therefore lies the insertion delay after the clock edge at the
-block's ``clk`` pin (316.9 ps at SS in the sign-off run of the closed layout).
+ports undriven, because the chip's own tree drives them. The data inputs keep the
+constraints' driving cell. The inputs that the block never reads (listed in the
+interface specification) and ``scan_en``, which the functional mode holds at 0,
+have no arc. A model drops exceptions that end on a pin, so ``rst_n`` and
+``hresetn`` carry ordinary setup and hold checks against the synchronizers where
+the constraints give a bound and no hold check. The shift mode has its constraints
+but no timing model.
 
-The timing model drops exceptions that end on a pin inside the block.
-``rst_n`` and ``hresetn`` therefore carry ordinary setup and hold checks against
-``clk`` in the model, where the constraints give a bound and no hold check. A top
-level that reads the model must restate them at the block's pins: a bound of one
-``clk`` period from ``rst_n`` and of one ``hclk`` period from ``hresetn`` to
-``clk``, each with its clock latency ignored and without a hold check.
+Not run and estimated
+=====================
 
-``make models_check`` times each revision's model in a wrapper of the block's
-ports against the routed netlist and its SPEF, at SS and at FF, with the same
-functional constraints and with the port delays counted from the clock port in
-both. It fails when the worst setup or hold slack of a port group (``cls_*``,
-``n6_*``, ``tun_*``, ``acc_*``, ``prb_*``, AHB) differs by more than 5 ps.
-
-The views leave out the following:
-
+- The memories have one timing view, the typical one (clock to output 218 ps,
+  setup and hold 50 ps), which serves every corner with a 10% derate. Every path
+  through a memory, and every slack above, is an estimate on that view. The
+  memories have no layout of their own in the kit.
 - The kit has one set of extraction rules, so the three SPEF files hold the same
-  resistance and capacitance.
-- The inputs that the block never reads (listed in the interface
-  specification) and ``scan_en``, which the functional mode holds at 0, have
-  no arc. No timing model is written for scan shift.
-- The memories have no layout of their own in the kit, and their timing rests
-  on the single estimated view at every corner.
-
-Open points
-===========
-
-- The block is not signed off (the README gives the state).
-- When several reorder contexts of one bank time out together, a held descriptor
-  can leave later than the specified 2,200 cycles (up to 2,211 seen in
-  randomized runs of the uplink pipeline).
-- Setup at SS has 3 ps to spare after routing, at the tunnel ready input, and
-  hold at FF 5.6 ps.
+  resistance and capacitance, and the corners differ only in the cells.
+- The IR drop rests on the specification's estimates of the memory power, and the
+  workload power rests on the memories' single view.
+- The DRC deck of sign-off ran on 87 of 435 windows, and 55,625 markers in rules
+  that stock blocks break too were not judged (signoff_closed).
+- No chip-level timing has been run with these views. The block is timed alone
+  against its port budgets.
+- The release bound when several reorder contexts of one bank time out together
+  is given in the specification, section Timeout.
+- The margins are thin. Setup at SS has +3.2 ps after routing and hold at FF
+  +5.6 ps (route_closed run 5).
