@@ -9,8 +9,8 @@ active-low resets, five stream interfaces of valid and ready, one AHB-Lite slave
 differ only in the pins of access lane 1 and the 130 port buffers under them. The
 behaviour at the ports is defined in the interface specification, and the
 derivations behind the figures here are in the specification. Every measured
-figure names the run that made it, as listed in runs/. The block is not signed off (the
-README gives the state).
+figure names the run that made it, as listed in runs/. The block is not signed
+off (the README gives the state).
 
 Revisions
 =========
@@ -182,8 +182,8 @@ port, so hold is checked for data that changes at the mean clock arrival.
 The block uses its inside share less the slack. The classifier and N6 figures come
 from the budget check (``make budget_check``), which first confirms that every one
 of those ports carries its revision-B delay. It ran on route_closed run 5 for
-revision A and in the CI run of commit 511f312 for revision B. The tunnel figure is from the final timing report
-of route_closed run 5. Every other port path meets within the block's worst setup
+revision A and in the CI run of commit 511f312 for revision B. The tunnel figure
+is from the final timing report of route_closed run 5. Every other port path meets within the block's worst setup
 slack at SS of +3.2 ps (route_closed run 5), and none of them is among the 20 worst
 paths of that report, which end at +8.1 ps. Sign-off put the worst setup slack of
 the whole block at +5.96 ps in revision A (signoff_closed) and +5.83 ps in revision
@@ -215,10 +215,12 @@ Clocks
      - 102.2 / 73.3 / 58.3
      - the bus half of the AHB slave
 
-The two clocks are asynchronous to each other, and the only crossing between them is
-inside the AHB slave (the specification, section AHB crossing). The latencies are
-sign-off's measure on revision A (signoff_closed), and revision B's is 317.0 ps at
-SS (revision_b). The ``clk`` tree is built from its pin, and its registers lie
+The two clocks are asynchronous to each other, and the only crossing between them
+is inside the AHB slave (the specification, section AHB crossing). The latencies
+are sign-off's measure on revision A (signoff_closed), and revision B's is 317.0 ps
+at SS (revision_b). The external delays count from the mean clock arrival at the
+port registers, so the chip sees each port's window shifted by about this latency
+from the edge at the clock pin. The ``clk`` tree is built from its pin, and its registers lie
 within 47.2 ps of each other at SS (signoff_closed), those on port paths within
 16.7 ps of their mean. The clock check of route_closed run 5 puts the latest
 ``clk`` arrival at 349.2 ps, against the limit of 380 ps, and the skew at 58.6 ps,
