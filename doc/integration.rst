@@ -182,12 +182,13 @@ port, so hold is checked for data that changes at the mean clock arrival.
 The block uses its inside share less the slack. The classifier and N6 figures come
 from the budget check (``make budget_check``), which first confirms that every one
 of those ports carries its revision-B delay. It ran on route_closed run 5 for
-revision A and in the CI run of commit 511f312 for revision B. The tunnel figure
-is from the final timing report of route_closed run 5. Every other port path meets within the block's worst setup
-slack at SS of +3.2 ps (route_closed run 5), and none of them is among the 20 worst
-paths of that report, which end at +8.1 ps. Sign-off put the worst setup slack of
-the whole block at +5.96 ps in revision A (signoff_closed) and +5.83 ps in revision
-B (revision_b), and its worst hold at +4.45 ps at FF in both.
+revision A and in the CI run of commit 511f312 for revision B. The tunnel figure is
+from the final timing report of route_closed run 5. Every other port path meets
+within the block's worst setup slack at SS of +3.2 ps (route_closed run 5), and
+none of them is among the 20 worst paths of that report, which end at +8.1 ps.
+Sign-off put the worst setup slack of the whole block at +5.96 ps in revision A
+(signoff_closed) and +5.83 ps in revision B (revision_b), and its worst hold in
+both at +4.45 ps at FF.
 
 Clocks
 ======
@@ -220,11 +221,11 @@ is inside the AHB slave (the specification, section AHB crossing). The latencies
 are sign-off's measure on revision A (signoff_closed), and revision B's is 317.0 ps
 at SS (revision_b). The external delays count from the mean clock arrival at the
 port registers, so the chip sees each port's window shifted by about this latency
-from the edge at the clock pin. The ``clk`` tree is built from its pin, and its registers lie
-within 47.2 ps of each other at SS (signoff_closed), those on port paths within
-16.7 ps of their mean. The clock check of route_closed run 5 puts the latest
-``clk`` arrival at 349.2 ps, against the limit of 380 ps, and the skew at 58.6 ps,
-against 60 ps.
+from the edge at the clock pin. The ``clk`` tree is built from its pin, and its
+registers lie within 47.2 ps of each other at SS (signoff_closed), those on port
+paths within 16.7 ps of their mean. The clock check of route_closed run 5 puts the
+latest ``clk`` arrival at 349.2 ps, against the limit of 380 ps, and the skew at
+58.6 ps, against 60 ps.
 
 That skew includes the memories' clock pins, which are allowed to arrive early
 within the 60 ps window so that their 50 ps hold needs fewer buffers. The earliest,
@@ -271,12 +272,12 @@ connects to them from M8. Below them the block has M6 and M5 straps at 5.4 um, M
 straps at 1.08 um over each macro, and the kit's M1 and M2 rails.
 
 The static IR drop limit of 2% per rail is the block's share of the chip's drop,
-measured from these M7 pins, and the chip's own drop up to the pins adds to it.
-The block's drop is 1.32% in both revisions, 9.27 mV in revision A
-(signoff_closed, revision_b), and 1.33% on ``VDD`` and 1.31% on ``VSS`` on the same grid (route_closed
-run 3). The check takes the macros at the estimates of the specification, 20.0 mW
-for the 20 macros. The power of the sustained workload at TT is 197.2 mW, 14.1 mW
-of it in the clock (signoff_closed).
+measured from these M7 pins, and the chip's own drop up to the pins adds to it. The
+block's drop is 1.32% in both revisions, 9.27 mV in revision A (signoff_closed,
+revision_b), and 1.33% on ``VDD`` and 1.31% on ``VSS`` on the same grid
+(route_closed run 3). The check takes the macros at the estimates of the
+specification, 20.0 mW for the 20 macros. The power of the sustained workload at TT
+is 197.2 mW, 14.1 mW of it in the clock (signoff_closed).
 
 Routing layers
 ==============
