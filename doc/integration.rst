@@ -319,9 +319,9 @@ once per flip-flop.
 Shift runs at 100 MHz on both clocks, with the scan ports timed at half the shift
 period. Sign-off timed the shift mode at SS, TT and FF with +4,440.9 ps of setup at
 SS and +4.45 ps of hold at FF (signoff_closed). ``make scan_shift`` shifted two
-patterns through every chain of the placed netlist in the simulator, without timing,
-with no wrong bit (CI run of commit 511f312). The lengths come from route_closed run
-5, and revision B keeps the chains, because it moves only port buffers.
+patterns through every chain of the placed netlist in Verilator, without timing,
+with no wrong bit (CI run of commit 511f312). The lengths come from route_closed
+run 5, and revision B keeps the chains, because it moves only port buffers.
 
 Macros
 ======
