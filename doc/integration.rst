@@ -122,73 +122,67 @@ port, so hold is checked for data that changes at the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 14 14 12 22
+   :widths: 16 22 13 13 13 23
 
    * - interface
      - ports
      - revision A (ps)
      - revision B (ps)
      - inside, as timed (ps)
-     - worst setup slack at SS, A / B (ps)
+     - revision A, worst setup at SS / hold at FF (ps)
    * - classifier
-     - ``cls_L_valid``, ``cls_L_desc`` in
+     - ``cls_L_*``
      - 285
      - 370
      - 339.2
-     - +1.7 / +3.7
-   * - classifier
-     - ``cls_L_ready`` out
-     - 285
-     - 370
-     - 339.2
-     - +77.3 / +67.8
+     - +1.7 / +24.5
    * - N6
-     - ``n6_L_ready`` in
+     - ``n6_L_*``
      - 285
      - 355
      - 354.2
-     - +3.6 / +5.6
-   * - N6
-     - ``n6_L_valid``, ``n6_L_desc`` out
-     - 285
-     - 355
-     - 354.2
-     - +123.0 / +104.8
+     - +3.6 / +23.5
    * - tunnel egress
-     - ``tun_L_ready`` in, the rest out
+     - ``tun_L_*``
      - 460
      - 460
      - 249.2
-     - +5.0 at ``tun_1_ready`` / not reported
+     - +3.0 / +9.0
    * - access lanes
      - ``acc_L_*``
      - 320
      - 320
      - 389.2
-     - not reported
+     - +36.4 / +15.7
    * - probe
      - ``prb_*``
      - 320
      - 320
      - 389.2
-     - not reported
+     - +55.1 / +28.6
    * - AHB-Lite
      - ``h*`` on ``hclk``
      - 1,000 (40%)
      - 1,000
      - 1,500
-     - not reported
+     - +1,078.5 / +13.7
 
-The block uses its inside share less the slack. The classifier and N6 figures come
-from the budget check (``make budget_check``), which first confirms that every one
-of those ports carries its revision-B delay. It ran on route_closed run 5 for
-revision A and in the CI run of commit 511f312 for revision B. The tunnel figure is
-from the final timing report of route_closed run 5. Every other port path meets
-within the block's worst setup slack at SS of +3.2 ps (route_closed run 5), and
-none of them is among the 20 worst paths of that report, which end at +8.1 ps.
-Sign-off put the worst setup slack of the whole block at +5.96 ps in revision A
-(signoff_closed) and +5.83 ps in revision B (revision_b), and its worst hold in
-both at +4.45 ps at FF.
+The block uses its inside share less the slack. Both revisions are timed with the
+revision-B delays of the classifier and N6. The slacks are the worst over the inputs
+and outputs of each group, read with the budgets against the mean clock arrival as
+sign-off reads them, on the routed netlist of route_closed run 5 with its SPEF
+(timing_models). In revision B the access lanes have +30.4 ps of setup at SS and
++16.1 ps of hold at FF. Its other groups differ from revision A's by up to 9.6 ps,
+because the constraints take another register as the reference of the mean
+arrival (timing_models).
+
+The budget check (``make budget_check``) confirms that every classifier and N6 port
+carries its revision-B delay and splits those two groups by direction. In revision A
+the inputs have +1.7 and +3.6 ps and the outputs +77.3 and +123.0 ps (route_closed
+run 5), and in revision B +3.7, +5.6, +67.8 and +104.8 ps (CI run of commit
+511f312). Sign-off put the worst setup slack of the whole block at +5.96 ps in
+revision A (signoff_closed) and +5.83 ps in revision B (revision_b), and its worst
+hold in both at +4.45 ps at FF.
 
 Clocks
 ======
@@ -376,13 +370,14 @@ delay from another corner.
        closed off around the pins
    * - ``atsss.v``
      - routed netlist, with the macros as instances and without tap and filler
-       cells
+       cells or supply connections
    * - ``atsss_ss.spef``, ``atsss_tt.spef``, ``atsss_ff.spef``
      - parasitics extracted from the routed wires at each corner
    * - ``atsss_ss.lib``, ``atsss_tt.lib``, ``atsss_ff.lib``
      - timing model of the block at each corner in the functional mode: setup
        and hold at each timed input, clock to output at each output, the clock
-       tree's latency, and pin loads
+       tree's latency range, minimum period and pulse width of each clock, and
+       pin loads
    * - ``atsss_func.sdc``, ``atsss_shift.sdc``
      - the constraints of each mode as the timer holds them on the routed block,
        with the port delays written against the registers that they count from,
@@ -390,14 +385,30 @@ delay from another corner.
    * - ``atsss_pins.csv``
      - the pin table: port, interface, edge, layer and centre
 
+The pin tables are also committed as doc/pins_revision_a.csv and
+doc/pins_revision_b.csv, and sign-off holds each to the one that the hand-off has
+just written.
+
 The timing models are written from the functional constraints with the clock
 ports undriven, because the chip's own tree drives them. The data inputs keep the
-constraints' driving cell. The inputs that the block never reads (listed in the
-interface specification) and ``scan_en``, which the functional mode holds at 0,
-have no arc. A model drops exceptions that end on a pin, so ``rst_n`` and
-``hresetn`` carry ordinary setup and hold checks against the synchronizers where
-the constraints give a bound and no hold check. The shift mode has its constraints
-but no timing model.
+constraints' driving cell, and each arc is tabulated against the slew at the pin.
+The arcs include the block's clock insertion delay and count from the edge at the
+``clk`` pin, while the port budgets count from the mean clock arrival at the
+registers, about 316.9 ps later at SS (section Clocks). The inputs that the block never reads (listed in the interface
+specification) and ``scan_en``, which the functional mode holds at 0, have no arc.
+The shift mode has its constraints but no timing model.
+
+A model drops the exceptions that end on a pin inside the block, so ``rst_n`` and
+``hresetn`` carry ordinary setup and hold checks against ``clk`` in it. A chip
+that reads the model must restate them at the block's pins: a bound of one ``clk``
+period from ``rst_n`` and of one ``hclk`` period from ``hresetn`` to ``clk``, each
+with its clock latency ignored and without a hold check.
+
+``make models_check`` times each revision's model in a wrapper of the block's
+ports against the routed netlist and its SPEF, at SS and at FF, with the same
+functional constraints. It fails when the worst setup or hold slack of a port group
+differs by more than 5 ps. The models of both revisions lie 1.8 to 2.8 ps from
+their blocks, on the pessimistic side in 46 of the 48 figures (timing_models).
 
 Not run and estimated
 =====================
@@ -412,8 +423,9 @@ Not run and estimated
   workload power rests on the memories' single view.
 - The DRC deck of sign-off ran on 87 of 435 windows, and 55,625 markers in rules
   that stock blocks break too were not judged (signoff_closed).
-- No chip-level timing has been run with these views. The block is timed alone
-  against its port budgets.
+- No chip-level timing has been run with these views, and the TT models were
+  written but not compared with the block. The block is timed alone against its
+  port budgets.
 - The release bound when several reorder contexts of one bank time out together
   is given in the specification, section Timeout.
 - The margins are thin. Setup at SS has +3.2 ps after routing and hold at FF
