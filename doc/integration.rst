@@ -178,9 +178,9 @@ arrival (timing_models).
 
 The budget check (``make budget_check``) confirms that every classifier and N6 port
 carries its revision-B delay and splits those two groups by direction. In revision A
-the inputs have +1.7 and +3.6 ps and the outputs +77.3 and +123.0 ps (route_closed
-run 5), and in revision B +3.7, +5.6, +67.8 and +104.8 ps (CI run of commit
-511f312). Sign-off put the worst setup slack of the whole block at +5.96 ps in
+the classifier and N6 inputs have +1.7 and +3.6 ps of setup at SS and their outputs
++77.3 and +123.0 ps (route_closed run 5). In revision B they have +3.7, +5.6, +67.8
+and +104.8 ps (CI run of commit 511f312). Sign-off put the worst setup slack of the whole block at +5.96 ps in
 revision A (signoff_closed) and +5.83 ps in revision B (revision_b), and its worst
 hold in both at +4.45 ps at FF.
 
