@@ -406,8 +406,9 @@ with its clock latency ignored and without a hold check.
 
 ``make models_check`` times each revision's model in a wrapper of the block's
 ports against the routed netlist and its SPEF, at SS and at FF, with the same
-functional constraints. It fails when the worst setup or hold slack of a port group
-differs by more than 5 ps. The models of both revisions lie 1.8 to 2.8 ps from
+functional constraints and the port delays counted from the clock port in both. It
+fails when the worst setup or hold slack of a port group (``cls_*``, ``n6_*``,
+``tun_*``, ``acc_*``, ``prb_*``, AHB) differs by more than 5 ps. The models of both revisions lie 1.8 to 2.8 ps from
 their blocks, on the pessimistic side in 46 of the 48 figures (timing_models).
 
 Not run and estimated
