@@ -1346,6 +1346,25 @@ Testbench runs
    * - ``+test=xcheck``
      - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 
+Surviving mutants
+-----------------
+
+The sign-off mutant check leaves two control mutants alive. Neither changes what
+is seen at the ports under the clocks and reset lengths of this specification,
+so no testbench case can catch them. One is proved equivalent and the other
+stays listed as a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - outcome
+   * - ``atsss_bank_ul``, the U2 payload register loaded on every move out of U1, not only for an arrival
+     - Proved equivalent by ``tests/mutants/payload_enable.sh``. A table operation in U1 carries the payload of the last arrival, which U2 already holds, and U3 reads U2's payload only for an arrival at offset 0, which either brought its own payload from U1 or waits parked while U1 is held. The proof builds the bank with both enables and shows that U3 never reads U2's payload after a load that only the wider enable made. It holds ``scan_en`` at 0, as the equivalence proof of the netlist does, and leaves the context table and the macros' read data free. With ``scan_en`` free it fails, because in shift mode U3 loads U2's payload on every cycle.
+   * - ``atsss_regs``, the request fields loaded on every cycle except the one in which a new request is seen
+     - Not observable, and not proved. The decode stage then reads fields sampled one core cycle earlier. The AHB slave sets the address in the address phase and the data with the toggle, and holds both until the response or a reset, so both samples are alike. A reset of either side, at its minimum length, reaches the core and clears a request not yet taken before the bus side can change the fields. ``atsss_regs`` alone, with its request fields free, does differ, so an equivalence proof would need these rules of the bus side as assumptions.
+
 Measured figures
 ----------------
 
