@@ -143,3 +143,12 @@ hold, overflow and DRC are not measured there.
      - 0
      -
      - 130 moved
+   * - `mutant_survivors <mutant_survivors.rst>`_
+     - RTL mutants, 48 of 50 caught, 109 proved equivalent
+     -
+     -
+     -
+     -
+     -
+     -
+     -
