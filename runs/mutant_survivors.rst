@@ -18,7 +18,8 @@ design, with the same inputs, in every run that design.json lists (seed 1). Ever
 output port was compared at both edges of both clocks. A cycle counts as a state
 difference when the mutated register differs from the design's, and as a use when
 the stage that reads it does so in that cycle (the decode stage for 94, U3 for 109).
-Every run passed on the design.
+Every run passed on the design. The same 11 runs in the simulator passed on the
+design and on each mutated copy alone.
 
 .. list-table::
    :header-rows: 1
