@@ -77,11 +77,9 @@ holds them until the response or a reset, and the core sees the toggle two core
 cycles after it moves, so both samples agree. The mutant is therefore not
 observable under the specification's clocks and reset lengths, and no testbench
 case was written for it. It was not proved either. The equivalence checker, run
-by hand on ``atsss_regs`` alone from reset with ``scan_en`` at 0, found the
-difference that free request fields give::
-
-  Verdict: NOT-EQUIVALENT (exit 1)
-  the designs differ at op_data[12] in frame 12
+by hand on ``atsss_regs`` alone from reset with ``scan_en`` at 0 and its script
+not kept, found the two unequal: with free request fields, the staged row
+(``op_data`` bit 12) differs twelve cycles after reset.
 
 Results
 -------
