@@ -79,7 +79,7 @@ observable under the specification's clocks and reset lengths, and no testbench
 case was written for it. It was not proved either. The equivalence checker, run
 by hand on ``atsss_regs`` alone from reset with ``scan_en`` at 0 and its script
 not kept, found the two unequal: with free request fields, the staged row
-(``op_data`` bit 12) differs twelve cycles after reset.
+(``op_data`` bit 12) differs in the twelfth cycle of the run.
 
 Results
 -------
