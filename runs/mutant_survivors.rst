@@ -73,7 +73,7 @@ Mutant 94 loads the request address, write flag and data on every cycle except
 the one in which a new request is seen, so the decode stage reads the fields one
 core cycle earlier than the design. The state differs in about 2,400 cycles a run,
 always outside decode. The AHB slave sets the fields before the toggle moves and
-holds them until the response or a reset, and the core sees the toggle two core
+holds them until the response or a reset, and the core sees the toggle at least two core
 cycles after it moves, so both samples agree. The mutant is therefore not
 observable under the specification's clocks and reset lengths, and no testbench
 case was written for it. It was not proved either. The equivalence checker, run
