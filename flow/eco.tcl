@@ -90,6 +90,11 @@ proc cell_state {block} {
 set timing_report $report_dir/5_1_eco_timing.rpt
 file delete $timing_report
 set parasitics [read_extraction $flow_dir/5_1_eco_before.spef]
+# The port delays count from the register nearest the mean clock arrival. It is
+# chosen again on the extracted clock wires, as finishing and sign-off choose it:
+# chosen before extraction it read up to 10 ps of slack that they do not see.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 report_slack $timing_report "before the ECO, $parasitics, times in ps"
 set before [cell_state $block]
 
@@ -122,6 +127,80 @@ set_dont_use [get_lib_cells $hold_cells]
 # the delay cells drive weakly, so slew and load are repaired behind them
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+# Setup repair leaves the delay cells alone, since they are barred from it, and
+# stops short on the port paths, where a delay cell that hold repair put in at an
+# earlier stage can sit on the setup path of another branch. Each cell on a path
+# under the margin at SS takes the SLVT cell of the same function and footprint,
+# so no wire moves, and is put back where hold through it falls below the ECO's
+# hold margin at either corner. The margin covers the extraction after fill, which
+# read up to 3.8 ps below the ECO's own in a trial on the timeout fix's RTL.
+set eco_setup_margin 8.0
+set swapped {}
+
+# A clock gate whose enable misses setup takes the SLVT cell of its size, whose
+# setup time is about 18 ps shorter at SS. It sits on the tree, so the swap is
+# kept only where the worst setup and hold of the whole block do not get worse.
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICG.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+    continue
+  }
+  set enable [get_pins -quiet [$inst getName]/ENA]
+  if {$enable eq "" || [get_property $enable slack_max] >= $eco_setup_margin} {
+    continue
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} {
+    continue
+  }
+  set master [$inst getMaster]
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $faster
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "eco: [$inst getName] [$master getName] to [$faster getName], worst setup $setup_before to $setup_after ps, hold $hold_before to $hold_after ps"
+  if {$setup_after < $setup_before || $hold_after < min($hold_before, $eco_hold_margin)} {
+    $inst swapMaster $master
+  } else {
+    lappend swapped [$inst getName]
+  }
+  $inst setDoNotTouch $kept
+}
+set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin -sort_by_slack]
+foreach path $paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    set pin_name [get_full_name $pin]
+    set setup_before [get_property [get_pins $pin_name] slack_max]
+    $inst swapMaster $faster
+    set hold [get_property [get_pins $pin_name] slack_min]
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if {$hold < $eco_hold_margin || $setup <= $setup_before} {
+      $inst swapMaster $master
+    } else {
+      lappend swapped [$inst getName]
+    }
+  }
+}
+puts "eco: [llength $swapped] cells on setup paths swapped to SLVT: $swapped"
+
 puts "eco: [mend_port_buffers $block $port_buffer_cell] port buffers put back"
 
 # Only new and resized cells are placed; every other cell is locked.
@@ -186,6 +265,8 @@ set unbuffered [report_port_buffers $block $report_dir/5_1_eco_ports.rpt "after 
 write_db $eco_database
 
 set parasitics [read_extraction $flow_dir/5_1_eco.spef]
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set report [open $timing_report a]
 puts $report "after the ECO: [llength $changed] new or resized cells, $rerouted nets rerouted"
 puts $report "router violations: $violations"
