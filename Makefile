@@ -23,7 +23,7 @@ ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl)
 ECO_SCRIPTS := $(wildcard flow/eco.tcl flow/settings_back.tcl flow/ports.tcl)
 FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl) $(FLOW_DIR)/5_1_eco.odb
 
-.PHONY: all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place equiv_route route_check route_slack clock_check cells_check budget_check check_self_test signoff_run clean force
+.PHONY: mutant_proof all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place equiv_route route_check route_slack clock_check cells_check budget_check check_self_test signoff_run clean force
 .DELETE_ON_ERROR:
 
 all: place
@@ -222,6 +222,16 @@ xcheck:
 bench_8_banks:
 	sh scripts/bench_banks.sh 8
 
+# the equivalence of the surviving mutant 109, then the same proof on a change that
+# U3 does see, where it must fail
+mutant_proof:
+	sh tests/mutants/payload_enable.sh
+	@if MUTATION=always WORK=build/mutants/payload_enable_always sh tests/mutants/payload_enable.sh > build/mutants/payload_enable_always.log 2>&1; then \
+	  echo "mutant_proof: FAIL, the proof passed on a change that U3 does see"; exit 1; \
+	else \
+	  echo "mutant_proof: the proof fails on a change that U3 does see, as it must"; \
+	fi
+
 scan_shift: $(FLOW_DIR)/equiv/place.pass
 	THREADS=$(THREADS) sh scripts/scan_shift.sh $(FLOW_DIR)
 
@@ -326,7 +336,7 @@ endef
 
 # continuous integration: the testbench lane beside the flow at full size through
 # detailed routing, the ECO stage and revision B
-CI_BENCH_STEPS = bench xcheck bench_8_banks
+CI_BENCH_STEPS = bench xcheck bench_8_banks mutant_proof
 CI_FLOW_STEPS = place floorplan_check place_slack early equiv_place scan_shift \
   gds route_check route_slack clock_check cells_check budget_check equiv_route \
   revision_b revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b check_self_test
@@ -348,7 +358,7 @@ ci_flow_lane:
 # beside the hand-off views and the project's own checks
 SIGNOFF_FIRST_STEPS = gds revision_b handoff
 SIGNOFF_RUN_STEPS = signoff_run signoff_revision_b
-SIGNOFF_CHECK_STEPS = models_check xcheck bench_8_banks floorplan_check scan_shift route_check route_slack \
+SIGNOFF_CHECK_STEPS = models_check xcheck bench_8_banks mutant_proof floorplan_check scan_shift route_check route_slack \
   clock_check cells_check budget_check equiv_route \
   revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b check_self_test
 SIGNOFF_FLAGS ?=
