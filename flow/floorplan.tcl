@@ -43,9 +43,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area / $core_aspect)}] $site_width 0.0 up]
-set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}] 0.0 up]
+foreach {size step} [list $core_width $site_width $core_height [expr {2 * $row_height}]] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "the outline $core_width x $core_height um is off the grid of $step um"
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

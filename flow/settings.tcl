@@ -79,8 +79,10 @@ set track_script $platform_dir/openRoad/make_tracks.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # floorplan
-set core_utilization 0.63
-set core_aspect 0.5
+# The outline was sized at the RTL freeze, from 63 % utilization of its cells and
+# macros at 2:1, and the specification's limits hold it since: later RTL keeps it.
+set core_width 280.368
+set core_height 140.400
 set core_margin 1.08
 set site asap7sc7p5t
 set row_height 0.270
