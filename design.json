@@ -74,7 +74,8 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=back_to_back",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=timeout_burst"
     ],
     "timescale": "1ns/1ps"
   },

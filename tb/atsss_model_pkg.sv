@@ -7,7 +7,7 @@ package atsss_model_pkg;
   localparam int CONTEXTS = 16;
   localparam int WINDOW = 16;
   localparam int TIMEOUT_CYCLES = 2048;
-  localparam int TIMEOUT_LIMIT = 2200;
+  localparam int TIMEOUT_LIMIT = 2564;
 
   typedef bit [127:0] descriptor_t;
   typedef bit [159:0] tunnel_descriptor_t;

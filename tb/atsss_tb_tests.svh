@@ -1604,3 +1604,159 @@
     check_counters();
     $display("counterexamples: %0d released, %0d arrivals in the model", uplink_released_total(), uplink.arrivals);
   endtask
+
+  // timeouts of every context of one bank in one epoch
+
+  longint burst_accepted [longint];
+  int burst_timeouts = 0;
+  int burst_worst = 0;
+  bit burst_watch = 0;
+  longint burst_phase_base = 0;
+
+  function automatic bit flow_listed(bit [11:0] flow, bit [11:0] flows [$]);
+    foreach (flows[index])
+      if (flows[index] == flow)
+        return 1;
+    return 0;
+  endfunction
+
+  // latency of each held number's release, from its acceptance at the access port
+  task automatic watch_timeouts(input bit [11:0] flows [$], input bit [15:0] top);
+    longint key;
+    int latency;
+    while (burst_watch) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (acc_valid[lane] && acc_ready[lane] === 1'b1 && flow_listed(flow_of(acc_desc[lane]), flows))
+          burst_accepted[{flow_of(acc_desc[lane]), uplink_sequence_of(acc_desc[lane])}] = cycle;
+        if (n6_valid[lane] && n6_ready[lane]) begin
+          key = {flow_of(n6_desc[lane]), uplink_sequence_of(n6_desc[lane])};
+          if (uplink_sequence_of(n6_desc[lane]) == top && burst_accepted.exists(key)) begin
+            latency = int'(cycle - burst_accepted[key]);
+            burst_timeouts++;
+            if (latency > burst_worst)
+              burst_worst = latency;
+            if (latency < TIMEOUT_CYCLES || latency > TIMEOUT_LIMIT + timeout_slack)
+              fail($sformatf("flow %0h sequence_number %0d released %0d cycles after acceptance, outside %0d to %0d",
+                             flow_of(n6_desc[lane]), top, latency, TIMEOUT_CYCLES, TIMEOUT_LIMIT + timeout_slack));
+            burst_accepted.delete(key);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Sixteen flows take every context of the bank: the top slot of each first, back to back on
+  // both lanes, then the 14 numbers below it, so each context flushes 16 steps at its timeout.
+  // In-order flows of the same bank keep both lanes offering until the last timeout has left.
+  task automatic timeout_burst_bank(input int bank, input int phase);
+    bit [11:0] flows [$];
+    bit [11:0] steady [$];
+    bit [15:0] steady_next [$];
+    longint start;
+    int turn;
+    for (int index = 0; index < 16; index++) begin
+      flows.push_back(unused_flow(bank));
+      uplink_setup(flows[index], 16'd0, 1'b0);
+    end
+    for (int index = 0; index < 4; index++) begin
+      steady.push_back(unused_flow(bank));
+      uplink_setup(steady[index], 16'd0, 1'b0);
+      steady_next.push_back(16'd0);
+    end
+    wait_quiet(500, "timeout burst setup");
+    while ((cycle - burst_phase_base) % 82 != phase)
+      @(negedge clk);
+
+    burst_watch = 1;
+    fork
+      watch_timeouts(flows, 16'd15);
+    join_none
+    foreach (flows[index])
+      send_uplink(index % 2, flows[index], 16'd15);
+    for (int number = 1; number < 15; number++)
+      foreach (flows[index])
+        send_uplink(index % 2, flows[index], 16'(number));
+    wait_cycles(300);
+    if (uplink.contexts_used[bank] != 16)
+      fail($sformatf("timeout burst: bank %0d holds %0d contexts, expected 16", bank, uplink.contexts_used[bank]));
+
+    // flows 0 and 1 of the steady set on lane 0, 2 and 3 on lane 1
+    start = cycle;
+    turn = 0;
+    while (cycle < start + TIMEOUT_LIMIT + 100) begin
+      for (int lane = 0; lane < 2; lane++)
+        if (acc_queue[lane].size() < 2) begin
+          send_uplink(lane, steady[2 * lane + turn], steady_next[2 * lane + turn]);
+          steady_next[2 * lane + turn]++;
+        end
+      turn = 1 - turn;
+      @(negedge clk);
+    end
+    wait_quiet(3000, "timeout burst");
+    burst_watch = 0;
+    wait_cycles(2);
+    check_flows(flows);
+    check_flows(steady);
+  endtask
+
+  // One flow parks every arrival: each is 16 ahead of the last and of the number it holds.
+  // The timeout of another flow of the bank must still be served within its bound.
+  task automatic timeout_behind_parks(input int bank);
+    bit [11:0] waiting;
+    bit [11:0] parking;
+    bit [11:0] flows [$];
+    longint start;
+    int number;
+    waiting = unused_flow(bank);
+    parking = unused_flow(bank);
+    flows.push_back(waiting);
+    uplink_setup(waiting, 16'd0, 1'b0);
+    uplink_setup(parking, 16'd0, 1'b0);
+    wait_quiet(500, "timeout behind parks setup");
+    burst_watch = 1;
+    fork
+      watch_timeouts(flows, 16'd1);
+    join_none
+    send_uplink(0, waiting, 16'd1);
+    send_uplink(1, parking, 16'd1);
+    start = cycle;
+    number = 17;
+    while (cycle < start + TIMEOUT_LIMIT + 600) begin
+      if (acc_queue[1].size() < 2) begin
+        send_uplink(1, parking, 16'(number));
+        number += 16;
+      end
+      @(negedge clk);
+    end
+    wait_quiet(3000, "timeout behind parks");
+    burst_watch = 0;
+    wait_cycles(2);
+    if (burst_timeouts != 1)
+      fail($sformatf("timeout behind parks: %0d timeouts seen, expected 1", burst_timeouts));
+    flows.push_back(parking);
+    complete_flows(flows, "timeout behind parks");
+    check_flows(flows);
+  endtask
+
+  task automatic test_timeout_burst();
+    int rounds;
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    foreach (flow_index_used[bank])
+      flow_index_used[bank] = 0;
+    // four rounds, 21 cycles apart in the 82-cycle epoch, so that in at least three of them
+    // all top slots are held within one epoch
+    burst_phase_base = cycle;
+    rounds = 4;
+    for (int round = 0; round < rounds; round++)
+      timeout_burst_bank(round % num_banks, 21 * round);
+    if (burst_timeouts != 16 * rounds)
+      fail($sformatf("timeout burst: %0d timeouts seen, expected %0d", burst_timeouts, 16 * rounds));
+    burst_timeouts = 0;
+    timeout_behind_parks(0);
+    $display("timeout burst: worst release %0d cycles after acceptance, limit %0d", burst_worst,
+             TIMEOUT_LIMIT + timeout_slack);
+    if (uplink.held_total() != 0)
+      fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
+    check_counters();
+  endtask
