@@ -210,7 +210,35 @@ module atsss_ul_sequencer (
     end
   end
   wire expired_any = |expired_flags;
-  wire stage_expired = stage_any && !stage_every && !(state == FLUSH && stage_context == engine_context_index);
+
+  // the next context to serve when the one being evaluated turns out to have nothing expired
+  wire [15:0] expired_others = expired_flags & ~(16'd1 << request_context);
+  reg  [3:0]  other_choice;
+  integer other_index;
+  always @(*) begin
+    other_choice = 4'd0;
+    for (other_index = 15; other_index >= 0; other_index = other_index - 1) begin
+      if (expired_others[other_index]) begin
+        other_choice = other_index[3:0];
+      end
+    end
+  end
+  wire others_any = |expired_others;
+  wire [3:0] request_next = (state == TIMEOUT_EVALUATE) ? other_choice : expired_choice;
+
+  // A flushed context reads as expired until its last step has passed U3, three cycles
+  // after the step issued, so it is not flagged again in that time.
+  reg  [2:0] flush_recent;
+  reg  [3:0] flushed_context;
+  always @(posedge clk) begin
+    flush_recent <= {flush_recent[1:0], flush_go};
+    if (flush_go) begin
+      flushed_context <= engine_context_index;
+    end
+  end
+  wire stage_flushing = (state == FLUSH && stage_context == engine_context_index)
+                     || ((|flush_recent) && stage_context == flushed_context);
+  wire stage_expired = stage_any && !stage_every && !stage_flushing;
 
   always @(posedge clk) begin
     if (rst || clear) begin
@@ -245,7 +273,7 @@ module atsss_ul_sequencer (
       end
       FLUSH: begin
         if (engine_remaining == 5'd0 || (flush_go && engine_remaining == 5'd1)) begin
-          state_next = flush_parked ? REPLAY : IDLE;
+          state_next = flush_parked ? REPLAY : (expired_any ? TIMEOUT_WAIT : IDLE);
         end
       end
       REPLAY: begin
@@ -253,7 +281,7 @@ module atsss_ul_sequencer (
           state_next = PARK_LOAD;
         end
         else if (buffer_count == 2'd0 || (retire && buffer_count == 2'd1)) begin
-          state_next = IDLE;
+          state_next = expired_any ? TIMEOUT_WAIT : IDLE;
         end
       end
       TIMEOUT_WAIT: begin
@@ -269,7 +297,7 @@ module atsss_ul_sequencer (
           state_next = PARK_LOAD;
         end
         else begin
-          state_next = stage_any ? FLUSH : IDLE;
+          state_next = stage_any ? FLUSH : (others_any ? TIMEOUT_WAIT : IDLE);
         end
       end
       default: begin
@@ -278,13 +306,16 @@ module atsss_ul_sequencer (
     endcase
   end
 
-  // scanner selection, registered a cycle ahead to keep the epoch multiplexer off the state decode
+  // scanner selection, registered a cycle ahead to keep the epoch multiplexer off the state decode.
+  // The round-robin count stops while the scanner reads a parked or requested context, so the
+  // context whose turn it was is read next cycle and not a round later.
+  wire scan_borrowed = (state_next == PARK_LOAD) || (state_next == TIMEOUT_WAIT);
   always @(posedge clk) begin
     if (state_next == PARK_LOAD) begin
       scan_context <= park_now ? u4_context : park_context;
     end
     else if (state_next == TIMEOUT_WAIT) begin
-      scan_context <= (state == IDLE) ? expired_choice : request_context;
+      scan_context <= (state == TIMEOUT_WAIT) ? request_context : request_next;
     end
     else begin
       scan_context <= scan_counter + 4'd1;
@@ -302,7 +333,9 @@ module atsss_ul_sequencer (
     end
     else begin
       state <= state_next;
-      scan_counter <= scan_counter + 4'd1;
+      if (!scan_borrowed) begin
+        scan_counter <= scan_counter + 4'd1;
+      end
       // the engine stays valid for steps still in flight until it is loaded again
       if (state == PARK_EVALUATE || state == TIMEOUT_EVALUATE) begin
         engine_active <= stage_any;
@@ -316,8 +349,8 @@ module atsss_ul_sequencer (
   end
 
   always @(posedge clk) begin
-    if (state == IDLE) begin
-      request_context <= expired_choice;
+    if (state != TIMEOUT_WAIT) begin
+      request_context <= request_next;
     end
     if (park_now) begin
       park_context <= u4_context;
