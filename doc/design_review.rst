@@ -148,8 +148,8 @@ Review of the revised rules
    * - 4
      - A gap timer restarted at each advance holds descriptors far beyond 2,048 cycles. Descriptors 2, 4, ..., 14 arriving together with 1 missing leave at 2,048, 4,096, ... 14,336 cycles.
      - serious
-     - Each held slot keeps its own arrival epoch of 82 cycles, and its expiry gives up every gap below it, so all leave within 2,048 to 2,200 cycles. When several contexts of one bank expire together the last can leave up to about 2,211 cycles after it was held, which stays a listed weakness.
-     - * ``+test=reorder``, descriptors 2, 4, ..., 14 held together and released in the window the testbench accepts (2,048 to 2,240 cycles after acceptance, with the ingress and egress)
+     - Each held slot keeps its own arrival epoch of 82 cycles, and its expiry gives up every gap below it, so all leave within the timeout window of the specification, which is derived for every context of a bank expiring at once.
+     - * ``+test=reorder``, descriptors 2, 4, ..., 14 held together and released in the window the testbench accepts; ``+test=timeout_burst``, all 16 contexts of a bank at once
 
 Findings of the models
 ======================

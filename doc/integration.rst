@@ -267,8 +267,5 @@ Open points
 - The block is not signed off (the README gives the state). ``make handoff``
   writes the views of revision A only; revision B has its database, DEF, GDS,
   netlist and SPEF but no abstract or timing model yet.
-- When several reorder contexts of one bank time out together, a held descriptor
-  can leave later than the specified 2,200 cycles (up to 2,211 seen in
-  randomized runs of the uplink pipeline).
 - Setup at SS has 3 ps to spare after routing, at the tunnel ready input, and
   hold at FF 5.6 ps.

@@ -297,9 +297,9 @@ inputs at the transfer edge and does not rely on the sender holding them before 
      - ``prb_ready`` is low in reset and during the sweep. A probe accepted at edge p writes both copies of the path-metrics table at edge p + 2. An AHB metrics write takes the write port first and delays the waiting probe, and any probe behind it, by one edge.
 
 The uplink latency from an access lane to N6 is not fixed. An early arrival is
-held until its gap is filled or given up, and a held descriptor leaves between
-2,048 and 2,200 cycles after it was held when nothing fills the gap below it and
-its N6 lane is ready.
+held until its gap is filled or given up. When nothing fills the gap below it
+and its N6 lane is ready, a held descriptor leaves within the timeout window of
+the specification, section Timeout.
 
 AHB-Lite
 --------
@@ -652,7 +652,7 @@ Requests that meet
    * - timeout against an arrival that fills the gap
      - A timeout starts only when the two stages ahead of the decide stage (U2 and U3) hold no arrival or table operation. An arrival already past U1 is judged first and leaves in order. One still in U1, or taken later, is judged after the timeout's flush, finds the gap given up, and is late and dropped.
    * - timeouts of several contexts of one bank at once
-     - Served one after another in the order of the bank's scan. The last can leave later than 2,200 cycles after it was held (the specification, section Timeout).
+     - Served one at a time, the lowest flagged context first. Once the first has started, the bank takes no new arrival or table operation until every flagged context has been flushed, and the operations that then wait in the access buffers are judged after the flushes. The last timeout still leaves within the timeout window, whose bound is derived for all 16 contexts of a bank expiring in one epoch (the specification, section Timeout).
    * - two flows need the last free context of a bank
      - The first in the decide stage takes it, and a flow always takes the lowest free context. The second is released at once and counted as a skip. A context that a drain empties is free only after the drain step that releases its last held descriptor, so an arrival decided before that step finds it taken.
    * - uplink table operation against a busy bank

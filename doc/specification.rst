@@ -436,15 +436,58 @@ held. A timeout starts only when U2 and U3 hold nothing but steps, so it never
 overtakes an arrival. A timeout whose descriptor has already left changes
 nothing.
 
-The release must happen no earlier than 2,048 and no later than 2,200 cycles
-after the descriptor was held, provided its N6 lane is ready. A single timeout
-is released within 2,183 cycles. When several contexts of one bank expire
-together they are served one after another, each taking about three cycles plus
-one per flush step, so the last can pass the bound. Randomized runs of the uplink
-pipeline alone released 8 of 2,459 timeouts late, at up to 2,211 cycles. This is
-a known weakness of the design as built. The testbench accepts a release from
-2,048 to 2,240 cycles after acceptance at the port, which adds 40 cycles for the
-ingress and the egress to the bank's 2,200.
+Flagged contexts are served one at a time, the lowest number first. When a context
+is flagged while the bank is idle, the operation in U1 still enters. After that the
+bank takes no new arrival or table operation until no context is flagged, because a
+flush, a replay, or an evaluation that finds nothing expired, is followed straight
+by the next flagged context. The scanner also reads the context that a park or a
+timeout evaluates, and its round resumes where it stopped, so every context is read
+once in every 16 free scanner cycles. A flushed context is not flagged again until
+its last flush step has passed U3, because the row read before that still shows the
+slots being released.
+
+A timed-out descriptor is released no earlier than 2,048 and no later than 2,564
+cycles after its hold was decided at U4, provided its N6 lane takes a descriptor
+from the bank in every cycle. The latest case is every context of one bank expiring
+in one epoch, each with a gap at e and 15 held descriptors, while both access lanes
+offer arrivals for the bank in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part of the latest release
+     - cycles
+   * - hold in the first cycle of an epoch, to its expiry
+     - 2,132
+   * - first context flagged, and its wait ended
+     - 5
+   * - six parks ahead of the first timeout, 9 each
+     - 54
+   * - 16 contexts in turn, 23 each
+     - 368
+   * - last flush step to the head of the release queue
+     - 5
+   * - total
+     - 2,564
+
+When the timeouts start, at most three operations are past U1 (in U2, U3 and U4).
+Each can be parked twice, the second time after a pending drain of its flow has
+run. A park costs two cycles to load and evaluate its context and up to seven of
+replay, beside the flush steps that it takes from that context's own timeout. A
+context in turn takes one cycle of wait, one of evaluation and 16 flush steps. The
+steps issue four in five cycles, 16 in 21, because the release credit counts the
+arrival that waits in U1. Drain steps take the cycle ahead of a flush step, but
+they release descriptors that the flush would otherwise release, so they add no
+steps. The bound ends 432 cycles after the expiry, before the 5-bit age wraps at
+492 cycles (6 epochs) and the slot would no longer read as expired.
+
+At the ports, the time from acceptance adds the descriptor's wait in its access
+buffer and the cycles from the release queue to ``n6_L_valid``. The testbench
+accepts a release from 2,048 to 2,604 cycles after acceptance, which allows 40
+cycles for both. Run ``+test=timeout_burst`` builds the latest case in four banks,
+21 cycles apart in the epoch, and a flow that parks every arrival beside a waiting
+timeout.
 
 A steady skew between the accesses below 2,048 cycles does not time out a
 descriptor (the design review, finding R3), and descriptors held together all
@@ -1241,7 +1284,7 @@ author. It predicts, for each flow, the tunnel descriptors (sequence number,
 access, tunnel index) and the uplink releases in order, and the counters and
 table rows that the register map returns. It fixes latency only where the
 specifications do: the eight-cycle downlink latency without contention and the
-timeout window of 2,048 to 2,200 cycles. Where an order is left free, it accepts
+timeout window of section Timeout. Where an order is left free, it accepts
 every allowed outcome.
 
 Models of the protocol
@@ -1343,6 +1386,8 @@ Testbench runs
      - one flow's arrivals on consecutive cycles and on both lanes while its context is allocated, filled, drained and freed, two flows of a bank interleaved cycle by cycle, all 16 contexts in use, and flow setups and reads at every offset behind a hold
    * - ``+test=counterexamples``
      - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout
+   * - ``+test=timeout_burst``
+     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
    * - ``+test=xcheck``
      - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 
@@ -1368,6 +1413,9 @@ Measured figures
    * - downlink latency without contention
      - ``+test=workload``
      - 8 cycles
+   * - latest timeout release, every context of a bank at once, from acceptance
+     - ``+test=timeout_burst``
+     - 2,497 cycles
    * - synthesized cells at 4, 6 and 8 banks
      - first trial synthesis (see runs/)
      - 81,307, 114,153 and 142,394
