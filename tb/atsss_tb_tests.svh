@@ -1612,6 +1612,8 @@
   int burst_worst = 0;
   bit burst_watch = 0;
   longint burst_phase_base = 0;
+  bit [11:0] burst_order [$];
+  bit [3:0] burst_context [4096];
 
   function automatic bit flow_listed(bit [11:0] flow, bit [11:0] flows [$]);
     foreach (flows[index])
@@ -1634,6 +1636,7 @@
           if (uplink_sequence_of(n6_desc[lane]) == top && burst_accepted.exists(key)) begin
             latency = int'(cycle - burst_accepted[key]);
             burst_timeouts++;
+            burst_order.push_back(flow_of(n6_desc[lane]));
             if (latency > burst_worst)
               burst_worst = latency;
             if (latency < TIMEOUT_CYCLES || latency > TIMEOUT_LIMIT + timeout_slack)
@@ -1647,8 +1650,9 @@
   endtask
 
   // Sixteen flows take every context of the bank: the top slot of each first, back to back on
-  // both lanes, then the 14 numbers below it, so each context flushes 16 steps at its timeout.
-  // In-order flows of the same bank keep both lanes offering until the last timeout has left.
+  // both lanes and within one epoch, then the 14 numbers below it, so each context flushes 16
+  // steps at its timeout. In-order flows of the same bank keep both lanes offering until the
+  // last timeout has left.
   task automatic timeout_burst_bank(input int bank, input int phase);
     bit [11:0] flows [$];
     bit [11:0] steady [$];
@@ -1680,6 +1684,12 @@
     wait_cycles(300);
     if (uplink.contexts_used[bank] != 16)
       fail($sformatf("timeout burst: bank %0d holds %0d contexts, expected 16", bank, uplink.contexts_used[bank]));
+    foreach (flows[index]) begin
+      bit [63:0] row;
+      table_read(TABLE_UL_STATE, flows[index], row);
+      burst_context[flows[index]] = row[21:18];
+    end
+    burst_order.delete();
 
     // flows 0 and 1 of the steady set on lane 0, 2 and 3 on lane 1
     start = cycle;
@@ -1696,6 +1706,12 @@
     wait_quiet(3000, "timeout burst");
     burst_watch = 0;
     wait_cycles(2);
+
+    // all are flagged while the first is flushed, so the rest leave in context order
+    for (int index = 2; index < burst_order.size(); index++)
+      if (burst_context[burst_order[index]] < burst_context[burst_order[index - 1]])
+        fail($sformatf("timeout burst: bank %0d served context %0d after context %0d", bank,
+                       burst_context[burst_order[index]], burst_context[burst_order[index - 1]]));
     check_flows(flows);
     check_flows(steady);
   endtask
@@ -1744,12 +1760,11 @@
     power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
     foreach (flow_index_used[bank])
       flow_index_used[bank] = 0;
-    // four rounds, 21 cycles apart in the 82-cycle epoch, so that in at least three of them
-    // all top slots are held within one epoch
-    burst_phase_base = cycle;
+    // epochs start at the end of the core reset, which is 258 cycles before the ports are ready
+    burst_phase_base = cycle - (READY_AFTER_RESET - 3);
     rounds = 4;
     for (int round = 0; round < rounds; round++)
-      timeout_burst_bank(round % num_banks, 21 * round);
+      timeout_burst_bank(round % num_banks, 4 + 16 * round);
     if (burst_timeouts != 16 * rounds)
       fail($sformatf("timeout burst: %0d timeouts seen, expected %0d", burst_timeouts, 16 * rounds));
     burst_timeouts = 0;
