@@ -426,9 +426,9 @@ four would be needed (section Models of the protocol).
 Timeout
 -------
 
-Each held slot keeps a 5-bit arrival epoch. An epoch lasts 82 cycles, and a slot
-has expired when its age reaches 26 epochs, which is 2,051 to 2,132 cycles after
-it was held. A scanner visits one context per cycle and flags every context that
+Each held slot keeps a 5-bit arrival epoch. An epoch lasts 82 cycles, counted from
+the end of the core reset, and a slot has expired when its age reaches 26 epochs,
+which is 2,051 to 2,132 cycles after it was held. A scanner visits one context per cycle and flags every context that
 has an expired slot. A flagged context is flushed up to its highest expired slot:
 every gap below it is given up, the held descriptors below it and the slot itself
 are released in order, and the drain then continues while the next number is
@@ -442,9 +442,11 @@ bank takes no new arrival or table operation until no context is flagged, becaus
 flush, a replay, or an evaluation that finds nothing expired, is followed straight
 by the next flagged context. The scanner also reads the context that a park or a
 timeout evaluates, and its round resumes where it stopped, so every context is read
-once in every 16 free scanner cycles. A flushed context is not flagged again until
-its last flush step has passed U3, because the row read before that still shows the
-slots being released.
+once in every 16 free scanner cycles. When every context of a bank expires at once,
+all are therefore flagged before the first has been flushed, and the others follow it
+in context order. A flushed context is not flagged again until its last flush step
+has passed U3, because the row read before that still shows the slots being
+released.
 
 A timed-out descriptor is released no earlier than 2,048 and no later than 2,564
 cycles after its hold was decided at U4, provided its N6 lane takes a descriptor
@@ -486,8 +488,8 @@ At the ports, the time from acceptance adds the descriptor's wait in its access
 buffer and the cycles from the release queue to ``n6_L_valid``. The testbench
 accepts a release from 2,048 to 2,604 cycles after acceptance, which allows 40
 cycles for both. Run ``+test=timeout_burst`` builds the latest case in four banks,
-21 cycles apart in the epoch, and a flow that parks every arrival beside a waiting
-timeout.
+at four points of the epoch, checks the order of service, and adds a flow that
+parks every arrival beside a waiting timeout.
 
 A steady skew between the accesses below 2,048 cycles does not time out a
 descriptor (the design review, finding R3), and descriptors held together all
@@ -1387,7 +1389,7 @@ Testbench runs
    * - ``+test=counterexamples``
      - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout
    * - ``+test=timeout_burst``
-     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
+     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with the contexts served in order, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
    * - ``+test=xcheck``
      - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 
@@ -1415,7 +1417,7 @@ Measured figures
      - 8 cycles
    * - latest timeout release, every context of a bank at once, from acceptance
      - ``+test=timeout_burst``
-     - 2,497 cycles
+     - 2,496 cycles
    * - synthesized cells at 4, 6 and 8 banks
      - first trial synthesis (see runs/)
      - 81,307, 114,153 and 142,394
