@@ -1653,11 +1653,13 @@
   // both lanes and within one epoch, then the 14 numbers below it, so each context flushes 16
   // steps at its timeout. In-order flows of the same bank keep both lanes offering until the
   // last timeout has left.
-  task automatic timeout_burst_bank(input int bank, input int phase);
+  task automatic timeout_burst_bank(input int bank, input int phase, input int parks);
     bit [11:0] flows [$];
+    bit [11:0] parked [$];
     bit [11:0] steady [$];
     bit [15:0] steady_next [$];
     longint start;
+    longint expiry;
     int turn;
     for (int index = 0; index < 16; index++) begin
       flows.push_back(unused_flow(bank));
@@ -1671,6 +1673,7 @@
     wait_quiet(500, "timeout burst setup");
     while ((cycle - burst_phase_base) % 82 != phase)
       @(negedge clk);
+    expiry = cycle - phase + 26 * 82;
 
     burst_watch = 1;
     fork
@@ -1691,10 +1694,16 @@
     end
     burst_order.delete();
 
-    // flows 0 and 1 of the steady set on lane 0, 2 and 3 on lane 1
+    // flows 0 and 1 of the steady set on lane 0, 2 and 3 on lane 1; arrivals beyond the
+    // window of the first flows are offered just before the expiry
     start = cycle;
     turn = 0;
     while (cycle < start + TIMEOUT_LIMIT + 100) begin
+      if (cycle == expiry - 8)
+        for (int index = 0; index < parks; index++) begin
+          send_uplink(index % 2, flows[index], 16'd20);
+          parked.push_back(flows[index]);
+        end
       for (int lane = 0; lane < 2; lane++)
         if (acc_queue[lane].size() < 2) begin
           send_uplink(lane, steady[2 * lane + turn], steady_next[2 * lane + turn]);
@@ -1706,9 +1715,11 @@
     wait_quiet(3000, "timeout burst");
     burst_watch = 0;
     wait_cycles(2);
+    if (parks != 0)
+      complete_flows(parked, "timeout burst with parks");
 
     // all are flagged while the first is flushed, so the rest leave in context order
-    for (int index = 2; index < burst_order.size(); index++)
+    for (int index = 2; index < burst_order.size() && parks == 0; index++)
       if (burst_context[burst_order[index]] < burst_context[burst_order[index - 1]])
         fail($sformatf("timeout burst: bank %0d served context %0d after context %0d", bank,
                        burst_context[burst_order[index]], burst_context[burst_order[index - 1]]));
@@ -1762,9 +1773,10 @@
       flow_index_used[bank] = 0;
     // epochs start at the end of the core reset, which is 258 cycles before the ports are ready
     burst_phase_base = cycle - (READY_AFTER_RESET - 3);
-    rounds = 4;
+    // a fifth round offers three arrivals beyond the window just before the expiry
+    rounds = 5;
     for (int round = 0; round < rounds; round++)
-      timeout_burst_bank(round % num_banks, 4 + 16 * round);
+      timeout_burst_bank(round % num_banks, 4 + 16 * (round % 4), (round == 4) ? 3 : 0);
     if (burst_timeouts != 16 * rounds)
       fail($sformatf("timeout burst: %0d timeouts seen, expected %0d", burst_timeouts, 16 * rounds));
     burst_timeouts = 0;
