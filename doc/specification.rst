@@ -488,7 +488,8 @@ At the ports, the time from acceptance adds the descriptor's wait in its access
 buffer and the cycles from the release queue to ``n6_L_valid``. The testbench
 accepts a release from 2,048 to 2,604 cycles after acceptance, which allows 40
 cycles for both. Run ``+test=timeout_burst`` builds the latest case in four banks,
-at four points of the epoch, checks the order of service, and adds a flow that
+at four points of the epoch, checks the order of service, repeats it with three
+arrivals beyond the window offered just before the expiry, and adds a flow that
 parks every arrival beside a waiting timeout.
 
 A steady skew between the accesses below 2,048 cycles does not time out a
@@ -1389,7 +1390,7 @@ Testbench runs
    * - ``+test=counterexamples``
      - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout
    * - ``+test=timeout_burst``
-     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with the contexts served in order, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
+     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with the contexts served in order, once more with three arrivals beyond the window offered just before the expiry, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
    * - ``+test=xcheck``
      - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 
