@@ -1695,7 +1695,7 @@
     burst_order.delete();
 
     // flows 0 and 1 of the steady set on lane 0, 2 and 3 on lane 1; arrivals beyond the
-    // window of the first flows reach the bank just before the expiry and are parked
+    // window of the first flows are offered just before the expiry
     start = cycle;
     turn = 0;
     while (cycle < start + TIMEOUT_LIMIT + 100) begin
@@ -1773,8 +1773,7 @@
       flow_index_used[bank] = 0;
     // epochs start at the end of the core reset, which is 258 cycles before the ports are ready
     burst_phase_base = cycle - (READY_AFTER_RESET - 3);
-    // a fifth round parks three arrivals at the expiry, which leaves some flags with
-    // nothing expired by the time their context is evaluated
+    // a fifth round offers three arrivals beyond the window just before the expiry
     rounds = 5;
     for (int round = 0; round < rounds; round++)
       timeout_burst_bank(round % num_banks, 4 + 16 * (round % 4), (round == 4) ? 3 : 0);
