@@ -30,11 +30,12 @@ all: place
 
 # A stamp holds the content hash of every input of a stage and the settings that
 # shape it. It is rewritten only when that list changes, so a stage is redone
-# when its inputs' content changes, not their dates.
+# when its inputs' content changes, not their dates. The new list is written under
+# the shell's own name, since make signoff's two lanes check the same stamps at once.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 $(FLOW_DIR)/1_synth.stamp: force
