@@ -2,32 +2,32 @@ name,figure,value
 atsss,bench_descriptors_per_cycle,3.267
 atsss,bench_downlink_latency_cycles,8
 atsss,bench_uplink_held_fraction,0.231
-atsss,cell_area_um2,17139.4
+atsss,cell_area_um2,17311.4
 atsss,core_area_um2,39363.7
 atsss,die_area_um2,40277.2
 atsss,excepted_endpoints,336
 atsss,exceptions,10
-atsss,hold_slack_ns,0.004454
+atsss,hold_slack_ns,0.005717
 atsss,max_delays_ns,13.2092
 atsss,period_ns,0.70922
-atsss,power_mw,197.179
-atsss,setup_slack_ns,0.005957
-atsss,synth_cells,82857
-atsss,timed_endpoints,109636
-atsss,wire_length_um,1.0973e+06
+atsss,power_mw,197.481
+atsss,setup_slack_ns,0.003195
+atsss,synth_cells,83500
+atsss,timed_endpoints,109748
+atsss,wire_length_um,1.1395e+06
 atsss_revision_b,bench_descriptors_per_cycle,3.267
 atsss_revision_b,bench_downlink_latency_cycles,8
 atsss_revision_b,bench_uplink_held_fraction,0.231
-atsss_revision_b,cell_area_um2,17139.4
+atsss_revision_b,cell_area_um2,17311.5
 atsss_revision_b,core_area_um2,39363.7
 atsss_revision_b,die_area_um2,40277.2
 atsss_revision_b,excepted_endpoints,336
 atsss_revision_b,exceptions,10
-atsss_revision_b,hold_slack_ns,0.004454
+atsss_revision_b,hold_slack_ns,0.005717
 atsss_revision_b,max_delays_ns,13.2092
 atsss_revision_b,period_ns,0.70922
-atsss_revision_b,power_mw,197.296
-atsss_revision_b,setup_slack_ns,0.005825
-atsss_revision_b,synth_cells,82857
-atsss_revision_b,timed_endpoints,109636
-atsss_revision_b,wire_length_um,1.10239e+06
+atsss_revision_b,power_mw,197.584
+atsss_revision_b,setup_slack_ns,0.001897
+atsss_revision_b,synth_cells,83500
+atsss_revision_b,timed_endpoints,109748
+atsss_revision_b,wire_length_um,1.14433e+06
