@@ -161,3 +161,30 @@ hold, overflow and DRC are not measured there.
      -
      -
      -
+   * - `placement_miss <placement_miss.rst>`_
+     - placement of route_closed run 5 read again, two trials of a second repair
+     - -13.3
+     - -17.0
+     -
+     -
+     -
+     -
+     -
+   * - `timeout_release <timeout_release.rst>`_
+     - uplink bank probe and testbench, timeout service fixed in the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `signoff_release <signoff_release.rst>`_
+     - make signoff --release from a clean clone, both revisions signed off
+     - +3.2 (sign-off)
+     - 0
+     - +5.7 (FF)
+     -
+     - 0 (drc and routing pass)
+     - 17,311 cells
+     - 111,921 placed
