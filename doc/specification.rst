@@ -1396,11 +1396,7 @@ Testbench runs
    * - ``+test=counterexamples``
      - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout
    * - ``+test=timeout_burst``
-<<<<<<< HEAD
-     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with the contexts served in order, once more with three arrivals parked at the expiry, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
-=======
      - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with the contexts served in order, once more with three arrivals beyond the window offered just before the expiry, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
->>>>>>> wt_timeout
    * - ``+test=xcheck``
      - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 
