@@ -840,11 +840,13 @@ Outline
 -------
 
 The core is a 2:1 rectangle with its long edges north and south, routed on M1 to
-M7. Its area is the synthesized cell area before the scan swap plus the macro
-area, at 63% utilization. The width is snapped to the site width and the height
-to a pair of rows, and the die has a margin of 1.08 um around the core. The
-outline therefore follows the netlist, and its figures for each run are kept
-with the runs (see runs/).
+M7. It was sized at the RTL freeze from the synthesized cell area before the scan
+swap plus the macro area, at 63% utilization, with the width snapped to the site
+width and the height to a pair of rows. The die has a margin of 1.08 um around
+the core. The die limit of 40,280 um2 was set from that outline, so later RTL
+keeps it: the core is 280.368 by 140.400 um and the die 282.528 by 142.560 um
+(40,277 um2). With the timeout fix the cells fill it to 63.10 % (release run
+signoff_release).
 
 .. list-table::
    :header-rows: 1
@@ -1430,19 +1432,19 @@ Measured figures
      - source
      - value
    * - sustained throughput at 4 banks
-     - ``+test=workload``
+     - ``+test=workload`` in the release run signoff_release
      - 3.267
    * - sustained throughput at 8 banks
-     - ``+test=workload`` built at 8 banks
+     - ``+test=workload`` built at 8 banks, release run
      - 3.630
    * - held fraction h of the workload
-     - ``+test=workload``
-     - 0.227 to 0.231
+     - ``+test=workload``, release run
+     - 0.231 at 4 banks, 0.227 at 8
    * - downlink latency without contention
-     - ``+test=workload``
+     - ``+test=workload``, release run
      - 8 cycles
    * - latest timeout release, every context of a bank at once, from acceptance
-     - ``+test=timeout_burst``
+     - ``+test=timeout_burst``, release run
      - 2,496 cycles
    * - synthesized cells at 4, 6 and 8 banks
      - first trial synthesis (see runs/)
@@ -1450,15 +1452,27 @@ Measured figures
    * - placed cells at 8 banks, without tap cells
      - first placement (see runs/)
      - 171,991
+   * - synthesized cells and registers at 4 banks, released RTL
+     - synthesis in the release run signoff_release
+     - 83,500 and 25,790
+   * - standard cells after scan, port buffers, hold repair and routing
+     - release run signoff_release
+     - 111,921, 9.05 % of them SLVT
+   * - scan chains
+     - chain report and floorplan check of the release run
+     - 17 chains, 25,780 scan flip-flops, 81 to 1,607 in a chain
    * - setup slack at SS of the forward stage and the cost products
-     - the final timing report of route_closed run 5, extracted
-     - met, more than +8.1 ps, outside the 20 worst paths (the worst +3.2 ps)
-   * - congestion at the bank cuts
-     - global and detailed routing of route_closed run 5
-     - 7 tracks over capacity on 7 gcells, 0 router violations
+     - the final timing report of the release run, extracted
+     - met, the worst product path at +14.4 ps among the 20 worst paths (the worst +3.4 ps), the forward stage outside them
+   * - congestion
+     - global and detailed routing of the release run
+     - 146 tracks over capacity on 135 gcells, all in a strip at the middle of the die over bank 2's column (x = 135.7 to 152.8 um) and none at the cut between banks 0 and 1, then 0 router violations
    * - insertion delay and skew at SS, memory clock pins counted
-     - the clock-tree script on route_closed run 5, extracted
-     - 349.2 ps and 58.6 ps
+     - the project's clock check in the release run, extracted
+     - 343.1 ps and 60.1 ps, 0.1 ps over the limit and listed as open
+   * - clock latency and skew at SS, registers only
+     - sign-off of revision A in the release run
+     - 313.7 ps and 48.2 ps
    * - static IR drop
-     - sign-off run signoff_closed
-     - 1.32 % (9.27 mV)
+     - sign-off of revision A in the release run
+     - 1.76 % (12.3 mV)
