@@ -10,9 +10,22 @@ the sign-off command with ``--release`` on ``signoff/atsss.toml`` and then on
 final DEFs are byte for byte those of the trial build of the same flow from which
 runs/signoff.csv was renewed.
 
-Verdicts::
+Excerpts of the two sign-off runs, revision A first::
 
+  PASS  equiv        6 of 6 items passed, 173 s
+  PASS  lvs          7 of 7 items passed, 381 s
+  PASS  coverage     3 of 3 items passed, 402 s
+  PASS  slack        36 of 36 items passed, 692 s
+  PASS  ir           2 of 2 items passed, 1325 s
+  PASS  drc          3 of 3 items passed, 1472 s
+  PASS  mutants      5 of 5 items passed, 1592 s
+  PASS  clocks       16 of 16 items passed, 2501 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS atsss: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS  frozen       4 of 4 items passed, 505 s
+  PASS  slack        36 of 36 items passed, 623 s
+  PASS  drc          3 of 3 items passed, 1686 s
   SIGNOFF PASS atsss_revision_b: 31 passed; not applicable: antenna, levels, faults
 
 The project's checks::
