@@ -9,7 +9,7 @@ revised, found four more cases, listed in the second table. The Murphi models of
 the reorder rules and the bank pipeline found two more, listed in the third. The
 model checks are those that ``make model`` runs, and the testbench runs pass at the
 default of 4 banks. Layout and sign-off figures name the run of runs/ that made
-them.
+them, and the release run is the one recorded in runs/signoff_release.rst.
 
 Review of the plan
 ==================
@@ -52,26 +52,27 @@ Review of the plan
      - serious
      - The configuration is read at edge 1, and the products have the whole stage from R2 to R3.
      - * the placed timing report at 4 banks: the product and forward paths meet (placement_4_banks run D)
-       * setup at SS after routing, extracted: every path meets, the worst at +3.2 ps, and neither the products nor the forward stage is among the 20 worst paths of the final report, which end at +8.1 ps (route_closed run 5)
+       * setup at SS in the final timing report of the release run (signoff_release), extracted: every path meets, the worst at +3.4 ps on a tunnel ready input, one cost product path is among the 20 worst at +14.4 ps, and the forward stage is not
+       * sign-off of the release run: worst setup at SS +3.2 ps, on the same tunnel ready input
    * - R6
      - Release queues in the west zone fill 66% of it, and their buses put about 1,726 wires across the cut between banks 0 and 1, 106% of M6.
      - serious
      - Each bank keeps its release queue, and the crossbar merges the granted release onto one 129-bit bus per N6 lane, about 1,080 wires.
-     - * global route of route_closed run 5: 7 tracks over the adjusted capacity on 7 gcells, one on each and one of them at the cut between banks 0 and 1, against 15,560 edges over capacity in route_first
-       * detailed routing of route_closed run 5: 0 router violations, and sign-off's routing and drc checks pass (signoff_closed)
+     - * global route of the release run: 146 tracks over the adjusted capacity on 135 gcells, all in a strip at the middle of the die over bank 2's column (x = 135.7 to 152.8 um) and none at the cut between banks 0 and 1, against 7 tracks on 7 gcells in route_closed run 5 and 15,560 edges over capacity in route_first
+       * detailed routing of the release run: 0 router violations, and sign-off's routing and drc checks pass
    * - R7
      - Keeping the east third of the south edge free for the revision-B pins needs a bank pitch of 25.4 um, below a column's 31.1 um, and two configuration macros sit in it.
      - serious
      - The revision-B pins go in a macro-free stretch of at least 40 um east of the last bank column. The east zone is sized from its contents, and 9 or 10 banks need a redrawn floorplan.
-     - * the floorplan check in the CI run of commit 511f312 (11 of 11): the south edge is free of macros from x = 235.6 to 281.5 um, 45.9 um in the east half
-       * revision_b: the 130 ``acc_1_*`` pins on M5 of the south edge from x = 237.6 to 280.5 um, 130 standard cells moved (0.12 %), 0 router violations, and 28 sign-off checks pass with only the locked 8-bank throughput goal open, as in revision A
+     - * the floorplan check of both revisions in the release run (11 of 11): the south edge is free of macros from x = 235.6 to 281.5 um, 45.9 um in the east half
+       * revision B of the release run: the 130 ``acc_1_*`` pins on M5 of the south edge from x = 237.6 to 280.5 um, 132 standard cells changed (0.12 %: 130 moved, 1 resized, 1 added), 0 router violations, and SIGNOFF PASS with 31 checks passed, its frozen check among them
    * - R8
      - Under a hand-built trunk the tree builder does not balance gated against free branches (84 ps of skew seen with 72 gates), and revision B freezes the tree.
      - serious
      - The tree builder builds the whole tree from the pin, with the wire estimated on M5 and the macro clock pins on the register tree.
-     - * the clock-tree script on route_closed run 5, extracted: insertion 349.2 ps and skew 58.6 ps at SS with the memory clock pins counted (limits 380 and 60), where route_first had 75.7 ps of skew at the tree stage
-       * sign-off's clocks check (signoff_closed): latency 316.9 ps, skew among the registers 47.2 ps
-       * revision_b: 0 of 1,753 clock nets changed
+     - * the project's clock check on the layout of the release run, extracted: insertion 343.1 ps and skew 60.1 ps at SS with the memory clock pins counted (limits 380 and 60), where route_first had 75.7 ps of skew at the tree stage. The skew is 0.1 ps over, from a register file's read clock at 283.1 ps to a tunnel egress register, and is listed as open
+       * sign-off's clocks check in the release run: latency 313.7 ps, skew among the registers 48.2 ps
+       * revision B of the release run: 0 of 1,674 clock nets changed
    * - R9
      - After ``hresetn`` alone the core replays the last request. After ``rst_n`` alone with a request in flight the core performs a write that was answered with ERROR.
      - serious
@@ -103,7 +104,7 @@ Review of the plan
      - Each held descriptor costs its bank a drain cycle, and at 4 banks a held fraction of 0.3 gives about 3.25 descriptors per cycle.
      - minor
      - The specification derives the throughput from the held fraction and compares it with the measurement. Both access lanes with one flow to one bank send the lower number first.
-     - * ``+test=workload``: 3.267 at 4 banks and 3.630 at 8, with h about 0.23
+     - * ``+test=workload`` in the release run: 3.267 at 4 banks and 3.630 at 8, with h about 0.23
    * - R15
      - At 5 banks one N6 lane carries 3/5 of the uplink.
      - minor
@@ -113,14 +114,14 @@ Review of the plan
      - With ``scan_en`` set in the flow's constraints, shift mode hid the gated registers from hold repair.
      - minor
      - The flow's constraints leave ``scan_en`` free, and only the sign-off mode constraints set it.
-     - * sign-off's timing of the shift mode at SS, TT and FF on the routed block (signoff_closed): setup +4,440.9 ps at SS, hold +19.5 ps at SS and +4.45 ps at FF, the same hold as the functional mode
+     - * sign-off's timing of the shift mode at SS, TT and FF on the routed block in the release run: setup +4,446.2 ps at SS, hold +25.5 ps at SS and +5.7 ps at FF, the same hold as the functional mode
    * - R17
      - The cell and area estimate left out the hold buffers on the macro inputs.
      - minor
-     - The estimate counts them and about 25,000 scan flip-flops. The first synthesis replaced it, and the outline is now sized from the synthesized cell area.
+     - The estimate counts them and about 25,000 scan flip-flops. The first synthesis replaced it. The outline was sized from the synthesized cell area at the RTL freeze and is kept since.
      - * first trial synthesis: 142,394 cells at 8 banks and 81,307 at 4 (trial_synthesis), which set the default of 4 banks
-       * synthesis of the frozen RTL: 82,857 cells, 25,762 of them registers (signoff_closed), in a core at 62.88 % utilization (floorplan check, CI run of commit 511f312)
-       * 109,978 standard cells after scan, port buffers, hold repair and routing (route_closed run 5)
+       * synthesis of the released RTL, with the timeout fix: 83,500 cells, 25,790 of them registers, in the frozen core at 63.10 % utilization (floorplan check of the release run)
+       * 111,921 standard cells after scan, port buffers, hold repair and routing (release run)
 
 Review of the revised rules
 ===========================
@@ -156,7 +157,8 @@ Review of the revised rules
      - A gap timer restarted at each advance holds descriptors far beyond 2,048 cycles. Descriptors 2, 4, ..., 14 arriving together with 1 missing leave at 2,048, 4,096, ... 14,336 cycles.
      - serious
      - Each held slot keeps its own arrival epoch of 82 cycles, and its expiry gives up every gap below it, so all leave within the timeout window of the specification, which is derived for every context of a bank expiring at once.
-     - * ``+test=reorder``, descriptors 2, 4, ..., 14 held together and released in the window the testbench accepts; ``+test=timeout_burst``, all 16 contexts of a bank at once
+     - * ``+test=reorder``, descriptors 2, 4, ..., 14 held together and released in the window the testbench accepts
+       * ``+test=timeout_burst``, all 16 contexts of a bank at once: in the release run, with the sequencer fixed, the latest release came 2,496 cycles after acceptance, within the 2,604 that the testbench allows (timeout_release, signoff_release)
 
 Findings of the models
 ======================
