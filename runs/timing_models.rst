@@ -30,8 +30,8 @@ ps of hold slack at SS, against the block's 1,188.0 and -51.8 ps. The wrapper re
 boundary, as a top level that reads the model must (a bound of one core period from
 ``rst_n`` and one bus period from ``hresetn`` to ``clk``, with no hold check).
 
-Results
--------
+Results at commit 498c05f
+-------------------------
 
 Revision A:
 
@@ -214,3 +214,173 @@ What the models leave out
 
 Not checked: the TT models (written, not compared), the shift-mode constraints, and
 a top level reading the models.
+
+Release run
+-----------
+
+The release run (runs/signoff_release.rst), ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of commit 6cea4b8, wrote both revisions' views with ``make handoff``
+from the layout of the timeout fix and ran ``make models_check`` in its check lane,
+with the wrapper, constraints and tolerance described above. Its lines, from the
+check lane's log, are the table below. The last column is sign-off's timing of the
+functional mode in the same run, read from its timing reports with the budgets
+against the mean clock arrival, as the worst over the group's inputs and outputs.
+
+Revision A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, check
+     - SS block
+     - SS model
+     - SS diff
+     - FF block
+     - FF model
+     - FF diff
+     - SS / FF block, sign-off
+   * - cls setup
+     - -224.2
+     - -226.5
+     - -2.3
+     - 27.0
+     - 24.3
+     - -2.7
+     - 21.1 / 170.1
+   * - cls hold
+     - -243.7
+     - -245.7
+     - -2.0
+     - -156.3
+     - -158.6
+     - -2.3
+     - 43.3 / 15.2
+   * - n6 setup
+     - -198.4
+     - -200.5
+     - -2.1
+     - 38.1
+     - 35.6
+     - -2.5
+     - 7.0 / 117.0
+   * - n6 hold
+     - -226.3
+     - -228.3
+     - -2.0
+     - -144.5
+     - -146.8
+     - -2.3
+     - 60.4 / 26.4
+   * - tun setup
+     - -254.1
+     - -256.3
+     - -2.2
+     - -56.8
+     - -59.4
+     - -2.6
+     - 3.2 / 101.2
+   * - tun hold
+     - -262.4
+     - -264.4
+     - -2.0
+     - -166.9
+     - -169.2
+     - -2.3
+     - 28.3 / 6.0
+   * - acc setup
+     - -167.5
+     - -169.7
+     - -2.2
+     - 68.4
+     - 65.8
+     - -2.6
+     - 11.8 / 181.4
+   * - acc hold
+     - -238.6
+     - -240.6
+     - -2.0
+     - -155.0
+     - -157.3
+     - -2.3
+     - 48.7 / 16.5
+   * - prb setup
+     - -195.9
+     - -198.1
+     - -2.2
+     - 65.9
+     - 63.3
+     - -2.6
+     - 104.3 / 230.9
+   * - prb hold
+     - -238.6
+     - -239.8
+     - -1.2
+     - -152.2
+     - -154.0
+     - -1.8
+     - 47.8 / 19.6
+   * - AHB setup
+     - 1080.3
+     - 1077.4
+     - -2.9
+     - 1293.9
+     - 1291.3
+     - -2.6
+     - 1147.9 / 1316.7
+   * - AHB hold
+     - -60.6
+     - -62.4
+     - -1.8
+     - -44.2
+     - -46.1
+     - -1.9
+     - 42.0 / 15.2
+
+Revision B gives the same figures in every other group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, check
+     - SS block
+     - SS model
+     - SS diff
+     - FF block
+     - FF model
+     - FF diff
+     - SS / FF block, sign-off
+   * - tun hold
+     - -260.9
+     - -262.9
+     - -2.0
+     - -165.9
+     - -168.2
+     - -2.3
+     - 27.7 / 6.0
+   * - acc setup
+     - -212.1
+     - -214.4
+     - -2.3
+     - 47.9
+     - 45.4
+     - -2.5
+     - 1.9 / 181.4
+   * - acc hold
+     - -223.9
+     - -225.9
+     - -2.0
+     - -145.8
+     - -148.1
+     - -2.3
+     - 61.9 / 25.2
+
+The check passed: "models: 48 within 5.0 ps, 0 failed". Every model lies 1.2 to
+2.9 ps below its block, on the pessimistic side in all 48 figures. In revision B
+the access lanes' pins moved, and their ready outputs lost 44.6 ps of setup at SS
+to the longer wires. The tunnel inputs gained 1.0 to 1.5 ps of hold, which fits the
+one hold buffer that the revision's repair added before a tunnel egress read
+select. In the sign-off column of revision B the other
+groups lie up to 0.7 ps below revision A's, because the constraints take another
+register as the mean arrival's reference on the revision-B database. The self-test of the same run failed the check on the
+unextracted model, as it must (cls setup at SS 214.2 ps from the block), and on
+a missing TT table.
