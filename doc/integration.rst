@@ -9,8 +9,10 @@ active-low resets, five stream interfaces of valid and ready, one AHB-Lite slave
 differ only in the pins of access lane 1 and the 130 port buffers under them. The
 behaviour at the ports is defined in the interface specification, and the
 derivations behind the figures here are in the specification. Every measured
-figure names the run that made it, as listed in runs/. The block is not signed
-off (the README gives the state).
+figure names the run that made it, as listed in runs/. Unless another run is
+named, the figures come from the release run of runs/signoff_release.rst. In that
+run sign-off passed on both revisions, and the project's clock check failed on a
+skew 0.1 ps over its limit (section Clocks). The README gives the sign-off state.
 
 Revisions
 =========
@@ -24,16 +26,18 @@ Revisions
      - made by
    * - A
      - east edge, below access lane 0
-     - the layout flow (route_closed run 5)
+     - the layout flow, through its ECO stage and finishing
    * - B
      - south edge, east half, east of the last bank column
-     - ``make revision_b``, an ECO on the routed revision-A database (revision_b)
+     - ``make revision_b``, an ECO on the routed revision-A database
 
 Both revisions have the same outline, macros, clock tree, supply pins and every
-other pin. Revision B moves the 130 pins and their port buffers and reroutes 260
-nets. It adds, removes and resizes no cell, and changes none of the 1,753 clock
-nets. Both are timed with the classifier and N6 budgets of revision B, which are
-the tighter ones inside the block.
+other pin. Revision B moves the 130 pins and their port buffers and reroutes their
+260 nets. Its repair then resizes one cell on the access lane 1 ready path and adds
+one hold buffer, and reroutes 12 nets. It changes none of the 1,674 clock nets, and
+132 of the 111,921 standard cells (0.12 %) differ from revision A. Both are timed
+with the classifier and N6 budgets of revision B, which are the tighter ones inside
+the block.
 
 While the decap neighbour's floorplan is pending, take revision A, whose pins match
 the present chip floorplan. It already meets the raised classifier and N6 budgets,
@@ -45,10 +49,11 @@ Pins
 ====
 
 Coordinates are pin centres from the south-west corner of the die, taken from the
-final DEF of each revision. Pins on the east and west edges alternate between M4
-and M6, and pins on the north and south edges are on M5. The full lists, with each
-port's interface, edge, layer and centre, are doc/pins_revision_a.csv and
-doc/pins_revision_b.csv, which ``make handoff`` writes from the routed databases.
+final DEF of each revision in the release run. Pins on the east and west edges
+alternate between M4 and M6, and pins on the north and south edges are on M5. The
+full lists, with each port's interface, edge, layer and centre, are
+doc/pins_revision_a.csv and doc/pins_revision_b.csv, which ``make handoff`` writes
+from the routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -77,12 +82,12 @@ doc/pins_revision_b.csv, which ``make handoff`` writes from the routed databases
    * - access lane 0 (3GPP)
      - ``acc_0_*``
      - 130
-     - east, y = 50.0 to 60.2 um
+     - east, y = 50.0 to 61.5 um
      - as A
    * - access lane 1 (non-3GPP)
      - ``acc_1_*``
      - 130
-     - east, y = 26.6 to 49.9 um
+     - east, y = 8.1 to 49.9 um
      - south, x = 237.6 to 280.5 um
    * - probe
      - ``prb_*``
@@ -107,7 +112,9 @@ doc/pins_revision_b.csv, which ``make handoff`` writes from the routed databases
 
 In revision B the ``acc_1_*`` pins keep their order around the south-east corner,
 so the lowest pin of the east edge becomes the easternmost of the south edge. The
-supply pins are described under Power.
+exceptions are six pairs of east-edge pins that lie 4 nm apart in height, one on M4
+and one on M6, which change places on the south edge. The supply pins are
+described under Power.
 
 Port budgets
 ============
@@ -129,60 +136,64 @@ port, so hold is checked for data that changes at the mean clock arrival.
      - revision A (ps)
      - revision B (ps)
      - inside, as timed (ps)
-     - revision A, worst setup at SS / hold at FF (ps)
+     - revision A, worst setup at SS / hold at FF, sign-off (ps)
    * - classifier
      - ``cls_L_*``
      - 285
      - 370
      - 339.2
-     - +1.7 / +24.5
+     - +21.1 / +15.2
    * - N6
      - ``n6_L_*``
      - 285
      - 355
      - 354.2
-     - +3.6 / +23.5
+     - +7.0 / +26.4
    * - tunnel egress
      - ``tun_L_*``
      - 460
      - 460
      - 249.2
-     - +3.0 / +9.0
+     - +3.2 / +6.0
    * - access lanes
      - ``acc_L_*``
      - 320
      - 320
      - 389.2
-     - +36.4 / +15.7
+     - +11.8 / +16.5
    * - probe
      - ``prb_*``
      - 320
      - 320
      - 389.2
-     - +55.1 / +28.6
+     - +104.3 / +19.6
    * - AHB-Lite
      - ``h*`` on ``hclk``
      - 1,000 (40%)
      - 1,000
      - 1,500
-     - +1,078.5 / +13.7
+     - +1,147.9 / +15.2
 
 The block uses its inside share less the slack. Both revisions are timed with the
 revision-B delays of the classifier and N6. The slacks are the worst over the inputs
-and outputs of each group, read with the budgets against the mean clock arrival as
-sign-off reads them, on the routed netlist of route_closed run 5 with its SPEF
-(timing_models). In revision B the access lanes have +30.4 ps of setup at SS and
-+16.1 ps of hold at FF. Its other groups differ from revision A's by up to 9.6 ps,
-because the constraints take another register as the reference of the mean
-arrival (timing_models).
+and outputs of each group in the functional mode, as sign-off timed them in the
+release run on the routed netlist with extracted parasitics, with the budgets
+against the mean clock arrival at the port registers. In revision B the access lanes
+have +1.9 ps of setup at SS, on an ``acc_1_desc`` input whose pin moved to the
+south edge, and +25.2 ps of hold at FF. Its other groups differ from revision A's
+by 0.7 ps or less, because the constraints take another register as the reference
+of the mean arrival.
 
 The budget check (``make budget_check``) confirms that every classifier and N6 port
-carries its revision-B delay and splits those two groups by direction. In revision A
-the classifier and N6 inputs have +1.7 and +3.6 ps of setup at SS and their outputs
-+77.3 and +123.0 ps (route_closed run 5). In revision B they have +3.7, +5.6, +67.8
-and +104.8 ps (CI run of commit 511f312). Sign-off put the worst setup slack of the whole block at +5.96 ps in
-revision A (signoff_closed) and +5.83 ps in revision B (revision_b), and its worst
-hold in both at +4.45 ps at FF.
+carries its revision-B delay and splits those two groups by direction. In the
+release run it gave the classifier and N6 inputs +18.3 and +5.5 ps of setup at SS
+in revision A and their outputs +71.4 and +97.2 ps, and +20.0, +7.1, +73.1 and
++98.9 ps in revision B. The check extracts the layout itself and times it in the
+layout tool's timer with the same constraints. At the inputs its figures lie 1.5
+to 2.8 ps below sign-off's, and at the outputs about 50 ps below, a difference
+that was not traced. Sign-off put the worst setup slack of the whole block at
++3.2 ps in revision A, on the ``tun_1_ready`` input, and at +1.9 ps in revision B,
+on that ``acc_1_desc`` input. Its worst hold is +5.7 ps at FF in both.
 
 Clocks
 ======
@@ -201,31 +212,33 @@ Clocks
      - north, x = 144.78 um
      - 709.22 ps
      - 10 ns
-     - 316.9 / 234.6 / 189.7
+     - 313.7 / 231.8 / 187.3
      - every stream port, the banks, the core half of the AHB slave
    * - ``hclk``
-     - north, x = 144.68 um
+     - north, x = 137.29 um
      - 2.5 ns
      - 10 ns
-     - 102.2 / 73.3 / 58.3
+     - 118.0 / 85.8 / 68.2
      - the bus half of the AHB slave
 
 The two clocks are asynchronous to each other, and the only crossing between them
 is inside the AHB slave (the specification, section AHB crossing). The latencies
-are sign-off's measure on revision A (signoff_closed), and revision B's is 317.0 ps
-at SS (revision_b). The external delays count from the mean clock arrival at the
+are sign-off's mean arrival at the registers of revision A, and revision B's are
+the same to 0.1 ps. The external delays count from the mean clock arrival at the
 port registers, so the chip sees each port's window shifted by about this latency
 from the edge at the clock pin. The ``clk`` tree is built from its pin, and its
-registers lie within 47.2 ps of each other at SS (signoff_closed), those on port
-paths within 16.7 ps of their mean. The clock check of route_closed run 5 puts the
-latest ``clk`` arrival at 349.2 ps, against the limit of 380 ps, and the skew at
-58.6 ps, against 60 ps.
+registers lie within 48.2 ps of each other at SS, those on port paths within 26.4
+ps of their mean.
 
-That skew includes the memories' clock pins, which are allowed to arrive early
-within the 60 ps window so that their 50 ps hold needs fewer buffers. The earliest,
-a register file's write clock, arrives at 290.6 ps (route_closed run 5). The chip
-sees the block only through its ports, so this early window is inside the block's
-own timing and asks nothing of the chip's tree.
+The project's clock check counts the memories' clock pins as well. On the same
+layout it puts the latest ``clk`` arrival at 343.1 ps, against the limit of 380 ps,
+and the skew at 60.1 ps, 0.1 ps over the specification's 60 ps. This miss is listed
+as open in signoff/pending, and the tree was not built again for it. The memories'
+clocks are allowed to arrive early within the 60 ps window so that their 50 ps hold
+needs fewer buffers. The earliest, the read clock of bank 0's uplink live-state
+register file, arrives at 283.1 ps. The chip sees the block only through its
+ports, so this early window is inside the block's own timing and asks nothing of
+the chip's tree.
 
 Resets
 ======
@@ -266,25 +279,25 @@ connects to them from M8. Below them the block has M6 and M5 straps at 5.4 um, M
 straps at 1.08 um over each macro, and the kit's M1 and M2 rails.
 
 The static IR drop limit of 2% per rail is the block's share of the chip's drop,
-measured from these M7 pins, and the chip's own drop up to the pins adds to it. The
-block's drop is 1.32% in both revisions, 9.27 mV in revision A (signoff_closed,
-revision_b), and 1.33% on ``VDD`` and 1.31% on ``VSS`` on the same grid
-(route_closed run 3). The check takes the macros at the estimates of the
-specification, 20.0 mW for the 20 macros. The power of the sustained workload at TT
-is 197.2 mW, 14.1 mW of it in the clock (signoff_closed).
+measured from these M7 pins, and the chip's own drop up to the pins adds to it. In
+revision A the block's drop is 1.76 % on ``VDD`` (12.3 mV, at a clock buffer near
+the north edge) and 1.30 % on ``VSS`` (9.1 mV). Revision B has the same figures. The check takes the macros at
+the estimates of the specification, 20.0 mW for the 20 macros. The power of the
+sustained workload at TT is 197.5 mW, 13.7 mW of it in the clock.
 
 Routing layers
 ==============
 
-The block uses M1 to M7. Signals are routed on M2 to M7 and clocks on M4 to M7,
-the signal pins are on M4, M5 and M6 and the supply pins on M7 (floorplan check in
-the CI run of commit 511f312). The abstract closes M1 to M7 over the whole block,
-so the chip routes nothing over it on those layers. M8 and M9 are left to the chip.
+The block uses M1 to M7. Signals are routed on M2 to M7 and clocks on M4 to M7, the
+signal pins are on M4, M5 and M6 and the supply pins on M7 (the floorplan check of
+both revisions in the release run). The abstract closes M1 to M7 over the whole
+block, so the chip routes nothing over it on those layers. M8 and M9 are left to
+the chip.
 
 Scan
 ====
 
-The block has full scan with 17 chains, 25,752 scan flip-flops in all. Chains 0 to
+The block has full scan with 17 chains, 25,780 scan flip-flops in all. Chains 0 to
 15 run on ``clk`` and chain 16 on ``hclk``, and no chain mixes clocks. Chain N
 enters at ``scan_in[N]`` and leaves at ``scan_out[N]``, and ``scan_en`` is high
 for shift. The ``clk`` flip-flops are split into 16 strips from west to east, one
@@ -302,20 +315,22 @@ once per flip-flop.
      - length (flip-flops)
    * - 0 to 8, 10 to 15
      - ``clk``
-     - 1,605
+     - 1,607
    * - 9
      - ``clk``
-     - 1,596
+     - 1,594
    * - 16
      - ``hclk``
      - 81
 
 Shift runs at 100 MHz on both clocks, with the scan ports timed at half the shift
-period. Sign-off timed the shift mode at SS, TT and FF with +4,440.9 ps of setup at
-SS and +4.45 ps of hold at FF (signoff_closed). ``make scan_shift`` shifted two
-patterns through every chain of the placed netlist in Verilator, without timing,
-with no wrong bit (CI run of commit 511f312). The lengths come from route_closed
-run 5, and revision B keeps the chains, because it moves only port buffers.
+period. Sign-off timed the shift mode of revision A at SS, TT and FF with
++4,446.2 ps of setup at SS and +5.7 ps of hold at FF, the same hold as the
+functional mode. Revision B gave +4,446.5 ps of setup and the same hold.
+``make scan_shift`` shifted two patterns through every
+chain of the placed netlist in Verilator, without timing, with no wrong bit. The
+lengths come from the chain report of the release run, and revision B keeps the
+chains, which the floorplan check confirms on its final database.
 
 Macros
 ======
@@ -385,17 +400,19 @@ delay from another corner.
    * - ``atsss_pins.csv``
      - the pin table: port, interface, edge, layer and centre
 
-The pin tables are also committed as doc/pins_revision_a.csv and
-doc/pins_revision_b.csv, and sign-off holds each to the one that the hand-off has
-just written.
+The release run wrote these thirteen files for each revision. The pin tables are
+also committed as doc/pins_revision_a.csv and doc/pins_revision_b.csv, and sign-off
+holds each to the one that the hand-off has just written. Both committed tables
+equal those of the release run.
 
 The timing models are written from the functional constraints with the clock
 ports undriven, because the chip's own tree drives them. The data inputs keep the
 constraints' driving cell, and each arc is tabulated against the slew at the pin.
 The arcs include the block's clock insertion delay and count from the edge at the
 ``clk`` pin, while the port budgets count from the mean clock arrival at the
-registers, about 316.9 ps later at SS (section Clocks). The inputs that the block never reads (listed in the interface
-specification) and ``scan_en``, which the functional mode holds at 0, have no arc.
+registers, about 313.7 ps later at SS (section Clocks). The inputs that the block
+never reads (listed in the interface specification) and ``scan_en``, which the
+functional mode holds at 0, have no arc.
 The shift mode has its constraints but no timing model.
 
 A model drops the exceptions that end on a pin inside the block, so ``rst_n`` and
@@ -408,8 +425,9 @@ with its clock latency ignored and without a hold check.
 ports against the routed netlist and its SPEF, at SS and at FF, with the same
 functional constraints and the port delays counted from the clock port in both. It
 fails when the worst setup or hold slack of a port group (``cls_*``, ``n6_*``,
-``tun_*``, ``acc_*``, ``prb_*``, AHB) differs by more than 5 ps. The models of both revisions lie 1.8 to 2.8 ps from
-their blocks, on the pessimistic side in 46 of the 48 figures (timing_models).
+``tun_*``, ``acc_*``, ``prb_*``, AHB) differs by more than 5 ps. In the release run
+the models of both revisions lay 1.2 to 2.9 ps from their blocks, on the
+pessimistic side in all 48 figures (runs/timing_models.rst).
 
 Not run and estimated
 =====================
@@ -422,12 +440,16 @@ Not run and estimated
   resistance and capacitance, and the corners differ only in the cells.
 - The IR drop rests on the specification's estimates of the memory power, and the
   workload power rests on the memories' single view.
-- The DRC deck of sign-off ran on 87 of 435 windows, and 55,625 markers in rules
-  that stock blocks break too were not judged (signoff_closed).
+- The DRC deck of sign-off ran on 87 of 435 windows, and 57,103 markers in 14 rules
+  that stock blocks break too were not judged in revision A (57,210 in
+  revision B).
 - No chip-level timing has been run with these views, and the TT models were
   written but not compared with the block. The block is timed alone against its
   port budgets.
 - The release bound when several reorder contexts of one bank time out together
   is given in the specification, section Timeout.
-- The margins are thin. Setup at SS has +3.2 ps after routing and hold at FF
-  +5.6 ps (route_closed run 5).
+- The margins are thin. In sign-off, setup at SS has +3.2 ps in revision A and
+  +1.9 ps in revision B, and hold at FF +5.7 ps in both.
+- The clock skew counted with the memories' clock pins is 60.1 ps, over the
+  specification's 60 ps by 0.1 ps, and is listed as open (section Clocks).
+- The Murphi models of the reorder rules were not run again after the timeout fix.
