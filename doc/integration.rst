@@ -281,9 +281,13 @@ straps at 1.08 um over each macro, and the kit's M1 and M2 rails.
 The static IR drop limit of 2% per rail is the block's share of the chip's drop,
 measured from these M7 pins, and the chip's own drop up to the pins adds to it. In
 revision A the block's drop is 1.76 % on ``VDD`` (12.3 mV, at a clock buffer near
-the north edge) and 1.30 % on ``VSS`` (9.1 mV). Revision B has the same figures. The check takes the macros at
-the estimates of the specification, 20.0 mW for the 20 macros. The power of the
-sustained workload at TT is 197.5 mW, 13.7 mW of it in the clock.
+the north edge) and 1.30 % on ``VSS`` (9.1 mV). Revision B has the same figures.
+The drop is static, with ideal supplies at the M7 pins, at the power of the
+sustained workload at TT, 197.5 mW, of which 13.7 mW is in the clock and 144.1 mW
+in the macros. Both figures are estimates. The macros' power is only what their
+Liberty views state, with the specification's estimate of 1.6, 1.0 and 0.8 mW a
+macro added (20.0 mW for the 20), and the activity comes from a simulation without cell
+delays, which leaves out glitch power.
 
 Routing layers
 ==============
@@ -438,11 +442,14 @@ Not run and estimated
   memories have no layout of their own in the kit.
 - The kit has one set of extraction rules, so the three SPEF files hold the same
   resistance and capacitance, and the corners differ only in the cells.
-- The IR drop rests on the specification's estimates of the memory power, and the
-  workload power rests on the memories' single view.
-- The DRC deck of sign-off ran on 87 of 435 windows, and 57,103 markers in 14 rules
-  that stock blocks break too were not judged in revision A (57,210 in
-  revision B).
+- The workload power and the IR drop rest on the memories' single view and the
+  specification's estimates of their power, and on activity from a simulation
+  without cell delays, which leaves out glitch power.
+- The DRC deck of sign-off ran on 87 of the die's 435 windows of 10 um, with the
+  memories as black boxes at their LEF pins, and 57,103 markers in 14 rules that
+  stock blocks break too were not judged in revision A (57,210 in revision B).
+- The kit has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to the
+  cells' pins, with the memories as black boxes, and extracted no device.
 - No chip-level timing has been run with these views, and the TT models were
   written but not compared with the block. The block is timed alone against its
   port budgets.

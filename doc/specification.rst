@@ -1050,7 +1050,8 @@ south-east corner in revision A, and revision A is held to the revision-B budget
 The change is made as an ECO on the routed revision-A database. It moves the pins,
 reroutes their nets and repairs timing, with the macros and the clock tree
 frozen and at most 3% of the standard cells added, resized or moved. It has its
-own sign-off configuration and is proved equivalent to the frozen RTL.
+own sign-off configuration, and its netlist is proved equivalent to the RTL in
+the same way as revision A's (section Equivalence).
 
 The pins keep their order around the south-east corner, so the lowest pin of the
 east edge becomes the easternmost of the south edge. They are spread evenly over
@@ -1421,6 +1422,25 @@ stays listed as a survivor.
    * - ``atsss_regs``, the request fields loaded on every cycle except the one in which a new request is seen
      - Not observable, and not proved. The decode stage then reads fields sampled one core cycle earlier. The AHB slave sets the address in the address phase and the data with the toggle, and holds both until the response or a reset, so both samples are alike. A reset of either side, at its minimum length, reaches the core and clears a request not yet taken before the bus side can change the fields. ``atsss_regs`` alone, with its request fields free, does differ, so an equivalence proof would need these rules of the bus side as assumptions.
 
+Equivalence
+-----------
+
+The netlists of the layout are compared with the RTL with ``scan_en`` held at 0
+and without ``scan_out``, which the RTL ties low and the chains drive only after
+placement. The shift mode is left to the scan shift of the placed netlist. The
+project proves the placed netlist, the ECO stage's netlist and revision B's final
+netlist against the reference synthesis of the RTL, from reset. Sign-off proves
+each revision's final netlist equal to the synthesized netlist (its equiv check)
+and compares it with the RTL (its rtl check), where any compare point that the
+proof leaves undecided rests on random runs.
+
+In the release run signoff_release the project's three proofs decided every
+compare point, and sign-off's equiv check proved both final netlists in full.
+Sign-off's rtl check is not a full proof: 48 of its 80,597 compare points, bits 6
+to 12 of the downlink cost products ``r3_product_0`` and ``r3_product_1`` in all
+four banks, rest on 64 random runs of 20,000 cycles, which found no difference,
+in both revisions.
+
 Measured figures
 ----------------
 
@@ -1475,4 +1495,4 @@ Measured figures
      - 313.7 ps and 48.2 ps
    * - static IR drop
      - sign-off of revision A in the release run
-     - 1.76 % (12.3 mV)
+     - 1.76 % (12.3 mV) on ``VDD``, an estimate: the macros at their Liberty views and the estimates of section Power grid, the activity from a simulation without cell delays

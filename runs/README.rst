@@ -185,6 +185,6 @@ hold, overflow and DRC are not measured there.
      - 0
      - +5.7 (FF)
      -
-     - 0 (drc and routing pass)
+     - 0 (routing check; sign-off's deck on 87 of 435 windows)
      - 17,311 cells
      - 111,921 placed

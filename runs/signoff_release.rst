@@ -52,8 +52,8 @@ was not built again for 0.1 ps, since that redoes every stage after the tree and
 both sign-off runs. The miss is listed in signoff/pending under ``clock_skew``, and
 the clock check then reports it as open. The floorplan check (11 of 11 on both
 revisions), the scan shift through all 17 chains, the four-state run, the surviving
-mutant's proof, and the equivalence of the ECO stage's netlist and of revision B's
-netlist to the RTL passed.
+mutant's proof, and the proofs of the placed, the ECO stage's and revision B's
+netlists against the reference synthesis of the RTL passed.
 
 The run took 94 minutes from the clone to the last line.
 
@@ -63,6 +63,53 @@ the clock tree and the outline are those of revision A. Its worst setup path at 
 its ingress register; revision A's (+3.2 ps) is the tunnel ready input into its
 read select. Both revisions hold at +5.7 ps at FF, drop 1.76 % (12.3 mV) of the
 supply, and keep 48.2 ps of skew among the registers in sign-off's measure.
+
+What the passes leave out
+-------------------------
+
+Four of sign-off's passes rest on less than a full check. Their notes are the same
+in both runs but for the DRC marker count. Revision A's::
+
+  PASS  rtl          7 of 7 items passed, 908 s
+          note: not a full proof: 48 of 80597 compare points rest on 20000 random cycles (bank[0].context_bank.downlink.r3_product_0[10], bank[0].context_bank.downlink.r3_product_0[11], bank[0].context_bank.downlink.r3_product_0[6] and 45 more)
+  PASS  power        4 of 4 items passed, 1045 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeram_256x64, fakeregfile_128x64, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  drc          3 of 3 items passed, 1472 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64, fakeregfile_128x64
+          note: the deck ran on 87 of the die's 435 windows; --seed draws others
+          note: 57103 markers lie in 14 rules that stock blocks break too, and are not judged
+  PASS  lvs          7 of 7 items passed, 381 s
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+The rtl check, the final netlist against the RTL, proved 25,742 of the 25,790
+registers' next states. The 48 left undecided, the same in both revisions, are
+bits 6 to 12 of the downlink cost products ``r3_product_0`` and ``r3_product_1``
+in all four banks (the check's list of unproved points), and they rest on 64
+random runs of 20,000 cycles, which found no difference. The full proofs of the
+run are the project's own, of the placed, the ECO stage's and revision B's
+netlists against the reference synthesis of the RTL, each ending equivalent with
+every compare point decided, and sign-off's equiv check, which proved each final
+netlist equal to the synthesized one. All of them hold ``scan_en`` at 0 and leave
+``scan_out`` out. The proof of revision B reads its final database and drops its
+195,409 fill cells.
+
+The DRC deck ran on 87 of the die's 435 windows of 10 um in each revision, with
+the memories as black boxes at their LEF pins, and found no marker there. The rest
+of the die was not checked by the deck, and 57,103 markers in 14 rules that stock
+blocks break too were not judged (57,210 in revision B). Sign-off's routing
+check, the router's checker with the technology LEF's rules, found no violation.
+The kit has no LVS deck, so the lvs check traced the GDS's metal and vias to the
+cells' pins and extracted no device. It found no open, no short and no port
+without its label.
+
+The workload's power at TT is 197.5 mW in revision A and 197.6 mW in revision B.
+Of it, 144.1 mW lies in the macros, whose power is only what their Liberty views
+state, with the specification's estimate of 1.6, 1.0 and 0.8 mW a macro added. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The static IR drop of 1.76 % (12.3 mV) on ``VDD`` and 1.30 % (9.1 mV) on
+``VSS`` is taken at that power with ideal supplies at the 26 M7 pins of each
+rail, and is an estimate as well.
 
 What changed since the last sign-off
 ------------------------------------
