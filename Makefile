@@ -18,9 +18,9 @@ SDC_FILES := $(addprefix constraints/atsss_,flow.sdc environment.sdc interfaces.
 LAYOUT_COMMON := $(wildcard flow/settings.tcl flow/hierarchy.tcl)
 FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan.tcl flow/pdn.tcl)
 PLACE_SCRIPTS := $(wildcard flow/place.tcl flow/scan.tcl flow/ports.tcl)
-CTS_SCRIPTS := $(wildcard flow/cts.tcl flow/settings_back.tcl)
-ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl)
-ECO_SCRIPTS := $(wildcard flow/eco.tcl flow/settings_back.tcl flow/ports.tcl)
+CTS_SCRIPTS := $(wildcard flow/cts.tcl flow/settings_back.tcl flow/memory_clock.tcl)
+ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl flow/memory_clock.tcl)
+ECO_SCRIPTS := $(wildcard flow/eco.tcl flow/settings_back.tcl flow/ports.tcl flow/memory_clock.tcl)
 FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl) $(FLOW_DIR)/5_1_eco.odb
 
 .PHONY: mutant_proof all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place equiv_route route_check route_slack clock_check cells_check budget_check check_self_test signoff_run clean force
@@ -257,6 +257,7 @@ route_slack: $(FLOW_DIR)/6_final.odb
 
 clock_check: $(ROUTED_DATABASE)
 	CHECK_INPUT=$(ROUTED_DATABASE) $(PNR) -exit scripts/check_clock.tcl
+	CHECK_INPUT=$(ROUTED_DATABASE) CHECK_CORNER=fast $(PNR) -exit scripts/check_clock.tcl
 
 cells_check: $(ROUTED_DATABASE)
 	CHECK_INPUT=$(ROUTED_DATABASE) $(PNR) -exit scripts/check_cells.tcl

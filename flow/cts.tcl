@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_back.tcl
+source flow/memory_clock.tcl
 set_thread_count $threads
 file mkdir $report_dir
 
@@ -53,56 +54,12 @@ if {[file exists tools/tree_options.tcl]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
 
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc buffer_input {buffer} {
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc pin_of {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc late_arrival {iterm} {
-  return [get_property [pin_of $iterm] arrival_max_rise]
-}
-
-# nets of the free tree, reached from the port through buffers alone and so
-# never behind a clock gate, without the port's own net
-proc free_tree {block port} {
-  set tree {}
-  set nets [list [[$block findBTerm $port] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set driven [[$inst getFirstOutput] getNet]
-        lappend tree $driven
-        lappend nets $driven
-      }
-    }
-  }
-  return $tree
-}
-
 # Each memory clock pin gets a buffer of its own in the nearest rows. The
 # clock pins of the north memories lie at the far end of their pin channels,
 # so these wires are long and drawn wide. Each buffer is fed from the tree net
 # whose arrival, with the delay of buffer and wire as timed, brings the memory
-# to the mean arrival of the registers less a small advance for hold.
+# nearest the mean arrival of the registers less a small advance for hold,
+# inside the window that the registers leave under the skew limit.
 foreach net [free_tree $block $memory_clock] {
   set tap_driver([$net getName]) [$net getFirstOutput]
   set tap_point([$net getName]) [box_centre [[$tap_driver([$net getName]) getInst] getBBox]]
@@ -144,26 +101,24 @@ foreach entry $macro_clock_pins {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-
-set register_pins {}
-foreach pin [all_registers -clock [get_clocks $memory_clock] -edge_triggered -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend register_pins $pin
-  }
-}
-set total 0.0
-foreach pin $register_pins {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-}
-set register_mean [expr {$total / [llength $register_pins]}]
-set memory_target [expr {$register_mean - $memory_clock_advance}]
+set register_pins [register_clock_pins $memory_clock]
 
 # Each pass times every memory on its tap, then moves it to the tap that is
 # foretold to bring it nearest the target: the tap's arrival, the wire to the
 # buffer at the mean delay per micron seen so far, and the buffer's own stage.
-# Taps already timed count by what was timed. Each memory ends on the best.
+# Taps already timed count by what was timed. The window is taken again each
+# pass, since the memories load the taps. Each memory ends on the best tap
+# inside the window.
 set reach [expr {$memory_tap_reach * [$block getDbUnitsPerMicron]}]
 for {set pass 0} {$pass <= $memory_tap_passes} {incr pass} {
+  set window [memory_window $register_pins slow $memory_skew_limit $memory_window_margin]
+  set low [dict get $window low]
+  set high [dict get $window high]
+  if {$low > $high} {
+    error [format "cts: the registers of %s spread over %.1f ps and leave the memories no window under %.0f ps with %.1f ps margin" \
+      $memory_clock [expr {[dict get $window latest] - [dict get $window earliest]}] $memory_skew_limit $memory_window_margin]
+  }
+  set memory_target [expr {min(max([dict get $window mean] - $memory_clock_advance, $low), $high)}]
   set wire_delay 0.0
   set wire_length 0.0
   foreach buffer $memory_buffers {
@@ -171,10 +126,12 @@ for {set pass 0} {$pass <= $memory_tap_passes} {incr pass} {
     set input [buffer_input $buffer]
     set tap [[$input getNet] getName]
     set buffer_point($name) [box_centre [$buffer getBBox]]
-    set arrival [late_arrival $memory_pin($name)]
-    dict set timed($name) $tap [expr {$arrival - $memory_target}]
-    set stage($name) [expr {$arrival - [late_arrival $input]}]
-    set wire_delay [expr {$wire_delay + [late_arrival $input] - [late_arrival $tap_driver($tap)]}]
+    set arrival [clock_arrival [iterm_pin $memory_pin($name)] slow]
+    set input_arrival [clock_arrival [iterm_pin $input] slow]
+    set tap_arrival($tap) [clock_arrival [iterm_pin $tap_driver($tap)] slow]
+    dict set timed($name) $tap $arrival
+    set stage($name) [expr {$arrival - $input_arrival}]
+    set wire_delay [expr {$wire_delay + $input_arrival - $tap_arrival($tap)}]
     set wire_length [expr {$wire_length + [distance $buffer_point($name) $tap_point($tap)]}]
   }
   set rate [expr {$wire_length > 0 ? $wire_delay / $wire_length : 0.0}]
@@ -184,12 +141,19 @@ for {set pass 0} {$pass <= $memory_tap_passes} {incr pass} {
     set best ""
     foreach tap [array names tap_driver] {
       if {[dict exists $timed($name) $tap]} {
-        set miss [expr {abs([dict get $timed($name) $tap])}]
+        set arrival [dict get $timed($name) $tap]
       } elseif {$pass < $memory_tap_passes && [distance $buffer_point($name) $tap_point($tap)] <= $reach} {
-        set foretold [expr {[late_arrival $tap_driver($tap)] + $rate * [distance $buffer_point($name) $tap_point($tap)] + $stage($name)}]
-        set miss [expr {abs($foretold - $memory_target)}]
+        if {![info exists tap_arrival($tap)]} {
+          set tap_arrival($tap) [clock_arrival [iterm_pin $tap_driver($tap)] slow]
+        }
+        set arrival [expr {$tap_arrival($tap) + $rate * [distance $buffer_point($name) $tap_point($tap)] + $stage($name)}]
       } else {
         continue
+      }
+      # a tap inside the window always wins over one outside it
+      set miss [expr {abs($arrival - $memory_target)}]
+      if {$arrival < $low || $arrival > $high} {
+        set miss [expr {$miss + 1000.0}]
       }
       if {$best eq "" || $miss < $best_miss} {
         set best $tap
@@ -201,12 +165,14 @@ for {set pass 0} {$pass <= $memory_tap_passes} {incr pass} {
       $input connect [$block findNet $best]
     }
   }
+  array unset tap_arrival
   estimate_parasitics -placement
 }
+set window [memory_window $register_pins slow $memory_skew_limit $memory_window_margin]
 set earliest ""
 set latest ""
 foreach buffer $memory_buffers {
-  set arrival [late_arrival $memory_pin([$buffer getName])]
+  set arrival [clock_arrival [iterm_pin $memory_pin([$buffer getName])] slow]
   if {$earliest eq "" || $arrival < $earliest} {
     set earliest $arrival
   }
@@ -214,8 +180,9 @@ foreach buffer $memory_buffers {
     set latest $arrival
   }
 }
-puts [format "cts: %d memory clock buffers, memories at %.1f to %.1f ps, registers at %.1f ps on average" \
-  [llength $memory_buffers] $earliest $latest $register_mean]
+puts [format "cts: %d memory clock buffers, memories at %.1f to %.1f ps, registers at %.1f to %.1f ps (mean %.1f), window %.1f to %.1f ps" \
+  [llength $memory_buffers] $earliest $latest [dict get $window earliest] [dict get $window latest] [dict get $window mean] \
+  [dict get $window low] [dict get $window high]]
 
 # port budgets now follow the tree
 set ::clock_tree_built 1
@@ -242,8 +209,8 @@ estimate_parasitics -placement
 set timing_report $report_dir/4_cts_timing.rpt
 set report [open $timing_report w]
 puts $report "after the tree and repair, placement parasitics, times in ps"
-puts $report [format "memory clock pins at %.1f to %.1f ps late, registers at %.1f ps late on average, before repair" \
-  $earliest $latest $register_mean]
+puts $report [format "before repair at slow: memory clock pins at %.1f to %.1f ps, registers at %.1f to %.1f ps (mean %.1f), arrivals midway between early and late" \
+  $earliest $latest [dict get $window earliest] [dict get $window latest] [dict get $window mean]]
 close $report
 foreach corner $corners {
   set report [open $timing_report a]
@@ -262,4 +229,12 @@ report_checks -path_delay max -group_path_count $worst_path_count -fields {slew 
 report_checks -path_delay min -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
 report_cts -out_file $report_dir/4_cts_tree.rpt
 
+# The memories must stand inside the window after repair with the margin left
+# for what routing and extraction move; the database is written either way, so
+# that the layout can be read.
+set outside [report_memory_window $block $memory_clock $corners $memory_skew_limit $memory_window_margin \
+  $report_dir/4_cts_memory_clock.rpt "after the tree and repair, placement parasitics, times in ps"]
 write_db $cts_database
+if {[llength $outside] > 0} {
+  error "cts: [llength $outside] memory clock pins outside the window less $memory_window_margin ps: [join $outside {, }] (see 4_cts_memory_clock.rpt)"
+}

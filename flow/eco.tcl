@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/settings_back.tcl
 source flow/ports.tcl
+source flow/memory_clock.tcl
 set_thread_count $threads
 file mkdir $report_dir
 
@@ -96,6 +97,117 @@ set parasitics [read_extraction $flow_dir/5_1_eco_before.spef]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 report_slack $timing_report "before the ECO, $parasitics, times in ps"
+
+# Routing and extraction move the memories against the registers by up to some
+# 20 ps, more than the tree stage can foretell. A memory that ends outside the
+# window less the ECO's margin goes to the tap foretold nearest the target from
+# the extracted arrivals: the tap's own, the wire to the buffer at the mean
+# delay per micron of the memory taps, and the buffer's stage as routed. Only
+# memories outside the window move, since a later memory clock takes hold time
+# from the paths into the memory that the earlier stages padded. A tap takes
+# one memory a pass, as each buffer loads it. The tap nets that lose or gain a
+# buffer are routed again and extracted before the next pass.
+set memory_report $report_dir/5_1_eco_memory_clock.rpt
+file delete $memory_report
+report_memory_window $block $memory_clock $corners $memory_skew_limit $memory_eco_margin \
+  $memory_report "before the ECO, $parasitics, times in ps"
+set register_pins [register_clock_pins $memory_clock]
+set tap_nets [free_tree $block $memory_clock]
+set reach [expr {$memory_tap_reach * [$block getDbUnitsPerMicron]}]
+set memory_moves {}
+for {set pass 1} {$pass <= $memory_eco_passes} {incr pass} {
+  set window [memory_window $register_pins slow $memory_skew_limit $memory_eco_margin]
+  set low [dict get $window low]
+  set high [dict get $window high]
+  set target [expr {min(max([dict get $window mean] - $memory_clock_advance, $low), $high)}]
+  foreach net $tap_nets {
+    set driver [$net getFirstOutput]
+    set tap_arrival([$net getName]) [clock_arrival [iterm_pin $driver] slow]
+    set tap_point([$net getName]) [box_centre [[$driver getInst] getBBox]]
+  }
+  set wire_delay 0.0
+  set wire_length 0.0
+  set late_or_early {}
+  foreach iterm [memory_clock_pins $block] {
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set input [buffer_input $buffer]
+    set tap [[$input getNet] getName]
+    if {![info exists tap_arrival($tap)]} {
+      error "eco: the memory clock buffer [$buffer getName] hangs on $tap, which is no net of the free tree"
+    }
+    set arrival [clock_arrival [iterm_pin $iterm] slow]
+    set input_arrival [clock_arrival [iterm_pin $input] slow]
+    set wire_delay [expr {$wire_delay + $input_arrival - $tap_arrival($tap)}]
+    set wire_length [expr {$wire_length + [distance [box_centre [$buffer getBBox]] $tap_point($tap)]}]
+    if {$arrival < $low || $arrival > $high} {
+      lappend late_or_early [list $iterm $buffer $input $tap $arrival [expr {$arrival - $input_arrival}]]
+    }
+  }
+  set rate [expr {$wire_length > 0 ? $wire_delay / $wire_length : 0.0}]
+  set touched {}
+  foreach entry $late_or_early {
+    lassign $entry iterm buffer input tap arrival stage
+    set point [box_centre [$buffer getBBox]]
+    set best $tap
+    set best_arrival $arrival
+    set best_miss [expr {abs($arrival - $target) + 1000.0}]
+    foreach net $tap_nets {
+      set name [$net getName]
+      if {$name eq $tap || [dict exists $touched $name] || [distance $point $tap_point($name)] > $reach} {
+        continue
+      }
+      set foretold [expr {$tap_arrival($name) + $rate * [distance $point $tap_point($name)] + $stage}]
+      set miss [expr {abs($foretold - $target)}]
+      if {$foretold < $low || $foretold > $high} {
+        set miss [expr {$miss + 1000.0}]
+      }
+      if {$miss < $best_miss} {
+        set best $name
+        set best_arrival $foretold
+        set best_miss $miss
+      }
+    }
+    if {$best eq $tap} {
+      continue
+    }
+    lappend memory_moves [format "pass %d: %s from %s to %s, %.1f ps foretold %.1f ps (window %.1f to %.1f, target %.1f)" \
+      $pass [get_full_name [iterm_pin $iterm]] $tap $best $arrival $best_arrival $low $high $target]
+    $input disconnect
+    $input connect [$block findNet $best]
+    dict set touched $tap 1
+    dict set touched $best 1
+  }
+  if {[dict size $touched] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_eco_congestion.rpt
+  detailed_route -output_drc $report_dir/5_1_eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -droute_end_iter $route_end_iteration -verbose 1
+  set parasitics [read_extraction $flow_dir/5_1_eco_before.spef]
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  array unset tap_arrival
+  array unset tap_point
+}
+set report [open $memory_report a]
+puts $report "memories moved to another tap: [llength $memory_moves]"
+foreach move $memory_moves {
+  puts $report "  $move"
+}
+close $report
+report_memory_window $block $memory_clock $corners $memory_skew_limit $memory_eco_margin \
+  $memory_report "after the memory taps, $parasitics, times in ps"
+report_slack $timing_report "after [llength $memory_moves] memory tap moves, $parasitics, times in ps"
+puts "eco: [llength $memory_moves] memory clock taps moved"
 set before [cell_state $block]
 
 # The clock tree stays as routed: its buffers and nets are kept from repair.
@@ -278,3 +390,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >
 report_checks -path_delay max -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
 report_checks -path_delay min -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
 puts "eco: $violations router violations, $antennas antenna violations"
+
+# The memories must stand inside the window at both corners as routed and
+# extracted, with the margin left for what finishing moves.
+set outside [report_memory_window $block $memory_clock $corners $memory_skew_limit $memory_final_margin \
+  $memory_report "after the ECO, $parasitics, times in ps"]
+if {[llength $outside] > 0} {
+  error "eco: [llength $outside] memory clock pins outside the window less $memory_final_margin ps: [join $outside {, }] (see 5_1_eco_memory_clock.rpt)"
+}

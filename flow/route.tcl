@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_back.tcl
+source flow/memory_clock.tcl
 set_thread_count $threads
 file mkdir $report_dir
 
@@ -126,6 +127,12 @@ report_worst_slack -min -digits 1 >> $timing_report
 report_tns -min -digits 1 >> $timing_report
 report_checks -path_delay max -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
 
+# memories in the clock window, reported here and mended by the ECO stage
+set memory_report $report_dir/5_route_memory_clock.rpt
+file delete $memory_report
+report_memory_window [ord::get_db_block] $memory_clock $corners $memory_skew_limit $memory_eco_margin \
+  $memory_report "after the global route, global route parasitics, times in ps"
+
 # detailed route
 detailed_route -output_drc $report_dir/5_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
@@ -175,4 +182,6 @@ report_tns -digits 1 >> $timing_report
 report_tns -min -digits 1 >> $timing_report
 report_checks -path_delay max -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
 report_checks -path_delay min -group_path_count $worst_path_count -fields {slew cap fanout} -digits 1 >> $timing_report
+report_memory_window [ord::get_db_block] $memory_clock $corners $memory_skew_limit $memory_eco_margin \
+  $memory_report "after detailed route, $parasitics, times in ps"
 puts "route: $violations router violations, $antennas antenna violations"

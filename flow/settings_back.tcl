@@ -33,6 +33,15 @@ set memory_clock_width {M6:M7 0.16}
 set memory_clock_spacing {M6:M7 0.072}
 set memory_tap_reach 120.0
 set memory_tap_passes 3
+# The specification's skew limit counts the memories' clock pins. The tree
+# stage leaves a margin for what routing and extraction move, the ECO stage
+# moves a memory to another tap inside its own margin on the extracted wires,
+# and stops where one ends under the last margin.
+set memory_skew_limit 60.0
+set memory_window_margin 5.0
+set memory_eco_margin 4.0
+set memory_final_margin 2.0
+set memory_eco_passes 2
 
 # timing repair
 set setup_margin 0.0
