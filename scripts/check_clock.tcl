@@ -2,10 +2,17 @@ source flow/settings.tcl
 source flow/settings_back.tcl
 source scripts/pending.tcl
 
-# the specification's limits for clk at SS, in ps
+# the specification's limits for clk, in ps, held at SS and at FF as well
 set clock_name clk
 set insertion_limit 380.0
 set skew_limit 60.0
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+if {![info exists corner_libs($corner)]} {
+  puts "FAIL clock: cannot run, no corner $corner"
+  exit 1
+}
+set corner_label [dict get {slow SS fast FF} $corner]
+set key_suffix [dict get {slow "" fast _ff} $corner]
 
 set input [expr {[info exists ::env(CHECK_INPUT)] ? $::env(CHECK_INPUT) : $final_database}]
 
@@ -22,7 +29,7 @@ if {[catch {
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  foreach lib $slow_libs {
+  foreach lib $corner_libs($corner) {
     read_liberty $lib
   }
   if {[file extension $input] eq ".def"} {
@@ -166,10 +173,10 @@ foreach pin $sinks {
 }
 set skew [expr {$latest_mean - $earliest_mean}]
 
-set insertion_passed [judge clock_insertion [expr {$latest_mean <= $insertion_limit}] \
-  [format "clock insertion %s at SS: %.1f ps at %s (limit %.0f; %d registers, %d memory pins, %s)" \
-  $clock_name $latest_mean [get_full_name $latest_mean_pin] $insertion_limit $registers $memories $wires]]
-set skew_passed [judge clock_skew [expr {$skew <= $skew_limit}] \
-  [format "clock skew %s at SS: %.1f ps from %s (%.1f) to %s (%.1f) (limit %.0f)" \
-  $clock_name $skew [get_full_name $earliest_pin] $earliest_mean [get_full_name $latest_mean_pin] $latest_mean $skew_limit]]
+set insertion_passed [judge clock_insertion$key_suffix [expr {$latest_mean <= $insertion_limit}] \
+  [format "clock insertion %s at %s: %.1f ps at %s (limit %.0f; %d registers, %d memory pins, %s)" \
+  $clock_name $corner_label $latest_mean [get_full_name $latest_mean_pin] $insertion_limit $registers $memories $wires]]
+set skew_passed [judge clock_skew$key_suffix [expr {$skew <= $skew_limit}] \
+  [format "clock skew %s at %s: %.1f ps from %s (%.1f) to %s (%.1f) (limit %.0f)" \
+  $clock_name $corner_label $skew [get_full_name $earliest_pin] $earliest_mean [get_full_name $latest_mean_pin] $latest_mean $skew_limit]]
 exit [expr {!($insertion_passed && $skew_passed)}]
