@@ -23,7 +23,7 @@ ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl)
 ECO_SCRIPTS := $(wildcard flow/eco.tcl flow/settings_back.tcl flow/ports.tcl)
 FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl) $(FLOW_DIR)/5_1_eco.odb
 
-.PHONY: mutant_proof all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place equiv_route route_check route_slack clock_check cells_check budget_check check_self_test signoff_run clean force
+.PHONY: mutant_proof bank_timeout all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place equiv_route route_check route_slack clock_check cells_check budget_check check_self_test signoff_run clean force
 .DELETE_ON_ERROR:
 
 all: place
@@ -223,6 +223,15 @@ xcheck:
 bench_8_banks:
 	sh scripts/bench_banks.sh 8
 
+# The uplink bank alone against the timeout bound of the specification, then on copies
+# of the sequencer with each fault that the timeout fix removed, where it must fail.
+# BANK_TIMEOUT_SEQUENCER runs the bench on another sequencer.
+BANK_TIMEOUT_SEQUENCER ?= rtl/atsss_ul_sequencer.v
+
+bank_timeout:
+	SEQUENCER=$(BANK_TIMEOUT_SEQUENCER) sh tb/bank_timeout.sh
+	sh tests/cases/bank_timeout_faults.sh
+
 # the equivalence of the surviving mutant 109, then the same proof on a change that
 # U3 does see, where it must fail
 mutant_proof:
@@ -337,7 +346,7 @@ endef
 
 # continuous integration: the testbench lane beside the flow at full size through
 # detailed routing, the ECO stage and revision B
-CI_BENCH_STEPS = bench xcheck bench_8_banks mutant_proof
+CI_BENCH_STEPS = bench xcheck bench_8_banks mutant_proof bank_timeout
 CI_FLOW_STEPS = place floorplan_check place_slack early equiv_place scan_shift \
   gds route_check route_slack clock_check cells_check budget_check equiv_route \
   revision_b revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b check_self_test
