@@ -90,11 +90,14 @@ module atsss_bank_timeout_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // +error_limit lets a run on a faulty sequencer go on to its figures
+  int error_limit = 30;
+
   function automatic void fail(string text);
     errors++;
-    if (errors <= 30)
+    if (errors <= error_limit)
       $display("BENCH FAIL at cycle %0d (%s): %s", cycle, phase, text);
-    if (errors == 30) begin
+    if (errors == error_limit) begin
       $display("BENCH FAIL: too many errors");
       $finish;
     end
@@ -782,6 +785,7 @@ module atsss_bank_timeout_tb;
     random_cycles = 15000000;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("random_cycles=%d", random_cycles));
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($urandom(seed));
     foreach (slot_key[context_index, slot])
       slot_key[context_index][slot] = -1;
