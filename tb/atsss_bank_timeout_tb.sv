@@ -368,11 +368,13 @@ module atsss_bank_timeout_tb;
         last_evaluation = -1;
       end
 
-      // every context is read once in every 16 cycles that the scanner has to itself
+      // Every context is read once in every 16 cycles that the scanner has to itself. The
+      // bench's view already holds the decisions of this cycle and the last, so a context
+      // that they emptied is not judged.
       start = context_expiry(context_index);
-      if (last_clear[context_index] + 1 > start)
+      if (start >= 0 && last_clear[context_index] + 1 > start)
         start = last_clear[context_index] + 1;
-      if (last_masked[context_index] + 1 > start)
+      if (start >= 0 && last_masked[context_index] + 1 > start)
         start = last_masked[context_index] + 1;
       if (start >= 0 && start < cycle - 1 && cycle - start < CALENDAR
           && free_before[cycle % CALENDAR] - free_before[start % CALENDAR] > CONTEXTS)
