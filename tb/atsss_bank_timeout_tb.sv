@@ -782,9 +782,21 @@ module atsss_bank_timeout_tb;
       fail($sformatf("the bank counts %0d released, the bench saw %0d", count_released, totals.releases));
   endfunction
 
+  longint random_cycles = 15000000;
+
+  // watchdog, well past the cycles that the phases take
   initial begin
-    longint random_cycles;
-    random_cycles = 15000000;
+    longint limit;
+    @(posedge clk);
+    limit = random_cycles + 400000;
+    while (cycle <= limit)
+      @(posedge clk);
+    fail($sformatf("watchdog: run not finished after %0d cycles", limit));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("random_cycles=%d", random_cycles));
     void'($value$plusargs("error_limit=%d", error_limit));

@@ -2,7 +2,7 @@
 set -eu
 
 cd "$(dirname "$0")/.."
-# the uplink bank alone, through the simulator wrapper; SEQUENCER names another sequencer to run in its place
+# the uplink bank alone in the simulator, with SEQUENCER in place of the sequencer when it is given
 simulate=${SIMULATE:-tools/simulate.sh}
 seed=${SEED:-1}
 sequencer=${SEQUENCER:-rtl/atsss_ul_sequencer.v}
