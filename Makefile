@@ -275,13 +275,15 @@ budget_check: $(ROUTED_DATABASE)
 	CHECK_INPUT=$(ROUTED_DATABASE) $(PNR) -exit scripts/check_budgets.tcl
 
 # revision B: at most 3 % of the standard cells changed, its router result, its pins
-# on revision B's sides, its budgets, and its netlist equal to the RTL
+# on revision B's sides, its budgets, its clock, and its netlist equal to the RTL
 revision_b_cells: $(REVISION_B_DIR)/6_final.odb
 	tclsh scripts/check_changed_cells.tcl $(FLOW_DIR)/6_final.def $(REVISION_B_DIR)/6_final.def
 
 revision_b_route: $(REVISION_B_DIR)/6_final.odb
 	CHECK_INPUT=$(REVISION_B_DIR)/6_final.odb CHECK_DRC=$(REVISION_B_DIR)/reports/drc.rpt CHECK_ANTENNAS=$(REVISION_B_DIR)/reports/antennas.rpt CHECK_WORK=build/checks/revision_b $(PNR) -exit scripts/check_route.tcl
 	CHECK_INPUT=$(REVISION_B_DIR)/6_final.odb CHECK_WORK=build/checks/revision_b $(PNR) -exit scripts/check_budgets.tcl
+	CHECK_INPUT=$(REVISION_B_DIR)/6_final.odb CHECK_WORK=build/checks/revision_b $(PNR) -exit scripts/check_clock.tcl
+	CHECK_INPUT=$(REVISION_B_DIR)/6_final.odb CHECK_WORK=build/checks/revision_b CHECK_CORNER=fast $(PNR) -exit scripts/check_clock.tcl
 
 floorplan_check_revision_b: $(REVISION_B_DIR)/6_final.odb
 	FLOORPLAN_DATABASE=$(REVISION_B_DIR)/6_final.odb FLOORPLAN_REVISION=B $(PNR) -exit scripts/check_floorplan.tcl
@@ -369,7 +371,7 @@ ci_flow_lane:
 # beside the hand-off views and the project's own checks
 SIGNOFF_FIRST_STEPS = gds revision_b handoff
 SIGNOFF_RUN_STEPS = signoff_run signoff_revision_b
-SIGNOFF_CHECK_STEPS = models_check xcheck bench_8_banks mutant_proof floorplan_check scan_shift route_check route_slack \
+SIGNOFF_CHECK_STEPS = models_check xcheck bench_8_banks mutant_proof bank_timeout floorplan_check scan_shift route_check route_slack \
   clock_check cells_check budget_check equiv_route \
   revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b check_self_test
 SIGNOFF_FLAGS ?=

@@ -1025,9 +1025,23 @@ The ``clk`` tree is built by the tree builder from the pin in the middle of the
 north edge, with the clock wires estimated on M5 and LVT buffers. No trunk is
 built by hand, so gated and free branches are balanced together (finding R8). The
 macro clock pins hang on the register tree. The targets at the slow corner are at
-most 380 ps of insertion and 60 ps of skew. The macro inputs have 50 ps of hold
-on about 2,600 pins at 4 banks (about 4,600 at 8), so the macro clocks may arrive early within the 60 ps window,
-and the remaining hold buffers are placed on the macro inputs. SLVT cells stay at 25%
+most 380 ps of insertion and 60 ps of skew, the memory clock pins counted. The
+macro inputs have 50 ps of hold on about 2,600 pins at 4 banks (about 4,600 at
+8), so the macro clocks may arrive early within the 60 ps window, and the
+remaining hold buffers are placed on the macro inputs.
+
+Each memory clock pin has a buffer of its own next to the pin, fed from the net
+of the register tree that brings the pin nearest the registers' mean arrival
+less 10 ps. The skew limit leaves the memories a window from the latest register
+less 60 ps to the earliest register plus 60 ps. Arrivals are taken midway
+between early and late, without the OCV derates. The tree stage keeps each
+memory 5 ps inside the window on placement estimates. Routing and extraction
+move the memories against the registers by up to about 20 ps, mostly on the
+long wide wires of the metrics memories, so the closing stage moves a memory
+that ends less than 4 ps inside the window on the extracted wires to another
+tap, and stops when a memory ends less than 2 ps inside the window at SS or FF.
+A memory is never moved later only to come nearer its target, since that takes
+hold time from the paths into it. SLVT cells stay at 25%
 of the cells or fewer. The ``hclk`` tree serves only the bus side of the AHB slave
 in the north-east corner. Revision B keeps the tree buffer for buffer.
 
