@@ -159,6 +159,7 @@ Review of the revised rules
      - Each held slot keeps its own arrival epoch of 82 cycles, and its expiry gives up every gap below it, so all leave within the timeout window of the specification, which is derived for every context of a bank expiring at once.
      - * ``+test=reorder``, descriptors 2, 4, ..., 14 held together and released in the window the testbench accepts
        * ``+test=timeout_burst``, all 16 contexts of a bank at once: in the release run, with the sequencer fixed, the latest release came 2,496 cycles after acceptance, within the 2,604 that the testbench allows (timeout_release, signoff_release)
+       * ``make bank_timeout``, the uplink bank alone for 15 million cycles of random traffic with lost descriptors, a flow that parks every arrival, and all 16 contexts expiring in one epoch, each release held to 2,564 cycles after the hold: latest 2,514 (timeout_release)
 
 Findings of the models
 ======================
