@@ -77,15 +77,32 @@ if {[catch {
 }
 file delete $spef
 
-# the constraints as the timer holds them
+# Read the constraints as before the tree, so that every port delay counts from
+# the clock edge at the port, and move the slacks by the mean clock arrival
+# afterwards. A reference register is timed as a clock path with its own derate,
+# early at an output in setup here and late in sign-off, which put the outputs
+# about 50 ps apart.
 if {[catch {
-  set ::clock_tree_built 1
+  set ::clock_tree_built 0
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   write_sdc $work/check_budgets.sdc
 } message]} {
   stop "the timer refused $sdc: $message"
 }
+if {[info commands mean_clock_arrival] eq ""} {
+  stop "$sdc defines no mean clock arrival"
+}
+if {[catch {
+  set ::clock_tree_built 1
+  set mean [mean_clock_arrival $clock_name]
+} message]} {
+  stop "no mean clock arrival of $clock_name: $message"
+}
+if {![string is double -strict $mean] || $mean <= 0.0} {
+  stop "no mean clock arrival of $clock_name, the timer gave '$mean'"
+}
+puts [format "mean clock arrival of %s at SS: %.1f ps" $clock_name $mean]
 
 # The written constraints are read back in an interpreter that only records
 # port delays, so every form the timer writes is taken as the timer meant it.
@@ -195,16 +212,21 @@ foreach {pattern budget} $budgets {
   }
 }
 
-# worst setup slack of the port paths at SS
+# worst setup slack of the port paths at SS, counted from the mean arrival
 proc worst_path {label direction ports} {
   if {[llength $ports] == 0} {
     result $label 0 "no such port"
     return
   }
+  set shift [expr {$direction eq "to" ? $::mean : -$::mean}]
   set paths [find_timing_paths -$direction $ports -path_delay max -group_path_count 1 -endpoint_path_count 1]
   set worst ""
   foreach path $paths {
     set slack [get_property $path slack]
+    if {abs($slack) > 1e6} {
+      continue
+    }
+    set slack [expr {$slack + $shift}]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
       set from [get_full_name [get_property $path startpoint]]
