@@ -154,7 +154,11 @@ set port_strip_except {clk hclk rst_n hresetn}
 # The tunnel egress as a whole would need a strip some 61 um deep, deeper than
 # the reach allowed, and was then left loose with its output registers spread
 # over the die. Its strip holds the port stage alone.
-set port_strip_modules {}
+# The N6 egress goes whole into its strip in the west zone. Left loose, its
+# skid buffers sat near the middle of the die, drew the release queues of banks
+# 0 and 1 east over bank 2's column, and their slot reads and writes then
+# crossed that column, which passes wires only in the band and on M6.
+set port_strip_modules {n6_* atsss_n6_egress}
 set port_strip_depth 2.0
 set port_strip_margin 1.0
 set port_strip_max_reach 60.0
