@@ -52,8 +52,34 @@ trials stopped after detailed routing. Neither ran the ECO stage, finishing
 or the routed checks.
 
 
+Miss of the released layout
+---------------------------
+
 The layout of the timeout fix (runs/signoff_release.rst) misses by -6.9 ps WNS
 and -30.4 ps TNS after placement, over 16 endpoints on other paths: bank 2's
 downlink credit product, the uplink flush engine's slot select and the tunnel
-ready into its read select. Its cause was not traced. The tree stage's repair
-mends these as well (0.0 ps after the tree).
+ready into its read select. These are paths of 9 to 17 cells, most of which
+drive 1 to 4 fF, so wire plays little part. The tree stage's repair mends
+them (0.0 ps after the tree).
+
+The placement stage of commit 06b3bb3 was run again on the released floorplan
+with the timing reported before and after legalization. Setup repair starts at
+-73.3 ps on 36 endpoints and ends at -11.6 ps. It works on the worst end, and
+from its third row on that was the clock-gate enable of N6 lane 1's skid buffer,
+which n6_1_ready drives through the output stage. The skid sat at x = 161 um,
+about 160 um from that pin on the west edge. The repair stopped there, with further steps gaining less than they cost,
+and left the logic paths just short:
+
+::
+
+  before legalization   wns -2.8   bank[2].context_bank.downlink.r3_product_1[14]$_DFF_P_/D   -2.82
+  after legalization    wns -6.9   bank[2].context_bank.downlink.r3_product_1[14]$_DFF_P_/D   -6.89
+
+Legalization moved the cells of the eight worst paths by 0.4 to 1.2 um at most
+(5 to 12 um summed over a path), which took about 4 ps from each.
+
+The N6 egress now sits whole in its strip on the west edge
+(runs/global_route_overflow.rst), so the skid is next to its pins. The same
+repair then ends at +13.0 ps, legalization leaves +3.4 ps, and the placement
+report of commit 9a3a278 gives 0.0 ps WNS and TNS, so the miss is no longer
+listed.
