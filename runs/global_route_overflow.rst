@@ -120,6 +120,10 @@ at 181 to 211 um). The nets spanning the four columns are then 1,306, 1,293,
      - 132
      - 130
 
+The release's figures in this table come from its flow reports. Sign-off of the
+release gave +3.2 ps setup at SS, +5.7 ps hold at FF and +1.9 ps setup for
+revision B.
+
 .. image:: global_route_overflow_before.png
    :width: 560
 
@@ -138,16 +142,50 @@ What is left
 The route still ends with 15 tracks over on 15 gcells, each one track over.
 Twelve lie in the columns of banks 1 and 3: eight on M6 over their
 configuration macros, one in the strip under bank 1's and three in the band
-above bank 3's. The other three are at banks 0 and 2 and by bank 3's live-state
-stack. The 64 bits of
+above bank 3's. The other three are at the foot of bank 0's slot macro, on M6
+over bank 2's and, vertical, at the pin edge of bank 3's. The 64 bits of
 configuration write data are shared by the four configuration macros, whose
 input pins lie at one height (y = 20 to 38 um) on their east edges, so each bit
 runs over the macros of banks 1 to 3 on M6. A buffer per macro in the band above
-its pin edge (242 buffers) raised the overflow to 85 tracks and was dropped. Two
-other trials were dropped: each release queue held in a region in its channel
-(148 and 505 tracks, setup -57.3 ps at placement), and the whole tunnel egress
-in its east strip (15 tracks, setup -104.6 ps after repair on the global routes).
+its pin edge (242 buffers) raised the overflow to 85 tracks, since the band
+then carried those bits, and was dropped. The other trials, each judged at
+global route after placement and the tree, were dropped for timing:
 
-Not checked: the sign-off command was not run on this layout, nor the
-equivalence, scan and budget checks. The revision-B global routes store no new
-markers and report the route stage's 15.
+.. list-table::
+   :header-rows: 1
+
+   * - trial, beside the N6 egress strip unless stated
+     - tracks over, before / after repair
+     - setup at placement, WNS / TNS
+     - setup after repair on the global routes, WNS / TNS
+   * - each release queue in a region in its channel, without the strip
+     - 148 / 505
+     - -57.3 / -85.7
+     - -141.5 / -6,625.1
+   * - the whole tunnel egress in its east strip (reach 64 um)
+     - 3 / 15
+     - -19.3 / -221.1
+     - -104.6 / -32,592.2
+   * - soft blockage over each band above a configuration macro, during placement and repair
+     - 10 / 10
+     - -104.9 / -2,690.0
+     - -113.2 / -3,776.2
+   * - the same blockage during global placement only, as a hard one
+     - 28 / 28
+     - -87.1 / -2,592.3
+     - -21.5 / -94.8
+
+A first soft-blockage run, kept through legalization, reached 6 tracks but also
+-105.2 ps at placement. With the bands blocked, the misses at placement are on
+the tunnel egress's read multiplexer, from read_select to r8_desc.
+
+The checks of the project were run on commit 9a3a278 (``make place_slack
+floorplan_check route_slack clock_check cells_check route_check budget_check
+revision_b_route revision_b_cells equiv_route equiv_revision_b``). All pass but
+the clock check: its skew with the memories' clock pins counted is 51.9 ps,
+within the 60 ps of the specification, so the open row for the skew fails as
+stale. The classifier input budget leaves 11.8 ps at SS (revision B 10.5 ps),
+against 18.3 ps on the released layout in the same check, and the N6 input
+budget 23.5 ps (22.3 ps) against 5.5 ps. SLVT cells are 9.04 % of 108,064. The
+sign-off command and the scan shift simulation were not run on this layout. The
+revision-B global routes store no new markers and report the route stage's 15.
