@@ -67,8 +67,8 @@ with the timing reported before and after legalization. Setup repair starts at
 -73.3 ps on 36 endpoints and ends at -11.6 ps. It works on the worst end, and
 from its third row on that was the clock-gate enable of N6 lane 1's skid buffer,
 which n6_1_ready drives through the output stage. The skid sat at x = 161 um,
-about 160 um from that pin on the west edge. The repair stopped there, with further steps gaining less than they cost,
-and left the logic paths just short:
+about 160 um from that pin on the west edge. The repair stopped there, with
+further steps gaining less than they cost, and left the logic paths just short:
 
 ::
 
@@ -76,7 +76,7 @@ and left the logic paths just short:
   after legalization    wns -6.9   bank[2].context_bank.downlink.r3_product_1[14]$_DFF_P_/D   -6.89
 
 Legalization moved the cells of the eight worst paths by 0.4 to 1.2 um at most
-(5 to 12 um summed over a path), which took about 4 ps from each.
+(5 to 12 um summed over a path), which took 2.5 to 4.1 ps from each.
 
 The N6 egress now sits whole in its strip on the west edge
 (runs/global_route_overflow.rst), so the skid is next to its pins. The same
