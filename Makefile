@@ -16,7 +16,11 @@ include tools/tools.mk
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(addprefix constraints/atsss_,flow.sdc environment.sdc interfaces.sdc crossing.sdc) /opt/signoff/sdc.tcl
 LAYOUT_COMMON := $(wildcard flow/settings.tcl flow/hierarchy.tcl)
-FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan.tcl flow/pdn.tcl)
+FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan.tcl flow/pdn.tcl flow/pin_map.tcl)
+# the chip's pin maps, inputs of the floorplan and of revision B
+PIN_MAP_A ?= doc/pins_revision_a.csv
+PIN_MAP_B ?= doc/pins_revision_b.csv
+export PIN_MAP_A PIN_MAP_B
 PLACE_SCRIPTS := $(wildcard flow/place.tcl flow/scan.tcl flow/ports.tcl)
 CTS_SCRIPTS := $(wildcard flow/cts.tcl flow/settings_back.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl)
@@ -42,7 +46,7 @@ $(FLOW_DIR)/1_synth.stamp: force
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_FILES),$(SYNTH_SETTINGS))
 
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v force
-	$(call stamp,$(FLOW_DIR)/1_synth.v $(RTL_FILES) $(SDC_FILES) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/1_synth.v $(RTL_FILES) $(SDC_FILES) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS) $(PIN_MAP_A),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
 
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb force
 	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) $(LAYOUT_COMMON) $(PLACE_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))

@@ -196,40 +196,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# pins by interface
-set east_begin [expr {$core_right - $east_width}]
-set centre [expr {$die_width / 2}]
-set lane_pins(acc_0) [llength [get_ports acc_0_*]]
-set lane_pins(tun) [llength [get_ports tun_*]]
-set access_top [expr {$access_lane_1_span + ($die_height - $access_lane_1_span) * $lane_pins(acc_0) / double($lane_pins(acc_0) + $lane_pins(tun))}]
-proc span {edge from to} {
-  return [format "%s:%.3f-%.3f" $edge $from $to]
+# pins from the chip's pin map of revision A
+source flow/pin_map.tcl
+set pin_rows [read_pin_map $pin_map_a]
+check_pin_map $block $pin_rows $pin_map_a
+dict for {port row} $pin_rows {
+  place_pin_row $block $port $row
 }
-proc port_names {pattern {except {}}} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    set name [get_property $port name]
-    if {$name ni $except} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-# the classifier and N6 pins share the west edge below the path-metrics stacks,
-# so that their port registers sit next to them and not behind the macros
-set west_stack_bottom [expr {[north_bottom $regfile_height 2] - $stack_gap - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names cls_*] -region [span left [expr {$west_stack_bottom / 2}] $west_stack_bottom]
-set_io_pin_constraint -pin_names [port_names n6_*] -region [span left 0 [expr {$west_stack_bottom / 2}]]
-set_io_pin_constraint -pin_names [port_names tun_*] -region [span right $access_top $die_height]
-set_io_pin_constraint -pin_names [port_names acc_0_*] -region [span right $access_lane_1_span $access_top]
-set_io_pin_constraint -pin_names [port_names acc_1_*] -region [span right 0 $access_lane_1_span]
-set_io_pin_constraint -pin_names [port_names prb_*] -region [span top $core_left [expr {$core_left + $west_width}]]
-set_io_pin_constraint -pin_names [port_names h* {hclk hresetn}] -region [span top $east_begin $die_width]
-set_io_pin_constraint -pin_names {clk hclk rst_n hresetn} -region [span top [expr {$centre - $clock_pin_span / 2}] [expr {$centre + $clock_pin_span / 2}]]
-set_io_pin_constraint -pin_names [port_names scan_* $scan_enable_port] -region [span bottom 0 [expr {$centre - $clock_pin_span}]]
-# scan_en fans out to every scan flop, so it takes the end of the west half nearest the centre
-set_io_pin_constraint -pin_names $scan_enable_port -region [span bottom [expr {$centre - $clock_pin_span}] $centre]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $pin_corner_avoidance
+puts "[dict size $pin_rows] pins placed from $pin_map_a"
 
 source flow/pdn.tcl
 
