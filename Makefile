@@ -129,12 +129,12 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 
 # revision B: the pin ECO on the finished revision-A database, in a folder of its own
 REVISION_B_DIR = $(FLOW_DIR)/revision_b
-REVISION_B_SCRIPTS := $(wildcard flow/revision_b.tcl flow/settings.tcl flow/settings_back.tcl flow/ports.tcl)
+REVISION_B_SCRIPTS := $(wildcard flow/revision_b.tcl flow/settings.tcl flow/settings_back.tcl flow/ports.tcl flow/pin_map.tcl)
 
 .PHONY: revision_b revision_b_cells revision_b_route equiv_revision_b floorplan_check_revision_b signoff_revision_b
 
 $(REVISION_B_DIR)/6_final.stamp: $(FLOW_DIR)/6_final.odb force
-	$(call stamp,$(FLOW_DIR)/6_final.odb $(SDC_FILES) $(REVISION_B_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/6_final.odb $(SDC_FILES) $(REVISION_B_SCRIPTS) $(PIN_MAP_A) $(PIN_MAP_B),NUM_BANKS=$(NUM_BANKS) $(PNR_SETTINGS))
 
 revision_b: $(REVISION_B_DIR)/6_final.odb
 

@@ -33,6 +33,22 @@ foreach {layer adjustment} $route_layer_adjustments {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Revision B's pin map may differ from revision A's only in the moved interface.
+source flow/pin_map.tcl
+set moved_pattern acc_1_*
+set pin_rows [read_pin_map $pin_map_b]
+check_pin_map $block $pin_rows $pin_map_b
+set revision_a_rows [read_pin_map $pin_map_a]
+set differing {}
+dict for {port row} $pin_rows {
+  if {![string match $moved_pattern $port] && (![dict exists $revision_a_rows $port] || [dict get $revision_a_rows $port] ne $row)} {
+    lappend differing $port
+  }
+}
+if {[llength $differing] > 0} {
+  error "pin map $pin_map_b: [llength $differing] rows outside $moved_pattern differ from $pin_map_a: [join [lrange $differing 0 9] {, }]"
+}
+
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -209,85 +225,20 @@ remove_fillers
 set start [cell_state $block]
 set standard_cells [dict size $start]
 
-# south stretch east of the last bank column
-set die [$block getDieArea]
+# moved pins from the pin map, each port buffer to the row under its pin
 set core [$block getCoreArea]
-set last_macro [microns [$core xMin]]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set last_macro [expr {max($last_macro, [microns [[$inst getBBox] xMax]])}]
-  }
-}
-set die_right [microns [$die xMax]]
-set stretch_left [expr {max($last_macro, $die_right / 2) + $macro_halo}]
-set stretch_right [expr {$die_right - $pin_corner_avoidance}]
-if {$stretch_right - $stretch_left < $revision_b_stretch - $macro_halo - $pin_corner_avoidance} {
-  error [format "south stretch %.2f to %.2f um is shorter than the floorplan reserves" $stretch_left $stretch_right]
-}
-
-# Tracks under a supply strap that reaches the core's bottom rows are left out,
-# so that no pin has to leave its own layer to pass the strap.
-set pin_layer [lindex $pin_layers_vertical 0]
-set tech_layer [[ord::get_db_tech] findLayer $pin_layer]
-set grid [$block findTrackGrid $tech_layer]
-set strap_spans {}
-foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      if {![$shape isVia] && [$shape getTechLayer] eq $tech_layer && [$shape yMin] < [$core yMin] + 4 * $row_height * $dbu} {
-        lappend strap_spans [list [microns [$shape xMin]] [microns [$shape xMax]]]
-      }
-    }
-  }
-}
-set pin_width [microns [$tech_layer getWidth]]
-set clearance [expr {[microns [$tech_layer getSpacing]] + $pin_width / 2}]
-set tracks {}
-foreach x [$grid getGridX] {
-  set x [microns $x]
-  if {$x < $stretch_left || $x > $stretch_right} {
-    continue
-  }
-  set free 1
-  foreach span $strap_spans {
-    if {$x > [lindex $span 0] - $clearance && $x < [lindex $span 1] + $clearance} {
-      set free 0
-      break
-    }
-  }
-  if {$free} {
-    lappend tracks $x
-  }
-}
-
-# The pins keep their order around the south-east corner: the lowest on the
-# east edge becomes the easternmost on the south edge.
-proc by_height {a b} {
-  return [expr {[[[lindex [$a getBPins] 0] getBBox] yMin] - [[[lindex [$b getBPins] 0] getBBox] yMin]}]
-}
-set moved_pattern acc_1_*
-set ports {}
-foreach bterm [$block getBTerms] {
-  if {[string match $moved_pattern [$bterm getName]]} {
-    lappend ports $bterm
-  }
-}
-set ports [lsort -command by_height $ports]
-set count [llength $ports]
-if {$count == 0 || [llength $tracks] < $count} {
-  error "$count pins for [llength $tracks] free $pin_layer tracks on the south stretch"
-}
-set step [expr {double([llength $tracks] - 1) / max(1, $count - 1)}]
-set pin_length [expr {max(2 * $pin_width, [microns [[[lindex [[lindex $ports 0] getBPins] 0] getBBox] dx]])}]
+set count 0
 set port_nets {}
 set buffers {}
 global_route -start_incremental
-set index $count
-foreach bterm $ports {
-  incr index -1
-  set x [lindex $tracks [expr {int(round($index * $step))}]]
-  place_pin -pin_name [$bterm getName] -layer $pin_layer -location [list $x [expr {$pin_length / 2}]] -pin_size [list $pin_width $pin_length]
-  set net [$bterm getNet]
+dict for {port row} $pin_rows {
+  if {![string match $moved_pattern $port]} {
+    continue
+  }
+  place_pin_row $block $port $row
+  incr count
+  set x [lindex $row 3]
+  set net [[$block findBTerm $port] getNet]
   lappend port_nets [$net getName]
   foreach iterm [$net getITerms] {
     set buffer [$iterm getInst]
@@ -302,7 +253,7 @@ foreach bterm $ports {
     $buffer setLocation [expr {round($x * $dbu)}] [$core yMin]
   }
 }
-puts "revision b: $count pins on $pin_layer from [format %.3f [lindex $tracks 0]] to [format %.3f [lindex $tracks end]] um, [llength $buffers] port buffers moved"
+puts "revision b: $count pins placed from $pin_map_b, [llength $buffers] port buffers moved"
 
 # port buffers into the rows along the south edge
 legalize_changed $block $start
