@@ -52,8 +52,15 @@ Coordinates are pin centres from the south-west corner of the die, taken from th
 final DEF of each revision in the release run. Pins on the east and west edges
 alternate between M4 and M6, and pins on the north and south edges are on M5. The
 full lists, with each port's interface, edge, layer and centre, are
-doc/pins_revision_a.csv and doc/pins_revision_b.csv, which ``make handoff`` writes
-from the routed databases.
+doc/pins_revision_a.csv and doc/pins_revision_b.csv.
+
+These two tables hold the pin map of the block, so the pins stay where they are
+when the netlist changes. The floorplan places each pin of revision A as its table
+gives it, and revision B moves the ``acc_1_*`` pins to the places in its own table,
+whose other rows must equal revision A's. Both stop on a port without a row, a row
+without a port, and a pin whose centre is off its layer's tracks or off the edge
+that its row names. ``make handoff`` writes both tables again from the routed
+databases, and sign-off requires each to equal the committed one byte for byte.
 
 .. list-table::
    :header-rows: 1
