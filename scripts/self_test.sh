@@ -74,6 +74,37 @@ if generate floorplan_pin_moved bad_layout pin_moved "$flow_dir/3_place.odb"; th
     env FLOORPLAN_DATABASE="$work/pin_moved.odb" $PNR -exit scripts/check_floorplan.tcl
 fi
 
+# pin maps, each run in a flow folder of its own beside the flow's netlist or
+# finished database
+pin_map_floorplan() {
+  folder=$work/floorplan_$1
+  mkdir -p "$folder"
+  ln -sfn "$(realpath "$flow_dir/1_synth.v")" "$folder/1_synth.v"
+  env FLOW_DIR="$folder" PIN_MAP_A="$work/pins_$1.csv" $PNR -exit flow/floorplan.tcl
+}
+pin_map_revision_b() {
+  folder=$work/revision_b_$1
+  mkdir -p "$folder"
+  ln -sfn "$(realpath "$flow_dir/6_final.odb")" "$folder/6_final.odb"
+  env FLOW_DIR="$folder" PIN_MAP_A=doc/pins_revision_a.csv PIN_MAP_B="$work/pins_$1.csv" $PNR -exit flow/revision_b.tcl
+}
+if generate pins_missing_port sh tests/cases/bad_pins.sh missing_port "$work"; then
+  expect_failure pins_missing_port '^port cls_0_valid is missing from the table' pin_map_floorplan missing_port
+fi
+if generate pins_no_port sh tests/cases/bad_pins.sh no_port "$work"; then
+  expect_failure pins_no_port '^row cls_2_valid has no port' pin_map_floorplan no_port
+fi
+if generate pins_off_track sh tests/cases/bad_pins.sh off_track "$work"; then
+  expect_failure pins_off_track '^pin cls_0_valid at y = 57.5400 um is off the M4 tracks' pin_map_floorplan off_track
+fi
+if generate pins_off_edge sh tests/cases/bad_pins.sh off_edge "$work"; then
+  expect_failure pins_off_edge '^pin tun_0_valid at x = 282.3935 um is off the east edge' pin_map_floorplan off_edge
+fi
+if generate pins_revision_b_differs sh tests/cases/bad_pins.sh revision_b_differs "$work"; then
+  expect_failure pins_revision_b_differs 'rows outside acc_1_\* differ from doc/pins_revision_a.csv: tun_0_valid$' \
+    pin_map_revision_b revision_b_differs
+fi
+
 # clock tree
 expect_failure clock_tree_missing '^FAIL clock: no clock tree' \
   env CHECK_INPUT="$flow_dir/3_place.odb" $PNR -exit scripts/check_clock.tcl
