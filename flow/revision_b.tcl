@@ -46,7 +46,7 @@ dict for {port row} $pin_rows {
   }
 }
 if {[llength $differing] > 0} {
-  error "pin map $pin_map_b: [llength $differing] rows outside $moved_pattern differ from $pin_map_a: [join [lrange $differing 0 9] {, }]"
+  error "pin map $pin_map_b differs from $pin_map_a outside $moved_pattern, in [llength $differing] of its rows: [join [lrange $differing 0 9] {, }]"
 }
 
 proc microns {value} {

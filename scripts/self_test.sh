@@ -101,7 +101,7 @@ if generate pins_off_edge sh tests/cases/bad_pins.sh off_edge "$work"; then
   expect_failure pins_off_edge '^pin tun_0_valid at x = 282.3935 um is off the east edge' pin_map_floorplan off_edge
 fi
 if generate pins_revision_b_differs sh tests/cases/bad_pins.sh revision_b_differs "$work"; then
-  expect_failure pins_revision_b_differs 'rows outside acc_1_\* differ from doc/pins_revision_a.csv: tun_0_valid$' \
+  expect_failure pins_revision_b_differs 'differs from doc/pins_revision_a.csv outside acc_1_\*, in 1 of its rows: tun_0_valid$' \
     pin_map_revision_b revision_b_differs
 fi
 
