@@ -109,12 +109,9 @@ set macro_orientation(slots) MY
 set macro_orientation(live) R0
 set macro_orientation(config) MY
 
-# pins
+# pins, placed from the pin map, on these layers by edge
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
-set pin_corner_avoidance 2.0
-set clock_pin_span 8.0
-set access_lane_1_span 50.0
 
 # routing
 set signal_layers M2-M7
