@@ -154,11 +154,13 @@ if generate budget_slack sh tests/cases/bad_budgets.sh 600 "$work"; then
     env CHECK_INPUT="$flow_dir/5_route.odb" CHECK_SDC="$work/func_600.sdc" $PNR -exit scripts/check_budgets.tcl
 fi
 
-# outputs at 480 ps miss against the mean arrival, though counted from the
-# reference register's late arrival, as sign-off does, they keep 13 to 19 ps
-if generate budget_outputs sh tests/cases/bad_output_budgets.sh 480 "$work"; then
+# Outputs at 500 ps miss against the mean arrival by about 10 ps, though counted
+# from the reference register's late arrival, as sign-off does, they would keep
+# some 15 ps. The figure follows the layout: the N6 egress strip gave the
+# outputs 20 ps, and 480 ps then passed.
+if generate budget_outputs sh tests/cases/bad_output_budgets.sh 500 "$work"; then
   expect_failure budget_outputs '^FAIL budget n6_outputs +worst slack -' \
-    env CHECK_INPUT="$flow_dir/5_route.odb" CHECK_SDC="$work/func_outputs_480.sdc" $PNR -exit scripts/check_budgets.tcl
+    env CHECK_INPUT="$flow_dir/5_route.odb" CHECK_SDC="$work/func_outputs_500.sdc" $PNR -exit scripts/check_budgets.tcl
 fi
 
 # timing model written from the routed database without its parasitics
