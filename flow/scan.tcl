@@ -116,25 +116,52 @@ proc flop_location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each chain takes a strip of the block, west to east; inside a strip it runs
-# north along the western half and back south along the eastern half, so both
-# ends lie near the scan pins on the south edge.
+# Each chain takes a strip of the block, west to east. Inside a strip it runs
+# north and south in turn through the parts that the macro columns divide it
+# into, so that no hop between two flops at one height crosses a macro, where
+# only M6 passes; a strip that no column divides is run as two halves. Both
+# ends then lie near the scan pins on the south edge.
 proc order_chains {flops count} {
+  set centres {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set centres [lsort -integer -unique $centres]
   set located {}
   foreach inst $flops {
-    lappend located [concat [list $inst] [flop_location $inst]]
+    lassign [flop_location $inst] x y
+    set zone 0
+    foreach centre $centres {
+      if {$x > $centre} {
+        incr zone
+      }
+    }
+    lappend located [list $inst $x $y $zone]
   }
   set located [lsort -integer -index 1 $located]
   set size [expr {int(ceil(double([llength $located]) / $count))}]
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set strip [lrange $located [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set runs {}
+    foreach zone [lsort -integer -unique [lmap entry $strip {lindex $entry 3}]] {
+      lappend runs [lsearch -all -inline -integer -index 3 $strip $zone]
+    }
+    if {[llength $runs] % 2 == 1} {
+      set last [lindex $runs end]
+      set half [expr {[llength $last] / 2}]
+      set runs [lreplace $runs end end [lrange $last 0 [expr {$half - 1}]] [lrange $last $half end]]
+    }
     set order {}
-    foreach entry [concat $north $south] {
-      lappend order [lindex $entry 0]
+    set direction -increasing
+    foreach run $runs {
+      foreach entry [lsort -integer $direction -index 2 $run] {
+        lappend order [lindex $entry 0]
+      }
+      set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
     }
     lappend chains $order
   }
