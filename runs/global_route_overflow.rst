@@ -189,3 +189,154 @@ against 18.3 ps on the released layout in the same check, and the N6 input
 budget 23.5 ps (22.3 ps) against 5.5 ps. SLVT cells are 9.04 % of 108,064. The
 sign-off command and the scan shift simulation were not run on this layout. The
 revision-B global routes store no new markers and report the route stage's 15.
+
+Overflow after the pin tables
+-----------------------------
+
+On commit 45f3a04, which adds the memories' clock window and places every pin
+from the pin tables, ``make THREADS=4 gds revision_b`` ended its global route with
+51 tracks over on 51 gcells (59 before repair), each one track over. Setup at SS
+was +4.1 ps and hold at FF +7.0 ps in the final timing report, with no router
+violation. Of the 51 gcells, 27 lay at the foot of the configuration macros of
+banks 1 and 3 (x = 91.8 to 98.0 um and 193.8 to 198.4 um, y below 11 um), 6 in
+the bands above the configuration macros and the rest one by one over the macros
+of banks 0, 1 and 3::
+
+  violation type: Horizontal congestion
+        comment: capacity:8 usage:9 congestion:1
+        bbox = (92.9100, 2.8500) - (93.4800, 3.4200) on Layer -
+  violation type: Horizontal congestion
+        comment: capacity:23 usage:24 congestion:1
+        bbox = (92.3400, 0.5700) - (92.9100, 1.1400) on Layer -
+
+Cause
+~~~~~
+
+The nets of these gcells join cells in the lowest rows west and east of a
+configuration macro. That macro stands on the south edge of the core, so such a
+net passes it on M6 over the macro (8 tracks a gcell) or in the 1.1 um margin
+below it. About a third of them are scan hops. A chain takes a strip of the
+block and runs north along one half of it and south along the other, each half in
+order of height. Where a half straddles a macro column, consecutive flops at one
+height lie on either side of the macro, and the hop between them crosses it. On
+the placed layout of 45f3a04, 357 hops crossed a configuration macro below y = 45
+um (142, 144, 40 and 31 at banks 0 to 3) and 70 crossed a slot macro above y = 57
+um. Nearly all of them share the net of a functional output (QN), which they then
+stretch across the macro.
+
+The gcells in the bands have a second cause, the core grid. Each pair of M5
+straps in a band drops a via stack from M2 to M5 on every rail, and the global
+router takes those pads off the horizontal M2 and M4 tracks, so a band gcell at a
+strap pair has 18 horizontal tracks where its neighbours have 25. The strap pairs
+cover 18 % of the width, but they hold 6 of the 6 band gcells of 45f3a04 and 48 of
+52 in a global route of its placed layout.
+
+The lone gcells over bank 0's slot macro near the north edge (x = 44 to 47 um)
+carry the path-metrics logic's wires. That logic sits east of the slot macro, the
+nearest rows to the probe pins, while its four macros and the probe pins lie west
+of it, so its memory and probe wires cross the slot macro on M6.
+
+Scan order
+~~~~~~~~~~
+
+The chains now run north and south in turn through the parts of their strip that
+the macro columns divide it into, and only a strip that no column divides is run
+as two halves (flow/scan.tcl). The hops across a configuration macro fell from
+357 to 16, those across a slot macro from 70 to 3, and the scan wiring from
+78,950 to 66,813 um (sum of the hops' Manhattan lengths on the placed layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 45f3a04
+     - scan order
+   * - global route of the placed layout, tracks over (M5 adjusted by 0.24, 0.25, 0.26)
+     - 80, 80, 147
+     - 41, 41, 24
+   * - global route before repair, edges / tracks over
+     - 59 / 59
+     - 82 / 83
+   * - global route after repair, edges / tracks over
+     - 51 / 51
+     - 72 / 72
+   * - setup after repair on the global routes, WNS / TNS
+     - -49.4 / -1,305.0
+     - 0.0 / 0.0
+   * - router violations, revision A and B
+     - 0, not run
+     - 0, 0
+   * - final setup at SS, hold at FF
+     - +4.1, +7.0
+     - +8.2, +5.2
+   * - revision B final setup at SS, hold at FF
+     - not run
+     - +8.9, +5.2
+
+The first row is a global route with the flow's settings on the placed layout,
+before the tree and repair, run three times with the M5 adjustment moved by 0.01
+to show its spread. The scan order halves that figure, and the bottom gcells of
+banks 1 and 3 are gone from every route of it. The flow's own route after repair
+ends with more tracks over, 33 of them over bank 0's slot macro at the north edge
+and 10 in the bands, which are the two other causes above. The figures of 45f3a04
+come from its build (final timing and congestion reports, route log); revision B
+was not built there. The scan-order figures come from ``make THREADS=4 gds
+revision_b`` on 45f3a04 with flow/scan.tcl changed.
+
+Trials
+~~~~~~
+
+The global route of this block is unsteady at this overflow: a shift of the four
+configuration macros by 0.288, 0.48, 0.528, 0.576, 0.624, 0.864 and 1.152 um off
+the core edge, with the cells left where they were, gave 76, 141, 150, 1, 149, 103
+and 86 tracks against 80, and 100 or 200 congestion iterations gave the same 80
+as 50. A single route is therefore no measure of a change, and the placed layout
+was routed three times for each. The trials, each judged on the placed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+     - kept
+   * - scan hops removed (bound on what the scan order can gain)
+     - 6 tracks over
+     - no, a bound only
+   * - no reserve on M6 (adjustment 0)
+     - 267 tracks on 45f3a04's layout, 36 with the scan order
+     - no, not a cause
+   * - path-metrics logic in a region below its macro stacks
+     - setup at placement -363.1 ps: the unit also drives every bank's memory addresses
+     - no
+   * - placement density 0.60, with the scan order
+     - 27, 12, 10 tracks, setup at placement -75.5 ps
+     - no
+   * - placement density 0.70, with the scan order, full flow
+     - 52 / 38 tracks before / after repair, final setup +4.1 ps and hold +4.8 ps, revision B setup -0.9 ps and hold +2.6 ps
+     - no, revision B misses setup
+
+The density trial is the only one that went through the whole flow (``make
+THREADS=4 gds revision_b``), with no router violation in either revision. Its
+38 tracks lie in 38 gcells: 7 beside bank 0's slot macro at the north edge,
+10 in the bands and the rest in single gcells along the east edge of bank 2's
+macros (x = 152 um) and the west edge of bank 3's (x = 190 um). 18 of the 31
+outside the north edge hold a strap pair.
+
+What is left
+~~~~~~~~~~~~
+
+The scan order is kept. It removes the overflow at the foot of the configuration
+macros and gains 4.1 ps of final setup, but the flow's route still ends 72 tracks
+over. Zero needs the two other causes removed. In the bands, fewer M2 to M5 via
+stacks at the strap pairs would return the horizontal tracks, but the last
+sign-off's IR drop was 1.76 % against the limit of 2 %, so a change of the grid
+must be checked with the sign-off's power check. The path-metrics logic needs a
+place west of bank 0's slot macro for its write and probe stage alone, since the
+whole unit also drives the banks' memory addresses. Neither was tried here.
+
+The revision-B global routes store no markers of their own; their reports repeat
+the last ones stored (71 from the route stage with the scan order, 2 from the
+ECO stage in the density trial). On the placed layout with the scan order, ``make
+THREADS=4 scan_shift`` proved the placed netlist equal to the RTL and shifted two
+patterns through each of the 17 chains without a wrong bit. No other check of
+the project and no sign-off run was made on these layouts.
