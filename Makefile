@@ -223,14 +223,31 @@ xcheck:
 bench_8_banks:
 	sh scripts/bench_banks.sh 8
 
-# the equivalence of the surviving mutant 109, then the same proof on a change that
-# U3 does see, where it must fail
+# the equivalence of the surviving mutants 109 and 93, then each proof where it must
+# fail: 109's on a change that U3 does see, 93's on a change that the decode stage
+# does see and with hresetn below its minimum. A variant must end in a counterexample
+# (exit 1), not in a run without a verdict.
 mutant_proof:
 	sh tests/mutants/payload_enable.sh
 	@if MUTATION=always WORK=build/mutants/payload_enable_always sh tests/mutants/payload_enable.sh > build/mutants/payload_enable_always.log 2>&1; then \
 	  echo "mutant_proof: FAIL, the proof passed on a change that U3 does see"; exit 1; \
 	else \
 	  echo "mutant_proof: the proof fails on a change that U3 does see, as it must"; \
+	fi
+	sh tests/mutants/request_data.sh
+	@status=0; MUTATION=late PARTS=module WORK=build/mutants/request_data_late sh tests/mutants/request_data.sh \
+	  > build/mutants/request_data_late.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "mutant_proof: the proof of 93 fails on a change that the decode stage does see, as it must"; \
+	else \
+	  echo "mutant_proof: FAIL, the proof of 93 gave status $$status on a change that the decode stage does see"; exit 1; \
+	fi
+	@status=0; RULES=short PARTS=crossing WORK=build/mutants/request_data_short sh tests/mutants/request_data.sh \
+	  > build/mutants/request_data_short.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "mutant_proof: the proof of 93 fails with hresetn below its minimum, as it must"; \
+	else \
+	  echo "mutant_proof: FAIL, the proof of 93 gave status $$status with hresetn below its minimum"; exit 1; \
 	fi
 
 scan_shift: $(FLOW_DIR)/equiv/place.pass
