@@ -341,8 +341,8 @@ module request_data_crossing #(
     loaded_last <= loaded;
   end
 
-  // while the slave waits for its data phase, the core has taken every request
-  // up to the toggle, unless the core reset holds it
+  // while the slave is in its data phase, the core has taken every request up to
+  // the toggle, unless a reset holds the core
   wire request_seen = request_pipeline[3];
   wire request_level = request_pipeline[2];
   wire request_synced = request_pipeline[1];
