@@ -1408,8 +1408,9 @@ Surviving mutants
 
 The sign-off mutant check leaves two control mutants alive. Neither changes what
 is seen at the ports under the clocks and reset lengths of this specification,
-so no testbench case can catch them. One is proved equivalent and the other
-stays listed as a survivor.
+so no testbench case can catch them. Both are proved equivalent by proofs of the
+project's own, which ``make mutant_proof`` runs together with a variant of each
+that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -1419,8 +1420,8 @@ stays listed as a survivor.
      - outcome
    * - ``atsss_bank_ul``, the U2 payload register loaded on every move out of U1, not only for an arrival
      - Proved equivalent by ``tests/mutants/payload_enable.sh``. A table operation in U1 carries the payload of the last arrival, which U2 already holds, and U3 reads U2's payload only for an arrival at offset 0, which either brought its own payload from U1 or waits parked while U1 is held. The proof builds the bank with both enables and shows that U3 never reads U2's payload after a load that only the wider enable made. It holds ``scan_en`` at 0, as the equivalence proof of the netlist does, and leaves the context table and the macros' read data free. With ``scan_en`` free it fails, because in shift mode U3 loads U2's payload on every cycle.
-   * - ``atsss_regs``, the request fields loaded on every cycle except the one in which a new request is seen
-     - Not observable, and not proved. The decode stage then reads fields sampled one core cycle earlier. The AHB slave sets the address in the address phase and the data with the toggle, and holds both until the response or a reset, so both samples are alike. A reset of either side, at its minimum length, reaches the core and clears a request not yet taken before the bus side can change the fields. ``atsss_regs`` alone, with its request fields free, does differ, so an equivalence proof would need these rules of the bus side as assumptions.
+   * - ``atsss_regs``, the request data loaded on every cycle except the one in which a new request is seen
+     - Proved equivalent by ``tests/mutants/request_data.sh``, in two parts. The decode stage, the only reader of the data, then reads a sample taken one core cycle earlier. The first part builds the AHB slave, the reset unit and the core's half with both clocks free apart from their ratio (three or four ``clk`` edges in each ``hclk`` period), synchronizers that may take a change one edge late, ``rst_n`` held for at least 16 ``clk`` edges and ``hresetn`` for at least 5 ``hclk`` edges, both asserted at the start, the sweep taken as any length of 16 cycles or more, and every AHB and bank input free. It shows that the slave never loads its request data between the core edge before a new request and the edge that takes it, and that the core has taken every request up to the toggle while the slave waits in its data phase, unless a reset holds the core. The second part builds the core's half twice, the second copy with the change, with every input free except that the data holds still over the edge before a new request, and shows every output alike. Every register starts at zero and ``scan_en`` is held at 0. The first part fails when ``hresetn`` may last a single ``hclk`` edge, and the second fails on a copy that loads the data one cycle after the request is seen.
 
 Equivalence
 -----------

@@ -1,5 +1,5 @@
-Surviving control mutants 94 and 109
-====================================
+Surviving control mutants 94 (93) and 109
+==========================================
 
 The mutant check of ``signoff run --only lock,design,bench,mutants,coverage`` on
 commit b55a9f5 caught 30 of 30 mutants over all modules and 18 of 20 in control
@@ -110,3 +110,89 @@ proof, so 109 still shows as a survivor there. The proof script is not yet part 
 CI. A block-level proof for 94 was not tried, because with free clocks and resets
 the bus side can change the fields inside the window, and the specification's
 reset lengths would have to be assumed.
+
+Mutant 93 proved equivalent
+---------------------------
+
+The release run signoff_release draws the same change as number 93 and leaves it as
+its only survivor::
+
+  survivor 93 (control): rtl/atsss_regs.v:117: regs.request_new inverted as the condition
+       of 'if (request_new) begin', in the logic of regs.data
+
+In that run's mutated netlist the inverted condition drives only the load of
+``regs.data``. The address and the write flag keep ``request_new``, so the account
+above, which has all three fields loaded on the other cycles, is wider than the
+mutant.
+
+No input sequence was found that shows it. A difference needs the AHB slave to
+load its data register within the core cycle in which the core takes a new
+request. The slave loads the data in the same ``hclk`` edge that moves the toggle,
+which the core sees at least two edges later, and it loads nothing while it waits
+for the response. Only a reset returns it to idle early, and a reset at the
+specification's length clears the core's copy of the toggle first. So instead of
+a testbench case, ``tests/mutants/request_data.sh`` proves the mutant equivalent in
+two parts, each an SBY run with the PDR engine. The slave's data enable, the
+core's ``request_new`` and the request pipeline registers are brought out as ports
+of the proof's copies of the RTL, which changes nothing else.
+
+- The crossing: the AHB slave, the reset unit and ``atsss_regs`` with both clocks
+  free apart from three or four ``clk`` edges in each ``hclk`` period, the
+  synchronizers' first stages free to take a change one edge late, ``rst_n`` low
+  for at least 16 ``clk`` edges and ``hresetn`` for at least 5 ``hclk`` edges, both
+  low at the start, and every AHB and bank input free (transfers while
+  ``hresetn`` is low included). The sweep is taken as any length of 16 cycles or
+  more, of which its 256 is one. It asserts that the slave never loads its data
+  between the core edge before a new request and the edge that takes it, and that
+  while the slave is in its data phase the core has taken every request up to the
+  toggle, unless the core reset or the core's copy of ``hresetn`` holds it. That
+  second assertion is the lemma that lets the engine close the proof.
+- The module: ``atsss_regs`` and its mutated copy side by side, every input free
+  except that the request data holds still over the edge before a new request,
+  which the first part guarantees, and every output compared in every step.
+
+Every register starts at zero, as in sign-off's own proofs, and ``scan_en`` is held
+at 0. In this worktree (``make mutant_proof``'s commands, run one by one)::
+
+  SBY 14:46:43 [request_data_crossing] DONE (PASS, rc=0)
+  SBY 14:54:39 [request_data_module] DONE (PASS, rc=0)
+  request_data: PASS, the request data loaded on every other cycle changes no output of the core's half
+
+Each part fails where it must::
+
+  request_data: crossing FAIL, counterexample in build/mutants/request_data_short/crossing.log (change inverted, reset rules short)
+  request_data: module FAIL, counterexample in build/mutants/request_data_late/module.log (change late, reset rules stated)
+
+With ``hresetn`` allowed a single ``hclk`` edge, the core's copy of the reset ends
+before the cleared toggle reaches it, the core takes the last request again, and
+the slave loads a new transfer's data in that cycle (step 62). A copy that loads
+the data in the decode cycle instead of before it gives TABLE_CMD operations
+another table and bank (step 17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - crossing, rules as specified
+     - PASS
+     - 50 s
+   * - module, mutant 93
+     - PASS
+     - 8 min 47 s
+   * - crossing, ``hresetn`` of one ``hclk`` edge
+     - counterexample
+     - under 1 min
+   * - module, data loaded one cycle late
+     - counterexample
+     - under 1 min
+
+On the way, two models failed for reasons of the model alone, and were corrected:
+the two copies drew their request synchronizer's late choice apart, so they stood
+for two circuits, and a sweep left free to end at once let the core take a toggle
+that the core reset was still clearing. With the sweep's counter running to 255,
+the crossing part ran for 10 to 30 minutes without a verdict, with the lemma and
+without it, and was stopped. Not done: the sign-off command still counts 93 as a
+survivor, since it does not read this proof, and the bench was not run again,
+since no testbench file changed.
