@@ -2,7 +2,7 @@ name,figure,value
 atsss,bench_descriptors_per_cycle,3.267
 atsss,bench_downlink_latency_cycles,8
 atsss,bench_uplink_held_fraction,0.231
-atsss,cell_area_um2,17311.4
+atsss,cell_area_um2,17085.6
 atsss,core_area_um2,39363.7
 atsss,die_area_um2,40277.2
 atsss,excepted_endpoints,336
@@ -14,11 +14,11 @@ atsss,power_mw,197.481
 atsss,setup_slack_ns,0.003195
 atsss,synth_cells,83500
 atsss,timed_endpoints,109748
-atsss,wire_length_um,1.1395e+06
+atsss,wire_length_um,1.06012e+06
 atsss_revision_b,bench_descriptors_per_cycle,3.267
 atsss_revision_b,bench_downlink_latency_cycles,8
 atsss_revision_b,bench_uplink_held_fraction,0.231
-atsss_revision_b,cell_area_um2,17311.5
+atsss_revision_b,cell_area_um2,17085.6
 atsss_revision_b,core_area_um2,39363.7
 atsss_revision_b,die_area_um2,40277.2
 atsss_revision_b,excepted_endpoints,336
@@ -30,4 +30,4 @@ atsss_revision_b,power_mw,197.584
 atsss_revision_b,setup_slack_ns,0.001897
 atsss_revision_b,synth_cells,83500
 atsss_revision_b,timed_endpoints,109748
-atsss_revision_b,wire_length_um,1.14433e+06
+atsss_revision_b,wire_length_um,1.06487e+06
