@@ -171,7 +171,7 @@ hold, overflow and DRC are not measured there.
      -
      -
    * - `timeout_release <timeout_release.rst>`_
-     - uplink bank probe and testbench, timeout service fixed in the RTL
+     - uplink bank probe, then the committed bank bench (make bank_timeout), timeout service fixed in the RTL
      -
      -
      -
@@ -188,3 +188,30 @@ hold, overflow and DRC are not measured there.
      - 0 (routing check; sign-off's deck on 87 of 435 windows)
      - 17,311 cells
      - 111,921 placed
+   * - `memory_clock_window <memory_clock_window.rst>`_
+     - tree and ECO stages on release 1.0's placement, memories held in the skew window
+     - +4.9
+     - 0
+     - +4.7 (FF)
+     -
+     - 0
+     -
+     -
+   * - `budget_check <budget_check.rst>`_
+     - budget check against sign-off on release 1.0's databases, one output path in both timers
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `global_route_overflow <global_route_overflow.rst>`_
+     - N6 egress in its strip, then scan chains kept off the macros, through revision B
+     - +8.2
+     - 0
+     - +5.2 (FF)
+     - 146 to 15, then 51 to 72 (unstable)
+     - 0
+     -
+     -
