@@ -9,10 +9,66 @@ active-low resets, five stream interfaces of valid and ready, one AHB-Lite slave
 differ only in the pins of access lane 1 and the 130 port buffers under them. The
 behaviour at the ports is defined in the interface specification, and the
 derivations behind the figures here are in the specification. Every measured
-figure names the run that made it, as listed in runs/. Unless another run is
-named, the figures come from the release run of runs/signoff_release.rst. In that
-run sign-off passed on both revisions, and the project's clock check failed on a
-skew 0.1 ps over its limit (section Clocks). The README gives the sign-off state.
+figure names the run that made it, as listed in runs/. Section Changes since
+release 1.0 gives the figures of the release 1.1 run (runs/signoff_release_1_1.rst).
+The other sections give those of the release 1.0 run (runs/signoff_release.rst)
+where the changes section does not replace them. The README gives the sign-off
+state.
+
+Changes since release 1.0
+=========================
+
+The RTL, the ports, the pin map and the budgets are unchanged. The layout was
+built again, so every view must be taken anew from release 1.1's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.0
+     - release 1.1 run
+   * - pin positions
+     - from the pin placer, then committed as the tables
+     - placed from doc/pins_revision_a.csv and doc/pins_revision_b.csv, equal to 1.0's
+   * - setup at SS, sign-off, A / B
+     - +3.2 / +1.9 ps
+     - +11.5 / +7.8 ps
+   * - hold at FF, sign-off
+     - +5.7 ps
+     - +4.4 ps
+   * - clock insertion and skew with the memories, SS
+     - 343.1 / 60.1 ps
+     - 288.9 / 48.0 ps (30.8 ps at FF)
+   * - sign-off's clock latency and skew, registers
+     - 313.7 / 48.2 ps
+     - 260.9 / 41.4 ps
+   * - classifier and N6 inputs at SS, budget check
+     - +18.3 / +5.5 ps
+     - +28.4 / +48.9 ps, counted from the mean clock arrival
+   * - classifier and N6 outputs at SS, budget check
+     - +71.4 / +97.2 ps
+     - +110.7 / +143.8 ps, counted from the mean clock arrival
+   * - static IR drop, VDD
+     - 1.76 % (12.3 mV)
+     - 1.49 % (10.4 mV)
+   * - placed standard cells
+     - 111,921
+     - 108,508
+   * - scan chains
+     - 17, ordered by height in each strip
+     - 17, each strip run north and south in the parts that the macro columns divide it into, so the order of flops in a chain changed
+   * - timing models against the block
+     - 48 figures within 5 ps
+     - 48 figures within 5 ps
+
+The budget check now counts each port from the mean clock arrival that the budgets
+are given against. Sign-off counts an output delay given with a reference pin from
+that register's late arrival in setup, 25.7 ps after the mean at SS in the release
+1.0 run, so its output slacks stand that much high and its input slacks that much
+low (runs/budget_check.rst). The chip should take the budget check's figures for
+the classifier and N6 ports. The earlier figures of section Port budgets came from
+the check before this change.
 
 Revisions
 =========
@@ -196,9 +252,10 @@ carries its revision-B delay and splits those two groups by direction. In the
 release run it gave the classifier and N6 inputs +18.3 and +5.5 ps of setup at SS
 in revision A and their outputs +71.4 and +97.2 ps, and +20.0, +7.1, +73.1 and
 +98.9 ps in revision B. The check extracts the layout itself and times it in the
-layout tool's timer with the same constraints. At the inputs its figures lie 1.5
-to 2.8 ps below sign-off's, and at the outputs about 50 ps below, a difference
-that was not traced. Sign-off put the worst setup slack of the whole block at
+layout tool's timer with the same constraints. At the inputs its figures lay 1.5
+to 2.8 ps below sign-off's, and at the outputs about 50 ps below, since it then
+counted from the reference register's early arrival and sign-off from its late
+one (section Changes since release 1.0). Sign-off put the worst setup slack of the whole block at
 +3.2 ps in revision A, on the ``tun_1_ready`` input, and at +1.9 ps in revision B,
 on that ``acc_1_desc`` input. Its worst hold is +5.7 ps at FF in both.
 

@@ -1459,6 +1459,9 @@ in both revisions.
 Measured figures
 ----------------
 
+Rows that name the release 1.1 run come from runs/signoff_release_1_1.rst, the
+others from the release 1.0 run of runs/signoff_release.rst.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 36 24
@@ -1500,14 +1503,14 @@ Measured figures
      - the final timing report of the release run, extracted
      - met, the worst product path at +14.4 ps among the 20 worst paths (the worst +3.4 ps), the forward stage outside them
    * - congestion
-     - global and detailed routing of the release run
-     - 146 tracks over capacity on 135 gcells, all in a strip at the middle of the die over bank 2's column (x = 135.7 to 152.8 um) and none at the cut between banks 0 and 1, then 0 router violations
+     - global and detailed routing of the release 1.1 run
+     - 72 tracks over capacity on 71 gcells, nearly all one track over, in the bands between the macro rows and over the macros (146 over bank 2's column in release 1.0), then 0 router violations
    * - insertion delay and skew at SS, memory clock pins counted
-     - the project's clock check in the release run, extracted
-     - 343.1 ps and 60.1 ps, 0.1 ps over the limit and listed as open
+     - the project's clock check in the release 1.1 run, extracted
+     - 288.9 ps and 48.0 ps (30.8 ps at FF)
    * - clock latency and skew at SS, registers only
-     - sign-off of revision A in the release run
-     - 313.7 ps and 48.2 ps
+     - sign-off of revision A in the release 1.1 run
+     - 260.9 ps and 41.4 ps
    * - static IR drop
-     - sign-off of revision A in the release run
-     - 1.76 % (12.3 mV) on ``VDD``, an estimate: the macros at their Liberty views and the estimates of section Power grid, the activity from a simulation without cell delays
+     - sign-off of revision A in the release 1.1 run
+     - 1.49 % (10.4 mV) on ``VDD`` (1.76 % in release 1.0), an estimate: the macros at their Liberty views and the estimates of section Power grid, the activity from a simulation without cell delays

@@ -215,3 +215,12 @@ hold, overflow and DRC are not measured there.
      - 0
      -
      -
+   * - `signoff_release_1_1 <signoff_release_1_1.rst>`_
+     - make signoff --release from a clean clone of 8428372, both revisions fail on the stale wire-length record only
+     - +11.5 (sign-off)
+     - 0
+     - +4.4 (FF)
+     - 72
+     - 0 (routing check; sign-off's deck on 87 of 435 windows)
+     - 17,086 cells
+     - 108,508 placed
