@@ -10,7 +10,8 @@ differ only in the pins of access lane 1 and the 130 port buffers under them. Th
 behaviour at the ports is defined in the interface specification, and the
 derivations behind the figures here are in the specification. Every measured
 figure names the run that made it, as listed in runs/. Section Changes since
-release 1.0 gives the figures of the release 1.1 run (runs/signoff_release_1_1.rst).
+release 1.0 gives the figures of the release 1.1 run (runs/signoff_release_1_1.rst):
+release 1.1 is commit 850a5c6, signed off on both revisions by that run.
 The other sections give those of the release 1.0 run (runs/signoff_release.rst)
 where the changes section does not replace them. The README gives the sign-off
 state.
@@ -27,7 +28,7 @@ built again, so every view must be taken anew from release 1.1's build.
 
    * - item
      - release 1.0
-     - release 1.1 run
+     - release 1.1
    * - pin positions
      - from the pin placer, then committed as the tables
      - placed from doc/pins_revision_a.csv and doc/pins_revision_b.csv, equal to 1.0's
@@ -66,7 +67,8 @@ The budget check now counts each port from the mean clock arrival that the budge
 are given against. Sign-off counts an output delay given with a reference pin from
 that register's late arrival in setup, 25.7 ps after the mean at SS in the release
 1.0 run, so its output slacks stand that much high and its input slacks that much
-low (runs/budget_check.rst). The chip should take the budget check's figures for
+low (runs/budget_check.rst); in the release 1.1 run the paths compared differed
+by 15 to 23 ps in the same sense (runs/signoff_release_1_1.rst). The chip should take the budget check's figures for
 the classifier and N6 ports. The earlier figures of section Port budgets came from
 the check before this change.
 

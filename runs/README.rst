@@ -216,7 +216,7 @@ hold, overflow and DRC are not measured there.
      -
      -
    * - `signoff_release_1_1 <signoff_release_1_1.rst>`_
-     - make signoff --release from a clean clone of 8428372, both revisions fail on the stale wire-length record only
+     - release 1.1: make signoff --release from a clean clone of 850a5c6, SIGNOFF PASS on both revisions, 21 project steps passed; the first run, of 8428372, failed on the stale wire-length record only, with the same layout
      - +11.5 (sign-off)
      - 0
      - +4.4 (FF)

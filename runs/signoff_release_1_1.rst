@@ -1,48 +1,48 @@
 Release 1.1 sign-off: both revisions from a clean checkout
 ==========================================================
 
-``make signoff SIGNOFF_FLAGS=--release`` ran once, end to end, on a fresh clone of
-commit 8428372 with an empty build folder, an empty HOME and the specification's
-lock beside it. It synthesized the RTL, built revision A through the ECO stage and
-finishing, made revision B from it, wrote both revisions' hand-off views, and ran
-the sign-off command with ``--release`` on each revision, one after the other,
-beside the project's checks. It took 88 minutes, beside a CI run of the same
-commit for the first 32 of them.
+Release 1.1 is commit 850a5c6. ``make signoff SIGNOFF_FLAGS=--release`` ran once,
+end to end, on a fresh clone of it with an empty build folder, an empty HOME and
+the specification's lock beside it, from 18:48 to 20:31 UTC on 2026-12-23 (102
+minutes). It synthesized the RTL, built revision A through the ECO stage and
+finishing, made revision B from it, wrote both revisions' hand-off views and the
+models check, and ran the sign-off command with ``--release`` on each revision,
+one after the other, beside the project's checks. Both revisions' final DEFs are
+byte for byte those of the first release run below (commit 8428372), so the
+figures of that run and the pictures runs/release_1_1_revision_a.png and
+runs/release_1_1_revision_b.png stand for this layout too.
 
 Verdicts
 --------
 
-Every check of the sign-off command passed on both revisions except ``record``,
-which holds the main figures to runs/signoff.csv within 2 %::
+From the run's log::
 
-  FAIL  record       17 of 18 items passed, 0 s
-          fail wire_length_um: 1.0601e+06, recorded as 1.1395e+06 (within 2.28e+04)
-  SIGNOFF FAIL atsss (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
-  FAIL  record       17 of 18 items passed, 0 s
-          fail wire_length_um: 1.0649e+06, recorded as 1.1443e+06 (within 2.29e+04)
-  SIGNOFF FAIL atsss_revision_b (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS atsss: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS  frozen       4 of 4 items passed, 553 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS atsss_revision_b: 31 passed; not applicable: antenna, levels, faults
+  signoff: 23 passed, 0 failed
 
-The file still held release 1.0's figures. The scan order that keeps chains off
-the macros (runs/global_route_overflow.rst) cut the wire length by 7.0 %, and the
-file was not renewed before the run. It was renewed afterwards from the same build
-with ``signoff run --only placement,routing --record`` on each revision (the only
-figures that had moved by more than 2 %, wire length, come from those checks;
-cell area was renewed with them). The other recorded figures stayed within 2 % of
-the file and were left as they were. A clean release run of the commit that
-carries the renewed file has not been made, so release 1.1 is not signed off.
+Every check of the sign-off command passed on both revisions, and all 21 project
+steps of the run passed (the tally of 23 counts the two sign-off runs). The
+not-applicable items: ``frozen`` on revision A, which freezes nothing; ``antenna``,
+since the kit has no antenna rules; ``levels``, since no macro is a hardened block;
+``faults``, since no fault is listed for the run.
 
-Excerpts of revision A's run::
+Excerpts of revision A's run (elapsed seconds from the start of sign-off)::
 
-  PASS  equiv        6 of 6 items passed, 384 s
-  PASS  slack        36 of 36 items passed, 792 s
-  PASS  rtl          7 of 7 items passed, 1454 s
+  PASS  equiv        6 of 6 items passed, 372 s
+  PASS  slack        36 of 36 items passed, 588 s
+  PASS  rtl          7 of 7 items passed, 1246 s
           note: not a full proof: 53 of 80597 compare points rest on 20000 random cycles
-  PASS  ir           2 of 2 items passed, 1694 s
-  PASS  drc          3 of 3 items passed, 1930 s
+  PASS  ir           2 of 2 items passed, 1509 s
+  PASS  drc          3 of 3 items passed, 1822 s
           note: the deck ran on 87 of the die's 435 windows; --seed draws others
-  PASS  mutants      5 of 5 items passed, 2053 s
+  PASS  mutants      5 of 5 items passed, 1961 s
           note: survivor 93 (control): rtl/atsss_regs.v:117: regs.request_new inverted
-  PASS  clocks       16 of 16 items passed, 2671 s
+  PASS  clocks       16 of 16 items passed, 2712 s
 
 Revision B passed its frozen table (ports, logic, clock tree, outline) and the same
 checks.
@@ -50,8 +50,8 @@ checks.
 The project's checks
 --------------------
 
-All 21 project steps of the run passed; the two failed steps of the tally are the
-two sign-off runs::
+All 21 project steps of the release run passed, with the same figures as in the
+first run::
 
   PASS slack route_setup_slow 8.2 ps (path delay 167.7, clk 8.2, hclk 763.5)
   PASS slack route_hold_fast 5.2 ps (clk 5.2, hclk 10.7)
@@ -66,7 +66,7 @@ two sign-off runs::
   bank_timeout: PASS with rtl/atsss_ul_sequencer.v
   request_data: PASS, the request data loaded on every other cycle changes no output of the core's half
   self_test: 27 failed as they must, 0 did not
-  signoff: 21 passed, 2 failed
+  signoff: 23 passed, 0 failed
 
 The clock check passed at SS and FF on both revisions, so the ``clock_skew`` row is
 gone. The ECO stage moved no memory: every memory lay at least 4 ps inside the
@@ -75,9 +75,53 @@ proved equivalent to the reference synthesis of the RTL, the 17 chains shifted b
 patterns, and the floorplan check passed 11 of 11 on both revisions.
 
 Global routing of revision A ended with 72 tracks over capacity on 71 gcells, each
-but one a single track, and detailed routing with no violation. That figure is not
-stable from run to run at this level (runs/global_route_overflow.rst) and is listed
-open.
+but one a single track, and detailed routing with no violation. Both release runs
+gave the same 72, but shifts of the layout well under a micron move the figure by
+a factor of two at this level (runs/global_route_overflow.rst), and it is listed
+open. Of the 71 gcells, 33 lie over the north end of bank 0's slot macro (x = 44
+to 48 um, y = 111 to 142 um), whose nets are mostly the path-metrics memories'
+and probe wires, and 24 along x = 152 um, the east edge of bank 2's macros, whose
+nets are mostly banks 1 and 2's uplink, the downlinks and the classifier delay
+lines crossing that column (net owners read from the placed database).
+
+Port slacks against the budget check
+------------------------------------
+
+The sign-off command's reading of output delays given with a reference pin
+(signoff/pending, ``signoff_output_reference``) was tried again in this run,
+with the same version of the command (1.6d) as before. On the same paths at SS,
+revision A, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port path
+     - sign-off
+     - budget check (from the mean arrival)
+     - difference
+   * - ``cls_0_desc[102]`` input
+     - +11.6
+     - +28.4
+     - -16.8
+   * - ``n6_1_ready`` input
+     - +33.9
+     - +48.9
+     - -15.0
+   * - ``cls_0_ready`` output
+     - +133.2
+     - +110.7
+     - +22.5
+   * - ``n6_1_valid`` output
+     - +163.4
+     - +143.8
+     - +19.6
+
+Sign-off's inputs still read stricter and its outputs looser than the budgets
+counted from the mean clock arrival, by 15 to 23 ps on this layout (25.7 ps on
+release 1.0's), so the row stays. The sign-off figures come from its timing
+summary for the functional mode at SS (timing/func/SS/sta.tsv of the run), the
+budget check's from the run's check log; the two timers' extractions differ by a
+few ps on the data path (runs/budget_check.rst).
 
 Against release 1.0
 -------------------
@@ -87,10 +131,10 @@ Against release 1.0
 
    * - figure
      - release 1.0 (6cea4b8)
-     - release 1.1 run (8428372)
+     - release 1.1 (850a5c6)
    * - verdicts
      - PASS, PASS
-     - FAIL, FAIL on ``record`` only
+     - PASS, PASS
    * - setup at SS, sign-off, A / B
      - +3.2 / +1.9 ps
      - +11.5 / +7.8 ps
@@ -138,12 +182,36 @@ Against release 1.0
      - 21 passed, 0 failed
    * - run time
      - 94 min
-     - 88 min
+     - 102 min (88 min for the first run)
 
 The budget check now counts every port from the mean clock arrival
 (runs/budget_check.rst), so its input figures are not comparable with 1.0's.
 Pin positions are those of release 1.0: the floorplan and revision B place them
 from the committed tables.
+
+The first release run (commit 8428372)
+--------------------------------------
+
+The same command on a clean clone of commit 8428372 (88 minutes) passed every
+check on both revisions but ``record``, which holds the main figures to
+runs/signoff.csv within 2 %::
+
+  FAIL  record       17 of 18 items passed, 0 s
+          fail wire_length_um: 1.0601e+06, recorded as 1.1395e+06 (within 2.28e+04)
+  SIGNOFF FAIL atsss (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+  FAIL  record       17 of 18 items passed, 0 s
+          fail wire_length_um: 1.0649e+06, recorded as 1.1443e+06 (within 2.29e+04)
+  SIGNOFF FAIL atsss_revision_b (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+The file still held release 1.0's figures. The scan order that keeps chains off
+the macros (runs/global_route_overflow.rst) cut the wire length by 7.0 %, and the
+file was not renewed before the run. It was renewed from that build with
+``signoff run --only placement,routing --record`` on each revision (commit
+5924fd8; wire length and cell area come from those checks). The other recorded
+figures stayed within 2 % of the file and were left as they were. Commits
+between 8428372 and 850a5c6 change only runs/signoff.csv and documents, and the
+release run above gave the same figures as this one in every row of the tables
+here.
 
 Not checked
 -----------
