@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned size of about 80,000 placed cells
-cells = 160000
+# planned size: sign-off holds the synthesized logic to 1.5 times this figure,
+# 160,500 cells, twice the specification's estimate of about 80,000
+cells = 107000
 
 [limits]
 ir_drop_pct = 2.0
