@@ -364,10 +364,15 @@ module atsss #(
   genvar b;
   generate
     for (b = 0; b < NUM_BANKS; b = b + 1) begin : bank
-      atsss_bank #(.BANK(b)) context_bank (
+      localparam [3:0] INDEX = b;
+
+      atsss_bank context_bank (
         .clk                (clk),
         .rst                (rst),
         .scan_en            (scan_en),
+        .scan_in            (2'd0),
+        .scan_out           (),
+        .bank_index         (INDEX),
         .sweep_active       (sweep_active),
         .sweep_address      (sweep_address),
         .dl_valid           (bank_dl_valid[b]),

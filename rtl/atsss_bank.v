@@ -1,7 +1,12 @@
-module atsss_bank #(parameter BANK = 0) (
+module atsss_bank (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output wire [1:0]   scan_out,
+  input  wire [3:0]   bank_index,
   input  wire         sweep_active,
   input  wire [7:0]   sweep_address,
   input  wire         dl_valid,
@@ -37,6 +42,9 @@ module atsss_bank #(parameter BANK = 0) (
   output wire [31:0]  count_skipped
 );
 
+  // chains are stitched after placement
+  assign scan_out = 2'd0;
+
   wire        downlink_op_done;
   wire [63:0] downlink_op_read_data;
   wire        uplink_op_done;
@@ -68,14 +76,13 @@ module atsss_bank #(parameter BANK = 0) (
     .count_steered      (count_steered)
   );
 
-  atsss_bank_ul #(
-    .BANK (BANK)
-  ) uplink (
+  atsss_bank_ul uplink (
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
     .sweep_active       (sweep_active),
     .sweep_address      (sweep_address),
+    .bank_index         (bank_index),
     .ul_busy            (ul_busy),
     .ul_valid           (ul_valid),
     .ul_descriptor      (ul_descriptor),

@@ -1,11 +1,10 @@
-module atsss_bank_ul #(
-  parameter BANK = 0
-) (
+module atsss_bank_ul (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
   input  wire         sweep_active,
   input  wire [7:0]   sweep_address,
+  input  wire [3:0]   bank_index,
   output wire         ul_busy,
   input  wire         ul_valid,
   // flow[11:8] names this bank, and a flow setup uses 17 bits of the row
@@ -34,7 +33,6 @@ module atsss_bank_ul #(
 
   localparam QUEUE_DEPTH = 6;
   localparam [6:0] EPOCH_CYCLES = 7'd82;
-  localparam [3:0] BANK_INDEX = BANK;
 
   function [4:0] population;
     input [15:0] bits;
@@ -610,7 +608,7 @@ module atsss_bank_ul #(
     .enable       (sweep_active || (u4_valid && (u4_hold || u4_take))),
     .write_enable (sweep_active || u4_hold),
     .address      (sweep_active ? sweep_address : u4_slot_address),
-    .write_data   (sweep_active ? 128'd0 : {u4_payload, u4_value[15:0], BANK_INDEX, u4_flow}),
+    .write_data   (sweep_active ? 128'd0 : {u4_payload, u4_value[15:0], bank_index, u4_flow}),
     .read_data    (slot_read_data)
   );
 
@@ -684,7 +682,7 @@ module atsss_bank_ul #(
     .count      (queue_count)
   );
 
-  assign release_descriptor = {queue_head[123:8], BANK_INDEX, queue_head[7:0]};
+  assign release_descriptor = {queue_head[123:8], bank_index, queue_head[7:0]};
 
   // credit: every operation in U1 to U3 may still release one descriptor
   wire [3:0] pending_releases = queue_count
