@@ -22,7 +22,18 @@ flow_source $platform_dir/setRC.tcl
 # the leakiest twin of a cell counts as half again as large, so SLVT goes only where timing needs it
 set_layout_estimate -figures {leak_price 0.5}
 
-read_rtl -top atsss {*}$parameters {*}$sources
+# a hardened block inside the top is read from its own Liberty view
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "atsss"}]
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLOCKS)]} {
+  foreach block $::env(SYNTH_BLOCKS) {
+    lappend blackboxes -blackbox $block
+  }
+}
+if {[info exists ::env(SYNTH_BLOCK_LIBERTY)] && $::env(SYNTH_BLOCK_LIBERTY) ne ""} {
+  read_liberty {*}$::env(SYNTH_BLOCK_LIBERTY)
+}
+read_rtl -top $top {*}$blackboxes {*}$parameters {*}$sources
 
 # registers stay as written, by name and polarity
 set_register_policy keep

@@ -6,13 +6,16 @@ SYNTH_VT ?= LVT RVT SLVT
 SYNTH_EFFORT ?= medium
 SYNTH_DONT_USE ?=
 SYNTH_SDC ?= constraints/atsss_flow.sdc
-export SYNTH_VT SYNTH_EFFORT SYNTH_DONT_USE SYNTH_SDC
+SYNTH_TOP ?= atsss
+SYNTH_BLOCKS ?=
+SYNTH_BLOCK_LIBERTY ?=
+export SYNTH_VT SYNTH_EFFORT SYNTH_DONT_USE SYNTH_SDC SYNTH_TOP SYNTH_BLOCKS SYNTH_BLOCK_LIBERTY
 
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 REFERENCE = gatesyn tools/reference.tcl
 SYNTH = gatesyn --run-record $(FLOW_DIR)/reports/synth_run.json tools/synth.tcl
 SYNTH_FILES = tools/synth.tcl tools/libraries.tcl tools/tools.mk
-SYNTH_SETTINGS = "version=$(SYNTH_VERSION)" "vt=$(SYNTH_VT)" effort=$(SYNTH_EFFORT) "dont_use=$(SYNTH_DONT_USE)" sdc=$(SYNTH_SDC) "parameters=$(SYNTH_PARAMETERS)" platform=$(PLATFORM_DIR)
+SYNTH_SETTINGS = "version=$(SYNTH_VERSION)" "vt=$(SYNTH_VT)" effort=$(SYNTH_EFFORT) "dont_use=$(SYNTH_DONT_USE)" sdc=$(SYNTH_SDC) "parameters=$(SYNTH_PARAMETERS)" platform=$(PLATFORM_DIR) top=$(SYNTH_TOP) "blocks=$(SYNTH_BLOCKS)" "block_liberty=$(SYNTH_BLOCK_LIBERTY)"
 SYNTH_SUMMARY = grep -h -e 'FLOW-040' -e 'SDC-00[23]' $(FLOW_DIR)/reports/synth.log || true
 
 # place and route
