@@ -21,7 +21,12 @@ if {$revision eq "b"} {
   set final_gds $source_dir/6_final.gds
   set final_spef $source_dir/6_final.spef
 }
-set handoff_dir $flow_dir/handoff/revision_$revision
+# a level of the derivative has one revision, and its views stand in the hand-off folder itself
+if {$design eq "atsss"} {
+  set handoff_dir $flow_dir/handoff/revision_$revision
+} else {
+  set handoff_dir $flow_dir/handoff
+}
 file mkdir $handoff_dir
 
 proc check_written {path} {
@@ -92,9 +97,12 @@ if {$view eq "physical"} {
   write_verilog -remove_cells $physical_masters $netlist_view
   check_written $netlist_view
 
-  set pin_table $handoff_dir/${design}_pins.csv
-  source flow/pin_table.tcl
-  check_written $pin_table
+  # the derivative's levels read their pin tables as inputs and write none
+  if {$design eq "atsss"} {
+    set pin_table $handoff_dir/${design}_pins.csv
+    source flow/pin_table.tcl
+    check_written $pin_table
+  }
 } elseif {$view in $modes} {
   # The port budgets are written out against the register that the mode's
   # constraints chose at every corner, so the file reads without the project.
@@ -123,7 +131,10 @@ if {$view eq "physical"} {
   set channel [open constraints/${design}_environment.sdc]
   set environment [read $channel]
   close $channel
-  if {[regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $environment {\1[all_inputs -no_clocks]} environment] != 1} {
+  # The derivative's levels are timed flat by the project, and a bank's model
+  # is read by a top whose own buffers drive it, so no input is driven there.
+  set undriven [expr {$design eq "atsss" ? {\1[all_inputs -no_clocks]} : ""}]
+  if {[regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $environment $undriven environment] != 1} {
     error "constraints/${design}_environment.sdc has not exactly one set_driving_cell on all inputs"
   }
   set channel [open $copy_dir/${design}_environment.sdc w]

@@ -69,7 +69,7 @@ proc swap_scan_flops {block} {
   if {[llength $missing] > 0} {
     error "flops without a scan twin: [lrange $missing 0 9]"
   }
-  if {[llength $kept] == 0} {
+  if {[llength $kept] == 0 && $::synchronizer_module ne ""} {
     error "no synchronizer flop found under $::synchronizer_module"
   }
   puts "scan: $swapped flops swapped, [llength $kept] synchronizer flops kept"
@@ -122,6 +122,9 @@ proc flop_location {inst} {
 # only M6 passes; a strip that no column divides is run as two halves. Both
 # ends then lie near the scan pins on the south edge.
 proc order_chains {flops count} {
+  if {$count == 0} {
+    return {}
+  }
   set centres {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -281,6 +284,11 @@ proc root_scan_enable {block} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $tree
   set box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [expr {[$box yMax] + 2 * $::dbu}]
+  set y [expr {[$box yMax] + 2 * $::dbu}]
+  # a pin on the north edge gets its buffer below it, inside the die
+  if {$y + [$master getHeight] > [[$block getDieArea] yMax]} {
+    set y [expr {[$box yMin] - 2 * $::dbu - [$master getHeight]}]
+  }
+  $buffer setLocation [$box xMin] $y
   $buffer setPlacementStatus PLACED
 }

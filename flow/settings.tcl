@@ -1,5 +1,5 @@
 # design and run
-set design atsss
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "atsss"}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set report_dir $flow_dir/reports
 if {[info exists ::env(NUM_BANKS)]} {
@@ -172,3 +172,8 @@ set synchronizer_module atsss_sync
 
 # reports
 set worst_path_count 20
+
+# a hardened level of the derivative replaces what is its own
+if {$design ne "atsss"} {
+  source flow/settings_$design.tcl
+}

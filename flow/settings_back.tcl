@@ -77,3 +77,7 @@ foreach tag $vt_tags {
 }
 set layer_map_file $platform_dir/KLayout/asap7.lyt
 set gds_dbu 0.00025
+
+if {$design ne "atsss"} {
+  source flow/settings_back_$design.tcl
+}

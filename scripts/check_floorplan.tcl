@@ -58,6 +58,141 @@ set core_height [expr {$core_top - $core_bottom}]
 set die [box_microns [$block getDieArea]]
 lassign $die die_left die_bottom die_right die_top
 
+# The context bank: every macro pin within reach of standard-cell rows, so
+# that drivers, hold buffers and clock buffers can sit beside it, and every
+# port on the north edge.
+if {$design eq "atsss_bank"} {
+  set bank_utilization_limit 80.0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+
+  check macro_rows {
+    if {[llength $macros] != 4} {
+      error "found [llength $macros] macros, expected 4"
+    }
+    set rows {}
+    foreach row [$block getRows] {
+      lappend rows [box_microns [$row getBBox]]
+    }
+    set problems {}
+    set worst 0.0
+    foreach inst $macros {
+      set box [box_microns [$inst getBBox]]
+      set stranded 0
+      set pins 0
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        incr pins
+        lassign [box_microns [$iterm getBBox]] pin_left pin_bottom pin_right pin_top
+        set y [expr {($pin_bottom + $pin_top) / 2}]
+        set west [expr {$pin_left - [lindex $box 0] < [lindex $box 2] - $pin_right}]
+        set nearest ""
+        foreach row $rows {
+          lassign $row row_left row_bottom row_right row_top
+          if {$y < $row_bottom - $row_height || $y > $row_top + $row_height} {
+            continue
+          }
+          set gap [expr {$west ? $pin_left - $row_right : $row_left - $pin_right}]
+          if {$gap >= -1e-6 && ($nearest eq "" || $gap < $nearest)} {
+            set nearest $gap
+          }
+        }
+        if {$nearest eq "" || $nearest > $pin_reach} {
+          incr stranded
+        } else {
+          set worst [expr {max($worst, $nearest)}]
+        }
+      }
+      if {$stranded > 0} {
+        lappend problems "[$inst getName]: $stranded of $pins pins without rows within $pin_reach um"
+      }
+    }
+    result macro_rows [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? [format "every macro pin has rows within %.2f um (limit %.1f)" $worst $pin_reach] : [join $problems "; "]}]
+  }
+
+  check orientations {
+    set problems {}
+    foreach inst $macros {
+      if {[$inst getOrient] ni {R0 MX MY R180}} {
+        lappend problems "[$inst getName] in [$inst getOrient]"
+      }
+    }
+    result orientations [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? "macros in R0, MX, MY or R180" : [join $problems "; "]}]
+  }
+
+  check pin_edge {
+    set problems {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr count
+      set pins [$bterm getBPins]
+      if {[llength $pins] == 0} {
+        lappend problems "[$bterm getName] has no pin"
+        continue
+      }
+      foreach box [[lindex $pins 0] getBoxes] {
+        lassign [box_microns $box] left bottom right top
+        if {[[$box getTechLayer] getName] ne $pin_layer || abs($top - $die_top) > 1e-3} {
+          lappend problems "[$bterm getName] on [[$box getTechLayer] getName] at y [format %.3f $top]"
+        }
+      }
+    }
+    result pin_edge [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? "$count ports on the north edge on $pin_layer" : [join [lrange $problems 0 4] "; "]}]
+  }
+
+  check utilization {
+    set area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+      if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $size}]
+      } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+        set area [expr {$area + $size}]
+      }
+    }
+    set utilization [expr {100.0 * ($area + $macro_area) / ($core_width * $core_height)}]
+    result utilization [expr {$utilization <= $bank_utilization_limit}] [format "%.1f %% of the core with macros (%.1f um2 of cells, limit %.0f %%)" $utilization $area $bank_utilization_limit]
+  }
+
+  check routing_layers {
+    set top [lindex [split $signal_layers -] 1]
+    set highest [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
+    set problems {}
+    if {[$block getMaxRoutingLayer] > $highest} {
+      lappend problems "database routes up to level [$block getMaxRoutingLayer]"
+    }
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] > $highest} {
+            lappend problems "[$net getName] on [$layer getName]"
+            break
+          }
+        }
+      }
+    }
+    result routing_layers [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? "signals $signal_layers, grid at or below $top" : [join [lrange [lsort -unique $problems] 0 4] "; "]}]
+  }
+
+  puts "$passes passed, $failures failed"
+  exit [expr {$failures > 0 ? 1 : 0}]
+}
+
 # macros by role
 proc by_name {a b} {
   return [string compare [$a getName] [$b getName]]

@@ -1,0 +1,130 @@
+# The context bank, hardened once for the 8-bank derivative by the block's own
+# stage scripts, which take the design's name from FLOW_DESIGN.
+BANK_DIR = build/bank
+BANK_SDC_FILES := $(addprefix constraints/atsss_bank_,flow.sdc environment.sdc interfaces.sdc) /opt/signoff/sdc.tcl
+BANK_COMMON := $(LAYOUT_COMMON) $(wildcard flow/settings_atsss_bank.tcl)
+BANK_BACK := $(wildcard flow/settings_back_atsss_bank.tcl)
+BANK_FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan_bank.tcl flow/pdn_bank.tcl flow/pin_map.tcl)
+BANK_PIN_TABLE ?= doc/pins_bank.csv
+BANK_SETTINGS = design=atsss_bank $(PNR_SETTINGS)
+
+$(BANK_DIR)/%: FLOW_DIR = $(BANK_DIR)
+$(BANK_DIR)/%: export FLOW_DESIGN = atsss_bank
+$(BANK_DIR)/%: export BANK_PIN_TABLE := $(BANK_PIN_TABLE)
+$(BANK_DIR)/%: SYNTH_TOP = atsss_bank
+$(BANK_DIR)/%: SYNTH_SDC = constraints/atsss_bank_flow.sdc
+$(BANK_DIR)/%: SYNTH_PARAMETERS =
+
+.PHONY: bank_synth bank_floorplan bank_abstract bank_place bank_cts bank_route bank_eco bank_gds bank_views bank_floorplan_check
+
+# stages
+$(BANK_DIR)/1_synth.stamp: force
+	$(call stamp,$(RTL_FILES) $(BANK_SDC_FILES) $(SYNTH_FILES),$(SYNTH_SETTINGS))
+
+bank_synth: $(BANK_DIR)/1_synth.v
+
+$(BANK_DIR)/1_synth.v: $(BANK_DIR)/1_synth.stamp
+	@mkdir -p $(BANK_DIR)/reports
+	$(SYNTH) > $(BANK_DIR)/reports/synth.log 2>&1 || { tail -20 $(BANK_DIR)/reports/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY)
+
+$(BANK_DIR)/2_floorplan.stamp: $(BANK_DIR)/1_synth.v force
+	$(call stamp,$(BANK_DIR)/1_synth.v $(BANK_SDC_FILES) $(BANK_COMMON) $(BANK_FLOORPLAN_SCRIPTS) $(BANK_PIN_TABLE),$(BANK_SETTINGS))
+
+bank_floorplan: $(BANK_DIR)/2_floorplan.odb
+
+bank_abstract: $(BANK_DIR)/2_floorplan.odb
+
+$(BANK_DIR)/2_floorplan.odb: $(BANK_DIR)/2_floorplan.stamp
+	@mkdir -p $(BANK_DIR)/reports
+	$(PNR) -exit flow/floorplan_bank.tcl > $(BANK_DIR)/reports/floorplan.log 2>&1 || { tail -20 $(BANK_DIR)/reports/floorplan.log; exit 1; }
+	@test -s $(BANK_DIR)/handoff/atsss_bank.lef || { echo "the floorplan wrote no $(BANK_DIR)/handoff/atsss_bank.lef"; exit 1; }
+
+# the pin table is written once from the port list and then read as an input
+.PHONY: bank_pins
+
+bank_pins:
+	FLOW_DESIGN=atsss_bank FLOW_DIR=$(BANK_DIR) tclsh flow/pins_bank.tcl $(BANK_PIN_TABLE)
+
+$(BANK_DIR)/3_place.stamp: $(BANK_DIR)/2_floorplan.odb force
+	$(call stamp,$(BANK_DIR)/2_floorplan.odb $(BANK_SDC_FILES) $(BANK_COMMON) $(PLACE_SCRIPTS),$(BANK_SETTINGS))
+
+bank_place: $(BANK_DIR)/3_place.odb
+
+$(BANK_DIR)/3_place.odb: $(BANK_DIR)/3_place.stamp
+	@mkdir -p $(BANK_DIR)/reports
+	$(PNR) -exit flow/place.tcl > $(BANK_DIR)/reports/place.log 2>&1 || { tail -20 $(BANK_DIR)/reports/place.log; exit 1; }
+	@test -s $(BANK_DIR)/3_place.def || { echo "placement wrote no $(BANK_DIR)/3_place.def"; exit 1; }
+
+$(BANK_DIR)/4_cts.stamp: $(BANK_DIR)/3_place.odb force
+	$(call stamp,$(BANK_DIR)/3_place.odb $(BANK_SDC_FILES) $(BANK_COMMON) $(BANK_BACK) $(CTS_SCRIPTS),$(BANK_SETTINGS))
+
+bank_cts: $(BANK_DIR)/4_cts.odb
+
+$(BANK_DIR)/4_cts.odb: $(BANK_DIR)/4_cts.stamp
+	@mkdir -p $(BANK_DIR)/reports
+	$(PNR) -exit flow/cts.tcl > $(BANK_DIR)/reports/cts.log 2>&1 || { tail -20 $(BANK_DIR)/reports/cts.log; exit 1; }
+
+$(BANK_DIR)/5_route.stamp: $(BANK_DIR)/4_cts.odb force
+	$(call stamp,$(BANK_DIR)/4_cts.odb $(BANK_SDC_FILES) $(BANK_COMMON) $(BANK_BACK) $(ROUTE_SCRIPTS),$(BANK_SETTINGS))
+
+bank_route: $(BANK_DIR)/5_route.odb
+
+$(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_route.stamp
+	@mkdir -p $(BANK_DIR)/reports
+	$(PNR) -exit flow/route.tcl > $(BANK_DIR)/reports/route.log 2>&1 || { tail -20 $(BANK_DIR)/reports/route.log; exit 1; }
+
+$(BANK_DIR)/5_1_eco.stamp: $(BANK_DIR)/5_route.odb force
+	$(call stamp,$(BANK_DIR)/5_route.odb $(BANK_SDC_FILES) $(BANK_COMMON) $(BANK_BACK) $(ECO_SCRIPTS),$(BANK_SETTINGS))
+
+bank_eco: $(BANK_DIR)/5_1_eco.odb
+
+$(BANK_DIR)/5_1_eco.odb: $(BANK_DIR)/5_1_eco.stamp
+	@mkdir -p $(BANK_DIR)/reports
+	$(PNR) -exit flow/eco.tcl > $(BANK_DIR)/reports/eco.log 2>&1 || { tail -20 $(BANK_DIR)/reports/eco.log; exit 1; }
+
+$(BANK_DIR)/6_final.stamp: $(BANK_DIR)/5_1_eco.odb force
+	$(call stamp,$(BANK_DIR)/5_1_eco.odb $(BANK_SDC_FILES) $(BANK_COMMON) $(BANK_BACK) $(wildcard flow/finish.tcl flow/settings_back.tcl),$(BANK_SETTINGS))
+
+bank_gds: $(BANK_DIR)/6_final.odb
+
+$(BANK_DIR)/6_final.odb: $(BANK_DIR)/6_final.stamp
+	@mkdir -p $(BANK_DIR)/reports
+	$(PNR) -exit flow/finish.tcl > $(BANK_DIR)/reports/finish.log 2>&1 || { tail -20 $(BANK_DIR)/reports/finish.log; exit 1; }
+	@test -s $(BANK_DIR)/6_final.def && test -s $(BANK_DIR)/6_final.gds || { echo "finishing wrote no $(BANK_DIR)/6_final.def or .gds"; exit 1; }
+
+# hand-off views: the physical views in one session, and each mode's
+# constraints and each corner's parasitics and model in a session of its own
+BANK_HANDOFF_DIR = $(BANK_DIR)/handoff
+BANK_HANDOFF_SDC_FILES = constraints/atsss_bank_func.sdc constraints/atsss_bank_shift.sdc $(filter-out constraints/atsss_bank_flow.sdc,$(BANK_SDC_FILES))
+BANK_PHYSICAL_VIEWS = $(addprefix $(BANK_HANDOFF_DIR)/atsss_bank,.odb .gds .lef .v)
+BANK_VIEWS = $(BANK_PHYSICAL_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(BANK_HANDOFF_DIR)/atsss_bank_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BANK_HANDOFF_DIR)/atsss_bank_$(corner).lib $(BANK_HANDOFF_DIR)/atsss_bank_$(corner).spef)
+
+define bank_handoff_session
+	@mkdir -p $(BANK_DIR)/reports
+	HANDOFF_VIEW=$(1) $(PNR) -exit flow/handoff.tcl > $(BANK_DIR)/reports/handoff_$(1).log 2>&1 || { tail -20 $(BANK_DIR)/reports/handoff_$(1).log; exit 1; }
+endef
+
+$(BANK_HANDOFF_DIR).stamp: $(BANK_DIR)/6_final.odb force
+	$(call stamp,$(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.gds $(BANK_DIR)/6_final.spef $(BANK_HANDOFF_SDC_FILES) $(HANDOFF_SCRIPTS) $(BANK_COMMON) $(BANK_BACK),$(BANK_SETTINGS))
+
+$(BANK_PHYSICAL_VIEWS) &: $(BANK_HANDOFF_DIR).stamp
+	$(call bank_handoff_session,physical)
+	$(call check_views,$(BANK_PHYSICAL_VIEWS))
+
+$(BANK_HANDOFF_DIR)/atsss_bank_%.sdc: $(BANK_HANDOFF_DIR).stamp
+	$(call bank_handoff_session,$*)
+	$(call check_views,$@)
+
+$(BANK_HANDOFF_DIR)/atsss_bank_%.lib $(BANK_HANDOFF_DIR)/atsss_bank_%.spef: $(BANK_HANDOFF_DIR).stamp
+	$(call bank_handoff_session,$*)
+	$(call check_views,$(BANK_HANDOFF_DIR)/atsss_bank_$*.lib $(BANK_HANDOFF_DIR)/atsss_bank_$*.spef)
+
+bank_views: $(BANK_VIEWS)
+
+.NOTPARALLEL: bank_views
+
+# the floorplan targets on the placed bank: pin edges with rows, ports, layers
+bank_floorplan_check: $(BANK_DIR)/3_place.odb
+	FLOW_DESIGN=atsss_bank FLOW_DIR=$(BANK_DIR) $(PNR) -exit scripts/check_floorplan.tcl

@@ -1,0 +1,86 @@
+source flow/settings.tcl
+set output [lindex $argv 0]
+
+# ports of the bank in RTL order, buses from bit 0
+set channel [open $rtl_dir/$design.v]
+set text [read $channel]
+close $channel
+regexp "module\\s+$design\\s*\\((.*?)\\);" $text -> header
+set ports {}
+foreach {match direction msb lsb name} [regexp -all -inline {(input|output)\s+wire\s*(?:\[(\d+):(\d+)\])?\s*(\w+)} $header] {
+  if {$msb eq ""} {
+    lappend ports $name
+  } else {
+    for {set bit $lsb} {$bit <= $msb} {incr bit} {
+      lappend ports "$name\[$bit\]"
+    }
+  }
+}
+
+# every port in exactly one group, groups west to east
+set ordered {}
+set left_over $ports
+foreach {group patterns} $pin_groups {
+  foreach port $ports {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        if {$port ni $left_over} {
+          error "port $port falls in two groups"
+        }
+        set left_over [lsearch -all -inline -not -exact $left_over $port]
+        lappend ordered [list $port $group]
+        break
+      }
+    }
+  }
+}
+if {[llength $left_over] > 0} {
+  error "ports in no group: $left_over"
+}
+
+# M5 tracks over the core that keep clear of the strap pairs
+set channel [open $track_script]
+set tracks [read $channel]
+close $channel
+if {![regexp {make_tracks M5 -x_offset ([0-9.]+) -x_pitch ([0-9.]+)} $tracks -> track_offset track_pitch]} {
+  error "no M5 tracks in $track_script"
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $m5_strap strap_width strap_spacing strap_pitch strap_offset
+set strap_from [expr {$strap_offset - $strap_width / 2 - $pin_strap_clearance}]
+set strap_to [expr {$strap_offset + $strap_width * 1.5 + $strap_spacing + $pin_strap_clearance}]
+set free {}
+for {set track 0} {$track_offset + $track * $track_pitch < $core_margin + $core_width} {incr track} {
+  set x [expr {$track_offset + $track * $track_pitch}]
+  if {$x < $core_margin + $track_pitch} {
+    continue
+  }
+  set phase [expr {fmod($x - $core_margin - $strap_from, $strap_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $strap_pitch}]
+  }
+  if {$phase <= $strap_to - $strap_from} {
+    continue
+  }
+  lappend free $x
+}
+set count [llength $ordered]
+if {[llength $free] < $count} {
+  error "[llength $free] free M5 tracks on the north edge for $count pins"
+}
+
+# pins spread evenly over the free tracks, their centre half a pin length inside the die
+set y [expr {$die_height - 0.084 / 2}]
+set channel [open $output w]
+puts $channel "# pin table of the context bank, an input of its floorplan, written by flow/pins_bank.tcl"
+puts $channel port,interface,edge,layer,x_um,y_um
+set index 0
+foreach entry $ordered {
+  lassign $entry port group
+  set track [expr {$count == 1 ? 0 : round(double($index) * ([llength $free] - 1) / ($count - 1))}]
+  puts $channel [format "%s,%s,%s,%s,%.4f,%.4f" $port $group $pin_edge $pin_layer [lindex $free $track] $y]
+  incr index
+}
+close $channel
+puts "$count pins on [llength $free] free M5 tracks of the north edge written to $output"
