@@ -1,0 +1,126 @@
+# Scan at the top, after its first global placement. Chain k below 16 runs
+# from scan_in[k] through a share of the top's clk flops into chain k % 2 of
+# bank k / 2, and from that bank's scan_out straight to scan_out[k]. Chain 16
+# holds the top's hclk flops alone. The top's flops are swapped for their scan
+# twins with the block's procedures, and each share is the strip of flops
+# nearest its bank's column, run north and south in turn.
+source flow/scan.tcl
+
+proc bank_of_chain {banks chain} {
+  return [dict get $banks [expr {$chain / 2}]]
+}
+
+# the top's clk flops in as many strips, west to east, each run in turn
+proc top_strips {flops count} {
+  set located {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend located [list $inst $x $y]
+  }
+  set located [lsort -integer -index 1 $located]
+  set total [llength $located]
+  set strips {}
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * $total / $count}]
+    set last [expr {($strip + 1) * $total / $count - 1}]
+    set part [lsort -integer -index 2 [lrange $located $first $last]]
+    if {$strip % 2} {
+      set part [lreverse $part]
+    }
+    lappend strips [lmap entry $part {lindex $entry 0}]
+  }
+  return $strips
+}
+
+# The RTL ties each bank's scan inputs low and leaves its outputs open. A tie
+# is cut loose and removed once it drives nothing.
+proc release_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $iterm disconnect
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach other [$net getITerms] {
+      odb::dbInst_destroy [$other getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc stitch_top_scan_chains {block report_file} {
+  set banks [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::bank_master} {
+      regexp {bank\\?\[(\d+)\\?\]} [$inst getName] -> index
+      dict set banks $index $inst
+    }
+  }
+  if {[dict size $banks] != $::num_banks} {
+    error "found [dict size $banks] banks, expected $::num_banks"
+  }
+  set groups(clk) {}
+  set groups(hclk) {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root ni {clk hclk}} {
+      error "scan flop [$inst getName] is on no known clock"
+    }
+    lappend groups($root) $inst
+  }
+
+  # strips go to the chains in the order of their banks' columns
+  set chains_by_x {}
+  for {set chain 0} {$chain < $::scan_chains_clk} {incr chain} {
+    lassign [[bank_of_chain $banks $chain] getLocation] x y
+    lappend chains_by_x [list $chain $x]
+  }
+  set strips [top_strips $groups(clk) $::scan_chains_clk]
+
+  set report [open $report_file w]
+  puts $report [format "%-6s %-5s %9s  %s" chain clock top_flops bank]
+  foreach entry [lsort -integer -index 1 -stable $chains_by_x] strip $strips {
+    set chain [lindex $entry 0]
+    set bank [bank_of_chain $banks $chain]
+    set bank_chain [expr {$chain % 2}]
+    set net [port_net $block "$::scan_in_port\[$chain\]"]
+    foreach inst $strip {
+      [$inst findITerm SI] connect $net
+      set net [output_net $block $inst]
+    }
+    set bank_in [$bank findITerm "scan_in\[$bank_chain\]"]
+    release_tie $bank_in
+    $bank_in connect $net
+    set bank_out [$bank findITerm "scan_out\[$bank_chain\]"]
+    set net [$bank_out getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$bank getName]_scan_out_$bank_chain"]
+      $bank_out connect $net
+    }
+    drive_scan_out $block "$::scan_out_port\[$chain\]" $net
+    puts $report [format "%-6d %-5s %9d  %s chain %d" $chain clk [llength $strip] [$bank getName] $bank_chain]
+  }
+
+  set chain $::scan_chains_clk
+  set net [port_net $block "$::scan_in_port\[$chain\]"]
+  foreach inst [lindex [top_strips $groups(hclk) 1] 0] {
+    [$inst findITerm SI] connect $net
+    set net [output_net $block $inst]
+  }
+  drive_scan_out $block "$::scan_out_port\[$chain\]" $net
+  puts $report [format "%-6d %-5s %9d  none" $chain hclk [llength $groups(hclk)]]
+  close $report
+  puts "scan: [llength $groups(clk)] top flops on clk over $::scan_chains_clk chains through the banks, [llength $groups(hclk)] on hclk"
+}
