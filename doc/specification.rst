@@ -1297,6 +1297,203 @@ which is 1.67 at 5 banks, 1.75 at 7 and 1.80 at 9 (finding R15). At 5 banks the
 cap binds for h below 0.22 and holds T at 3.47 there, short of 3.5. Even bank
 counts have no cap beyond the two lanes.
 
+8-bank derivative
+=================
+
+The block at its planned size, 8 banks and 2,048 flows with 36 macros, is built
+from the same RTL in two levels, because flat it needs about 150,000 synthesized
+cells and one sign-off level fits about 110,000 on the build machine. The context
+bank ``atsss_bank`` is hardened once, and the top ``atsss_8_banks`` places it
+eight times beside its own logic. ``atsss_8_banks`` instantiates ``atsss`` with
+``NUM_BANKS`` set to 8 and has the block's ports. The bank's number is an input
+port, ``bank_index``, which the top ties to the bank's position, because a
+hardened block takes no parameter. The 4-bank block ties the same port and
+synthesizes to the same netlist as before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 12 12 24
+
+   * - level
+     - contents
+     - synthesized cells
+     - registers
+     - area (um2)
+     - sign-off size
+   * - ``atsss_bank``
+     - one context bank and its four macros
+     - 15,900
+     - 4,186
+     - 4,924.0
+     - planned 21,500, held to 32,250
+   * - ``atsss_8_banks``
+     - ingress, crossbar, egress, metrics with four macros, registers, AHB slave
+     - 29,517
+     - 10,154
+     - 5,935.2
+     - planned 25,000, held to 37,500
+   * - flat
+     - eight banks and the top
+     - 156,717
+     - 43,642
+     - 45,327
+     -
+
+The figures are from the first synthesis of both levels (runs/, trial_synthesis_8_banks).
+The top's figures exclude the banks.
+
+Targets
+-------
+
+The top has one revision. Its pins lie on revision A's edges, and the
+classifier and N6 ports are held to 370 and 355 ps, the budgets that both 4-bank
+revisions already meet. The other targets are the block's, counted flat across
+both levels: setup and hold at SS and FF on the flat netlist with each level's
+parasitics, at most 380 ps of insertion and 60 ps of skew from the top's clock
+pin to every register and every memory clock pin (56 pins, since each register
+file has two), SLVT at most 25% of all cells, M1 to M7 at both levels and the
+downlink latency of 8 cycles. The 2% static drop is shared as 1% for the top's
+grid and 1% inside each bank. The workload must reach 3.5 descriptors per cycle.
+
+Bank ports and budgets
+----------------------
+
+The bank's port budgets split each top-level path that crosses its edge. A
+budget is the time outside the bank, from the mean clock arrival at the
+registers, so the bank has the period less the uncertainty and the budget. Each
+split gives the bank at least its own depth at the first synthesis (ideal clock,
+no wires) plus about 30%, and gives the rest to the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - ports
+     - budget (ps)
+     - bank depth at synthesis (ps)
+     - path at the top
+   * - ``dl_valid``, ``dl_lane``, ``dl_flow``, ``dl_length``, ``dl_op*``, ``sweep_address``
+     - 420
+     - 157
+     - R1 crossbar request, from the ingress registers to the configuration macro's address
+   * - ``dl_metrics_0``, ``dl_metrics_1``
+     - 220
+     - 437
+     - metrics registers of each lane, broadcast to all banks
+   * - ``ul_valid``, ``ul_descriptor``, ``ul_op*``
+     - 320
+     - 339
+     - access request, from the access ingress registers
+   * - ``release_pop``
+     - 220
+     - 442
+     - N6 merge, from the buffer beside the bank
+   * - ``rst``, ``sweep_active``
+     - 250
+     - repaired in the bank
+     - reset and sweep registers, broadcast
+   * - ``bank_index``
+     - 420
+     - 
+     - tied at the top
+   * - ``dl_result_*``, ``ul_busy``, ``release_valid``, ``release_descriptor``, ``op_done``, ``count_*``
+     - 450
+     - 110 to 154
+     - registered outputs to the egress, the merge buffers and the registers
+   * - ``op_read_data``
+     - 320
+     - 335
+     - table read-back to the registers
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - half a period
+     -
+     - as the block's scan ports
+
+``release_valid`` leaves a register, passes the merge buffer beside the bank and
+returns as ``release_pop`` into the release queue's head in the same cycle, so the
+two budgets share one path: 154 ps in the bank, then the buffer's gate and wires,
+then 442 ps in the bank. That leaves the top about 60 ps, and the merge buffers
+are placed at the bank's pins.
+
+The bank's clock enters at one pin. Its tree reaches the bank's registers and its
+six memory clock pins, held in the bank's own window, with a stated insertion of
+180 ps at SS, and the top's tree balances the eight bank clock pins against its
+own registers and the four metrics memories. The bank's scan flops form two
+chains, from ``scan_in[i]`` to ``scan_out[i]``, and the top's 17 chains pass
+through them.
+
+Floorplan count
+---------------
+
+The top is a 2:1 outline with its long edges north and south, at 63% starting
+utilization counted flat: all cells and macros of both levels, 45,327 um2 at
+synthesis, over the top's core of about 71,950 um2, about 379 by 190 um.
+
+The eight banks stand in two rows of four against the north and south edges, the
+south row as placed and the north row mirrored about the x axis, so that every
+bank's pin edge faces the crossbar channel between the rows. The slot macro
+(256x128) is 84 um tall and its pins lie on one vertical edge on M4, so it
+cannot lie on its side, and a bank is at least about 87 um tall. Two rows then
+leave a channel of about 15 um, not the 30 um first planned. A bank of about 83
+by 87 um (7,220 um2) holds 4,924 um2 at synthesis and about 5,400 um2 after scan,
+repair and the tree, about 75%. The eight banks take 80% of the core, and the
+top's 5,935 um2 (6,900 um2 after layout) has the channel (about 5,200 um2) and
+the west and east zones (about 24 um each, 9,000 um2 together).
+
+The buses that run west to east through the channel carry about 1,240 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - bus
+     - bits
+     - direction
+   * - path metrics, both lanes
+     - 128
+     - west zone to every bank
+   * - downlink requests and grants
+     - 62
+     - west zone to every bank
+   * - table operation (data, table, write, flow, per-bank strobes)
+     - 91
+     - east zone to every bank
+   * - downlink results, two lanes
+     - 68
+     - banks to the east zone
+   * - payload delay lines, two lanes
+     - 256
+     - west zone to the east zone
+   * - uplink descriptors, valids and busy
+     - 272
+     - east zone to every bank
+   * - N6 release, two lanes
+     - 256
+     - merge buffers to the west zone
+   * - read-back (table data, done, counter snapshots)
+     - 104
+     - banks to the east zone
+
+The counters (128 bits a bank) cross the channel as well where their snapshot
+registers are placed in the east zone rather than beside each bank, 1,024 bits
+at most. A 15 um channel has about 330 tracks on M4 and 245 on M6, and about 220
+usable ones on M2, which the cells' pins crowd, so the channel alone does not
+carry the buses. The banks therefore route their signals on M1 to M5 only and
+keep their grid at or below M5, and the top's buses run over the banks on M6
+(about 1,360 tracks over each row, less the top's straps) and reach the
+channel on M7. With the straps of the top taking about 10% of M6, the horizontal
+capacity is about 3,300 tracks for at most 2,260 bits. The gaps between the
+banks of a row carry no bus, since every bank pin faces the channel. A bank has
+about 800 signal pins on its 83 um pin edge, against about 1,730 M5 tracks.
+
+Power and drop
+--------------
+
+The bank's grid is its M1 and M2 rails and straps up to M5, including the
+macros' own M5 straps; the top's M6 and M7 straps run over the whole core and
+join the banks' M5 straps where they cross. Each level is held to 1% static drop:
+the bank's from its M5 grid, the top's from its M7 supply pins to the banks.
+
 Verification
 ============
 
