@@ -1322,21 +1322,21 @@ synthesizes to the same netlist as before the change.
      - sign-off size
    * - ``atsss_bank``
      - one context bank and its four macros
-     - 15,900
+     - 15,953
      - 4,186
-     - 4,924.0
+     - 4,927.6
      - planned 21,500, held to 32,250
    * - ``atsss_8_banks``
      - ingress, crossbar, egress, metrics with four macros, registers, AHB slave
-     - 29,517
+     - 28,536
      - 10,154
-     - 5,935.2
+     - 5,823.5
      - planned 25,000, held to 37,500
    * - flat
      - eight banks and the top
-     - 156,717
+     - 156,160
      - 43,642
-     - 45,327
+     - 45,244
      -
 
 The figures are from the first synthesis of both levels (runs/, trial_synthesis_8_banks).

@@ -35,6 +35,24 @@ hold, overflow and DRC are not measured there.
      -
      - 24,436
      - 82,480
+   * - `trial_synthesis_8_banks <trial_synthesis_8_banks.rst>`_, bank
+     - synthesis
+     - -12 (estimate)
+     -
+     -
+     -
+     -
+     - 4,928
+     - 15,953
+   * - `trial_synthesis_8_banks <trial_synthesis_8_banks.rst>`_, 8-bank top
+     - synthesis
+     - -17 (estimate, banks untimed)
+     -
+     -
+     -
+     -
+     - 5,824
+     - 28,536
    * - `placement_8_banks <placement_8_banks.rst>`_
      - placement
      - -481.5
