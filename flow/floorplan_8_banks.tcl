@@ -9,14 +9,11 @@ if {![file exists $bank_lef]} {
   error "no abstract of the bank at $bank_lef"
 }
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs [list $bank_lef]] {
+foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 foreach lib $slow_libs {
   read_liberty $lib
-}
-if {$bank_liberty ne ""} {
-  read_liberty $bank_liberty
 }
 read_verilog $synth_netlist
 link_design $design
@@ -128,13 +125,13 @@ set bank_grid 0.192
 set bank_gap [snap $bank_gap_min $bank_grid 0.0 up]
 set first_left [snap [expr {$core_left + $west_width}] $bank_grid 0.0 up]
 set banks_right [expr {$first_left + $bank_columns * $bank_width + ($bank_columns - 1) * $bank_gap}]
-set east_need $east_width
 set east_width [expr {$core_right - $banks_right}]
-if {$east_width < $east_need} {
-  error [format "the east zone comes to %.2f um, below the %.2f um its contents (%.1f um2) need beside a west zone of %.2f um and banks %.3f um wide" \
-    $east_width $east_need $east_area $west_width $bank_width]
-}
 set channel_height [expr {$core_height - 2 * $bank_height}]
+set east_room [expr {($east_width - $bank_halo) * $core_height + $channel_height * $bank_width}]
+if {$east_width < $east_zone_min || $east_area > $east_zone_density * $east_room} {
+  error [format "the east zone comes to %.2f um, and with the channel's east end %.1f um2 for contents of %.1f um2, beside a west zone of %.2f um and banks %.3f um wide" \
+    $east_width $east_room $east_area $west_width $bank_width]
+}
 if {$channel_height < 2 * $bank_halo + 4 * $row_height} {
   error [format "the channel between the bank rows is %.2f um high" $channel_height]
 }
@@ -151,7 +148,17 @@ for {set column 0} {$column < $bank_columns} {incr column} {
 
 # rows outside the banks only, so the channel, the gaps and the zones take the top's cells
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+  -halo_width_x $bank_halo -halo_width_y $bank_halo -row_min_width $top_row_min_width
+
+# The register files keep their 2 um clear of cells as in the block. The
+# blockage is soft, because the end caps of the rows beside them stand in it.
+foreach inst $metrics {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  $blockage setSoft
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Pins on revision A's edges. The first floorplan spreads each edge of
@@ -239,7 +246,7 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -or
 add_pdn_connect -grid banks -layers $bank_pdn_layers
 
 define_pdn_grid -name metrics -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 R180 MX MY} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
 lassign $macro_m5_strap width spacing pitch offset
 add_pdn_stripe -grid metrics -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid metrics -layers {M4 M5}

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs [list $bank_lef]] {
+foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_db $floorplan_database

@@ -91,7 +91,7 @@ proc stitch_top_scan_chains {block report_file} {
 
   set report [open $report_file w]
   puts $report [format "%-6s %-5s %9s  %s" chain clock top_flops bank]
-  foreach entry [lsort -integer -index 1 -stable $chains_by_x] strip $strips {
+  foreach entry [lsort -integer -index 1 $chains_by_x] strip $strips {
     set chain [lindex $entry 0]
     set bank [bank_of_chain $banks $chain]
     set bank_chain [expr {$chain % 2}]

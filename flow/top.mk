@@ -5,8 +5,14 @@ TOP_DIR ?= build/top
 TOP_DESIGN = atsss_8_banks
 TOP_BLOCK = atsss_bank
 TOP_BANK_HANDOFF ?= build/bank/handoff
-TOP_BANK_LIBERTY ?= $(wildcard $(TOP_BANK_HANDOFF)/$(TOP_BLOCK)_ss.lib)
-TOP_BANK_LEF ?= $(TOP_BANK_HANDOFF)/$(TOP_BLOCK).lef
+# The top reads copies of the bank's views, so that the bank can be built again
+# beside it without a view changing under a stage. The copies are renewed when a
+# view's content changes, and the top never builds the bank.
+TOP_BANK_DIR = $(TOP_DIR)/bank
+TOP_BANK_VIEWS = .lef .gds .v _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef
+TOP_BANK_LEF ?= $(TOP_BANK_DIR)/$(TOP_BLOCK).lef
+TOP_BANK_LIBERTY ?= $(if $(wildcard $(TOP_BANK_HANDOFF)/$(TOP_BLOCK)_ss.lib),$(TOP_BANK_DIR)/$(TOP_BLOCK)_ss.lib)
+TOP_BANK_GDS ?= $(TOP_BANK_DIR)/$(TOP_BLOCK).gds
 TOP_SDC = constraints/$(TOP_DESIGN)_flow.sdc
 TOP_SDC_FILES := $(addprefix constraints/,$(TOP_DESIGN)_flow.sdc atsss_environment.sdc atsss_interfaces.sdc $(TOP_DESIGN)_crossing.sdc) /opt/signoff/sdc.tcl
 TOP_PIN_MAP ?= doc/pins_8_banks.csv
@@ -14,9 +20,17 @@ TOP_FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan_8_banks.tcl flow/settings_ats
 
 TOP_PNR = FLOW_DIR=$(TOP_DIR) FLOW_DESIGN=$(TOP_DESIGN) $(PNR)
 
-export TOP_DIR TOP_BANK_LEF TOP_BANK_LIBERTY TOP_PIN_MAP
+export TOP_DIR TOP_BANK_LEF TOP_BANK_LIBERTY TOP_BANK_GDS TOP_PIN_MAP
 
-.PHONY: top_synth top_floorplan top_tracks top_pins top_flat_timing top_clock_check top_checks_self_test
+.PHONY: top_synth top_floorplan top_tracks top_pins top_place top_cts top_route top_eco top_gds top_views top_flat_timing top_clock_check top_checks_self_test
+
+$(TOP_BANK_DIR).stamp: force
+	$(call stamp,$(wildcard $(addprefix $(TOP_BANK_HANDOFF)/$(TOP_BLOCK),$(TOP_BANK_VIEWS))),$(TOP_BANK_HANDOFF))
+
+$(TOP_BANK_DIR)/$(TOP_BLOCK).lef: $(TOP_BANK_DIR).stamp
+	@test -s $(TOP_BANK_HANDOFF)/$(TOP_BLOCK).lef || { echo "no abstract of the bank in $(TOP_BANK_HANDOFF)"; exit 1; }
+	@mkdir -p $(TOP_BANK_DIR)
+	cp $(wildcard $(addprefix $(TOP_BANK_HANDOFF)/$(TOP_BLOCK),$(TOP_BANK_VIEWS))) $(TOP_BANK_DIR)/
 
 # synthesis: the top alone, every bank a black box, timed by the bank's slow
 # view once it exists
@@ -30,7 +44,7 @@ $(TOP_SYNTH_TARGETS): SYNTH_SDC = $(TOP_SDC)
 $(TOP_SYNTH_TARGETS): SYNTH_BLOCK_LIBERTY = $(TOP_BANK_LIBERTY)
 $(TOP_SYNTH_TARGETS): SYNTH_PARAMETERS =
 
-$(TOP_DIR)/1_synth.stamp: force
+$(TOP_DIR)/1_synth.stamp: $(if $(wildcard $(TOP_BANK_HANDOFF)/$(TOP_BLOCK).lef),$(TOP_BANK_LEF)) force
 	$(call stamp,$(RTL_FILES) $(TOP_SDC_FILES) $(SYNTH_FILES) $(TOP_BANK_LIBERTY),$(SYNTH_SETTINGS))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp
@@ -49,6 +63,93 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
 	@mkdir -p $(TOP_DIR)/reports
 	$(TOP_PNR) -exit flow/floorplan_8_banks.tcl > $(TOP_DIR)/reports/floorplan.log 2>&1 || { tail -20 $(TOP_DIR)/reports/floorplan.log; exit 1; }
 
+# the stages after the floorplan are the block's scripts, which take the top's
+# settings from FLOW_DESIGN; each stage reads the bank's views as well
+TOP_COMMON := $(LAYOUT_COMMON) $(wildcard flow/settings_atsss_8_banks.tcl flow/settings_back_atsss_8_banks.tcl flow/rc_8_banks.tcl)
+TOP_BANK_TIMING = $(TOP_BANK_LEF) $(TOP_BANK_LIBERTY) $(wildcard $(TOP_BANK_DIR)/$(TOP_BLOCK)_ff.lib)
+TOP_SETTINGS = design=$(TOP_DESIGN) $(PNR_SETTINGS)
+TOP_PLACE_SCRIPTS := $(PLACE_SCRIPTS) $(wildcard flow/scan_8_banks.tcl flow/place_8_banks.tcl)
+
+define top_stage
+	@mkdir -p $(TOP_DIR)/reports
+	$(TOP_PNR) -exit $(1) > $(TOP_DIR)/reports/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/reports/$(2).log; exit 1; }
+endef
+
+$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_floorplan.odb force
+	$(call stamp,$(TOP_DIR)/2_floorplan.odb $(TOP_SDC_FILES) $(TOP_COMMON) $(TOP_PLACE_SCRIPTS) $(TOP_BANK_TIMING),$(TOP_SETTINGS))
+
+top_place: $(TOP_DIR)/3_place.odb
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp
+	$(call top_stage,flow/place.tcl,place)
+	@test -s $(TOP_DIR)/3_place.def || { echo "placement wrote no $(TOP_DIR)/3_place.def"; exit 1; }
+
+$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.odb force
+	$(call stamp,$(TOP_DIR)/3_place.odb $(TOP_SDC_FILES) $(TOP_COMMON) $(CTS_SCRIPTS) $(TOP_BANK_TIMING),$(TOP_SETTINGS))
+
+top_cts: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
+	$(call top_stage,flow/cts.tcl,cts)
+
+$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/4_cts.odb force
+	$(call stamp,$(TOP_DIR)/4_cts.odb $(TOP_SDC_FILES) $(TOP_COMMON) $(ROUTE_SCRIPTS) $(TOP_BANK_TIMING),$(TOP_SETTINGS))
+
+top_route: $(TOP_DIR)/5_route.odb
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
+	$(call top_stage,flow/route.tcl,route)
+
+$(TOP_DIR)/5_1_eco.stamp: $(TOP_DIR)/5_route.odb force
+	$(call stamp,$(TOP_DIR)/5_route.odb $(TOP_SDC_FILES) $(TOP_COMMON) $(ECO_SCRIPTS) $(TOP_BANK_TIMING),$(TOP_SETTINGS))
+
+top_eco: $(TOP_DIR)/5_1_eco.odb
+
+$(TOP_DIR)/5_1_eco.odb: $(TOP_DIR)/5_1_eco.stamp
+	$(call top_stage,flow/eco.tcl,eco)
+
+# the GDS takes the bank's own layout in place of its abstract
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_1_eco.odb force
+	$(call stamp,$(TOP_DIR)/5_1_eco.odb $(TOP_SDC_FILES) $(TOP_COMMON) $(wildcard flow/finish.tcl flow/settings_back.tcl) $(TOP_BANK_TIMING) $(TOP_BANK_GDS),$(TOP_SETTINGS))
+
+top_gds: $(TOP_DIR)/6_final.odb
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
+	$(call top_stage,flow/finish.tcl,finish)
+	@test -s $(TOP_DIR)/6_final.def && test -s $(TOP_DIR)/6_final.gds || { echo "finishing wrote no $(TOP_DIR)/6_final.def or .gds"; exit 1; }
+
+# hand-off views: the physical views in one session, and each mode's
+# constraints and each corner's parasitics and model in a session of its own
+TOP_HANDOFF_DIR = $(TOP_DIR)/handoff
+TOP_HANDOFF_SDC_FILES = constraints/$(TOP_DESIGN)_func.sdc constraints/$(TOP_DESIGN)_shift.sdc $(filter-out $(TOP_SDC),$(TOP_SDC_FILES))
+TOP_PHYSICAL_VIEWS = $(addprefix $(TOP_HANDOFF_DIR)/$(TOP_DESIGN),.odb .gds .lef .v _pins.csv)
+TOP_VIEWS = $(TOP_PHYSICAL_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_$(corner).lib $(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_$(corner).spef)
+
+define top_handoff_session
+	@mkdir -p $(TOP_DIR)/reports
+	HANDOFF_VIEW=$(1) $(TOP_PNR) -exit flow/handoff.tcl > $(TOP_DIR)/reports/handoff_$(1).log 2>&1 || { tail -20 $(TOP_DIR)/reports/handoff_$(1).log; exit 1; }
+endef
+
+$(TOP_HANDOFF_DIR).stamp: $(TOP_DIR)/6_final.odb force
+	$(call stamp,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_HANDOFF_SDC_FILES) $(HANDOFF_SCRIPTS) $(TOP_COMMON) $(TOP_BANK_TIMING) $(TOP_PIN_MAP),$(TOP_SETTINGS))
+
+$(TOP_PHYSICAL_VIEWS) &: $(TOP_HANDOFF_DIR).stamp
+	$(call top_handoff_session,physical)
+	$(call check_views,$(TOP_PHYSICAL_VIEWS))
+
+$(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_%.sdc: $(TOP_HANDOFF_DIR).stamp
+	$(call top_handoff_session,$*)
+	$(call check_views,$@)
+
+$(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_%.lib $(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_%.spef: $(TOP_HANDOFF_DIR).stamp
+	$(call top_handoff_session,$*)
+	$(call check_views,$(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_$*.lib $(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_$*.spef)
+
+top_views: $(TOP_VIEWS)
+
+.NOTPARALLEL: top_views
+
 # crossing bits against the tracks left in the channel and the gaps
 top_tracks: $(TOP_DIR)/2_floorplan.odb
 	$(TOP_PNR) -exit flow/tracks_8_banks.tcl > $(TOP_DIR)/reports/tracks.log 2>&1 || { tail -20 $(TOP_DIR)/reports/tracks.log; exit 1; }
@@ -63,8 +164,8 @@ top_pins: $(TOP_DIR)/2_floorplan.odb
 TOP_FLAT_DIR = $(TOP_DIR)/checks/flat
 TOP_FLAT_NETLIST ?= $(TOP_DIR)/6_final.v
 TOP_FLAT_SPEF ?= $(TOP_DIR)/6_final.spef
-BANK_FLAT_NETLIST ?= $(TOP_BANK_HANDOFF)/$(TOP_BLOCK).v
-BANK_FLAT_SPEF ?= $(TOP_BANK_HANDOFF)/$(TOP_BLOCK)_ss.spef
+BANK_FLAT_NETLIST ?= $(TOP_BANK_DIR)/$(TOP_BLOCK).v
+BANK_FLAT_SPEF ?= $(TOP_BANK_DIR)/$(TOP_BLOCK)_ss.spef
 export TOP_FLAT_NETLIST TOP_FLAT_SPEF BANK_FLAT_NETLIST BANK_FLAT_SPEF
 
 top_flat_timing:
