@@ -6,7 +6,7 @@ first views: eight banks of 84.672 by 86.940 um in two rows of four against the
 north and south edges, the south row as placed and the north row mirrored, every
 bank's 801 pins on M5 along the edge that faces a crossbar channel of 16.2 um.
 The core is 380.160 by 190.080 um at 62.78% counted flat. The run used the
-layout scripts of commit 0b2f0c4 (``make top_synth top_floorplan top_place``,
+layout scripts of commit 24b8c7f (``make top_synth top_floorplan top_place``,
 4 threads), SS with 5% OCV and ideal clocks.
 
 .. image:: placement_8_banks_two_rows.png
