@@ -18,16 +18,16 @@ foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram_256x128} {
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 
-proc port_budget {outside delay ports} {
+proc port_budget {outside delay ports {minimum 0.0}} {
   set inputs [get_ports -quiet -filter "direction == input" $ports]
   set outputs [get_ports -quiet -filter "direction == output" $ports]
   if {[llength $inputs] > 0} {
     set_input_delay {*}$outside -max $delay $inputs
-    set_input_delay {*}$outside -min 0.0 $inputs
+    set_input_delay {*}$outside -min $minimum $inputs
   }
   if {[llength $outputs] > 0} {
     set_output_delay {*}$outside -max $delay $outputs
-    set_output_delay {*}$outside -min 0.0 $outputs
+    set_output_delay {*}$outside -min $minimum $outputs
   }
 }
 

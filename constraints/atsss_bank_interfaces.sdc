@@ -1,12 +1,16 @@
 # The bank's ports face the top level's crossbar. Each budget is the share of
 # the clk period that the top's own logic and wires take outside the bank.
 
-# downlink requests and table operations from the crossbar; bank_index is tied at the top
-port_budget $clk_outside 420.0 {dl_valid dl_lane dl_flow* dl_length* dl_op dl_op_table* dl_op_write dl_op_data* sweep_address* bank_index*}
+# Downlink requests and table operations leave registers at the top and pass the
+# crossbar multiplexers, which take at least 50 ps, so their hold is checked from
+# that bound and not from 0. The top's hold repair sees the bank's hold checks in
+# its timing model, and the flat timing check covers both levels.
+port_budget $clk_outside 420.0 {dl_valid dl_lane dl_flow* dl_length* dl_op dl_op_table* dl_op_write dl_op_data* sweep_address*} 50.0
 
-# bank_index is tied at the top and never switches, and the release descriptor
-# carries it straight through as the flow's upper bits: that feedthrough is not timed
-set_false_path -from [get_ports bank_index*] -to [all_outputs]
+# The bank's number is tied at the top and never switches. It is given 50 ps, so
+# that its path through the release descriptor to the outputs, which carry it as
+# the flow's upper bits, fits the 450 ps output budget and is timed as any other.
+port_budget $clk_outside 50.0 {bank_index*}
 
 # path metrics of both downlink lanes, read in the ingress a cycle ahead
 port_budget $clk_outside 220.0 {dl_metrics_0* dl_metrics_1*}

@@ -10,4 +10,14 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/atsss_bank_environment.sdc
 
 # every port at half the shift period
-port_budget $clk_outside [expr {0.5 * $clk_period}] [concat {rst sweep_* bank_index* dl_* ul_* release_* op_* count_* scan_en} $scan_ports]
+port_budget $clk_outside [expr {0.5 * $clk_period}] [concat {rst sweep_* dl_* ul_* release_* op_* count_* scan_en} $scan_ports]
+
+# The crossbar's registers and multiplexers at the top drive the downlink
+# requests and table operations in shift as well, so their hold is checked
+# from the same 50 ps as in the functional mode.
+port_budget $clk_outside [expr {0.5 * $clk_period}] {dl_valid dl_lane dl_flow* dl_length* dl_op dl_op_table* dl_op_write dl_op_data* sweep_address*} 50.0
+
+# The bank's number is tied at the top. Its path through the release descriptor
+# to the outputs is timed with 50 ps outside, as in the functional mode, since
+# half the period at each end would leave it no time at all.
+port_budget $clk_outside 50.0 {bank_index*}

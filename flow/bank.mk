@@ -128,3 +128,43 @@ bank_views: $(BANK_VIEWS)
 # the floorplan targets on the placed bank: pin edges with rows, ports, layers
 bank_floorplan_check: $(BANK_DIR)/3_place.odb
 	FLOW_DESIGN=atsss_bank FLOW_DIR=$(BANK_DIR) $(PNR) -exit scripts/check_floorplan.tcl
+
+# equivalence of the bank's netlists to its RTL
+$(BANK_DIR)/%: EQUIV_TOP = atsss_bank
+$(BANK_DIR)/%: EQUIV_RESETS = {rst: 1}
+$(BANK_DIR)/%: EQUIV_CLOCKS = ['clk']
+
+.PHONY: bank_equiv bank_equiv_place bank_equiv_route
+
+$(BANK_DIR)/equiv/synth.stamp: $(BANK_DIR)/1_synth.v force
+	$(call stamp,$(BANK_DIR)/1_synth.v $(RTL_FILES) $(EQUIV_FILES),$(EQUIV_SETTINGS))
+
+$(BANK_DIR)/equiv/place.stamp: $(BANK_DIR)/3_place.odb force
+	$(call stamp,$(BANK_DIR)/3_place.odb $(BANK_DIR)/1_synth.v $(RTL_FILES) $(EQUIV_FILES),$(EQUIV_SETTINGS) "layout=$(PNR_VERSION)")
+
+$(BANK_DIR)/equiv/route.stamp: $(BANK_DIR)/5_1_eco.odb force
+	$(call stamp,$(BANK_DIR)/5_1_eco.odb $(BANK_DIR)/1_synth.v $(RTL_FILES) $(EQUIV_FILES),$(EQUIV_SETTINGS) "layout=$(PNR_VERSION)")
+
+bank_equiv: $(BANK_DIR)/equiv/synth.pass
+
+$(BANK_DIR)/equiv/synth.pass: $(BANK_DIR)/equiv/synth.stamp
+	@rm -f $@
+	$(call equivalence,$(BANK_DIR)/1_synth.v,$(BANK_DIR)/1_synth_stages,$(BANK_DIR)/equiv/synth)
+	@touch $@
+
+bank_equiv_place: $(BANK_DIR)/equiv/place.pass
+
+$(BANK_DIR)/equiv/place.pass: $(BANK_DIR)/equiv/place.stamp
+	@rm -f $@
+	$(call PNR_NETLIST,$(BANK_DIR)/3_place.odb,$(BANK_DIR)/3_place.v) > $(BANK_DIR)/reports/place_netlist.log 2>&1
+	$(call equivalence,$(BANK_DIR)/3_place.v,$(BANK_DIR)/1_synth_stages,$(BANK_DIR)/equiv/place)
+	@touch $@
+
+# the routed netlist is the ECO stage's, since finishing adds only fill
+bank_equiv_route: $(BANK_DIR)/equiv/route.pass
+
+$(BANK_DIR)/equiv/route.pass: $(BANK_DIR)/equiv/route.stamp
+	@rm -f $@
+	$(call PNR_NETLIST,$(BANK_DIR)/5_1_eco.odb,$(BANK_DIR)/5_1_eco.v) > $(BANK_DIR)/reports/route_netlist.log 2>&1
+	$(call equivalence,$(BANK_DIR)/5_1_eco.v,$(BANK_DIR)/1_synth_stages,$(BANK_DIR)/equiv/route)
+	@touch $@

@@ -153,8 +153,9 @@ place_fixed $bank_macro(config) $core_left $config_bottom $macro_orientation(con
 # East edge, the uplink's own: the slot macro faces west, and the uplink live
 # state faces it across a channel of rows that serves both pin edges.
 lassign [macro_size $bank_macro(slots)] slots_width slots_height
-if {$slots_height + 2 * $macro_halo > $core_height} {
-  error "the core height $core_height um does not hold the slot macro of $slots_height um with its halos"
+# the macros stand on the die's south edge, so a halo is needed only toward the rows
+if {$south_bottom + $slots_height + $macro_halo_y + 2 * $row_height > $core_height} {
+  error "the core height $core_height um does not hold the slot macro of $slots_height um with its halo and a row pair"
 }
 set slots_left [place_fixed $bank_macro(slots) [expr {$core_right - $slots_width}] $south_bottom $macro_orientation(slots) west]
 place_fixed $bank_macro(live_uplink) [expr {[microns $slots_left] - $facing_channel - $regfile_width}] $south_bottom $macro_orientation(live_uplink) west
@@ -168,8 +169,21 @@ foreach {name width} [list "pin channel" $channel_width "downlink logic" $logic_
 
 # Rows narrower than the least tapped piece are dropped.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+  -halo_width_x $macro_halo -halo_width_y $macro_halo_y -row_min_width $row_min_width
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the rails of the rows over the slot macro join the straps over it to the grid
+set slots_box [$bank_macro(slots) getBBox]
+set rows_over_slots 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$slots_box yMax] && [$box xMin] <= [$slots_box xMin] && [$box xMax] >= [$slots_box xMax]} {
+    incr rows_over_slots
+  }
+}
+if {$rows_over_slots == 0} {
+  error "no row spans the slot macro above it, so the straps over that macro join the grid nowhere"
+}
 
 # pins from the bank's pin table
 source flow/pin_map.tcl
@@ -182,6 +196,23 @@ dict for {port row} $pin_rows {
   place_pin_row $block $port $row
 }
 puts "[dict size $pin_rows] pins placed from $pin_table_file"
+
+# no pin over the slot macro or its halo
+set covered_from [expr {[microns [$slots_box xMin]] - $macro_halo}]
+set covered_to [expr {[microns [$slots_box xMax]] + $macro_halo}]
+dict for {port row} $pin_rows {
+  set x [lindex $row 3]
+  if {$x > $covered_from && $x < $covered_to} {
+    error [format "pin table %s: %s at x %.3f um lies over the slot macro, %.3f to %.3f um with its halo" $pin_table_file $port $x $covered_from $covered_to]
+  }
+}
+
+# The rows under the pins would fill with port buffers and leave the port nets
+# no horizontal track, so the placer keeps cells out of them. The blockage is
+# soft, because the taps and end caps in those rows must stay legal under it.
+set band [odb::dbBlockage_create $block 0 [expr {round(($core_top - $pin_band_depth) * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]]
+$band setSoft
 
 source flow/pdn_bank.tcl
 

@@ -55,6 +55,17 @@ foreach {corner tag} {ss _SS_ tt _TT_ ff _FF_} {
   }
 }
 
+# The 8-bank top reads the bank's own model at each corner, and its
+# constraints take the block's environment.
+set environment $design
+if {$design eq "atsss_8_banks"} {
+  foreach corner $handoff_corners {
+    set bank_view [file join [file dirname $bank_liberty] atsss_bank_$corner.lib]
+    set handoff_libs($corner) [lmap lib $handoff_libs($corner) {expr {$lib eq $bank_liberty ? $bank_view : $lib}}]
+  }
+  set environment atsss
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -97,11 +108,13 @@ if {$view eq "physical"} {
   write_verilog -remove_cells $physical_masters $netlist_view
   check_written $netlist_view
 
-  # the derivative's levels read their pin tables as inputs and write none
+  # the derivative's levels read their pin tables as inputs, and the top hands its own on
   if {$design eq "atsss"} {
     set pin_table $handoff_dir/${design}_pins.csv
     source flow/pin_table.tcl
     check_written $pin_table
+  } elseif {$design eq "atsss_8_banks"} {
+    copy_view $pin_map_top $handoff_dir/${design}_pins.csv
   }
 } elseif {$view in $modes} {
   # The port budgets are written out against the register that the mode's
@@ -128,24 +141,24 @@ if {$view eq "physical"} {
   # are driven.
   set copy_dir $flow_dir/handoff_sdc/revision_${revision}_$view
   file mkdir $copy_dir
-  set channel [open constraints/${design}_environment.sdc]
-  set environment [read $channel]
+  set channel [open constraints/${environment}_environment.sdc]
+  set environment_text [read $channel]
   close $channel
   # The derivative's levels are timed flat by the project, and a bank's model
   # is read by a top whose own buffers drive it, so no input is driven there.
-  set undriven [expr {$design eq "atsss" ? {\1[all_inputs -no_clocks]} : ""}]
-  if {[regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $environment $undriven environment] != 1} {
-    error "constraints/${design}_environment.sdc has not exactly one set_driving_cell on all inputs"
+  set undriven [expr {$design in {atsss atsss_8_banks} ? {\1[all_inputs -no_clocks]} : ""}]
+  if {[regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $environment_text $undriven environment_text] != 1} {
+    error "constraints/${environment}_environment.sdc has not exactly one set_driving_cell on all inputs"
   }
-  set channel [open $copy_dir/${design}_environment.sdc w]
-  puts -nonewline $channel $environment
+  set channel [open $copy_dir/${environment}_environment.sdc w]
+  puts -nonewline $channel $environment_text
   close $channel
   set channel [open constraints/${design}_func.sdc]
   set functional [read $channel]
   close $channel
-  set line "source constraints/${design}_environment.sdc"
-  if {[regsub -all -line "^[string map {. \\.} $line]\$" $functional "source $copy_dir/${design}_environment.sdc" functional] != 1} {
-    error "constraints/${design}_func.sdc does not source constraints/${design}_environment.sdc once"
+  set line "source constraints/${environment}_environment.sdc"
+  if {[regsub -all -line "^[string map {. \\.} $line]\$" $functional "source $copy_dir/${environment}_environment.sdc" functional] != 1} {
+    error "constraints/${design}_func.sdc does not source constraints/${environment}_environment.sdc once"
   }
   set undriven_sdc $copy_dir/${design}_func.sdc
   set channel [open $undriven_sdc w]

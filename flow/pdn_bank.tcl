@@ -20,7 +20,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 # them. Straps of their own would be cut off from the core grid, which has no
 # layer above M5 to join them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $macro_halo_y $macro_halo $macro_halo_y]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

@@ -51,9 +51,10 @@ lassign $m5_strap strap_width strap_spacing strap_pitch strap_offset
 set strap_from [expr {$strap_offset - $strap_width / 2 - $pin_strap_clearance}]
 set strap_to [expr {$strap_offset + $strap_width * 1.5 + $strap_spacing + $pin_strap_clearance}]
 set free {}
+lassign $pin_span span_west span_east
 for {set track 0} {$track_offset + $track * $track_pitch < $core_margin + $core_width} {incr track} {
   set x [expr {$track_offset + $track * $track_pitch}]
-  if {$x < $core_margin + $track_pitch} {
+  if {$x < $core_margin + max($track_pitch, $span_west) || $x > $core_margin + $span_east} {
     continue
   }
   set phase [expr {fmod($x - $core_margin - $strap_from, $strap_pitch)}]

@@ -181,10 +181,20 @@ foreach {pattern edge} $port_strips {
   puts [format "port strip %s on the %s edge: %d cells, %.1f um deep" $pattern $edge [llength $members] [expr {double($reach) / $dbu}]]
 }
 
-global_placement -timing_driven -density $place_density
+# the 8-bank top holds each bank's crossbar share beside its pins
+if {$design eq "atsss_8_banks"} {
+  source flow/place_8_banks.tcl
+}
 
-# chains by location, then the scan_en tree and repair
-stitch_scan_chains $block $report_dir/3_scan_chains.rpt
+global_placement -timing_driven -density $place_density {*}$place_options
+
+# chains by location, then the scan_en tree and repair; the 8-bank top's
+# chains pass through the banks
+if {$design eq "atsss_8_banks"} {
+  stitch_top_scan_chains $block $report_dir/3_scan_chains.rpt
+} else {
+  stitch_scan_chains $block $report_dir/3_scan_chains.rpt
+}
 
 # port buffers, after the chains so that scan_out gets one too
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
@@ -197,6 +207,9 @@ repair_design
 # tree stage starts from; the clock is still ideal here
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+if {$design eq "atsss_8_banks"} {
+  release_regions $block
+}
 detailed_placement
 check_placement
 global_connect

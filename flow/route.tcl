@@ -34,7 +34,8 @@ proc congestion_map {report_file map_file columns rows} {
   set total 0
   set edges 0
   set overflow 0
-  set channel [open $report_file]
+  # the router writes no report where no gcell edge is over capacity
+  set channel [open [expr {[file exists $report_file] ? $report_file : "/dev/null"}]]
   while {[gets $channel line] >= 0} {
     if {[regexp {congestion:(\d+)} $line -> overflow]} {
       continue
@@ -72,6 +73,7 @@ proc congestion_map {report_file map_file columns rows} {
 }
 
 # global route
+file delete $report_dir/5_global_route_congestion.rpt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 foreach {layer adjustment} $route_layer_adjustments {
@@ -98,6 +100,7 @@ repair_design
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
+file delete $report_dir/5_global_route_congestion.rpt
 global_route -end_incremental -congestion_report_file $report_dir/5_global_route_congestion.rpt
 set overflow [congestion_map $report_dir/5_global_route_congestion.rpt $report_dir/5_congestion_map.rpt 80 20]
 

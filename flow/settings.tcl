@@ -133,6 +133,7 @@ set strap_clearance 0.3
 
 # placement
 set place_density 0.65
+set place_options {}
 # Port buffers are fast ones, because every port path is timed against a
 # fixed outside budget and the buffer's delay comes straight off it.
 set port_buffer_cell BUFx3_ASAP7_75t_SL

@@ -63,6 +63,8 @@ lassign $die die_left die_bottom die_right die_top
 # port on the north edge.
 if {$design eq "atsss_bank"} {
   set bank_utilization_limit 80.0
+  # two rows of banks and the 15.6 um crossbar channel in the top's 189.54 um core
+  set bank_height_limit 86.94
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -114,6 +116,32 @@ if {$design eq "atsss_bank"} {
       }
     }
     result macro_rows [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? [format "every macro pin has rows within %.2f um (limit %.1f)" $worst $pin_reach] : [join $problems "; "]}]
+  }
+
+  check outline {
+    set problems {}
+    foreach side {0 1 2 3} {
+      if {abs([lindex $die $side] - [lindex $core $side]) > 1e-3} {
+        lappend problems "die [format {%.3f %.3f %.3f %.3f} {*}$die] is not the core [format {%.3f %.3f %.3f %.3f} {*}$core]"
+        break
+      }
+    }
+    set height [expr {$die_top - $die_bottom}]
+    set pairs [expr {$height / (2 * $row_height)}]
+    if {$height > $bank_height_limit + 1e-3 || abs($pairs - round($pairs)) > 1e-6} {
+      lappend problems [format "die height %.3f um, limit %.2f um in whole row pairs" $height $bank_height_limit]
+    }
+    set lowest ""
+    foreach inst $macros {
+      set bottom [lindex [box_microns [$inst getBBox]] 1]
+      if {$lowest eq "" || $bottom < $lowest} {
+        set lowest $bottom
+      }
+    }
+    if {abs($lowest - $die_bottom) > 1e-3} {
+      lappend problems [format "no macro stands on the south edge, the lowest at y %.3f um" $lowest]
+    }
+    result outline [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? [format "die %.3f x %.3f um equal to the core, macros on the south edge" [expr {$die_right - $die_left}] $height] : [join $problems "; "]}]
   }
 
   check orientations {
