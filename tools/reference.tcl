@@ -4,9 +4,9 @@ set_thread_count $::env(THREADS)
 
 source tools/libraries.tcl
 
-read_rtl -top atsss {*}$parameters {*}$sources
+read_rtl -top $::env(EQUIV_TOP) {*}$parameters {*}$sources
 
 # the scan outputs are tied low in the RTL and driven by the chains after placement
-remove_ports scan_out
+remove_ports $::env(EQUIV_SCAN_OUT)
 
 write_reference $reference

@@ -32,7 +32,15 @@ SIM = poppy
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 EQUIV = eqcheck
 EQUIV_FILES = tools/write_netlist.tcl tools/equiv.yaml tools/reference.tcl tools/libraries.tcl tools/strip_port.py tools/tools.mk
-EQUIV_SETTINGS = "version=$(EQUIV_VERSION)" "synthesis=$(SYNTH_VERSION)" "vt=$(SYNTH_VT)" "parameters=$(SYNTH_PARAMETERS)"
+# the design proved, its resets as held during reset, its clocks and its scan ports;
+# a hardened level sets them for its own targets
+EQUIV_TOP ?= atsss
+EQUIV_RESETS ?= {rst_n: 0, hresetn: 0}
+EQUIV_CLOCKS ?= ['clk', 'hclk']
+EQUIV_SCAN_ENABLE ?= scan_en
+EQUIV_SCAN_OUT ?= scan_out
+export EQUIV_TOP EQUIV_SCAN_OUT
+EQUIV_SETTINGS = "version=$(EQUIV_VERSION)" "synthesis=$(SYNTH_VERSION)" "vt=$(SYNTH_VT)" "parameters=$(SYNTH_PARAMETERS)" "top=$(EQUIV_TOP)" "resets=$(EQUIV_RESETS)" "clocks=$(EQUIV_CLOCKS)" "scan=$(EQUIV_SCAN_ENABLE) $(EQUIV_SCAN_OUT)"
 EQUIV_LIBRARIES = $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(EQUIV_LIBRARIES),'$(realpath $(file))')))
 empty :=
@@ -43,8 +51,9 @@ define equivalence
 	rm -rf $(3)
 	mkdir -p $(3)/in
 	$(REFERENCE) $(3)/in/reference.v > $(3)/reference.log 2>&1 || { tail -20 $(3)/reference.log; exit 1; }
-	python3 tools/strip_port.py $(1) $(3)/in/netlist.v scan_out
+	python3 tools/strip_port.py $(1) $(3)/in/netlist.v $(EQUIV_SCAN_OUT)
 	cp -rl $(2) $(3)/in/stages
-	@sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv.yaml > $(3)/job.yaml
+	@sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@TOP@|$(EQUIV_TOP)|" -e "s|@RESETS@|$(EQUIV_RESETS)|" \
+	  -e "s|@CLOCKS@|$(EQUIV_CLOCKS)|" -e "s|@SCAN_ENABLE@|$(EQUIV_SCAN_ENABLE)|" tools/equiv.yaml > $(3)/job.yaml
 	cd $$(realpath $(3)) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status; }
 endef
