@@ -87,66 +87,138 @@ initialize_floorplan -site $site \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $track_script
 
-# west zone: the path-metrics copies as two stacks of two against the north
-# edge, under the probe pins, pins facing east
+# The bank is a column of the core's height, its signal pins on M4 along one
+# long edge, on the top's M4 tracks once it stands on the core's bottom edge.
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+if {abs($bank_height - $core_height) > 1e-3} {
+  error [format "the bank is %.3f um tall, the core %.3f um; a bank column spans the core" $bank_height $core_height]
+}
+set bank_master_db [[lindex $banks 0] getMaster]
+set pin_edges {}
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [dict create]
+foreach y [$m4_grid getGridY] {
+  dict set m4_tracks $y 1
+}
+set off_track {}
+foreach mterm [$bank_master_db getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      set edge [expr {[$box xMax] == [$bank_master_db getWidth] ? "east" : ([$box xMin] == 0 ? "west" : "inside")}]
+      dict incr pin_edges "$layer $edge"
+      set y [expr {([$box yMin] + [$box yMax]) / 2 + round($core_margin * $dbu)}]
+      if {![dict exists $m4_tracks $y]} {
+        lappend off_track [$mterm getName]
+      }
+    }
+  }
+}
+if {[dict keys $pin_edges] ne [list "M4 east"]} {
+  error "the bank's signal pins lie on [dict keys $pin_edges], expected all on M4 along its east edge"
+}
+if {[llength $off_track] > 0} {
+  error "[llength $off_track] bank pins, [lrange $off_track 0 4] among them, miss the top's M4 tracks"
+}
+
+# Content of each zone and channel from the synthesized cells: the zones' units
+# by query, the counter snapshots and all the rest, the crossbar and its
+# buffers, in the channels.
+proc cell_area_of {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+proc zone_cells {block modules} {
+  set cells [dict create]
+  foreach module $modules {
+    foreach inst [unit_cells $block $module] {
+      set name [plain_name [$inst getName]]
+      set taken 0
+      foreach pattern $::channel_register_patterns {
+        if {[string match $pattern $name]} {
+          set taken 1
+        }
+      }
+      if {!$taken} {
+        dict set cells $inst 1
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+set west_area [cell_area_of [zone_cells $block $west_zone_modules]]
+set east_area [cell_area_of [zone_cells $block $east_zone_modules]]
+set channel_area [expr {($cell_area - $west_area - $east_area) / ($num_banks / 2)}]
+
+# west zone: the path-metrics copies in one column against the north edge,
+# under the probe pins, pins facing east, behind a strip for the west ports
 set vertical_pitch 0.048
 set vertical_offset 0.012
 set horizontal_pitch 0.048
 lassign [macro_size [lindex $metrics 0]] regfile_width regfile_height
-set left $core_left
-foreach pair {{0 1} {2 3}} {
-  foreach index $pair level {1 2} {
-    set bottom [snap [expr {$core_top - $level * $regfile_height - ($level - 1) * $stack_gap}] $horizontal_pitch 0.0 down]
-    set x [expr {[snap [expr {$left + $regfile_width}] $vertical_pitch [expr {2 * $vertical_offset}] up] - $regfile_width}]
-    place_macro -macro_name [[lindex $metrics $index] getName] -location [list $x $bottom] -orientation MY -exact
-    [lindex $metrics $index] setPlacementStatus FIRM
-    set right [expr {$x + $regfile_width}]
-  }
-  set left [expr {$right + $pin_channel}]
+set column_left [expr {[snap [expr {$core_left + $west_port_strip + $regfile_width}] $vertical_pitch [expr {2 * $vertical_offset}] up] - $regfile_width}]
+set column_right [expr {$column_left + $regfile_width + $macro_halo}]
+set column_bottom $core_top
+foreach index {0 1 2 3} {
+  set bottom [snap [expr {$core_top - ($index + 1) * $regfile_height - $index * $stack_gap}] $horizontal_pitch 0.0 down]
+  place_macro -macro_name [[lindex $metrics $index] getName] -location [list $column_left $bottom] -orientation MY -exact
+  [lindex $metrics $index] setPlacementStatus FIRM
+  set column_bottom $bottom
 }
-set west_width [expr {max($west_zone_min, $left - $core_left)}]
 
-# east zone from its contents
-set east_area 0.0
-foreach module $east_zone_modules {
-  foreach inst [unit_cells $block $module] {
-    set master [$inst getMaster]
-    set east_area [expr {$east_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
+# Widths: the banks take theirs, and the zones and channels share the rest at
+# one density of their placed cells, which the synthesized cells of each
+# region times its growth at placement foretell. The west zone also has the
+# rows beside and below the path-metrics column.
+set pairs [expr {$num_banks / 2}]
+set column_band [expr {$column_right - $core_left}]
+set band_room [expr {$column_band * $core_height - ($column_right - $column_left + $macro_halo) * ($core_top - $column_bottom + $macro_halo)}]
+set free_width [expr {$core_width - $num_banks * $bank_width - ($pairs - 1) * $bank_pair_gap - $column_band}]
+set west_need [expr {$west_area * [dict get $placed_growth west]}]
+set east_need [expr {$east_area * [dict get $placed_growth east]}]
+set channel_need [expr {$channel_area * [dict get $placed_growth channel]}]
+set row_width [expr {$free_width - 2 * ($pairs + 1) * $bank_halo}]
+set placed_density [expr {($west_need + $east_need + $pairs * $channel_need) / ($core_height * $row_width + $band_room)}]
+set west_width [expr {$column_band + max($west_zone_min - $column_band, ($west_need / $placed_density - $band_room) / $core_height)}]
+set channel_widths [lrepeat $pairs [expr {max($channel_min, $channel_need / $placed_density / $core_height + 2 * $bank_halo)}]]
+
+# bank pairs west to east, each pair about its channel
+set x [snap [expr {$core_left + $west_width}] $bank_grid $core_left]
+set channel_edges {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set even $bank([expr {2 * $pair}])
+  set odd $bank([expr {2 * $pair + 1}])
+  place_macro -macro_name [$even getName] -location [list $x $core_bottom] -orientation $bank_orientation(even) -exact
+  set channel_left [expr {$x + $bank_width}]
+  set channel_right [snap [expr {$channel_left + [lindex $channel_widths $pair]}] $bank_grid $core_left]
+  place_macro -macro_name [$odd getName] -location [list $channel_right $core_bottom] -orientation $bank_orientation(odd) -exact
+  $even setPlacementStatus FIRM
+  $odd setPlacementStatus FIRM
+  lappend channel_edges [list $channel_left $channel_right]
+  set x [expr {$channel_right + $bank_width + $bank_pair_gap}]
 }
-set east_width [expr {max($east_zone_min, $east_area / ($core_height * $east_zone_density))}]
-
-# Bank columns between the zones, an even bank south and the next odd one
-# north, on the grid that keeps each bank's M5 pins on the top's M5 tracks and
-# its straps on M7's. The gaps between columns are kept narrow, and the east
-# zone takes the rest, which must hold its contents.
-lassign [macro_size [lindex $banks 0]] bank_width bank_height
-set bank_grid 0.192
-set bank_gap [snap $bank_gap_min $bank_grid 0.0 up]
-set first_left [snap [expr {$core_left + $west_width}] $bank_grid 0.0 up]
-set banks_right [expr {$first_left + $bank_columns * $bank_width + ($bank_columns - 1) * $bank_gap}]
+set banks_right [expr {$x - $bank_pair_gap}]
 set east_width [expr {$core_right - $banks_right}]
-set channel_height [expr {$core_height - 2 * $bank_height}]
-set east_room [expr {($east_width - $bank_halo) * $core_height + $channel_height * $bank_width}]
-if {$east_width < $east_zone_min || $east_area > $east_zone_density * $east_room} {
-  error [format "the east zone comes to %.2f um, and with the channel's east end %.1f um2 for contents of %.1f um2, beside a west zone of %.2f um and banks %.3f um wide" \
-    $east_width $east_room $east_area $west_width $bank_width]
+if {$east_width < $east_zone_min} {
+  error [format "the east zone comes to %.2f um beside a west zone of %.2f um and banks %.3f um wide" $east_width $west_width $bank_width]
 }
-if {$channel_height < 2 * $bank_halo + 4 * $row_height} {
-  error [format "the channel between the bank rows is %.2f um high" $channel_height]
-}
-set first_left [snap [expr {$core_left + $west_width}] $bank_grid 0.0 up]
-set south_bottom $core_bottom
-set north_bottom [expr {$core_top - $bank_height}]
-for {set column 0} {$column < $bank_columns} {incr column} {
-  set x [expr {$first_left + $column * ($bank_width + $bank_gap)}]
-  foreach row {south north} index [list [expr {2 * $column}] [expr {2 * $column + 1}]] bottom [list $south_bottom $north_bottom] {
-    place_macro -macro_name [$bank($index) getName] -location [list $x $bottom] -orientation $bank_orientation($row) -exact
-    $bank($index) setPlacementStatus FIRM
+foreach edges $channel_edges {
+  lassign $edges left right
+  if {$right - $left < $channel_min} {
+    error [format "a channel of %.3f um from x = %.3f um, against at least %.1f" [expr {$right - $left}] $left $channel_min]
   }
 }
 
-# rows outside the banks only, so the channel, the gaps and the zones take the top's cells
+# rows outside the banks only, so the channels and the zones take the top's cells
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $bank_halo -halo_width_y $bank_halo -row_min_width $top_row_min_width
 
@@ -163,7 +235,30 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Pins on revision A's edges. The first floorplan spreads each edge of
 # revision A's map over the longer edges of this outline, on the same layer's
-# tracks, and its pin table is then the input.
+# tracks, and its pin table is then the input. A north or south pin over a
+# bank, whose M5 is the bank's own, goes up to M7 on a track clear of the
+# top's M7 straps, and reaches the channel over the bank on M6.
+dict set pin_lengths M7 0.069
+proc over_bank {x} {
+  set halo [expr {round($::bank_halo * $::dbu)}]
+  foreach inst $::banks {
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+proc under_strap {x} {
+  lassign $::m7_strap width spacing pitch offset
+  set layer [[ord::get_db_tech] findLayer M7]
+  set clearance [expr {double([$layer getWidth]) / 2 / $::dbu + [$layer getSpacing] / double($::dbu)}]
+  set position [expr {fmod(double($x) / $::dbu - $::core_left - $offset, $pitch)}]
+  if {$position < 0} {
+    set position [expr {$position + $pitch}]
+  }
+  return [expr {$position > $pitch - $clearance || $position < 2 * $width + $spacing + $clearance}]
+}
 proc spread_pin_map {rows} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -177,6 +272,7 @@ proc spread_pin_map {rows} {
   set scale_x [expr {$width / [lindex $source_die 2]}]
   set scale_y [expr {$height / [lindex $source_die 3]}]
   set spread [dict create]
+  set taken [dict create]
   dict for {port row} $rows {
     lassign $row interface edge layer x y
     set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -191,12 +287,22 @@ proc spread_pin_map {rows} {
       set y [expr {$edge eq "south" ? $length / 2 : $height - $length / 2}]
     }
     set track [expr {round($along * $::dbu)}]
-    set best [lindex $coordinates 0]
+    if {$edge in {north south} && [over_bank $track]} {
+      set layer $::pin_layer_over_banks
+      set coordinates [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+      set length [dict get $::pin_lengths $layer]
+      set y [expr {$edge eq "south" ? $length / 2 : $height - $length / 2}]
+    }
+    set best ""
     foreach coordinate $coordinates {
-      if {abs($coordinate - $track) < abs($best - $track)} {
+      if {[dict exists $taken "$layer $coordinate"] || ($layer eq $::pin_layer_over_banks && [under_strap $coordinate])} {
+        continue
+      }
+      if {$best eq "" || abs($coordinate - $track) < abs($best - $track)} {
         set best $coordinate
       }
     }
+    dict set taken "$layer $best" 1
     set along [format %.4f [microns $best]]
     if {$edge in {west east}} {
       dict set spread $port [list $interface $edge $layer [format %.4f $x] $along]
@@ -241,7 +347,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # default V6 arrays break the cut spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -orient {R0 MX} \
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -orient {R0 MY} \
   -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
 add_pdn_connect -grid banks -layers $bank_pdn_layers
 
@@ -261,8 +367,13 @@ puts $report [format "top cells %.1f um2, top macros %.1f um2, banks %d x %.1f u
   $cell_area $macro_area $num_banks $bank_synth_area [expr {100 * $total_area / ($core_width * $core_height)}]]
 puts $report [format "bank outline %.3f x %.3f um, %.1f %% of it synthesized area" $bank_width $bank_height \
   [expr {100 * $bank_synth_area / ($bank_width * $bank_height)}]]
-puts $report [format "west zone %.2f um, east zone %.2f um (contents %.1f um2), gaps %.3f um, channel %.3f um" \
-  $west_width $east_width $east_area $bank_gap $channel_height]
+puts $report [format "placed cells foretold at %.1f %% of the rows beside the banks" [expr {100 * $placed_density}]]
+puts $report [format "west zone %.2f um (cells %.1f um2 synthesized, %.1f placed, path-metrics column from y = %.3f um), east zone %.2f um (cells %.1f um2, %.1f placed)" \
+  $west_width $west_area $west_need $column_bottom $east_width $east_area $east_need]
+foreach edges $channel_edges {
+  lassign $edges left right
+  puts $report [format "channel %.3f to %.3f um, %.3f um wide, cells %.1f um2 synthesized, %.1f placed" $left $right [expr {$right - $left}] $channel_area $channel_need]
+}
 foreach inst [lsort -command by_name [concat $metrics $banks]] {
   set box [$inst getBBox]
   puts $report [format "%-40s %-20s %-4s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \

@@ -1,10 +1,11 @@
 source flow/scan_8_banks.tcl
 
-# Each bank's own share of the crossbar is guided into the channel in front
-# of its pins: the N6 merge's control in front of the release pins, since
-# release_valid returns through the member's pop gate as release_pop in the
-# same cycle with about 60 ps left for the top, and the request logic in front
-# of the request pins.
+# Each bank's own share of the crossbar is guided into the half of its
+# channel in front of its pins: the N6 merge's control in front of the release
+# pins, since release_valid returns through the member's pop gate as
+# release_pop in the same cycle with about 60 ps left for the top, the request
+# logic in front of the request pins, and the counter snapshots in front of
+# the counter pins.
 
 proc plain_pattern {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -68,20 +69,43 @@ proc register_cones {registers} {
   return [concat $registers [fan_in_cone $pins]]
 }
 
-# a box in the channel half beside the bank, over the bank's own x range from its origin
-proc channel_box {bank from to} {
+# Each bank's share of its channel is the half in front of its pin edge; a
+# guide takes the rows of that half over the pins that its cells serve.
+proc channel_half {bank} {
   set box [$bank getBBox]
-  set core [[ord::get_db_block] getCoreArea]
+  set partner [dict get $::banks [expr {[dict get $::bank_indices $bank] ^ 1}]]
+  set other [$partner getBBox]
   set halo [expr {round($::bank_halo * $::dbu)}]
-  set left [expr {[$box xMin] + round($from * $::dbu)}]
-  set right [expr {min([$box xMin] + round($to * $::dbu), [$box xMax])}]
-  if {[$bank getOrient] eq "R0"} {
-    set bottom [expr {[$box yMax] + $halo}]
-    set top [expr {$bottom + round($::channel_half * $::dbu)}]
-  } else {
-    set top [expr {[$box yMin] - $halo}]
-    set bottom [expr {$top - round($::channel_half * $::dbu)}]
+  if {[$bank getOrient] eq $::bank_orientation(even)} {
+    set middle [expr {([$box xMax] + [$other xMin]) / 2}]
+    return [list [expr {[$box xMax] + $halo}] $middle]
   }
+  set middle [expr {([$other xMax] + [$box xMin]) / 2}]
+  return [list $middle [expr {[$box xMin] - $halo}]]
+}
+
+proc pin_span {bank pattern} {
+  set low ""
+  set high ""
+  foreach iterm [$bank getITerms] {
+    if {![regexp $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+  }
+  if {$low eq ""} {
+    error "bank [$bank getName] has no pin like $pattern"
+  }
+  set margin [expr {round($::guide_margin * $::dbu)}]
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [expr {max([$core yMin], $low - $margin)}] [expr {min([$core yMax], $high + $margin)}]]
+}
+
+proc channel_box {bank pattern} {
+  lassign [channel_half $bank] left right
+  lassign [pin_span $bank $pattern] bottom top
   return [list $left $bottom $right $top]
 }
 
@@ -109,28 +133,22 @@ proc guide {block name box cells} {
 }
 
 set banks [dict create]
-set south_top 0
-set north_bottom [[$block getCoreArea] yMax]
+set bank_indices [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
     regexp {bank\\?\[(\d+)\\?\]} [$inst getName] -> index
     dict set banks $index $inst
-    if {[$inst getOrient] eq "R0"} {
-      set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
-    } else {
-      set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin])}]
-    }
+    dict set bank_indices $inst $index
   }
 }
-set channel_half [expr {(double($north_bottom - $south_top) / $dbu - 2 * $bank_halo) / 2}]
+set guide_margin 2.0
 
-# The merge guide holds the member's valid flop and the pop gate in front of
-# it, over the bank's release pins. The descriptor flops and the lane's grant
-# flops stay free, since the merged bus and the arbiter that feeds the grants
-# span the lane's four banks.
-set release_span {41.0 47.0}
-
-# N6 merge: member k of lane n buffers bank 2k + n
+# N6 merge: member k of lane n buffers bank 2k + n. The member's valid flop
+# and the pop gate in front of it stand at the bank's release pins. The
+# descriptor flops and the lane's grant flops stay free, since the merged bus
+# and the arbiter that feeds the grants span the lane's four banks: held at
+# the pins, the grants would cross the row out and the bus back.
+set round_trip [dict create]
 for {set lane 0} {$lane < 2} {incr lane} {
   for {set member 0} {2 * $member + $lane < $num_banks} {incr member} {
     set index [expr {2 * $member + $lane}]
@@ -139,36 +157,55 @@ for {set lane 0} {$lane < 2} {incr lane} {
       error "found [llength $valid] valid flops of the N6 merge member $member of lane $lane, expected one"
     }
     set bank [dict get $banks $index]
-    set pop [fan_in_cone [list [$bank findITerm release_pop]]]
-    guide $block "merge_$index" [channel_box $bank {*}$release_span] [concat $pop [register_cones $valid]]
+    set cells [concat [fan_in_cone [list [$bank findITerm release_pop]]] [register_cones $valid]]
+    dict set round_trip $index $cells
+    guide $block "merge_$index" [channel_box $bank {^release_}] $cells
   }
 }
 
 # Each bank's request multiplexers and uplink arbitration stand in front of
 # its request pins, taken from those pins back to the registers. The uplink
 # grant turns on the bank's own ul_busy within the cycle, so that logic must sit
-# at the pins. Logic that feeds more than one bank is left free.
-set request_span {0.0 33.0}
+# at the pins. Logic that feeds more than one bank is left free, and logic
+# that feeds both of a bank's request groups goes with the uplink.
+set request_groups {downlink {^dl_(valid|lane|flow|length|op)} uplink {^ul_(valid|descriptor|op)}}
 set owner [dict create]
+set group_of [dict create]
 dict for {index bank} $banks {
-  set pins {}
-  foreach iterm [$bank getITerms] {
-    if {[regexp {^(dl_valid|dl_lane|dl_flow|dl_length|dl_op|ul_valid|ul_descriptor|ul_op)} [[$iterm getMTerm] getName]]} {
-      lappend pins $iterm
+  foreach {name pattern} $request_groups {
+    set pins {}
+    foreach iterm [$bank getITerms] {
+      if {[regexp $pattern [[$iterm getMTerm] getName]]} {
+        lappend pins $iterm
+      }
     }
-  }
-  foreach inst [fan_in_cone $pins] {
-    dict lappend owner $inst $index
+    foreach inst [fan_in_cone $pins] {
+      dict lappend owner $inst $index
+      dict set group_of $inst $name
+    }
   }
 }
 dict for {index bank} $banks {
-  set cells {}
-  dict for {inst owners} $owner {
-    if {[lsort -unique $owners] eq [list $index] && [$inst getRegion] eq "NULL"} {
-      lappend cells $inst
+  foreach {name pattern} $request_groups {
+    set cells {}
+    dict for {inst owners} $owner {
+      if {[lsort -unique $owners] eq [list $index] && [dict get $group_of $inst] eq $name && [$inst getRegion] eq "NULL"} {
+        lappend cells $inst
+      }
     }
+    guide $block "${name}_requests_$index" [channel_box $bank $pattern] $cells
   }
-  guide $block "requests_$index" [channel_box $bank {*}$request_span] $cells
+}
+
+# The counter snapshots stand at the bank's counter pins, so that the read
+# multiplexer, not the 128 counter bits, crosses the banks. Its gates stay
+# free, since the word select comes from the register unit in the east zone.
+dict for {index bank} $banks {
+  set snapshots [registers_named $block [plain_pattern "core.regs.snapshot_bank\[$index\]"].*]
+  if {[llength $snapshots] == 0} {
+    error "found no counter snapshot flops of bank $index"
+  }
+  guide $block "snapshots_$index" [channel_box $bank {^count_}] $snapshots
 }
 
 # The round trip shares its nets with the lane's arbiter and with the enables
@@ -203,7 +240,7 @@ foreach region [$block getRegions] {
     continue
   }
   set bank [dict get $banks $index]
-  set members [$region getRegionInsts]
+  set members [dict get $round_trip $index]
   set keep [concat $members [list $bank]]
   set nets [list [[$bank findITerm release_valid] getNet]]
   foreach inst $members {

@@ -1,6 +1,7 @@
 source $platform_dir/setRC.tcl
 
-# The top's long nets run along the channel and over the banks, which keep
-# M1 to M5 for themselves, so they are estimated on the middle layers that the
-# router gives such runs rather than on the kit's mix of the lowest ones.
-set_wire_rc -signal -layers {M4 M5}
+# The top's long nets run east and west over the banks, which keep M1 to M5
+# for themselves, so on M6, and north and south in the channels mostly on M7,
+# and they are estimated on those two layers rather than on the kit's mix of
+# the lowest ones.
+set_wire_rc -signal -layers {M6 M7}

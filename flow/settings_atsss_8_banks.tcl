@@ -21,31 +21,45 @@ set target_utilization 0.63
 set aspect_ratio 2.0
 
 # arrangement
-# Banks go in two rows of four, the north row mirrored so that both rows face
-# the channel with their pin edges. A column holds an even and an odd bank, so
-# that every cut carries releases of both N6 lanes alike.
-set bank_columns 4
-set bank_orientation(south) R0
-set bank_orientation(north) MX
+# One row of eight bank columns, the full height of the core. The banks go in
+# pairs that face a shared channel with their pin edges: an even bank as drawn,
+# its pins on its east edge, and the odd bank mirrored about the y axis. The
+# crossbar share of both banks stands in their channel, and the east-west buses
+# run over the banks on M6.
+set bank_orientation(even) R0
+set bank_orientation(odd) MY
 set bank_halo 0.5
-set west_zone_min 24.0
-set east_zone_min 10.0
-# the east units also reach into the channel's east end, which counts with
-# their zone at the block's density
-set east_zone_density 0.55
-# The gaps carry no bus and hold no rows, so the columns stand one grid step
-# apart and the east zone keeps the width.
-set bank_gap_min 0.192
-# Rows stop at the bank's halo, not the register files' 2 um, since the bank
-# has no pin on its sides and the channel and the east zone need every row.
-# The east zone's rows are narrower than the block's minimum, and are kept,
-# since the end caps that tap insertion puts at both ends are tap cells.
-set top_row_min_width 8.0
+# The banks' M4 pins land on the top's M4 tracks only if the core starts on a
+# multiple of that pitch as well as of the row height.
+set core_margin 2.16
+# Zones and channels share the width left by the banks at one density of
+# their placed cells, above these floors. The growth of each region's cells
+# from synthesis to placement is that of the first placement of this row,
+# where the channels, full, took the broadcast buses' buffers and tripled. The west
+# zone also holds the path-metrics column, and a strip west of it for the
+# classifier and N6 port stages, whose pins lie on the west edge beside it.
+set placed_growth {west 1.77 east 1.48 channel 3.24}
+set channel_min 6.0
+set west_zone_min 12.0
+set east_zone_min 12.0
+set west_port_strip 4.32
+set west_zone_modules {atsss_dl_ingress atsss_metrics atsss_n6_egress}
+set east_zone_modules {atsss_tun_egress atsss_acc_ingress atsss_ahb_slave atsss_regs}
+# the counter snapshots of the register unit are per bank and stand in the channels
+set channel_register_patterns {core.regs.snapshot_bank*}
+# banks and zone edges stand on a grid of whole sites and M5 tracks
+set bank_grid 0.432
+set bank_pair_gap 0.0
+# rows stop at the bank's halo; a channel's rows are narrower than the
+# block's minimum, and are kept, since the end caps at both ends are tap cells
+set top_row_min_width 3.0
 
 # power grid over the banks, which keep theirs at or below M5
 set bank_pdn_layers {M5 M6}
 set channel_signal_layers {M2 M4 M6}
 set over_bank_layers {M6}
+# north and south pins over a bank go up to M7, since the bank holds M5
+set pin_layer_over_banks M7
 
 # placement
 set rc_script flow/rc_8_banks.tcl

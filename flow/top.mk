@@ -185,6 +185,8 @@ top_clock_check:
 	  tail -2 $(TOP_FLAT_DIR)/clock_$$corner.log; \
 	done
 
-# both flat checks on bad inputs, where each must fail
+# both flat checks and the floorplan's bank checks on bad inputs, where each must fail
+TOP_CASE_LEF ?= $(TOP_BANK_LEF)
 top_checks_self_test:
 	PNR="$(PNR)" sh tests/cases/flat_checks.sh
+	PNR="$(PNR)" TOP_CASE_LEF=$(TOP_CASE_LEF) TOP_CASE_NETLIST=$(TOP_DIR)/1_synth.v sh tests/cases/top_floorplan_banks.sh

@@ -16,34 +16,34 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# banks, the channel between their rows and the gaps between their columns
-set banks {}
+# Cuts west to east through the row: the middle of each bank, where only
+# the top's M6 passes over the bank, the middle of each channel, where the
+# channel's own horizontal layers pass as well, and each pair of banks that
+# stand back to back.
+set boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
-    lappend banks [$inst getBBox]
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box xMax] [$inst getName]]
   }
 }
-set south_top [$core yMin]
-set north_bottom [$core yMax]
-set edges {}
-foreach box $banks {
-  if {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  }
-  lappend edges [list [$box xMin] [$box xMax]]
-}
-set edges [lsort -unique -integer -index 0 $edges]
+set boxes [lsort -integer -index 0 $boxes]
 set cuts {}
-set west_edge [lindex $edges 0 0]
-set east_edge [lindex $edges end 1]
-lappend cuts [list "west zone | column 0" $west_edge $west_edge]
-for {set column 0} {$column < [llength $edges] - 1} {incr column} {
-  lappend cuts [list "column $column | column [expr {$column + 1}]" [lindex $edges $column 1] [lindex $edges [expr {$column + 1}] 0]]
+set previous ""
+foreach entry $boxes {
+  lassign $entry left right name
+  regexp {bank\\?\[(\d+)\\?\]} $name -> index
+  if {$previous ne ""} {
+    lassign $previous previous_right previous_index
+    if {$left - $previous_right > 2 * $bank_halo * $dbu} {
+      lappend cuts [list "channel $previous_index | $index" [expr {($previous_right + $left) / 2}] over_channel]
+    } else {
+      lappend cuts [list "banks $previous_index | $index" $left over_banks]
+    }
+  }
+  lappend cuts [list "bank $index" [expr {($left + $right) / 2}] over_banks]
+  set previous [list $right $index]
 }
-lappend cuts [list "column [expr {[llength $edges] - 1}] | east zone" $east_edge $east_edge]
-
 # Supply shapes by layer, each widened by the layer's spacing, with the via
 # stacks' landing shapes. A track is free where no such shape covers it.
 set blockers [dict create]
@@ -111,7 +111,6 @@ set crossings [dict create]
 foreach cut $cuts {
   dict set crossings [lindex $cut 0] 0
 }
-set channel_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} {
     continue
@@ -138,38 +137,35 @@ foreach net [$block getNets] {
   set low [tcl::mathfunc::min {*}$xs]
   set high [tcl::mathfunc::max {*}$xs]
   foreach cut $cuts {
-    lassign $cut name x0 x1
-    set middle [expr {($x0 + $x1) / 2}]
-    if {$low < $middle && $high > $middle} {
+    lassign $cut name x
+    if {$low < $x && $high > $x} {
       dict incr crossings $name
     }
   }
 }
 
 # report
+set window [expr {round(2.7 * $dbu)}]
 set report [open $report_dir/2_floorplan_tracks.rpt w]
 puts $report "database $database, $placed signal nets with placed pins"
-puts $report [format "channel %.3f um high, from y = %.3f to %.3f um" [microns [expr {$north_bottom - $south_top}]] [microns $south_top] [microns $north_bottom]]
-puts $report [format "%-24s %8s %6s | %-30s | %-30s | %6s %6s" cut width bits "channel M2 M4 M6 (free/all)" "over banks M6 (free/all)" free use]
+puts $report [format "%-18s %9s %6s | %-26s | %6s %6s" cut x_um bits "free/all by layer" free use]
+set worst ""
 foreach cut $cuts {
-  lassign $cut name x0 x1
-  set middle [expr {($x0 + $x1) / 2}]
-  set window [expr {round(2.7 * $dbu)}]
-  set channel_text {}
+  lassign $cut name x kind
+  set layers [expr {$kind eq "over_banks" ? $over_bank_layers : $channel_signal_layers}]
+  set text {}
   set total 0
-  foreach layer $channel_signal_layers {
-    lassign [free_tracks $layer $south_top $north_bottom [expr {$middle - $window}] [expr {$middle + $window}]] all free
-    lappend channel_text "$free/$all"
+  foreach layer $layers {
+    lassign [free_tracks $layer [$core yMin] [$core yMax] [expr {$x - $window}] [expr {$x + $window}]] all free
+    lappend text "$layer $free/$all"
     incr total $free
   }
-  set bank_text {}
-  foreach layer $over_bank_layers {
-    lassign [free_tracks $layer [$core yMin] $south_top [expr {$middle - $window}] [expr {$middle + $window}]] all_south free_south
-    lassign [free_tracks $layer $north_bottom [$core yMax] [expr {$middle - $window}] [expr {$middle + $window}]] all_north free_north
-    lappend bank_text "[expr {$free_south + $free_north}]/[expr {$all_south + $all_north}]"
-    incr total [expr {$free_south + $free_north}]
-  }
   set bits [dict get $crossings $name]
-  puts $report [format "%-24s %8.3f %6d | %-30s | %-30s | %6d %5.1f%%" $name [microns [expr {$x1 - $x0}]] $bits [join $channel_text " "] [join $bank_text " "] $total [expr {100.0 * $bits / max($total, 1)}]]
+  set use [expr {100.0 * $bits / max($total, 1)}]
+  if {$worst eq "" || $use > [lindex $worst 1]} {
+    set worst [list $name $use $bits $total]
+  }
+  puts $report [format "%-18s %9.3f %6d | %-26s | %6d %5.1f%%" $name [microns $x] $bits [join $text " "] $total $use]
 }
+puts $report [format "worst cut %s: %d bits on %d free tracks, %.1f %%" [lindex $worst 0] [lindex $worst 2] [lindex $worst 3] [lindex $worst 1]]
 close $report
