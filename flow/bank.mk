@@ -168,3 +168,10 @@ $(BANK_DIR)/equiv/route.pass: $(BANK_DIR)/equiv/route.stamp
 	$(call PNR_NETLIST,$(BANK_DIR)/5_1_eco.odb,$(BANK_DIR)/5_1_eco.v) > $(BANK_DIR)/reports/route_netlist.log 2>&1
 	$(call equivalence,$(BANK_DIR)/5_1_eco.v,$(BANK_DIR)/1_synth_stages,$(BANK_DIR)/equiv/route)
 	@touch $@
+
+# static drop inside the bank, below its M5 supply pins
+.PHONY: bank_ir
+
+bank_ir: $(BANK_DIR)/6_final.odb
+	FLOW_DESIGN=atsss_bank FLOW_DIR=$(BANK_DIR) $(PNR) -exit flow/ir_bank.tcl > $(BANK_DIR)/reports/ir.log 2>&1 || { tail -20 $(BANK_DIR)/reports/ir.log; exit 1; }
+	@grep 'worst static drop' $(BANK_DIR)/reports/6_ir_drop.rpt

@@ -88,82 +88,75 @@ proc macro_size {inst} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
-# Pins sit on the west edge of an unflipped macro. x is chosen so that the pin
-# shape covers an M5 track, and y so that pins lie on M4 tracks. The macro is
-# then moved east or west, as given, one track at a time until its pin edge is
-# clear of the M5 strap pairs, which would take the tracks in front of the
-# pins, and a strap pair stands over the first rows past its halo. The rows
-# there hold the memory clock buffer and the drivers of the pins, and rails
-# that run from a strap pair hidden in the halo dropped over 1 % to the next.
+# Pins sit on the west edge of an unflipped macro, so every macro is mirrored
+# and faces east. x is chosen so that the pin shape covers an M5 track, and y
+# so that pins lie on M4 tracks. The macro is then moved east one track at a
+# time until its pin edge is clear of the M5 strap pairs, which would take the
+# tracks in front of the pins, and a strap pair stands over the first rows past
+# its halo. The rows there hold the memory clock buffer and the drivers of the
+# pins, and rails fed from one strap pair alone drop the most.
 set vertical_pitch 0.048
 set vertical_offset 0.012
 set horizontal_pitch 0.048
 lassign $m5_strap strap_width strap_spacing strap_pitch strap_offset
 set strap_from [expr {$strap_offset - $strap_width / 2 - $strap_clearance}]
 set strap_to [expr {$strap_offset + $strap_width * 1.5 + $strap_spacing + $strap_clearance}]
-# the pair stands this far past the halo, so that the rails reach under its vias
+# distance of the pair past the halo, at least enough for the rails to reach
+# under its vias
 set strap_inset 0.3
-set strap_reach 1.3
+set strap_reach 3.5
 proc strap_phase {x offset} {
   set phase [expr {fmod($x - $::core_left - $offset, $::strap_pitch)}]
   return [expr {$phase < 0 ? $phase + $::strap_pitch : $phase}]
 }
-proc place_fixed {inst left bottom orientation shift} {
+proc place_facing_east {inst left bottom} {
   lassign [macro_size $inst] width height
-  set step [expr {$shift eq "east" ? $::vertical_pitch : -$::vertical_pitch}]
-  set faces_east [expr {$orientation in {MY R180}}]
-  if {$faces_east} {
-    set left [expr {[snap [expr {$left + $width}] $::vertical_pitch [expr {2 * $::vertical_offset}] [expr {$step > 0 ? "up" : "down"}]] - $width}]
-  } else {
-    set left [snap $left $::vertical_pitch 0.0 [expr {$step > 0 ? "up" : "down"}]]
-  }
+  set left [expr {[snap [expr {$left + $width}] $::vertical_pitch [expr {2 * $::vertical_offset}] up] - $width}]
   set span [expr {$::strap_to - $::strap_from}]
-  set last_strap [expr {$::strap_offset + $::strap_width + $::strap_spacing}]
   for {set tries 0} {$tries <= $::strap_pitch / $::vertical_pitch} {incr tries} {
-    set edge [expr {$faces_east ? $left + $width : $left}]
+    set edge [expr {$left + $width}]
     set clear [expr {[strap_phase $edge $::strap_from] >= $span}]
-    if {$faces_east} {
-      set ahead [expr {$::strap_pitch - [strap_phase [expr {$edge + $::macro_halo}] $::strap_offset]}]
-    } else {
-      set ahead [strap_phase [expr {$edge - $::macro_halo}] $last_strap]
-    }
-    set covered [expr {$ahead >= $::strap_inset && $ahead <= $::strap_reach}]
-    if {$clear && $covered} {
-      place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orientation -exact
+    set ahead [expr {$::strap_pitch - [strap_phase [expr {$edge + $::macro_halo}] $::strap_offset]}]
+    if {$clear && $ahead >= $::strap_inset && $ahead <= $::strap_reach} {
+      place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation MY -exact
       $inst setPlacementStatus FIRM
-      return [[$inst getBBox] xMin]
+      return [microns [[$inst getBBox] xMax]]
     }
-    set left [expr {$left + $step}]
+    set left [expr {$left + $::vertical_pitch}]
   }
   error "no place for [$inst getName] within a strap pitch of its pin edge"
 }
-set south_bottom [snap $core_bottom $horizontal_pitch 0.0 up]
-
-# West edge, the downlink's own, both macros facing east into the downlink
-# logic. The configuration macro takes its address and write enable straight
-# from the downlink ports, so it stands under them, below the band of rows
-# along the north edge; the live state, addressed from the pipeline, stands
-# at the south edge.
-lassign [macro_size $bank_macro(config)] config_width config_height
-lassign [macro_size $bank_macro(live_downlink)] regfile_width regfile_height
-place_fixed $bank_macro(live_downlink) $core_left $south_bottom $macro_orientation(live_downlink) east
-set config_bottom [snap [expr {$south_bottom + $regfile_height + 2 * $macro_halo}] $horizontal_pitch 0.0 up]
-place_fixed $bank_macro(config) $core_left $config_bottom $macro_orientation(config) east
-
-# East edge, the uplink's own: the slot macro faces west, and the uplink live
-# state faces it across a channel of rows that serves both pin edges.
-lassign [macro_size $bank_macro(slots)] slots_width slots_height
-# the macros stand on the die's south edge, so a halo is needed only toward the rows
-if {$south_bottom + $slots_height + $macro_halo_y + 2 * $row_height > $core_height} {
-  error "the core height $core_height um does not hold the slot macro of $slots_height um with its halo and a row pair"
+foreach role {config live_downlink live_uplink slots} {
+  if {$macro_orientation($role) ne "MY"} {
+    error "the $role macro is in $macro_orientation($role), but its pins must face east"
+  }
 }
-set slots_left [place_fixed $bank_macro(slots) [expr {$core_right - $slots_width}] $south_bottom $macro_orientation(slots) west]
-place_fixed $bank_macro(live_uplink) [expr {[microns $slots_left] - $facing_channel - $regfile_width}] $south_bottom $macro_orientation(live_uplink) west
-set channel_width [expr {[microns $slots_left] - [microns [[$bank_macro(live_uplink) getBBox] xMax]]}]
-set logic_width [expr {[microns [[$bank_macro(live_uplink) getBBox] xMin]] - [microns [[$bank_macro(live_downlink) getBBox] xMax]]}]
-foreach {name width} [list "pin channel" $channel_width "downlink logic" $logic_width] {
-  if {$width - 2 * $macro_halo < $row_min_width} {
-    error [format "the %s is %.2f um wide, too narrow for rows of %.1f um between halos" $name $width $row_min_width]
+
+# West column, south to north: the slot macro on the south edge beside the
+# uplink and release pins, the two register files, then the configuration
+# macro on the north edge beside the downlink pins. The uplink live state
+# stands against the west edge and faces the channel of rows between the
+# register files. The downlink live state, whose read feeds the forward loop,
+# faces the main rows directly.
+lassign [macro_size $bank_macro(slots)] slots_width slots_height
+lassign [macro_size $bank_macro(config)] config_width config_height
+lassign [macro_size $bank_macro(live_uplink)] regfile_width regfile_height
+set config_bottom [snap [expr {$core_top - $config_height}] $horizontal_pitch 0.0 down]
+set regfile_bottom [snap [expr {$config_bottom - 2 * $macro_halo_y - $register_band - $regfile_height}] $horizontal_pitch 0.0 down]
+set band_under_registers [expr {$regfile_bottom - $macro_halo_y - ($core_bottom + $slots_height + $macro_halo_y)}]
+if {$band_under_registers < 2 * $row_height} {
+  error [format "the core height %.3f um leaves %.2f um of rows between the slot macro and the register files" $core_height $band_under_registers]
+}
+set column_right [place_facing_east $bank_macro(slots) $core_left $core_bottom]
+set column_right [expr {max($column_right, [place_facing_east $bank_macro(config) $core_left $config_bottom])}]
+set uplink_right [place_facing_east $bank_macro(live_uplink) $core_left $regfile_bottom]
+set downlink_right [place_facing_east $bank_macro(live_downlink) [expr {$uplink_right + 2 * $macro_halo + $register_channel}] $regfile_bottom]
+set channel_width [expr {[microns [[$bank_macro(live_downlink) getBBox] xMin]] - $uplink_right - 2 * $macro_halo}]
+foreach {name width} [list "register channel" $channel_width \
+  "logic beside the register files" [expr {$core_right - $downlink_right - $macro_halo}] \
+  "logic beside the column" [expr {$core_right - $column_right - $macro_halo}]] {
+  if {$width < $row_min_width} {
+    error [format "the %s is %.2f um wide, too narrow for rows of %.1f um" $name $width $row_min_width]
   }
 }
 
@@ -172,17 +165,20 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo_y -row_min_width $row_min_width
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# the rails of the rows over the slot macro join the straps over it to the grid
-set slots_box [$bank_macro(slots) getBBox]
-set rows_over_slots 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= [$slots_box yMax] && [$box xMin] <= [$slots_box xMin] && [$box xMax] >= [$slots_box xMax]} {
-    incr rows_over_slots
+# every macro pin edge has rows in front of it
+foreach role {config live_downlink live_uplink slots} {
+  set box [$bank_macro($role) getBBox]
+  set rows_ahead 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= [$box xMax] && [$row_box xMin] - [$box xMax] <= round($pin_reach * $dbu) \
+      && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      incr rows_ahead
+    }
   }
-}
-if {$rows_over_slots == 0} {
-  error "no row spans the slot macro above it, so the straps over that macro join the grid nowhere"
+  if {$rows_ahead == 0} {
+    error "no row lies within $pin_reach um in front of the pins of the $role macro"
+  }
 }
 
 # pins from the bank's pin table
@@ -197,21 +193,11 @@ dict for {port row} $pin_rows {
 }
 puts "[dict size $pin_rows] pins placed from $pin_table_file"
 
-# no pin over the slot macro or its halo
-set covered_from [expr {[microns [$slots_box xMin]] - $macro_halo}]
-set covered_to [expr {[microns [$slots_box xMax]] + $macro_halo}]
-dict for {port row} $pin_rows {
-  set x [lindex $row 3]
-  if {$x > $covered_from && $x < $covered_to} {
-    error [format "pin table %s: %s at x %.3f um lies over the slot macro, %.3f to %.3f um with its halo" $pin_table_file $port $x $covered_from $covered_to]
-  }
-}
-
-# The rows under the pins would fill with port buffers and leave the port nets
-# no horizontal track, so the placer keeps cells out of them. The blockage is
-# soft, because the taps and end caps in those rows must stay legal under it.
-set band [odb::dbBlockage_create $block 0 [expr {round(($core_top - $pin_band_depth) * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]]
+# The rows along the pins would fill with port buffers and leave the port nets
+# no M4 track, so the placer keeps cells out of them. The blockage is soft,
+# because the taps and end caps in those rows must stay legal under it.
+set band [odb::dbBlockage_create $block [expr {round(($core_right - $pin_band_depth) * $dbu)}] \
+  [expr {round($core_bottom * $dbu)}] [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]]
 $band setSoft
 
 source flow/pdn_bank.tcl
@@ -220,7 +206,8 @@ source flow/pdn_bank.tcl
 set report [open $report_dir/2_floorplan.rpt w]
 puts $report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 puts $report [format "cells %.1f um2, macros %.1f um2, utilization %.2f %%" $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $report [format "pin channel %.2f um, downlink logic %.2f um between macros" $channel_width $logic_width]
+puts $report [format "register channel %.2f um, rows under the register files %.2f um, logic beside the column %.2f um" \
+  $channel_width $band_under_registers [expr {$core_right - $column_right - $macro_halo}]]
 foreach role {config live_downlink live_uplink slots} {
   set inst $bank_macro($role)
   set box [$inst getBBox]

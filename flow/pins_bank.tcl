@@ -38,41 +38,33 @@ if {[llength $left_over] > 0} {
   error "ports in no group: $left_over"
 }
 
-# M5 tracks over the core that keep clear of the strap pairs
+# M4 tracks along the pin edge
 set channel [open $track_script]
 set tracks [read $channel]
 close $channel
-if {![regexp {make_tracks M5 -x_offset ([0-9.]+) -x_pitch ([0-9.]+)} $tracks -> track_offset track_pitch]} {
-  error "no M5 tracks in $track_script"
+if {![regexp {make_tracks M4 -x_offset [0-9.]+ -x_pitch [0-9.]+ -y_offset ([0-9.]+) -y_pitch ([0-9.]+)} $tracks -> track_offset track_pitch]} {
+  error "no M4 tracks in $track_script"
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-lassign $m5_strap strap_width strap_spacing strap_pitch strap_offset
-set strap_from [expr {$strap_offset - $strap_width / 2 - $pin_strap_clearance}]
-set strap_to [expr {$strap_offset + $strap_width * 1.5 + $strap_spacing + $pin_strap_clearance}]
 set free {}
-lassign $pin_span span_west span_east
-for {set track 0} {$track_offset + $track * $track_pitch < $core_margin + $core_width} {incr track} {
-  set x [expr {$track_offset + $track * $track_pitch}]
-  if {$x < $core_margin + max($track_pitch, $span_west) || $x > $core_margin + $span_east} {
+lassign $pin_span span_south span_north
+for {set track 0} {$track_offset + $track * $track_pitch < $core_margin + $core_height} {incr track} {
+  set y [expr {$track_offset + $track * $track_pitch}]
+  if {$y < $core_margin + max($track_pitch, $span_south) || $y > $core_margin + min($span_north, $core_height - $track_pitch)} {
     continue
   }
-  set phase [expr {fmod($x - $core_margin - $strap_from, $strap_pitch)}]
-  if {$phase < 0} {
-    set phase [expr {$phase + $strap_pitch}]
-  }
-  if {$phase <= $strap_to - $strap_from} {
-    continue
-  }
-  lappend free $x
+  lappend free $y
 }
 set count [llength $ordered]
 if {[llength $free] < $count} {
-  error "[llength $free] free M5 tracks on the north edge for $count pins"
+  error "[llength $free] free M4 tracks on the $pin_edge edge for $count pins"
 }
 
-# pins spread evenly over the free tracks, their centre half a pin length inside the die
-set y [expr {$die_height - 0.084 / 2}]
+# Pins are spread evenly over the tracks, north to south, their centre half a
+# pin length inside the die. The tracks are counted from the south edge, which
+# a copy mirrored about the y axis keeps, so the pins stay on the top's tracks.
+set x [expr {$die_width - 0.084 / 2}]
 set channel [open $output w]
 puts $channel "# pin table of the context bank, an input of its floorplan, written by flow/pins_bank.tcl"
 puts $channel port,interface,edge,layer,x_um,y_um
@@ -80,8 +72,8 @@ set index 0
 foreach entry $ordered {
   lassign $entry port group
   set track [expr {$count == 1 ? 0 : round(double($index) * ([llength $free] - 1) / ($count - 1))}]
-  puts $channel [format "%s,%s,%s,%s,%.4f,%.4f" $port $group $pin_edge $pin_layer [lindex $free $track] $y]
+  puts $channel [format "%s,%s,%s,%s,%.4f,%.4f" $port $group $pin_edge $pin_layer $x [lindex $free end-$track]]
   incr index
 }
 close $channel
-puts "$count pins on [llength $free] free M5 tracks of the north edge written to $output"
+puts "$count pins on [llength $free] free M4 tracks of the $pin_edge edge written to $output"

@@ -59,12 +59,14 @@ set die [box_microns [$block getDieArea]]
 lassign $die die_left die_bottom die_right die_top
 
 # The context bank: every macro pin within reach of standard-cell rows, so
-# that drivers, hold buffers and clock buffers can sit beside it, and every
-# port on the north edge.
+# that drivers, hold buffers and clock buffers can sit beside it, the macros
+# in a column on the west edge, and every port on the east edge.
 if {$design eq "atsss_bank"} {
   set bank_utilization_limit 80.0
-  # two rows of banks and the 15.6 um crossbar channel in the top's 189.54 um core
-  set bank_height_limit 86.94
+  # the top's core height, 704 rows, which the bank columns fill
+  set bank_height 190.08
+  # the pins' drivers need this much of rows between a macro and the pin edge
+  set pin_edge_clearance 10.0
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -127,21 +129,23 @@ if {$design eq "atsss_bank"} {
       }
     }
     set height [expr {$die_top - $die_bottom}]
-    set pairs [expr {$height / (2 * $row_height)}]
-    if {$height > $bank_height_limit + 1e-3 || abs($pairs - round($pairs)) > 1e-6} {
-      lappend problems [format "die height %.3f um, limit %.2f um in whole row pairs" $height $bank_height_limit]
+    if {abs($height - $bank_height) > 1e-3} {
+      lappend problems [format "die height %.3f um, not the top's %.2f um" $height $bank_height]
     }
-    set lowest ""
+    set westmost ""
     foreach inst $macros {
-      set bottom [lindex [box_microns [$inst getBBox]] 1]
-      if {$lowest eq "" || $bottom < $lowest} {
-        set lowest $bottom
+      lassign [box_microns [$inst getBBox]] left bottom right top
+      if {$westmost eq "" || $left < $westmost} {
+        set westmost $left
+      }
+      if {$die_right - $right < $pin_edge_clearance} {
+        lappend problems [format "%s ends %.2f um from the pin edge, less than %.1f" [$inst getName] [expr {$die_right - $right}] $pin_edge_clearance]
       }
     }
-    if {abs($lowest - $die_bottom) > 1e-3} {
-      lappend problems [format "no macro stands on the south edge, the lowest at y %.3f um" $lowest]
+    if {$westmost - $die_left > 1.0} {
+      lappend problems [format "no macro stands on the west edge, the westmost at x %.3f um" $westmost]
     }
-    result outline [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? [format "die %.3f x %.3f um equal to the core, macros on the south edge" [expr {$die_right - $die_left}] $height] : [join $problems "; "]}]
+    result outline [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? [format "die %.3f x %.3f um equal to the core, macros on the west edge" [expr {$die_right - $die_left}] $height] : [join $problems "; "]}]
   }
 
   check orientations {
@@ -149,9 +153,21 @@ if {$design eq "atsss_bank"} {
     foreach inst $macros {
       if {[$inst getOrient] ni {R0 MX MY R180}} {
         lappend problems "[$inst getName] in [$inst getOrient]"
+        continue
+      }
+      lassign [box_microns [$inst getBBox]] left bottom right top
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        lassign [box_microns [$iterm getBBox]] pin_left pin_bottom pin_right pin_top
+        if {$right - $pin_right > $pin_left - $left} {
+          lappend problems "[$inst getName] in [$inst getOrient] has its pins on the west edge"
+        }
+        break
       }
     }
-    result orientations [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? "macros in R0, MX, MY or R180" : [join $problems "; "]}]
+    result orientations [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? "macros in R0, MX, MY or R180, pin edges facing east" : [join $problems "; "]}]
   }
 
   check pin_edge {
@@ -169,12 +185,12 @@ if {$design eq "atsss_bank"} {
       }
       foreach box [[lindex $pins 0] getBoxes] {
         lassign [box_microns $box] left bottom right top
-        if {[[$box getTechLayer] getName] ne $pin_layer || abs($top - $die_top) > 1e-3} {
-          lappend problems "[$bterm getName] on [[$box getTechLayer] getName] at y [format %.3f $top]"
+        if {[[$box getTechLayer] getName] ne $pin_layer || abs($right - $die_right) > 1e-3} {
+          lappend problems "[$bterm getName] on [[$box getTechLayer] getName] at x [format %.3f $right]"
         }
       }
     }
-    result pin_edge [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? "$count ports on the north edge on $pin_layer" : [join [lrange $problems 0 4] "; "]}]
+    result pin_edge [expr {[llength $problems] == 0}] [expr {[llength $problems] == 0 ? "$count ports on the east edge on $pin_layer" : [join [lrange $problems 0 4] "; "]}]
   }
 
   check utilization {
