@@ -95,6 +95,12 @@ module atsss #(
     .port_reset     (port_reset)
   );
 
+  // Above four banks the credit return from the east edge to the west edge gets
+  // a register, and each lane one more credit and egress entry for it.
+  localparam CREDIT_STAGE = NUM_BANKS > 4;
+  localparam CREDITS = 10 + CREDIT_STAGE;
+  localparam FIFO_DEPTH = 9 + CREDIT_STAGE;
+
   // downlink ingress
   wire         hold_0;
   wire         dl_request_valid_0;
@@ -123,7 +129,11 @@ module atsss #(
   wire         credit_return_1;
   wire         dl_unbuilt_1;
 
-  atsss_dl_ingress #(.NUM_BANKS(NUM_BANKS)) dl_ingress_0 (
+  atsss_dl_ingress #(
+    .NUM_BANKS    (NUM_BANKS),
+    .CREDITS      (CREDITS),
+    .CREDIT_STAGE (CREDIT_STAGE)
+  ) dl_ingress_0 (
     .clk                  (clk),
     .rst                  (rst),
     .scan_en              (scan_en),
@@ -146,7 +156,11 @@ module atsss #(
     .dropped              (dl_unbuilt_0)
   );
 
-  atsss_dl_ingress #(.NUM_BANKS(NUM_BANKS)) dl_ingress_1 (
+  atsss_dl_ingress #(
+    .NUM_BANKS    (NUM_BANKS),
+    .CREDITS      (CREDITS),
+    .CREDIT_STAGE (CREDIT_STAGE)
+  ) dl_ingress_1 (
     .clk                  (clk),
     .rst                  (rst),
     .scan_en              (scan_en),
@@ -212,6 +226,9 @@ module atsss #(
   wire [383:0] ul_slot_desc_0;
   wire [71:0]  ul_slot_keys_0;
   wire [2:0]   ul_slot_taken_0;
+  wire [2:0]   ul_next_kept_0;
+  wire [2:0]   ul_next_written_0;
+  wire [3:0]   ul_arrival_bank_0;
   wire         ul_unbuilt_0;
   wire [2:0]   ul_slot_valid_1;
   wire [11:0]  ul_slot_bank_1;
@@ -219,40 +236,49 @@ module atsss #(
   wire [383:0] ul_slot_desc_1;
   wire [71:0]  ul_slot_keys_1;
   wire [2:0]   ul_slot_taken_1;
+  wire [2:0]   ul_next_kept_1;
+  wire [2:0]   ul_next_written_1;
+  wire [3:0]   ul_arrival_bank_1;
   wire         ul_unbuilt_1;
 
   atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_0 (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .port_enable (port_enable),
-    .acc_valid   (acc_0_valid),
-    .acc_ready   (acc_0_ready),
-    .acc_desc    (acc_0_desc),
-    .slot_valid  (ul_slot_valid_0),
-    .slot_bank   (ul_slot_bank_0),
-    .slot_older  (ul_slot_older_0),
-    .slot_desc   (ul_slot_desc_0),
-    .slot_keys   (ul_slot_keys_0),
-    .slot_taken  (ul_slot_taken_0),
-    .dropped     (ul_unbuilt_0)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .port_enable  (port_enable),
+    .acc_valid    (acc_0_valid),
+    .acc_ready    (acc_0_ready),
+    .acc_desc     (acc_0_desc),
+    .slot_valid   (ul_slot_valid_0),
+    .slot_bank    (ul_slot_bank_0),
+    .slot_older   (ul_slot_older_0),
+    .slot_desc    (ul_slot_desc_0),
+    .slot_keys    (ul_slot_keys_0),
+    .slot_taken   (ul_slot_taken_0),
+    .next_kept    (ul_next_kept_0),
+    .next_written (ul_next_written_0),
+    .arrival_bank (ul_arrival_bank_0),
+    .dropped      (ul_unbuilt_0)
   );
 
   atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_1 (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .port_enable (port_enable),
-    .acc_valid   (acc_1_valid),
-    .acc_ready   (acc_1_ready),
-    .acc_desc    (acc_1_desc),
-    .slot_valid  (ul_slot_valid_1),
-    .slot_bank   (ul_slot_bank_1),
-    .slot_older  (ul_slot_older_1),
-    .slot_desc   (ul_slot_desc_1),
-    .slot_keys   (ul_slot_keys_1),
-    .slot_taken  (ul_slot_taken_1),
-    .dropped     (ul_unbuilt_1)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .port_enable  (port_enable),
+    .acc_valid    (acc_1_valid),
+    .acc_ready    (acc_1_ready),
+    .acc_desc     (acc_1_desc),
+    .slot_valid   (ul_slot_valid_1),
+    .slot_bank    (ul_slot_bank_1),
+    .slot_older   (ul_slot_older_1),
+    .slot_desc    (ul_slot_desc_1),
+    .slot_keys    (ul_slot_keys_1),
+    .slot_taken   (ul_slot_taken_1),
+    .next_kept    (ul_next_kept_1),
+    .next_written (ul_next_written_1),
+    .arrival_bank (ul_arrival_bank_1),
+    .dropped      (ul_unbuilt_1)
   );
 
   // crossbar
@@ -330,12 +356,18 @@ module atsss #(
     .ul_slot_desc_0          (ul_slot_desc_0),
     .ul_slot_keys_0          (ul_slot_keys_0),
     .ul_slot_taken_0         (ul_slot_taken_0),
+    .ul_next_kept_0          (ul_next_kept_0),
+    .ul_next_written_0       (ul_next_written_0),
+    .ul_arrival_bank_0       (ul_arrival_bank_0),
     .ul_slot_valid_1         (ul_slot_valid_1),
     .ul_slot_bank_1          (ul_slot_bank_1),
     .ul_slot_older_1         (ul_slot_older_1),
     .ul_slot_desc_1          (ul_slot_desc_1),
     .ul_slot_keys_1          (ul_slot_keys_1),
     .ul_slot_taken_1         (ul_slot_taken_1),
+    .ul_next_kept_1          (ul_next_kept_1),
+    .ul_next_written_1       (ul_next_written_1),
+    .ul_arrival_bank_1       (ul_arrival_bank_1),
     .bank_ul_busy            (bank_ul_busy),
     .bank_ul_valid           (bank_ul_valid),
     .bank_ul_descriptor      (bank_ul_descriptor),
@@ -411,7 +443,7 @@ module atsss #(
   endgenerate
 
   // tunnel egress
-  atsss_tun_egress tun_egress_0 (
+  atsss_tun_egress #(.FIFO_DEPTH(FIFO_DEPTH)) tun_egress_0 (
     .clk             (clk),
     .rst             (port_reset),
     .scan_en         (scan_en),
@@ -426,7 +458,7 @@ module atsss #(
     .credit_return   (credit_return_0)
   );
 
-  atsss_tun_egress tun_egress_1 (
+  atsss_tun_egress #(.FIFO_DEPTH(FIFO_DEPTH)) tun_egress_1 (
     .clk             (clk),
     .rst             (port_reset),
     .scan_en         (scan_en),
@@ -442,7 +474,7 @@ module atsss #(
   );
 
   // n6 egress
-  atsss_n6_egress n6_egress_0 (
+  atsss_n6_egress #(.ROOM_STAGE(NUM_BANKS > 4)) n6_egress_0 (
     .clk        (clk),
     .rst        (port_reset),
     .scan_en    (scan_en),
@@ -454,7 +486,7 @@ module atsss #(
     .n6_desc    (n6_0_desc)
   );
 
-  atsss_n6_egress n6_egress_1 (
+  atsss_n6_egress #(.ROOM_STAGE(NUM_BANKS > 4)) n6_egress_1 (
     .clk        (clk),
     .rst        (port_reset),
     .scan_en    (scan_en),

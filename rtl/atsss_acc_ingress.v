@@ -14,6 +14,9 @@ module atsss_acc_ingress #(
   output wire [383:0] slot_desc,
   output wire [71:0]  slot_keys,
   input  wire [2:0]   slot_taken,
+  output wire [2:0]   next_kept,
+  output wire [2:0]   next_written,
+  output wire [3:0]   arrival_bank,
   output wire         dropped
 );
 
@@ -103,6 +106,11 @@ module atsss_acc_ingress #(
       older_1_2 <= written[2];
     end
   end
+
+  // the slots kept and written at this edge, for an offer chosen a cycle ahead
+  assign next_kept = kept;
+  assign next_written = written;
+  assign arrival_bank = acc_desc[11:8];
 
   assign slot_valid = slot_full & slot_built;
   assign slot_older = {older_1_2, older_0_2, older_0_1};

@@ -1,6 +1,7 @@
 module atsss_dl_ingress #(
   parameter NUM_BANKS = 8,
-  parameter CREDITS   = 10
+  parameter CREDITS   = 10,
+  parameter CREDIT_STAGE = 0
 ) (
   input  wire         clk,
   input  wire         rst,
@@ -96,13 +97,33 @@ module atsss_dl_ingress #(
   assign request_flow = r0_desc[11:0];
   assign request_length = r0_desc[33:20];
 
+  // The returned credit crosses the whole block from the egress. Above four
+  // banks it takes a register on the way, which costs one more credit.
+  wire credit_back;
+
+  if (CREDIT_STAGE) begin : credit_stage
+    reg returned;
+
+    always @(posedge clk) begin
+      if (rst) begin
+        returned <= 1'b0;
+      end else begin
+        returned <= credit_return;
+      end
+    end
+
+    assign credit_back = returned;
+  end else begin : no_credit_stage
+    assign credit_back = credit_return;
+  end
+
   // egress credits
   always @(posedge clk) begin
     if (rst) begin
       credit_count <= CREDIT_COUNT;
-    end else if (issue & ~credit_return) begin
+    end else if (issue & ~credit_back) begin
       credit_count <= credit_count - 4'd1;
-    end else if (credit_return & ~issue) begin
+    end else if (credit_back & ~issue) begin
       credit_count <= credit_count + 4'd1;
     end
   end

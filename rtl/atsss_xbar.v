@@ -50,12 +50,18 @@ module atsss_xbar #(
   input  wire [383:0]             ul_slot_desc_0,
   input  wire [71:0]              ul_slot_keys_0,
   output wire [2:0]               ul_slot_taken_0,
+  input  wire [2:0]               ul_next_kept_0,
+  input  wire [2:0]               ul_next_written_0,
+  input  wire [3:0]               ul_arrival_bank_0,
   input  wire [2:0]               ul_slot_valid_1,
   input  wire [11:0]              ul_slot_bank_1,
   input  wire [2:0]               ul_slot_older_1,
   input  wire [383:0]             ul_slot_desc_1,
   input  wire [71:0]              ul_slot_keys_1,
   output wire [2:0]               ul_slot_taken_1,
+  input  wire [2:0]               ul_next_kept_1,
+  input  wire [2:0]               ul_next_written_1,
+  input  wire [3:0]               ul_arrival_bank_1,
 
   // uplink requests to the banks
   input  wire [NUM_BANKS-1:0]     bank_ul_busy,
@@ -76,6 +82,20 @@ module atsss_xbar #(
   output wire                     n6_bus_valid_1,
   output wire [127:0]             n6_bus_desc_1
 );
+
+  localparam REQUEST_STAGE = NUM_BANKS > 4;
+  localparam FAST_ARBITER = NUM_BANKS > 4;
+
+  // oldest of the marked slots of a lane, from its age bits (0 before 1, 0 before 2, 1 before 2)
+  function [2:0] oldest;
+    input [2:0] marked;
+    input [2:0] older;
+    begin
+      oldest[0] = marked[0] & ~(marked[1] & ~older[0]) & ~(marked[2] & ~older[1]);
+      oldest[1] = marked[1] & ~(marked[0] & older[0]) & ~(marked[2] & ~older[2]);
+      oldest[2] = marked[2] & ~(marked[0] & older[1]) & ~(marked[1] & older[2]);
+    end
+  endfunction
 
   // table operation, registered on the ingress side
   reg       dl_op_pending;
@@ -128,6 +148,12 @@ module atsss_xbar #(
       end
     end
   endgenerate
+
+  // Above four banks the offers are chosen from the slots that stay after the
+  // edge, and an arrival written at the edge is offered when its lane keeps no
+  // older slot for the bank.
+  wire [2:0] ul_seen_valid_0 = REQUEST_STAGE ? ul_next_kept_0 : ul_slot_valid_0;
+  wire [2:0] ul_seen_valid_1 = REQUEST_STAGE ? ul_next_kept_1 : ul_slot_valid_1;
 
   wire [NUM_BANKS-1:0] dl_grant_0_bank;
   wire [NUM_BANKS-1:0] dl_grant_1_bank;
@@ -182,9 +208,13 @@ module atsss_xbar #(
       wire [2:0] ul_first_0;
       wire [2:0] ul_first_1;
 
+      // a slot granted last cycle is not among the kept ones
+      wire [2:0] ul_taken_mask_0 = REQUEST_STAGE ? 3'b000 : ul_taken_0;
+      wire [2:0] ul_taken_mask_1 = REQUEST_STAGE ? 3'b000 : ul_taken_1;
+
       for (i = 0; i < 3; i = i + 1) begin : slot_match
-        assign ul_here_0[i] = ul_slot_valid_0[i] & (ul_slot_bank_0[4*i +: 4] == BANK_ID) & ~ul_taken_0[i];
-        assign ul_here_1[i] = ul_slot_valid_1[i] & (ul_slot_bank_1[4*i +: 4] == BANK_ID) & ~ul_taken_1[i];
+        assign ul_here_0[i] = ul_seen_valid_0[i] & (ul_slot_bank_0[4*i +: 4] == BANK_ID) & ~ul_taken_mask_0[i];
+        assign ul_here_1[i] = ul_seen_valid_1[i] & (ul_slot_bank_1[4*i +: 4] == BANK_ID) & ~ul_taken_mask_1[i];
       end
 
       // only the oldest offered slot of a lane may go, so one flow keeps its order
@@ -195,18 +225,174 @@ module atsss_xbar #(
       assign ul_first_1[1] = ul_here_1[1] & ~(ul_here_1[0] & ul_slot_older_1[0]) & ~(ul_here_1[2] & ~ul_slot_older_1[2]);
       assign ul_first_1[2] = ul_here_1[2] & ~(ul_here_1[0] & ul_slot_older_1[1]) & ~(ul_here_1[1] & ul_slot_older_1[2]);
 
-      wire ul_want_0 = (ul_first_0 != 3'b000) & ul_free & ~ul_op_here;
-      wire ul_want_1 = (ul_first_1 != 3'b000) & ul_free & ~ul_op_here;
       wire [1:0] ul_slot_0 = {ul_first_0[2], ul_first_0[1]};
       wire [1:0] ul_slot_1 = {ul_first_1[2], ul_first_1[1]};
       wire [3:0] ul_pair = {2'd0, ul_slot_0} * 4'd3 + {2'd0, ul_slot_1};
-      wire ul_by_sequence = pair_by_sequence[ul_pair];
+      wire [2:0] ul_offer_0;
+      wire [2:0] ul_offer_1;
+      wire [2:0] ul_taken_seen_0;
+      wire [2:0] ul_taken_seen_1;
+      wire [2:0] ul_grant_slot_0;
+      wire [2:0] ul_grant_slot_1;
+      wire ul_offer_any_0;
+      wire ul_offer_any_1;
+      wire ul_offer_by_sequence;
+      wire ul_offer_lane1_first;
+
+      // Above four banks each lane's oldest slot for the bank and the sequence
+      // order of the pair are chosen a cycle ahead at the access ingress and
+      // registered, because the slot compare and the wires to the far banks leave
+      // no time for the grant in one cycle. The grant of that cycle is not known
+      // there yet, so a second choice is registered for each lane as if its
+      // current offer were granted, and the registered grant picks one of them
+      // beside the bank. The registered grant is
+      // kept twice, beside the bank for that pick and at the ingress for the
+      // choice and the slot removal, so that neither crosses the core twice.
+      if (REQUEST_STAGE) begin : offer
+        reg [2:0] taken_0;
+        reg [2:0] taken_1;
+        reg [2:0] first_0;
+        reg [2:0] first_1;
+        reg [2:0] first_0_after;
+        reg [2:0] first_1_after;
+        reg       any_0;
+        reg       any_1;
+        reg       any_0_after;
+        reg       any_1_after;
+        reg [2:0] by_sequence;
+        reg [2:0] lane1_first;
+        reg [2:0] hold;
+
+        wire kept_0 = ul_first_0 != 3'b000;
+        wire kept_1 = ul_first_1 != 3'b000;
+        wire [2:0] arrival_0 = ul_next_written_0 & {3{ul_arrival_bank_0 == BANK_ID}};
+        wire [2:0] arrival_1 = ul_next_written_1 & {3{ul_arrival_bank_1 == BANK_ID}};
+
+        // the same choice without the slot offered now
+        wire [2:0] offered_0 = (taken_0 != 3'b000) ? first_0_after : first_0;
+        wire [2:0] offered_1 = (taken_1 != 3'b000) ? first_1_after : first_1;
+        wire [2:0] after_0 = oldest(ul_here_0 & ~offered_0, ul_slot_older_0);
+        wire [2:0] after_1 = oldest(ul_here_1 & ~offered_1, ul_slot_older_1);
+        wire after_kept_0 = after_0 != 3'b000;
+        wire after_kept_1 = after_1 != 3'b000;
+        wire [3:0] pair_after_0 = {2'd0, after_0[2], after_0[1]} * 4'd3 + {2'd0, ul_slot_1};
+        wire [3:0] pair_after_1 = {2'd0, ul_slot_0} * 4'd3 + {2'd0, after_1[2], after_1[1]};
+
+        always @(posedge clk) begin
+          if (rst) begin
+            taken_0 <= 3'b000;
+            taken_1 <= 3'b000;
+            first_0 <= 3'b000;
+            first_1 <= 3'b000;
+            first_0_after <= 3'b000;
+            first_1_after <= 3'b000;
+            any_0 <= 1'b0;
+            any_1 <= 1'b0;
+            any_0_after <= 1'b0;
+            any_1_after <= 1'b0;
+          end else begin
+            taken_0 <= ul_grant_slot_0;
+            taken_1 <= ul_grant_slot_1;
+            first_0 <= kept_0 ? ul_first_0 : arrival_0;
+            first_1 <= kept_1 ? ul_first_1 : arrival_1;
+            first_0_after <= after_kept_0 ? after_0 : arrival_0;
+            first_1_after <= after_kept_1 ? after_1 : arrival_1;
+            any_0 <= kept_0 | (arrival_0 != 3'b000);
+            any_1 <= kept_1 | (arrival_1 != 3'b000);
+            any_0_after <= after_kept_0 | (arrival_0 != 3'b000);
+            any_1_after <= after_kept_1 | (arrival_1 != 3'b000);
+          end
+        end
+
+        // The compare cannot order an arrival written at the edge, so when both
+        // lanes have a candidate and one of them is such an arrival, both wait a
+        // cycle and are then ordered like any pair.
+        wire new_0 = ~kept_0 & (arrival_0 != 3'b000);
+        wire new_1 = ~kept_1 & (arrival_1 != 3'b000);
+        wire new_0_after = ~after_kept_0 & (arrival_0 != 3'b000);
+        wire new_1_after = ~after_kept_1 & (arrival_1 != 3'b000);
+        wire some_0 = kept_0 | new_0;
+        wire some_1 = kept_1 | new_1;
+        wire some_0_after = after_kept_0 | new_0_after;
+        wire some_1_after = after_kept_1 | new_1_after;
+
+        always @(posedge clk) begin
+          if (rst) begin
+            hold <= 3'b000;
+          end else begin
+            hold[0] <= some_0 & some_1 & (new_0 | new_1);
+            hold[1] <= some_0_after & some_1 & (new_0_after | new_1);
+            hold[2] <= some_0 & some_1_after & (new_0 | new_1_after);
+          end
+        end
+
+        // order of the pair: neither offer granted, lane 0's granted, lane 1's granted
+        always @(posedge clk) begin
+          by_sequence[0] <= pair_by_sequence[ul_pair] & kept_0 & kept_1;
+          by_sequence[1] <= pair_by_sequence[pair_after_0] & after_kept_0 & kept_1;
+          by_sequence[2] <= pair_by_sequence[pair_after_1] & kept_0 & after_kept_1;
+          lane1_first[0] <= pair_lane1_first[ul_pair];
+          lane1_first[1] <= pair_lane1_first[pair_after_0];
+          lane1_first[2] <= pair_lane1_first[pair_after_1];
+        end
+
+        wire granted_0 = ul_taken_0 != 3'b000;
+        wire granted_1 = ul_taken_1 != 3'b000;
+        wire [1:0] case_index = granted_0 ? 2'd1 : granted_1 ? 2'd2 : 2'd0;
+
+        wire waiting = hold[case_index];
+
+        assign ul_offer_0 = (granted_0 ? first_0_after : first_0) & {3{~waiting}};
+        assign ul_offer_1 = (granted_1 ? first_1_after : first_1) & {3{~waiting}};
+        assign ul_offer_any_0 = (granted_0 ? any_0_after : any_0) & ~waiting;
+        assign ul_offer_any_1 = (granted_1 ? any_1_after : any_1) & ~waiting;
+        assign ul_offer_by_sequence = by_sequence[case_index];
+        assign ul_offer_lane1_first = lane1_first[case_index];
+        assign ul_taken_seen_0 = taken_0;
+        assign ul_taken_seen_1 = taken_1;
+      end else begin : no_offer
+        assign ul_offer_0 = ul_first_0;
+        assign ul_offer_1 = ul_first_1;
+        assign ul_offer_by_sequence = pair_by_sequence[ul_pair];
+        assign ul_offer_lane1_first = pair_lane1_first[ul_pair];
+        assign ul_taken_seen_0 = ul_taken_0;
+        assign ul_taken_seen_1 = ul_taken_1;
+        assign ul_offer_any_0 = ul_offer_0 != 3'b000;
+        assign ul_offer_any_1 = ul_offer_1 != 3'b000;
+      end
+
+      wire ul_want_0 = ul_offer_any_0 & ul_free & ~ul_op_here;
+      wire ul_want_1 = ul_offer_any_1 & ul_free & ~ul_op_here;
+      wire ul_by_sequence = ul_offer_by_sequence;
       wire ul_conflict = ul_want_0 & ul_want_1;
-      wire ul_winner = ul_by_sequence ? pair_lane1_first[ul_pair] : ul_priority[b];
+      wire ul_winner = ul_by_sequence ? ul_offer_lane1_first : ul_priority[b];
       wire ul_grant_0 = ul_want_0 & (~ul_want_1 | ~ul_winner);
       wire ul_grant_1 = ul_want_1 & (~ul_want_0 | ul_winner);
-      wire [2:0] ul_grant_slot_0 = ul_first_0 & {3{ul_grant_0}};
-      wire [2:0] ul_grant_slot_1 = ul_first_1 & {3{ul_grant_1}};
+      assign ul_grant_slot_0 = ul_offer_0 & {3{ul_grant_0}};
+      assign ul_grant_slot_1 = ul_offer_1 & {3{ul_grant_1}};
+
+      // Above four banks each lane's offered slot is selected by the offer
+      // registers alone, and the lane by the offers and the turn, so that the
+      // late busy flag reaches only ul_valid. The bank reads the descriptor only
+      // with ul_valid.
+      if (REQUEST_STAGE) begin : offer_data
+        wire lane1_picked = ul_offer_any_1 & (~ul_offer_any_0 | ul_winner);
+        wire [127:0] lane_desc_0 = ({128{ul_offer_0[0]}} & ul_slot_desc_0[127:0]) |
+                                   ({128{ul_offer_0[1]}} & ul_slot_desc_0[255:128]) |
+                                   ({128{ul_offer_0[2]}} & ul_slot_desc_0[383:256]);
+        wire [127:0] lane_desc_1 = ({128{ul_offer_1[0]}} & ul_slot_desc_1[127:0]) |
+                                   ({128{ul_offer_1[1]}} & ul_slot_desc_1[255:128]) |
+                                   ({128{ul_offer_1[2]}} & ul_slot_desc_1[383:256]);
+
+        assign bank_ul_descriptor[128*b +: 128] = lane1_picked ? lane_desc_1 : lane_desc_0;
+      end else begin : grant_data
+        assign bank_ul_descriptor[128*b +: 128] = ({128{ul_grant_slot_0[0]}} & ul_slot_desc_0[127:0]) |
+                                                  ({128{ul_grant_slot_0[1]}} & ul_slot_desc_0[255:128]) |
+                                                  ({128{ul_grant_slot_0[2]}} & ul_slot_desc_0[383:256]) |
+                                                  ({128{ul_grant_slot_1[0]}} & ul_slot_desc_1[127:0]) |
+                                                  ({128{ul_grant_slot_1[1]}} & ul_slot_desc_1[255:128]) |
+                                                  ({128{ul_grant_slot_1[2]}} & ul_slot_desc_1[383:256]);
+      end
 
       always @(posedge clk) begin
         if (rst) begin
@@ -228,16 +414,13 @@ module atsss_xbar #(
         end
       end
 
-      assign ul_taken_bank_0[3*b +: 3] = ul_taken_0;
-      assign ul_taken_bank_1[3*b +: 3] = ul_taken_1;
-      assign bank_ul_valid[b] = ul_op_here | ul_grant_0 | ul_grant_1;
+      assign ul_taken_bank_0[3*b +: 3] = ul_taken_seen_0;
+      assign ul_taken_bank_1[3*b +: 3] = ul_taken_seen_1;
+      // above four banks the valid comes straight from the offers, equal to the or of the grants
+      wire ul_valid_short = ul_free & (ul_op_pending | ul_offer_any_0 | ul_offer_any_1);
+
+      assign bank_ul_valid[b] = REQUEST_STAGE ? ul_valid_short : ul_op_here | ul_grant_0 | ul_grant_1;
       assign bank_ul_op[b] = ul_op_here;
-      assign bank_ul_descriptor[128*b +: 128] = ({128{ul_grant_slot_0[0]}} & ul_slot_desc_0[127:0]) |
-                                                ({128{ul_grant_slot_0[1]}} & ul_slot_desc_0[255:128]) |
-                                                ({128{ul_grant_slot_0[2]}} & ul_slot_desc_0[383:256]) |
-                                                ({128{ul_grant_slot_1[0]}} & ul_slot_desc_1[127:0]) |
-                                                ({128{ul_grant_slot_1[1]}} & ul_slot_desc_1[255:128]) |
-                                                ({128{ul_grant_slot_1[2]}} & ul_slot_desc_1[383:256]);
     end
   endgenerate
 
@@ -295,9 +478,14 @@ module atsss_xbar #(
     for (n = 0; n < 2; n = n + 1) begin : n6
       localparam COUNT = (NUM_BANKS + 1 - n) / 2;
 
+      // Above four banks the egress's room arrives from the west edge late in
+      // the cycle, so it gates the grant last and stays out of the search.
+      wire accept_early = FAST_ARBITER ? 1'b1 : n6_can_accept[n];
+
       wire [COUNT-1:0] eligible;
       wire [COUNT-1:0] masked;
       wire [COUNT-1:0] candidates;
+      wire [COUNT-1:0] search;
       wire [COUNT-1:0] grant;
       reg  [COUNT-1:0] grant_reg;
       reg  [COUNT-1:0] mask;
@@ -325,14 +513,15 @@ module atsss_xbar #(
         end
 
         // the buffer holds an entry next cycle
-        assign eligible[k] = n6_can_accept[n] & (bank_release_valid[2*k+n] | (buffer_valid & ~grant_reg[k]));
+        assign eligible[k] = accept_early & (bank_release_valid[2*k+n] | (buffer_valid & ~grant_reg[k]));
         assign bank_release_pop[2*k+n] = pop;
         assign buffer_bus[128*k +: 128] = buffer_desc;
       end
 
       assign masked = eligible & mask;
       assign candidates = (masked != {COUNT{1'b0}}) ? masked : eligible;
-      assign grant = candidates & (~candidates + {{(COUNT-1){1'b0}}, 1'b1});
+      assign search = candidates & (~candidates + {{(COUNT-1){1'b0}}, 1'b1});
+      assign grant = FAST_ARBITER ? search & {COUNT{n6_can_accept[n]}} : search;
 
       always @(posedge clk) begin
         if (rst) begin
