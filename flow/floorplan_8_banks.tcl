@@ -71,10 +71,8 @@ if {[llength $metrics] != 4} {
 }
 set metrics [lsort -command by_name $metrics]
 
-# outline at the starting utilization of both levels, 2:1, on whole row pairs and sites
+# outline from the settings, its utilization counted for the report
 set total_area [expr {$cell_area + $macro_area + $num_banks * $bank_synth_area}]
-set core_height [snap [expr {sqrt($total_area / $target_utilization / $aspect_ratio)}] [expr {2 * $row_height}] 0.0 up]
-set core_width [snap [expr {$aspect_ratio * $core_height}] $site_width 0.0 up]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

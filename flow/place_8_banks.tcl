@@ -109,7 +109,25 @@ proc channel_box {bank pattern} {
   return [list $left $bottom $right $top]
 }
 
+proc cells_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+  return $area
+}
+
+# A guide is closed to all other cells, so its box keeps only the height that
+# its cells fill at half density, about the middle of the span it was given.
 proc guide {block name box cells} {
+  lassign $box left bottom right top
+  set need [expr {round(2.0 * [cells_area $cells] / ($right - $left))}]
+  set need [expr {max($need, round(4 * $::row_height * $::dbu))}]
+  if {$need < $top - $bottom} {
+    set bottom [expr {($bottom + $top - $need) / 2}]
+    set top [expr {$bottom + $need}]
+    set box [list $left $bottom $right $top]
+  }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
@@ -207,6 +225,80 @@ dict for {index bank} $banks {
   }
   guide $block "snapshots_$index" [channel_box $bank {^count_}] $snapshots
 }
+
+# Stages that the RTL adds above four banks. The access lanes' offer
+# registers are fed by the slot compare at the access ingress, so they stand
+# with it in the east zone beside the access pins, with their fan-in. The
+# registered grant (offer.taken_*) is fed by the grant logic beside the bank,
+# which stays there, so only the flop goes east. The register unit takes each
+# bank's table response into its own stage in the east zone, under the AHB
+# strip. The downlink credit return crosses the whole row, and its stage
+# stands in the channel nearest the middle of the core. The east zone's
+# guides keep to its column inside the port strips.
+set core [$block getCoreArea]
+set banks_right 0
+dict for {index bank} $banks {
+  set banks_right [expr {max($banks_right, [[$bank getBBox] xMax])}]
+}
+set east_left [expr {$banks_right + round($bank_halo * $dbu)}]
+set east_right [expr {[$core xMax] - round($port_strip_depth * $dbu)}]
+
+set offers [registers_named $block [plain_pattern "core.xbar.bank\[*\].offer.*"]]
+set granted {}
+set chosen {}
+foreach inst $offers {
+  if {[string match *.offer.taken_* [plain_name [$inst getName]]]} {
+    lappend granted $inst
+  } else {
+    lappend chosen $inst
+  }
+}
+if {[llength $granted] == 0 || [llength $chosen] == 0} {
+  error "found [llength $chosen] offer and [llength $granted] registered grant flops of the access lanes"
+}
+set low ""
+set high ""
+foreach bterm [$block getBTerms] {
+  if {[string match acc_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+  }
+}
+guide $block offers [list $east_left $low $east_right $high] [concat [register_cones $chosen] $granted]
+
+set responses [registers_named $block "core.regs.read_stage.*"]
+if {[llength $responses] == 0} {
+  error "found no table response stage flops of the register unit"
+}
+set high [$core yMax]
+set strip [$block findRegion ports_h]
+if {$strip ne "NULL"} {
+  foreach box [$strip getBoundaries] {
+    set high [expr {min($high, [$box yMin])}]
+  }
+}
+set depth [expr {round(2.0 * [cells_area $responses] / ($east_right - $east_left))}]
+guide $block responses [list $east_left [expr {$high - $depth}] $east_right $high] $responses
+
+set credits [registers_named $block "core.dl_ingress_*.credit_stage.*"]
+if {[llength $credits] == 0} {
+  error "found no credit return stage flops of the downlink ingress"
+}
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set nearest ""
+dict for {index bank} $banks {
+  if {$index % 2 == 0} {
+    set left [lindex [channel_half $bank] 0]
+    set right [lindex [channel_half [dict get $banks [expr {$index + 1}]]] 1]
+    if {$nearest eq "" || abs(($left + $right) / 2 - $middle) < abs(([lindex $nearest 0] + [lindex $nearest 1]) / 2 - $middle)} {
+      set nearest [list $left $right]
+    }
+  }
+}
+set height [expr {round(4.0 * $row_height * $dbu)}]
+set bottom [expr {([$core yMin] + [$core yMax] - $height) / 2}]
+guide $block credits [list [lindex $nearest 0] $bottom [lindex $nearest 1] [expr {$bottom + $height}]] $credits
 
 # The round trip shares its nets with the lane's arbiter and with the enables
 # of the 128 descriptor flops, whose buffer trees would otherwise string the

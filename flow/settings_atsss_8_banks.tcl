@@ -17,8 +17,11 @@ set pin_map_top [expr {[info exists ::env(TOP_PIN_MAP)] ? $::env(TOP_PIN_MAP) : 
 # The bank's synthesized cells and macros, which the top counts eight times
 # beside its own at the starting utilization.
 set bank_synth_area 4927.6
-set target_utilization 0.63
-set aspect_ratio 2.0
+# The outline was sized from the first synthesis at 63 % and 2:1, and the bank
+# column was then drawn to its height. The top's later RTL keeps both, so the
+# utilization is counted, not set.
+set core_width 380.160
+set core_height 190.080
 
 # arrangement
 # One row of eight bank columns, the full height of the core. The banks go in
@@ -28,7 +31,11 @@ set aspect_ratio 2.0
 # run over the banks on M6.
 set bank_orientation(even) R0
 set bank_orientation(odd) MY
-set bank_halo 0.5
+# Rows stop four sites short of a bank, well clear of the spacing rules of the
+# layers that its abstract obstructs. The zones and channels are short of
+# rows, and half a micron at each of the ten bank edges that face them took
+# about 700 um2.
+set bank_halo 0.216
 # The banks' M4 pins land on the top's M4 tracks only if the core starts on a
 # multiple of that pitch as well as of the row height.
 set core_margin 2.16
