@@ -1393,9 +1393,9 @@ no wires) plus about 30%, and gives the rest to the top.
      - repaired in the bank
      - reset and sweep registers, broadcast
    * - ``bank_index``
-     - 420
-     - 
-     - tied at the top
+     - 50
+     -
+     - tied at the top, so that its path through ``release_descriptor[11:8]`` is timed as any other
    * - ``dl_result_*``, ``ul_busy``, ``release_valid``, ``release_descriptor``, ``op_done``, ``count_*``
      - 450
      - 110 to 154
@@ -1409,6 +1409,13 @@ no wires) plus about 30%, and gives the rest to the top.
      -
      - as the block's scan ports
 
+The downlink request and table-operation inputs leave registers at the top and
+pass the crossbar multiplexers, so their hold is checked from a minimum outside
+delay of 50 ps, which spares the hold buffers that a bound of 0 puts in front of
+the configuration macro. The top's hold repair sees the bank's hold checks in its
+timing model, and the flat timing check covers both levels. In the shift mode
+every port has half the 10 ns period, these inputs keeping the same 50 ps bound.
+
 ``release_valid`` leaves a register, passes the merge buffer beside the bank and
 returns as ``release_pop`` into the release queue's head in the same cycle, so the
 two budgets share one path: 154 ps in the bank, then the buffer's gate and wires,
@@ -1416,8 +1423,10 @@ then 442 ps in the bank. That leaves the top about 60 ps, and the merge buffers
 are placed at the bank's pins.
 
 The bank's clock enters at one pin. Its tree reaches the bank's registers and its
-six memory clock pins, held in the bank's own window, with a stated insertion of
-180 ps at SS, and the top's tree balances the eight bank clock pins against its
+six memory clock pins, held in the bank's own window. Its insertion is 172.6 to
+199.9 ps at SS (mean 181.6 ps) and 100.4 to 121.9 ps at FF (mean 107.8 ps) on the
+extracted column bank, with 27.3 ps of skew at SS counting the memories (bank
+build of commit f840996), and the top's tree balances the eight bank clock pins against its
 own registers and the four metrics memories. The bank's scan flops form two
 chains, from ``scan_in[i]`` to ``scan_out[i]``, and the top's 17 chains pass
 through them.
@@ -1426,25 +1435,29 @@ Floorplan count
 ---------------
 
 The top is a 2:1 outline with its long edges north and south, at 63% starting
-utilization counted flat: all cells and macros of both levels, 45,327 um2 at
-synthesis, over the top's core of about 71,950 um2, about 379 by 190 um.
+utilization counted flat: all cells and macros of both levels over the top's
+core of 380.16 by 190.08 um (72,260 um2).
 
-The eight banks stand in two rows of four against the north and south edges, the
-south row as placed and the north row mirrored about the x axis, so that every
-bank's pin edge faces the crossbar channel between the rows. The slot macro
-(256x128) is 84 um tall and its pins lie on one vertical edge on M4, so it
-cannot lie on its side, and a bank is at least about 87 um tall. Two rows then
-leave a channel of about 15 um, not the 30 um first planned. A bank of about 83
-by 87 um (7,220 um2) holds 4,924 um2 at synthesis and about 5,400 um2 after scan,
-repair and the tree, about 75%. The eight banks take 80% of the core, and the
-top's 5,935 um2 (6,900 um2 after layout) has the channel (about 5,200 um2) and
-the west and east zones (about 24 um each, 9,000 um2 together).
+The plan's first arrangement, two rows of four banks about a crossbar channel,
+was counted and placed first. The slot macro (256x128) is 84 um tall with its
+pins on one vertical M4 edge, so it cannot lie on its side and a bank is at
+least about 87 um tall. Two rows then leave a channel of about 16 um, into which
+about 6,400 bank pins and the west-east buses must turn. At placement the worst
+cut carried 3,478 nets against 3,128 tracks, and global routing found 57% of the
+die over capacity, 867% at the pin edges (runs/, placement_8_banks_two_rows).
 
-The buses that run west to east through the channel carry about 1,240 bits:
+The bank is therefore a column as tall as the top's core, 39.744 by 190.08 um
+(7,555 um2), with its 801 signal pins on M4 along its long east edge, and the top
+is one row of eight columns in pairs that face a shared channel, the west zone
+with the path-metrics memories and the east zone with the egress, access ingress
+and registers. The banks route their signals on M1 to M5 and keep their grid at
+or below M5, and the top's buses run west and east over the banks on M6, about
+2,970 tracks of which 2,537 are free of straps. The buses that must cross a bank
+are counted per bit as follows, against the nets that placement measured:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 14 36
+   :widths: 46 14 40
 
    * - bus
      - bits
@@ -1455,7 +1468,7 @@ The buses that run west to east through the channel carry about 1,240 bits:
    * - downlink requests and grants
      - 62
      - west zone to every bank
-   * - table operation (data, table, write, flow, per-bank strobes)
+   * - table operation (data, table, write, flow, strobes)
      - 91
      - east zone to every bank
    * - downlink results, two lanes
@@ -1464,35 +1477,70 @@ The buses that run west to east through the channel carry about 1,240 bits:
    * - payload delay lines, two lanes
      - 256
      - west zone to the east zone
-   * - uplink descriptors, valids and busy
-     - 272
+   * - access slots, two lanes of three slots
+     - 768
      - east zone to every bank
    * - N6 release, two lanes
      - 256
      - merge buffers to the west zone
-   * - read-back (table data, done, counter snapshots)
-     - 104
-     - banks to the east zone
+   * - table read data, 64 bits a bank, and done
+     - 520 over the easternmost bank
+     - banks to the register unit
 
-The counters (128 bits a bank) cross the channel as well where their snapshot
-registers are placed in the east zone rather than beside each bank, 1,024 bits
-at most. A 15 um channel has about 330 tracks on M4 and 245 on M6, and about 220
-usable ones on M2, which the cells' pins crowd, so the channel alone does not
-carry the buses. The banks therefore route their signals on M1 to M5 only and
-keep their grid at or below M5, and the top's buses run over the banks on M6
-(about 1,360 tracks over each row, less the top's straps) and reach the
-channel on M7. With the straps of the top taking about 10% of M6, the horizontal
-capacity is about 3,300 tracks for at most 2,260 bits. The gaps between the
-banks of a row carry no bus, since every bank pin faces the channel. A bank has
-about 800 signal pins on its 83 um pin edge, against about 1,730 M5 tracks.
+The sum over the easternmost bank is about 2,150 bits, and placement measured
+3,100 to 3,250 nets there even with room (runs/, placement_8_banks_column_bank),
+against 2,537 tracks. The top's placed cells, 9,034 um2 with scan and repair,
+also overfill the 9,933 um2 of rows that the zones and channels leave. The
+floorplan does not close until the RTL carries fewer bits across the core: one
+access descriptor per lane (256 bits instead of 768), table read data collected
+beside the banks on one 64-bit bus, and release descriptors merged beside the
+banks. The first 8-bank floorplan that closes at placement writes the top's pin
+table, and none has yet.
+
+Register stages above four banks
+--------------------------------
+
+Paths that cross the 380 um core in one cycle get a register stage when
+``NUM_BANKS`` is above 4. At 4 banks the block is as released and its
+synthesized netlist is unchanged.
+
+- Access lanes. Each lane's oldest slot for a bank, and the order of the two
+  lanes' candidates, are chosen a cycle ahead at the access ingress and
+  registered as the bank's offer. The offer is taken from the slots that stay
+  after the edge, and from the arrival written at that edge when the lane keeps
+  no slot for the bank, so an arrival still reaches its bank one cycle after its
+  write. The ingress also registers, for each lane, the choice that follows if
+  the lane's current offer is granted, and the bank's registered grant selects
+  between the two. When both lanes have a candidate for a bank and one of them
+  is the arrival written at that edge, neither is offered, and in the next cycle
+  the pair is ordered as at 4 banks (lower number first, else by turn). Such a
+  pair reaches the bank one cycle later.
+- Credits. The returned credit is registered once more between the tunnel
+  egress and the classifier lane. Each lane then holds 11 credits against an
+  egress FIFO of 10 entries, so a lane still issues every cycle while
+  ``tun_L_ready`` is high, and the downlink latency stays 8 cycles.
+- N6 lanes. The egress registers its room signal and has a third skid entry for
+  the beat that the older signal lets through. The arbiter applies the room
+  signal after its round-robin search, and a lane still carries one descriptor
+  every cycle while ``n6_L_ready`` is high.
+- Table operations. Each bank's done pulse and read data are registered at the
+  register unit before the bank is selected, so a table operation completes one
+  cycle later with the same handshake.
+
+The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
+the hold at U4 and does not change. At the ports an arrival can spend one more
+cycle in its access lane, which the testbench's allowance of 40 cycles for the
+access lane and the release path covers. At 8 banks the workload reaches 3.564
+descriptors per cycle with these stages, against 3.630 without them, because a
+new arrival that meets the other lane's candidate for its bank waits a cycle.
 
 Power and drop
 --------------
 
-The bank's grid is its M1 and M2 rails and straps up to M5, including the
-macros' own M5 straps; the top's M6 and M7 straps run over the whole core and
-join the banks' M5 straps where they cross. Each level is held to 1% static drop:
-the bank's from its M5 grid, the top's from its M7 supply pins to the banks.
+The bank's grid is its M1 and M2 rails and M5 strap pairs, which with the
+memories' own M5 straps are its supply pins. The top's M6 and M7 straps run over
+the whole core and join the banks' M5 straps where they cross. Each level is
+held to 1% static drop.
 
 Verification
 ============
