@@ -80,7 +80,13 @@ module atsss #(
   wire       port_enable;
   wire       port_reset;
 
-  atsss_reset reset_unit (
+  // Above four banks the core reset is registered once more in each zone and
+  // beside each bank, so that no single register drives the whole row. Every
+  // consumer takes the stage, the output stages and the sweep included, and all
+  // registers still leave reset on the same edge.
+  localparam RESET_STAGE = NUM_BANKS > 4;
+
+  atsss_reset #(.RESET_STAGE(RESET_STAGE)) reset_unit (
     .clk            (clk),
     .hclk           (hclk),
     .rst_n          (rst_n),
@@ -94,6 +100,42 @@ module atsss #(
     .port_enable    (port_enable),
     .port_reset     (port_reset)
   );
+
+  wire                 west_reset;
+  wire                 east_reset;
+  wire                 west_port_reset;
+  wire                 east_port_reset;
+  wire [NUM_BANKS-1:0] bank_reset;
+
+  generate
+    if (RESET_STAGE) begin : reset_stage
+      reg                 west_reset_reg;
+      reg                 east_reset_reg;
+      reg                 west_port_reset_reg;
+      reg                 east_port_reset_reg;
+      reg [NUM_BANKS-1:0] bank_reset_reg;
+
+      always @(posedge clk) begin
+        west_reset_reg <= rst;
+        east_reset_reg <= rst;
+        west_port_reset_reg <= port_reset;
+        east_port_reset_reg <= port_reset;
+        bank_reset_reg <= {NUM_BANKS{rst}};
+      end
+
+      assign west_reset = west_reset_reg;
+      assign east_reset = east_reset_reg;
+      assign west_port_reset = west_port_reset_reg;
+      assign east_port_reset = east_port_reset_reg;
+      assign bank_reset = bank_reset_reg;
+    end else begin : no_reset_stage
+      assign west_reset = rst;
+      assign east_reset = rst;
+      assign west_port_reset = port_reset;
+      assign east_port_reset = port_reset;
+      assign bank_reset = {NUM_BANKS{rst}};
+    end
+  endgenerate
 
   // Above four banks the credit return from the east edge to the west edge gets
   // a register, and each lane one more credit and egress entry for it.
@@ -135,7 +177,7 @@ module atsss #(
     .CREDIT_STAGE (CREDIT_STAGE)
   ) dl_ingress_0 (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (west_reset),
     .scan_en              (scan_en),
     .port_enable          (port_enable),
     .cls_valid            (cls_0_valid),
@@ -162,7 +204,7 @@ module atsss #(
     .CREDIT_STAGE (CREDIT_STAGE)
   ) dl_ingress_1 (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (west_reset),
     .scan_en              (scan_en),
     .port_enable          (port_enable),
     .cls_valid            (cls_1_valid),
@@ -196,7 +238,7 @@ module atsss #(
   // path metrics
   atsss_metrics metrics (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (west_reset),
     .scan_en        (scan_en),
     .port_enable    (port_enable),
     .sweep_active   (sweep_active),
@@ -229,6 +271,7 @@ module atsss #(
   wire [2:0]   ul_next_kept_0;
   wire [2:0]   ul_next_written_0;
   wire [3:0]   ul_arrival_bank_0;
+  wire [7:0]   ul_arrival_flow_0;
   wire         ul_unbuilt_0;
   wire [2:0]   ul_slot_valid_1;
   wire [11:0]  ul_slot_bank_1;
@@ -239,11 +282,12 @@ module atsss #(
   wire [2:0]   ul_next_kept_1;
   wire [2:0]   ul_next_written_1;
   wire [3:0]   ul_arrival_bank_1;
+  wire [7:0]   ul_arrival_flow_1;
   wire         ul_unbuilt_1;
 
   atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_0 (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (east_reset),
     .scan_en      (scan_en),
     .port_enable  (port_enable),
     .acc_valid    (acc_0_valid),
@@ -258,12 +302,13 @@ module atsss #(
     .next_kept    (ul_next_kept_0),
     .next_written (ul_next_written_0),
     .arrival_bank (ul_arrival_bank_0),
+    .arrival_flow (ul_arrival_flow_0),
     .dropped      (ul_unbuilt_0)
   );
 
   atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_1 (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (east_reset),
     .scan_en      (scan_en),
     .port_enable  (port_enable),
     .acc_valid    (acc_1_valid),
@@ -278,6 +323,7 @@ module atsss #(
     .next_kept    (ul_next_kept_1),
     .next_written (ul_next_written_1),
     .arrival_bank (ul_arrival_bank_1),
+    .arrival_flow (ul_arrival_flow_1),
     .dropped      (ul_unbuilt_1)
   );
 
@@ -318,7 +364,9 @@ module atsss #(
 
   atsss_xbar #(.NUM_BANKS(NUM_BANKS)) xbar (
     .clk                     (clk),
-    .rst                     (rst),
+    .rst                     (east_reset),
+    .bank_reset              (bank_reset),
+    .merge_reset             (west_reset),
     .dl_request_valid_0      (dl_request_valid_0),
     .dl_request_flow_0       (dl_request_flow_0),
     .dl_request_length_0     (dl_request_length_0),
@@ -359,6 +407,7 @@ module atsss #(
     .ul_next_kept_0          (ul_next_kept_0),
     .ul_next_written_0       (ul_next_written_0),
     .ul_arrival_bank_0       (ul_arrival_bank_0),
+    .ul_arrival_flow_0       (ul_arrival_flow_0),
     .ul_slot_valid_1         (ul_slot_valid_1),
     .ul_slot_bank_1          (ul_slot_bank_1),
     .ul_slot_older_1         (ul_slot_older_1),
@@ -368,6 +417,7 @@ module atsss #(
     .ul_next_kept_1          (ul_next_kept_1),
     .ul_next_written_1       (ul_next_written_1),
     .ul_arrival_bank_1       (ul_arrival_bank_1),
+    .ul_arrival_flow_1       (ul_arrival_flow_1),
     .bank_ul_busy            (bank_ul_busy),
     .bank_ul_valid           (bank_ul_valid),
     .bank_ul_descriptor      (bank_ul_descriptor),
@@ -400,7 +450,7 @@ module atsss #(
 
       atsss_bank context_bank (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (bank_reset[b]),
         .scan_en            (scan_en),
         .scan_in            (2'd0),
         .scan_out           (),
@@ -445,7 +495,7 @@ module atsss #(
   // tunnel egress
   atsss_tun_egress #(.FIFO_DEPTH(FIFO_DEPTH)) tun_egress_0 (
     .clk             (clk),
-    .rst             (port_reset),
+    .rst             (east_port_reset),
     .scan_en         (scan_en),
     .payload_valid   (payload_valid_0),
     .payload_desc    (payload_desc_0),
@@ -460,7 +510,7 @@ module atsss #(
 
   atsss_tun_egress #(.FIFO_DEPTH(FIFO_DEPTH)) tun_egress_1 (
     .clk             (clk),
-    .rst             (port_reset),
+    .rst             (east_port_reset),
     .scan_en         (scan_en),
     .payload_valid   (payload_valid_1),
     .payload_desc    (payload_desc_1),
@@ -476,7 +526,7 @@ module atsss #(
   // n6 egress
   atsss_n6_egress #(.ROOM_STAGE(NUM_BANKS > 4)) n6_egress_0 (
     .clk        (clk),
-    .rst        (port_reset),
+    .rst        (west_port_reset),
     .scan_en    (scan_en),
     .bus_valid  (n6_bus_valid_0),
     .bus_desc   (n6_bus_desc_0),
@@ -488,7 +538,7 @@ module atsss #(
 
   atsss_n6_egress #(.ROOM_STAGE(NUM_BANKS > 4)) n6_egress_1 (
     .clk        (clk),
-    .rst        (port_reset),
+    .rst        (west_port_reset),
     .scan_en    (scan_en),
     .bus_valid  (n6_bus_valid_1),
     .bus_desc   (n6_bus_desc_1),
@@ -532,7 +582,7 @@ module atsss #(
 
   atsss_regs #(.NUM_BANKS(NUM_BANKS)) regs (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (east_reset),
     .scan_en              (scan_en),
     .bus_reset            (core_bus_reset),
     .init_done            (init_done),

@@ -1,4 +1,6 @@
-module atsss_reset (
+module atsss_reset #(
+  parameter RESET_STAGE = 0
+) (
   input  wire       clk,
   input  wire       hclk,
   input  wire       rst_n,
@@ -46,9 +48,27 @@ module atsss_reset (
     core_reset_reg <= ~core_reset_n_synced;
   end
 
+  // Above four banks every consumer takes the core reset through a register of
+  // its own region, so the sweep takes one here and starts a cycle later too.
+  wire sweep_reset;
+
+  generate
+    if (RESET_STAGE) begin : sweep_stage
+      reg sweep_reset_reg;
+
+      always @(posedge clk) begin
+        sweep_reset_reg <= core_reset_reg;
+      end
+
+      assign sweep_reset = sweep_reset_reg;
+    end else begin : no_sweep_stage
+      assign sweep_reset = core_reset_reg;
+    end
+  endgenerate
+
   // initialization sweep
   always @(posedge clk) begin
-    if (core_reset_reg) begin
+    if (sweep_reset) begin
       sweep_active_reg <= 1'b0;
       sweep_address_reg <= 8'd0;
       init_done_reg <= 1'b0;

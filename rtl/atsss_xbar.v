@@ -3,6 +3,8 @@ module atsss_xbar #(
 ) (
   input  wire                     clk,
   input  wire                     rst,
+  input  wire [NUM_BANKS-1:0]     bank_reset,
+  input  wire                     merge_reset,
 
   // downlink lanes
   input  wire                     dl_request_valid_0,
@@ -53,6 +55,7 @@ module atsss_xbar #(
   input  wire [2:0]               ul_next_kept_0,
   input  wire [2:0]               ul_next_written_0,
   input  wire [3:0]               ul_arrival_bank_0,
+  input  wire [7:0]               ul_arrival_flow_0,
   input  wire [2:0]               ul_slot_valid_1,
   input  wire [11:0]              ul_slot_bank_1,
   input  wire [2:0]               ul_slot_older_1,
@@ -62,6 +65,7 @@ module atsss_xbar #(
   input  wire [2:0]               ul_next_kept_1,
   input  wire [2:0]               ul_next_written_1,
   input  wire [3:0]               ul_arrival_bank_1,
+  input  wire [7:0]               ul_arrival_flow_1,
 
   // uplink requests to the banks
   input  wire [NUM_BANKS-1:0]     bank_ul_busy,
@@ -149,11 +153,20 @@ module atsss_xbar #(
     end
   endgenerate
 
-  // Above four banks the offers are chosen from the slots that stay after the
-  // edge, and an arrival written at the edge is offered when its lane keeps no
-  // older slot for the bank.
-  wire [2:0] ul_seen_valid_0 = REQUEST_STAGE ? ul_next_kept_0 : ul_slot_valid_0;
-  wire [2:0] ul_seen_valid_1 = REQUEST_STAGE ? ul_next_kept_1 : ul_slot_valid_1;
+  wire [2:0] ul_seen_valid_0 = ul_slot_valid_0;
+  wire [2:0] ul_seen_valid_1 = ul_slot_valid_1;
+
+  // each lane's issue above four banks
+  wire         issue_valid_0;
+  wire [3:0]   issue_bank_0;
+  wire         issue_first_0;
+  wire [127:0] issue_desc_0;
+  wire [2:0]   issue_taken_0;
+  wire         issue_valid_1;
+  wire [3:0]   issue_bank_1;
+  wire         issue_first_1;
+  wire [127:0] issue_desc_1;
+  wire [2:0]   issue_taken_1;
 
   wire [NUM_BANKS-1:0] dl_grant_0_bank;
   wire [NUM_BANKS-1:0] dl_grant_1_bank;
@@ -178,7 +191,7 @@ module atsss_xbar #(
       assign dl_grant_1_bank[b] = dl_want_1 & (~dl_want_0 | dl_priority[b]);
 
       always @(posedge clk) begin
-        if (rst) begin
+        if (bank_reset[b]) begin
           dl_priority[b] <= 1'b0;
         end else if (dl_conflict) begin
           dl_priority[b] <= ~dl_priority[b];
@@ -208,9 +221,9 @@ module atsss_xbar #(
       wire [2:0] ul_first_0;
       wire [2:0] ul_first_1;
 
-      // a slot granted last cycle is not among the kept ones
-      wire [2:0] ul_taken_mask_0 = REQUEST_STAGE ? 3'b000 : ul_taken_0;
-      wire [2:0] ul_taken_mask_1 = REQUEST_STAGE ? 3'b000 : ul_taken_1;
+      // a slot granted last cycle is masked until the ingress removes it
+      wire [2:0] ul_taken_mask_0 = ul_taken_0;
+      wire [2:0] ul_taken_mask_1 = ul_taken_1;
 
       for (i = 0; i < 3; i = i + 1) begin : slot_match
         assign ul_here_0[i] = ul_seen_valid_0[i] & (ul_slot_bank_0[4*i +: 4] == BANK_ID) & ~ul_taken_mask_0[i];
@@ -239,117 +252,39 @@ module atsss_xbar #(
       wire ul_offer_by_sequence;
       wire ul_offer_lane1_first;
 
-      // Above four banks each lane's oldest slot for the bank and the sequence
-      // order of the pair are chosen a cycle ahead at the access ingress and
-      // registered, because the slot compare and the wires to the far banks leave
-      // no time for the grant in one cycle. The grant of that cycle is not known
-      // there yet, so a second choice is registered for each lane as if its
-      // current offer were granted, and the registered grant picks one of them
-      // beside the bank. The registered grant is
-      // kept twice, beside the bank for that pick and at the ingress for the
-      // choice and the slot removal, so that neither crosses the core twice.
+      // Above four banks each lane issues at most one descriptor a cycle, chosen
+      // at the access ingress, on a bus that every bank reads. The bank only
+      // checks its own busy flag and table operation. A lane's issue that follows
+      // its rejected issue to the same bank in the cycle before is rejected too,
+      // because the ingress learns of a rejection only two cycles later and the
+      // younger slot must not overtake the older one.
       if (REQUEST_STAGE) begin : offer
-        reg [2:0] taken_0;
-        reg [2:0] taken_1;
-        reg [2:0] first_0;
-        reg [2:0] first_1;
-        reg [2:0] first_0_after;
-        reg [2:0] first_1_after;
-        reg       any_0;
-        reg       any_1;
-        reg       any_0_after;
-        reg       any_1_after;
-        reg [2:0] by_sequence;
-        reg [2:0] lane1_first;
-        reg [2:0] hold;
+        reg rejected_0;
+        reg rejected_1;
 
-        wire kept_0 = ul_first_0 != 3'b000;
-        wire kept_1 = ul_first_1 != 3'b000;
-        wire [2:0] arrival_0 = ul_next_written_0 & {3{ul_arrival_bank_0 == BANK_ID}};
-        wire [2:0] arrival_1 = ul_next_written_1 & {3{ul_arrival_bank_1 == BANK_ID}};
-
-        // the same choice without the slot offered now
-        wire [2:0] offered_0 = (taken_0 != 3'b000) ? first_0_after : first_0;
-        wire [2:0] offered_1 = (taken_1 != 3'b000) ? first_1_after : first_1;
-        wire [2:0] after_0 = oldest(ul_here_0 & ~offered_0, ul_slot_older_0);
-        wire [2:0] after_1 = oldest(ul_here_1 & ~offered_1, ul_slot_older_1);
-        wire after_kept_0 = after_0 != 3'b000;
-        wire after_kept_1 = after_1 != 3'b000;
-        wire [3:0] pair_after_0 = {2'd0, after_0[2], after_0[1]} * 4'd3 + {2'd0, ul_slot_1};
-        wire [3:0] pair_after_1 = {2'd0, ul_slot_0} * 4'd3 + {2'd0, after_1[2], after_1[1]};
+        wire issued_0 = issue_valid_0 & (issue_bank_0 == BANK_ID);
+        wire issued_1 = issue_valid_1 & (issue_bank_1 == BANK_ID);
+        wire taken_here_0 = ul_offer_any_0 & ul_free & ~ul_op_here;
+        wire taken_here_1 = ul_offer_any_1 & ul_free & ~ul_op_here;
 
         always @(posedge clk) begin
-          if (rst) begin
-            taken_0 <= 3'b000;
-            taken_1 <= 3'b000;
-            first_0 <= 3'b000;
-            first_1 <= 3'b000;
-            first_0_after <= 3'b000;
-            first_1_after <= 3'b000;
-            any_0 <= 1'b0;
-            any_1 <= 1'b0;
-            any_0_after <= 1'b0;
-            any_1_after <= 1'b0;
+          if (bank_reset[b]) begin
+            rejected_0 <= 1'b0;
+            rejected_1 <= 1'b0;
           end else begin
-            taken_0 <= ul_grant_slot_0;
-            taken_1 <= ul_grant_slot_1;
-            first_0 <= kept_0 ? ul_first_0 : arrival_0;
-            first_1 <= kept_1 ? ul_first_1 : arrival_1;
-            first_0_after <= after_kept_0 ? after_0 : arrival_0;
-            first_1_after <= after_kept_1 ? after_1 : arrival_1;
-            any_0 <= kept_0 | (arrival_0 != 3'b000);
-            any_1 <= kept_1 | (arrival_1 != 3'b000);
-            any_0_after <= after_kept_0 | (arrival_0 != 3'b000);
-            any_1_after <= after_kept_1 | (arrival_1 != 3'b000);
+            rejected_0 <= issued_0 & ~taken_here_0;
+            rejected_1 <= issued_1 & ~taken_here_1;
           end
         end
 
-        // The compare cannot order an arrival written at the edge, so when both
-        // lanes have a candidate and one of them is such an arrival, both wait a
-        // cycle and are then ordered like any pair.
-        wire new_0 = ~kept_0 & (arrival_0 != 3'b000);
-        wire new_1 = ~kept_1 & (arrival_1 != 3'b000);
-        wire new_0_after = ~after_kept_0 & (arrival_0 != 3'b000);
-        wire new_1_after = ~after_kept_1 & (arrival_1 != 3'b000);
-        wire some_0 = kept_0 | new_0;
-        wire some_1 = kept_1 | new_1;
-        wire some_0_after = after_kept_0 | new_0_after;
-        wire some_1_after = after_kept_1 | new_1_after;
-
-        always @(posedge clk) begin
-          if (rst) begin
-            hold <= 3'b000;
-          end else begin
-            hold[0] <= some_0 & some_1 & (new_0 | new_1);
-            hold[1] <= some_0_after & some_1 & (new_0_after | new_1);
-            hold[2] <= some_0 & some_1_after & (new_0 | new_1_after);
-          end
-        end
-
-        // order of the pair: neither offer granted, lane 0's granted, lane 1's granted
-        always @(posedge clk) begin
-          by_sequence[0] <= pair_by_sequence[ul_pair] & kept_0 & kept_1;
-          by_sequence[1] <= pair_by_sequence[pair_after_0] & after_kept_0 & kept_1;
-          by_sequence[2] <= pair_by_sequence[pair_after_1] & kept_0 & after_kept_1;
-          lane1_first[0] <= pair_lane1_first[ul_pair];
-          lane1_first[1] <= pair_lane1_first[pair_after_0];
-          lane1_first[2] <= pair_lane1_first[pair_after_1];
-        end
-
-        wire granted_0 = ul_taken_0 != 3'b000;
-        wire granted_1 = ul_taken_1 != 3'b000;
-        wire [1:0] case_index = granted_0 ? 2'd1 : granted_1 ? 2'd2 : 2'd0;
-
-        wire waiting = hold[case_index];
-
-        assign ul_offer_0 = (granted_0 ? first_0_after : first_0) & {3{~waiting}};
-        assign ul_offer_1 = (granted_1 ? first_1_after : first_1) & {3{~waiting}};
-        assign ul_offer_any_0 = (granted_0 ? any_0_after : any_0) & ~waiting;
-        assign ul_offer_any_1 = (granted_1 ? any_1_after : any_1) & ~waiting;
-        assign ul_offer_by_sequence = by_sequence[case_index];
-        assign ul_offer_lane1_first = lane1_first[case_index];
-        assign ul_taken_seen_0 = taken_0;
-        assign ul_taken_seen_1 = taken_1;
+        assign ul_offer_any_0 = issued_0 & (issue_first_0 | ~rejected_0);
+        assign ul_offer_any_1 = issued_1 & (issue_first_1 | ~rejected_1);
+        assign ul_offer_0 = 3'b001;
+        assign ul_offer_1 = 3'b001;
+        assign ul_offer_by_sequence = 1'b0;
+        assign ul_offer_lane1_first = 1'b0;
+        assign ul_taken_seen_0 = ul_taken_0;
+        assign ul_taken_seen_1 = ul_taken_1;
       end else begin : no_offer
         assign ul_offer_0 = ul_first_0;
         assign ul_offer_1 = ul_first_1;
@@ -371,20 +306,11 @@ module atsss_xbar #(
       assign ul_grant_slot_0 = ul_offer_0 & {3{ul_grant_0}};
       assign ul_grant_slot_1 = ul_offer_1 & {3{ul_grant_1}};
 
-      // Above four banks each lane's offered slot is selected by the offer
-      // registers alone, and the lane by the offers and the turn, so that the
-      // late busy flag reaches only ul_valid. The bank reads the descriptor only
-      // with ul_valid.
+      // the lanes never issue to one bank in the same cycle
       if (REQUEST_STAGE) begin : offer_data
-        wire lane1_picked = ul_offer_any_1 & (~ul_offer_any_0 | ul_winner);
-        wire [127:0] lane_desc_0 = ({128{ul_offer_0[0]}} & ul_slot_desc_0[127:0]) |
-                                   ({128{ul_offer_0[1]}} & ul_slot_desc_0[255:128]) |
-                                   ({128{ul_offer_0[2]}} & ul_slot_desc_0[383:256]);
-        wire [127:0] lane_desc_1 = ({128{ul_offer_1[0]}} & ul_slot_desc_1[127:0]) |
-                                   ({128{ul_offer_1[1]}} & ul_slot_desc_1[255:128]) |
-                                   ({128{ul_offer_1[2]}} & ul_slot_desc_1[383:256]);
+        wire lane1_here = issue_valid_1 & (issue_bank_1 == BANK_ID);
 
-        assign bank_ul_descriptor[128*b +: 128] = lane1_picked ? lane_desc_1 : lane_desc_0;
+        assign bank_ul_descriptor[128*b +: 128] = lane1_here ? issue_desc_1 : issue_desc_0;
       end else begin : grant_data
         assign bank_ul_descriptor[128*b +: 128] = ({128{ul_grant_slot_0[0]}} & ul_slot_desc_0[127:0]) |
                                                   ({128{ul_grant_slot_0[1]}} & ul_slot_desc_0[255:128]) |
@@ -395,7 +321,7 @@ module atsss_xbar #(
       end
 
       always @(posedge clk) begin
-        if (rst) begin
+        if (bank_reset[b]) begin
           ul_priority[b] <= 1'b0;
           ul_op_pending <= 1'b0;
           ul_taken_0 <= 3'b000;
@@ -439,8 +365,192 @@ module atsss_xbar #(
     end
   end
 
-  assign ul_slot_taken_0 = taken_0;
-  assign ul_slot_taken_1 = taken_1;
+  // Above four banks each lane picks at the ingress, one edge ahead, its oldest
+  // slot that is the oldest of its bank and whose bank shows itself free now,
+  // from the slots that stay after the edge and the arrival written at it. The
+  // issue of the last cycle is counted as taken until its answer arrives, and
+  // the issue before that is answered by now, so a lane has at most one issue
+  // in doubt. When both lanes pick one bank, the lower sequence number of one
+  // flow or else the turn decides, and the other lane takes its oldest pick for
+  // another bank. The sequence number of an arrival written at the edge cannot
+  // be compared yet, so when it meets the other lane's pick of the same flow
+  // both lanes take another bank, and the pair is ordered in the next cycle.
+  generate
+    if (REQUEST_STAGE) begin : issue
+      reg [NUM_BANKS-1:0] turn;
+      reg [1:0]           issued_valid;
+      reg [5:0]           issued_slot;
+      reg [7:0]           issued_bank;
+      reg [1:0]           issued_first;
+      reg [1:0]           resolving_valid;
+      reg [5:0]           resolving_slot;
+
+      wire [5:0]   next_kept = {ul_next_kept_1, ul_next_kept_0};
+      wire [5:0]   next_written = {ul_next_written_1, ul_next_written_0};
+      wire [7:0]   arrival_bank = {ul_arrival_bank_1, ul_arrival_bank_0};
+      wire [15:0]  arrival_flow = {ul_arrival_flow_1, ul_arrival_flow_0};
+      wire [47:0]  slot_flow = {ul_slot_keys_1[55:48], ul_slot_keys_1[31:24], ul_slot_keys_1[7:0],
+                                ul_slot_keys_0[55:48], ul_slot_keys_0[31:24], ul_slot_keys_0[7:0]};
+      wire [23:0]  slot_bank = {ul_slot_bank_1, ul_slot_bank_0};
+      wire [5:0]   slot_older = {ul_slot_older_1, ul_slot_older_0};
+      wire [767:0] slot_desc = {ul_slot_desc_1, ul_slot_desc_0};
+      wire [1:0]   accepted = {taken_1[0], taken_0[0]};
+
+      // a bank that is not built counts as busy
+      wire [15:0]  busy_wide = {{(16 - NUM_BANKS){1'b1}}, bank_ul_busy};
+      wire [15:0]  turn_wide = {{(16 - NUM_BANKS){1'b0}}, turn};
+
+      wire [5:0]   pick;
+      wire [5:0]   other;
+      wire [7:0]   pick_bank;
+      wire [7:0]   other_bank;
+      wire [1:0]   pick_new;
+      wire [15:0]  pick_flow;
+      wire [1:0]   live;
+      wire [7:0]   live_bank;
+      wire [255:0] lane_desc;
+
+      genvar l;
+      for (l = 0; l < 2; l = l + 1) begin : lane
+        wire [2:0]  kept = next_kept[3*l +: 3];
+        wire [2:0]  written = next_written[3*l +: 3];
+        wire [3:0]  arrival = arrival_bank[4*l +: 4];
+        wire [2:0]  older_now = slot_older[3*l +: 3];
+        wire [2:0]  pending = issued_slot[3*l +: 3];
+
+        // an issue that followed a rejected one to its bank is rejected as well
+        wire rejected_before = resolving_valid[l] & ~accepted[l];
+        wire doomed = issued_valid[l] & ~issued_first[l] & rejected_before;
+        assign live[l] = issued_valid[l] & ~doomed;
+        assign live_bank[4*l +: 4] = issued_bank[4*l +: 4];
+
+        wire [2:0] candidate = kept & ~({3{live[l]}} & pending);
+
+        wire [3:0] bank_0 = slot_bank[12*l +: 4];
+        wire [3:0] bank_1 = slot_bank[12*l+4 +: 4];
+        wire [3:0] bank_2 = slot_bank[12*l+8 +: 4];
+        wire older_0_1 = older_now[0];
+        wire older_0_2 = older_now[1];
+        wire older_1_2 = older_now[2];
+
+        wire same_0_1 = bank_0 == bank_1;
+        wire same_0_2 = bank_0 == bank_2;
+        wire same_1_2 = bank_1 == bank_2;
+
+        // oldest kept slot of each bank
+        wire [2:0] front;
+        assign front[0] = candidate[0] & ~(candidate[1] & same_0_1 & ~older_0_1) & ~(candidate[2] & same_0_2 & ~older_0_2);
+        assign front[1] = candidate[1] & ~(candidate[0] & same_0_1 & older_0_1) & ~(candidate[2] & same_1_2 & ~older_1_2);
+        assign front[2] = candidate[2] & ~(candidate[0] & same_0_2 & older_0_2) & ~(candidate[1] & same_1_2 & older_1_2);
+
+        wire [2:0] usable = {~busy_wide[bank_2], ~busy_wide[bank_1], ~busy_wide[bank_0]};
+        wire [2:0] eligible = front & usable;
+        wire [2:0] first_kept = oldest(eligible, older_now);
+        wire [3:0] first_bank = ({4{first_kept[0]}} & bank_0) | ({4{first_kept[1]}} & bank_1) | ({4{first_kept[2]}} & bank_2);
+        wire [2:0] away = {bank_2 != first_bank, bank_1 != first_bank, bank_0 != first_bank};
+        wire [2:0] second_kept = oldest(eligible & away, older_now);
+        wire [3:0] second_bank = ({4{second_kept[0]}} & bank_0) | ({4{second_kept[1]}} & bank_1) | ({4{second_kept[2]}} & bank_2);
+        wire       any_first = first_kept != 3'b000;
+        wire       any_second = second_kept != 3'b000;
+
+        // The arrival is younger than every kept slot, so it is picked only when
+        // no kept slot is, and only for a bank that no kept slot waits for. This
+        // keeps the late port signals out of the age logic.
+        wire       arriving = written != 3'b000;
+        wire [2:0] arrival_meets = candidate & {bank_2 == arrival, bank_1 == arrival, bank_0 == arrival};
+        wire       arrival_clear = arriving & ~busy_wide[arrival] & (arrival_meets == 3'b000);
+        wire       arrival_first = arrival_clear & ~any_first;
+        wire       arrival_second = arrival_clear & any_first & ~any_second & (arrival != first_bank);
+
+        assign pick[3*l +: 3] = first_kept | (written & {3{arrival_first}});
+        assign other[3*l +: 3] = second_kept | (written & {3{arrival_second}});
+        assign pick_bank[4*l +: 4] = any_first ? first_bank : arrival;
+        assign other_bank[4*l +: 4] = any_second ? second_bank : arrival;
+        assign pick_new[l] = arrival_first;
+
+        wire [23:0] flows = slot_flow[24*l +: 24];
+        wire [7:0]  kept_flow = ({8{first_kept[0]}} & flows[7:0]) | ({8{first_kept[1]}} & flows[15:8]) |
+                                ({8{first_kept[2]}} & flows[23:16]);
+
+        assign pick_flow[8*l +: 8] = arrival_first ? arrival_flow[8*l +: 8] : kept_flow;
+
+        wire [2:0] sent = issued_slot[3*l +: 3];
+
+        assign lane_desc[128*l +: 128] = ({128{sent[0]}} & slot_desc[384*l +: 128]) |
+                                         ({128{sent[1]}} & slot_desc[384*l+128 +: 128]) |
+                                         ({128{sent[2]}} & slot_desc[384*l+256 +: 128]);
+      end
+
+      // both lanes on one bank
+      wire       pick_0 = pick[2:0] != 3'b000;
+      wire       pick_1 = pick[5:3] != 3'b000;
+      wire       other_0 = other[2:0] != 3'b000;
+      wire       other_1 = other[5:3] != 3'b000;
+      wire       conflict = pick_0 & pick_1 & (pick_bank[3:0] == pick_bank[7:4]);
+      wire       one_flow = pick_flow[7:0] == pick_flow[15:8];
+      wire       unordered = (pick_new != 2'b00) & one_flow;
+      wire       others_meet = other_0 & other_1 & (other_bank[3:0] == other_bank[7:4]);
+      wire [3:0] pair = {2'd0, pick[2], pick[1]} * 4'd3 + {2'd0, pick[5], pick[4]};
+      wire       by_sequence = (pick_new == 2'b00) & pair_by_sequence[pair];
+      wire       lane1_wins = by_sequence ? pair_lane1_first[pair] : turn_wide[pick_bank[3:0]];
+      wire       turn_change = conflict & ~unordered & ~by_sequence;
+
+      reg [5:0] chosen;
+      reg [7:0] chosen_bank;
+
+      always @* begin
+        chosen = pick;
+        chosen_bank = pick_bank;
+        if (conflict & unordered) begin
+          chosen = others_meet ? 6'd0 : other;
+          chosen_bank = other_bank;
+        end else if (conflict & lane1_wins) begin
+          chosen[2:0] = other[2:0];
+          chosen_bank[3:0] = other_bank[3:0];
+        end else if (conflict) begin
+          chosen[5:3] = other[5:3];
+          chosen_bank[7:4] = other_bank[7:4];
+        end
+      end
+
+      wire [1:0] chosen_valid = {chosen[5:3] != 3'b000, chosen[2:0] != 3'b000};
+      wire [1:0] follows = {live[1] & (live_bank[7:4] == chosen_bank[7:4]),
+                            live[0] & (live_bank[3:0] == chosen_bank[3:0])};
+
+      always @(posedge clk) begin
+        if (rst) begin
+          turn <= {NUM_BANKS{1'b0}};
+          issued_valid <= 2'b00;
+          resolving_valid <= 2'b00;
+        end else begin
+          turn <= turn ^ ({{(NUM_BANKS - 1){1'b0}}, turn_change} << pick_bank[3:0]);
+          issued_valid <= chosen_valid;
+          resolving_valid <= issued_valid;
+        end
+      end
+
+      always @(posedge clk) begin
+        issued_slot <= chosen;
+        issued_bank <= chosen_bank;
+        issued_first <= ~follows;
+        resolving_slot <= issued_slot;
+      end
+
+      assign issue_valid_0 = issued_valid[0];
+      assign issue_valid_1 = issued_valid[1];
+      assign issue_bank_0 = issued_bank[3:0];
+      assign issue_bank_1 = issued_bank[7:4];
+      assign issue_first_0 = issued_first[0];
+      assign issue_first_1 = issued_first[1];
+      assign issue_desc_0 = lane_desc[127:0];
+      assign issue_desc_1 = lane_desc[255:128];
+      assign issue_taken_0 = resolving_slot[2:0] & {3{resolving_valid[0] & accepted[0]}};
+      assign issue_taken_1 = resolving_slot[5:3] & {3{resolving_valid[1] & accepted[1]}};
+    end
+  endgenerate
+
+  assign ul_slot_taken_0 = REQUEST_STAGE ? issue_taken_0 : taken_0;
+  assign ul_slot_taken_1 = REQUEST_STAGE ? issue_taken_1 : taken_1;
 
   // downlink results back to the lanes
   integer r;
@@ -499,7 +609,7 @@ module atsss_xbar #(
         wire pop = bank_release_valid[2*k+n] & (~buffer_valid | grant_reg[k]);
 
         always @(posedge clk) begin
-          if (rst) begin
+          if (bank_reset[2*k+n]) begin
             buffer_valid <= 1'b0;
           end else if (pop | grant_reg[k]) begin
             buffer_valid <= pop;
@@ -524,7 +634,7 @@ module atsss_xbar #(
       assign grant = FAST_ARBITER ? search & {COUNT{n6_can_accept[n]}} : search;
 
       always @(posedge clk) begin
-        if (rst) begin
+        if (merge_reset) begin
           mask <= {COUNT{1'b0}};
           grant_reg <= {COUNT{1'b0}};
         end else begin
