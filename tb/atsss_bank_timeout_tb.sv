@@ -55,14 +55,13 @@ module atsss_bank_timeout_tb;
   // the N6 lane takes a descriptor in every cycle
   wire release_pop = release_valid;
 
-  atsss_bank_ul #(
-    .BANK (BANK)
-  ) dut (
+  atsss_bank_ul dut (
     .clk                (clk),
     .rst                (rst),
     .scan_en            (1'b0),
     .sweep_active       (sweep_active),
     .sweep_address      (sweep_address),
+    .bank_index         (4'(BANK)),
     .ul_busy            (ul_busy),
     .ul_valid           (ul_valid),
     .ul_descriptor      (ul_descriptor),

@@ -21,8 +21,6 @@ module atsss_tb;
   localparam int RESET_HCLK_CYCLES = 5;
   localparam int SWEEP_CYCLES = 256;
   localparam int LATENCY = 8;
-  // rst_n sampled high at edge 1: core reset ends at edge 3, the sweep runs from edge 4, readies high at edge 261
-  localparam int READY_AFTER_RESET = SWEEP_CYCLES + 5;
 
   // clocks and resets
 
@@ -72,7 +70,12 @@ module atsss_tb;
   wire [31:0] hrdata;
   wire [16:0] scan_out;
 
-  atsss dut (
+  // design under test, the 4-bank block by default
+`ifndef DUT_MODULE
+`define DUT_MODULE atsss
+`endif
+
+  `DUT_MODULE dut (
     .clk(clk),
     .hclk(hclk),
     .rst_n(rst_n),
@@ -789,6 +792,12 @@ module atsss_tb;
   endtask
 
   // flows and traffic
+
+  // rst_n sampled high at edge 1: core reset ends at edge 3, the sweep runs from edge 4, readies high at edge 261;
+  // above four banks the core reset passes one more register in every region, so each edge comes one later
+  function automatic int ready_after_reset();
+    return SWEEP_CYCLES + 5 + (num_banks > 4 ? 1 : 0);
+  endfunction
 
   function automatic bit [11:0] flow_in(int bank, int index);
     return {4'(bank % num_banks), 8'(index)};

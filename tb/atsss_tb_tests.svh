@@ -72,9 +72,9 @@
         return;
       end
     end
-    if (cycle != release_cycle + READY_AFTER_RESET)
+    if (cycle != release_cycle + ready_after_reset())
       fail($sformatf("%s: ready high %0d cycles after rst_n rose, expected %0d", where, cycle - release_cycle,
-                     READY_AFTER_RESET));
+                     ready_after_reset()));
   endtask
 
   // sustained workload
@@ -145,6 +145,50 @@
       table_check(TABLE_DL_STATE, flow_in(bank, 2));
       table_check(TABLE_UL_STATE, uplink_flows[bank * 8]);
     end
+  endtask
+
+  // crossbar order on the downlink
+
+  // each lane alone reaches every bank in the fixed latency, whatever the turn
+  task automatic downlink_alone();
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int lane = 0; lane < 2; lane++) begin
+        send_downlink(lane, flow_in(bank, 120 + lane), 8'd1, 14'd64);
+        wait_quiet(200, "lane alone");
+        if (latency_lane[lane] != LATENCY)
+          fail($sformatf("lane %0d alone to bank %0d: latency %0d", lane, bank, latency_lane[lane]));
+      end
+  endtask
+
+  // both lanes want each bank in one cycle, and the turns start again at lane 0 after a core reset
+  task automatic downlink_conflicts(input int rounds);
+    int winner;
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int round = 0; round < rounds; round++) begin
+        winner = round % 2;
+        send_downlink(0, flow_in(bank, 122), 8'd1, 14'd64);
+        send_downlink(1, flow_in(bank, 123), 8'd1, 14'd64);
+        wait_quiet(200, "conflict after a reset");
+        if (latency_lane[winner] != LATENCY || latency_lane[1 - winner] != LATENCY + 1)
+          fail($sformatf("conflict %0d for bank %0d after a core reset: latency %0d on lane 0 and %0d on lane 1, lane %0d should win",
+                         round + 1, bank, latency_lane[0], latency_lane[1], winner));
+      end
+  endtask
+
+  // every bit of the length from each lane into each bank, counted in 64-byte units rounded up
+  task automatic downlink_lengths();
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int lane = 0; lane < 2; lane++)
+        configure_flow(flow_in(bank, 124 + lane), make_config(2'd2, 1'(lane), 15'($urandom), 15'($urandom), 7'd3, 7'd5,
+                                                              8'd0, 9'd0));
+    for (int size = 0; size <= 14; size++)
+      for (int bank = 0; bank < num_banks; bank++)
+        for (int lane = 0; lane < 2; lane++)
+          send_downlink(lane, flow_in(bank, 124 + lane), 8'd1, size == 14 ? 14'd0 : 14'd1 << size);
+    wait_quiet(4000, "lengths");
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int lane = 0; lane < 2; lane++)
+        table_check(TABLE_DL_STATE, flow_in(bank, 124 + lane));
   endtask
 
   // steering
@@ -313,9 +357,30 @@
       send_downlink(count % 2, {4'(num_banks + count % (16 - num_banks)), 8'(count)}, 8'd1, 14'd100);
     wait_quiet(3000, "mixed");
     check_counters();
+
+    // every bank and lane again after core resets, one conflict before the second reset
+    core_reset(RESET_CLK_CYCLES);
+    wait_ready("steering reset");
+    downlink_alone();
+    downlink_conflicts(1);
+    core_reset(RESET_CLK_CYCLES);
+    wait_ready("steering reset");
+    downlink_conflicts(2);
+    downlink_lengths();
+    check_counters();
   endtask
 
   // uplink reorder
+
+  // both access lanes offer a descriptor in one cycle, once neither holds another one, because
+  // a background sender may queue an arrival in the same time step
+  task automatic send_uplink_together(input bit [11:0] flow_0, input bit [15:0] number_0, input bit [11:0] flow_1,
+                                      input bit [15:0] number_1);
+    while (acc_queue[0].size() != 0 || acc_queue[1].size() != 0 || acc_valid !== 2'b00 || acc_ready !== 2'b11)
+      @(negedge clk);
+    send_uplink(0, flow_0, number_0);
+    send_uplink(1, flow_1, number_1);
+  endtask
 
   task automatic send_gap(input int lane, input bit [11:0] flow, input bit [15:0] sequence_number);
     send_uplink(lane, flow, sequence_number);
@@ -337,6 +402,270 @@
         end
       end
     join
+  endtask
+
+  // crossbar order on the uplink
+
+  // next number of each flow set up since the last core reset
+  bit [15:0] in_order_next [bit [11:0]];
+  // epochs of 82 cycles count from the end of the last core reset
+  longint epoch_base;
+  // arrivals that bank 0 releases while its N6 lane is stalled, egress included
+  int release_capacity;
+
+  typedef struct {
+    bit [11:0] flows [2];
+    int winner;
+    string where;
+  } conflict_t;
+
+  conflict_t conflicts [$];
+
+  task automatic start_in_order(input bit [11:0] flow, input bit [15:0] number);
+    uplink_setup(flow, number, 1'b0);
+    in_order_next[flow] = number;
+  endtask
+
+  task automatic send_in_order(input int lane, input bit [11:0] flow, input int count);
+    repeat (count) begin
+      send_uplink(lane, flow, in_order_next[flow]);
+      in_order_next[flow]++;
+    end
+  endtask
+
+  task automatic uplink_reset();
+    core_reset(RESET_CLK_CYCLES);
+    wait_ready("uplink reset");
+    epoch_base = cycle - (ready_after_reset() - 3);
+    in_order_next.delete();
+    n6_flows.delete();
+  endtask
+
+  task automatic wait_epoch_phase(input int phase);
+    while ((cycle - epoch_base) % 82 != phase)
+      @(negedge clk);
+  endtask
+
+  // Two flows of one bank are offered on both lanes in one cycle. The lane that must lose
+  // carries the flow whose number is lower, which would decide only for one flow.
+  task automatic offer_conflict(input int bank, input int winner, input string where);
+    conflict_t item;
+    bit [15:0] number;
+    if (!in_order_next.exists(flow_in(bank, 140))) begin
+      number = $urandom;
+      start_in_order(flow_in(bank, 140), number);
+      start_in_order(flow_in(bank, 141), number + 16'd1000);
+    end
+    item.flows[1 - winner] = flow_in(bank, 140);
+    item.flows[winner] = flow_in(bank, 141);
+    item.winner = winner;
+    item.where = where;
+    send_uplink_together(item.flows[0], in_order_next[item.flows[0]], item.flows[1], in_order_next[item.flows[1]]);
+    in_order_next[item.flows[0]]++;
+    in_order_next[item.flows[1]]++;
+    conflicts.push_back(item);
+  endtask
+
+  // the winner of each conflict leaves first on the N6 lane of its bank
+  task automatic check_conflicts();
+    int first;
+    wait_quiet(3000, "conflicts");
+    foreach (conflicts[index]) begin
+      first = -1;
+      foreach (n6_flows[position])
+        if (first < 0 && (n6_flows[position] == conflicts[index].flows[0] || n6_flows[position] == conflicts[index].flows[1]))
+          first = n6_flows[position] == conflicts[index].flows[0] ? 0 : 1;
+      if (first != conflicts[index].winner)
+        fail($sformatf("%s: flows %0h and %0h of bank %0d, lane %0d went first, lane %0d should win", conflicts[index].where,
+                       conflicts[index].flows[0], conflicts[index].flows[1], bank_of(conflicts[index].flows[0]), first,
+                       conflicts[index].winner));
+    end
+    conflicts.delete();
+    n6_flows.delete();
+  endtask
+
+  // with every release queue full, each N6 lane grants its banks in turn
+  task automatic n6_turns();
+    int members;
+    int lane_order [$];
+    bit [15:0] seen;
+    for (int bank = 0; bank < num_banks; bank++)
+      start_in_order(flow_in(bank, 200), 16'($urandom));
+    n6_ready_rate = '{0, 0};
+    wait_cycles(4);
+    for (int round = 0; round < 6; round++)
+      for (int bank = 0; bank < num_banks; bank++)
+        send_in_order(bank % 2, flow_in(bank, 200), 1);
+    wait_cycles(400);
+    n6_flows.delete();
+    n6_ready_rate = '{100, 100};
+    wait_quiet(3000, "N6 turns");
+    for (int lane = 0; lane < 2; lane++) begin
+      members = (num_banks + 1 - lane) / 2;
+      lane_order.delete();
+      foreach (n6_flows[position])
+        if (bank_of(n6_flows[position]) % 2 == lane)
+          lane_order.push_back(bank_of(n6_flows[position]));
+      // the egress took its first grants while the queues were still filling
+      for (int start = 4; start <= 4 + members && start + members <= lane_order.size(); start++) begin
+        seen = '0;
+        for (int position = start; position < start + members; position++)
+          seen[lane_order[position]] = 1'b1;
+        if ($countones(seen) != members)
+          fail($sformatf("N6 lane %0d: grants %0d to %0d serve banks %b, not each of its %0d banks once", lane, start,
+                         start + members - 1, seen, members));
+      end
+      if (lane_order.size() < 4 + 2 * members)
+        fail($sformatf("N6 lane %0d: %0d releases, expected %0d", lane, lane_order.size(), 6 * members));
+    end
+    n6_flows.delete();
+  endtask
+
+  // Both lanes offer one bank two flows from every pair of slots. The slots below are taken
+  // by arrivals that wait for another bank, whose release queue and N6 lane are full.
+  task automatic slot_conflicts(input int full_bank, input int bank);
+    int stalled;
+    int capacity;
+    int winner;
+    longint accepted_before;
+    stalled = full_bank % 2;
+    start_in_order(flow_in(full_bank, 210), 16'($urandom));
+    start_in_order(flow_in(full_bank, 211), 16'($urandom));
+
+    // arrivals that the full bank and its stalled N6 lane take, less the three slots that then wait
+    n6_ready_rate[stalled] = 0;
+    wait_cycles(4);
+    accepted_before = acc_accepted[0];
+    send_in_order(0, flow_in(full_bank, 210), 16);
+    wait_cycles(200);
+    if (acc_ready[0] !== 1'b0)
+      fail("slot conflicts: acc_0_ready high with 16 arrivals for a bank behind a stalled N6 lane");
+    capacity = int'(acc_accepted[0] - accepted_before) - 3;
+    if (full_bank == 0)
+      release_capacity = capacity;
+    n6_ready_rate[stalled] = 100;
+    wait_quiet(2000, "slot conflicts");
+
+    winner = 0;
+    for (int pair = 0; pair < 10; pair++) begin
+      n6_ready_rate[stalled] = 0;
+      wait_cycles(4);
+      for (int count = 0; count < capacity; count++)
+        send_in_order(count % 2, flow_in(full_bank, 210 + count % 2), 1);
+      wait_cycles(150);
+      send_in_order(0, flow_in(full_bank, 210), (pair % 9) / 3);
+      send_in_order(1, flow_in(full_bank, 211), pair % 3);
+      wait_cycles(10);
+      if (acc_ready !== 2'b11)
+        fail($sformatf("slot conflicts: acc_ready %b before the pair in slots %0d and %0d", acc_ready, (pair % 9) / 3,
+                       pair % 3));
+      offer_conflict(bank, winner, $sformatf("slots %0d and %0d", (pair % 9) / 3, pair % 3));
+      winner = 1 - winner;
+      wait_cycles(30);
+      n6_ready_rate[stalled] = 100;
+      check_conflicts();
+    end
+  endtask
+
+  // One flow has two arrivals on one lane and, in the cycle of the second, one on the other
+  // lane whose number lies between them: the lower number goes first, also right behind the
+  // grant of the first arrival. The higher number is 17 ahead of the first, so the wrong order
+  // would give up the gap below it and drop the lower one as late.
+  task automatic lower_first_behind();
+    bit [11:0] flow;
+    bit [15:0] number;
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int lane = 0; lane < 2; lane++) begin
+        flow = flow_in(bank, 150 + lane);
+        number = $urandom;
+        start_in_order(flow, number);
+        while (acc_queue[0].size() != 0 || acc_queue[1].size() != 0 || acc_valid !== 2'b00 || acc_ready !== 2'b11)
+          @(negedge clk);
+        send_uplink(lane, flow, number);
+        send_uplink(lane, flow, number + 16'd17);
+        @(negedge clk);
+        send_uplink(1 - lane, flow, number + 16'd1);
+        wait_cycles(20);
+        for (int step = 2; step <= 16; step++)
+          send_uplink(lane, flow, number + 16'(step));
+        wait_quiet(1000, "lower number first behind a grant");
+      end
+  endtask
+
+  // Every context of one bank holds a chain of descriptors eight epochs apart, each behind a
+  // gap that its own timeout gives up, so a later hold in the context must not renew the age
+  // of an earlier slot. Eight epochs keep every hold clear of the timeout services.
+  task automatic hold_chains(input int bank);
+    bit [11:0] flows [16];
+    bit [15:0] start [16];
+    for (int index = 0; index < 16; index++) begin
+      flows[index] = flow_in(bank, 220 + index);
+      start[index] = $urandom;
+      uplink_setup(flows[index], start[index], 1'b0);
+    end
+    wait_quiet(500, "hold chains setup");
+    for (int link = 0; link <= 16; link++) begin
+      wait_epoch_phase(20);
+      for (int index = 0; index < 16; index++)
+        send_uplink(index % 2, flows[index], start[index] + 16'(2 + 3 * link));
+      if (link < 16)
+        wait_cycles(8 * 82 - 40);
+    end
+    wait_cycles(TIMEOUT_LIMIT);
+    wait_quiet(3000, "hold chains");
+    if (uplink.held_total() != 0)
+      fail($sformatf("hold chains: the model still holds %0d descriptors", uplink.held_total()));
+  endtask
+
+  // The N6 lane stalls with one release credit left, which the drain step of one filled gap
+  // takes, so the drain step of a second filled gap waits while its context expires and is
+  // flagged. That drain runs ahead of the flush under way once the lane moves, the context's
+  // evaluation then finds nothing expired, and the contexts flagged after it must follow.
+  task automatic empty_evaluation();
+    bit [11:0] blocking;
+    bit [11:0] waiting;
+    bit [11:0] filling;
+    bit [11:0] early [3];
+    bit [11:0] late [2];
+    longint expiry;
+    blocking = flow_in(0, 240);
+    waiting = flow_in(0, 241);
+    filling = flow_in(0, 242);
+    for (int index = 0; index < 3; index++)
+      early[index] = flow_in(0, 243 + index);
+    for (int index = 0; index < 2; index++)
+      late[index] = flow_in(0, 246 + index);
+    start_in_order(blocking, 16'($urandom));
+    start_in_order(waiting, 16'($urandom));
+    start_in_order(filling, 16'($urandom));
+    wait_quiet(500, "empty evaluation setup");
+
+    // unsynchronized flows hold their first arrival
+    wait_epoch_phase(20);
+    expiry = cycle - 20 + 26 * 82;
+    foreach (early[index])
+      send_uplink(0, early[index], 16'($urandom));
+    wait_cycles(1);
+    wait_epoch_phase(20);
+    send_uplink(0, blocking, in_order_next[blocking] + 16'd1);
+    send_uplink(0, waiting, in_order_next[waiting] + 16'd1);
+    foreach (late[index])
+      send_uplink(0, late[index], 16'($urandom));
+
+    while (cycle < expiry - 100)
+      @(negedge clk);
+    n6_ready_rate[0] = 0;
+    wait_cycles(5);
+    send_in_order(1, filling, release_capacity - 2);
+    wait_cycles(40);
+    send_in_order(0, blocking, 1);
+    send_in_order(0, waiting, 1);
+    while (cycle < expiry + 82 + 48)
+      @(negedge clk);
+    n6_ready_rate[0] = 100;
+    wait_quiet(3000, "empty evaluation");
+    if (uplink.held_total() != 0)
+      fail($sformatf("empty evaluation: the model still holds %0d descriptors", uplink.held_total()));
   endtask
 
   bit skew_done;
@@ -469,16 +798,14 @@
     flow = flow_in(0, 19);
     uplink_setup(flow, 16'd600, 1'b0);
     wait_cycles(5);
-    send_uplink(0, flow, 16'd616);
-    send_uplink(1, flow, 16'd600);
+    send_uplink_together(flow, 16'd616, flow, 16'd600);
     wait_cycles(30);
     for (int sequence_number = 601; sequence_number <= 615; sequence_number++)
       send_gap(sequence_number % 2, flow, 16'(sequence_number));
     flow = flow_in(5, 20);
     uplink_setup(flow, 16'd700, 1'b0);
     wait_cycles(5);
-    send_uplink(0, flow, 16'd700);
-    send_uplink(1, flow, 16'd716);
+    send_uplink_together(flow, 16'd700, flow, 16'd716);
     wait_cycles(30);
     for (int sequence_number = 701; sequence_number <= 715; sequence_number++)
       send_gap(sequence_number % 2, flow, 16'(sequence_number));
@@ -491,8 +818,7 @@
     for (int round = 0; round < 8; round++) begin
       int first;
       n6_flows.delete();
-      send_uplink(0, flow, 16'(round));
-      send_uplink(1, flow + 12'd1, 16'(round));
+      send_uplink_together(flow, 16'(round), flow + 12'd1, 16'(round));
       wait_cycles(60 + $urandom_range(7, 0));
       first = -1;
       foreach (n6_flows[index])
@@ -579,6 +905,33 @@
     end
     $display("reorder: %0d released, %0d dropped, %0d skipped in the model", uplink_released_total(), dropped_before,
              skipped_before);
+
+    // the lanes take turns for every bank, lane 0 first after a core reset, with one conflict
+    // before the second reset; then the N6 turns and every pair of slots
+    uplink_reset();
+    for (int bank = 0; bank < num_banks; bank++) begin
+      offer_conflict(bank, 0, "first conflict");
+      wait_cycles(6);
+    end
+    check_conflicts();
+    uplink_reset();
+    for (int round = 0; round < 2; round++) begin
+      for (int bank = 0; bank < num_banks; bank++) begin
+        offer_conflict(bank, round, "conflict after a reset");
+        wait_cycles(6);
+      end
+      check_conflicts();
+    end
+    n6_turns();
+    slot_conflicts(0, num_banks - 1);
+    lower_first_behind();
+    check_counters();
+
+    // timeouts of every context of bank 0, then an evaluation that finds nothing expired
+    uplink_reset();
+    hold_chains(0);
+    empty_evaluation();
+    check_counters();
   endtask
 
   function automatic longint uplink_released_total();
@@ -1772,7 +2125,7 @@
     foreach (flow_index_used[bank])
       flow_index_used[bank] = 0;
     // epochs start at the end of the core reset, which is 258 cycles before the ports are ready
-    burst_phase_base = cycle - (READY_AFTER_RESET - 3);
+    burst_phase_base = cycle - (ready_after_reset() - 3);
     // a fifth round offers three arrivals beyond the window just before the expiry
     rounds = 5;
     for (int round = 0; round < rounds; round++)
