@@ -1477,8 +1477,8 @@ are counted per bit as follows, against the nets that placement measured:
    * - payload delay lines, two lanes
      - 256
      - west zone to the east zone
-   * - access slots, two lanes of three slots
-     - 768
+   * - access issue buses, two lanes (three slots of 128 bits before commit 7867151)
+     - 268 (768)
      - east zone to every bank
    * - N6 release, two lanes
      - 256
@@ -1487,15 +1487,16 @@ are counted per bit as follows, against the nets that placement measured:
      - 520 over the easternmost bank
      - banks to the register unit
 
-The sum over the easternmost bank is about 2,150 bits, and placement measured
-3,100 to 3,250 nets there even with room (runs/, placement_8_banks_column_bank),
-against 2,537 tracks. The top's placed cells, 9,034 um2 with scan and repair,
-also overfill the 9,933 um2 of rows that the zones and channels leave. The
-floorplan does not close until the RTL carries fewer bits across the core: one
-access descriptor per lane (256 bits instead of 768), table read data collected
-beside the banks on one 64-bit bus, and release descriptors merged beside the
-banks. The first 8-bank floorplan that closes at placement writes the top's pin
-table, and none has yet.
+The sum over the easternmost bank was about 2,150 bits with the slot broadcast,
+and placement measured 3,100 to 3,250 nets there even with room (runs/,
+placement_8_banks_column_bank), against 2,537 tracks. The top's placed cells,
+9,034 um2 with scan and repair, also overfilled the 9,933 um2 of rows that the
+zones and channels leave. The access issue buses of commit 7867151 take about
+500 bits off that count, about 1,650 by the table, and the last count left the
+placed nets at about 103% of the tracks even so. Table read data collected
+beside the banks on one 64-bit bus and release descriptors merged beside the
+banks are the next reductions. No 8-bank floorplan has yet closed at placement,
+so the top's pin table is not yet written.
 
 Register stages above four banks
 --------------------------------
@@ -1504,17 +1505,29 @@ Paths that cross the 380 um core in one cycle get a register stage when
 ``NUM_BANKS`` is above 4. At 4 banks the block is as released and its
 synthesized netlist is unchanged.
 
-- Access lanes. Each lane's oldest slot for a bank, and the order of the two
-  lanes' candidates, are chosen a cycle ahead at the access ingress and
-  registered as the bank's offer. The offer is taken from the slots that stay
-  after the edge, and from the arrival written at that edge when the lane keeps
-  no slot for the bank, so an arrival still reaches its bank one cycle after its
-  write. The ingress also registers, for each lane, the choice that follows if
-  the lane's current offer is granted, and the bank's registered grant selects
-  between the two. When both lanes have a candidate for a bank and one of them
-  is the arrival written at that edge, neither is offered, and in the next cycle
-  the pair is ordered as at 4 banks (lower number first, else by turn). Such a
-  pair reaches the bank one cycle later.
+- Access lanes. The banks no longer see the access slots. Each lane issues at
+  most one descriptor a cycle on a bus of its own (valid, bank number, a
+  follow-on flag and the 128-bit descriptor), 134 bits a lane in place of three
+  slots of 128, and every bank reads both buses. The issue is chosen at the
+  access ingress one edge ahead, from the slots that stay after the edge and the
+  arrival written at it: a lane issues its oldest slot that is the oldest of the
+  lane's slots for its bank and whose bank shows a clear busy flag, and an
+  arrival only when no kept slot is eligible or waits for its bank, so an arrival
+  can still reach its bank one cycle after its write. A bank takes an issue when
+  it is free and has no table operation pending, and registers the outcome, which
+  the ingress learns two cycles after the issue. Meanwhile the lane may issue its
+  next slot for the same bank (a follow-on), which the bank rejects when it
+  rejected the lane's issue before, so a younger slot of a lane never overtakes an
+  older one. The two lanes never issue to one bank in one cycle: the lower
+  sequence number of one flow goes first, otherwise the bank's turn decides, and
+  the losing lane issues to another bank. When one of the two picks is the arrival
+  written at that edge, whose number is not yet compared, neither lane issues to
+  that bank in that cycle.
+- Reset. The core reset passes one more register in each zone, beside each bank,
+  for each zone's output stages and for the sweep, so that no register drives the
+  whole row. Every register takes the stage and leaves reset on the same edge,
+  one cycle later than at 4 banks; the sweep starts and the readies rise one cycle
+  later after ``rst_n`` rises, and the minimum reset lengths do not change.
 - Credits. The returned credit is registered once more between the tunnel
   egress and the classifier lane. Each lane then holds 11 credits against an
   egress FIFO of 10 entries, so a lane still issues every cycle while
@@ -1528,11 +1541,15 @@ synthesized netlist is unchanged.
   cycle later with the same handshake.
 
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
-the hold at U4 and does not change. At the ports an arrival can spend one more
-cycle in its access lane, which the testbench's allowance of 40 cycles for the
-access lane and the release path covers. At 8 banks the workload reaches 3.564
-descriptors per cycle with these stages, against 3.630 without them, because a
-new arrival that meets the other lane's candidate for its bank waits a cycle.
+the hold at U4 and does not change, since a bank still takes at most one arrival
+a cycle and only when it is free. At the ports an arrival can wait longer in its
+access lane: a rejected issue costs the lane two cycles on that bank, and an
+arrival that meets the other lane's new arrival waits one. These waits come
+before the hold, and the testbench's allowance of 40 cycles for the access lane
+and the release path covers them. At 8 banks the workload reaches 3.549
+descriptors per cycle (downlink 1.873, uplink 1.676), against 3.630 with the
+single-cycle arbitration, because a lane issues one descriptor a cycle and cannot
+catch up after a cycle lost to a busy bank or to the other lane.
 
 Power and drop
 --------------

@@ -53,6 +53,42 @@ hold, overflow and DRC are not measured there.
      -
      - 5,824
      - 28,536
+   * - `placement_8_banks_two_rows <placement_8_banks_two_rows.rst>`_, 8-bank top
+     - placement, global route
+     - -170.1
+     - -110,901
+     - not run
+     - 57 % of the die
+     - not run
+     -
+     - 53,557 (top)
+   * - `placement_8_banks_one_row <placement_8_banks_one_row.rst>`_, 8-bank top
+     - placement, global route
+     - -383.9
+     - -303,081
+     - not run
+     - 89 % of the die
+     - not run
+     -
+     - 64,021 (top)
+   * - `placement_8_banks_column_bank <placement_8_banks_column_bank.rst>`_, 8-bank top
+     - placement, global route
+     - -1,260.6
+     - -658,935
+     - not run
+     - 95 % of the die
+     - not run
+     -
+     - 52,227 (top)
+   * - `signoff_bank_first <signoff_bank_first.rst>`_, bank
+     - sign-off
+     - +15.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 7,555 (die)
+     - 19,138
    * - `placement_8_banks <placement_8_banks.rst>`_
      - placement
      - -481.5
