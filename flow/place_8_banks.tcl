@@ -181,6 +181,20 @@ for {set lane 0} {$lane < 2} {incr lane} {
   }
 }
 
+# Each bank accepts an access issue beside its pins and registers the outcome
+# there (the taken slot and the rejection of a follow-on), so those registers
+# and their fan-in go with the uplink requests, and only the registered take
+# crosses the core to the ingress.
+set accepts [dict create]
+dict for {index bank} $banks {
+  set prefix [plain_pattern "core.xbar.bank\[$index\]"]
+  set registers [concat [registers_named $block "$prefix.offer.rejected_*"] [registers_named $block "$prefix.ul_taken_*"]]
+  if {[llength $registers] == 0} {
+    error "found no accept registers of bank $index"
+  }
+  dict set accepts $index $registers
+}
+
 # Each bank's request multiplexers and uplink arbitration stand in front of
 # its request pins, taken from those pins back to the registers. The uplink
 # grant turns on the bank's own ul_busy within the cycle, so that logic must sit
@@ -197,7 +211,11 @@ dict for {index bank} $banks {
         lappend pins $iterm
       }
     }
-    foreach inst [fan_in_cone $pins] {
+    set cone [fan_in_cone $pins]
+    if {$name eq "uplink"} {
+      set cone [concat $cone [register_cones [dict get $accepts $index]]]
+    }
+    foreach inst $cone {
       dict lappend owner $inst $index
       dict set group_of $inst $name
     }
@@ -226,35 +244,27 @@ dict for {index bank} $banks {
   guide $block "snapshots_$index" [channel_box $bank {^count_}] $snapshots
 }
 
-# Stages that the RTL adds above four banks. The access lanes' offer
-# registers are fed by the slot compare at the access ingress, so they stand
-# with it in the east zone beside the access pins, with their fan-in. The
-# registered grant (offer.taken_*) is fed by the grant logic beside the bank,
-# which stays there, so only the flop goes east. The register unit takes each
-# bank's table response into its own stage in the east zone, under the AHB
-# strip. The downlink credit return crosses the whole row, and its stage
-# stands in the channel nearest the middle of the core. The east zone's
-# guides keep to its column inside the port strips.
+# Stages that the RTL adds above four banks. Each access lane's issue is
+# chosen a cycle ahead from the slots at the access ingress, so the issue
+# registers stand with it in the east zone beside the access pins, with their
+# fan-in. The register unit takes each bank's table response into its own
+# stage in the east zone, under the AHB strip. The downlink credit return
+# crosses the whole row, and its stage stands in the channel nearest the
+# middle of the core. The east zone's guides keep to its column inside the
+# port strips.
 set core [$block getCoreArea]
+set banks_left [$core xMax]
 set banks_right 0
 dict for {index bank} $banks {
+  set banks_left [expr {min($banks_left, [[$bank getBBox] xMin])}]
   set banks_right [expr {max($banks_right, [[$bank getBBox] xMax])}]
 }
 set east_left [expr {$banks_right + round($bank_halo * $dbu)}]
 set east_right [expr {[$core xMax] - round($port_strip_depth * $dbu)}]
 
-set offers [registers_named $block [plain_pattern "core.xbar.bank\[*\].offer.*"]]
-set granted {}
-set chosen {}
-foreach inst $offers {
-  if {[string match *.offer.taken_* [plain_name [$inst getName]]]} {
-    lappend granted $inst
-  } else {
-    lappend chosen $inst
-  }
-}
-if {[llength $granted] == 0 || [llength $chosen] == 0} {
-  error "found [llength $chosen] offer and [llength $granted] registered grant flops of the access lanes"
+set issue [registers_named $block "core.xbar.issue.*"]
+if {[llength $issue] == 0} {
+  error "found no issue registers of the access lanes"
 }
 set low ""
 set high ""
@@ -265,7 +275,7 @@ foreach bterm [$block getBTerms] {
     set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
   }
 }
-guide $block offers [list $east_left $low $east_right $high] [concat [register_cones $chosen] $granted]
+guide $block issue [list $east_left $low $east_right $high] [register_cones $issue]
 
 set responses [registers_named $block "core.regs.read_stage.*"]
 if {[llength $responses] == 0} {
@@ -299,6 +309,35 @@ dict for {index bank} $banks {
 set height [expr {round(4.0 * $row_height * $dbu)}]
 set bottom [expr {([$core yMin] + [$core yMax] - $height) / 2}]
 guide $block credits [list [lindex $nearest 0] $bottom [lindex $nearest 1] [expr {$bottom + $height}]] $credits
+
+# The reset stage registers stand mid-height in the zone or beside the bank
+# that they serve: the west ones between the path-metrics column and bank 0,
+# the east ones in the east zone, and each bank's at its reset pin.
+set reset_height [expr {round(4.0 * $row_height * $dbu)}]
+set reset_bottom [expr {([$core yMin] + [$core yMax] - $reset_height) / 2}]
+set reset_top [expr {$reset_bottom + $reset_height}]
+set west_left [expr {[$core xMin] + round($west_port_strip * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $bank_master} {
+    set west_left [expr {max($west_left, [[$inst getBBox] xMax] + round($bank_halo * $dbu))}]
+  }
+}
+set west_right [expr {$banks_left - round($bank_halo * $dbu)}]
+foreach {zone left right} [list west $west_left $west_right east $east_left $east_right] {
+  set registers [concat [registers_named $block "core.reset_stage.${zone}_reset_reg*"] \
+    [registers_named $block "core.reset_stage.${zone}_port_reset_reg*"]]
+  if {[llength $registers] != 2} {
+    error "found [llength $registers] reset stage flops of the $zone zone, expected two"
+  }
+  guide $block "${zone}_reset" [list $left $reset_bottom $right $reset_top] $registers
+}
+dict for {index bank} $banks {
+  set registers [registers_named $block [plain_pattern "core.reset_stage.bank_reset_reg\[$index\]"]*]
+  if {[llength $registers] != 1} {
+    error "found [llength $registers] reset stage flops of bank $index, expected one"
+  }
+  guide $block "bank_reset_$index" [channel_box $bank {^rst$}] $registers
+}
 
 # The round trip shares its nets with the lane's arbiter and with the enables
 # of the 128 descriptor flops, whose buffer trees would otherwise string the
