@@ -80,6 +80,15 @@ hold, overflow and DRC are not measured there.
      - not run
      -
      - 52,227 (top)
+   * - `placement_8_banks_issue_buses <placement_8_banks_issue_buses.rst>`_, 8-bank top
+     - placement, global route
+     - -1,146.7
+     - -472,752
+     - not run
+     - 86 % of the die
+     - not run
+     -
+     - 53,915 (top)
    * - `signoff_bank_first <signoff_bank_first.rst>`_, bank
      - sign-off
      - +15.1
