@@ -1492,8 +1492,9 @@ and placement measured 3,100 to 3,250 nets there even with room (runs/,
 placement_8_banks_column_bank), against 2,537 tracks. The top's placed cells,
 9,034 um2 with scan and repair, also overfilled the 9,933 um2 of rows that the
 zones and channels leave. The access issue buses of commit 7867151 take about
-500 bits off that count, about 1,650 by the table, and the last count left the
-placed nets at about 103% of the tracks even so. Table read data collected
+500 bits off that count, about 1,650 by the table, and placement measured 518
+fewer nets over the easternmost bank, 5,448 against 2,537 tracks (runs/,
+placement_8_banks_issue_buses), with the rows still 98% used. Table read data collected
 beside the banks on one 64-bit bus and release descriptors merged beside the
 banks are the next reductions. No 8-bank floorplan has yet closed at placement,
 so the top's pin table is not yet written.
