@@ -492,6 +492,60 @@ module atsss #(
     end
   endgenerate
 
+  // Above four banks each bank's table response is registered beside the bank,
+  // and the responses are ORed along the row from bank 0 in the west to the
+  // register unit in the east, so one 64-bit bus crosses each bank. A stage
+  // passes its data only in its done cycle, because one table operation is
+  // outstanding in the block and the data flops hold their last response.
+  localparam READ_STAGE = NUM_BANKS > 4;
+
+  wire [(READ_STAGE ? 64 : NUM_BANKS*64)-1:0] table_read_data;
+
+  generate
+    if (READ_STAGE) begin : read_stage
+      // The links are kept, because synthesis would otherwise rebalance the OR
+      // into a tree that joins banks from both ends of the row.
+      (* keep *) wire [NUM_BANKS*64-1:0] chain;
+
+      for (b = 0; b < NUM_BANKS; b = b + 1) begin : bank
+        wire       data_clk;
+        reg        done_stage;
+        reg [63:0] data_stage;
+
+        always @(posedge clk) begin
+          if (bank_reset[b]) begin
+            done_stage <= 1'b0;
+          end else begin
+            done_stage <= bank_op_done[b];
+          end
+        end
+
+        atsss_clock_gate data_gate (
+          .clk         (clk),
+          .enable      (bank_op_done[b]),
+          .test_enable (scan_en),
+          .gated_clk   (data_clk)
+        );
+
+        always @(posedge data_clk) begin
+          data_stage <= bank_op_read_data[64*b +: 64];
+        end
+
+        wire [63:0] response = data_stage & {64{done_stage}};
+
+        if (b == 0) begin : first
+          assign chain[63:0] = response;
+        end else begin : next
+          assign chain[64*b +: 64] = chain[64*(b-1) +: 64] | response;
+        end
+      end
+
+      assign table_read_data = chain[NUM_BANKS*64-1 -: 64];
+    end else begin : no_read_stage
+      assign table_read_data = bank_op_read_data;
+    end
+  endgenerate
+
   // tunnel egress
   atsss_tun_egress #(.FIFO_DEPTH(FIFO_DEPTH)) tun_egress_0 (
     .clk             (clk),
@@ -600,7 +654,7 @@ module atsss #(
     .op_write             (op_write),
     .op_data              (op_data),
     .bank_op_done         (bank_op_done),
-    .bank_op_read_data    (bank_op_read_data),
+    .bank_op_read_data    (table_read_data),
     .metrics_op_done      (metrics_op_done),
     .metrics_op_read_data (metrics_op_read_data),
     .count_steered        (count_steered),

@@ -24,7 +24,7 @@ module atsss_regs #(
   output wire                    op_write,
   output wire [63:0]             op_data,
   input  wire [NUM_BANKS-1:0]    bank_op_done,
-  input  wire [NUM_BANKS*64-1:0] bank_op_read_data,
+  input  wire [(NUM_BANKS > 4 ? 64 : NUM_BANKS*64)-1:0] bank_op_read_data,
   input  wire                    metrics_op_done,
   input  wire [63:0]             metrics_op_read_data,
 
@@ -142,14 +142,14 @@ module atsss_regs #(
   wire decode_error = ~mapped | (command_write & ~command_valid);
   wire decode_read = (state == STATE_DECODE) & ~(command_write & command_valid);
 
-  // Above four banks the table read-back from the far banks is registered once
-  // before the bank is selected, so a table operation completes one cycle later.
+  // Above four banks the done pulses are registered once before the bank is
+  // selected, and the read data arrives already registered beside the banks and
+  // ORed into one bus, so a table operation completes one cycle later.
   localparam READ_STAGE = NUM_BANKS > 4;
 
-  wire [NUM_BANKS-1:0]    bank_done_seen;
-  wire [NUM_BANKS*64-1:0] bank_data_seen;
+  wire [NUM_BANKS-1:0] bank_done_seen;
+  wire [63:0]          bank_data_seen;
 
-  genvar r;
   generate
     if (READ_STAGE) begin : read_stage
       reg [NUM_BANKS-1:0] done_stage;
@@ -162,34 +162,17 @@ module atsss_regs #(
         end
       end
 
-      for (r = 0; r < NUM_BANKS; r = r + 1) begin : bank
-        wire       data_clk;
-        reg [63:0] data_stage;
-
-        atsss_clock_gate data_gate (
-          .clk         (clk),
-          .enable      (bank_op_done[r]),
-          .test_enable (scan_en),
-          .gated_clk   (data_clk)
-        );
-
-        always @(posedge data_clk) begin
-          data_stage <= bank_op_read_data[64*r +: 64];
-        end
-
-        assign bank_data_seen[64*r +: 64] = data_stage;
-      end
-
       assign bank_done_seen = done_stage;
+      assign bank_data_seen = bank_op_read_data;
     end else begin : no_read_stage
       assign bank_done_seen = bank_op_done;
-      assign bank_data_seen = bank_op_read_data;
+      assign bank_data_seen = bank_op_read_data[64*op_bank_reg +: 64];
     end
   endgenerate
 
   wire [15:0] bank_done_padded = {{(16-NUM_BANKS){1'b0}}, bank_done_seen};
   wire table_done = (op_table_reg == 2'd3) ? metrics_op_done : bank_done_padded[op_bank_reg];
-  wire [63:0] table_data = (op_table_reg == 2'd3) ? metrics_op_read_data : bank_data_seen[64*op_bank_reg +: 64];
+  wire [63:0] table_data = (op_table_reg == 2'd3) ? metrics_op_read_data : bank_data_seen;
   wire finish = (state == STATE_MERGE) | ((state == STATE_TABLE) & table_done);
 
   wire snapshot_take = (state == STATE_DECODE) & write & (address == ADDRESS_SNAPSHOT);
