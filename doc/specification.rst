@@ -1483,8 +1483,8 @@ are counted per bit as follows, against the nets that placement measured:
    * - N6 release, two lanes
      - 256
      - merge buffers to the west zone
-   * - table read data, 64 bits a bank, and done
-     - 520 over the easternmost bank
+   * - table read data and done, one bus collected beside the banks (a bus from each bank before)
+     - 72 (520)
      - banks to the register unit
 
 The sum over the easternmost bank was about 2,150 bits with the slot broadcast,
@@ -1494,10 +1494,11 @@ placement_8_banks_column_bank), against 2,537 tracks. The top's placed cells,
 zones and channels leave. The access issue buses of commit 7867151 take about
 500 bits off that count, about 1,650 by the table, and placement measured 518
 fewer nets over the easternmost bank, 5,448 against 2,537 tracks (runs/,
-placement_8_banks_issue_buses), with the rows still 98% used. Table read data collected
-beside the banks on one 64-bit bus and release descriptors merged beside the
-banks are the next reductions. No 8-bank floorplan has yet closed at placement,
-so the top's pin table is not yet written.
+placement_8_banks_issue_buses), with the rows still 98% used. The table read
+data is now collected beside the banks on one 64-bit bus, about 450 bits fewer,
+which has not yet been placed. Release descriptors merged beside the banks are
+the next reduction. No 8-bank floorplan has yet closed at placement, so the
+top's pin table is not yet written.
 
 Register stages above four banks
 --------------------------------
@@ -1537,9 +1538,14 @@ synthesized netlist is unchanged.
   the beat that the older signal lets through. The arbiter applies the room
   signal after its round-robin search, and a lane still carries one descriptor
   every cycle while ``n6_L_ready`` is high.
-- Table operations. Each bank's done pulse and read data are registered at the
-  register unit before the bank is selected, so a table operation completes one
-  cycle later with the same handshake.
+- Table operations. Each bank's done pulse and read data are registered beside
+  the bank, and the read data, masked by its own done register, passes an OR
+  chain from bank 0 in the west to bank 7 beside the register unit, so one
+  64-bit bus crosses the row in place of eight. One table operation is
+  outstanding in the block at a time and an idle bank answers zero, so at most
+  one bank drives the chain in a cycle. The done pulses are registered at the
+  register unit, which still waits for the bank that it addressed. A table
+  operation completes one cycle later than at 4 banks, with the same handshake.
 
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
 the hold at U4 and does not change, since a bank still takes at most one arrival
