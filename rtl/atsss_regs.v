@@ -44,6 +44,10 @@ module atsss_regs #(
   localparam [2:0] STATE_TABLE  = 3'd2;
   localparam [2:0] STATE_SELECT = 3'd3;
   localparam [2:0] STATE_MERGE  = 3'd4;
+  // above four banks only: the counter read chain is sampled
+  localparam [2:0] STATE_GATHER = 3'd5;
+  // above four banks the counter snapshot words join an OR chain along the row
+  localparam COUNTER_CHAIN = NUM_BANKS > 4;
 
   // word addresses
   localparam [9:0] ADDRESS_ID         = 10'h000;
@@ -197,6 +201,8 @@ module atsss_regs #(
         end else if (decode_read) begin
           state <= STATE_SELECT;
         end else if (state == STATE_SELECT) begin
+          state <= COUNTER_CHAIN ? STATE_GATHER : STATE_MERGE;
+        end else if (COUNTER_CHAIN && (state == STATE_GATHER)) begin
           state <= STATE_MERGE;
         end else if ((state == STATE_DECODE) & command_write & command_valid) begin
           state <= STATE_TABLE;
@@ -247,11 +253,53 @@ module atsss_regs #(
     end
   end
 
+  // Above four banks each bank's snapshot word is picked beside the bank, and
+  // the words are ORed along the row from bank 0 in the west to the register
+  // unit in the east, so one 32-bit bus crosses each bank in place of 128 bits
+  // a bank. The links are kept, because synthesis would otherwise rebalance
+  // the OR into a tree that joins banks from both ends of the row. At most one
+  // bank select bit is set, so the chain gives the same value as the tree.
+  // The bank's word select is registered beside the bank first, so that
+  // neither the select nor the chain crosses the row twice in one cycle, and
+  // the chain is read one cycle after the select state, in the gather state.
+
+  wire [31:0] counter_word;
+
+  genvar c;
+  generate
+    if (COUNTER_CHAIN) begin : counter_chain
+      (* keep *) wire [32*NUM_BANKS-1:0] link;
+      for (c = 0; c < NUM_BANKS; c = c + 1) begin : bank
+        // the selects hold still from the decode state to the response
+        reg [3:0] word_stage;
+
+        always @(posedge clk) begin
+          word_stage <= {4{select_bank[c]}} & select_word;
+        end
+
+        wire [31:0] own = ({32{word_stage[0]}} & snapshot_steered[32*c +: 32]) |
+                          ({32{word_stage[1]}} & snapshot_released[32*c +: 32]) |
+                          ({32{word_stage[2]}} & snapshot_dropped[32*c +: 32]) |
+                          ({32{word_stage[3]}} & snapshot_skipped[32*c +: 32]);
+        if (c == 0) begin : first
+          assign link[31:0] = own;
+        end else begin : next
+          assign link[32*c +: 32] = link[32*(c-1) +: 32] | own;
+        end
+      end
+      assign counter_word = link[32*NUM_BANKS-1 -: 32];
+    end else begin : counter_tree
+      assign counter_word = counter_value;
+    end
+  endgenerate
+
   reg [31:0] counter_read;
   reg [31:0] register_read;
   always @(posedge clk) begin
+    if (state == (COUNTER_CHAIN ? STATE_GATHER : STATE_SELECT)) begin
+      counter_read <= counter_word;
+    end
     if (state == STATE_SELECT) begin
-      counter_read <= counter_value;
       register_read <= ({32{select_register[0] & ~select_zero}} & 32'h4154_5353) |
                        ({32{select_register[1] & ~select_zero}} & NUM_BANKS) |
                        ({32{select_register[2] & ~select_zero}} & {31'd0, init_done}) |

@@ -89,6 +89,7 @@ module atsss_xbar #(
 
   localparam REQUEST_STAGE = NUM_BANKS > 4;
   localparam FAST_ARBITER = NUM_BANKS > 4;
+  localparam MERGE_CHAIN = NUM_BANKS > 4;
 
   // oldest of the marked slots of a lane, from its age bits (0 before 1, 0 before 2, 1 before 2)
   function [2:0] oldest;
@@ -653,8 +654,30 @@ module atsss_xbar #(
         end
       end
 
+      // Above four banks the granted descriptor is ORed along the row from the
+      // lane's eastmost member to the N6 egress in the west, each member's
+      // gate beside its bank, so one 128-bit bus crosses each bank. The links
+      // are kept, because synthesis would otherwise rebalance the OR into a
+      // tree that joins members from both ends of the row. At most one grant
+      // bit is set, so the chain gives the same value as the tree.
+      wire [127:0] lane_desc;
+      if (MERGE_CHAIN) begin : merge_chain
+        (* keep *) wire [128*COUNT-1:0] link;
+        for (k = 0; k < COUNT; k = k + 1) begin : member_link
+          wire [127:0] own = {128{grant_reg[k]}} & buffer_bus[128*k +: 128];
+          if (k == COUNT - 1) begin : last
+            assign link[128*k +: 128] = own;
+          end else begin : next
+            assign link[128*k +: 128] = link[128*(k+1) +: 128] | own;
+          end
+        end
+        assign lane_desc = link[127:0];
+      end else begin : merge_tree
+        assign lane_desc = merged;
+      end
+
       assign n6_bus_valid[n] = grant_reg != {COUNT{1'b0}};
-      assign n6_bus_desc[128*n +: 128] = merged;
+      assign n6_bus_desc[128*n +: 128] = lane_desc;
     end
   endgenerate
 
