@@ -6,8 +6,10 @@ set sdc_file constraints/atsss_bank_flow.sdc
 # 704 rows, so the bank is that tall and as narrow as its macro column and the
 # logic beside it allow. The width is a multiple of the site and of the M5 and
 # M7 pitches, so that a copy mirrored about the y axis keeps its sites and
-# straps on the top's grids.
-set core_width 39.744
+# straps on the top's grids. At 39.744 um the top's own rows were 98% used
+# and its units spread along the whole row, so the bank was narrowed to 36.288
+# um, about 79% of its rows used, which gives the top 5,300 um2 more rows.
+set core_width 36.288
 set core_height 190.080
 set core_margin 0.0
 set die_grid 1.728
