@@ -69,6 +69,58 @@ proc register_cones {registers} {
   return [concat $registers [fan_in_cone $pins]]
 }
 
+# The OR chains that the RTL keeps above four banks: each link net carries a
+# bank's word joined to the words before it. A bank's share of a chain is the
+# gates that drive its links, with their fan-in back to registers, stopping at
+# the links of the other banks. Returns a dictionary from bank to cells.
+proc chain_cells {block regex bank_of} {
+  set links [dict create]
+  foreach net [$block getNets] {
+    if {[regexp $regex [plain_name [$net getName]] -> a b]} {
+      dict set links $net [apply $bank_of $a $b]
+    }
+  }
+  if {[dict size $links] == 0} {
+    error "found no link nets like $regex"
+  }
+  set cells [dict create]
+  dict for {net index} $links {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      dict lappend cells $index $inst
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && ![dict exists $links [$pin getNet]]} {
+          lappend pins $pin
+        }
+      }
+    }
+    foreach inst [fan_in_cone $pins] {
+      dict lappend cells $index $inst
+    }
+  }
+  dict for {index list} $cells {
+    dict set cells $index [lsort -unique $list]
+  }
+  return $cells
+}
+
+proc instances_named {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [plain_name [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 # Each bank's share of its channel is the half in front of its pin edge; a
 # guide takes the rows of that half over the pins that its cells serve.
 proc channel_half {bank} {
@@ -162,10 +214,13 @@ foreach inst [$block getInsts] {
 set guide_margin 2.0
 
 # N6 merge: member k of lane n buffers bank 2k + n. The member's valid flop
-# and the pop gate in front of it stand at the bank's release pins. The
-# descriptor flops and the lane's grant flops stay free, since the merged bus
-# and the arbiter that feeds the grants span the lane's four banks: held at
-# the pins, the grants would cross the row out and the bus back.
+# and the pop gate in front of it stand at the bank's release pins, and so do
+# its descriptor flops and its gates of the lane's OR chain, which the RTL
+# keeps above four banks so that one 128-bit bus a lane crosses each bank.
+# The lane's grant flops stay free, since the arbiter that feeds them spans
+# the lane's four banks.
+set merge_links [chain_cells $block {^core\.xbar\.n6\[(\d+)\]\.merge_chain\.link\[(\d+)\]$} \
+  {{lane bit} {expr {2 * ($bit / 128) + $lane}}}]
 set round_trip [dict create]
 for {set lane 0} {$lane < 2} {incr lane} {
   for {set member 0} {2 * $member + $lane < $num_banks} {incr member} {
@@ -177,6 +232,14 @@ for {set lane 0} {$lane < 2} {incr lane} {
     set bank [dict get $banks $index]
     set cells [concat [fan_in_cone [list [$bank findITerm release_pop]]] [register_cones $valid]]
     dict set round_trip $index $cells
+    set descriptors [registers_named $block [plain_pattern "core.xbar.n6\[$lane\].member\[$member\].buffer_desc*"]]
+    if {[llength $descriptors] != 128} {
+      error "found [llength $descriptors] descriptor flops of the N6 merge member $member of lane $lane, expected 128"
+    }
+    if {![dict exists $merge_links $index]} {
+      error "found no N6 merge chain gates of bank $index"
+    }
+    set cells [lsort -unique [concat $cells [register_cones $descriptors] [dict get $merge_links $index]]]
     guide $block "merge_$index" [channel_box $bank {^release_}] $cells
   }
 }
@@ -233,15 +296,74 @@ dict for {index bank} $banks {
   }
 }
 
-# The counter snapshots stand at the bank's counter pins, so that the read
-# multiplexer, not the 128 counter bits, crosses the banks. Its gates stay
-# free, since the word select comes from the register unit in the east zone.
+# The downlink grants are worked out from the two lanes' requests, the
+# pending table operation and each bank's priority flop, all of which start in
+# the west zone, and they return to the lanes' skid and credit logic there in
+# the same cycle. Beside the banks they crossed the row out and back
+# (-172.9 ps at r0_valid to skid_valid), so the grant logic and the priority
+# flops go to the west zone, and only each bank's valid, lane and multiplexer
+# select leave it. The cells are those that feed the downlink ingress's
+# registers, taken from the request guides and from no guide.
+set core [$block getCoreArea]
+set banks_left [$core xMax]
+dict for {index bank} $banks {
+  set banks_left [expr {min($banks_left, [[$bank getBBox] xMin])}]
+}
+set grant_left [expr {[$core xMin] + round($west_port_strip * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $bank_master} {
+    set grant_left [expr {max($grant_left, [[$inst getBBox] xMax] + round($bank_halo * $dbu))}]
+  }
+}
+set grant_right [expr {$banks_left - round($bank_halo * $dbu)}]
+# the credit return's stage stands mid-core and its cone comes from the east
+set ingress [lmap inst [registers_named $block "core.dl_ingress_*"] {
+  expr {[string match *credit_stage* [plain_name [$inst getName]]] ? [continue] : $inst}
+}]
+set priority [registers_named $block "core.xbar.dl_priority*"]
+if {[llength $ingress] == 0 || [llength $priority] != $num_banks} {
+  error "found [llength $ingress] downlink ingress flops and [llength $priority] downlink priority flops, expected some and $num_banks"
+}
+set grant_cells {}
+foreach inst [concat [register_cones $ingress] [register_cones $priority]] {
+  set region [$inst getRegion]
+  if {[is_flop $inst] && ![string match core.xbar.* [plain_name [$inst getName]]]} {
+    continue
+  }
+  if {$region eq "NULL" || [string match downlink_requests_* [$region getName]]} {
+    lappend grant_cells $inst
+  }
+}
+guide $block downlink_grant [list $grant_left [$core yMin] $grant_right [$core yMax]] [lsort -unique $grant_cells]
+
+# The counter snapshots stand at the bank's counter pins with the bank's
+# gates of the read multiplexer's OR chain, which the RTL keeps above four
+# banks, so that one 32-bit word, not the 128 counter bits, crosses the banks.
+set counter_links [chain_cells $block {^core\.regs\.counter_chain\.()link\[(\d+)\]$} {{unused bit} {expr {$bit / 32}}}]
 dict for {index bank} $banks {
   set snapshots [registers_named $block [plain_pattern "core.regs.snapshot_bank\[$index\]"].*]
   if {[llength $snapshots] == 0} {
     error "found no counter snapshot flops of bank $index"
   }
-  guide $block "snapshots_$index" [channel_box $bank {^count_}] $snapshots
+  if {![dict exists $counter_links $index]} {
+    error "found no counter read chain gates of bank $index"
+  }
+  guide $block "snapshots_$index" [channel_box $bank {^count_}] [concat $snapshots [dict get $counter_links $index]]
+}
+
+# Each bank's table response stage, its clock gate and its gates of the read
+# data's OR chain stand at the bank's read-back pins, so that one 64-bit bus
+# crosses each bank to the register unit.
+set read_links [chain_cells $block {^core\.read_stage\.()chain\[(\d+)\]$} {{unused bit} {expr {$bit / 64}}}]
+dict for {index bank} $banks {
+  set stage [instances_named $block [plain_pattern "core.read_stage.bank\[$index\]"].*]
+  if {[llength $stage] < 65} {
+    error "found [llength $stage] cells of bank $index's table response stage, expected its 65 flops and clock gate"
+  }
+  if {![dict exists $read_links $index]} {
+    error "found no read data chain gates of bank $index"
+  }
+  guide $block "read_stage_$index" [channel_box $bank {^op_}] [lsort -unique [concat $stage [dict get $read_links $index]]]
 }
 
 # Stages that the RTL adds above four banks. Each access lane's issue is
@@ -275,7 +397,17 @@ foreach bterm [$block getBTerms] {
     set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
   }
 }
-guide $block issue [list $east_left $low $east_right $high] [register_cones $issue]
+# A cell that also feeds a bank's request pins stays at the bank: the inverter
+# of a bank's busy flag, taken into this guide, sent the bank's own ul_busy to
+# ul_valid round trip across the row (-270.8 ps).
+set issue_cells {}
+foreach inst [register_cones $issue] {
+  set region [$inst getRegion]
+  if {$region eq "NULL" || ![string match *_requests_* [$region getName]]} {
+    lappend issue_cells $inst
+  }
+}
+guide $block issue [list $east_left $low $east_right $high] $issue_cells
 
 set responses [registers_named $block "core.regs.read_stage.*"]
 if {[llength $responses] == 0} {

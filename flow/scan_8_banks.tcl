@@ -1,10 +1,16 @@
 # Scan at the top, after its first global placement. Chain k below 16 runs
 # from scan_in[k] through a share of the top's clk flops into chain k % 2 of
-# bank k / 2, and from that bank's scan_out straight to scan_out[k]. Chain 16
-# holds the top's hclk flops alone. The top's flops are swapped for their scan
-# twins with the block's procedures, and each share is the strip of flops
-# nearest its bank's column, run north and south in turn.
+# bank k / 2, and from that bank's scan_out through the few flops of the share
+# nearest the port to scan_out[k]. Chain 16 holds the top's hclk flops alone.
+# The top's flops are swapped for their scan twins with the block's
+# procedures, and each share is the strip of flops nearest its bank's column,
+# run north and south in turn. A bank's scan_out driving the port straight
+# missed the port's budget by 87 ps, since the bank's clock arrives late and
+# its column stands far from the scan ports on the south edge.
 source flow/scan.tcl
+
+# flops of each share that follow the bank, nearest the chain's scan_out port
+set scan_tail_flops 4
 
 proc bank_of_chain {banks chain} {
   return [dict get $banks [expr {$chain / 2}]]
@@ -30,6 +36,29 @@ proc top_strips {flops count} {
     lappend strips [lmap entry $part {lindex $entry 0}]
   }
   return $strips
+}
+
+# A share split into the flops before the bank and the given number after
+# it: those nearest the port, the nearest last.
+proc split_tail {block strip port count} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[llength $strip] <= $count} {
+    error "a share of [llength $strip] flops leaves none before the bank"
+  }
+  set measured {}
+  foreach inst $strip {
+    lassign [$inst getLocation] x y
+    lappend measured [list $inst [expr {abs($x - $px) + abs($y - $py)}]]
+  }
+  set tail [lmap entry [lrange [lsort -integer -decreasing -index 1 $measured] end-[expr {$count - 1}] end] {lindex $entry 0}]
+  set head [lmap inst $strip {expr {$inst in $tail ? [continue] : $inst}}]
+  return [list $head $tail]
 }
 
 # The RTL ties each bank's scan inputs low and leaves its outputs open. A tie
@@ -95,8 +124,9 @@ proc stitch_top_scan_chains {block report_file} {
     set chain [lindex $entry 0]
     set bank [bank_of_chain $banks $chain]
     set bank_chain [expr {$chain % 2}]
+    lassign [split_tail $block $strip "$::scan_out_port\[$chain\]" $::scan_tail_flops] head tail
     set net [port_net $block "$::scan_in_port\[$chain\]"]
-    foreach inst $strip {
+    foreach inst $head {
       [$inst findITerm SI] connect $net
       set net [output_net $block $inst]
     }
@@ -109,8 +139,12 @@ proc stitch_top_scan_chains {block report_file} {
       set net [odb::dbNet_create $block "[$bank getName]_scan_out_$bank_chain"]
       $bank_out connect $net
     }
+    foreach inst $tail {
+      [$inst findITerm SI] connect $net
+      set net [output_net $block $inst]
+    }
     drive_scan_out $block "$::scan_out_port\[$chain\]" $net
-    puts $report [format "%-6d %-5s %9d  %s chain %d" $chain clk [llength $strip] [$bank getName] $bank_chain]
+    puts $report [format "%-6d %-5s %9d  %s chain %d, then %d" $chain clk [llength $strip] [$bank getName] $bank_chain [llength $tail]]
   }
 
   set chain $::scan_chains_clk
