@@ -435,6 +435,33 @@ module atsss #(
     .n6_bus_desc_1           (n6_bus_desc_1)
   );
 
+  // Above four banks the table operation's data is held from the issue for the
+  // banks, so that it starts mid-row instead of in the register unit in the
+  // east zone. The register unit keeps the row still until the operation ends.
+  wire [63:0] bank_op_data;
+
+  generate
+    if (NUM_BANKS > 4) begin : op_data_stage
+      wire       held_clk;
+      reg [63:0] held;
+
+      atsss_clock_gate held_gate (
+        .clk         (clk),
+        .enable      (op_issue),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+      );
+
+      always @(posedge held_clk) begin
+        held <= op_data;
+      end
+
+      assign bank_op_data = held;
+    end else begin : op_data_direct
+      assign bank_op_data = op_data;
+    end
+  endgenerate
+
   // context banks
   wire [NUM_BANKS-1:0]    bank_op_done;
   wire [NUM_BANKS*64-1:0] bank_op_read_data;
@@ -464,7 +491,7 @@ module atsss #(
         .dl_op              (bank_dl_op[b]),
         .dl_op_table        (dl_op_table),
         .dl_op_write        (dl_op_write),
-        .dl_op_data         (op_data),
+        .dl_op_data         (bank_op_data),
         .dl_metrics_0       (dl_metrics_0),
         .dl_metrics_1       (dl_metrics_1),
         .dl_result_valid    (bank_result_valid[b]),
@@ -478,7 +505,7 @@ module atsss #(
         .ul_op              (bank_ul_op[b]),
         .ul_op_write        (ul_op_write),
         .ul_op_flow         (ul_op_flow),
-        .ul_op_data         (op_data),
+        .ul_op_data         (bank_op_data),
         .release_valid      (bank_release_valid[b]),
         .release_descriptor (bank_release_descriptor[128*b +: 128]),
         .release_pop        (bank_release_pop[b]),
@@ -493,19 +520,22 @@ module atsss #(
   endgenerate
 
   // Above four banks each bank's table response is registered beside the bank,
-  // and the responses are ORed along the row from bank 0 in the west to the
-  // register unit in the east, so one 64-bit bus crosses each bank. A stage
-  // passes its data only in its done cycle, because one table operation is
-  // outstanding in the block and the data flops hold their last response.
+  // the two responses of the banks that share a channel are ORed there, and
+  // the channels' words are ORed in the register unit, so one 64-bit bus a
+  // channel crosses the banks. A stage passes its data only in its done cycle,
+  // because one table operation is outstanding in the block and the data flops
+  // hold their last response. A linear chain along the row missed by 70 ps.
   localparam READ_STAGE = NUM_BANKS > 4;
+  localparam READ_PAIRS = (NUM_BANKS + 1) / 2;
 
   wire [(READ_STAGE ? 64 : NUM_BANKS*64)-1:0] table_read_data;
 
   generate
     if (READ_STAGE) begin : read_stage
-      // The links are kept, because synthesis would otherwise rebalance the OR
-      // into a tree that joins banks from both ends of the row.
-      (* keep *) wire [NUM_BANKS*64-1:0] chain;
+      wire [NUM_BANKS*64-1:0] response;
+      // The channels' words are kept, because synthesis would otherwise
+      // rebalance the OR into a tree that joins banks from both ends of the row.
+      (* keep *) wire [READ_PAIRS*64-1:0] pair;
 
       for (b = 0; b < NUM_BANKS; b = b + 1) begin : bank
         wire       data_clk;
@@ -531,16 +561,27 @@ module atsss #(
           data_stage <= bank_op_read_data[64*b +: 64];
         end
 
-        wire [63:0] response = data_stage & {64{done_stage}};
+        assign response[64*b +: 64] = data_stage & {64{done_stage}};
+      end
 
-        if (b == 0) begin : first
-          assign chain[63:0] = response;
-        end else begin : next
-          assign chain[64*b +: 64] = chain[64*(b-1) +: 64] | response;
+      for (b = 0; b < READ_PAIRS; b = b + 1) begin : channel
+        if (2 * b + 1 < NUM_BANKS) begin : both
+          assign pair[64*b +: 64] = response[128*b +: 64] | response[128*b+64 +: 64];
+        end else begin : one
+          assign pair[64*b +: 64] = response[128*b +: 64];
         end
       end
 
-      assign table_read_data = chain[NUM_BANKS*64-1 -: 64];
+      reg [63:0] gathered;
+      integer g;
+      always @* begin
+        gathered = 64'd0;
+        for (g = 0; g < READ_PAIRS; g = g + 1) begin
+          gathered = gathered | pair[64*g +: 64];
+        end
+      end
+
+      assign table_read_data = gathered;
     end else begin : no_read_stage
       assign table_read_data = bank_op_read_data;
     end
@@ -637,6 +678,7 @@ module atsss #(
   atsss_regs #(.NUM_BANKS(NUM_BANKS)) regs (
     .clk                  (clk),
     .rst                  (east_reset),
+    .bank_reset           (bank_reset),
     .scan_en              (scan_en),
     .bus_reset            (core_bus_reset),
     .init_done            (init_done),

@@ -39,7 +39,7 @@ module atsss_dl_ingress #(
   reg [STAGES-1:0] delay_valid;
 
   wire       r0_built = {28'd0, r0_desc[11:8]} < NUM_BANKS;
-  wire       has_credit = credit_count != 4'd0;
+  wire       has_credit;
   wire       issue = request_valid & grant;
   wire       drop = r0_valid & ~r0_built;
   wire       r0_free = ~r0_valid | issue | drop;
@@ -126,6 +126,26 @@ module atsss_dl_ingress #(
     end else if (credit_back & ~issue) begin
       credit_count <= credit_count + 4'd1;
     end
+  end
+
+  // Above four banks the request valid crosses the whole row to the far
+  // banks, so whether a credit is left is registered with the count.
+  if (CREDIT_STAGE) begin : credit_flag
+    reg left;
+
+    always @(posedge clk) begin
+      if (rst) begin
+        left <= CREDIT_COUNT != 4'd0;
+      end else if (issue & ~credit_back) begin
+        left <= credit_count != 4'd1;
+      end else if (credit_back & ~issue) begin
+        left <= 1'b1;
+      end
+    end
+
+    assign has_credit = left;
+  end else begin : credit_compare
+    assign has_credit = credit_count != 4'd0;
   end
 
   // unbuilt bank drop

@@ -3,6 +3,7 @@ module atsss_regs #(
 ) (
   input  wire                    clk,
   input  wire                    rst,
+  input  wire [NUM_BANKS-1:0]    bank_reset,
   input  wire                    scan_en,
   input  wire                    bus_reset,
   input  wire                    init_done,
@@ -253,22 +254,24 @@ module atsss_regs #(
     end
   end
 
-  // Above four banks each bank's snapshot word is picked beside the bank, and
-  // the words are ORed along the row from bank 0 in the west to the register
-  // unit in the east, so one 32-bit bus crosses each bank in place of 128 bits
-  // a bank. The links are kept, because synthesis would otherwise rebalance
-  // the OR into a tree that joins banks from both ends of the row. At most one
-  // bank select bit is set, so the chain gives the same value as the tree.
-  // The bank's word select is registered beside the bank first, so that
-  // neither the select nor the chain crosses the row twice in one cycle, and
-  // the chain is read one cycle after the select state, in the gather state.
+  // Above four banks each bank's snapshot word is picked beside the bank,
+  // behind a word select registered there, and the two words of the banks
+  // that share a channel are ORed in that channel. The channels' words are
+  // ORed in the register unit one cycle after the select state, in the gather
+  // state, so one 32-bit word a channel crosses the banks in place of 128 bits
+  // a bank. A linear chain along the row missed by 86 ps. The channels' words
+  // are kept, because synthesis would otherwise rebalance the OR. At most one
+  // bank select bit is set, so the value equals that of the tree below.
+  localparam PAIRS = (NUM_BANKS + 1) / 2;
 
   wire [31:0] counter_word;
 
   genvar c;
   generate
     if (COUNTER_CHAIN) begin : counter_chain
-      (* keep *) wire [32*NUM_BANKS-1:0] link;
+      wire [32*NUM_BANKS-1:0] own;
+      (* keep *) wire [32*PAIRS-1:0] pair;
+
       for (c = 0; c < NUM_BANKS; c = c + 1) begin : bank
         // the selects hold still from the decode state to the response
         reg [3:0] word_stage;
@@ -277,17 +280,30 @@ module atsss_regs #(
           word_stage <= {4{select_bank[c]}} & select_word;
         end
 
-        wire [31:0] own = ({32{word_stage[0]}} & snapshot_steered[32*c +: 32]) |
-                          ({32{word_stage[1]}} & snapshot_released[32*c +: 32]) |
-                          ({32{word_stage[2]}} & snapshot_dropped[32*c +: 32]) |
-                          ({32{word_stage[3]}} & snapshot_skipped[32*c +: 32]);
-        if (c == 0) begin : first
-          assign link[31:0] = own;
-        end else begin : next
-          assign link[32*c +: 32] = link[32*(c-1) +: 32] | own;
+        assign own[32*c +: 32] = ({32{word_stage[0]}} & snapshot_steered[32*c +: 32]) |
+                                 ({32{word_stage[1]}} & snapshot_released[32*c +: 32]) |
+                                 ({32{word_stage[2]}} & snapshot_dropped[32*c +: 32]) |
+                                 ({32{word_stage[3]}} & snapshot_skipped[32*c +: 32]);
+      end
+
+      for (c = 0; c < PAIRS; c = c + 1) begin : channel
+        if (2 * c + 1 < NUM_BANKS) begin : both
+          assign pair[32*c +: 32] = own[64*c +: 32] | own[64*c+32 +: 32];
+        end else begin : one
+          assign pair[32*c +: 32] = own[64*c +: 32];
         end
       end
-      assign counter_word = link[32*NUM_BANKS-1 -: 32];
+
+      reg [31:0] gathered;
+      integer g;
+      always @* begin
+        gathered = 32'd0;
+        for (g = 0; g < PAIRS; g = g + 1) begin
+          gathered = gathered | pair[32*g +: 32];
+        end
+      end
+
+      assign counter_word = gathered;
     end else begin : counter_tree
       assign counter_word = counter_value;
     end
@@ -394,15 +410,19 @@ module atsss_regs #(
       reg [31:0] dropped;
       reg [31:0] skipped;
 
+      // above four banks the snapshots beside each bank take that bank's copy
+      // of the reset, which is timed the same as the register unit's own
+      wire snapshot_reset = COUNTER_CHAIN ? bank_reset[b] : rst;
+
       atsss_clock_gate snapshot_gate (
         .clk         (clk),
-        .enable      (snapshot_take | rst),
+        .enable      (snapshot_take | snapshot_reset),
         .test_enable (scan_en),
         .gated_clk   (snapshot_clk)
       );
 
       always @(posedge snapshot_clk) begin
-        if (rst) begin
+        if (snapshot_reset) begin
           steered <= 32'd0;
           released <= 32'd0;
           dropped <= 32'd0;

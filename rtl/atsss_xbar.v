@@ -183,7 +183,26 @@ module atsss_xbar #(
       localparam [3:0] BANK_ID = b;
 
       // downlink: table operation first, then round robin
-      wire dl_op_here = dl_op_pending & (op_bank_local == BANK_ID);
+      wire dl_op_here;
+
+      // Above four banks each bank sets its own table operation flag, in the
+      // cycle that the pending flag is set, so the flag stands beside the bank
+      // and the bank number does not cross the row to reach it.
+      if (REQUEST_STAGE) begin : op_flag
+        reg op_here;
+
+        always @(posedge clk) begin
+          if (rst) begin
+            op_here <= 1'b0;
+          end else begin
+            op_here <= op_issue & ~op_table[1] & (op_bank == BANK_ID);
+          end
+        end
+
+        assign dl_op_here = op_here;
+      end else begin : op_match
+        assign dl_op_here = dl_op_pending & (op_bank_local == BANK_ID);
+      end
       wire dl_want_0 = dl_request_valid_0 & (dl_request_flow_0[11:8] == BANK_ID) & ~dl_op_here;
       wire dl_want_1 = dl_request_valid_1 & (dl_request_flow_1[11:8] == BANK_ID) & ~dl_op_here;
       wire dl_conflict = dl_want_0 & dl_want_1;
@@ -199,12 +218,35 @@ module atsss_xbar #(
         end
       end
 
-      assign bank_dl_valid[b] = dl_op_here | dl_grant_0_bank[b] | dl_grant_1_bank[b];
-      assign bank_dl_lane[b] = dl_grant_1_bank[b];
+      // Above four banks the bank's own request signals are picked beside the
+      // bank from the requests without the table operation's mask, and the
+      // operation overrides them there, so that the bank's operation flag does
+      // not cross to the grant logic in the west zone and back (-103.5 ps).
+      wire dl_pick_0;
+      wire dl_pick_1;
+
+      if (REQUEST_STAGE) begin : dl_pick_here
+        wire request_0 = dl_request_valid_0 & (dl_request_flow_0[11:8] == BANK_ID);
+        wire request_1 = dl_request_valid_1 & (dl_request_flow_1[11:8] == BANK_ID);
+        // Kept, because the bank's lane select equals the lane's grant, and
+        // synthesis would otherwise share that gate with the grant logic in
+        // the west zone.
+        (* keep *) wire unmasked_0 = request_0 & (~request_1 | ~dl_priority[b]);
+        (* keep *) wire unmasked_1 = request_1 & (~request_0 | dl_priority[b]);
+
+        assign dl_pick_0 = unmasked_0;
+        assign dl_pick_1 = unmasked_1 & ~dl_op_here;
+      end else begin : dl_pick_granted
+        assign dl_pick_0 = dl_grant_0_bank[b];
+        assign dl_pick_1 = dl_grant_1_bank[b];
+      end
+
+      assign bank_dl_valid[b] = dl_op_here | dl_pick_0 | dl_pick_1;
+      assign bank_dl_lane[b] = dl_pick_1;
       assign bank_dl_op[b] = dl_op_here;
       assign bank_dl_flow[8*b +: 8] = dl_op_here ? op_index_local :
-                                      dl_grant_1_bank[b] ? dl_request_flow_1[7:0] : dl_request_flow_0[7:0];
-      assign bank_dl_length[14*b +: 14] = dl_grant_1_bank[b] ? dl_request_length_1 : dl_request_length_0;
+                                      dl_pick_1 ? dl_request_flow_1[7:0] : dl_request_flow_0[7:0];
+      assign bank_dl_length[14*b +: 14] = dl_pick_1 ? dl_request_length_1 : dl_request_length_0;
 
       // uplink, arbitrated beside the bank against its own busy flag: table
       // operation first, then the lower sequence number of one flow, else round
