@@ -171,11 +171,11 @@ proc cells_area {cells} {
 
 # A guide is closed to all other cells, so its box keeps only the height that
 # its cells fill at half density, about the middle of the span it was given.
-proc guide {block name box cells} {
+proc guide {block name box cells {extent fit}} {
   lassign $box left bottom right top
   set need [expr {round(2.0 * [cells_area $cells] / ($right - $left))}]
   set need [expr {max($need, round(4 * $::row_height * $::dbu))}]
-  if {$need < $top - $bottom} {
+  if {$extent eq "fit" && $need < $top - $bottom} {
     set bottom [expr {($bottom + $top - $need) / 2}]
     set top [expr {$bottom + $need}]
     set box [list $left $bottom $right $top]
@@ -292,6 +292,13 @@ dict for {index bank} $banks {
         lappend cells $inst
       }
     }
+    if {$name eq "downlink"} {
+      set flag [registers_named $block [plain_pattern "core.xbar.bank\[$index\].op_flag"].*]
+      if {[llength $flag] != 1} {
+        error "found [llength $flag] table operation flags of bank $index, expected one"
+      }
+      lappend cells {*}$flag
+    }
     guide $block "${name}_requests_$index" [channel_box $bank $pattern] $cells
   }
 }
@@ -324,10 +331,28 @@ set priority [registers_named $block "core.xbar.dl_priority*"]
 if {[llength $ingress] == 0 || [llength $priority] != $num_banks} {
   error "found [llength $ingress] downlink ingress flops and [llength $priority] downlink priority flops, expected some and $num_banks"
 }
+# An inverter behind a flop's inverted output serves all of the flop's loads,
+# and taken here it sent a bank's own operation flag and the register unit's
+# table select to the west zone and back, so it stays free.
+proc behind_flop {inst} {
+  if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_flop [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set grant_cells {}
 foreach inst [concat [register_cones $ingress] [register_cones $priority]] {
   set region [$inst getRegion]
-  if {[is_flop $inst] && ![string match core.xbar.* [plain_name [$inst getName]]]} {
+  if {([is_flop $inst] && ![string match core.xbar.* [plain_name [$inst getName]]]) || [behind_flop $inst]} {
     continue
   }
   if {$region eq "NULL" || [string match downlink_requests_* [$region getName]]} {
@@ -336,34 +361,42 @@ foreach inst [concat [register_cones $ingress] [register_cones $priority]] {
 }
 guide $block downlink_grant [list $grant_left [$core yMin] $grant_right [$core yMax]] [lsort -unique $grant_cells]
 
-# The counter snapshots stand at the bank's counter pins with the bank's
-# gates of the read multiplexer's OR chain, which the RTL keeps above four
-# banks, so that one 32-bit word, not the 128 counter bits, crosses the banks.
-set counter_links [chain_cells $block {^core\.regs\.counter_chain\.()link\[(\d+)\]$} {{unused bit} {expr {$bit / 32}}}]
+# The counter snapshots stand at the bank's counter pins with the bank's word
+# select flops, and the channel's gates of the read multiplexer, whose words
+# the RTL keeps above four banks, stand with the channel's even bank, so that
+# one 32-bit word a channel, not 128 counter bits a bank, crosses the banks.
+set counter_links [chain_cells $block {^core\.regs\.counter_chain\.()pair\[(\d+)\]$} {{unused bit} {expr {2 * ($bit / 32)}}}]
 dict for {index bank} $banks {
   set snapshots [registers_named $block [plain_pattern "core.regs.snapshot_bank\[$index\]"].*]
-  if {[llength $snapshots] == 0} {
-    error "found no counter snapshot flops of bank $index"
+  set selects [registers_named $block [plain_pattern "core.regs.counter_chain.bank\[$index\]"].*]
+  if {[llength $snapshots] == 0 || [llength $selects] == 0} {
+    error "found [llength $snapshots] counter snapshot flops and [llength $selects] word select flops of bank $index"
   }
-  if {![dict exists $counter_links $index]} {
-    error "found no counter read chain gates of bank $index"
+  set cells [concat $snapshots $selects]
+  if {[dict exists $counter_links $index]} {
+    set cells [concat $cells [dict get $counter_links $index]]
+  } elseif {$index % 2 == 0} {
+    error "found no counter read gates of the channel of bank $index"
   }
-  guide $block "snapshots_$index" [channel_box $bank {^count_}] [concat $snapshots [dict get $counter_links $index]]
+  guide $block "snapshots_$index" [channel_box $bank {^count_}] [lsort -unique $cells]
 }
 
-# Each bank's table response stage, its clock gate and its gates of the read
-# data's OR chain stand at the bank's read-back pins, so that one 64-bit bus
-# crosses each bank to the register unit.
-set read_links [chain_cells $block {^core\.read_stage\.()chain\[(\d+)\]$} {{unused bit} {expr {$bit / 64}}}]
+# Each bank's table response stage and its clock gate stand at the bank's
+# read-back pins, and the gates that join the channel's two responses with
+# the channel's even bank, so that one 64-bit bus a channel crosses the banks
+# to the register unit.
+set read_links [chain_cells $block {^core\.read_stage\.()pair\[(\d+)\]$} {{unused bit} {expr {2 * ($bit / 64)}}}]
 dict for {index bank} $banks {
   set stage [instances_named $block [plain_pattern "core.read_stage.bank\[$index\]"].*]
   if {[llength $stage] < 65} {
     error "found [llength $stage] cells of bank $index's table response stage, expected its 65 flops and clock gate"
   }
-  if {![dict exists $read_links $index]} {
-    error "found no read data chain gates of bank $index"
+  if {[dict exists $read_links $index]} {
+    set stage [concat $stage [dict get $read_links $index]]
+  } elseif {$index % 2 == 0} {
+    error "found no read data gates of the channel of bank $index"
   }
-  guide $block "read_stage_$index" [channel_box $bank {^op_}] [lsort -unique [concat $stage [dict get $read_links $index]]]
+  guide $block "read_stage_$index" [channel_box $bank {^op_}] [lsort -unique $stage]
 }
 
 # Stages that the RTL adds above four banks. Each access lane's issue is
@@ -468,7 +501,42 @@ dict for {index bank} $banks {
   if {[llength $registers] != 1} {
     error "found [llength $registers] reset stage flops of bank $index, expected one"
   }
-  guide $block "bank_reset_$index" [channel_box $bank {^rst$}] $registers
+  # the inverter behind the flop's inverted output, which the downlink grant
+  # guide took for the priority flops' reset, stands at the pin too
+  guide $block "bank_reset_$index" [channel_box $bank {^rst$}] [concat $registers [fan_in_cone [list [$bank findITerm rst]]]]
+}
+
+# The zones' units stand in their zone: left free, the placer drew the tunnel
+# egress's entries along the whole row toward the banks' result pins, and a
+# read select then crossed the row out and back (-65.5 ps). A unit's flops and
+# their input cones go to the zone, except cells that an earlier guide took,
+# flops that serve one bank or the middle of the row, and the gates that take
+# a bank's outputs first, which stay free between the bank and the zone.
+foreach {zone modules left right} [list west $west_zone_modules $grant_left $grant_right \
+  east $east_zone_modules $east_left $east_right] {
+  set cells {}
+  foreach module $modules {
+    foreach inst [unit_cells $block $module] {
+      if {[$inst getRegion] ne "NULL" || [name_in_patterns [$inst getName] $zone_free_patterns]} {
+        continue
+      }
+      set from_bank 0
+      foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$pin getNet] getITerms] {
+          if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $bank_master} {
+            set from_bank 1
+          }
+        }
+      }
+      if {!$from_bank} {
+        lappend cells $inst
+      }
+    }
+  }
+  guide $block "${zone}_zone" [list $left [$core yMin] $right [$core yMax]] [lsort -unique $cells] full
 }
 
 # The round trip shares its nets with the lane's arbiter and with the enables
@@ -521,6 +589,24 @@ foreach region [$block getRegions] {
   }
 }
 puts "merge: $splits round-trip nets keep their own loads"
+
+# Each bank's reset register also clears the flops that stand beside the bank
+# for it (its counter snapshots, read stage and priority), and their buffer
+# tree, taken first, put the bank's rst pin, whose setup inside the bank is
+# long, 174 ps past the register. The pin keeps the register's net alone.
+set resets 0
+dict for {index bank} $banks {
+  set net [[$bank findITerm rst] getNet]
+  if {$net eq "NULL"} {
+    error "the rst pin of bank $index is not connected"
+  }
+  set buffer [isolate_loads $block $net [list $bank] "bank_reset_split_$index"]
+  if {$buffer ne ""} {
+    [$block findRegion "bank_reset_$index"] addInst $buffer
+    incr resets
+  }
+}
+puts "reset: $resets bank rst pins keep their register's net alone"
 
 # Repair gives many of the buffers on long nets the region of a cell that
 # they serve, wherever they stand, and legalization would then drag them up to

@@ -58,7 +58,20 @@ proc split_tail {block strip port count} {
   }
   set tail [lmap entry [lrange [lsort -integer -decreasing -index 1 $measured] end-[expr {$count - 1}] end] {lindex $entry 0}]
   set head [lmap inst $strip {expr {$inst in $tail ? [continue] : $inst}}]
-  return [list $head $tail]
+  return [list [from_port $block $head [string map {scan_out scan_in} $port]] $tail]
+}
+
+# a share runs from its end nearer the chain's scan_in port
+proc from_port {block flops port} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set px [$box xMin]
+  set py [$box yMin]
+  lassign [[lindex $flops 0] getLocation] x0 y0
+  lassign [[lindex $flops end] getLocation] x1 y1
+  if {abs($x1 - $px) + abs($y1 - $py) < abs($x0 - $px) + abs($y0 - $py)} {
+    return [lreverse $flops]
+  }
+  return $flops
 }
 
 # The RTL ties each bank's scan inputs low and leaves its outputs open. A tie

@@ -54,6 +54,11 @@ set west_zone_modules {atsss_dl_ingress atsss_metrics atsss_n6_egress}
 set east_zone_modules {atsss_tun_egress atsss_acc_ingress atsss_ahb_slave atsss_regs}
 # the counter snapshots of the register unit are per bank and stand in the channels
 set channel_register_patterns {core.regs.snapshot_bank*}
+# flops of the zones' units that serve one bank or the middle of the row, and
+# the path metrics, broadcast to every bank, which the placer sets nearer the
+# middle
+set zone_free_patterns {core.regs.snapshot_bank* core.regs.counter_chain* core.dl_ingress_*.credit_stage*
+  core.dl_ingress_*.metrics_reg*}
 # banks and zone edges stand on a grid of whole sites and M5 tracks
 set bank_grid 0.432
 set bank_pair_gap 0.0
