@@ -54,7 +54,9 @@ if {[file exists tools/tree_options.tcl]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
 
-# Each memory clock pin gets a buffer of its own in the nearest rows. The
+# Each memory clock pin gets a buffer of its own in the nearest rows, and so
+# does each hardened bank's, whose arrival counts with the bank's own
+# insertion added, so that the bank's registers land among the top's. The
 # clock pins of the north memories lie at the far end of their pin channels,
 # so these wires are long and drawn wide. Each buffer is fed from the tree net
 # whose arrival, with the delay of buffer and wire as timed, brings the memory
@@ -126,8 +128,8 @@ for {set pass 0} {$pass <= $memory_tap_passes} {incr pass} {
     set input [buffer_input $buffer]
     set tap [[$input getNet] getName]
     set buffer_point($name) [box_centre [$buffer getBBox]]
-    set arrival [clock_arrival [iterm_pin $memory_pin($name)] slow]
-    set input_arrival [clock_arrival [iterm_pin $input] slow]
+    set arrival [expr {[clock_arrival [iterm_pin $memory_pin($name)] slow] + [pin_insertion $memory_pin($name) slow]}]
+    set input_arrival [expr {[clock_arrival [iterm_pin $input] slow] + [pin_insertion $memory_pin($name) slow]}]
     set tap_arrival($tap) [clock_arrival [iterm_pin $tap_driver($tap)] slow]
     dict set timed($name) $tap $arrival
     set stage($name) [expr {$arrival - $input_arrival}]
@@ -146,7 +148,7 @@ for {set pass 0} {$pass <= $memory_tap_passes} {incr pass} {
         if {![info exists tap_arrival($tap)]} {
           set tap_arrival($tap) [clock_arrival [iterm_pin $tap_driver($tap)] slow]
         }
-        set arrival [expr {$tap_arrival($tap) + $rate * [distance $buffer_point($name) $tap_point($tap)] + $stage($name)}]
+        set arrival [expr {$tap_arrival($tap) + $rate * [distance $buffer_point($name) $tap_point($tap)] + $stage($name) + [pin_insertion $memory_pin($name) slow]}]
       } else {
         continue
       }
@@ -168,11 +170,52 @@ for {set pass 0} {$pass <= $memory_tap_passes} {incr pass} {
   array unset tap_arrival
   estimate_parasitics -placement
 }
+# A bank's clock pin needs a tap near the root, far from the pin, where the
+# foretold wire delay is rough, so each bank tries the few taps foretold
+# nearest the target in turn, timed, and keeps the one timed nearest.
+set bank_trials 6
+foreach buffer $memory_buffers {
+  set name [$buffer getName]
+  if {[pin_insertion $memory_pin($name) slow] == 0.0} {
+    continue
+  }
+  set window [memory_window $register_pins slow $memory_skew_limit $memory_window_margin]
+  set target [expr {min(max([dict get $window mean] - $memory_clock_advance, [dict get $window low]), [dict get $window high])}]
+  set input [buffer_input $buffer]
+  set insertion [pin_insertion $memory_pin($name) slow]
+  set foretold {}
+  foreach tap [array names tap_driver] {
+    set arrival [expr {[clock_arrival [iterm_pin $tap_driver($tap)] slow] + $rate * [distance $buffer_point($name) $tap_point($tap)] + $stage($name) + $insertion}]
+    lappend foretold [list $tap [expr {abs($arrival - $target)}]]
+  }
+  set candidates [lmap entry [lrange [lsort -real -index 1 $foretold] 0 [expr {$bank_trials - 1}]] {lindex $entry 0}]
+  set current [[$input getNet] getName]
+  if {$current ni $candidates} {
+    lappend candidates $current
+  }
+  set best ""
+  foreach tap $candidates {
+    $input disconnect
+    $input connect [$block findNet $tap]
+    estimate_parasitics -placement
+    set arrival [expr {[clock_arrival [iterm_pin $memory_pin($name)] slow] + $insertion}]
+    set miss [expr {abs($arrival - $target)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $tap
+      set best_miss $miss
+    }
+  }
+  $input disconnect
+  $input connect [$block findNet $best]
+  estimate_parasitics -placement
+  puts [format "cts: %s on %s, %.1f ps from the target" [[$memory_pin($name) getInst] getName] $best $best_miss]
+}
+
 set window [memory_window $register_pins slow $memory_skew_limit $memory_window_margin]
 set earliest ""
 set latest ""
 foreach buffer $memory_buffers {
-  set arrival [clock_arrival [iterm_pin $memory_pin([$buffer getName])] slow]
+  set arrival [expr {[clock_arrival [iterm_pin $memory_pin([$buffer getName])] slow] + [pin_insertion $memory_pin([$buffer getName]) slow]}]
   if {$earliest eq "" || $arrival < $earliest} {
     set earliest $arrival
   }

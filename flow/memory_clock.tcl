@@ -43,7 +43,7 @@ proc register_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match ICG* $cell] && $cell ni $::macro_masters} {
+    if {![string match ICG* $cell] && $cell ni $::macro_masters && !([info exists ::bank_master] && $cell eq $::bank_master)} {
       lappend pins $pin
     }
   }
@@ -125,7 +125,7 @@ proc report_memory_window {block clock scenes limit margin file title} {
     set skew_latest [dict get $window latest]
     foreach iterm [memory_clock_pins $block] {
       set pin [iterm_pin $iterm]
-      set arrival [clock_arrival $pin $scene]
+      set arrival [expr {[clock_arrival $pin $scene] + [pin_insertion $iterm $scene]}]
       set skew_earliest [expr {min($skew_earliest, $arrival)}]
       set skew_latest [expr {max($skew_latest, $arrival)}]
       set state inside
@@ -140,4 +140,42 @@ proc report_memory_window {block clock scenes limit margin file title} {
   }
   close $report
   return $outside
+}
+
+# A hardened block's own clock insertion at a scene, midway between the early
+# and the late clock tree path of its model at the smallest input slew. Its
+# clock pin is placed that much ahead of the registers, so that the block's
+# registers land among the top's.
+proc block_clock_insertion {liberty pin} {
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin)" $text]
+  }
+  if {$start < 0} {
+    error "no pin $pin in $liberty"
+  }
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $text -> value]} {
+      error "no $kind of pin $pin in $liberty"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# the insertion that each clock pin of a block adds at a scene, zero for memories
+proc pin_insertion {iterm scene} {
+  if {![info exists ::bank_master] || [[[$iterm getInst] getMaster] getName] ne $::bank_master} {
+    return 0.0
+  }
+  if {![info exists ::block_insertion($scene)]} {
+    set liberty [expr {$scene eq "slow" ? $::bank_liberty : [file join [file dirname $::bank_liberty] atsss_bank_ff.lib]}]
+    set ::block_insertion($scene) [block_clock_insertion $liberty [[$iterm getMTerm] getName]]
+  }
+  return $::block_insertion($scene)
 }

@@ -4,3 +4,7 @@ set corner_libs(fast) [lmap lib $fast_libs {expr {$lib eq $bank_liberty ? $bank_
 
 # the GDS takes the bank's layout in place of its abstract
 lappend cell_gds $bank_gds
+# The banks' clock pins need taps near the root, far from their pins, and
+# more passes to find them.
+set memory_tap_reach 400.0
+set memory_tap_passes 6
