@@ -192,6 +192,7 @@ global_placement -timing_driven -density $place_density {*}$place_options
 # chains pass through the banks
 if {$design eq "atsss_8_banks"} {
   stitch_top_scan_chains $block $report_dir/3_scan_chains.rpt
+  split_scan_enable $block
 } else {
   stitch_scan_chains $block $report_dir/3_scan_chains.rpt
 }

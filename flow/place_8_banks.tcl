@@ -244,14 +244,15 @@ for {set lane 0} {$lane < 2} {incr lane} {
   }
 }
 
-# Each bank accepts an access issue beside its pins and registers the outcome
-# there (the taken slot and the rejection of a follow-on), so those registers
-# and their fan-in go with the uplink requests, and only the registered take
-# crosses the core to the ingress.
+# Each bank accepts an access issue beside its pins and registers the
+# rejection of a follow-on there, so that register and its fan-in go with the
+# uplink requests. The pending uplink table operation clears on the bank's own
+# ul_busy within the cycle, so its flop stands there as well. The taken slot is
+# registered at the ingress instead (below).
 set accepts [dict create]
 dict for {index bank} $banks {
   set prefix [plain_pattern "core.xbar.bank\[$index\]"]
-  set registers [concat [registers_named $block "$prefix.offer.rejected_*"] [registers_named $block "$prefix.ul_taken_*"]]
+  set registers [concat [registers_named $block "$prefix.offer.rejected_*"] [registers_named $block "$prefix.ul_op_pending*"]]
   if {[llength $registers] == 0} {
     error "found no accept registers of bank $index"
   }
@@ -421,6 +422,14 @@ set issue [registers_named $block "core.xbar.issue.*"]
 if {[llength $issue] == 0} {
   error "found no issue registers of the access lanes"
 }
+# The take of each bank starts the next choice, so its flop stands here and
+# the row is crossed on its way in, where the bank's ul_busy leaves the most
+# time.
+set takes [registers_named $block "core.xbar.bank*.ul_taken_*"]
+if {[llength $takes] != 2 * [dict size $banks]} {
+  error "found [llength $takes] take flops of the banks, expected [expr {2 * [dict size $banks]}]"
+}
+set issue [concat $issue $takes]
 set low ""
 set high ""
 foreach bterm [$block getBTerms] {
@@ -440,7 +449,23 @@ foreach inst [register_cones $issue] {
     lappend issue_cells $inst
   }
 }
-guide $block issue [list $east_left $low $east_right $high] $issue_cells
+# The lanes' issue multiplexers, shared by every bank, stand with the issue
+# registers too: drawn toward the banks, they took 254 of the slot bits of
+# lane 0 over the easternmost bank before choosing 128 of them.
+set descriptor_pins {}
+dict for {index bank} $banks {
+  foreach iterm [$bank getITerms] {
+    if {[string match ul_descriptor* [[$iterm getMTerm] getName]]} {
+      lappend descriptor_pins $iterm
+    }
+  }
+}
+foreach inst [fan_in_cone $descriptor_pins] {
+  if {[$inst getRegion] eq "NULL"} {
+    lappend issue_cells $inst
+  }
+}
+guide $block issue [list $east_left $low $east_right $high] [lsort -unique $issue_cells]
 
 set responses [registers_named $block "core.regs.read_stage.*"]
 if {[llength $responses] == 0} {

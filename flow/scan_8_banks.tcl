@@ -171,3 +171,105 @@ proc stitch_top_scan_chains {block report_file} {
   close $report
   puts "scan: [llength $groups(clk)] top flops on clk over $::scan_chains_clk chains through the banks, [llength $groups(hclk)] on hclk"
 }
+
+# The scan enable reaches every flop of the top and each bank's pin. Left to
+# repair, its buffer tree crossed the easternmost bank with 232 branches, on
+# the only layer that runs east and west over the banks. The loads of each
+# zone and channel go behind a buffer of their own at the middle of their
+# loads, so that one branch reaches each, and repair builds the rest inside.
+proc split_scan_enable {block} {
+  set tree [$block findNet scan_enable_tree]
+  if {$tree eq "NULL"} {
+    error "no scan_enable_tree net below the scan enable's root buffer"
+  }
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::bank_master} {
+      set box [$inst getBBox]
+      lappend edges [list [$box xMin] [$box xMax]]
+    }
+  }
+  set edges [lsort -integer -index 0 $edges]
+
+  # the loads below the root, through the buffers that placement added, which
+  # go; an inverter counts as a load and keeps what hangs below it
+  set sinks {}
+  set buffers {}
+  set nets [list $tree]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      incr flops
+    }
+  }
+  if {[llength $sinks] < $flops} {
+    error "the scan enable tree reaches [llength $sinks] loads, fewer than the top's $flops scan flops"
+  }
+  foreach buffer $buffers {
+    set output [[$buffer getFirstOutput] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  set loads [dict create]
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set region 0
+    foreach edge $edges {
+      if {$x >= [lindex $edge 1] || ($x > [lindex $edge 0] && $x - [lindex $edge 0] > [lindex $edge 1] - $x)} {
+        incr region
+      }
+    }
+    dict lappend loads $region $iterm
+  }
+  set master [[ord::get_db] findMaster $::scan_enable_buffer]
+  set count 0
+  dict for {region iterms} $loads {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set name "scan_enable_region_$region"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    foreach iterm $iterms {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $tree
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "scan: the scan enable splits into $count regions, [join [lmap {region iterms} $loads {llength $iterms}] {, }] loads, [llength $buffers] buffers of placement removed"
+}

@@ -157,17 +157,15 @@ module atsss_xbar #(
   wire [2:0] ul_seen_valid_0 = ul_slot_valid_0;
   wire [2:0] ul_seen_valid_1 = ul_slot_valid_1;
 
-  // each lane's issue above four banks
-  wire         issue_valid_0;
-  wire [3:0]   issue_bank_0;
-  wire         issue_first_0;
-  wire [127:0] issue_desc_0;
-  wire [2:0]   issue_taken_0;
-  wire         issue_valid_1;
-  wire [3:0]   issue_bank_1;
-  wire         issue_first_1;
-  wire [127:0] issue_desc_1;
-  wire [2:0]   issue_taken_1;
+  // each lane's issue above four banks, one bit a bank for a first issue and for a follow-on
+  wire [NUM_BANKS-1:0] issue_lead_0;
+  wire [NUM_BANKS-1:0] issue_follow_0;
+  wire [127:0]         issue_desc_0;
+  wire [2:0]           issue_taken_0;
+  wire [NUM_BANKS-1:0] issue_lead_1;
+  wire [NUM_BANKS-1:0] issue_follow_1;
+  wire [127:0]         issue_desc_1;
+  wire [2:0]           issue_taken_1;
 
   wire [NUM_BANKS-1:0] dl_grant_0_bank;
   wire [NUM_BANKS-1:0] dl_grant_1_bank;
@@ -305,8 +303,8 @@ module atsss_xbar #(
         reg rejected_0;
         reg rejected_1;
 
-        wire issued_0 = issue_valid_0 & (issue_bank_0 == BANK_ID);
-        wire issued_1 = issue_valid_1 & (issue_bank_1 == BANK_ID);
+        wire issued_0 = issue_lead_0[b] | issue_follow_0[b];
+        wire issued_1 = issue_lead_1[b] | issue_follow_1[b];
         wire taken_here_0 = ul_offer_any_0 & ul_free & ~ul_op_here;
         wire taken_here_1 = ul_offer_any_1 & ul_free & ~ul_op_here;
 
@@ -320,8 +318,8 @@ module atsss_xbar #(
           end
         end
 
-        assign ul_offer_any_0 = issued_0 & (issue_first_0 | ~rejected_0);
-        assign ul_offer_any_1 = issued_1 & (issue_first_1 | ~rejected_1);
+        assign ul_offer_any_0 = issue_lead_0[b] | (issue_follow_0[b] & ~rejected_0);
+        assign ul_offer_any_1 = issue_lead_1[b] | (issue_follow_1[b] & ~rejected_1);
         assign ul_offer_0 = 3'b001;
         assign ul_offer_1 = 3'b001;
         assign ul_offer_by_sequence = 1'b0;
@@ -351,7 +349,7 @@ module atsss_xbar #(
 
       // the lanes never issue to one bank in the same cycle
       if (REQUEST_STAGE) begin : offer_data
-        wire lane1_here = issue_valid_1 & (issue_bank_1 == BANK_ID);
+        wire lane1_here = issue_lead_1[b] | issue_follow_1[b];
 
         assign bank_ul_descriptor[128*b +: 128] = lane1_here ? issue_desc_1 : issue_desc_0;
       end else begin : grant_data
@@ -409,15 +407,17 @@ module atsss_xbar #(
   end
 
   // Above four banks each lane picks at the ingress, one edge ahead, its oldest
-  // slot that is the oldest of its bank and whose bank shows itself free now,
-  // from the slots that stay after the edge and the arrival written at it. The
-  // issue of the last cycle is counted as taken until its answer arrives, and
-  // the issue before that is answered by now, so a lane has at most one issue
-  // in doubt. When both lanes pick one bank, the lower sequence number of one
-  // flow or else the turn decides, and the other lane takes its oldest pick for
-  // another bank. The sequence number of an arrival written at the edge cannot
-  // be compared yet, so when it meets the other lane's pick of the same flow
-  // both lanes take another bank, and the pair is ordered in the next cycle.
+  // slot that is the oldest of its bank and whose bank showed itself free a
+  // cycle before, from the slots that stay after the edge and the arrival
+  // written at it. The issue of the last cycle is counted as taken until its
+  // answer arrives, and the issue before that is answered by now, so a lane
+  // has at most one issue in doubt. When both lanes pick one bank from their
+  // kept slots, the lower sequence number of one flow or else the turn
+  // decides, and the other lane takes its oldest pick for another bank.
+  // The busy flags are registered here, because a flag read across the row
+  // left too little of the cycle for the choice. A bank that turned busy is
+  // then still offered for a cycle, and it rejects that issue as any other.
+  // The issue leaves as one bit a bank, so a bank only ORs two bits.
   generate
     if (REQUEST_STAGE) begin : issue
       reg [NUM_BANKS-1:0] turn;
@@ -427,28 +427,27 @@ module atsss_xbar #(
       reg [1:0]           issued_first;
       reg [1:0]           resolving_valid;
       reg [5:0]           resolving_slot;
+      reg [NUM_BANKS-1:0] busy_seen;
+      reg [2*NUM_BANKS-1:0] issued_lead;
+      reg [2*NUM_BANKS-1:0] issued_follow;
 
       wire [5:0]   next_kept = {ul_next_kept_1, ul_next_kept_0};
       wire [5:0]   next_written = {ul_next_written_1, ul_next_written_0};
       wire [7:0]   arrival_bank = {ul_arrival_bank_1, ul_arrival_bank_0};
-      wire [15:0]  arrival_flow = {ul_arrival_flow_1, ul_arrival_flow_0};
-      wire [47:0]  slot_flow = {ul_slot_keys_1[55:48], ul_slot_keys_1[31:24], ul_slot_keys_1[7:0],
-                                ul_slot_keys_0[55:48], ul_slot_keys_0[31:24], ul_slot_keys_0[7:0]};
       wire [23:0]  slot_bank = {ul_slot_bank_1, ul_slot_bank_0};
       wire [5:0]   slot_older = {ul_slot_older_1, ul_slot_older_0};
       wire [767:0] slot_desc = {ul_slot_desc_1, ul_slot_desc_0};
       wire [1:0]   accepted = {taken_1[0], taken_0[0]};
 
       // a bank that is not built counts as busy
-      wire [15:0]  busy_wide = {{(16 - NUM_BANKS){1'b1}}, bank_ul_busy};
+      wire [15:0]  busy_wide = {{(16 - NUM_BANKS){1'b1}}, busy_seen};
       wire [15:0]  turn_wide = {{(16 - NUM_BANKS){1'b0}}, turn};
 
       wire [5:0]   pick;
       wire [5:0]   other;
       wire [7:0]   pick_bank;
       wire [7:0]   other_bank;
-      wire [1:0]   pick_new;
-      wire [15:0]  pick_flow;
+      wire [1:0]   arrival_ready;
       wire [1:0]   live;
       wire [7:0]   live_bank;
       wire [255:0] lane_desc;
@@ -493,29 +492,18 @@ module atsss_xbar #(
         wire [2:0] away = {bank_2 != first_bank, bank_1 != first_bank, bank_0 != first_bank};
         wire [2:0] second_kept = oldest(eligible & away, older_now);
         wire [3:0] second_bank = ({4{second_kept[0]}} & bank_0) | ({4{second_kept[1]}} & bank_1) | ({4{second_kept[2]}} & bank_2);
-        wire       any_first = first_kept != 3'b000;
-        wire       any_second = second_kept != 3'b000;
 
-        // The arrival is younger than every kept slot, so it is picked only when
-        // no kept slot is, and only for a bank that no kept slot waits for. This
-        // keeps the late port signals out of the age logic.
+        // The arrival is younger than every kept slot, so it may go only to a
+        // bank that no kept slot waits for. This keeps the late port signals
+        // out of the age logic.
         wire       arriving = written != 3'b000;
         wire [2:0] arrival_meets = candidate & {bank_2 == arrival, bank_1 == arrival, bank_0 == arrival};
-        wire       arrival_clear = arriving & ~busy_wide[arrival] & (arrival_meets == 3'b000);
-        wire       arrival_first = arrival_clear & ~any_first;
-        wire       arrival_second = arrival_clear & any_first & ~any_second & (arrival != first_bank);
 
-        assign pick[3*l +: 3] = first_kept | (written & {3{arrival_first}});
-        assign other[3*l +: 3] = second_kept | (written & {3{arrival_second}});
-        assign pick_bank[4*l +: 4] = any_first ? first_bank : arrival;
-        assign other_bank[4*l +: 4] = any_second ? second_bank : arrival;
-        assign pick_new[l] = arrival_first;
-
-        wire [23:0] flows = slot_flow[24*l +: 24];
-        wire [7:0]  kept_flow = ({8{first_kept[0]}} & flows[7:0]) | ({8{first_kept[1]}} & flows[15:8]) |
-                                ({8{first_kept[2]}} & flows[23:16]);
-
-        assign pick_flow[8*l +: 8] = arrival_first ? arrival_flow[8*l +: 8] : kept_flow;
+        assign arrival_ready[l] = arriving & ~busy_wide[arrival] & (arrival_meets == 3'b000);
+        assign pick[3*l +: 3] = first_kept;
+        assign other[3*l +: 3] = second_kept;
+        assign pick_bank[4*l +: 4] = first_bank;
+        assign other_bank[4*l +: 4] = second_bank;
 
         wire [2:0] sent = issued_slot[3*l +: 3];
 
@@ -527,48 +515,84 @@ module atsss_xbar #(
       // both lanes on one bank
       wire       pick_0 = pick[2:0] != 3'b000;
       wire       pick_1 = pick[5:3] != 3'b000;
-      wire       other_0 = other[2:0] != 3'b000;
-      wire       other_1 = other[5:3] != 3'b000;
       wire       conflict = pick_0 & pick_1 & (pick_bank[3:0] == pick_bank[7:4]);
-      wire       one_flow = pick_flow[7:0] == pick_flow[15:8];
-      wire       unordered = (pick_new != 2'b00) & one_flow;
-      wire       others_meet = other_0 & other_1 & (other_bank[3:0] == other_bank[7:4]);
       wire [3:0] pair = {2'd0, pick[2], pick[1]} * 4'd3 + {2'd0, pick[5], pick[4]};
-      wire       by_sequence = (pick_new == 2'b00) & pair_by_sequence[pair];
+      wire       by_sequence = pair_by_sequence[pair];
       wire       lane1_wins = by_sequence ? pair_lane1_first[pair] : turn_wide[pick_bank[3:0]];
-      wire       turn_change = conflict & ~unordered & ~by_sequence;
+      wire       turn_change = conflict & ~by_sequence;
 
-      reg [5:0] chosen;
-      reg [7:0] chosen_bank;
+      reg [5:0] kept_chosen;
+      reg [7:0] kept_bank;
 
       always @* begin
-        chosen = pick;
-        chosen_bank = pick_bank;
-        if (conflict & unordered) begin
-          chosen = others_meet ? 6'd0 : other;
-          chosen_bank = other_bank;
-        end else if (conflict & lane1_wins) begin
-          chosen[2:0] = other[2:0];
-          chosen_bank[3:0] = other_bank[3:0];
+        kept_chosen = pick;
+        kept_bank = pick_bank;
+        if (conflict & lane1_wins) begin
+          kept_chosen[2:0] = other[2:0];
+          kept_bank[3:0] = other_bank[3:0];
         end else if (conflict) begin
-          chosen[5:3] = other[5:3];
-          chosen_bank[7:4] = other_bank[7:4];
+          kept_chosen[5:3] = other[5:3];
+          kept_bank[7:4] = other_bank[7:4];
         end
       end
 
-      wire [1:0] chosen_valid = {chosen[5:3] != 3'b000, chosen[2:0] != 3'b000};
+      wire [1:0] kept_valid = {kept_chosen[5:3] != 3'b000, kept_chosen[2:0] != 3'b000};
+
+      // An arrival goes when its lane issues no kept slot, and only to a bank
+      // that the other lane leaves free, so the port signals pass a few gates
+      // after the kept choice. Two arrivals for one bank of different flows
+      // go by the turn. Of one flow both wait a cycle, because their sequence
+      // numbers are not compared yet. The turn flips on every such pair
+      // written, offered or not, to keep the port signals short.
+      wire [1:0] arrival_open = arrival_ready & ~kept_valid;
+      wire       arrivals_meet = arrival_open[0] & arrival_open[1] & (arrival_bank[3:0] == arrival_bank[7:4]);
+      wire       arrivals_one_flow = ul_arrival_flow_0 == ul_arrival_flow_1;
+      wire       arrival_turn = turn_wide[arrival_bank[3:0]];
+      wire       arrival_turn_change = (next_written[2:0] != 3'b000) & (next_written[5:3] != 3'b000) &
+                                       (arrival_bank[3:0] == arrival_bank[7:4]) & ~arrivals_one_flow;
+      wire [1:0] arrival_go = {arrival_open[1] & ~(kept_valid[0] & (kept_bank[3:0] == arrival_bank[7:4])) &
+                               ~(arrivals_meet & (arrivals_one_flow | ~arrival_turn)),
+                               arrival_open[0] & ~(kept_valid[1] & (kept_bank[7:4] == arrival_bank[3:0])) &
+                               ~(arrivals_meet & (arrivals_one_flow | arrival_turn))};
+      wire [5:0] chosen = kept_chosen | (next_written & {{3{arrival_go[1]}}, {3{arrival_go[0]}}});
+      wire [7:0] chosen_bank = {arrival_go[1] ? arrival_bank[7:4] : kept_bank[7:4],
+                                arrival_go[0] ? arrival_bank[3:0] : kept_bank[3:0]};
+      wire [1:0] chosen_valid = kept_valid | arrival_go;
       wire [1:0] follows = {live[1] & (live_bank[7:4] == chosen_bank[7:4]),
                             live[0] & (live_bank[3:0] == chosen_bank[3:0])};
+
+      // issue bits of each lane
+      wire [2*NUM_BANKS-1:0] chosen_lead;
+      wire [2*NUM_BANKS-1:0] chosen_follow;
+
+      genvar d;
+      for (l = 0; l < 2; l = l + 1) begin : lane_issue
+        for (d = 0; d < NUM_BANKS; d = d + 1) begin : to_bank
+          localparam [3:0] TARGET = d;
+
+          wire here = chosen_valid[l] & (chosen_bank[4*l +: 4] == TARGET);
+
+          assign chosen_lead[NUM_BANKS*l+d] = here & ~follows[l];
+          assign chosen_follow[NUM_BANKS*l+d] = here & follows[l];
+        end
+      end
 
       always @(posedge clk) begin
         if (rst) begin
           turn <= {NUM_BANKS{1'b0}};
           issued_valid <= 2'b00;
           resolving_valid <= 2'b00;
+          busy_seen <= {NUM_BANKS{1'b1}};
+          issued_lead <= {(2*NUM_BANKS){1'b0}};
+          issued_follow <= {(2*NUM_BANKS){1'b0}};
         end else begin
-          turn <= turn ^ ({{(NUM_BANKS - 1){1'b0}}, turn_change} << pick_bank[3:0]);
+          turn <= turn ^ ({{(NUM_BANKS - 1){1'b0}}, turn_change} << pick_bank[3:0]) ^
+                  ({{(NUM_BANKS - 1){1'b0}}, arrival_turn_change} << arrival_bank[3:0]);
           issued_valid <= chosen_valid;
           resolving_valid <= issued_valid;
+          busy_seen <= bank_ul_busy;
+          issued_lead <= chosen_lead;
+          issued_follow <= chosen_follow;
         end
       end
 
@@ -579,12 +603,10 @@ module atsss_xbar #(
         resolving_slot <= issued_slot;
       end
 
-      assign issue_valid_0 = issued_valid[0];
-      assign issue_valid_1 = issued_valid[1];
-      assign issue_bank_0 = issued_bank[3:0];
-      assign issue_bank_1 = issued_bank[7:4];
-      assign issue_first_0 = issued_first[0];
-      assign issue_first_1 = issued_first[1];
+      assign issue_lead_0 = issued_lead[NUM_BANKS-1:0];
+      assign issue_lead_1 = issued_lead[2*NUM_BANKS-1:NUM_BANKS];
+      assign issue_follow_0 = issued_follow[NUM_BANKS-1:0];
+      assign issue_follow_1 = issued_follow[2*NUM_BANKS-1:NUM_BANKS];
       assign issue_desc_0 = lane_desc[127:0];
       assign issue_desc_1 = lane_desc[255:128];
       assign issue_taken_0 = resolving_slot[2:0] & {3{resolving_valid[0] & accepted[0]}};
