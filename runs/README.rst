@@ -224,6 +224,15 @@ hold, overflow and DRC are not measured there.
      -
      -
      -
+   * - `mutant_survivors_bank <mutant_survivors_bank.rst>`_
+     - bank mutants where the bank stands, 26 of 30 caught with a drain-beside-park case, 24 open
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `placement_miss <placement_miss.rst>`_
      - placement of route_closed run 5 read again, two trials of a second repair
      - -13.3

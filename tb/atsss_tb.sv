@@ -984,6 +984,7 @@ module atsss_tb;
       "xcheck": test_xcheck();
       "back_to_back": test_back_to_back();
       "counterexamples": test_counterexamples();
+      "drain_beside_park": test_drain_beside_park();
       "timeout_burst": test_timeout_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

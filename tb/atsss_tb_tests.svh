@@ -1943,6 +1943,44 @@
     check_flows(parking);
   endtask
 
+  // A drain step that waits for a release credit is not lost when an arrival of another flow
+  // parks, and the held descriptor leaves soon after its gap is filled, not at its timeout. The
+  // stalled N6 lane leaves a different number of releases in the bank each round, so that in one
+  // of them the credit returns in the cycle of the park.
+  task automatic drain_beside_park(input int bank, input int rounds);
+    bit [11:0] filler;
+    bit [11:0] draining;
+    bit [11:0] parking;
+    bit [11:0] flows [$];
+    int lane;
+    lane = bank % 2;
+    filler = unused_flow(bank);
+    start_in_order(filler, 16'($urandom));
+    for (int count = 0; count < rounds; count++) begin
+      draining = unused_flow(bank);
+      parking = unused_flow(bank);
+      flows.push_back(draining);
+      flows.push_back(parking);
+      uplink_setup(draining, 16'd100, 1'b0);
+      uplink_setup(parking, 16'd200, 1'b0);
+      send_uplink(0, draining, 16'd101);
+      send_uplink(0, parking, 16'd201);
+      wait_quiet(500, "drain beside a park setup");
+      wait_cycles(20);
+
+      n6_ready_rate[lane] = 0;
+      wait_cycles(4);
+      send_in_order(1, filler, count);
+      wait_cycles(100);
+      send_uplink(0, draining, 16'd100);
+      send_uplink(0, parking, 16'd230);
+      wait_cycles(60);
+      n6_ready_rate[lane] = 100;
+      wait_quiet(600, $sformatf("drain beside a park with %0d releases queued", count));
+    end
+    check_flows(flows);
+  endtask
+
   task automatic test_counterexamples();
     power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
     foreach (flow_index_used[bank])
@@ -1951,11 +1989,23 @@
     replay_runs(1, 1);
     for (int round = 0; round < 6; round++)
       duplicate_at_timeout(round);
+    drain_beside_park(0, 14);
     wait_quiet(3000, "counterexamples");
     if (uplink.held_total() != 0)
       fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
     check_counters();
     $display("counterexamples: %0d released, %0d arrivals in the model", uplink_released_total(), uplink.arrivals);
+  endtask
+
+  task automatic test_drain_beside_park();
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    foreach (flow_index_used[bank])
+      flow_index_used[bank] = 0;
+    drain_beside_park(0, 14);
+    drain_beside_park(1, 14);
+    if (uplink.held_total() != 0)
+      fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
+    check_counters();
   endtask
 
   // timeouts of every context of one bank in one epoch
