@@ -235,6 +235,34 @@ module atsss #(
   wire        metrics_op_done;
   wire [63:0] metrics_op_read_data;
 
+  // Above four banks the table operation's data is held from the issue for the
+  // banks and the path metrics, so that it starts mid-row instead of in the
+  // register unit in the east zone. The register unit keeps the row still until
+  // the operation ends, and the metrics write it a cycle after the issue.
+  wire [63:0] bank_op_data;
+
+  generate
+    if (NUM_BANKS > 4) begin : op_data_stage
+      wire       held_clk;
+      reg [63:0] held;
+
+      atsss_clock_gate held_gate (
+        .clk         (clk),
+        .enable      (op_issue),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+      );
+
+      always @(posedge held_clk) begin
+        held <= op_data;
+      end
+
+      assign bank_op_data = held;
+    end else begin : op_data_direct
+      assign bank_op_data = op_data;
+    end
+  endgenerate
+
   // path metrics
   atsss_metrics metrics (
     .clk            (clk),
@@ -256,7 +284,7 @@ module atsss #(
     .op_issue       (op_issue & (op_table == 2'd3)),
     .op_write       (op_write),
     .op_session     (op_index),
-    .op_data        (op_data),
+    .op_data        (bank_op_data),
     .op_done        (metrics_op_done),
     .op_read_data   (metrics_op_read_data)
   );
@@ -434,33 +462,6 @@ module atsss #(
     .n6_bus_valid_1          (n6_bus_valid_1),
     .n6_bus_desc_1           (n6_bus_desc_1)
   );
-
-  // Above four banks the table operation's data is held from the issue for the
-  // banks, so that it starts mid-row instead of in the register unit in the
-  // east zone. The register unit keeps the row still until the operation ends.
-  wire [63:0] bank_op_data;
-
-  generate
-    if (NUM_BANKS > 4) begin : op_data_stage
-      wire       held_clk;
-      reg [63:0] held;
-
-      atsss_clock_gate held_gate (
-        .clk         (clk),
-        .enable      (op_issue),
-        .test_enable (scan_en),
-        .gated_clk   (held_clk)
-      );
-
-      always @(posedge held_clk) begin
-        held <= op_data;
-      end
-
-      assign bank_op_data = held;
-    end else begin : op_data_direct
-      assign bank_op_data = op_data;
-    end
-  endgenerate
 
   // context banks
   wire [NUM_BANKS-1:0]    bank_op_done;
