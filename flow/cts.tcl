@@ -170,45 +170,102 @@ for {set pass 0} {$pass <= $memory_tap_passes} {incr pass} {
   array unset tap_arrival
   estimate_parasitics -placement
 }
-# A bank's clock pin needs a tap near the root, far from the pin, where the
-# foretold wire delay is rough, so each bank tries the few taps foretold
-# nearest the target in turn, timed, and keeps the one timed nearest.
-set bank_trials 6
-foreach buffer $memory_buffers {
-  set name [$buffer getName]
-  if {[pin_insertion $memory_pin($name) slow] == 0.0} {
-    continue
-  }
-  set window [memory_window $register_pins slow $memory_skew_limit $memory_window_margin]
-  set target [expr {min(max([dict get $window mean] - $memory_clock_advance, [dict get $window low]), [dict get $window high])}]
-  set input [buffer_input $buffer]
-  set insertion [pin_insertion $memory_pin($name) slow]
-  set foretold {}
-  foreach tap [array names tap_driver] {
-    set arrival [expr {[clock_arrival [iterm_pin $tap_driver($tap)] slow] + $rate * [distance $buffer_point($name) $tap_point($tap)] + $stage($name) + $insertion}]
-    lappend foretold [list $tap [expr {abs($arrival - $target)}]]
-  }
-  set candidates [lmap entry [lrange [lsort -real -index 1 $foretold] 0 [expr {$bank_trials - 1}]] {lindex $entry 0}]
-  set current [[$input getNet] getName]
-  if {$current ni $candidates} {
-    lappend candidates $current
-  }
-  set best ""
-  foreach tap $candidates {
-    $input disconnect
-    $input connect [$block findNet $tap]
-    estimate_parasitics -placement
-    set arrival [expr {[clock_arrival [iterm_pin $memory_pin($name)] slow] + $insertion}]
-    set miss [expr {abs($arrival - $target)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $tap
-      set best_miss $miss
+
+# At a top with hardened banks, a bank's clock pin needs a tap near the root,
+# far from the pin, where the foretold wire delay is rough. Each memory and
+# bank there tries the few taps foretold nearest the target and the nearest
+# early ones in turn, timed, and keeps the one timed nearest, where an early
+# tap counts by what is left after clock buffers in series. The block keeps
+# the taps of the passes above.
+if {[info exists bank_master]} {
+  set bank_trials 12
+  set bank_delay_step 15.0
+  set bank_delay_limit 6
+  foreach buffer $memory_buffers {
+    set name [$buffer getName]
+    set window [memory_window $register_pins slow $memory_skew_limit $memory_window_margin]
+    set target [expr {min(max([dict get $window mean] - $memory_clock_advance, [dict get $window low]), [dict get $window high])}]
+    set input [buffer_input $buffer]
+    set insertion [pin_insertion $memory_pin($name) slow]
+    set foretold {}
+    foreach tap [array names tap_driver] {
+      set arrival [expr {[clock_arrival [iterm_pin $tap_driver($tap)] slow] + $rate * [distance $buffer_point($name) $tap_point($tap)] + $stage($name) + $insertion}]
+      lappend foretold [list $tap [expr {abs($arrival - $target)}]]
     }
+    set candidates [lmap entry [lrange [lsort -real -index 1 $foretold] 0 [expr {$bank_trials - 1}]] {lindex $entry 0}]
+    # and the nearest taps that come early enough for buffers in series
+    set early {}
+    foreach tap [array names tap_driver] {
+      if {[clock_arrival [iterm_pin $tap_driver($tap)] slow] + $stage($name) + $insertion < $target} {
+        lappend early [list $tap [distance $buffer_point($name) $tap_point($tap)]]
+      }
+    }
+    foreach entry [lrange [lsort -integer -index 1 $early] 0 3] {
+      if {[lindex $entry 0] ni $candidates} {
+        lappend candidates [lindex $entry 0]
+      }
+    }
+    set current [[$input getNet] getName]
+    if {$current ni $candidates} {
+      lappend candidates $current
+    }
+    set best ""
+    set tried {}
+    foreach tap $candidates {
+      $input disconnect
+      $input connect [$block findNet $tap]
+      estimate_parasitics -placement
+      set arrival [expr {[clock_arrival [iterm_pin $memory_pin($name)] slow] + $insertion}]
+      # an early tap counts by what is left once buffers in series bring it up
+      if {$arrival >= $target} {
+        set miss [expr {$arrival - $target}]
+      } else {
+        set miss [expr {max(0.0, $target - $arrival - $bank_delay_limit * $bank_delay_step)}]
+      }
+      lappend tried [format "%s %.1f" $tap $arrival]
+      if {$best eq "" || $miss < $best_miss || ($miss == $best_miss && $arrival > $best_arrival)} {
+        set best $tap
+        set best_miss $miss
+        set best_arrival $arrival
+      }
+    }
+    $input disconnect
+    $input connect [$block findNet $best]
+    estimate_parasitics -placement
+
+    # A tap that comes too early gets clock buffers in series in front of the
+    # bank's buffer, one at a time, while each brings the bank nearer.
+    set arrival [expr {[clock_arrival [iterm_pin $memory_pin($name)] slow] + $insertion}]
+    set delays 0
+    while {$target - $arrival > $bank_delay_step / 2 && $delays < $bank_delay_limit} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "${name}_delay_[incr delays]"]
+      set net [odb::dbNet_create $block "${name}_delay_${delays}_net"]
+      $net setSigType CLOCK
+      set feed [$input getNet]
+      $input disconnect
+      $input connect $net
+      [buffer_input $delay] connect $feed
+      [$delay getFirstOutput] connect $net
+      lassign [box_centre [$buffer getBBox]] x y
+      $delay setLocation [expr {$x - $delays * [[$delay getMaster] getWidth]}] $y
+      $delay setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set later [expr {[clock_arrival [iterm_pin $memory_pin($name)] slow] + $insertion}]
+      if {abs($later - $target) >= abs($arrival - $target)} {
+        [buffer_input $delay] disconnect
+        [$delay getFirstOutput] disconnect
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        incr delays -1
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $later
+    }
+    puts [format "cts: %s on %s with %d buffers in series, %.1f ps from the target of %.1f ps (tried %s)" [[$memory_pin($name) getInst] getName] $best $delays [expr {abs($arrival - $target)}] $target [join $tried {, }]]
   }
-  $input disconnect
-  $input connect [$block findNet $best]
-  estimate_parasitics -placement
-  puts [format "cts: %s on %s, %.1f ps from the target" [[$memory_pin($name) getInst] getName] $best $best_miss]
 }
 
 set window [memory_window $register_pins slow $memory_skew_limit $memory_window_margin]

@@ -233,7 +233,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Pins on revision A's edges. The first floorplan spreads each edge of
 # revision A's map over the longer edges of this outline, on the same layer's
-# tracks, and its pin table is then the input. A north or south pin over a
+# tracks, and its pin table is then the input. The AHB-Lite pins, whose slave
+# stands in the east zone, keep their spacing and are packed against the east
+# end of the north edge instead: spread, they reached the slave across the
+# eastern banks on the crowded north band of M6. A north or south pin over a
 # bank, whose M5 is the bank's own, goes up to M7 on a track clear of the
 # top's M7 straps, and reaches the channel over the bank on M6.
 dict set pin_lengths M7 0.069
@@ -269,6 +272,14 @@ proc spread_pin_map {rows} {
   set height [microns [$die yMax]]
   set scale_x [expr {$width / [lindex $source_die 2]}]
   set scale_y [expr {$height / [lindex $source_die 3]}]
+  # east end of each interface that is packed against the east end of its edge
+  set east_end [dict create]
+  dict for {port row} $rows {
+    lassign $row interface edge layer x y
+    if {$interface in $::east_packed_interfaces} {
+      dict set east_end $interface [expr {[dict exists $east_end $interface] ? max([dict get $east_end $interface], $x) : $x}]
+    }
+  }
   set spread [dict create]
   set taken [dict create]
   dict for {port row} $rows {
@@ -281,7 +292,11 @@ proc spread_pin_map {rows} {
       set x [expr {$edge eq "west" ? $length / 2 : $width - $length / 2}]
     } else {
       set coordinates [$grid getGridX]
-      set along [expr {$x * $scale_x}]
+      if {[dict exists $east_end $interface]} {
+        set along [expr {$x + $width - $::east_packed_margin - [dict get $east_end $interface]}]
+      } else {
+        set along [expr {$x * $scale_x}]
+      }
       set y [expr {$edge eq "south" ? $length / 2 : $height - $length / 2}]
     }
     set track [expr {round($along * $::dbu)}]

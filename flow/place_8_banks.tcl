@@ -537,12 +537,23 @@ dict for {index bank} $banks {
 # their input cones go to the zone, except cells that an earlier guide took,
 # flops that serve one bank or the middle of the row, and the gates that take
 # a bank's outputs first, which stay free between the bank and the zone.
+# A gate in the cones of both zones, such as the table select that the path
+# metrics and the register unit decode alike, stays free too.
+set zone_cone [dict create]
+foreach {zone modules} [list west $west_zone_modules east $east_zone_modules] {
+  foreach module $modules {
+    foreach inst [unit_cells $block $module] {
+      dict set zone_cone $zone $inst 1
+    }
+  }
+}
 foreach {zone modules left right} [list west $west_zone_modules $grant_left $grant_right \
   east $east_zone_modules $east_left $east_right] {
+  set other [dict get $zone_cone [expr {$zone eq "west" ? "east" : "west"}]]
   set cells {}
   foreach module $modules {
     foreach inst [unit_cells $block $module] {
-      if {[$inst getRegion] ne "NULL" || [name_in_patterns [$inst getName] $zone_free_patterns]} {
+      if {[$inst getRegion] ne "NULL" || [name_in_patterns [$inst getName] $zone_free_patterns] || [dict exists $other $inst]} {
         continue
       }
       set from_bank 0

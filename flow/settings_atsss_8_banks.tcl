@@ -72,6 +72,8 @@ set channel_signal_layers {M2 M4 M6}
 set over_bank_layers {M6}
 # north and south pins over a bank go up to M7, since the bank holds M5
 set pin_layer_over_banks M7
+set east_packed_interfaces {AHB-Lite}
+set east_packed_margin 2.0
 
 # placement
 set rc_script flow/rc_8_banks.tcl
