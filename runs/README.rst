@@ -98,6 +98,15 @@ hold, overflow and DRC are not measured there.
      - 0
      - 7,555 (die)
      - 19,138
+   * - `signoff_bank_narrow <signoff_bank_narrow.rst>`_, bank
+     - sign-off, PASS
+     - +14.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,898 (die)
+     - 18,836
    * - `placement_8_banks <placement_8_banks.rst>`_
      - placement
      - -481.5
