@@ -238,13 +238,19 @@ module atsss #(
   // Above four banks the table operation's data is held from the issue for the
   // banks and the path metrics, so that it starts mid-row instead of in the
   // register unit in the east zone. The register unit keeps the row still until
-  // the operation ends, and the metrics write it a cycle after the issue.
+  // the operation ends, and the metrics write it a cycle after the issue. The
+  // banks' downlink and uplink tables take copies of their own, whose pins lie
+  // 50 um apart on each bank's edge, and the copies are kept, because synthesis
+  // would otherwise merge the equal registers into one net that runs along
+  // every channel between the two pin groups.
   wire [63:0] bank_op_data;
+  wire [63:0] bank_ul_op_data;
 
   generate
     if (NUM_BANKS > 4) begin : op_data_stage
-      wire       held_clk;
-      reg [63:0] held;
+      wire                 held_clk;
+      (* keep *) reg [63:0] held;
+      (* keep *) reg [63:0] held_uplink;
 
       atsss_clock_gate held_gate (
         .clk         (clk),
@@ -255,11 +261,14 @@ module atsss #(
 
       always @(posedge held_clk) begin
         held <= op_data;
+        held_uplink <= op_data;
       end
 
       assign bank_op_data = held;
+      assign bank_ul_op_data = held_uplink;
     end else begin : op_data_direct
       assign bank_op_data = op_data;
+      assign bank_ul_op_data = op_data;
     end
   endgenerate
 
@@ -506,7 +515,7 @@ module atsss #(
         .ul_op              (bank_ul_op[b]),
         .ul_op_write        (ul_op_write),
         .ul_op_flow         (ul_op_flow),
-        .ul_op_data         (bank_op_data),
+        .ul_op_data         (bank_ul_op_data),
         .release_valid      (bank_release_valid[b]),
         .release_descriptor (bank_release_descriptor[128*b +: 128]),
         .release_pop        (bank_release_pop[b]),
