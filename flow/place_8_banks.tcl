@@ -537,6 +537,28 @@ dict for {index bank} $banks {
 # their input cones go to the zone, except cells that an earlier guide took,
 # flops that serve one bank or the middle of the row, and the gates that take
 # a bank's outputs first, which stay free between the bank and the zone.
+# The payload delay lines and the tunnel egress entries that take them run the
+# widest bus from the west zone to the east zone. Left to the placer, the second
+# lane's stood in the north, and the bus took the north band over the banks,
+# where the banks' downlink pins already fill M6 and the channels. Both stand
+# in the middle band of their zones, where M6 over the banks is free.
+set band_bottom [expr {[$core yMin] + round($payload_band_bottom * $dbu)}]
+set band_top [expr {[$core yMin] + round($payload_band_top * $dbu)}]
+foreach {zone pattern left right} [list west core.dl_ingress_*.delay* $grant_left $grant_right \
+  east core.tun_egress_*.entry* $east_left $east_right] {
+  set flops [registers_named $block $pattern]
+  if {[llength $flops] == 0} {
+    error "found no flops like $pattern"
+  }
+  set cells {}
+  foreach inst [register_cones $flops] {
+    if {[$inst getRegion] eq "NULL"} {
+      lappend cells $inst
+    }
+  }
+  guide $block "${zone}_payload" [list $left $band_bottom $right $band_top] $cells full
+}
+
 # A gate in the cones of both zones, such as the table select that the path
 # metrics and the register unit decode alike, stays free too.
 set zone_cone [dict create]

@@ -57,6 +57,10 @@ set channel_register_patterns {core.regs.snapshot_bank*}
 # flops of the zones' units that serve one bank or the middle of the row, and
 # the path metrics, broadcast to every bank, which the placer sets nearer the
 # middle
+# the band of the core's height for the payload delay lines and the tunnel
+# egress entries, clear of the banks' downlink pins at the north
+set payload_band_bottom 20.0
+set payload_band_top 130.0
 set zone_free_patterns {core.regs.snapshot_bank* core.regs.counter_chain* core.dl_ingress_*.credit_stage*
   core.dl_ingress_*.metrics_reg*}
 # banks and zone edges stand on a grid of whole sites and M5 tracks
