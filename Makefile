@@ -370,7 +370,7 @@ endef
 
 # continuous integration: the testbench lane beside the flow at full size through
 # detailed routing, the ECO stage and revision B
-CI_BENCH_STEPS = bench xcheck bench_8_banks mutant_proof bank_timeout derivative_files
+CI_BENCH_STEPS = bench xcheck bench_8_banks mutant_proof bank_timeout derivative_files derivative_early
 CI_FLOW_STEPS = place floorplan_check place_slack early equiv_place scan_shift \
   gds route_check route_slack clock_check cells_check budget_check equiv_route \
   revision_b revision_b_cells revision_b_route floorplan_check_revision_b equiv_revision_b check_self_test

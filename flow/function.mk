@@ -11,3 +11,12 @@ derivative_files:
 	@for level in $(DERIVATIVE_LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design -j $(THREADS) --out $(DERIVATIVE_FILES_OUT)_$$level || exit 1; \
 	done
+
+# Each level's constraints held to its limits on its synthesized netlist, since
+# CI does not place the derivative. The top is synthesized without the bank's
+# views there, so its banks are black boxes.
+.PHONY: derivative_early
+
+derivative_early: $(BANK_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
+	signoff run signoff/atsss_bank.toml --early $(BANK_DIR)/1_synth.v
+	signoff run signoff/atsss_8_banks.toml --early $(TOP_DIR)/1_synth.v
