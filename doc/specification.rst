@@ -1423,11 +1423,12 @@ then 442 ps in the bank. That leaves the top about 60 ps, and the merge buffers
 are placed at the bank's pins.
 
 The bank's clock enters at one pin. Its tree reaches the bank's registers and its
-six memory clock pins, held in the bank's own window. Its insertion is 172.6 to
-199.9 ps at SS (mean 181.6 ps) and 100.4 to 121.9 ps at FF (mean 107.8 ps) on the
-extracted column bank, with 27.3 ps of skew at SS counting the memories (bank
-build of commit f840996), and the top's tree balances the eight bank clock pins against its
-own registers and the four metrics memories. The bank's scan flops form two
+six memory clock pins, held in the bank's own window. Its insertion is 173.5 ps
+at SS and 103.8 ps at FF (mean register arrival) on the extracted 36.288 um bank,
+with 18.2 ps of skew among its registers (runs/, signoff_bank_narrow). The
+top's tree places each bank's clock pin that much ahead of its own registers, as
+the clock tree paths of the bank's model give it, and balances the banks against
+its own registers and the four metrics memories. The bank's scan flops form two
 chains, from ``scan_in[i]`` to ``scan_out[i]``, and the top's 17 chains pass
 through them.
 
@@ -1446,8 +1447,8 @@ about 6,400 bank pins and the west-east buses must turn. At placement the worst
 cut carried 3,478 nets against 3,128 tracks, and global routing found 57% of the
 die over capacity, 867% at the pin edges (runs/, placement_8_banks_two_rows).
 
-The bank is therefore a column as tall as the top's core, 39.744 by 190.08 um
-(7,555 um2), with its 801 signal pins on M4 along its long east edge, and the top
+The bank is therefore a column as tall as the top's core, 36.288 by 190.08 um
+(6,898 um2), with its 801 signal pins on M4 along its long east edge, and the top
 is one row of eight columns in pairs that face a shared channel, the west zone
 with the path-metrics memories and the east zone with the egress, access ingress
 and registers. The banks route their signals on M1 to M5 and keep their grid at
@@ -1491,14 +1492,22 @@ The sum over the easternmost bank was about 2,150 bits with the slot broadcast,
 and placement measured 3,100 to 3,250 nets there even with room (runs/,
 placement_8_banks_column_bank), against 2,537 tracks. The top's placed cells,
 9,034 um2 with scan and repair, also overfilled the 9,933 um2 of rows that the
-zones and channels leave. The access issue buses of commit 7867151 take about
-500 bits off that count, about 1,650 by the table, and placement measured 518
-fewer nets over the easternmost bank, 5,448 against 2,537 tracks (runs/,
-placement_8_banks_issue_buses), with the rows still 98% used. The table read
-data is now collected beside the banks on one 64-bit bus, about 450 bits fewer,
-which has not yet been placed. Release descriptors merged beside the banks are
-the next reduction. No 8-bank floorplan has yet closed at placement, so the
-top's pin table is not yet written.
+zones and channels left beside banks 39.744 um wide, so the top's units spread
+along the whole row. The access issue buses of commit 7867151 took about 500
+bits off the count, and placement measured 5,448 nets over the easternmost bank
+with the rows still 98% used (runs/, placement_8_banks_issue_buses).
+
+The bank was then narrowed to 36.288 um, where it still closes with about 79% of
+its rows used, which gives the top about 5,300 um2 more rows, and the N6
+release, the table read data and the counter words are collected beside the
+banks (section Register stages above four banks). With the zones' units guided
+to their zones and the scan enable split by zone, placement measured 1,435 to
+2,163 nets over a bank, 85.3% of the free M6 tracks at most (over bank 5), and
+the top's rows 89% used (runs/, placement_8_banks_narrow_bank). What still
+overflows at global routing is the north band, the top 25 um of the core, where
+every bank has its downlink request, path-metrics and result pins: the channels
+run short of vertical tracks there and M6 over the banks of horizontal ones. No
+8-bank floorplan has yet closed, so the top's pin table is not yet written.
 
 Register stages above four banks
 --------------------------------
@@ -1508,23 +1517,33 @@ Paths that cross the 380 um core in one cycle get a register stage when
 synthesized netlist is unchanged.
 
 - Access lanes. The banks no longer see the access slots. Each lane issues at
-  most one descriptor a cycle on a bus of its own (valid, bank number, a
-  follow-on flag and the 128-bit descriptor), 134 bits a lane in place of three
-  slots of 128, and every bank reads both buses. The issue is chosen at the
-  access ingress one edge ahead, from the slots that stay after the edge and the
-  arrival written at it: a lane issues its oldest slot that is the oldest of the
-  lane's slots for its bank and whose bank shows a clear busy flag, and an
-  arrival only when no kept slot is eligible or waits for its bank, so an arrival
-  can still reach its bank one cycle after its write. A bank takes an issue when
-  it is free and has no table operation pending, and registers the outcome, which
-  the ingress learns two cycles after the issue. Meanwhile the lane may issue its
-  next slot for the same bank (a follow-on), which the bank rejects when it
-  rejected the lane's issue before, so a younger slot of a lane never overtakes an
-  older one. The two lanes never issue to one bank in one cycle: the lower
-  sequence number of one flow goes first, otherwise the bank's turn decides, and
-  the losing lane issues to another bank. When one of the two picks is the arrival
-  written at that edge, whose number is not yet compared, neither lane issues to
-  that bank in that cycle.
+  most one descriptor a cycle on a bus of its own: the 128-bit descriptor and,
+  for each bank, one bit for a first issue and one for a follow-on, so a bank
+  ORs two bits and compares no bank number. Every bank reads both buses. The
+  issue is chosen at the access ingress one edge ahead, from the slots that stay
+  after the edge and the arrival written at it. A lane issues its oldest slot
+  that is the oldest of the lane's slots for its bank and whose bank showed a
+  clear busy flag in the cycle before, since the flags are registered at the
+  ingress. A bank that has just turned busy can therefore be offered one issue
+  more, which it rejects like any other. A bank takes an issue when it is free
+  and has no table operation pending, and the take is registered at the
+  ingress, which learns the outcome two cycles after the issue. Meanwhile the
+  lane may issue its next slot for the same bank (a follow-on), which the bank
+  rejects when it rejected the lane's issue before, so a younger slot of a lane
+  never overtakes an older one. The two lanes first settle their kept slots: they
+  never issue to one bank in one cycle, the lower sequence number of one flow
+  goes first, otherwise the bank's turn decides, and the losing lane issues to
+  another bank. An arrival written at the edge is issued only when its lane
+  issues no kept slot and the other lane's kept pick leaves its bank free. Two
+  arrivals for one bank go by the turn when their flows differ and both wait a
+  cycle when the flow is the same, since their numbers are not compared yet.
+- Downlink requests. The grants to the two lanes are worked out in the west
+  zone, beside the lanes. Each bank sets its own table operation flag in the
+  cycle that the pending flag is set, and picks its valid, lane, flow and
+  length beside itself from the requests without the operation's mask, which the
+  flag then overrides, so neither the flag nor the grant crosses the row and
+  back in one cycle. Each lane registers whether a credit is left together with
+  its credit count.
 - Reset. The core reset passes one more register in each zone, beside each bank,
   for each zone's output stages and for the sweep, so that no register drives the
   whole row. Every register takes the stage and leaves reset on the same edge,
@@ -1537,24 +1556,39 @@ synthesized netlist is unchanged.
 - N6 lanes. The egress registers its room signal and has a third skid entry for
   the beat that the older signal lets through. The arbiter applies the room
   signal after its round-robin search, and a lane still carries one descriptor
-  every cycle while ``n6_L_ready`` is high.
+  every cycle while ``n6_L_ready`` is high. Each member's buffer stands beside
+  its bank, and the granted descriptor passes an OR chain from the lane's
+  eastmost member to the egress, so one 128-bit bus a lane crosses each bank.
+  At most one grant bit of a lane is set, so the chain gives the arbiter's value.
 - Table operations. Each bank's done pulse and read data are registered beside
-  the bank, and the read data, masked by its own done register, passes an OR
-  chain from bank 0 in the west to bank 7 beside the register unit, so one
-  64-bit bus crosses the row in place of eight. One table operation is
-  outstanding in the block at a time and an idle bank answers zero, so at most
-  one bank drives the chain in a cycle. The done pulses are registered at the
-  register unit, which still waits for the bank that it addressed. A table
-  operation completes one cycle later than at 4 banks, with the same handshake.
+  the bank. The read data, masked by its own done register, is ORed with that of
+  the other bank of its channel, and the channels' words are ORed beside the
+  register unit, so one 64-bit bus a channel crosses the row in place of eight.
+  One table operation is outstanding in the block at a time and an idle bank
+  answers zero, so at most one bank drives a word in a cycle. The done pulses are
+  registered at the register unit, which still waits for the bank that it
+  addressed. A table operation completes one cycle later than at 4 banks, with
+  the same handshake. The operation's data is held from the issue in two
+  registers, one for the banks' downlink and the path metrics' tables and one
+  for the banks' uplink tables, since the register unit keeps the row still
+  until the operation ends and the path metrics write it a cycle after the
+  issue.
+- Counter reads. The counter snapshots stand beside their banks and take their
+  bank's copy of the reset. A read registers its word select beside each bank,
+  each channel ORs its two banks' words, and the register unit ORs the channels'
+  words one cycle after the select state, in a gather state of its own. A counter
+  read therefore takes one clk cycle more than at 4 banks, within the same AHB
+  handshake.
 
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
 the hold at U4 and does not change, since a bank still takes at most one arrival
 a cycle and only when it is free. At the ports an arrival can wait longer in its
-access lane: a rejected issue costs the lane two cycles on that bank, and an
-arrival that meets the other lane's new arrival waits one. These waits come
-before the hold, and the testbench's allowance of 40 cycles for the access lane
-and the release path covers them. At 8 banks the workload reaches 3.549
-descriptors per cycle (downlink 1.873, uplink 1.676), against 3.630 with the
+access lane: a rejected issue costs the lane two cycles on that bank, an issue
+offered to a bank that has just turned busy costs the same, and an arrival that
+meets the other lane's pick waits a cycle. These waits come before the hold, and
+the testbench's allowance of 40 cycles for the access lane and the release path
+covers them; no bound for them is derived. At 8 banks the workload reaches 3.530
+descriptors per cycle (downlink 1.874, uplink 1.656), against 3.630 with the
 single-cycle arbitration, because a lane issues one descriptor a cycle and cannot
 catch up after a cycle lost to a busy bank or to the other lane.
 
