@@ -89,6 +89,15 @@ hold, overflow and DRC are not measured there.
      - not run
      -
      - 53,915 (top)
+   * - `placement_8_banks_narrow_bank <placement_8_banks_narrow_bank.rst>`_, 8-bank top
+     - clock tree, global route
+     - -67.7 (placed), -69.8 (tree)
+     - -1,383.5 (placed)
+     - +0.8 (tree, SS)
+     - 50,159 tracks, 43 % of the die
+     - not run
+     - 7,923 (top's cells)
+     - 46,396 (top)
    * - `signoff_bank_first <signoff_bank_first.rst>`_, bank
      - sign-off
      - +15.1
