@@ -38,6 +38,45 @@ if {[llength $left_over] > 0} {
   error "ports in no group: $left_over"
 }
 
+# A group listed with another is spread among the other's pins, evenly, where
+# the first of the two stands.
+foreach {group other} $pin_interleave {
+  set first {}
+  set second {}
+  set rest {}
+  set at ""
+  foreach entry $ordered {
+    if {[lindex $entry 1] eq $group} {
+      if {$at eq ""} {
+        set at [llength $rest]
+      }
+      lappend first $entry
+    } elseif {[lindex $entry 1] eq $other} {
+      if {$at eq ""} {
+        set at [llength $rest]
+      }
+      lappend second $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  if {[llength $first] == 0 || [llength $second] == 0} {
+    error "pin groups $group and $other to interleave: [llength $first] and [llength $second] ports"
+  }
+  set merged {}
+  set taken 0
+  foreach entry $first {
+    lappend merged $entry
+    set due [expr {round(double([llength $merged]) * [llength $second] / ([llength $first] + [llength $second]))}]
+    while {$taken < [llength $second] && $taken < $due} {
+      lappend merged [lindex $second $taken]
+      incr taken
+    }
+  }
+  lappend merged {*}[lrange $second $taken end]
+  set ordered [linsert $rest $at {*}$merged]
+}
+
 # M4 tracks along the pin edge
 set channel [open $track_script]
 set tracks [read $channel]

@@ -52,6 +52,11 @@ set pin_groups {
   "uplink request" {ul_valid ul_descriptor* ul_busy}
   "release" {release_valid release_descriptor* release_pop}
 }
+# The downlink request pins, which every bank takes from buses broadcast along
+# the top's row, are spread among the counter pins, which go only to the
+# channel beside the bank, so that the broadcast buses fill the north of the
+# top's channels half as densely.
+set pin_interleave {"downlink request" "counters"}
 # span of the pins along the edge, in um from the south edge
 set pin_span {0.0 190.080}
 
