@@ -280,6 +280,30 @@ proc spread_pin_map {rows} {
       dict set east_end $interface [expr {[dict exists $east_end $interface] ? max([dict get $east_end $interface], $x) : $x}]
     }
   }
+  # ports of an interface spread over its whole edge, in the order of their
+  # index, those without an index in the middle
+  set even_order [dict create]
+  foreach interface $::edge_spread_interfaces {
+    set indexed {}
+    set plain {}
+    dict for {port row} $rows {
+      if {[lindex $row 0] ne $interface} {
+        continue
+      }
+      if {[regexp {\[(\d+)\]$} $port -> index]} {
+        lappend indexed [list $port $index]
+      } else {
+        lappend plain $port
+      }
+    }
+    set ordered [lmap entry [lsort -integer -index 1 [lsort -index 0 $indexed]] {lindex $entry 0}]
+    set ordered [linsert $ordered [expr {[llength $ordered] / 2}] {*}$plain]
+    set position 0
+    foreach port $ordered {
+      dict set even_order $port [list $position [llength $ordered]]
+      incr position
+    }
+  }
   set spread [dict create]
   set taken [dict create]
   dict for {port row} $rows {
@@ -294,6 +318,9 @@ proc spread_pin_map {rows} {
       set coordinates [$grid getGridX]
       if {[dict exists $east_end $interface]} {
         set along [expr {$x + $width - $::east_packed_margin - [dict get $east_end $interface]}]
+      } elseif {[dict exists $even_order $port]} {
+        lassign [dict get $even_order $port] position count
+        set along [expr {$::east_packed_margin + ($position + 0.5) * ($width - 2 * $::east_packed_margin) / $count}]
       } else {
         set along [expr {$x * $scale_x}]
       }

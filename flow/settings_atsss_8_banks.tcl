@@ -78,6 +78,7 @@ set over_bank_layers {M6}
 set pin_layer_over_banks M7
 set east_packed_interfaces {AHB-Lite}
 set east_packed_margin 2.0
+set edge_spread_interfaces {scan}
 
 # placement
 set rc_script flow/rc_8_banks.tcl
