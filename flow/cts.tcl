@@ -181,6 +181,9 @@ if {[info exists bank_master]} {
   set bank_trials 12
   set bank_delay_step 15.0
   set bank_delay_limit 6
+  # The root buffer's own net is left out: eight bank buffers on it moved every
+  # register of the tree 45 ps later, after the first banks had taken their taps.
+  set root_tap [lindex [free_tree $block $memory_clock] 0]
   foreach buffer $memory_buffers {
     set name [$buffer getName]
     set window [memory_window $register_pins slow $memory_skew_limit $memory_window_margin]
@@ -189,6 +192,9 @@ if {[info exists bank_master]} {
     set insertion [pin_insertion $memory_pin($name) slow]
     set foretold {}
     foreach tap [array names tap_driver] {
+      if {$tap eq [$root_tap getName]} {
+        continue
+      }
       set arrival [expr {[clock_arrival [iterm_pin $tap_driver($tap)] slow] + $rate * [distance $buffer_point($name) $tap_point($tap)] + $stage($name) + $insertion}]
       lappend foretold [list $tap [expr {abs($arrival - $target)}]]
     }
@@ -196,7 +202,7 @@ if {[info exists bank_master]} {
     # and the nearest taps that come early enough for buffers in series
     set early {}
     foreach tap [array names tap_driver] {
-      if {[clock_arrival [iterm_pin $tap_driver($tap)] slow] + $stage($name) + $insertion < $target} {
+      if {$tap ne [$root_tap getName] && [clock_arrival [iterm_pin $tap_driver($tap)] slow] + $stage($name) + $insertion < $target} {
         lappend early [list $tap [distance $buffer_point($name) $tap_point($tap)]]
       }
     }
@@ -206,7 +212,7 @@ if {[info exists bank_master]} {
       }
     }
     set current [[$input getNet] getName]
-    if {$current ni $candidates} {
+    if {$current ni $candidates && $current ne [$root_tap getName]} {
       lappend candidates $current
     }
     set best ""
