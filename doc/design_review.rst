@@ -214,24 +214,24 @@ it and its state at the last commit that changed it.
      - A flat 8-bank level synthesizes to about 146,000 cells and places near 190,000, above the 110,000 synthesized cells that one sign-off level fits on the build machine.
      - Two levels: ``atsss_bank`` hardened once and ``atsss_8_banks`` placing it eight times; flat timing and clock checks of the project's own; 1% static drop to each level.
      - Sign-off of each level; ``scripts/flat_timing.tcl`` and ``scripts/check_clock_flat.tcl``, each seen to fail on bad inputs (``tests/cases/flat_checks.sh``).
-     - Open. The bank passes sign-off's layout, timing, logic and deck checks (11 minutes, 3.2 GB); the top does not route (runs/, placement_8_banks_column_bank).
+     - Open. The bank passes sign-off whole (27 checks, 21 minutes, 3.0 GB, runs/, signoff_bank_narrow); the top does not yet route (runs/, placement_8_banks_narrow_bank), so neither flat check has run on it.
    * - D2
      - At a 38 um bank pitch in the flat arrangement the macro pin channels hold no row.
      - The bank is floorplanned on its own with rows beside every macro pin edge; the top's arrangement comes from an area count and a track count.
      - The bank's floorplan check fails on a pin edge without rows (``tests/cases/bank_channel_without_rows.tcl``); global routing of each level.
-     - Closed at the bank (rows within 1.53 um of every macro pin, no overflow). Open at the top: both counted arrangements overflow.
+     - Closed at the bank (rows within 1.53 um of every macro pin, routed clean). Open at the top: the one-row arrangement on the 36.288 um bank still overflows at the ends of the channels (runs/, placement_8_banks_narrow_bank).
    * - D3
      - 56 memory clock pins, not 36, and extracted arrivals up to 20 ps away from the tree's estimate.
      - The memory window is held inside each bank with buffers beside the pins; the top balances the bank clock pins.
      - ``scripts/check_clock_flat.tcl`` at SS and FF, flat to every register and all 56 memory clock pins.
-     - Open. The bank's skew is 27.3 ps with its six memory pins; the top has no tree yet.
+     - Open. The bank's skew is 23.6 ps at SS (sign-off); the top's tree puts every bank's registers and every memory inside the window, 39.3 ps of skew at SS and 19.7 ps at FF with them counted on placement parasitics, but its insertion reaches 406.3 ps at SS and the flat check has not run (runs/, placement_8_banks_narrow_bank).
    * - D4
      - The lock's ``cells`` figure was read as a ceiling, so sign-off allowed 240,000 cells for the block.
      - Each level's figure is its planned size: 107,000 for ``atsss``, 21,500 for the bank, 25,000 for the top's own logic.
      - Sign-off's size check at each level.
-     - Closed for the block (83,500 of 160,500) and the bank (15,951 of 32,250); the top's 31,054 synthesized cells are within 37,500 but not yet judged by sign-off.
+     - Closed: the block (83,500 of 160,500), the bank (15,951 of 32,250) and the top's own logic (30,431 of 37,500, sign-off's size check on commit 92c629d).
    * - D5
      - A change made for the derivative can keep the 4-bank netlist equivalent but rename cells and move its layout.
      - The 4-bank build gives release 1.1's final DEFs byte for byte, or both revisions are released again.
      - ``cmp`` of both final DEFs with a rebuild of commit 850a5c6, with their SHA-256 sums in runs/trial_synthesis_8_banks.rst.
-     - Closed at each commit that touched the RTL or the shared layout scripts so far; every RTL change for 8 banks is made only above four banks.
+     - Closed at each commit that touched the RTL or the shared layout scripts so far, the last at commit 92df288 (both final DEFs byte for byte, SHA-256 45edb7ad... and 670d63bc...); every RTL change for 8 banks is made only above four banks.

@@ -1423,9 +1423,9 @@ then 442 ps in the bank. That leaves the top about 60 ps, and the merge buffers
 are placed at the bank's pins.
 
 The bank's clock enters at one pin. Its tree reaches the bank's registers and its
-six memory clock pins, held in the bank's own window. Its insertion is 173.5 ps
-at SS and 103.8 ps at FF (mean register arrival) on the extracted 36.288 um bank,
-with 18.2 ps of skew among its registers (runs/, signoff_bank_narrow). The
+six memory clock pins, held in the bank's own window. Its insertion is 163.4 ps
+at SS (mean register arrival) on the extracted 36.288 um bank, with 23.6 ps of
+skew among its registers (runs/, signoff_bank_narrow). The
 top's tree places each bank's clock pin that much ahead of its own registers, as
 the clock tree paths of the bank's model give it, and balances the banks against
 its own registers and the four metrics memories. The bank's scan flops form two

@@ -91,13 +91,13 @@ hold, overflow and DRC are not measured there.
      - 53,915 (top)
    * - `placement_8_banks_narrow_bank <placement_8_banks_narrow_bank.rst>`_, 8-bank top
      - clock tree, global route
-     - -67.7 (placed), -69.8 (tree)
-     - -1,383.5 (placed)
-     - +0.8 (tree, SS)
-     - 50,159 tracks, 43 % of the die
+     - -52.3 (placed), -37.3 (tree)
+     - -1,472.1 (placed), -446.4 (tree)
+     - +4.1 (tree)
+     - 29,910 tracks, 35 % of the die
      - not run
-     - 7,923 (top's cells)
-     - 46,396 (top)
+     - 7,876 (top's cells)
+     - 45,377 (top)
    * - `signoff_bank_first <signoff_bank_first.rst>`_, bank
      - sign-off
      - +15.1
@@ -109,13 +109,13 @@ hold, overflow and DRC are not measured there.
      - 19,138
    * - `signoff_bank_narrow <signoff_bank_narrow.rst>`_, bank
      - sign-off, PASS
-     - +14.7
+     - +18.6
      - 0
-     - +7.6
+     - +8.9
      - 0
      - 0
      - 6,898 (die)
-     - 18,836
+     - 18,820
    * - `placement_8_banks <placement_8_banks.rst>`_
      - placement
      - -481.5

@@ -18,18 +18,18 @@ atsss,wire_length_um,1.06012e+06
 atsss_bank,bench_descriptors_per_cycle,3.53
 atsss_bank,bench_downlink_latency_cycles,8
 atsss_bank,bench_uplink_held_fraction,0.228
-atsss_bank,cell_area_um2,2896.86
+atsss_bank,cell_area_um2,2876.56
 atsss_bank,core_area_um2,6897.62
 atsss_bank,die_area_um2,6897.62
 atsss_bank,excepted_endpoints,0
 atsss_bank,exceptions,2
-atsss_bank,hold_slack_ns,0.007635
+atsss_bank,hold_slack_ns,0.008933
 atsss_bank,period_ns,0.70922
-atsss_bank,power_mw,32.6976
-atsss_bank,setup_slack_ns,0.014746
+atsss_bank,power_mw,32.4163
+atsss_bank,setup_slack_ns,0.018622
 atsss_bank,synth_cells,15951
 atsss_bank,timed_endpoints,18486
-atsss_bank,wire_length_um,105344
+atsss_bank,wire_length_um,105637
 atsss_revision_b,bench_descriptors_per_cycle,3.267
 atsss_revision_b,bench_downlink_latency_cycles,8
 atsss_revision_b,bench_uplink_held_fraction,0.231

@@ -63,4 +63,7 @@ SHA-256 sums, so that a later build can be compared without the rebuild:
   670d63bc569b2e5b86b18f8a9a65f90fe8cffb5c5c7b5a2b1fd0dcf01c3f78ec  revision_b/6_final.def
 
 The release run's own DEFs were not kept, so the comparison rests on the
-rebuild of the released commit at the same thread count.
+rebuild of the released commit at the same thread count. A clean build of commit
+92df288, whose RTL and shared clock-tree and placement scripts had changed for the
+8-bank top, gave both DEFs with these sums again (``make revision_b THREADS=4`` in
+a separate checkout, then ``cmp`` against the rebuild).
