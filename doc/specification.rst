@@ -1503,11 +1503,16 @@ release, the table read data and the counter words are collected beside the
 banks (section Register stages above four banks). With the zones' units guided
 to their zones and the scan enable split by zone, placement measured 1,435 to
 2,163 nets over a bank, 85.3% of the free M6 tracks at most (over bank 5), and
-the top's rows 89% used (runs/, placement_8_banks_narrow_bank). What still
-overflows at global routing is the north band, the top 25 um of the core, where
-every bank has its downlink request, path-metrics and result pins: the channels
-run short of vertical tracks there and M6 over the banks of horizontal ones. No
-8-bank floorplan has yet closed, so the top's pin table is not yet written.
+the top's rows 89% used (runs/, placement_8_banks_narrow_bank). Global routing
+then overflowed in the north band, the top 45 um of the core, where every bank
+had its downlink request, path-metrics and result pins, so the bank's downlink
+request pins are spread evenly among its counter pins, which go only to the
+channel beside the bank, over the north 74 um of its edge. What still overflows
+is the south end of each channel, where the release pins, each bank's N6 member
+and the lanes' OR chains meet, and the north-east corner with the AHB-Lite pins:
+29,910 tracks over the router's kept-back capacity, with no gcell edge short of
+its free tracks. No 8-bank floorplan has yet closed, so the top's pin table is not
+yet written.
 
 Register stages above four banks
 --------------------------------
