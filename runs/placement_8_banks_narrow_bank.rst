@@ -55,13 +55,15 @@ routing left over capacity, darker where more.
      - 35 %, peak 161 %, 29,910 tracks over, no edge short of free tracks
 
 Placement swings by 30 to 50 ps between runs whose inputs differ a little, so a
-single WNS is read with that spread; the route figures moved more steadily. Four
+single WNS is read with that spread; the route figures moved more steadily. Five
 trials were not kept: keeping back less of M6 and M7 at global routing (41 %,
 60,486 tracks over, no gain), guiding the table's row, its held copies and the
 path metrics' read data into the middle band (51 %, 83,135 tracks over), spreading
 the bank's release pins among its uplink request pins as well (47 %, 75,791 tracks
-over, the south worse) and the AHB-Lite pins at twice their spacing (30,659
-tracks over, no gain).
+over, the south worse), the AHB-Lite pins at twice their spacing (30,659 tracks
+over, no gain), and the second N6 lane's descriptor flops and chain gates beside
+the table read-back pins, away from the first lane's (45 %, 58,194 tracks over,
+placed -84.5 ps).
 
 Top at commit 428b70e
 ---------------------
