@@ -534,7 +534,8 @@ A chip that needs 2,048 flows will take the 8-bank derivative, ``atsss_8_banks``
 which has the block's ports, clocks, resets and budgets, with the classifier and
 N6 ports held to 370 and 355 ps and its pins on revision A's edges. It is not
 released: its top does not yet route, so no pin map, outline, timing model or
-power figure is given for it here. Its hardened bank, ``atsss_bank``, is routed
-and its views (LEF, Liberty at SS, TT and FF, netlist, SPEF) are built by ``make
-bank_views``; they serve the top only and are not for the chip. The 4-bank block
+power figure is given for it here. Its hardened bank, ``atsss_bank``, passes
+sign-off at its own level (runs/signoff_bank_narrow.rst), and its views (LEF,
+Liberty at SS, TT and FF, netlist, SPEF) are built by ``make bank_views``; they
+serve the top only and are not for the chip. The 4-bank block
 of release 1.1 is unchanged by the derivative's work.
