@@ -55,7 +55,7 @@ routing left over capacity, darker where more.
      - 35 %, peak 161 %, 29,910 tracks over, no edge short of free tracks
 
 Placement swings by 30 to 50 ps between runs whose inputs differ a little, so a
-single WNS is read with that spread; the route figures moved more steadily. Six
+single WNS is read with that spread; the route figures moved more steadily. Seven
 trials were not kept: keeping back less of M6 and M7 at global routing (41 %,
 60,486 tracks over, no gain), guiding the table's row, its held copies and the
 path metrics' read data into the middle band (51 %, 83,135 tracks over), spreading
@@ -64,7 +64,10 @@ over, the south worse), the AHB-Lite pins at twice their spacing (30,659 tracks
 over, no gain), and the second N6 lane's descriptor flops and chain gates beside
 the table read-back pins, away from the first lane's (45 %, 58,194 tracks over,
 placed -84.5 ps), and less of M2, M3, M5 and M7 kept in reserve at the top, whose
-rows are half full (35 %, 24,293 tracks over, still over capacity).
+rows are half full (35 %, 24,293 tracks over, still over capacity), and the path
+metrics' table read register guided into the middle band of the west zone
+(36,206 tracks over and 1,114 gcell edges short, although placement came to
+-26.2 ps).
 
 Top at commit 428b70e
 ---------------------
