@@ -22,7 +22,7 @@ TOP_PNR = FLOW_DIR=$(TOP_DIR) FLOW_DESIGN=$(TOP_DESIGN) $(PNR)
 
 export TOP_DIR TOP_BANK_LEF TOP_BANK_LIBERTY TOP_BANK_GDS TOP_PIN_MAP
 
-.PHONY: top_synth top_floorplan top_tracks top_pins top_place top_cts top_route top_eco top_gds top_views top_flat_timing top_clock_check top_checks_self_test
+.PHONY: top_synth top_floorplan top_tracks top_pins top_place top_cts top_route top_eco top_gds top_views top_flat_timing top_clock_check top_checks_self_test top_scan_shift
 
 $(TOP_BANK_DIR).stamp: force
 	$(call stamp,$(wildcard $(addprefix $(TOP_BANK_HANDOFF)/$(TOP_BLOCK),$(TOP_BANK_VIEWS))),$(TOP_BANK_HANDOFF))
@@ -190,3 +190,14 @@ TOP_CASE_LEF ?= $(TOP_BANK_LEF)
 top_checks_self_test:
 	PNR="$(PNR)" sh tests/cases/flat_checks.sh
 	PNR="$(PNR)" TOP_CASE_LEF=$(TOP_CASE_LEF) TOP_CASE_NETLIST=$(TOP_DIR)/1_synth.v sh tests/cases/top_floorplan_banks.sh
+
+# the scan shift, flat through the top's chains and the banks' chains, on the
+# placed netlists of both levels
+TOP_SCAN_DIR = $(TOP_DIR)/scan
+
+top_scan_shift: $(TOP_DIR)/3_place.odb
+	@mkdir -p $(TOP_SCAN_DIR)
+	$(call PNR_NETLIST,$(TOP_DIR)/3_place.odb,$(TOP_SCAN_DIR)/top.v) > $(TOP_SCAN_DIR)/top_netlist.log 2>&1
+	$(call PNR_NETLIST,$(BANK_DIR)/3_place.odb,$(TOP_SCAN_DIR)/bank.v) > $(TOP_SCAN_DIR)/bank_netlist.log 2>&1
+	THREADS=$(THREADS) SCAN_WORK=$(TOP_SCAN_DIR)/run sh scripts/scan_shift_top.sh $(TOP_SCAN_DIR)/top.v \
+	  $(TOP_DIR)/reports/3_scan_chains.rpt $(TOP_SCAN_DIR)/bank.v $(BANK_DIR)/reports/3_scan_chains.rpt

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the block, or the 8-bank top with its banks' netlist beside it
+`ifndef SCAN_DUT
+`define SCAN_DUT atsss
+`endif
+
 module scan_shift_tb #(
   parameter int CHAINS = 17
 );
@@ -38,7 +43,7 @@ module scan_shift_tb #(
   logic [2:0] hburst;
   logic [3:0] hprot;
 
-  atsss dut (
+  `SCAN_DUT dut (
     .clk(clk),
     .hclk(hclk),
     .rst_n(rst_n),
