@@ -242,6 +242,15 @@ hold, overflow and DRC are not measured there.
      -
      -
      -
+   * - `scan_shift_8_banks <scan_shift_8_banks.rst>`_
+     - scan shift of the 8-bank top through the banks' chains, 17 of 17 chains pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `mutant_survivors_bank <mutant_survivors_bank.rst>`_
      - bank mutants where the bank stands, 26 of 30 caught with a drain-beside-park case, 24 open
      -
