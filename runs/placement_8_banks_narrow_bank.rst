@@ -98,7 +98,13 @@ Top at commit 428b70e
 
 At commit 428b70e the placed misses are almost all the access ports into the
 uplink issue choice (acc_0_desc and acc_1_desc to the issue registers, about 17
-gate levels after a port whose external delay is 320 ps), 58 ends in all. At
+gate levels after a port whose external delay is 320 ps), 58 ends in all. A
+rewrite of the issue choice that works out per-bank terms from the registered
+state ahead of the port, proved equivalent to the current RTL by the equivalence
+tool on both synthesized tops, took the ports out of the misses into the lead,
+follow-on and turn registers but not into the slot and bank registers (-47.9 ps),
+and its placement missed by -131.4 ps on paths it does not touch, so it was not
+adopted. At
 earlier commits the issue descriptor bus into the banks' ul_descriptor pins across
 up to 300 um, the path metrics into the far banks (dl_metrics, whose bank budget
 leaves the top 200 ps) and the register unit's table select into the table's row
