@@ -617,6 +617,31 @@ module atsss_xbar #(
   assign ul_slot_taken_0 = REQUEST_STAGE ? issue_taken_0 : taken_0;
   assign ul_slot_taken_1 = REQUEST_STAGE ? issue_taken_1 : taken_1;
 
+  // Above four banks the results are ORed along the row, west to east toward
+  // the egress, so that one bus a lane crosses each bank and the gates of a bank
+  // stand beside its pins. A lane takes at most one result in a cycle.
+  wire [63:0] result_chain_end;
+
+  generate
+    if (MERGE_CHAIN) begin : result_chain
+      (* keep *) wire [64*NUM_BANKS-1:0] link;
+      genvar c;
+      for (c = 0; c < NUM_BANKS; c = c + 1) begin : bank_link
+        wire [31:0] result = {bank_result_access[c], bank_result_tunnel[15*c +: 15], bank_result_sequence[16*c +: 16]};
+        wire [63:0] own = {{32{bank_result_valid[c] & bank_result_lane[c]}} & result,
+                           {32{bank_result_valid[c] & ~bank_result_lane[c]}} & result};
+        if (c == 0) begin : first
+          assign link[63:0] = own;
+        end else begin : next
+          assign link[64*c +: 64] = link[64*(c-1) +: 64] | own;
+        end
+      end
+      assign result_chain_end = link[64*(NUM_BANKS-1) +: 64];
+    end else begin : result_tree
+      assign result_chain_end = 64'd0;
+    end
+  endgenerate
+
   // downlink results back to the lanes
   integer r;
   always @* begin
@@ -626,7 +651,10 @@ module atsss_xbar #(
     result_sequence_1 = 16'd0;
     result_access_1 = 1'b0;
     result_tunnel_1 = 15'd0;
-    for (r = 0; r < NUM_BANKS; r = r + 1) begin
+    if (MERGE_CHAIN)
+      {result_access_1, result_tunnel_1, result_sequence_1,
+       result_access_0, result_tunnel_0, result_sequence_0} = result_chain_end;
+    else for (r = 0; r < NUM_BANKS; r = r + 1) begin
       if (bank_result_valid[r] & ~bank_result_lane[r]) begin
         result_sequence_0 = result_sequence_0 | bank_result_sequence[16*r +: 16];
         result_access_0 = result_access_0 | bank_result_access[r];
