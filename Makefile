@@ -15,7 +15,7 @@ include tools/tools.mk
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(addprefix constraints/atsss_,flow.sdc environment.sdc interfaces.sdc crossing.sdc) /opt/signoff/sdc.tcl
-LAYOUT_COMMON := $(wildcard flow/settings.tcl flow/hierarchy.tcl)
+LAYOUT_COMMON := $(wildcard flow/settings.tcl flow/hierarchy.tcl tools/tree_options.tcl tools/repair_options.tcl)
 FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan.tcl flow/pdn.tcl flow/pin_map.tcl)
 # the chip's pin maps, inputs of the floorplan and of revision B
 PIN_MAP_A ?= doc/pins_revision_a.csv

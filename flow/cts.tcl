@@ -17,6 +17,10 @@ foreach corner $corners {
 }
 read_db $place_database
 read_sdc $sdc_file
+# repair options that only the installed router takes come from a hook among the tools
+if {[file exists tools/repair_options.tcl]} {
+  source tools/repair_options.tcl
+}
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells

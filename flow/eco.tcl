@@ -19,6 +19,10 @@ foreach corner $corners {
 read_db $route_database
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# repair options that only the installed router takes come from a hook among the tools
+if {[file exists tools/repair_options.tcl]} {
+  source tools/repair_options.tcl
+}
 set_propagated_clock [all_clocks]
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer

@@ -274,11 +274,19 @@ proc spread_pin_map {rows} {
   set scale_y [expr {$height / [lindex $source_die 3]}]
   # east end of each interface that is packed against the east end of its edge
   set east_end [dict create]
+  set west_end [dict create]
   dict for {port row} $rows {
     lassign $row interface edge layer x y
     if {$interface in $::east_packed_interfaces} {
       dict set east_end $interface [expr {[dict exists $east_end $interface] ? max([dict get $east_end $interface], $x) : $x}]
+      dict set west_end $interface [expr {[dict exists $west_end $interface] ? min([dict get $west_end $interface], $x) : $x}]
     }
+  }
+  # closer than in revision A where that keeps them over the east zone
+  set east_scale [dict create]
+  dict for {interface end} $east_end {
+    set span [expr {$end - [dict get $west_end $interface]}]
+    dict set east_scale $interface [expr {$span > 0 ? min(1.0, ($::east_width - 2 * $::east_packed_margin) / $span) : 1.0}]
   }
   # ports of an interface spread over its whole edge, in the order of their
   # index, those without an index in the middle
@@ -304,6 +312,24 @@ proc spread_pin_map {rows} {
       incr position
     }
   }
+  # every pin of an evenly spread edge, in the order that the source map gives
+  # them along it, at an even pitch over the whole edge
+  set even_edge [dict create]
+  foreach side $::even_spread_edges {
+    set along_side {}
+    dict for {port row} $rows {
+      lassign $row interface edge layer x y
+      if {$edge eq $side} {
+        lappend along_side [list $port [expr {$edge in {west east} ? $y : $x}]]
+      }
+    }
+    set along_side [lsort -real -index 1 [lsort -index 0 $along_side]]
+    set position 0
+    foreach entry $along_side {
+      dict set even_edge [lindex $entry 0] [list $position [llength $along_side]]
+      incr position
+    }
+  }
   set spread [dict create]
   set taken [dict create]
   dict for {port row} $rows {
@@ -312,12 +338,17 @@ proc spread_pin_map {rows} {
     set length [dict get $::pin_lengths $layer]
     if {$edge in {west east}} {
       set coordinates [$grid getGridY]
-      set along [expr {$y * $scale_y}]
+      if {[dict exists $even_edge $port]} {
+        lassign [dict get $even_edge $port] position count
+        set along [expr {$::even_spread_margin + ($position + 0.5) * ($height - 2 * $::even_spread_margin) / $count}]
+      } else {
+        set along [expr {$y * $scale_y}]
+      }
       set x [expr {$edge eq "west" ? $length / 2 : $width - $length / 2}]
     } else {
       set coordinates [$grid getGridX]
       if {[dict exists $east_end $interface]} {
-        set along [expr {$x + $width - $::east_packed_margin - [dict get $east_end $interface]}]
+        set along [expr {$width - $::east_packed_margin - ([dict get $east_end $interface] - $x) * [dict get $east_scale $interface]}]
       } elseif {[dict exists $even_order $port]} {
         lassign [dict get $even_order $port] position count
         set along [expr {$::east_packed_margin + ($position + 0.5) * ($width - 2 * $::east_packed_margin) / $count}]

@@ -217,10 +217,14 @@ set guide_margin 2.0
 # and the pop gate in front of it stand at the bank's release pins, and so do
 # its descriptor flops and its gates of the lane's OR chain, which the RTL
 # keeps above four banks so that one 128-bit bus a lane crosses each bank.
+# The descriptor bits go in slices up the pins' span, so that the chains
+# cross the banks over the span's whole height: left to the placer, every
+# chain gate stood within 10 um of the south edge, drawn toward the N6 egress
+# in the south-west, and both lanes' buses ran out of M6 tracks there.
 # The lane's grant flops stay free, since the arbiter that feeds them spans
 # the lane's four banks.
 set merge_links [chain_cells $block {^core\.xbar\.n6\[(\d+)\]\.merge_chain\.link\[(\d+)\]$} \
-  {{lane bit} {expr {2 * ($bit / 128) + $lane}}}]
+  {{lane bit} {list [expr {2 * ($bit / 128) + $lane}] [expr {($bit % 128) * $::merge_slices / 128}]}}]
 set round_trip [dict create]
 for {set lane 0} {$lane < 2} {incr lane} {
   for {set member 0} {2 * $member + $lane < $num_banks} {incr member} {
@@ -236,12 +240,50 @@ for {set lane 0} {$lane < 2} {incr lane} {
     if {[llength $descriptors] != 128} {
       error "found [llength $descriptors] descriptor flops of the N6 merge member $member of lane $lane, expected 128"
     }
-    if {![dict exists $merge_links $index]} {
-      error "found no N6 merge chain gates of bank $index"
+    set slices [dict create]
+    foreach flop $descriptors {
+      if {![regexp {buffer_desc\[(\d+)\]} [plain_name [$flop getName]] -> bit]} {
+        error "no bit in the name of [$flop getName]"
+      }
+      dict lappend slices [expr {$bit * $merge_slices / 128}] {*}[register_cones [list $flop]]
     }
-    set cells [lsort -unique [concat $cells [register_cones $descriptors] [dict get $merge_links $index]]]
-    guide $block "merge_$index" [channel_box $bank {^release_}] $cells
+    for {set slice 0} {$slice < $merge_slices} {incr slice} {
+      if {![dict exists $merge_links [list $index $slice]]} {
+        error "found no N6 merge chain gates of bank $index in slice $slice"
+      }
+      dict lappend slices $slice {*}[dict get $merge_links [list $index $slice]]
+    }
+    lassign [channel_box $bank {^release_}] left bottom right top
+    set taken [dict create]
+    foreach inst $cells {
+      dict set taken $inst 1
+    }
+    for {set slice 0} {$slice < $merge_slices} {incr slice} {
+      set slice_cells {}
+      foreach inst [lsort -unique [dict get $slices $slice]] {
+        if {![dict exists $taken $inst]} {
+          lappend slice_cells $inst
+          dict set taken $inst 1
+        }
+      }
+      set low [expr {$bottom + ($top - $bottom) * $slice / $merge_slices}]
+      set high [expr {$bottom + ($top - $bottom) * ($slice + 1) / $merge_slices}]
+      guide $block "merge_${index}_$slice" [list $left $low $right $high] $slice_cells full
+    }
+    guide $block "merge_$index" [list $left $bottom $right $top] $cells
   }
+}
+
+# Each bank's results join the row's OR chain toward the egress beside its
+# result pins, which the RTL keeps above four banks, so that one 32-bit bus a
+# lane crosses each bank. Gathered by the placer at the east zone, the eight
+# banks' results crowded the north-east corner.
+set result_links [chain_cells $block {^core\.xbar\.result_chain\.link\[((\d+))\]$} {{bit unused} {expr {$bit / 64}}}]
+dict for {index bank} $banks {
+  if {![dict exists $result_links $index]} {
+    error "found no result chain gates of bank $index"
+  }
+  guide $block "results_$index" [channel_box $bank {^dl_result_}] [lsort -unique [dict get $result_links $index]]
 }
 
 # Each bank accepts an access issue beside its pins and registers the
@@ -544,8 +586,12 @@ dict for {index bank} $banks {
 # in the middle band of their zones, where M6 over the banks is free.
 set band_bottom [expr {[$core yMin] + round($payload_band_bottom * $dbu)}]
 set band_top [expr {[$core yMin] + round($payload_band_top * $dbu)}]
-foreach {zone pattern left right} [list west core.dl_ingress_*.delay* $grant_left $grant_right \
-  east core.tun_egress_*.entry* $east_left $east_right] {
+set band_bottom [expr {[$core yMin] + round($payload_band_bottom * $dbu)}]
+set band_top [expr {[$core yMin] + round($payload_band_top * $dbu)}]
+set east_band_bottom [expr {[$core yMin] + round($east_payload_band_bottom * $dbu)}]
+set east_band_top [expr {[$core yMin] + round($east_payload_band_top * $dbu)}]
+foreach {zone pattern left right bottom top} [list west core.dl_ingress_*.delay* $grant_left $grant_right $band_bottom $band_top \
+  east core.tun_egress_*.entry* $east_left $east_right $east_band_bottom $east_band_top] {
   set flops [registers_named $block $pattern]
   if {[llength $flops] == 0} {
     error "found no flops like $pattern"
@@ -556,7 +602,7 @@ foreach {zone pattern left right} [list west core.dl_ingress_*.delay* $grant_lef
       lappend cells $inst
     }
   }
-  guide $block "${zone}_payload" [list $left $band_bottom $right $band_top] $cells full
+  guide $block "${zone}_payload" [list $left $bottom $right $top] $cells full
 }
 
 # A gate in the cones of both zones, such as the table select that the path

@@ -42,7 +42,10 @@ set core_margin 2.16
 # Zones and channels share the width left by the banks at one density of
 # their placed cells, above these floors. The growth of each region's cells
 # from synthesis to placement is that of the first placement of this row,
-# where the channels, full, took the broadcast buses' buffers and tripled. The west
+# where the channels, full, took the broadcast buses' buffers and tripled. The
+# channels keep that width: taken at their measured growth (2.55, with the east
+# zone 6 um wider), they lost vertical tracks and overflowed at global routing
+# (32,478 tracks over, from 13,572). The west
 # zone also holds the path-metrics column, and a strip west of it for the
 # classifier and N6 port stages, whose pins lie on the west edge beside it.
 set placed_growth {west 1.77 east 1.48 channel 3.24}
@@ -54,13 +57,23 @@ set west_zone_modules {atsss_dl_ingress atsss_metrics atsss_n6_egress}
 set east_zone_modules {atsss_tun_egress atsss_acc_ingress atsss_ahb_slave atsss_regs}
 # the counter snapshots of the register unit are per bank and stand in the channels
 set channel_register_patterns {core.regs.snapshot_bank*}
+# slices of each N6 merge member's descriptor bits up its release pins
+set merge_slices 4
 # flops of the zones' units that serve one bank or the middle of the row, and
 # the path metrics, broadcast to every bank, which the placer sets nearer the
 # middle
 # the band of the core's height for the payload delay lines and the tunnel
-# egress entries, clear of the banks' downlink pins at the north
-set payload_band_bottom 20.0
-set payload_band_top 130.0
+# egress entries, clear of the banks' downlink pins at the north and of their
+# release and uplink request pins in the south 62 um, where the N6 merge chains
+# already cross the banks on M6
+set payload_band_bottom 64.0
+set payload_band_top 125.0
+# In the east zone the tunnel egress entries take a band of their own. In the
+# west's band their rows lacked 219 um2, and up to 170 um they pushed the
+# register unit into the north-east corner, which then ran short of vertical
+# tracks beside the AHB-Lite pins.
+set east_payload_band_bottom 20.0
+set east_payload_band_top 130.0
 set zone_free_patterns {core.regs.snapshot_bank* core.regs.counter_chain* core.dl_ingress_*.credit_stage*
   core.dl_ingress_*.metrics_reg*}
 # banks and zone edges stand on a grid of whole sites and M5 tracks
@@ -76,11 +89,24 @@ set channel_signal_layers {M2 M4 M6}
 set over_bank_layers {M6}
 # north and south pins over a bank go up to M7, since the bank holds M5
 set pin_layer_over_banks M7
+# The AHB-Lite pins are packed against the east end of the north edge, closer
+# than in revision A where that keeps them all over the east zone: over the
+# last bank they crowded the corner on M6 and M7.
 set east_packed_interfaces {AHB-Lite}
 set east_packed_margin 2.0
 set edge_spread_interfaces {scan}
+# The east edge's pins, access and tunnel alike, keep revision A's order along
+# it and are spread evenly over its whole height: packed as in revision A, the
+# first access lane's 130 pins stood in 13 um and the east zone beside them ran
+# short of vertical tracks at global routing.
+set even_spread_edges {east}
+set even_spread_margin 3.0
 
 # placement
+# Repair leaves the nets over the banks unbuffered against switching
+# neighbours, which no limit asks for: at global routing it buffered 13,632
+# nets, filled the rows and overflowed the routes.
+set repair_noise_cures 0
 set rc_script flow/rc_8_banks.tcl
 # Repair puts the buffers of a port stage's long wires into its strip, and the
 # east zone's strips are narrow, so every strip starts deeper than the block's.

@@ -8,3 +8,11 @@ lappend cell_gds $bank_gds
 # more passes to find them.
 set memory_tap_reach 400.0
 set memory_tap_passes 6
+# The top's tree spans the 384 um row with 11,500 registers. In low-Vt
+# buffers it reached 14 levels and 390 to 406 ps at SS, over the 380 ps that
+# the specification allows flat, also with a super-low-Vt root. In super-low-Vt
+# buffers throughout, the registers came to 280 to 307 ps, with the banks and
+# memories inside their window.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
