@@ -196,3 +196,31 @@ in either timer. The tunnel, access and probe groups were
 not timed by the check, which covers only the classifier and N6. The cause of the
 7.9% more capacitance in the check's extraction was not traced. No sign-off run
 was made.
+
+Sign-off 1.6d, tried again
+--------------------------
+
+The sign-off command was updated to version 1.6d, so its reading of the port
+budgets was tried again on release 1.1's layout, rebuilt from commit 850a5c6 in
+a clean clone: ``signoff run signoff/atsss.toml --only timing -j 2 -v`` and
+``make budget_check`` on the same routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, setup at SS
+     - sign-off 1.6d, ps
+     - budget check (mean 259.9 ps), ps
+   * - ``n6_egress_1.out_valid`` to ``n6_1_valid``
+     - +163.4
+     - +143.8
+   * - ``cls_0_desc[102]`` to ``dl_ingress_0.r0_desc[102]``
+     - +11.6
+     - +28.4
+
+Sign-off now takes ``bank[0].context_bank.uplink.u2_payload_register.q[21]`` as
+its reference register. Its output slacks still stand about 20 ps above the
+reading from the mean and its input slacks about 17 ps below, so the pending row
+``signoff_output_reference`` stays, with these figures, and the budget check
+still stands in for the classifier and N6 ports. Both timers passed every check
+of the run (sign-off: 8 of 8 timing checks, PARTIAL since only timing ran).
