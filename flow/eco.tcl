@@ -139,7 +139,8 @@ for {set pass 1} {$pass <= $memory_eco_passes} {incr pass} {
     if {![info exists tap_arrival($tap)]} {
       error "eco: the memory clock buffer [$buffer getName] hangs on $tap, which is no net of the free tree"
     }
-    set arrival [clock_arrival [iterm_pin $iterm] slow]
+    # a hardened bank's clock counts with its own tree, as in the tree stage
+    set arrival [expr {[clock_arrival [iterm_pin $iterm] slow] + [pin_insertion $iterm slow]}]
     set input_arrival [clock_arrival [iterm_pin $input] slow]
     set wire_delay [expr {$wire_delay + $input_arrival - $tap_arrival($tap)}]
     set wire_length [expr {$wire_length + [distance [box_centre [$buffer getBBox]] $tap_point($tap)]}]
