@@ -1502,17 +1502,21 @@ its rows used, which gives the top about 5,300 um2 more rows, and the N6
 release, the table read data and the counter words are collected beside the
 banks (section Register stages above four banks). With the zones' units guided
 to their zones and the scan enable split by zone, placement measured 1,435 to
-2,163 nets over a bank, 85.3% of the free M6 tracks at most (over bank 5), and
-the top's rows 89% used (runs/, placement_8_banks_narrow_bank). Global routing
+2,163 nets over a bank, 85.3% of the free M6 tracks at most (over bank 5), with
+the top's rows about 51% used (runs/, placement_8_banks_narrow_bank, corrected in
+route_8_banks_first). Global routing
 then overflowed in the north band, the top 45 um of the core, where every bank
 had its downlink request, path-metrics and result pins, so the bank's downlink
 request pins are spread evenly among its counter pins, which go only to the
-channel beside the bank, over the north 74 um of its edge. What still overflows
-is the south end of each channel, where the release pins, each bank's N6 member
-and the lanes' OR chains meet, and the north-east corner with the AHB-Lite pins:
-29,910 tracks over the router's kept-back capacity, with no gcell edge short of
-its free tracks. No 8-bank floorplan has yet closed, so the top's pin table is not
-yet written.
+channel beside the bank, over the north 74 um of its edge. The east edge's pins
+are spread evenly over its height in revision A's order, the payload delay
+lines run between 64 and 125 um, clear of the release and uplink request pins,
+each N6 member's descriptor bits stand in four slices up its release pins, the
+downlink results pass an OR chain along the row, and the AHB-Lite pins are
+packed over the east zone. Global routing then finishes with 511 tracks over
+the router's adjusted capacity, all within free tracks, and detailed routing
+ends without a violation (runs/, route_8_banks_first). The top's setup still
+misses after routing, so its pin table is not yet written.
 
 Register stages above four banks
 --------------------------------
@@ -1584,6 +1588,12 @@ synthesized netlist is unchanged.
   words one cycle after the select state, in a gather state of its own. A counter
   read therefore takes one clk cycle more than at 4 banks, within the same AHB
   handshake.
+- Downlink results. Each bank's result, masked by its valid and lane, is ORed
+  into a chain from bank 0 eastward to the egress, one 32-bit word a lane, so
+  that one 64-bit bus crosses each bank in place of the results of every bank
+  west of it. A lane sends one request a cycle and its latency is fixed, so at
+  most one bank returns a result to a lane in a cycle, and the chain gives the
+  same value as the OR of the 4-bank block. No register is added.
 
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
 the hold at U4 and does not change, since a bank still takes at most one arrival

@@ -98,6 +98,15 @@ hold, overflow and DRC are not measured there.
      - not run
      - 7,876 (top's cells)
      - 45,377 (top)
+   * - `route_8_banks_first <route_8_banks_first.rst>`_, 8-bank top, run t11
+     - detailed route
+     - -98.4 (routed, extracted)
+     - -24,089.8
+     - +8.9 (SS), +4.2 (FF)
+     - 511 tracks over the adjusted capacity, all within free tracks
+     - 0 router violations
+     - 8,658 (top's cells after repair on the global routes)
+     - 45,705 (top, placed)
    * - `signoff_bank_first <signoff_bank_first.rst>`_, bank
      - sign-off
      - +15.1
