@@ -126,9 +126,12 @@ row length, not routing.
 
 The ECO stage first moved all eight banks 120 to 160 ps late: its choice of a
 new tap left out the bank's own insertion, which the tree stage counts.
-Commit 5db77f5 adds it. That ECO was started again on run t11 and had not
-ended when this record was written, so there is no GDS, no flat timing and no
-sign-off run of the top yet.
+Commit 5db77f5 adds it. Started again on run t11 with that commit's flow, the
+ECO moved no bank or memory (all inside the window, skew 34.8 ps at SS and
+33.2 ps at FF with them counted), changed 123 cells, rerouted 326 nets with 0
+router violations, and left setup at -89.5 ps at SS and hold at +8.7 ps at SS
+and +4.3 ps at FF. Its finishing step had not ended when this record was
+written, so there is no GDS, no flat timing and no sign-off run of the top yet.
 
 Correction
 ----------
