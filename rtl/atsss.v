@@ -76,6 +76,8 @@ module atsss #(
   wire       bus_core_reset;
   wire       sweep_active;
   wire [7:0] sweep_address;
+  wire       sweep_active_east;
+  wire [7:0] sweep_address_east;
   wire       init_done;
   wire       port_enable;
   wire       port_reset;
@@ -96,6 +98,8 @@ module atsss #(
     .bus_core_reset (bus_core_reset),
     .sweep_active   (sweep_active),
     .sweep_address  (sweep_address),
+    .sweep_active_east  (sweep_active_east),
+    .sweep_address_east (sweep_address_east),
     .init_done      (init_done),
     .port_enable    (port_enable),
     .port_reset     (port_reset)
@@ -492,8 +496,8 @@ module atsss #(
         .scan_in            (2'd0),
         .scan_out           (),
         .bank_index         (INDEX),
-        .sweep_active       (sweep_active),
-        .sweep_address      (sweep_address),
+        .sweep_active       (b < NUM_BANKS / 2 ? sweep_active : sweep_active_east),
+        .sweep_address      (b < NUM_BANKS / 2 ? sweep_address : sweep_address_east),
         .dl_valid           (bank_dl_valid[b]),
         .dl_lane            (bank_dl_lane[b]),
         .dl_flow            (bank_dl_flow[8*b +: 8]),

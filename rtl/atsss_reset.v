@@ -10,6 +10,8 @@ module atsss_reset #(
   output wire       bus_core_reset,
   output wire       sweep_active,
   output wire [7:0] sweep_address,
+  output wire       sweep_active_east,
+  output wire [7:0] sweep_address_east,
   output wire       init_done,
   output wire       port_enable,
   output wire       port_reset
@@ -82,6 +84,37 @@ module atsss_reset #(
       sweep_active_reg <= 1'b1;
     end
   end
+
+  // Above four banks the eastern half of the banks takes the sweep from a
+  // copy of its registers, which stands nearer them: from one register for
+  // all eight banks the sweep flag reached bank 7 70.7 ps late at SS after
+  // routing. The copy leaves reset and counts as the original does.
+  generate
+    if (RESET_STAGE) begin : sweep_copy
+      reg       active_east;
+      reg [7:0] address_east;
+
+      always @(posedge clk) begin
+        if (sweep_reset) begin
+          active_east <= 1'b0;
+          address_east <= 8'd0;
+        end else if (active_east) begin
+          address_east <= address_east + 8'd1;
+          if (address_east == 8'd255) begin
+            active_east <= 1'b0;
+          end
+        end else if (!init_done_reg) begin
+          active_east <= 1'b1;
+        end
+      end
+
+      assign sweep_active_east = active_east;
+      assign sweep_address_east = address_east;
+    end else begin : no_sweep_copy
+      assign sweep_active_east = sweep_active_reg;
+      assign sweep_address_east = sweep_address_reg;
+    end
+  endgenerate
 
   assign core_reset = core_reset_reg;
   assign core_bus_reset = ~bus_reset_n_in_core;

@@ -102,6 +102,16 @@ module atsss_xbar #(
     end
   endfunction
 
+  // a bank number as one bit a built bank; a number that is not built has none
+  function [NUM_BANKS-1:0] bank_hot;
+    input [3:0] bank;
+    integer h;
+    begin
+      for (h = 0; h < NUM_BANKS; h = h + 1)
+        bank_hot[h] = bank == h;
+    end
+  endfunction
+
   // table operation, registered on the ingress side
   reg       dl_op_pending;
   reg [1:0] op_table_local;
@@ -341,7 +351,11 @@ module atsss_xbar #(
       wire ul_want_1 = ul_offer_any_1 & ul_free & ~ul_op_here;
       wire ul_by_sequence = ul_offer_by_sequence;
       wire ul_conflict = ul_want_0 & ul_want_1;
-      wire ul_winner = ul_by_sequence ? ul_offer_lane1_first : ul_priority[b];
+      // Above four banks the lanes never issue to one bank in the same cycle
+      // (the issue choice below), so a bank never sees both lanes and keeps no
+      // turn; the turn's register had been timed from the issue across the row
+      // and back (-50.5 ps at SS after routing).
+      wire ul_winner = ul_by_sequence ? ul_offer_lane1_first : ul_priority[b] & ~REQUEST_STAGE;
       wire ul_grant_0 = ul_want_0 & (~ul_want_1 | ~ul_winner);
       wire ul_grant_1 = ul_want_1 & (~ul_want_0 | ul_winner);
       assign ul_grant_slot_0 = ul_offer_0 & {3{ul_grant_0}};
@@ -368,7 +382,7 @@ module atsss_xbar #(
           ul_taken_0 <= 3'b000;
           ul_taken_1 <= 3'b000;
         end else begin
-          if (ul_conflict & ~ul_by_sequence) begin
+          if (ul_conflict & ~ul_by_sequence & ~REQUEST_STAGE) begin
             ul_priority[b] <= ~ul_priority[b];
           end
           if (op_issue & (op_table == 2'd2) & (op_bank == BANK_ID)) begin
@@ -418,45 +432,66 @@ module atsss_xbar #(
   // left too little of the cycle for the choice. A bank that turned busy is
   // then still offered for a cycle, and it rejects that issue as any other.
   // The issue leaves as one bit a bank, so a bank only ORs two bits.
+  //
+  // The choice works on bank numbers held one-hot, one bit a built bank, in
+  // registers beside the slots that are written with the slot's descriptor,
+  // and each slot's free flag is registered from the busy flags with the bank
+  // of the slot after the edge. The 4-bit compares and the busy multiplexer
+  // by bank number had made the choice about 18 gate levels deep, 89.5 ps
+  // short at SS after routing (runs/route_8_banks_first.rst). A bank number
+  // that is not built has no bit, so its slot is never usable, as before.
+  // The descriptor multiplexer takes its slot select from four copies of
+  // the issued slot, one for each quarter of the descriptor, since one copy
+  // drove 128 gates a bit through a tree of buffers before the bus crossed
+  // the row.
   generate
     if (REQUEST_STAGE) begin : issue
       reg [NUM_BANKS-1:0] turn;
       reg [1:0]           issued_valid;
       reg [5:0]           issued_slot;
-      reg [7:0]           issued_bank;
+      reg [23:0]          sent_slot;
+      reg [2*NUM_BANKS-1:0] issued_hot;
       reg [1:0]           issued_first;
       reg [1:0]           resolving_valid;
       reg [5:0]           resolving_slot;
       reg [NUM_BANKS-1:0] busy_seen;
+      reg [6*NUM_BANKS-1:0] slot_hot;
+      reg [5:0]           usable_seen;
       reg [2*NUM_BANKS-1:0] issued_lead;
       reg [2*NUM_BANKS-1:0] issued_follow;
 
       wire [5:0]   next_kept = {ul_next_kept_1, ul_next_kept_0};
       wire [5:0]   next_written = {ul_next_written_1, ul_next_written_0};
       wire [7:0]   arrival_bank = {ul_arrival_bank_1, ul_arrival_bank_0};
-      wire [23:0]  slot_bank = {ul_slot_bank_1, ul_slot_bank_0};
       wire [5:0]   slot_older = {ul_slot_older_1, ul_slot_older_0};
       wire [767:0] slot_desc = {ul_slot_desc_1, ul_slot_desc_0};
       wire [1:0]   accepted = {taken_1[0], taken_0[0]};
 
-      // a bank that is not built counts as busy
-      wire [15:0]  busy_wide = {{(16 - NUM_BANKS){1'b1}}, busy_seen};
-      wire [15:0]  turn_wide = {{(16 - NUM_BANKS){1'b0}}, turn};
+      wire [2*NUM_BANKS-1:0] arrival_hot = {bank_hot(arrival_bank[7:4]), bank_hot(arrival_bank[3:0])};
+      wire [6*NUM_BANKS-1:0] slot_hot_next;
+      wire [5:0]             usable_next;
 
       wire [5:0]   pick;
       wire [5:0]   other;
-      wire [7:0]   pick_bank;
-      wire [7:0]   other_bank;
+      wire [2*NUM_BANKS-1:0] pick_hot;
+      wire [2*NUM_BANKS-1:0] other_hot;
       wire [1:0]   arrival_ready;
       wire [1:0]   live;
-      wire [7:0]   live_bank;
       wire [255:0] lane_desc;
 
       genvar l;
+      genvar s;
       for (l = 0; l < 2; l = l + 1) begin : lane
+        // each slot's bank after the edge, and whether that bank is free now
+        for (s = 0; s < 3; s = s + 1) begin : slot
+          assign slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] = next_written[3*l+s] ?
+                   arrival_hot[NUM_BANKS*l +: NUM_BANKS] : slot_hot[NUM_BANKS*(3*l+s) +: NUM_BANKS];
+          assign usable_next[3*l+s] = |(slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] & ~bank_ul_busy);
+        end
+
         wire [2:0]  kept = next_kept[3*l +: 3];
         wire [2:0]  written = next_written[3*l +: 3];
-        wire [3:0]  arrival = arrival_bank[4*l +: 4];
+        wire [NUM_BANKS-1:0] arrival = arrival_hot[NUM_BANKS*l +: NUM_BANKS];
         wire [2:0]  older_now = slot_older[3*l +: 3];
         wire [2:0]  pending = issued_slot[3*l +: 3];
 
@@ -464,20 +499,19 @@ module atsss_xbar #(
         wire rejected_before = resolving_valid[l] & ~accepted[l];
         wire doomed = issued_valid[l] & ~issued_first[l] & rejected_before;
         assign live[l] = issued_valid[l] & ~doomed;
-        assign live_bank[4*l +: 4] = issued_bank[4*l +: 4];
 
         wire [2:0] candidate = kept & ~({3{live[l]}} & pending);
 
-        wire [3:0] bank_0 = slot_bank[12*l +: 4];
-        wire [3:0] bank_1 = slot_bank[12*l+4 +: 4];
-        wire [3:0] bank_2 = slot_bank[12*l+8 +: 4];
+        wire [NUM_BANKS-1:0] hot_0 = slot_hot[NUM_BANKS*(3*l) +: NUM_BANKS];
+        wire [NUM_BANKS-1:0] hot_1 = slot_hot[NUM_BANKS*(3*l+1) +: NUM_BANKS];
+        wire [NUM_BANKS-1:0] hot_2 = slot_hot[NUM_BANKS*(3*l+2) +: NUM_BANKS];
         wire older_0_1 = older_now[0];
         wire older_0_2 = older_now[1];
         wire older_1_2 = older_now[2];
 
-        wire same_0_1 = bank_0 == bank_1;
-        wire same_0_2 = bank_0 == bank_2;
-        wire same_1_2 = bank_1 == bank_2;
+        wire same_0_1 = |(hot_0 & hot_1);
+        wire same_0_2 = |(hot_0 & hot_2);
+        wire same_1_2 = |(hot_1 & hot_2);
 
         // oldest kept slot of each bank
         wire [2:0] front;
@@ -485,58 +519,81 @@ module atsss_xbar #(
         assign front[1] = candidate[1] & ~(candidate[0] & same_0_1 & older_0_1) & ~(candidate[2] & same_1_2 & ~older_1_2);
         assign front[2] = candidate[2] & ~(candidate[0] & same_0_2 & older_0_2) & ~(candidate[1] & same_1_2 & older_1_2);
 
-        wire [2:0] usable = {~busy_wide[bank_2], ~busy_wide[bank_1], ~busy_wide[bank_0]};
-        wire [2:0] eligible = front & usable;
+        wire [2:0] eligible = front & usable_seen[3*l +: 3];
         wire [2:0] first_kept = oldest(eligible, older_now);
-        wire [3:0] first_bank = ({4{first_kept[0]}} & bank_0) | ({4{first_kept[1]}} & bank_1) | ({4{first_kept[2]}} & bank_2);
-        wire [2:0] away = {bank_2 != first_bank, bank_1 != first_bank, bank_0 != first_bank};
+        wire [NUM_BANKS-1:0] first_hot = ({NUM_BANKS{first_kept[0]}} & hot_0) |
+                                         ({NUM_BANKS{first_kept[1]}} & hot_1) |
+                                         ({NUM_BANKS{first_kept[2]}} & hot_2);
+        // slots of another bank than the first pick; without a first pick none is eligible
+        wire [2:0] away = {~(first_kept[2] | (first_kept[0] & same_0_2) | (first_kept[1] & same_1_2)),
+                           ~(first_kept[1] | (first_kept[0] & same_0_1) | (first_kept[2] & same_1_2)),
+                           ~(first_kept[0] | (first_kept[1] & same_0_1) | (first_kept[2] & same_0_2))};
         wire [2:0] second_kept = oldest(eligible & away, older_now);
-        wire [3:0] second_bank = ({4{second_kept[0]}} & bank_0) | ({4{second_kept[1]}} & bank_1) | ({4{second_kept[2]}} & bank_2);
+        wire [NUM_BANKS-1:0] second_hot = ({NUM_BANKS{second_kept[0]}} & hot_0) |
+                                          ({NUM_BANKS{second_kept[1]}} & hot_1) |
+                                          ({NUM_BANKS{second_kept[2]}} & hot_2);
 
         // The arrival is younger than every kept slot, so it may go only to a
         // bank that no kept slot waits for. This keeps the late port signals
         // out of the age logic.
         wire       arriving = written != 3'b000;
-        wire [2:0] arrival_meets = candidate & {bank_2 == arrival, bank_1 == arrival, bank_0 == arrival};
+        wire [2:0] arrival_meets = candidate & {|(hot_2 & arrival), |(hot_1 & arrival), |(hot_0 & arrival)};
 
-        assign arrival_ready[l] = arriving & ~busy_wide[arrival] & (arrival_meets == 3'b000);
+        assign arrival_ready[l] = arriving & |(arrival & ~busy_seen) & (arrival_meets == 3'b000);
         assign pick[3*l +: 3] = first_kept;
         assign other[3*l +: 3] = second_kept;
-        assign pick_bank[4*l +: 4] = first_bank;
-        assign other_bank[4*l +: 4] = second_bank;
+        assign pick_hot[NUM_BANKS*l +: NUM_BANKS] = first_hot;
+        assign other_hot[NUM_BANKS*l +: NUM_BANKS] = second_hot;
 
-        wire [2:0] sent = issued_slot[3*l +: 3];
+        wire [2:0] sent_0 = sent_slot[3*l +: 3];
+        wire [2:0] sent_1 = sent_slot[6+3*l +: 3];
+        wire [2:0] sent_2 = sent_slot[12+3*l +: 3];
+        wire [2:0] sent_3 = sent_slot[18+3*l +: 3];
 
-        assign lane_desc[128*l +: 128] = ({128{sent[0]}} & slot_desc[384*l +: 128]) |
-                                         ({128{sent[1]}} & slot_desc[384*l+128 +: 128]) |
-                                         ({128{sent[2]}} & slot_desc[384*l+256 +: 128]);
+        assign lane_desc[128*l +: 32] = ({32{sent_0[0]}} & slot_desc[384*l +: 32]) |
+                                        ({32{sent_0[1]}} & slot_desc[384*l+128 +: 32]) |
+                                        ({32{sent_0[2]}} & slot_desc[384*l+256 +: 32]);
+        assign lane_desc[128*l+32 +: 32] = ({32{sent_1[0]}} & slot_desc[384*l+32 +: 32]) |
+                                           ({32{sent_1[1]}} & slot_desc[384*l+160 +: 32]) |
+                                           ({32{sent_1[2]}} & slot_desc[384*l+288 +: 32]);
+        assign lane_desc[128*l+64 +: 32] = ({32{sent_2[0]}} & slot_desc[384*l+64 +: 32]) |
+                                           ({32{sent_2[1]}} & slot_desc[384*l+192 +: 32]) |
+                                           ({32{sent_2[2]}} & slot_desc[384*l+320 +: 32]);
+        assign lane_desc[128*l+96 +: 32] = ({32{sent_3[0]}} & slot_desc[384*l+96 +: 32]) |
+                                           ({32{sent_3[1]}} & slot_desc[384*l+224 +: 32]) |
+                                           ({32{sent_3[2]}} & slot_desc[384*l+352 +: 32]);
       end
 
       // both lanes on one bank
-      wire       pick_0 = pick[2:0] != 3'b000;
-      wire       pick_1 = pick[5:3] != 3'b000;
-      wire       conflict = pick_0 & pick_1 & (pick_bank[3:0] == pick_bank[7:4]);
+      wire [NUM_BANKS-1:0] pick_hot_0 = pick_hot[NUM_BANKS-1:0];
+      wire [NUM_BANKS-1:0] pick_hot_1 = pick_hot[2*NUM_BANKS-1:NUM_BANKS];
+      wire [NUM_BANKS-1:0] arrival_hot_0 = arrival_hot[NUM_BANKS-1:0];
+      wire [NUM_BANKS-1:0] arrival_hot_1 = arrival_hot[2*NUM_BANKS-1:NUM_BANKS];
+      wire       conflict = |(pick_hot_0 & pick_hot_1);
       wire [3:0] pair = {2'd0, pick[2], pick[1]} * 4'd3 + {2'd0, pick[5], pick[4]};
       wire       by_sequence = pair_by_sequence[pair];
-      wire       lane1_wins = by_sequence ? pair_lane1_first[pair] : turn_wide[pick_bank[3:0]];
+      wire       lane1_wins = by_sequence ? pair_lane1_first[pair] : |(turn & pick_hot_0);
       wire       turn_change = conflict & ~by_sequence;
 
       reg [5:0] kept_chosen;
-      reg [7:0] kept_bank;
+      reg [2*NUM_BANKS-1:0] kept_hot;
 
       always @* begin
         kept_chosen = pick;
-        kept_bank = pick_bank;
+        kept_hot = pick_hot;
         if (conflict & lane1_wins) begin
           kept_chosen[2:0] = other[2:0];
-          kept_bank[3:0] = other_bank[3:0];
+          kept_hot[NUM_BANKS-1:0] = other_hot[NUM_BANKS-1:0];
         end else if (conflict) begin
           kept_chosen[5:3] = other[5:3];
-          kept_bank[7:4] = other_bank[7:4];
+          kept_hot[2*NUM_BANKS-1:NUM_BANKS] = other_hot[2*NUM_BANKS-1:NUM_BANKS];
         end
       end
 
       wire [1:0] kept_valid = {kept_chosen[5:3] != 3'b000, kept_chosen[2:0] != 3'b000};
+      // a kept choice has exactly one bank bit, and none without a choice
+      wire [NUM_BANKS-1:0] kept_hot_0 = kept_hot[NUM_BANKS-1:0];
+      wire [NUM_BANKS-1:0] kept_hot_1 = kept_hot[2*NUM_BANKS-1:NUM_BANKS];
 
       // An arrival goes when its lane issues no kept slot, and only to a bank
       // that the other lane leaves free, so the port signals pass a few gates
@@ -545,37 +602,25 @@ module atsss_xbar #(
       // numbers are not compared yet. The turn flips on every such pair
       // written, offered or not, to keep the port signals short.
       wire [1:0] arrival_open = arrival_ready & ~kept_valid;
-      wire       arrivals_meet = arrival_open[0] & arrival_open[1] & (arrival_bank[3:0] == arrival_bank[7:4]);
+      wire       arrivals_meet = arrival_open[0] & arrival_open[1] & |(arrival_hot_0 & arrival_hot_1);
       wire       arrivals_one_flow = ul_arrival_flow_0 == ul_arrival_flow_1;
-      wire       arrival_turn = turn_wide[arrival_bank[3:0]];
+      wire       arrival_turn = |(turn & arrival_hot_0);
       wire       arrival_turn_change = (next_written[2:0] != 3'b000) & (next_written[5:3] != 3'b000) &
-                                       (arrival_bank[3:0] == arrival_bank[7:4]) & ~arrivals_one_flow;
-      wire [1:0] arrival_go = {arrival_open[1] & ~(kept_valid[0] & (kept_bank[3:0] == arrival_bank[7:4])) &
+                                       |(arrival_hot_0 & arrival_hot_1) & ~arrivals_one_flow;
+      wire [1:0] arrival_go = {arrival_open[1] & ~|(kept_hot_0 & arrival_hot_1) &
                                ~(arrivals_meet & (arrivals_one_flow | ~arrival_turn)),
-                               arrival_open[0] & ~(kept_valid[1] & (kept_bank[7:4] == arrival_bank[3:0])) &
+                               arrival_open[0] & ~|(kept_hot_1 & arrival_hot_0) &
                                ~(arrivals_meet & (arrivals_one_flow | arrival_turn))};
       wire [5:0] chosen = kept_chosen | (next_written & {{3{arrival_go[1]}}, {3{arrival_go[0]}}});
-      wire [7:0] chosen_bank = {arrival_go[1] ? arrival_bank[7:4] : kept_bank[7:4],
-                                arrival_go[0] ? arrival_bank[3:0] : kept_bank[3:0]};
+      wire [2*NUM_BANKS-1:0] chosen_hot = kept_hot | (arrival_hot & {{NUM_BANKS{arrival_go[1]}}, {NUM_BANKS{arrival_go[0]}}});
       wire [1:0] chosen_valid = kept_valid | arrival_go;
-      wire [1:0] follows = {live[1] & (live_bank[7:4] == chosen_bank[7:4]),
-                            live[0] & (live_bank[3:0] == chosen_bank[3:0])};
 
-      // issue bits of each lane
-      wire [2*NUM_BANKS-1:0] chosen_lead;
-      wire [2*NUM_BANKS-1:0] chosen_follow;
-
-      genvar d;
-      for (l = 0; l < 2; l = l + 1) begin : lane_issue
-        for (d = 0; d < NUM_BANKS; d = d + 1) begin : to_bank
-          localparam [3:0] TARGET = d;
-
-          wire here = chosen_valid[l] & (chosen_bank[4*l +: 4] == TARGET);
-
-          assign chosen_lead[NUM_BANKS*l+d] = here & ~follows[l];
-          assign chosen_follow[NUM_BANKS*l+d] = here & follows[l];
-        end
-      end
+      // issue bits of each lane: a follow-on goes to the bank of the lane's
+      // live issue of the last cycle, a first issue to any other
+      wire [2*NUM_BANKS-1:0] live_hot = issued_hot & {{NUM_BANKS{live[1]}}, {NUM_BANKS{live[0]}}};
+      wire [2*NUM_BANKS-1:0] chosen_lead = chosen_hot & ~live_hot;
+      wire [2*NUM_BANKS-1:0] chosen_follow = chosen_hot & live_hot;
+      wire [1:0] follows = {|chosen_follow[2*NUM_BANKS-1:NUM_BANKS], |chosen_follow[NUM_BANKS-1:0]};
 
       always @(posedge clk) begin
         if (rst) begin
@@ -583,14 +628,16 @@ module atsss_xbar #(
           issued_valid <= 2'b00;
           resolving_valid <= 2'b00;
           busy_seen <= {NUM_BANKS{1'b1}};
+          usable_seen <= 6'b000000;
           issued_lead <= {(2*NUM_BANKS){1'b0}};
           issued_follow <= {(2*NUM_BANKS){1'b0}};
         end else begin
-          turn <= turn ^ ({{(NUM_BANKS - 1){1'b0}}, turn_change} << pick_bank[3:0]) ^
-                  ({{(NUM_BANKS - 1){1'b0}}, arrival_turn_change} << arrival_bank[3:0]);
+          turn <= turn ^ ({NUM_BANKS{turn_change}} & pick_hot_0) ^
+                  ({NUM_BANKS{arrival_turn_change}} & arrival_hot_0);
           issued_valid <= chosen_valid;
           resolving_valid <= issued_valid;
           busy_seen <= bank_ul_busy;
+          usable_seen <= usable_next;
           issued_lead <= chosen_lead;
           issued_follow <= chosen_follow;
         end
@@ -598,7 +645,9 @@ module atsss_xbar #(
 
       always @(posedge clk) begin
         issued_slot <= chosen;
-        issued_bank <= chosen_bank;
+        sent_slot <= {4{chosen}};
+        issued_hot <= chosen_hot;
+        slot_hot <= slot_hot_next;
         issued_first <= ~follows;
         resolving_slot <= issued_slot;
       end
