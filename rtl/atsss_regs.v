@@ -149,34 +149,42 @@ module atsss_regs #(
 
   // Above four banks the done pulses are registered once before the bank is
   // selected, and the read data arrives already registered beside the banks and
-  // ORed into one bus, so a table operation completes one cycle later.
+  // ORed into one bus, so a table operation completes one cycle later. The
+  // path metrics' done pulse takes a register too, and their read data holds
+  // until the next operation, so a metrics operation also completes a cycle
+  // later: from the metrics in the west zone the pulse reached the row
+  // registers 40.9 ps late at SS after routing (run t11). The stage registers
+  // take no reset, since the done pulses are low in reset and only the
+  // table state reads them; the reset from the east zone reached them 36.2 ps
+  // late.
   localparam READ_STAGE = NUM_BANKS > 4;
 
   wire [NUM_BANKS-1:0] bank_done_seen;
   wire [63:0]          bank_data_seen;
+  wire                 metrics_done_seen;
 
   generate
     if (READ_STAGE) begin : read_stage
       reg [NUM_BANKS-1:0] done_stage;
+      reg                 metrics_done_stage;
 
       always @(posedge clk) begin
-        if (rst) begin
-          done_stage <= {NUM_BANKS{1'b0}};
-        end else begin
-          done_stage <= bank_op_done;
-        end
+        done_stage <= bank_op_done;
+        metrics_done_stage <= metrics_op_done;
       end
 
       assign bank_done_seen = done_stage;
       assign bank_data_seen = bank_op_read_data;
+      assign metrics_done_seen = metrics_done_stage;
     end else begin : no_read_stage
       assign bank_done_seen = bank_op_done;
       assign bank_data_seen = bank_op_read_data[64*op_bank_reg +: 64];
+      assign metrics_done_seen = metrics_op_done;
     end
   endgenerate
 
   wire [15:0] bank_done_padded = {{(16-NUM_BANKS){1'b0}}, bank_done_seen};
-  wire table_done = (op_table_reg == 2'd3) ? metrics_op_done : bank_done_padded[op_bank_reg];
+  wire table_done = (op_table_reg == 2'd3) ? metrics_done_seen : bank_done_padded[op_bank_reg];
   wire [63:0] table_data = (op_table_reg == 2'd3) ? metrics_op_read_data : bank_data_seen;
   wire finish = (state == STATE_MERGE) | ((state == STATE_TABLE) & table_done);
 

@@ -236,11 +236,24 @@ module atsss_xbar #(
       if (REQUEST_STAGE) begin : dl_pick_here
         wire request_0 = dl_request_valid_0 & (dl_request_flow_0[11:8] == BANK_ID);
         wire request_1 = dl_request_valid_1 & (dl_request_flow_1[11:8] == BANK_ID);
+        // A copy of the turn for the bank's own pick, which toggles with the
+        // turn: the turn's register stood by the grant logic in the west zone,
+        // and its path to the bank crossed the row three times (-103.6 ps at
+        // SS after the tree in run t12).
+        reg pick_turn;
+
+        always @(posedge clk) begin
+          if (bank_reset[b]) begin
+            pick_turn <= 1'b0;
+          end else if (dl_conflict) begin
+            pick_turn <= ~pick_turn;
+          end
+        end
         // Kept, because the bank's lane select equals the lane's grant, and
         // synthesis would otherwise share that gate with the grant logic in
         // the west zone.
-        (* keep *) wire unmasked_0 = request_0 & (~request_1 | ~dl_priority[b]);
-        (* keep *) wire unmasked_1 = request_1 & (~request_0 | dl_priority[b]);
+        (* keep *) wire unmasked_0 = request_0 & (~request_1 | ~pick_turn);
+        (* keep *) wire unmasked_1 = request_1 & (~request_0 | pick_turn);
 
         assign dl_pick_0 = unmasked_0;
         assign dl_pick_1 = unmasked_1 & ~dl_op_here;
@@ -451,7 +464,6 @@ module atsss_xbar #(
       reg [5:0]           issued_slot;
       reg [23:0]          sent_slot;
       reg [2*NUM_BANKS-1:0] issued_hot;
-      reg [1:0]           issued_first;
       reg [1:0]           resolving_valid;
       reg [5:0]           resolving_slot;
       reg [NUM_BANKS-1:0] busy_seen;
@@ -475,7 +487,7 @@ module atsss_xbar #(
       wire [5:0]   other;
       wire [2*NUM_BANKS-1:0] pick_hot;
       wire [2*NUM_BANKS-1:0] other_hot;
-      wire [1:0]   arrival_ready;
+      wire [2*NUM_BANKS-1:0] arrival_ready;
       wire [1:0]   live;
       wire [255:0] lane_desc;
 
@@ -497,7 +509,9 @@ module atsss_xbar #(
 
         // an issue that followed a rejected one to its bank is rejected as well
         wire rejected_before = resolving_valid[l] & ~accepted[l];
-        wire doomed = issued_valid[l] & ~issued_first[l] & rejected_before;
+        // the issue of the last cycle was a follow-on when it set a follow bit
+        wire followed = |issued_follow[NUM_BANKS*l +: NUM_BANKS];
+        wire doomed = issued_valid[l] & followed & rejected_before;
         assign live[l] = issued_valid[l] & ~doomed;
 
         wire [2:0] candidate = kept & ~({3{live[l]}} & pending);
@@ -536,10 +550,15 @@ module atsss_xbar #(
         // The arrival is younger than every kept slot, so it may go only to a
         // bank that no kept slot waits for. This keeps the late port signals
         // out of the age logic.
+        // The arrival's bank is one bit, so each bank's bit of the arrival's
+        // readiness is a single gate, and the bank number never passes a
+        // multiplexer on its way to the issue bits.
         wire       arriving = written != 3'b000;
-        wire [2:0] arrival_meets = candidate & {|(hot_2 & arrival), |(hot_1 & arrival), |(hot_0 & arrival)};
+        wire [NUM_BANKS-1:0] waiting = ({NUM_BANKS{candidate[0]}} & hot_0) |
+                                       ({NUM_BANKS{candidate[1]}} & hot_1) |
+                                       ({NUM_BANKS{candidate[2]}} & hot_2);
 
-        assign arrival_ready[l] = arriving & |(arrival & ~busy_seen) & (arrival_meets == 3'b000);
+        assign arrival_ready[NUM_BANKS*l +: NUM_BANKS] = {NUM_BANKS{arriving}} & arrival & ~busy_seen & ~waiting;
         assign pick[3*l +: 3] = first_kept;
         assign other[3*l +: 3] = second_kept;
         assign pick_hot[NUM_BANKS*l +: NUM_BANKS] = first_hot;
@@ -601,18 +620,17 @@ module atsss_xbar #(
       // go by the turn. Of one flow both wait a cycle, because their sequence
       // numbers are not compared yet. The turn flips on every such pair
       // written, offered or not, to keep the port signals short.
-      wire [1:0] arrival_open = arrival_ready & ~kept_valid;
-      wire       arrivals_meet = arrival_open[0] & arrival_open[1] & |(arrival_hot_0 & arrival_hot_1);
+      wire [NUM_BANKS-1:0] open_0 = arrival_ready[NUM_BANKS-1:0] & {NUM_BANKS{~kept_valid[0]}};
+      wire [NUM_BANKS-1:0] open_1 = arrival_ready[2*NUM_BANKS-1:NUM_BANKS] & {NUM_BANKS{~kept_valid[1]}};
+      wire [NUM_BANKS-1:0] meet = open_0 & open_1;
       wire       arrivals_one_flow = ul_arrival_flow_0 == ul_arrival_flow_1;
-      wire       arrival_turn = |(turn & arrival_hot_0);
       wire       arrival_turn_change = (next_written[2:0] != 3'b000) & (next_written[5:3] != 3'b000) &
                                        |(arrival_hot_0 & arrival_hot_1) & ~arrivals_one_flow;
-      wire [1:0] arrival_go = {arrival_open[1] & ~|(kept_hot_0 & arrival_hot_1) &
-                               ~(arrivals_meet & (arrivals_one_flow | ~arrival_turn)),
-                               arrival_open[0] & ~|(kept_hot_1 & arrival_hot_0) &
-                               ~(arrivals_meet & (arrivals_one_flow | arrival_turn))};
+      wire [NUM_BANKS-1:0] go_0 = open_0 & ~kept_hot_1 & ~(meet & ({NUM_BANKS{arrivals_one_flow}} | turn));
+      wire [NUM_BANKS-1:0] go_1 = open_1 & ~kept_hot_0 & ~(meet & ({NUM_BANKS{arrivals_one_flow}} | ~turn));
+      wire [1:0] arrival_go = {|go_1, |go_0};
       wire [5:0] chosen = kept_chosen | (next_written & {{3{arrival_go[1]}}, {3{arrival_go[0]}}});
-      wire [2*NUM_BANKS-1:0] chosen_hot = kept_hot | (arrival_hot & {{NUM_BANKS{arrival_go[1]}}, {NUM_BANKS{arrival_go[0]}}});
+      wire [2*NUM_BANKS-1:0] chosen_hot = kept_hot | {go_1, go_0};
       wire [1:0] chosen_valid = kept_valid | arrival_go;
 
       // issue bits of each lane: a follow-on goes to the bank of the lane's
@@ -620,7 +638,6 @@ module atsss_xbar #(
       wire [2*NUM_BANKS-1:0] live_hot = issued_hot & {{NUM_BANKS{live[1]}}, {NUM_BANKS{live[0]}}};
       wire [2*NUM_BANKS-1:0] chosen_lead = chosen_hot & ~live_hot;
       wire [2*NUM_BANKS-1:0] chosen_follow = chosen_hot & live_hot;
-      wire [1:0] follows = {|chosen_follow[2*NUM_BANKS-1:NUM_BANKS], |chosen_follow[NUM_BANKS-1:0]};
 
       always @(posedge clk) begin
         if (rst) begin
@@ -648,7 +665,6 @@ module atsss_xbar #(
         sent_slot <= {4{chosen}};
         issued_hot <= chosen_hot;
         slot_hot <= slot_hot_next;
-        issued_first <= ~follows;
         resolving_slot <= issued_slot;
       end
 
