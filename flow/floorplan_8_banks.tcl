@@ -324,10 +324,35 @@ proc spread_pin_map {rows} {
       }
     }
     set along_side [lsort -real -index 1 [lsort -index 0 $along_side]]
+    # Each lane keeps the places that the source map gives its pins, and its
+    # pins without an index (valid and ready) take the middle ones: they
+    # enable the lane's registers, which stand by the lane's data pins, and
+    # from the end of a group tun_0_ready reached the egress's clock gate
+    # 48 um away and 52 ps late at SS after routing (run t11).
+    set slots [dict create]
+    set members [dict create]
     set position 0
     foreach entry $along_side {
-      dict set even_edge [lindex $entry 0] [list $position [llength $along_side]]
+      set port [lindex $entry 0]
+      set lane [expr {[regexp {^([a-z0-9]+_[0-9]+)_} $port -> prefix] ? $prefix : $port}]
+      dict lappend slots $lane $position
+      dict lappend members $lane $port
       incr position
+    }
+    dict for {lane ports} $members {
+      set indexed {}
+      set plain {}
+      foreach port $ports {
+        if {[regexp {\[\d+\]$} $port]} {
+          lappend indexed $port
+        } else {
+          lappend plain $port
+        }
+      }
+      set ordered [linsert $indexed [expr {[llength $indexed] / 2}] {*}$plain]
+      foreach port $ordered slot [dict get $slots $lane] {
+        dict set even_edge $port [list $slot [llength $along_side]]
+      }
     }
   }
   set spread [dict create]
