@@ -229,33 +229,6 @@ module atsss #(
     .dropped              (dl_unbuilt_1)
   );
 
-  // Above four banks the eastern half of the banks takes the path metrics
-  // from copies of the ingresses' metrics registers, loaded from the same
-  // read data: from one register the metrics reached bank 7 115.2 ps late at
-  // SS at placement (run t12), since the bank reads them early in its cycle.
-  localparam METRICS_COPY = NUM_BANKS > 4;
-
-  wire [63:0] dl_metrics_east_0;
-  wire [63:0] dl_metrics_east_1;
-
-  generate
-    if (METRICS_COPY) begin : metrics_copy
-      reg [63:0] east_0;
-      reg [63:0] east_1;
-
-      always @(posedge clk) begin
-        east_0 <= metrics_read_data_0;
-        east_1 <= metrics_read_data_1;
-      end
-
-      assign dl_metrics_east_0 = east_0;
-      assign dl_metrics_east_1 = east_1;
-    end else begin : no_metrics_copy
-      assign dl_metrics_east_0 = dl_metrics_0;
-      assign dl_metrics_east_1 = dl_metrics_1;
-    end
-  endgenerate
-
   // table operations
   wire        op_issue;
   wire [1:0]  op_table;
@@ -533,8 +506,8 @@ module atsss #(
         .dl_op_table        (dl_op_table),
         .dl_op_write        (dl_op_write),
         .dl_op_data         (bank_op_data),
-        .dl_metrics_0       (b < NUM_BANKS / 2 ? dl_metrics_0 : dl_metrics_east_0),
-        .dl_metrics_1       (b < NUM_BANKS / 2 ? dl_metrics_1 : dl_metrics_east_1),
+        .dl_metrics_0       (dl_metrics_0),
+        .dl_metrics_1       (dl_metrics_1),
         .dl_result_valid    (bank_result_valid[b]),
         .dl_result_lane     (bank_result_lane[b]),
         .dl_result_sequence (bank_result_sequence[16*b +: 16]),
