@@ -36,10 +36,10 @@ lib = { slow = "build/bank/handoff/atsss_bank_ss.lib", typical = "build/bank/han
 workload = "test=workload"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "core.bank*.context_bank/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after global placement, through the banks' own chains"
+reason = "scan flops are swapped in and the chains stitched after global placement, through the banks' own chains; the RTL ties each bank's scan inputs low, and the layout drives them from the top's chains, which with scan_en low reach only the banks' scan multiplexers (the bank's own equivalence is proved with scan_en low)"
 
 [[mutants.keep]]
 module = "fakeregfile_128x64"
