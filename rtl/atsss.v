@@ -246,15 +246,20 @@ module atsss #(
   // banks' downlink and uplink tables take copies of their own, whose pins lie
   // 50 um apart on each bank's edge, and the copies are kept, because synthesis
   // would otherwise merge the equal registers into one net that runs along
-  // every channel between the two pin groups.
+  // every channel between the two pin groups. The path metrics take a third
+  // copy: with one copy for them and the banks' downlink tables, the copy stood
+  // in the west zone beside the metrics and reached banks 6 and 7 66.0 ps late
+  // at SS after routing (run t14).
   wire [63:0] bank_op_data;
   wire [63:0] bank_ul_op_data;
+  wire [63:0] metrics_op_data;
 
   generate
     if (NUM_BANKS > 4) begin : op_data_stage
       wire                 held_clk;
       (* keep *) reg [63:0] held;
       (* keep *) reg [63:0] held_uplink;
+      (* keep *) reg [63:0] held_metrics;
 
       atsss_clock_gate held_gate (
         .clk         (clk),
@@ -266,13 +271,16 @@ module atsss #(
       always @(posedge held_clk) begin
         held <= op_data;
         held_uplink <= op_data;
+        held_metrics <= op_data;
       end
 
       assign bank_op_data = held;
       assign bank_ul_op_data = held_uplink;
+      assign metrics_op_data = held_metrics;
     end else begin : op_data_direct
       assign bank_op_data = op_data;
       assign bank_ul_op_data = op_data;
+      assign metrics_op_data = op_data;
     end
   endgenerate
 
@@ -297,7 +305,7 @@ module atsss #(
     .op_issue       (op_issue & (op_table == 2'd3)),
     .op_write       (op_write),
     .op_session     (op_index),
-    .op_data        (bank_op_data),
+    .op_data        (metrics_op_data),
     .op_done        (metrics_op_done),
     .op_read_data   (metrics_op_read_data)
   );

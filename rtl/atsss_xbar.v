@@ -464,6 +464,7 @@ module atsss_xbar #(
       reg [5:0]           issued_slot;
       reg [23:0]          sent_slot;
       reg [2*NUM_BANKS-1:0] issued_hot;
+      reg [2*NUM_BANKS-1:0] live_before;
       reg [1:0]           resolving_valid;
       reg [5:0]           resolving_slot;
       reg [NUM_BANKS-1:0] busy_seen;
@@ -509,8 +510,11 @@ module atsss_xbar #(
 
         // an issue that followed a rejected one to its bank is rejected as well
         wire rejected_before = resolving_valid[l] & ~accepted[l];
-        // the issue of the last cycle was a follow-on when it set a follow bit
-        wire followed = |issued_follow[NUM_BANKS*l +: NUM_BANKS];
+        // The issue of the last cycle was a follow-on when its bank was that of
+        // the lane's live issue before it, both held here: the follow bits
+        // themselves stand by the banks, and ORed back across the row they
+        // made the choice 80.4 ps late at SS after routing (run t14).
+        wire followed = |(issued_hot[NUM_BANKS*l +: NUM_BANKS] & live_before[NUM_BANKS*l +: NUM_BANKS]);
         wire doomed = issued_valid[l] & followed & rejected_before;
         assign live[l] = issued_valid[l] & ~doomed;
 
@@ -664,6 +668,7 @@ module atsss_xbar #(
         issued_slot <= chosen;
         sent_slot <= {4{chosen}};
         issued_hot <= chosen_hot;
+        live_before <= live_hot;
         slot_hot <= slot_hot_next;
         resolving_slot <= issued_slot;
       end
