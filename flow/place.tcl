@@ -188,6 +188,23 @@ if {$design eq "atsss_8_banks"} {
 
 global_placement -timing_driven -density $place_density {*}$place_options
 
+# The buffers that timing-driven placement puts in come out marked
+# do-not-touch, and every later repair and the ECO stage's Vt swap then pass
+# them by. At the 8-bank top they were 13,744 of the top's cells (run t14),
+# among them the low-drive RVT buffers that carried the credit return across
+# the row 85.0 ps late at SS after the ECO. They are freed for repair here,
+# before the port buffers are marked. The 4-bank block keeps its flow.
+if {$design eq "atsss_8_banks"} {
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      incr freed
+    }
+  }
+  puts "place: $freed cells of global placement freed for repair"
+}
+
 # chains by location, then the scan_en tree and repair; the 8-bank top's
 # chains pass through the banks
 if {$design eq "atsss_8_banks"} {
