@@ -16,3 +16,9 @@ set memory_tap_passes 6
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+# The banks' taps aim at the registers' mean rather than 10 ps before it:
+# the top's registers spread over up to 35 ps at SS and 39 ps at FF, and a
+# bank placed 10 ps early came to the window's low edge at FF (bank 2 0.1 ps
+# inside it, less than the 5 ps margin, in run t13). Most of the banks' tight
+# paths are their inputs, which a later bank clock helps.
+set memory_clock_advance 0.0
