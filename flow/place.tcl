@@ -188,23 +188,6 @@ if {$design eq "atsss_8_banks"} {
 
 global_placement -timing_driven -density $place_density {*}$place_options
 
-# The buffers that timing-driven placement puts in come out marked
-# do-not-touch, and every later repair and the ECO stage's Vt swap then pass
-# them by. At the 8-bank top they were 13,744 of the top's cells (run t14),
-# among them the low-drive RVT buffers that carried the credit return across
-# the row 85.0 ps late at SS after the ECO. They are freed for repair here,
-# before the port buffers are marked. The 4-bank block keeps its flow.
-if {$design eq "atsss_8_banks"} {
-  set freed 0
-  foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      incr freed
-    }
-  }
-  puts "place: $freed cells of global placement freed for repair"
-}
-
 # chains by location, then the scan_en tree and repair; the 8-bank top's
 # chains pass through the banks
 if {$design eq "atsss_8_banks"} {
@@ -217,7 +200,11 @@ if {$design eq "atsss_8_banks"} {
 # port buffers, after the chains so that scan_out gets one too
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 puts "ports: [mend_port_buffers $block $port_buffer_cell] buffered by hand"
-puts "ports: [keep_port_buffers $block] buffers joined their port strip"
+# At the 8-bank top the supply ports are passed over: through them every
+# buffer of the top, 13,744 cells in run t14, was marked do-not-touch, and no
+# later repair nor the ECO stage's Vt swap could change the RVT buffers that
+# carried the credit return across the row 85.0 ps late at SS.
+puts "ports: [keep_port_buffers $block [expr {$design eq "atsss_8_banks"}]] buffers joined their port strip"
 estimate_parasitics -placement
 repair_design
 

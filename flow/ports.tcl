@@ -67,11 +67,17 @@ proc unbuffered_ports {block} {
 # stays in the port's strip. Buffer and port net are kept from later repair,
 # which would otherwise take the buffer out again or put hold cells between
 # it and the pin.
-proc keep_port_buffers {block} {
+# With skip_supplies the supply ports are passed over: their nets reach
+# every buffer of the block, which would all be marked do-not-touch and kept
+# from every later repair. The 4-bank block's flow, released so, keeps them.
+proc keep_port_buffers {block {skip_supplies 0}} {
   set joined 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL"} {
+      continue
+    }
+    if {$skip_supplies && [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set buffered 0
