@@ -181,18 +181,20 @@ module atsss_tb;
   // judging state
   bit core_judge = 0;
   int core_reset_cycles = 0;
-  // Edges of rst_n low before the ports are judged: four at 4 banks, and one
-  // more above four banks, where every register takes the core reset through
-  // one more register of its region (the specification's 8-bank derivative,
-  // reset). Gate-level runs from a random start state showed tun_0_valid still
-  // high after the fourth edge at 8 banks. Until the bank count is read at
-  // power-on, a top of its own (the 8-bank top, which names its module)
-  // counts as above four banks and the block as four.
+  // Edges of rst_n low after which the tunnel and N6 valids are judged: four
+  // at 4 banks, and one more above four banks, where the output stages take
+  // the core reset through one more register of their zone (the
+  // specification's 8-bank derivative, reset); the readies are judged from
+  // the fourth edge at both counts. Gate-level runs from a random start state
+  // showed tun_0_valid still high after the fourth edge at 8 banks. Until the
+  // bank count is read at power-on, a top of its own (the 8-bank top, which
+  // names its module) counts as above four banks and the block as four.
 `ifdef ATSSS_TB_OWN_TOP
   int reset_extra = 1;
 `else
   int reset_extra = 0;
 `endif
+  bit valid_settling = 0;
   longint quiet_until = 0;
   bit check_idle_ready = 1;
   int cls_idle [2] = '{0, 0};
@@ -312,23 +314,26 @@ module atsss_tb;
       core_reset_cycles++;
     else
       core_reset_cycles = 0;
-    if (core_reset_cycles >= 4 + reset_extra) begin
+    if (core_reset_cycles >= 4) begin
       core_judge = 1;
       quiet_until = cycle + SWEEP_CYCLES;
     end
-    if (core_reset_cycles == 6 + reset_extra)
+    if (core_reset_cycles == 6)
       flush_models();
+
+    // above four banks the output stages take the reset one edge later
+    valid_settling = core_reset_cycles >= 4 && core_reset_cycles < 4 + reset_extra;
 
     uplink.tick(cycle);
 
     if (core_judge) begin
-      if ($isunknown({cls_ready, acc_ready, prb_ready, tun_valid, n6_valid}))
+      if ($isunknown({cls_ready, acc_ready, prb_ready}) || (!valid_settling && $isunknown({tun_valid, n6_valid})))
         fail($sformatf("control output unknown: cls_ready %b acc_ready %b prb_ready %b tun_valid %b n6_valid %b",
                        cls_ready, acc_ready, prb_ready, tun_valid, n6_valid));
-      if (core_reset_cycles >= 4 + reset_extra || cycle <= quiet_until) begin
+      if (core_reset_cycles >= 4 || cycle <= quiet_until) begin
         if (cls_ready !== 2'b00 || acc_ready !== 2'b00 || prb_ready !== 1'b0)
           fail($sformatf("ready high in reset or sweep: cls %b acc %b prb %b", cls_ready, acc_ready, prb_ready));
-        if (core_reset_cycles >= 6 + reset_extra && (tun_valid !== 2'b00 || n6_valid !== 2'b00))
+        if (core_reset_cycles >= 6 && (tun_valid !== 2'b00 || n6_valid !== 2'b00))
           fail($sformatf("valid high in reset: tun %b n6 %b", tun_valid, n6_valid));
       end
 
@@ -344,9 +349,9 @@ module atsss_tb;
         end
         if (tun_valid[lane] && !tun_stalled[lane])
           tun_appeared[lane] = cycle;
-        if (tun_valid[lane] && downlink_expect[lane].size() == 0 && core_reset_cycles < 6 + reset_extra)
+        if (tun_valid[lane] && downlink_expect[lane].size() == 0 && core_reset_cycles < 6 && !valid_settling)
           fail($sformatf("tun_%0d_valid high with nothing due", lane));
-        if (tun_valid[lane] && tun_ready[lane]) begin
+        if (tun_valid[lane] && tun_ready[lane] && !valid_settling) begin
           tunnel_count[lane]++;
           take_tunnel(lane, tun_desc[lane]);
         end
@@ -362,9 +367,9 @@ module atsss_tb;
           else if (n6_desc[lane] != n6_last[lane])
             fail($sformatf("n6_%0d_desc changed while stalled", lane));
         end
-        if (n6_valid[lane] && uplink.lane_pending[lane] == 0 && core_reset_cycles < 6 + reset_extra)
+        if (n6_valid[lane] && uplink.lane_pending[lane] == 0 && core_reset_cycles < 6 && !valid_settling)
           fail($sformatf("n6_%0d_valid high with nothing due", lane));
-        if (n6_valid[lane] && n6_ready[lane]) begin
+        if (n6_valid[lane] && n6_ready[lane] && !valid_settling) begin
           n6_count[lane]++;
           take_release(lane, n6_desc[lane]);
         end
