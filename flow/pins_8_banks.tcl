@@ -61,7 +61,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set channel [open $pin_map_top w]
-puts $channel "# pin map of the 8-bank top, an input of its floorplan, written once from the first floorplan that closed timing at placement"
+puts $channel "# pin map of the 8-bank top, an input of its floorplan, written once by flow/pins_8_banks.tcl (make top_pins) from the first floorplan that closed timing at placement"
 puts $channel port,interface,edge,layer,x_um,y_um
 foreach row [lsort -index 0 $rows] {
   puts $channel [join $row ,]
