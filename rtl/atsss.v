@@ -317,7 +317,7 @@ module atsss #(
   wire [383:0] ul_slot_desc_0;
   wire [71:0]  ul_slot_keys_0;
   wire [2:0]   ul_slot_taken_0;
-  wire [2:0]   ul_next_kept_0;
+  wire [2:0]   ul_next_held_0;
   wire [2:0]   ul_next_written_0;
   wire [3:0]   ul_arrival_bank_0;
   wire [7:0]   ul_arrival_flow_0;
@@ -328,7 +328,7 @@ module atsss #(
   wire [383:0] ul_slot_desc_1;
   wire [71:0]  ul_slot_keys_1;
   wire [2:0]   ul_slot_taken_1;
-  wire [2:0]   ul_next_kept_1;
+  wire [2:0]   ul_next_held_1;
   wire [2:0]   ul_next_written_1;
   wire [3:0]   ul_arrival_bank_1;
   wire [7:0]   ul_arrival_flow_1;
@@ -348,7 +348,7 @@ module atsss #(
     .slot_desc    (ul_slot_desc_0),
     .slot_keys    (ul_slot_keys_0),
     .slot_taken   (ul_slot_taken_0),
-    .next_kept    (ul_next_kept_0),
+    .next_held    (ul_next_held_0),
     .next_written (ul_next_written_0),
     .arrival_bank (ul_arrival_bank_0),
     .arrival_flow (ul_arrival_flow_0),
@@ -369,7 +369,7 @@ module atsss #(
     .slot_desc    (ul_slot_desc_1),
     .slot_keys    (ul_slot_keys_1),
     .slot_taken   (ul_slot_taken_1),
-    .next_kept    (ul_next_kept_1),
+    .next_held    (ul_next_held_1),
     .next_written (ul_next_written_1),
     .arrival_bank (ul_arrival_bank_1),
     .arrival_flow (ul_arrival_flow_1),
@@ -453,7 +453,7 @@ module atsss #(
     .ul_slot_desc_0          (ul_slot_desc_0),
     .ul_slot_keys_0          (ul_slot_keys_0),
     .ul_slot_taken_0         (ul_slot_taken_0),
-    .ul_next_kept_0          (ul_next_kept_0),
+    .ul_next_held_0          (ul_next_held_0),
     .ul_next_written_0       (ul_next_written_0),
     .ul_arrival_bank_0       (ul_arrival_bank_0),
     .ul_arrival_flow_0       (ul_arrival_flow_0),
@@ -463,7 +463,7 @@ module atsss #(
     .ul_slot_desc_1          (ul_slot_desc_1),
     .ul_slot_keys_1          (ul_slot_keys_1),
     .ul_slot_taken_1         (ul_slot_taken_1),
-    .ul_next_kept_1          (ul_next_kept_1),
+    .ul_next_held_1          (ul_next_held_1),
     .ul_next_written_1       (ul_next_written_1),
     .ul_arrival_bank_1       (ul_arrival_bank_1),
     .ul_arrival_flow_1       (ul_arrival_flow_1),

@@ -14,7 +14,7 @@ module atsss_acc_ingress #(
   output wire [383:0] slot_desc,
   output wire [71:0]  slot_keys,
   input  wire [2:0]   slot_taken,
-  output wire [2:0]   next_kept,
+  output wire [2:0]   next_held,
   output wire [2:0]   next_written,
   output wire [3:0]   arrival_bank,
   output wire [7:0]   arrival_flow,
@@ -108,8 +108,9 @@ module atsss_acc_ingress #(
     end
   end
 
-  // the slots kept and written at this edge, for an offer chosen a cycle ahead
-  assign next_kept = kept;
+  // the slots that stay after this edge unless the grant removes them, and
+  // those written at it, for an offer chosen a cycle ahead
+  assign next_held = slot_full & ~drop_slot;
   assign next_written = written;
   assign arrival_bank = acc_desc[11:8];
   assign arrival_flow = acc_desc[7:0];

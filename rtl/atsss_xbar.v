@@ -52,7 +52,7 @@ module atsss_xbar #(
   input  wire [383:0]             ul_slot_desc_0,
   input  wire [71:0]              ul_slot_keys_0,
   output wire [2:0]               ul_slot_taken_0,
-  input  wire [2:0]               ul_next_kept_0,
+  input  wire [2:0]               ul_next_held_0,
   input  wire [2:0]               ul_next_written_0,
   input  wire [3:0]               ul_arrival_bank_0,
   input  wire [7:0]               ul_arrival_flow_0,
@@ -62,7 +62,7 @@ module atsss_xbar #(
   input  wire [383:0]             ul_slot_desc_1,
   input  wire [71:0]              ul_slot_keys_1,
   output wire [2:0]               ul_slot_taken_1,
-  input  wire [2:0]               ul_next_kept_1,
+  input  wire [2:0]               ul_next_held_1,
   input  wire [2:0]               ul_next_written_1,
   input  wire [3:0]               ul_arrival_bank_1,
   input  wire [7:0]               ul_arrival_flow_1,
@@ -473,7 +473,7 @@ module atsss_xbar #(
       reg [2*NUM_BANKS-1:0] issued_lead;
       reg [2*NUM_BANKS-1:0] issued_follow;
 
-      wire [5:0]   next_kept = {ul_next_kept_1, ul_next_kept_0};
+      wire [5:0]   next_held = {ul_next_held_1, ul_next_held_0};
       wire [5:0]   next_written = {ul_next_written_1, ul_next_written_0};
       wire [7:0]   arrival_bank = {ul_arrival_bank_1, ul_arrival_bank_0};
       wire [5:0]   slot_older = {ul_slot_older_1, ul_slot_older_0};
@@ -502,11 +502,12 @@ module atsss_xbar #(
           assign usable_next[3*l+s] = |(slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] & ~bank_ul_busy);
         end
 
-        wire [2:0]  kept = next_kept[3*l +: 3];
+        wire [2:0]  held = next_held[3*l +: 3];
         wire [2:0]  written = next_written[3*l +: 3];
         wire [NUM_BANKS-1:0] arrival = arrival_hot[NUM_BANKS*l +: NUM_BANKS];
         wire [2:0]  older_now = slot_older[3*l +: 3];
         wire [2:0]  pending = issued_slot[3*l +: 3];
+        wire [2:0]  resolving = resolving_slot[3*l +: 3];
 
         // an issue that followed a rejected one to its bank is rejected as well
         wire rejected_before = resolving_valid[l] & ~accepted[l];
@@ -517,8 +518,6 @@ module atsss_xbar #(
         wire followed = |(issued_hot[NUM_BANKS*l +: NUM_BANKS] & live_before[NUM_BANKS*l +: NUM_BANKS]);
         wire doomed = issued_valid[l] & followed & rejected_before;
         assign live[l] = issued_valid[l] & ~doomed;
-
-        wire [2:0] candidate = kept & ~({3{live[l]}} & pending);
 
         wire [NUM_BANKS-1:0] hot_0 = slot_hot[NUM_BANKS*(3*l) +: NUM_BANKS];
         wire [NUM_BANKS-1:0] hot_1 = slot_hot[NUM_BANKS*(3*l+1) +: NUM_BANKS];
@@ -531,25 +530,59 @@ module atsss_xbar #(
         wire same_0_2 = |(hot_0 & hot_2);
         wire same_1_2 = |(hot_1 & hot_2);
 
-        // oldest kept slot of each bank
-        wire [2:0] front;
-        assign front[0] = candidate[0] & ~(candidate[1] & same_0_1 & ~older_0_1) & ~(candidate[2] & same_0_2 & ~older_0_2);
-        assign front[1] = candidate[1] & ~(candidate[0] & same_0_1 & older_0_1) & ~(candidate[2] & same_1_2 & ~older_1_2);
-        assign front[2] = candidate[2] & ~(candidate[0] & same_0_2 & older_0_2) & ~(candidate[1] & same_1_2 & older_1_2);
+        // The answer to the lane's issue of two cycles before comes from the
+        // banks across the row late in the cycle, and it decides whether that
+        // slot stays and whether the last issue still stands. Each lane's
+        // picks are therefore found for both answers, and the answer only
+        // selects between them: through the whole choice it reached the
+        // issued slot 34.6 ps late at SS after the ECO (run t17).
+        wire [2:0] first_by [0:1];
+        wire [2:0] second_by [0:1];
+        wire [NUM_BANKS-1:0] first_hot_by [0:1];
+        wire [NUM_BANKS-1:0] second_hot_by [0:1];
+        wire [NUM_BANKS-1:0] waiting_by [0:1];
 
-        wire [2:0] eligible = front & usable_seen[3*l +: 3];
-        wire [2:0] first_kept = oldest(eligible, older_now);
-        wire [NUM_BANKS-1:0] first_hot = ({NUM_BANKS{first_kept[0]}} & hot_0) |
-                                         ({NUM_BANKS{first_kept[1]}} & hot_1) |
-                                         ({NUM_BANKS{first_kept[2]}} & hot_2);
-        // slots of another bank than the first pick; without a first pick none is eligible
-        wire [2:0] away = {~(first_kept[2] | (first_kept[0] & same_0_2) | (first_kept[1] & same_1_2)),
-                           ~(first_kept[1] | (first_kept[0] & same_0_1) | (first_kept[2] & same_1_2)),
-                           ~(first_kept[0] | (first_kept[1] & same_0_1) | (first_kept[2] & same_0_2))};
-        wire [2:0] second_kept = oldest(eligible & away, older_now);
-        wire [NUM_BANKS-1:0] second_hot = ({NUM_BANKS{second_kept[0]}} & hot_0) |
-                                          ({NUM_BANKS{second_kept[1]}} & hot_1) |
-                                          ({NUM_BANKS{second_kept[2]}} & hot_2);
+        genvar v;
+        for (v = 0; v < 2; v = v + 1) begin : answer
+          localparam [0:0] TAKEN = v;
+
+          wire [2:0] kept = held & ~(resolving & {3{resolving_valid[l] & TAKEN}});
+          wire       standing = issued_valid[l] & ~(issued_valid[l] & followed & resolving_valid[l] & ~TAKEN);
+          wire [2:0] candidate = kept & ~({3{standing}} & pending);
+
+          // oldest kept slot of each bank
+          wire [2:0] front;
+          assign front[0] = candidate[0] & ~(candidate[1] & same_0_1 & ~older_0_1) & ~(candidate[2] & same_0_2 & ~older_0_2);
+          assign front[1] = candidate[1] & ~(candidate[0] & same_0_1 & older_0_1) & ~(candidate[2] & same_1_2 & ~older_1_2);
+          assign front[2] = candidate[2] & ~(candidate[0] & same_0_2 & older_0_2) & ~(candidate[1] & same_1_2 & older_1_2);
+
+          wire [2:0] eligible = front & usable_seen[3*l +: 3];
+          wire [2:0] first_kept = oldest(eligible, older_now);
+          // slots of another bank than the first pick; without a first pick none is eligible
+          wire [2:0] away = {~(first_kept[2] | (first_kept[0] & same_0_2) | (first_kept[1] & same_1_2)),
+                             ~(first_kept[1] | (first_kept[0] & same_0_1) | (first_kept[2] & same_1_2)),
+                             ~(first_kept[0] | (first_kept[1] & same_0_1) | (first_kept[2] & same_0_2))};
+          wire [2:0] second_kept = oldest(eligible & away, older_now);
+
+          assign first_by[v] = first_kept;
+          assign second_by[v] = second_kept;
+          assign first_hot_by[v] = ({NUM_BANKS{first_kept[0]}} & hot_0) |
+                                   ({NUM_BANKS{first_kept[1]}} & hot_1) |
+                                   ({NUM_BANKS{first_kept[2]}} & hot_2);
+          assign second_hot_by[v] = ({NUM_BANKS{second_kept[0]}} & hot_0) |
+                                    ({NUM_BANKS{second_kept[1]}} & hot_1) |
+                                    ({NUM_BANKS{second_kept[2]}} & hot_2);
+          // banks that a kept slot waits for
+          assign waiting_by[v] = ({NUM_BANKS{candidate[0]}} & hot_0) |
+                                 ({NUM_BANKS{candidate[1]}} & hot_1) |
+                                 ({NUM_BANKS{candidate[2]}} & hot_2);
+        end
+
+        wire [2:0] first_kept = accepted[l] ? first_by[1] : first_by[0];
+        wire [2:0] second_kept = accepted[l] ? second_by[1] : second_by[0];
+        wire [NUM_BANKS-1:0] first_hot = accepted[l] ? first_hot_by[1] : first_hot_by[0];
+        wire [NUM_BANKS-1:0] second_hot = accepted[l] ? second_hot_by[1] : second_hot_by[0];
+        wire [NUM_BANKS-1:0] waiting = accepted[l] ? waiting_by[1] : waiting_by[0];
 
         // The arrival is younger than every kept slot, so it may go only to a
         // bank that no kept slot waits for. This keeps the late port signals
@@ -558,9 +591,6 @@ module atsss_xbar #(
         // readiness is a single gate, and the bank number never passes a
         // multiplexer on its way to the issue bits.
         wire       arriving = written != 3'b000;
-        wire [NUM_BANKS-1:0] waiting = ({NUM_BANKS{candidate[0]}} & hot_0) |
-                                       ({NUM_BANKS{candidate[1]}} & hot_1) |
-                                       ({NUM_BANKS{candidate[2]}} & hot_2);
 
         assign arrival_ready[NUM_BANKS*l +: NUM_BANKS] = {NUM_BANKS{arriving}} & arrival & ~busy_seen & ~waiting;
         assign pick[3*l +: 3] = first_kept;
