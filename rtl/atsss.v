@@ -321,6 +321,7 @@ module atsss #(
   wire [2:0]   ul_next_written_0;
   wire [3:0]   ul_arrival_bank_0;
   wire [7:0]   ul_arrival_flow_0;
+  wire [15:0]  ul_arrival_sequence_0;
   wire         ul_unbuilt_0;
   wire [2:0]   ul_slot_valid_1;
   wire [11:0]  ul_slot_bank_1;
@@ -332,6 +333,7 @@ module atsss #(
   wire [2:0]   ul_next_written_1;
   wire [3:0]   ul_arrival_bank_1;
   wire [7:0]   ul_arrival_flow_1;
+  wire [15:0]  ul_arrival_sequence_1;
   wire         ul_unbuilt_1;
 
   atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_0 (
@@ -352,6 +354,7 @@ module atsss #(
     .next_written (ul_next_written_0),
     .arrival_bank (ul_arrival_bank_0),
     .arrival_flow (ul_arrival_flow_0),
+    .arrival_sequence (ul_arrival_sequence_0),
     .dropped      (ul_unbuilt_0)
   );
 
@@ -373,6 +376,7 @@ module atsss #(
     .next_written (ul_next_written_1),
     .arrival_bank (ul_arrival_bank_1),
     .arrival_flow (ul_arrival_flow_1),
+    .arrival_sequence (ul_arrival_sequence_1),
     .dropped      (ul_unbuilt_1)
   );
 
@@ -457,6 +461,7 @@ module atsss #(
     .ul_next_written_0       (ul_next_written_0),
     .ul_arrival_bank_0       (ul_arrival_bank_0),
     .ul_arrival_flow_0       (ul_arrival_flow_0),
+    .ul_arrival_sequence_0   (ul_arrival_sequence_0),
     .ul_slot_valid_1         (ul_slot_valid_1),
     .ul_slot_bank_1          (ul_slot_bank_1),
     .ul_slot_older_1         (ul_slot_older_1),
@@ -467,6 +472,7 @@ module atsss #(
     .ul_next_written_1       (ul_next_written_1),
     .ul_arrival_bank_1       (ul_arrival_bank_1),
     .ul_arrival_flow_1       (ul_arrival_flow_1),
+    .ul_arrival_sequence_1   (ul_arrival_sequence_1),
     .bank_ul_busy            (bank_ul_busy),
     .bank_ul_valid           (bank_ul_valid),
     .bank_ul_descriptor      (bank_ul_descriptor),

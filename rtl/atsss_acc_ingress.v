@@ -18,6 +18,7 @@ module atsss_acc_ingress #(
   output wire [2:0]   next_written,
   output wire [3:0]   arrival_bank,
   output wire [7:0]   arrival_flow,
+  output wire [15:0]  arrival_sequence,
   output wire         dropped
 );
 
@@ -114,6 +115,7 @@ module atsss_acc_ingress #(
   assign next_written = written;
   assign arrival_bank = acc_desc[11:8];
   assign arrival_flow = acc_desc[7:0];
+  assign arrival_sequence = acc_desc[27:12];
 
   assign slot_valid = slot_full & slot_built;
   assign slot_older = {older_1_2, older_0_2, older_0_1};

@@ -56,6 +56,7 @@ module atsss_xbar #(
   input  wire [2:0]               ul_next_written_0,
   input  wire [3:0]               ul_arrival_bank_0,
   input  wire [7:0]               ul_arrival_flow_0,
+  input  wire [15:0]              ul_arrival_sequence_0,
   input  wire [2:0]               ul_slot_valid_1,
   input  wire [11:0]              ul_slot_bank_1,
   input  wire [2:0]               ul_slot_older_1,
@@ -66,6 +67,7 @@ module atsss_xbar #(
   input  wire [2:0]               ul_next_written_1,
   input  wire [3:0]               ul_arrival_bank_1,
   input  wire [7:0]               ul_arrival_flow_1,
+  input  wire [15:0]              ul_arrival_sequence_1,
 
   // uplink requests to the banks
   input  wire [NUM_BANKS-1:0]     bank_ul_busy,
@@ -99,6 +101,21 @@ module atsss_xbar #(
       oldest[0] = marked[0] & ~(marked[1] & ~older[0]) & ~(marked[2] & ~older[1]);
       oldest[1] = marked[1] & ~(marked[0] & older[0]) & ~(marked[2] & ~older[2]);
       oldest[2] = marked[2] & ~(marked[0] & older[1]) & ~(marked[1] & older[2]);
+    end
+  endfunction
+
+  // order of two slots' keys ({sequence, flow}): whether their sequence
+  // numbers decide (one flow, different numbers), and whether the second is
+  // lower
+  function [1:0] order;
+    input [23:0] key_0;
+    input [23:0] key_1;
+    reg   [15:0] difference;
+    reg          lower_1;
+    begin
+      difference = key_0[23:8] - key_1[23:8];
+      lower_1 = ~difference[15] & (difference != 16'd0);
+      order = {(key_0[7:0] == key_1[7:0]) & (difference[15] | lower_1), lower_1};
     end
   endfunction
 
@@ -623,9 +640,48 @@ module atsss_xbar #(
       wire [NUM_BANKS-1:0] arrival_hot_0 = arrival_hot[NUM_BANKS-1:0];
       wire [NUM_BANKS-1:0] arrival_hot_1 = arrival_hot[2*NUM_BANKS-1:NUM_BANKS];
       wire       conflict = |(pick_hot_0 & pick_hot_1);
-      wire [3:0] pair = {2'd0, pick[2], pick[1]} * 4'd3 + {2'd0, pick[5], pick[4]};
-      wire       by_sequence = pair_by_sequence[pair];
-      wire       lane1_wins = by_sequence ? pair_lane1_first[pair] : |(turn & pick_hot_0);
+      // The order of each pair of slots of the two lanes is registered when
+      // either slot is written, from the arrival's key: the 16-bit
+      // comparison of sequence numbers on the slots' registers had stood in
+      // front of the choice (-48.2 ps at SS after the ECO, run t18). A pair
+      // matters only while both slots hold descriptors, and its register has
+      // then been written with the later of them.
+      wire [23:0] arrival_key_0 = {ul_arrival_sequence_0, ul_arrival_flow_0};
+      wire [23:0] arrival_key_1 = {ul_arrival_sequence_1, ul_arrival_flow_1};
+      wire [1:0]  arrivals_order = order(arrival_key_0, arrival_key_1);
+      wire [5:0]  arrival_0_order;
+      wire [5:0]  arrival_1_order;
+      wire [8:0]  order_by_sequence;
+      wire [8:0]  order_lane1_first;
+
+      genvar m;
+      genvar n;
+      for (m = 0; m < 3; m = m + 1) begin : order_slot
+        assign arrival_0_order[2*m +: 2] = order(arrival_key_0, ul_slot_keys_1[24*m +: 24]);
+        assign arrival_1_order[2*m +: 2] = order(ul_slot_keys_0[24*m +: 24], arrival_key_1);
+      end
+      for (m = 0; m < 3; m = m + 1) begin : order_lane0
+        for (n = 0; n < 3; n = n + 1) begin : order_lane1
+          reg [1:0] pair_order;
+
+          always @(posedge clk) begin
+            if (next_written[m] & next_written[3+n]) begin
+              pair_order <= arrivals_order;
+            end else if (next_written[m]) begin
+              pair_order <= arrival_0_order[2*n +: 2];
+            end else if (next_written[3+n]) begin
+              pair_order <= arrival_1_order[2*m +: 2];
+            end
+          end
+
+          assign order_by_sequence[3*m+n] = pair_order[1];
+          assign order_lane1_first[3*m+n] = pair_order[0];
+        end
+      end
+
+      wire [8:0] picked_pair = {{3{pick[2]}} & pick[5:3], {3{pick[1]}} & pick[5:3], {3{pick[0]}} & pick[5:3]};
+      wire       by_sequence = |(order_by_sequence & picked_pair);
+      wire       lane1_wins = by_sequence ? |(order_lane1_first & picked_pair) : |(turn & pick_hot_0);
       wire       turn_change = conflict & ~by_sequence;
 
       reg [5:0] kept_chosen;
@@ -674,7 +730,12 @@ module atsss_xbar #(
       wire [NUM_BANKS-1:0] go_1 = free_1 & ~(met_1 & {NUM_BANKS{arrivals_one_flow}});
       wire [1:0] arrival_go = {|free_1 & ~(arrivals_one_flow & |met_1),
                                |free_0 & ~(arrivals_one_flow & |met_0)};
-      wire [5:0] chosen = kept_chosen | (next_written & {{3{arrival_go[1]}}, {3{arrival_go[0]}}});
+      // A lane's slot bits name its kept choice, or else the slot written at
+      // the edge, whether the arrival goes or not: without an issue the issue
+      // bits and the valid mask them, so the ports' choice stays out of the
+      // slot registers and the descriptor multiplexer (-49.3 ps at SS after
+      // the ECO, run t18).
+      wire [5:0] chosen = kept_chosen | (next_written & {{3{~kept_valid[1]}}, {3{~kept_valid[0]}}});
       wire [2*NUM_BANKS-1:0] chosen_hot = kept_hot | {go_1, go_0};
       wire [1:0] chosen_valid = kept_valid | arrival_go;
 
