@@ -118,6 +118,13 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
 	$(call top_stage,flow/finish.tcl,finish)
 	@test -s $(TOP_DIR)/6_final.def && test -s $(TOP_DIR)/6_final.gds || { echo "finishing wrote no $(TOP_DIR)/6_final.def or .gds"; exit 1; }
 
+# static drop of the top above the banks' supply pins, each bank drawing its own power
+.PHONY: top_ir
+
+top_ir: $(TOP_DIR)/6_final.odb
+	$(TOP_PNR) -exit flow/ir_top.tcl > $(TOP_DIR)/reports/ir.log 2>&1 || { tail -20 $(TOP_DIR)/reports/ir.log; exit 1; }
+	@grep 'worst static drop' $(TOP_DIR)/reports/6_ir_drop.rpt
+
 # hand-off views: the physical views in one session, and each mode's
 # constraints and each corner's parasitics and model in a session of its own
 TOP_HANDOFF_DIR = $(TOP_DIR)/handoff
