@@ -106,19 +106,16 @@ module atsss_xbar #(
 
   // order of two slots' keys ({sequence, flow}): whether their sequence
   // numbers decide (one flow, different numbers), and whether the second is
-  // lower. The first is lower when the sign of the 16-bit difference is set,
-  // which is the top bits and the borrow of a 15-bit comparison: written as
-  // a subtraction, an arrival's key reached its pair register 13.5 ps late
-  // at SS after the ECO (run t19).
+  // lower
   function [1:0] order;
     input [23:0] key_0;
     input [23:0] key_1;
-    reg          different;
-    reg          lower_0;
+    reg   [15:0] difference;
+    reg          lower_1;
     begin
-      different = key_0[23:8] != key_1[23:8];
-      lower_0 = key_0[23] ^ key_1[23] ^ (key_0[22:8] < key_1[22:8]);
-      order = {(key_0[7:0] == key_1[7:0]) & different, ~lower_0 & different};
+      difference = key_0[23:8] - key_1[23:8];
+      lower_1 = ~difference[15] & (difference != 16'd0);
+      order = {(key_0[7:0] == key_1[7:0]) & (difference[15] | lower_1), lower_1};
     end
   endfunction
 
