@@ -107,6 +107,33 @@ hold, overflow and DRC are not measured there.
      - 0 router violations
      - 8,658 (top's cells after repair on the global routes)
      - 45,705 (top, placed)
+   * - `route_8_banks_closing <route_8_banks_closing.rst>`_, 8-bank top, run t21
+     - ECO stage, GDS
+     - -13.5 (after the ECO, extracted)
+     - -82.1
+     - +22.4 (SS), +5.1 (FF)
+     - 31 tracks over the adjusted capacity, all within free tracks
+     - 0 router violations
+     - 7,820 (top's cells, sign-off)
+     - 47,668 (top, placed)
+   * - `signoff_top_first <signoff_top_first.rst>`_, 8-bank top, run t11
+     - sign-off
+     - -88.5
+     -
+     - +2.1 (FF)
+     -
+     - 0
+     - 8,658
+     - 56,372 (top, placed)
+   * - `signoff_top_t21 <signoff_top_t21.rst>`_, bank and 8-bank top, run t21
+     - sign-off
+     - -6.2 (top); +18.6 (bank)
+     - -11.4 (top)
+     - +6.4 (top, FF); +8.9 (bank)
+     -
+     - 0
+     - 7,820 (top)
+     - 50,376 (top, placed); 18,820 (bank)
    * - `signoff_bank_first <signoff_bank_first.rst>`_, bank
      - sign-off
      - +15.1

@@ -15,6 +15,21 @@ atsss,setup_slack_ns,0.003195
 atsss,synth_cells,83500
 atsss,timed_endpoints,109748
 atsss,wire_length_um,1.06012e+06
+atsss_8_banks,bench_descriptors_per_cycle,3.53
+atsss_8_banks,bench_downlink_latency_cycles,8
+atsss_8_banks,bench_uplink_held_fraction,0.228
+atsss_8_banks,cell_area_um2,7819.74
+atsss_8_banks,core_area_um2,72260.8
+atsss_8_banks,die_area_um2,74742.9
+atsss_8_banks,excepted_endpoints,336
+atsss_8_banks,exceptions,10
+atsss_8_banks,hold_slack_ns,0.006405
+atsss_8_banks,max_delays_ns,13.2092
+atsss_8_banks,period_ns,0.70922
+atsss_8_banks,setup_slack_ns,-0.006154
+atsss_8_banks,synth_cells,30474
+atsss_8_banks,timed_endpoints,54982
+atsss_8_banks,wire_length_um,1.13194e+06
 atsss_bank,bench_descriptors_per_cycle,3.53
 atsss_bank,bench_downlink_latency_cycles,8
 atsss_bank,bench_uplink_held_fraction,0.228
@@ -25,7 +40,7 @@ atsss_bank,excepted_endpoints,0
 atsss_bank,exceptions,2
 atsss_bank,hold_slack_ns,0.008933
 atsss_bank,period_ns,0.70922
-atsss_bank,power_mw,32.4163
+atsss_bank,power_mw,32.4111
 atsss_bank,setup_slack_ns,0.018622
 atsss_bank,synth_cells,15951
 atsss_bank,timed_endpoints,18486

@@ -1,0 +1,154 @@
+Closing the 8-bank top's setup
+==============================
+
+Runs t12 to t22 took the routed 8-bank top from -89.5 ps of setup at SS after
+the ECO stage (run t11, `route_8_banks_first <route_8_banks_first.rst>`_) to
+-13.5 ps (runs t19 and t21). Each run is ``make top_gds TOP_DIR=build/tN
+TOP_BANK_HANDOFF=build/bank/handoff THREADS=4`` from synthesis, with the bank's
+views of commit 98c9929; times are setup at SS with 5 % OCV, in ps. Each change
+came from the worst paths of the run before it, read in its timing reports. A
+whole top run takes about 12 minutes at four threads.
+
+.. image:: route_8_banks_closing.png
+   :width: 560
+
+Run t21 at commit 96fd8df, drawn by scripts/layout_picture.py from its placed
+DEF and its last global route's congestion report: the bank pairs in grey, the
+top's cells in blue by density, and in red the 31 tracks over the router's
+adjusted capacity, each within its free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, commit
+     - placement (ideal clocks)
+     - after the tree
+     - global route
+     - after routing
+     - after the ECO
+     - what the run showed, and the change that followed
+   * - t12, 1e3fbe1
+     - -115.2
+     - -103.6
+     - -245.2, 1,046 tracks over
+     - stopped
+     -
+     - one-hot bank numbers in the issue choice, four copies of the issued slot,
+       an eastern copy of the sweep registers, no uplink turn above four banks;
+       the worst paths moved to the metrics into bank 7 and the downlink turn of
+       bank 4, whose register stood in the west zone and crossed the row three
+       times (7ac94ee: a copy of the turn beside each bank, copies of the
+       metrics registers, the arrival's readiness one gate a bank, the metrics'
+       done pulse registered)
+   * - t13, 7ac94ee + 2b8f9fa
+     - -10.0
+     - -35.0
+     - failed: 1,627 nets for 1,672 tracks beside banks 0 and 1
+     -
+     -
+     - the tree stage first stopped on bank 2's clock 0.1 ps inside the window at
+       FF (3e0f2e8: the banks' taps aim at the registers' mean); global routing
+       then failed where the metrics copies' 256 read-data nets crossed the west
+       zone's edge (372491c: the copies removed)
+   * - t14, 372491c
+     - -35.7
+     - -35.5
+     - -159.7, 893 over
+     - -95.2
+     - -85.0
+     - 13,744 of the top's buffers marked do-not-touch through the supply ports,
+       so no repair and no Vt swap reached the RVT buffers of the credit return
+       across the row (be2d183); the issue choice read the follow bits back from
+       the banks, and the metrics' copy of the held table data pulled the
+       banks' copy west (3b47b23)
+   * - t15, 3b47b23 + 4842c44
+     - -46.3
+     - -73.6
+     - -206.2, 521 over
+     - -121.4
+     - -113.8
+     - the freeing right after global placement in 4842c44 freed nothing, since
+       the marking came later; the RTL change alone was worse here
+   * - t16, be2d183
+     - 0.0
+     - -8.2
+     - -44.5, 20 over
+     - -31.8
+     - -24.4
+     - the first placement that closes at SS: the pin table doc/pins_8_banks.csv
+       was written from this floorplan (2dd032f); the ports' flow comparison
+       and bank bits led the misses (c5320c7: the flow comparison gates last)
+   * - t17, c5320c7
+     - -12.1
+     - -9.3
+     - -53.8, 26 over
+     - -34.8
+     - -34.6
+     - bank 3's answer to the issue reached the issued slot through the whole
+       choice (2423088: the picks found for both answers, the answer selecting)
+   * - t18, 2423088
+     - 0.0
+     - -0.1
+     - -60.9, 152 over
+     - -50.0
+     - -49.3
+     - the 16-bit comparison of sequence numbers before the choice, and the
+       ports' choice in the slot registers (c798f36: pair orders registered
+       at the write, slot bits without the arrival's go)
+   * - t19, c798f36
+     - -2.8
+     - 0.0
+     - -15.1, 31 over
+     - -13.2
+     - -13.5 (TNS -82.1)
+     - left: the access ports' keys through the 16-bit comparison into the pair
+       registers (-13.5), into issued_valid (-5.0) and issued_follow (-0.2)
+   * - t20, 4056273
+     - -38.4
+     - -57.4
+     - stopped
+     -
+     -
+     - the comparison written as an inequality and a 15-bit comparison was built
+       as a chain and came out worse; reverted (96fd8df)
+   * - t21, 96fd8df
+     - -2.8
+     - 0.0
+     - -15.1, 31 over
+     - -13.2
+     - -13.5 (TNS -82.1)
+     - t19's RTL and flow built again: the same figures. An ECO step that moves
+       a late register to a later leaf of the clock tree was tried on it and
+       found no register with room (the pair registers' own paths and hold left
+       7 to 16 ps against 13 to 18 needed); it was not kept
+   * - t22, a trial on 96fd8df
+     - -15.3
+     - 0.0
+     - 16 over
+     - -23.3
+     - -22.2
+     - the pair comparisons into plain registers and the pair's order picked
+       after them: worse after routing, not kept
+
+Run t21 is the top's layout of record: 47,668 standard cells, SLVT 14.7 %,
+global routing 31 tracks over the adjusted capacity, detailed routing 0
+violations and 0 antenna violations, after the ECO setup -13.5 ps (TNS -82.1)
+at SS and +99.1 ps at FF, hold +22.4 ps at SS and +5.1 ps at FF; registers at
+250.3 to 277.2 ps at SS, skew 30.1 ps at SS and 32.4 ps at FF with the banks
+and memories counted (the ECO stage's extraction).
+
+Between runs the same change of RTL moved the worst slack after routing by up to
+40 ps either way (t16 against t17, t19 against t22), since every netlist change
+places the top anew. The last misses are on the access ports' inputs, whose
+budget (320 ps of the 709 ps period) leaves the issue choice about 300 ps after
+the 5 % derate on a 260 ps clock tree.
+
+A check found on the way: the first whole top sign-off showed every bank's
+scan inputs as differing macro inputs and the valids one edge late in reset at
+gate level (runs/signoff_top_first.rst).
+
+Correction: make top_ir depends on the final database, so its first run on
+build/t16 rebuilt that folder at commit c5320c7; the drop figures of
+commit c275580's message (97.9 % with the banks' stated 42.7 mW, 1.91 % and
+2.17 % without) come from that rebuild, which is run t17's layout, not from run
+t16's. Run t16's own figures above were read before it.
