@@ -1546,18 +1546,33 @@ synthesized netlist is unchanged.
   issues no kept slot and the other lane's kept pick leaves its bank free. Two
   arrivals for one bank go by the turn when their flows differ and both wait a
   cycle when the flow is the same, since their numbers are not compared yet.
+  The choice keeps each slot's bank as one bit a built bank, written with the
+  slot, and each slot's free flag registered from the busy flags with the bank
+  of the slot after the edge. Each lane's picks are found for both answers of
+  the banks to its issue of two cycles before, and the answer, which crosses the
+  row late in the cycle, selects between them. The order of each pair of slots
+  of the two lanes is registered when either slot is written, from the
+  arrival's key. A lane's slot bits name its kept pick, or else the slot written
+  at the edge, since without an issue its issue bits and valid mask them, and
+  the descriptor multiplexer takes its select from four copies of them. Since
+  the lanes never issue to one bank in one cycle, a bank keeps no turn of its
+  own for the uplink.
 - Downlink requests. The grants to the two lanes are worked out in the west
   zone, beside the lanes. Each bank sets its own table operation flag in the
   cycle that the pending flag is set, and picks its valid, lane, flow and
   length beside itself from the requests without the operation's mask, which the
   flag then overrides, so neither the flag nor the grant crosses the row and
-  back in one cycle. Each lane registers whether a credit is left together with
+  back in one cycle. Each bank's pick takes a copy of the bank's turn, which
+  toggles with the grant logic's. Each lane registers whether a credit is left together with
   its credit count.
 - Reset. The core reset passes one more register in each zone, beside each bank,
   for each zone's output stages and for the sweep, so that no register drives the
   whole row. Every register takes the stage and leaves reset on the same edge,
   one cycle later than at 4 banks; the sweep starts and the readies rise one cycle
   later after ``rst_n`` rises, and the minimum reset lengths do not change.
+  After ``rst_n`` falls, the tunnel and N6 valids are low one edge later than at
+  4 banks, and the readies fall as at 4 banks. The eastern half of the banks
+  takes the sweep from a copy of its registers, which counts as the original.
 - Credits. The returned credit is registered once more between the tunnel
   egress and the classifier lane. Each lane then holds 11 credits against an
   egress FIFO of 10 entries, so a lane still issues every cycle while
@@ -1576,12 +1591,13 @@ synthesized netlist is unchanged.
   One table operation is outstanding in the block at a time and an idle bank
   answers zero, so at most one bank drives a word in a cycle. The done pulses are
   registered at the register unit, which still waits for the bank that it
-  addressed. A table operation completes one cycle later than at 4 banks, with
-  the same handshake. The operation's data is held from the issue in two
-  registers, one for the banks' downlink and the path metrics' tables and one
-  for the banks' uplink tables, since the register unit keeps the row still
-  until the operation ends and the path metrics write it a cycle after the
-  issue.
+  addressed, and so is the path metrics' done pulse, whose read data holds until
+  the next operation. A table operation, the path metrics' too, completes one
+  cycle later than at 4 banks, with the same handshake. The operation's data is
+  held from the issue in three registers, one for the banks' downlink tables,
+  one for their uplink tables and one for the path metrics, since the register
+  unit keeps the row still until the operation ends and the path metrics write
+  it a cycle after the issue.
 - Counter reads. The counter snapshots stand beside their banks and take their
   bank's copy of the reset. A read registers its word select beside each bank,
   each channel ORs its two banks' words, and the register unit ORs the channels'
