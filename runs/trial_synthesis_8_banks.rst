@@ -67,3 +67,7 @@ rebuild of the released commit at the same thread count. A clean build of commit
 92df288, whose RTL and shared clock-tree and placement scripts had changed for the
 8-bank top, gave both DEFs with these sums again (``make revision_b THREADS=4`` in
 a separate checkout, then ``cmp`` against the rebuild).
+
+The CI dry run on a clean clone of commit d4da152 (the RTL and flow of the 8-bank
+top's run t21, with an empty HOME, "ci: 26 passed, 0 failed" in 21 minutes) built
+both 4-bank revisions at four threads; its final DEFs have the sums above again.
