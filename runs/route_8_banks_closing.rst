@@ -130,7 +130,10 @@ adjusted capacity, each within its free tracks.
      - the pair comparisons into plain registers and the pair's order picked
        after them: worse after routing, not kept
 
-Run t21 is the top's layout of record: 47,668 standard cells, SLVT 14.7 %,
+Run t21 is the top's layout of record. Its ECO stage ran with the trial step
+above; ``make top_views`` then ran the stage again with the committed script,
+which gave the ECO database and the final DEF byte for byte as before, and wrote
+the hand-off views. Its figures: 47,668 standard cells, SLVT 14.7 %,
 global routing 31 tracks over the adjusted capacity, detailed routing 0
 violations and 0 antenna violations, after the ECO setup -13.5 ps (TNS -82.1)
 at SS and +99.1 ps at FF, hold +22.4 ps at SS and +5.1 ps at FF; registers at
