@@ -123,6 +123,51 @@ Review of the plan
        * synthesis of the released RTL, with the timeout fix: 83,500 cells, 25,790 of them registers, in the frozen core at 63.10 % utilization (floorplan check of the release run)
        * 111,921 standard cells after scan, port buffers, hold repair and routing (release run)
 
+Review of the 8-bank derivative
+===============================
+
+The plan of the 8-bank derivative came with five findings. Each row gives the
+fix as built, the run or test that covers it, and its state at commit 0c8ea44.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - cover and state
+   * - D1
+     - A flat 8-bank level (146,408 synthesized cells, near 190,000 after layout) does not fit one sign-off level on this machine.
+     - serious
+     - Two levels: the bank hardened once as ``atsss_bank``, the top ``atsss_8_banks`` placing it eight times; flat timing and clock checks by the project's scripts; 1 % of static drop to each level.
+     - * bank SIGNOFF PASS on run t21's RTL, 18 min 34 s, 3.25 GB; top 26 of 27 judged checks, slack failing by 6.2 ps, 27 min 18 s, 7.77 GB (runs/signoff_top_t21.rst)
+       * flat timing and flat clock on run t21: open, setup -19.6 ps at SS flat
+       * drop: bank 0.47 %; top open (make top_ir fails, and sign-off's ir stops on the limits)
+   * - D2
+     - At a 38 um bank pitch the macro pin channels hold no row, and no driver, hold or clock buffer can stand by the pins.
+     - serious
+     - The bank floorplanned on its own with rows at each macro pin edge; the top's channels and the bank's outline from the area and track counts of the specification.
+     - * the bank's floorplan check, which fails on a pin edge without rows (runs/signoff_bank_narrow.rst)
+       * global routing: bank three gcell edges over the adjusted capacity, with free tracks (runs/signoff_bank_narrow.rst); top 31 tracks over the adjusted capacity, all within free tracks, 0 router violations (runs/route_8_banks_closing.rst): met
+   * - D3
+     - 56 memory clock pins, not 36; arrivals moved by up to 20 ps from the tree's estimate.
+     - serious
+     - The bank holds its six memory clock pins in its window; the top balances the eight bank clock pins, counted with their model's insertion, and the metrics memories against its registers, in the tree and the ECO stage.
+     - * ``make top_clock_check`` on run t21, flat over 45,099 registers and 56 memory clock pins: insertion 296.3 ps at SS and 193.4 ps at FF, skew 51.9 and 42.6 ps against 60: met
+   * - D4
+     - The lock's ``cells`` figure read as a ceiling allowed 1.5 times the planned size.
+     - minor
+     - Each level's figure set so that 1.5 times it is twice its estimate.
+     - * sign-off's size check at both levels: pass on run t21 and the bank's run
+   * - D5
+     - A change for the derivative can rename the 4-bank block's cells and move its layout.
+     - serious
+     - Every RTL and flow change of the derivative acts only above four banks.
+     - * the 4-bank synthesized netlist compared (cmp) with release 1.1's at every RTL commit of the derivative: identical
+       * the CI dry run of d4da152 built both 4-bank revisions: final DEFs byte for byte release 1.1's (runs/trial_synthesis_8_banks.rst): met
+
 Review of the revised rules
 ===========================
 
