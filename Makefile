@@ -22,9 +22,9 @@ PIN_MAP_A ?= doc/pins_revision_a.csv
 PIN_MAP_B ?= doc/pins_revision_b.csv
 export PIN_MAP_A PIN_MAP_B
 PLACE_SCRIPTS := $(wildcard flow/place.tcl flow/scan.tcl flow/ports.tcl)
-CTS_SCRIPTS := $(wildcard flow/cts.tcl flow/settings_back.tcl flow/memory_clock.tcl)
+CTS_SCRIPTS := $(wildcard flow/cts.tcl flow/settings_back.tcl flow/memory_clock.tcl flow/register_cluster.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/route.tcl flow/settings_back.tcl flow/memory_clock.tcl)
-ECO_SCRIPTS := $(wildcard flow/eco.tcl flow/settings_back.tcl flow/ports.tcl flow/memory_clock.tcl)
+ECO_SCRIPTS := $(wildcard flow/eco.tcl flow/settings_back.tcl flow/ports.tcl flow/memory_clock.tcl tools/routed_repair.tcl)
 FINISH_SCRIPTS := $(wildcard flow/finish.tcl flow/settings_back.tcl) $(FLOW_DIR)/5_1_eco.odb
 
 .PHONY: mutant_proof bank_timeout all synth floorplan place cts route gds signoff bench early floorplan_check place_slack xcheck bench_8_banks scan_shift ci model equiv equiv_place equiv_route route_check route_slack clock_check cells_check budget_check check_self_test signoff_run clean force

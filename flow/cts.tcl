@@ -58,6 +58,13 @@ if {[file exists tools/tree_options.tcl]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# a subtree of its own for a loop of registers, only where the settings name
+# registers for it, before the memories take their taps against the registers
+if {[llength $cluster_registers] > 0} {
+  global_connect
+  source flow/register_cluster.tcl
+}
+
 # Each memory clock pin gets a buffer of its own in the nearest rows, and so
 # does each hardened bank's, whose arrival counts with the bank's own
 # insertion added, so that the bank's registers land among the top's. The

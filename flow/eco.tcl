@@ -374,6 +374,17 @@ detailed_route -output_drc $report_dir/5_1_eco_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_end_iter $route_end_iteration -verbose 1
+
+# Rounds of repair on the extracted wires, each routed and extracted again and
+# taken back where it made things worse, where the design's settings ask for
+# them. The command is the installed router's own, in a hook among the tools.
+if {$eco_routed_rounds > 0} {
+  if {![file exists tools/routed_repair.tcl]} {
+    error "eco: eco_routed_rounds is $eco_routed_rounds, but tools/routed_repair.tcl is missing"
+  }
+  source tools/routed_repair.tcl
+  puts "eco: $eco_routed_rounds rounds of repair on the extracted wires"
+}
 set violations [count_violations $report_dir/5_1_eco_drc.rpt]
 set antennas [check_antennas -report_file $report_dir/5_1_eco_antennas.rpt]
 set unbuffered [report_port_buffers $block $report_dir/5_1_eco_ports.rpt "after the ECO"]

@@ -89,7 +89,8 @@ proc memory_window {register_pins scene limit margin} {
 }
 
 # nets of the free tree, reached from the port through buffers alone and so
-# never behind a clock gate, without the port's own net
+# never behind a clock gate, without the port's own net and without the nets
+# of a register cluster
 proc free_tree {block port} {
   set tree {}
   set nets [list [[$block findBTerm $port] getNet]]
@@ -98,7 +99,9 @@ proc free_tree {block port} {
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      # the buffers of a register cluster serve its registers alone and are no taps
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          ![string match register_cluster_* [$inst getName]]} {
         set driven [[$inst getFirstOutput] getNet]
         lappend tree $driven
         lappend nets $driven

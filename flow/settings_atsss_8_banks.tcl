@@ -39,6 +39,15 @@ set bank_halo 0.216
 # The banks' M4 pins land on the top's M4 tracks only if the core starts on a
 # multiple of that pitch as well as of the row height.
 set core_margin 2.16
+# The top's M5 straps come twice as often as the block's, and wider. With the
+# block's plan (0.12 um every 5.4 um) the top's own drop check read 1.99 % on
+# VDD and 2.17 % on VSS on run t21's layout, against the 1 % that the
+# specification leaves the top, worst in the west zone and the middle channel.
+# The same layout with its grid drawn again read 1.01 % and 1.12 % with 0.12 um
+# every 2.7 um, and 0.78 % and 0.88 % with 0.216 um every 2.7 um; wider straps
+# every 5.4 um read 1.31 % at best (0.6 um), and denser M6 straps helped less,
+# so the rails' run to the next M5 strap counts most.
+set m5_strap {0.216 0.072 2.7 0.300}
 # Zones and channels share the width left by the banks at one density of
 # their placed cells, above these floors. The growth of each region's cells
 # from synthesis to placement is that of the first placement of this row,

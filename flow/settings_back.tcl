@@ -43,11 +43,22 @@ set memory_eco_margin 4.0
 set memory_final_margin 2.0
 set memory_eco_passes 2
 
+# A clock subtree of their own at the tree stage for the registers named here
+# (flow/register_cluster.tcl); none in the block or the bank.
+set cluster_registers {}
+set cluster_buffer BUFx12f_ASAP7_75t_L
+set cluster_leaf_size 32
+set cluster_tap_trials 16
+
 # timing repair
 set setup_margin 0.0
 set hold_margin 10.0
 set hold_buffer_percent 30
 set hold_cells {HB*_ASAP7_75t_*}
+
+# rounds of repair on the extracted wires at the end of the ECO stage, each
+# routed and extracted again (none in the block or the bank)
+set eco_routed_rounds 0
 
 # routing
 set route_adjustment 0.25

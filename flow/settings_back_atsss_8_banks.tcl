@@ -22,3 +22,27 @@ set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 # inside it, less than the 5 ps margin, in run t13). Most of the banks' tight
 # paths are their inputs, which a later bank clock helps.
 set memory_clock_advance 0.0
+# The uplink issue choice is a loop of registers that the tree builder spread
+# over leaves parting high in the tree: their mid arrivals agreed to within 5 ps
+# at SS in run t25, but the 5 % derates on the paths below the parting point
+# cost its worst paths about 25 ps (the router's report of run t25's failing
+# paths gave -25.1 ps of skew from slot_hot to issued_valid). They get a
+# subtree of their own, with the state of the two access ingresses that feeds
+# the choice: in run t29 that skew fell to -7.1 ps. With the access ports
+# still feeding the choice, the port paths then lost the tree they had shared
+# with the registers that their budgets count from (-48 ps of skew); since the
+# access requests are registered at the port (run t30 on), no port path ends
+# in the cluster.
+set cluster_registers {
+  core.xbar.issue.*
+  core.acc_ingress_*.slot_full*
+  core.acc_ingress_*.slot_built*
+  core.acc_ingress_*.older_*
+  core.acc_ingress_*.ready_reg*
+  core.acc_ingress_*.dropped_reg*
+}
+set cluster_buffer BUFx12f_ASAP7_75t_SL
+# The ECO stage ends with rounds of repair on the extracted wires, each routed
+# and extracted again: on run t24's routed top, three rounds took setup at SS
+# from -18.5 ps to -10.6 ps, where the ECO's own repair had left it.
+set eco_routed_rounds 3
