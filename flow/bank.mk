@@ -175,3 +175,17 @@ $(BANK_DIR)/equiv/route.pass: $(BANK_DIR)/equiv/route.stamp
 bank_ir: $(BANK_DIR)/6_final.odb
 	FLOW_DESIGN=atsss_bank FLOW_DIR=$(BANK_DIR) $(PNR) -exit flow/ir_bank.tcl > $(BANK_DIR)/reports/ir.log 2>&1 || { tail -20 $(BANK_DIR)/reports/ir.log; exit 1; }
 	@grep 'worst static drop' $(BANK_DIR)/reports/6_ir_drop.rpt
+
+# the bank's router result and its cells, by the block's own checks
+.PHONY: bank_route_check bank_cells_check
+
+bank_route_check: $(BANK_DIR)/6_final.odb
+	CHECK_INPUT=$(BANK_DIR)/5_1_eco.odb CHECK_DRC=$(BANK_DIR)/reports/5_1_eco_drc.rpt CHECK_ANTENNAS=$(BANK_DIR)/reports/5_1_eco_antennas.rpt \
+	  CHECK_WORK=build/checks/bank FLOW_DESIGN=atsss_bank FLOW_DIR=$(BANK_DIR) $(PNR) -exit scripts/check_route.tcl
+
+# the bank's own counts, which the top's check counts once for each bank
+BANK_CELL_COUNTS = build/checks/bank/cells.txt
+
+bank_cells_check: $(BANK_DIR)/6_final.odb
+	@mkdir -p $(dir $(BANK_CELL_COUNTS))
+	CHECK_INPUT=$(BANK_DIR)/5_1_eco.odb CHECK_COUNTS_OUT=$(BANK_CELL_COUNTS) FLOW_DESIGN=atsss_bank FLOW_DIR=$(BANK_DIR) $(PNR) -exit scripts/check_cells.tcl

@@ -11,9 +11,52 @@ file mkdir $report_dir
 # the bank's own check reads for itself at the same activity (make bank_ir on
 # the bank signed off at commit 98c9929), so the drop here is the top's share,
 # above the banks' pins.
+#
+# The bank's abstract gives, beside its M5 straps, the ends of its M1 and M2
+# rails at its edge as pieces of its supply pins. No top wire reaches them, and
+# the analysis hangs each bank's whole current on such a piece: the check read
+# 97.9 % that way on run t21. It therefore reads a copy of the abstract whose
+# supply pins keep only the layer at which the top's grid joins them, written
+# beside the reports, and the layout from the final DEF, since the database
+# carries the abstract within it.
+set supply_pin_layer [lindex $bank_pdn_layers 0]
+set trimmed_lef $report_dir/6_ir_[file tail $bank_lef]
+set channel [open $bank_lef]
+set lines [split [read $channel] "\n"]
+close $channel
+set kept {}
+set supply_pin ""
+set keep_shapes 1
+set dropped 0
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] eq "PIN" && [lindex $words 1] in [list $power_net $ground_net]} {
+    set supply_pin [lindex $words 1]
+  } elseif {$supply_pin ne "" && [lindex $words 0] eq "END" && [lindex $words 1] eq $supply_pin} {
+    set supply_pin ""
+    set keep_shapes 1
+  } elseif {$supply_pin ne "" && [lindex $words 0] eq "LAYER"} {
+    set keep_shapes [expr {[lindex $words 1] eq $supply_pin_layer}]
+    if {!$keep_shapes} {
+      continue
+    }
+  } elseif {$supply_pin ne "" && !$keep_shapes && [lindex $words 0] in {RECT POLYGON VIA}} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+if {$dropped == 0} {
+  error "ir_top: $bank_lef has no supply pin shape off $supply_pin_layer to leave out; the check expects the abstract's rail ends"
+}
+set channel [open $trimmed_lef w]
+puts -nonewline $channel [join $kept "\n"]
+close $channel
+puts "ir_top: $dropped supply pin shapes off $supply_pin_layer left out of $trimmed_lef"
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
+  read_lef [expr {$lef eq $bank_lef ? $trimmed_lef : $lef}]
 }
 foreach lib $slow_libs {
   if {$lib eq $bank_liberty} {
@@ -22,7 +65,7 @@ foreach lib $slow_libs {
     read_liberty [string map {_SS_ _TT_} $lib]
   }
 }
-read_db $final_database
+read_def $final_def
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $final_spef

@@ -192,11 +192,13 @@ top_clock_check:
 	  tail -2 $(TOP_FLAT_DIR)/clock_$$corner.log; \
 	done
 
-# both flat checks and the floorplan's bank checks on bad inputs, where each must fail
+# both flat checks, the floorplan's bank checks and the cells check's flat count
+# on bad inputs, where each must fail
 TOP_CASE_LEF ?= $(TOP_BANK_LEF)
 top_checks_self_test:
 	PNR="$(PNR)" sh tests/cases/flat_checks.sh
 	PNR="$(PNR)" TOP_CASE_LEF=$(TOP_CASE_LEF) TOP_CASE_NETLIST=$(TOP_DIR)/1_synth.v sh tests/cases/top_floorplan_banks.sh
+	PNR="$(PNR)" TOP_DIR=$(TOP_DIR) sh tests/cases/block_counts.sh
 
 # the scan shift, flat through the top's chains and the banks' chains, on the
 # placed netlists of both levels
@@ -208,3 +210,45 @@ top_scan_shift: $(TOP_DIR)/3_place.odb
 	$(call PNR_NETLIST,$(BANK_DIR)/3_place.odb,$(TOP_SCAN_DIR)/bank.v) > $(TOP_SCAN_DIR)/bank_netlist.log 2>&1
 	THREADS=$(THREADS) SCAN_WORK=$(TOP_SCAN_DIR)/run sh scripts/scan_shift_top.sh $(TOP_SCAN_DIR)/top.v \
 	  $(TOP_DIR)/reports/3_scan_chains.rpt $(TOP_SCAN_DIR)/bank.v $(BANK_DIR)/reports/3_scan_chains.rpt
+
+# the top's router result and its cells, by the block's own checks
+.PHONY: top_route_check top_cells_check
+
+top_route_check: $(TOP_DIR)/6_final.odb
+	CHECK_INPUT=$(TOP_DIR)/5_1_eco.odb CHECK_DRC=$(TOP_DIR)/reports/5_1_eco_drc.rpt CHECK_ANTENNAS=$(TOP_DIR)/reports/5_1_eco_antennas.rpt \
+	  CHECK_WORK=build/checks/top $(TOP_PNR) -exit scripts/check_route.tcl
+
+# counted flat, each bank with the counts of the bank's own check
+top_cells_check: $(TOP_DIR)/6_final.odb bank_cells_check
+	CHECK_INPUT=$(TOP_DIR)/5_1_eco.odb CHECK_BLOCK_COUNTS=$(BANK_CELL_COUNTS) $(TOP_PNR) -exit scripts/check_cells.tcl
+
+# Release of the 8-bank derivative (make release_8_banks SIGNOFF_FLAGS=--release),
+# from an empty build folder: the bank to GDS with its views, the top on those
+# views to GDS with its views, then the sign-off of the bank and after it that of
+# the top, whose levels check needs the bank's run, beside the project's checks
+# of both levels. Every step runs and leaves a line in build/steps, and the last
+# line counts them.
+DERIVATIVE_FIRST_STEPS = bank_gds bank_views top_gds top_views
+DERIVATIVE_SIGNOFF_STEPS = signoff_bank signoff_top
+DERIVATIVE_CHECK_STEPS = bank_floorplan_check bank_equiv_place bank_equiv_route bank_route_check bank_cells_check bank_ir \
+  top_route_check top_cells_check top_flat_timing top_clock_check top_ir top_scan_shift top_checks_self_test
+
+.PHONY: release_8_banks derivative_signoff_lane derivative_check_lane signoff_bank signoff_top
+
+release_8_banks:
+	@rm -rf build/steps && mkdir -p build/steps
+	$(call run_steps,derivative.first,$(DERIVATIVE_FIRST_STEPS))
+	$(call run_lanes,derivative_signoff_lane,derivative_check_lane)
+	$(call count_steps,derivative)
+
+derivative_signoff_lane:
+	$(call run_steps,derivative.signoff,$(DERIVATIVE_SIGNOFF_STEPS))
+
+derivative_check_lane:
+	$(call run_steps,derivative.check,$(DERIVATIVE_CHECK_STEPS))
+
+signoff_bank: $(BANK_DIR)/6_final.odb bank_views
+	signoff run signoff/atsss_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff_top: $(TOP_DIR)/6_final.odb top_views
+	signoff run signoff/atsss_8_banks.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
