@@ -1525,6 +1525,12 @@ Paths that cross the 380 um core in one cycle get a register stage when
 ``NUM_BANKS`` is above 4. At 4 banks the block is as released and its
 synthesized netlist is unchanged.
 
+- Access requests. Each access port's request passes a register stage before
+  its slots, so that the port's budget ends at that register and the uplink
+  issue choice starts from registers. The port's ready comes from a register,
+  and a second register takes the request that arrives while the first one
+  waits for the slots, so a request can pass in every cycle. The stage adds one
+  cycle from the port to the slot.
 - Access lanes. The banks no longer see the access slots. Each lane issues at
   most one descriptor a cycle on a bus of its own: the 128-bit descriptor and,
   for each bank, one bit for a first issue and one for a follow-on, so a bank
@@ -1614,14 +1620,15 @@ synthesized netlist is unchanged.
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
 the hold at U4 and does not change, since a bank still takes at most one arrival
 a cycle and only when it is free. At the ports an arrival can wait longer in its
-access lane: a rejected issue costs the lane two cycles on that bank, an issue
-offered to a bank that has just turned busy costs the same, and an arrival that
-meets the other lane's pick waits a cycle. These waits come before the hold, and
-the testbench's allowance of 40 cycles for the access lane and the release path
-covers them; no bound for them is derived. At 8 banks the workload reaches 3.530
-descriptors per cycle (downlink 1.874, uplink 1.656), against 3.630 with the
-single-cycle arbitration, because a lane issues one descriptor a cycle and cannot
-catch up after a cycle lost to a busy bank or to the other lane.
+access lane: the request stage adds one cycle, a rejected issue costs the lane
+two cycles on that bank, an issue offered to a bank that has just turned busy
+costs the same, and an arrival that meets the other lane's pick waits a cycle.
+These waits come before the hold, and the testbench's allowance of 40 cycles for
+the access lane and the release path covers them; no bound for them is derived.
+At 8 banks the workload reaches 3.524 descriptors per cycle with the request
+stage (3.530 without it), against 3.630 with the single-cycle arbitration,
+because a lane issues one descriptor a cycle and cannot catch up after a cycle
+lost to a busy bank or to the other lane.
 
 Power and drop
 --------------

@@ -22,6 +22,64 @@ module atsss_acc_ingress #(
   output wire         dropped
 );
 
+  // Above four banks each access request passes a register stage at the port,
+  // so that the port's 320 ps budget ends at that register and the uplink
+  // issue choice starts from registers: the port paths into the choice missed
+  // by up to 18 ps at SS after routing (run t25). A second register takes the
+  // request that arrives while the first one waits, so the port's ready comes
+  // from a register and a request can pass in every cycle. At four banks and
+  // fewer the port feeds the slots directly, as before.
+  wire         arrival_valid;
+  wire [127:0] arrival_desc;
+  wire         ingress_ready;
+
+  generate
+    if (NUM_BANKS > 4) begin : request_stage
+      reg         main_valid;
+      reg [127:0] main_desc;
+      reg         spare_valid;
+      reg [127:0] spare_desc;
+      reg         port_ready;
+
+      wire take_in = acc_valid & port_ready;
+      wire take_out = main_valid & ingress_ready;
+      wire spare_next = spare_valid ? ~take_out : take_in & main_valid & ~take_out;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          main_valid <= 1'b0;
+          spare_valid <= 1'b0;
+          port_ready <= 1'b0;
+        end else begin
+          main_valid <= spare_valid | take_in | (main_valid & ~take_out);
+          spare_valid <= spare_next;
+          port_ready <= port_enable & ~spare_next;
+        end
+      end
+
+      // the waiting request stays; the spare moves up when it goes, and an
+      // arrival fills whichever register is free
+      always @(posedge clk) begin
+        if (take_out & spare_valid) begin
+          main_desc <= spare_desc;
+        end else if (take_in & (~main_valid | take_out)) begin
+          main_desc <= acc_desc;
+        end
+        if (take_in & main_valid & ~take_out) begin
+          spare_desc <= acc_desc;
+        end
+      end
+
+      assign arrival_valid = main_valid;
+      assign arrival_desc = main_desc;
+      assign acc_ready = port_ready;
+    end else begin : direct
+      assign arrival_valid = acc_valid;
+      assign arrival_desc = acc_desc;
+      assign acc_ready = ingress_ready;
+    end
+  endgenerate
+
   // three slots that never move their data. Every slot is offered to its bank
   // at once, and slot_taken (the banks' registered grants) removes it one cycle
   // after its grant. An age matrix keeps the arrival order.
@@ -33,7 +91,7 @@ module atsss_acc_ingress #(
   reg       ready_reg;
   reg       dropped_reg;
 
-  wire accept = acc_valid & ready_reg;
+  wire accept = arrival_valid & ready_reg;
 
   // oldest full slot, the only one that may be dropped
   wire [2:0] oldest;
@@ -64,7 +122,7 @@ module atsss_acc_ingress #(
       );
 
       always @(posedge slot_clk) begin
-        desc <= acc_desc;
+        desc <= arrival_desc;
       end
 
       assign slot_desc[128*k +: 128] = desc;
@@ -73,7 +131,7 @@ module atsss_acc_ingress #(
     end
   endgenerate
 
-  wire arrival_built = {28'd0, acc_desc[11:8]} < NUM_BANKS;
+  wire arrival_built = {28'd0, arrival_desc[11:8]} < NUM_BANKS;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -113,13 +171,13 @@ module atsss_acc_ingress #(
   // those written at it, for an offer chosen a cycle ahead
   assign next_held = slot_full & ~drop_slot;
   assign next_written = written;
-  assign arrival_bank = acc_desc[11:8];
-  assign arrival_flow = acc_desc[7:0];
-  assign arrival_sequence = acc_desc[27:12];
+  assign arrival_bank = arrival_desc[11:8];
+  assign arrival_flow = arrival_desc[7:0];
+  assign arrival_sequence = arrival_desc[27:12];
 
   assign slot_valid = slot_full & slot_built;
   assign slot_older = {older_1_2, older_0_2, older_0_1};
-  assign acc_ready = ready_reg;
+  assign ingress_ready = ready_reg;
   assign dropped = dropped_reg;
 
 endmodule

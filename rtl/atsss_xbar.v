@@ -486,6 +486,7 @@ module atsss_xbar #(
       reg [5:0]           resolving_slot;
       reg [NUM_BANKS-1:0] busy_seen;
       reg [6*NUM_BANKS-1:0] slot_hot;
+      reg [5:0]           same_seen;
       reg [5:0]           usable_seen;
       reg [2*NUM_BANKS-1:0] issued_lead;
       reg [2*NUM_BANKS-1:0] issued_follow;
@@ -499,6 +500,7 @@ module atsss_xbar #(
 
       wire [2*NUM_BANKS-1:0] arrival_hot = {bank_hot(arrival_bank[7:4]), bank_hot(arrival_bank[3:0])};
       wire [6*NUM_BANKS-1:0] slot_hot_next;
+      wire [5:0]             same_next;
       wire [5:0]             usable_next;
 
       wire [5:0]   pick;
@@ -518,6 +520,12 @@ module atsss_xbar #(
                    arrival_hot[NUM_BANKS*l +: NUM_BANKS] : slot_hot[NUM_BANKS*(3*l+s) +: NUM_BANKS];
           assign usable_next[3*l+s] = |(slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] & ~bank_ul_busy);
         end
+        // Whether two slots of the lane are for one bank is registered with
+        // their banks: ANDed from the banks' bits after the edge, it began the
+        // longest path of the choice (-44.5 ps at SS after the ECO, run t30).
+        assign same_next[3*l] = |(slot_hot_next[NUM_BANKS*(3*l) +: NUM_BANKS] & slot_hot_next[NUM_BANKS*(3*l+1) +: NUM_BANKS]);
+        assign same_next[3*l+1] = |(slot_hot_next[NUM_BANKS*(3*l) +: NUM_BANKS] & slot_hot_next[NUM_BANKS*(3*l+2) +: NUM_BANKS]);
+        assign same_next[3*l+2] = |(slot_hot_next[NUM_BANKS*(3*l+1) +: NUM_BANKS] & slot_hot_next[NUM_BANKS*(3*l+2) +: NUM_BANKS]);
 
         wire [2:0]  held = next_held[3*l +: 3];
         wire [2:0]  written = next_written[3*l +: 3];
@@ -543,9 +551,9 @@ module atsss_xbar #(
         wire older_0_2 = older_now[1];
         wire older_1_2 = older_now[2];
 
-        wire same_0_1 = |(hot_0 & hot_1);
-        wire same_0_2 = |(hot_0 & hot_2);
-        wire same_1_2 = |(hot_1 & hot_2);
+        wire same_0_1 = same_seen[3*l];
+        wire same_0_2 = same_seen[3*l+1];
+        wire same_1_2 = same_seen[3*l+2];
 
         // The answer to the lane's issue of two cycles before comes from the
         // banks across the row late in the cycle, and it decides whether that
@@ -771,6 +779,7 @@ module atsss_xbar #(
         issued_hot <= chosen_hot;
         live_before <= live_hot;
         slot_hot <= slot_hot_next;
+        same_seen <= same_next;
         resolving_slot <= issued_slot;
       end
 

@@ -532,7 +532,9 @@
     start_in_order(flow_in(full_bank, 210), 16'($urandom));
     start_in_order(flow_in(full_bank, 211), 16'($urandom));
 
-    // arrivals that the full bank and its stalled N6 lane take, less the three slots that then wait
+    // arrivals that the full bank and its stalled N6 lane take, less those that then wait at
+    // the port: the three slots, and above four banks the two registers of the request stage
+    // (the specification, section Register stages above four banks)
     n6_ready_rate[stalled] = 0;
     wait_cycles(4);
     accepted_before = acc_accepted[0];
@@ -540,7 +542,7 @@
     wait_cycles(200);
     if (acc_ready[0] !== 1'b0)
       fail("slot conflicts: acc_0_ready high with 16 arrivals for a bank behind a stalled N6 lane");
-    capacity = int'(acc_accepted[0] - accepted_before) - 3;
+    capacity = int'(acc_accepted[0] - accepted_before) - 3 - (num_banks > 4 ? 2 : 0);
     if (full_bank == 0)
       release_capacity = capacity;
     n6_ready_rate[stalled] = 100;
