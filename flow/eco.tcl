@@ -251,7 +251,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_
 # so no wire moves, and is put back where hold through it falls below the ECO's
 # hold margin at either corner. The margin covers the extraction after fill, which
 # read up to 3.8 ps below the ECO's own in a trial on the timeout fix's RTL.
-set eco_setup_margin 8.0
+# The margin is a setting (eco_setup_margin).
 set swapped {}
 
 # A clock gate whose enable misses setup takes the SLVT cell of its size, whose

@@ -56,6 +56,11 @@ set hold_margin 10.0
 set hold_buffer_percent 30
 set hold_cells {HB*_ASAP7_75t_*}
 
+# setup margin of the ECO stage's swaps to SLVT on the paths under it at SS:
+# the extraction after fill read up to 3.8 ps below the ECO's own in a trial on
+# the timeout fix's RTL
+set eco_setup_margin 8.0
+
 # rounds of repair on the extracted wires at the end of the ECO stage, each
 # routed and extracted again (none in the block or the bank)
 set eco_routed_rounds 0

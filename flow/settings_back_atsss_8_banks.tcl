@@ -46,3 +46,9 @@ set cluster_buffer BUFx12f_ASAP7_75t_SL
 # and extracted again: on run t24's routed top, three rounds took setup at SS
 # from -18.5 ps to -10.6 ps, where the ECO's own repair had left it.
 set eco_routed_rounds 3
+# Sign-off read the top's long nets slower than the flow's extraction: on run
+# t32 the reset copy of bank 3 reached a counter snapshot register 18.0 ps
+# later (two long buffer nets, 10 and 7 ps), so that sign-off found -3.0 ps
+# where the flow had +15.6 ps at SS. The ECO stage's swaps to SLVT take every
+# path under 20 ps.
+set eco_setup_margin 20.0
