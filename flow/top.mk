@@ -11,7 +11,12 @@ TOP_BANK_HANDOFF ?= build/bank/handoff
 TOP_BANK_DIR = $(TOP_DIR)/bank
 TOP_BANK_VIEWS = .lef .gds .v _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef
 TOP_BANK_LEF ?= $(TOP_BANK_DIR)/$(TOP_BLOCK).lef
-TOP_BANK_LIBERTY ?= $(if $(wildcard $(TOP_BANK_HANDOFF)/$(TOP_BLOCK)_ss.lib),$(TOP_BANK_DIR)/$(TOP_BLOCK)_ss.lib)
+# The bank's slow view, once the bank's views exist. It is taken afresh in each
+# make where it is empty, since a make that started before the bank's views
+# existed passes its empty value down to the makes of its later steps.
+ifeq ($(strip $(TOP_BANK_LIBERTY)),)
+TOP_BANK_LIBERTY := $(if $(wildcard $(TOP_BANK_HANDOFF)/$(TOP_BLOCK)_ss.lib),$(TOP_BANK_DIR)/$(TOP_BLOCK)_ss.lib)
+endif
 TOP_BANK_GDS ?= $(TOP_BANK_DIR)/$(TOP_BLOCK).gds
 TOP_SDC = constraints/$(TOP_DESIGN)_flow.sdc
 TOP_SDC_FILES := $(addprefix constraints/,$(TOP_DESIGN)_flow.sdc atsss_environment.sdc atsss_interfaces.sdc $(TOP_DESIGN)_crossing.sdc) /opt/signoff/sdc.tcl
