@@ -201,7 +201,8 @@ top_clock_check:
 # on bad inputs, where each must fail
 TOP_CASE_LEF ?= $(TOP_BANK_LEF)
 top_checks_self_test:
-	PNR="$(PNR)" sh tests/cases/flat_checks.sh
+	PNR="$(PNR)" FLAT_CASE_TOP=atsss_bank FLAT_CASE_NETLIST=$(BANK_DIR)/6_final.v FLAT_CASE_SPEF=$(BANK_DIR)/6_final.spef \
+	  FLAT_CASE_MEMORY_PINS=6 sh tests/cases/flat_checks.sh
 	PNR="$(PNR)" TOP_CASE_LEF=$(TOP_CASE_LEF) TOP_CASE_NETLIST=$(TOP_DIR)/1_synth.v sh tests/cases/top_floorplan_banks.sh
 	PNR="$(PNR)" TOP_DIR=$(TOP_DIR) sh tests/cases/block_counts.sh
 
