@@ -206,6 +206,10 @@ top_checks_self_test:
 	PNR="$(PNR)" TOP_CASE_LEF=$(TOP_CASE_LEF) TOP_CASE_NETLIST=$(TOP_DIR)/1_synth.v sh tests/cases/top_floorplan_banks.sh
 	PNR="$(PNR)" TOP_DIR=$(TOP_DIR) sh tests/cases/block_counts.sh
 
+# the models check's flat read on bad inputs, on the top's hand-off views
+top_models_self_test: $(TOP_VIEWS)
+	PNR="$(PNR)" TOP_DIR=$(TOP_DIR) BANK_HANDOFF=$(BANK_HANDOFF_DIR) sh tests/cases/models_flat.sh
+
 # the scan shift, flat through the top's chains and the banks' chains, on the
 # placed netlists of both levels
 TOP_SCAN_DIR = $(TOP_DIR)/scan
@@ -258,3 +262,25 @@ signoff_bank: $(BANK_DIR)/6_final.odb bank_views
 
 signoff_top: $(TOP_DIR)/6_final.odb top_views
 	signoff run signoff/atsss_8_banks.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The top's timing models against the flat routed layout, at SS and FF, each
+# timed alone: the block view reads the top's and the banks' routed netlists
+# and parasitics flat, the model view the top's model in a wrapper of its ports.
+TOP_MODELS_DIR = $(TOP_DIR)/checks/models
+TOP_MODELS_LABELS = top_ss top_ff
+
+.PHONY: top_models_check top_models_self_test
+
+top_models_check: $(TOP_VIEWS)
+	@rm -rf $(TOP_MODELS_DIR)
+	@mkdir -p $(TOP_MODELS_DIR)
+	@for corner in ss ff; do \
+	  for view in block model; do \
+	    echo "port slacks: top, $$corner, $$view"; \
+	    SLACK_VIEW=$$view SLACK_CORNER=$$corner SLACK_HANDOFF=$(TOP_HANDOFF_DIR) SLACK_SDC=constraints/$(TOP_DESIGN)_func.sdc \
+	      SLACK_BLOCK_MASTER=$(TOP_BLOCK) SLACK_BLOCK_NETLIST=$(BANK_HANDOFF_DIR)/$(TOP_BLOCK).v SLACK_BLOCK_SPEF=$(BANK_HANDOFF_DIR)/$(TOP_BLOCK)_$$corner.spef \
+	      SLACK_TABLE=$(TOP_MODELS_DIR)/top_$${corner}_$$view.tsv $(TOP_PNR) -exit scripts/port_slacks.tcl > $(TOP_MODELS_DIR)/top_$${corner}_$$view.log 2>&1 \
+	      || { tail -20 $(TOP_MODELS_DIR)/top_$${corner}_$$view.log; exit 1; }; \
+	  done; \
+	done
+	tclsh scripts/check_models.tcl $(TOP_MODELS_DIR) $(TOP_MODELS_LABELS)

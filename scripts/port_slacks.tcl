@@ -28,9 +28,18 @@ foreach lib $slow_libs {
   lappend libs [string map [list _SS_ [dict get $corner_tags $corner]] $lib]
 }
 
+# A top with hardened blocks is read flat in the block view: each block's
+# routed netlist beside the top's, and its parasitics at each instance's path
+# (SLACK_BLOCK_MASTER, SLACK_BLOCK_NETLIST, SLACK_BLOCK_SPEF).
+set block_master [expr {[info exists ::env(SLACK_BLOCK_MASTER)] ? $::env(SLACK_BLOCK_MASTER) : ""}]
 set inputs [list $sdc $handoff/$design.lef]
 if {$view eq "block"} {
   lappend inputs $handoff/$design.v $handoff/${design}_$corner.spef
+  if {$block_master ne ""} {
+    set block_netlist [input SLACK_BLOCK_NETLIST]
+    set block_spef [input SLACK_BLOCK_SPEF]
+    lappend inputs $block_netlist $block_spef
+  }
 } else {
   lappend inputs $handoff/${design}_$corner.lib
 }
@@ -41,9 +50,13 @@ foreach file $inputs {
   }
 }
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
+# A flat read takes the netlists alone, as the flat timing check does: with the
+# abstracts read, the blocks would link as leaf cells.
+if {$view ne "block" || $block_master eq ""} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
 }
 foreach lib $libs {
   read_liberty $lib
@@ -52,8 +65,28 @@ foreach lib $libs {
 # the block as routed, or its model inside a wrapper of the same ports
 if {$view eq "block"} {
   read_verilog $handoff/$design.v
+  set block_instances {}
+  if {$block_master ne ""} {
+    read_verilog $block_netlist
+    set channel [open $handoff/$design.v]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -line -inline "^\\s*$block_master\\s+(\\\\\\S+|\\S+)\\s*\\(" $text] {
+      lappend block_instances [string trimleft $name \\]
+    }
+    if {[llength $block_instances] == 0} {
+      puts "FAIL port slacks, cannot run: $handoff/$design.v holds no instance of $block_master"
+      exit 1
+    }
+  }
   link_design $design
   read_spef $handoff/${design}_$corner.spef
+  foreach instance $block_instances {
+    read_spef -path $instance $block_spef
+  }
+  if {$block_master ne ""} {
+    puts "port slacks: $design flat with [llength $block_instances] copies of $block_master"
+  }
 } else {
   read_lef $handoff/$design.lef
   read_liberty $handoff/${design}_$corner.lib
