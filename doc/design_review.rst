@@ -127,7 +127,8 @@ Review of the 8-bank derivative
 ===============================
 
 The plan of the 8-bank derivative came with five findings. Each row gives the
-fix as built, the run or test that covers it, and its state at commit 0c8ea44.
+fix as built, the run or test that covers it, and its state in the release 1.2
+run of commit 786e7cc (runs/signoff_release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -142,141 +143,28 @@ fix as built, the run or test that covers it, and its state at commit 0c8ea44.
      - A flat 8-bank level (146,408 synthesized cells, near 190,000 after layout) does not fit one sign-off level on this machine.
      - serious
      - Two levels: the bank hardened once as ``atsss_bank``, the top ``atsss_8_banks`` placing it eight times; flat timing and clock checks by the project's scripts; 1 % of static drop to each level.
-     - * bank SIGNOFF PASS on run t21's RTL, 18 min 34 s, 3.25 GB; top 26 of 27 judged checks, slack failing by 6.2 ps, 27 min 18 s, 7.77 GB (runs/signoff_top_t21.rst)
-       * flat timing and flat clock on run t21: open, setup -19.6 ps at SS flat
-       * drop: bank 0.47 %; top open (make top_ir fails, and sign-off's ir stops on the limits)
+     - * bank SIGNOFF PASS in the release run, 27 checks, 13 min; top 26 checks passed, power and ir stopping on the limits for the top (signoff/pending) and record renewed after the run
+       * flat timing: setup +0.9 ps at SS and +103.0 ps at FF, hold +21.4 and +3.9 ps, every port budget met (``make top_flat_timing``)
+       * drop: bank 0.47 % (sign-off); top 0.78 % and 0.86 % (``make top_ir``): met where judged; the top's sign-off drop open
    * - D2
      - At a 38 um bank pitch the macro pin channels hold no row, and no driver, hold or clock buffer can stand by the pins.
      - serious
      - The bank floorplanned on its own with rows at each macro pin edge; the top's channels and the bank's outline from the area and track counts of the specification.
      - * the bank's floorplan check, which fails on a pin edge without rows (runs/signoff_bank_narrow.rst)
-       * global routing: bank three gcell edges over the adjusted capacity, with free tracks (runs/signoff_bank_narrow.rst); top 31 tracks over the adjusted capacity, all within free tracks, 0 router violations (runs/route_8_banks_closing.rst): met
+       * global routing: bank none over the adjusted capacity; top 85 tracks over it, all within free tracks; 0 router violations at both levels (``make bank_route_check``, ``top_route_check``): met
    * - D3
      - 56 memory clock pins, not 36; arrivals moved by up to 20 ps from the tree's estimate.
      - serious
      - The bank holds its six memory clock pins in its window; the top balances the eight bank clock pins, counted with their model's insertion, and the metrics memories against its registers, in the tree and the ECO stage.
-     - * ``make top_clock_check`` on run t21, flat over 45,099 registers and 56 memory clock pins: insertion 296.3 ps at SS and 193.4 ps at FF, skew 51.9 and 42.6 ps against 60: met
+     - * ``make top_clock_check``, flat over 45,623 registers and 56 memory clock pins: insertion 313.0 ps at SS and 215.8 ps at FF, skew 45.7 and 39.5 ps against 60: met
    * - D4
      - The lock's ``cells`` figure read as a ceiling allowed 1.5 times the planned size.
      - minor
      - Each level's figure set so that 1.5 times it is twice its estimate.
-     - * sign-off's size check at both levels: pass on run t21 and the bank's run
+     - * sign-off's size check at both levels: pass (bank 15,951 cells, top 32,382): met
    * - D5
      - A change for the derivative can rename the 4-bank block's cells and move its layout.
      - serious
      - Every RTL and flow change of the derivative acts only above four banks.
      - * the 4-bank synthesized netlist compared (cmp) with release 1.1's at every RTL commit of the derivative: identical
-       * the CI dry run of d4da152 built both 4-bank revisions: final DEFs byte for byte release 1.1's (runs/trial_synthesis_8_banks.rst): met
-
-Review of the revised rules
-===========================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 32 9 30 23
-
-   * - case
-     - failing case
-     - severity
-     - fix
-     - cover
-   * - 1
-     - A flow split over two accesses starts out of order. Its first arrival synchronizes the flow to its own number, so the descriptors before it arrive late and are dropped.
-     - serious
-     - A flow setup writes the peer's starting number as the expected one. After a core reset the expected number is set 8 below the first arrival, which is held under the normal timeout.
-     - * ``make model``: messages-events passes
-       * ``+test=reorder``, flow set up with a starting number, first descriptors out of order
-       * ``+test=reset_core``
-   * - 2
-     - A flow setup while descriptors are held leaves them in the context, and they later leave as part of the new flow.
-     - serious
-     - A flow setup is one ordered operation that discards and counts the held descriptors, frees the context, stops its timers and then writes the row.
-     - * ``make model``: messages-events and pipeline-uplink-events pass
-       * ``+test=reorder``, flow setup while held
-   * - 3
-     - After ``hresetn`` alone, an operation still running in the core answers a later request.
-     - serious
-     - A core-side outstanding flag that ``hresetn`` does not clear. The core finishes the operation, drops its response, and takes no new request until then.
-     - * ``+test=reset_bus``, ``hresetn`` pulse with an operation in flight
-   * - 4
-     - A gap timer restarted at each advance holds descriptors far beyond 2,048 cycles. Descriptors 2, 4, ..., 14 arriving together with 1 missing leave at 2,048, 4,096, ... 14,336 cycles.
-     - serious
-     - Each held slot keeps its own arrival epoch of 82 cycles, and its expiry gives up every gap below it, so all leave within the timeout window of the specification, which is derived for every context of a bank expiring at once.
-     - * ``+test=reorder``, descriptors 2, 4, ..., 14 held together and released in the window the testbench accepts
-       * ``+test=timeout_burst``, all 16 contexts of a bank at once: in the release run, with the sequencer fixed, the latest release came 2,496 cycles after acceptance, within the 2,604 that the testbench allows (timeout_release, signoff_release)
-       * ``make bank_timeout``, the uplink bank alone for 15 million cycles of random traffic with lost descriptors, a flow that parks every arrival, and all 16 contexts expiring in one epoch, each release held to 2,564 cycles after the hold: latest 2,514 (timeout_release)
-
-Findings of the models
-======================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 32 9 30 23
-
-   * - case
-     - failing case
-     - severity
-     - fix
-     - cover
-   * - M1
-     - A flow holds e+2, and its timeout gives up e and e+1. Before the step that reaches e+2 is decided, a duplicate of e+2 arrives at distance 0 and is released. The give-up then runs past its target, gives up e+3, and e+3 is dropped as late when it arrives.
-     - serious
-     - An arrival at distance 0 whose slot holds a descriptor is a duplicate. It is dropped and counted, and the held one leaves with its drain step.
-     - * ``make model``: messages-expected-duplicate fails as expected, messages-traffic passes
-       * ``+test=counterexamples``, duplicates of the held number around its timeout
-   * - M2
-     - The flow expects e and holds e+1. Arrivals e+20, e, e+2 and e+3 reach the bank on four consecutive cycles. e+20 is parked at U4 while the other three are in U1 to U3, and busy rises only after the decision, so a replay buffer of three overflows.
-     - serious
-     - The operation in U1 stays in U1 until the replay has finished, so the buffer holds the parked arrival and the operations in U3 and U2, three entries. The pipeline model keeps U1 moving and checks four entries instead.
-     - * ``make model``: pipeline-replay-3 fails as expected, pipeline-uplink passes with four entries and reaches a full buffer
-       * ``make model``: pipeline-waiting-u1 passes with three entries and U1 held, pipeline-waiting-u1-replay-2 fails as expected
-       * ``+test=counterexamples``, this sequence and four variants
-   * - M3
-     - With the context row read at U2 to cut the held-bit loop (setup -99.3 ps after routing), e+2, e+1 and e arrive on consecutive cycles. e's read misses the hold of e+1, so no drain step is issued and e+1 and e+2 wait for their timeout.
-     - serious
-     - The hold or take of the operation in U4 is applied at U3 to the row read at U2 when both are of one flow, and that operation's e becomes the row's.
-     - * ``make model``: pipeline-early-read and its two variants pass, pipeline-early-read-unforwarded and pipeline-early-read-compare fail as expected
-       * ``+test=back_to_back``
-
-Review of the 8-bank derivative
-===============================
-
-The plan's section on the 8-bank derivative, first written as one flat level,
-was reviewed against the requirements, the locked limits and the released
-block's records. The table gives each finding with the run or test that covers
-it and its state at the last commit that changed it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 26 22 16
-
-   * - finding
-     - failing case
-     - fix
-     - cover
-     - state
-   * - D1
-     - A flat 8-bank level synthesizes to about 146,000 cells and places near 190,000, above the 110,000 synthesized cells that one sign-off level fits on the build machine.
-     - Two levels: ``atsss_bank`` hardened once and ``atsss_8_banks`` placing it eight times; flat timing and clock checks of the project's own; 1% static drop to each level.
-     - Sign-off of each level; ``scripts/flat_timing.tcl`` and ``scripts/check_clock_flat.tcl``, each seen to fail on bad inputs (``tests/cases/flat_checks.sh``).
-     - Open. The bank passes sign-off whole (27 checks, 21 minutes, 3.0 GB, runs/, signoff_bank_narrow); the top does not yet route (runs/, placement_8_banks_narrow_bank), so neither flat check has run on it.
-   * - D2
-     - At a 38 um bank pitch in the flat arrangement the macro pin channels hold no row.
-     - The bank is floorplanned on its own with rows beside every macro pin edge; the top's arrangement comes from an area count and a track count.
-     - The bank's floorplan check fails on a pin edge without rows (``tests/cases/bank_channel_without_rows.tcl``); global routing of each level.
-     - Closed at the bank (rows within 1.53 um of every macro pin, routed clean). Open at the top: the one-row arrangement on the 36.288 um bank still overflows at the ends of the channels (runs/, placement_8_banks_narrow_bank).
-   * - D3
-     - 56 memory clock pins, not 36, and extracted arrivals up to 20 ps away from the tree's estimate.
-     - The memory window is held inside each bank with buffers beside the pins; the top balances the bank clock pins.
-     - ``scripts/check_clock_flat.tcl`` at SS and FF, flat to every register and all 56 memory clock pins.
-     - Open. The bank's skew is 23.6 ps at SS (sign-off); the top's tree puts every bank's registers and every memory inside the window, 39.3 ps of skew at SS and 19.7 ps at FF with them counted on placement parasitics, but its insertion reaches 406.3 ps at SS and the flat check has not run (runs/, placement_8_banks_narrow_bank).
-   * - D4
-     - The lock's ``cells`` figure was read as a ceiling, so sign-off allowed 240,000 cells for the block.
-     - Each level's figure is its planned size: 107,000 for ``atsss``, 21,500 for the bank, 25,000 for the top's own logic.
-     - Sign-off's size check at each level.
-     - Closed: the block (83,500 of 160,500), the bank (15,951 of 32,250) and the top's own logic (30,431 of 37,500, sign-off's size check on commit 92c629d).
-   * - D5
-     - A change made for the derivative can keep the 4-bank netlist equivalent but rename cells and move its layout.
-     - The 4-bank build gives release 1.1's final DEFs byte for byte, or both revisions are released again.
-     - ``cmp`` of both final DEFs with a rebuild of commit 850a5c6, with their SHA-256 sums in runs/trial_synthesis_8_banks.rst.
-     - Closed at each commit that touched the RTL or the shared layout scripts so far, the last at commit 92df288 (both final DEFs byte for byte, SHA-256 45edb7ad... and 670d63bc...); every RTL change for 8 banks is made only above four banks.
+       * the CI dry run of 7417b12 built both 4-bank revisions: final DEFs byte for byte release 1.1's (runs/trial_synthesis_8_banks.rst for the sums); the later commits touch only the derivative's make targets and checks: met

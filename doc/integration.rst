@@ -13,8 +13,8 @@ figure names the run that made it, as listed in runs/. Section Changes since
 release 1.0 gives the figures of the release 1.1 run (runs/signoff_release_1_1.rst):
 release 1.1 is commit 850a5c6, signed off on both revisions by that run.
 The other sections give those of the release 1.0 run (runs/signoff_release.rst)
-where the changes section does not replace them. The README gives the sign-off
-state.
+where the changes section does not replace them. The last section describes the
+8-bank derivative, release 1.2. The README gives the sign-off state.
 
 Changes since release 1.0
 =========================
@@ -530,12 +530,171 @@ Not run and estimated
 The 8-bank derivative
 =====================
 
-A chip that needs 2,048 flows will take the 8-bank derivative, ``atsss_8_banks``,
-which has the block's ports, clocks, resets and budgets, with the classifier and
-N6 ports held to 370 and 355 ps and its pins on revision A's edges. It is not
-released: its top does not yet route, so no pin map, outline, timing model or
-power figure is given for it here. Its hardened bank, ``atsss_bank``, passes
-sign-off at its own level (runs/signoff_bank_narrow.rst), and its views (LEF,
-Liberty at SS, TT and FF, netlist, SPEF) are built by ``make bank_views``; they
-serve the top only and are not for the chip. The 4-bank block
-of release 1.1 is unchanged by the derivative's work.
+A chip that needs 2,048 flows takes the 8-bank derivative, ``atsss_8_banks``,
+released as release 1.2 (commit 786e7cc, runs/signoff_release_1_2.rst). It has
+the block's ports, clocks, resets, modes and budgets, with the classifier and N6
+ports held to 370 and 355 ps, and its behaviour at the ports is the block's
+(the interface specification), with one difference on the access lanes: above
+four banks each access request passes a register stage at its port, so a
+descriptor reaches its bank one cycle later than in the 4-bank block, and
+``acc_L_ready`` still comes from a register and lets a request pass in every
+cycle (doc/specification.rst, section Register stages above four banks). The
+4-bank block of release 1.1 is unchanged. Every figure below comes from the
+release 1.2 run unless it names another.
+
+Outline and pins
+----------------
+
+The die is 384.480 by 194.400 um (74,743 um2), with the long edges north and
+south and a core of 380.160 by 190.080 um, 2.16 um inside the die edge. The pin
+map is doc/pins_8_banks.csv: port, interface, edge, layer and centre of every
+pin. It is an input of the floorplan, written once from the first floorplan that
+closed timing at placement; the floorplan stops on a port without a row, a row
+without a port, and a pin off its layer's tracks or off its edge, and the top's
+hand-off writes the table again from the routed database
+(``build/top/handoff/atsss_8_banks_pins.csv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 30 30
+
+   * - interface
+     - pins
+     - edge
+     - place
+     - layers
+   * - classifier, ``cls_L_*``
+     - 260
+     - west
+     - y = 49.0 to 97.8 um
+     - M4, M6
+   * - N6, ``n6_L_*``
+     - 260
+     - west
+     - y = 2.7 to 48.9 um
+     - M4, M6
+   * - tunnel egress, ``tun_L_*``
+     - 324
+     - east
+     - y = 87.0 to 191.2 um
+     - M4, M6
+   * - access lane 0 (3GPP), ``acc_0_*``
+     - 130
+     - east
+     - y = 45.1 to 86.7 um
+     - M4, M6
+   * - access lane 1 (non-3GPP), ``acc_1_*``
+     - 130
+     - east
+     - y = 3.2 to 44.8 um
+     - M4, M6
+   * - probe, ``prb_*``
+     - 66
+     - north
+     - x = 2.7 to 32.3 um
+     - M5, M7
+   * - AHB-Lite, ``h*`` but the clock and reset
+     - 113
+     - north
+     - x = 361.8 to 382.5 um
+     - M5
+   * - clocks and resets
+     - 4
+     - north
+     - x = 186.6 to 197.1 um
+     - M7
+   * - scan, ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 35
+     - south
+     - x = 7.5 to 377.1 um
+     - M5, M7
+
+The pins keep revision A's edges; there is one revision. North and south pins
+over a bank are on M7, since the bank's own wiring reaches M5.
+
+Inside
+------
+
+Eight hardened banks, ``atsss_bank``, each 36.288 by 190.080 um with its four
+memories, stand in one row, in pairs from bank 1 on, with a 9.5 um channel of
+the top's logic between the pairs, a west zone (the N6 and classifier lanes, the
+register unit, the four path-metrics memories) and an east zone (the tunnel
+egress, the access ingresses and the uplink issue choice). The 36 memories are
+16 of the banks' reorder-slot and configuration memories, 16 of their live-state
+register files and the 4 path-metrics register files.
+
+Power
+-----
+
+The supply pins are the top's M7 straps, ``VDD`` and ``VSS`` in pairs at a pitch
+of 10.8 um across the whole core height, 0.544 um wide. Below them the top has
+M6 straps every 5.4 um over the whole core, M5 straps of 0.216 um every 2.7 um
+in the channels and zones, and the M1 and M2 rails; each bank's M5 straps, which
+are its supply pins, meet the top's M6 straps where they cross. The chip connects
+from M8.
+
+Each level is held to 1 % of static drop. The top's own check (``make top_ir``)
+reads 0.78 % on ``VDD`` and 0.86 % on ``VSS`` from ideal supplies at the M7 pins,
+with each bank drawing the 42.7 mW that its own check reads at its M5 straps and
+the top's cells toggling in a fifth of the cycles; the bank's own check (``make
+bank_ir``) reads 0.69 % and 0.63 %, and its sign-off reads 0.47 % (3.27 mV). Sign-off's
+power and drop checks at the top stop on the specification's limits, which name
+the banks' memories as macros of the top (signoff/pending), so the top has no
+sign-off power figure. The bank's sign-off power under the top's workload is
+32.44 mW a bank. All of these rest on the memories' single timing view and
+stated power and on activity from a simulation without delays, as for the block.
+
+Clocks and timing
+-----------------
+
+``clk`` and ``hclk`` enter on the north edge. The top's tree drives its own
+registers, the path-metrics memories and each bank's clock pin, and each bank's
+own tree its registers and memories. Counted flat from the top's ``clk`` pin to
+every one of 45,623 registers and all 56 memory clock pins, the insertion is at
+most 313.0 ps at SS and 215.8 ps at FF, and the skew 45.7 ps at SS and 39.5 ps at
+FF (``make top_clock_check``). The external delays count from the mean clock
+arrival at the port registers, as for the block.
+
+Flat timing across both levels, each mode and corner in a session of its own
+(``make top_flat_timing``), meets setup with +0.9 ps at SS and +103.0 ps at FF and
+hold with +21.4 ps at SS and +3.9 ps at FF; every port group meets its budget from
+the mean clock arrival, the tunnel egress with the least, +3.7 ps at SS.
+Sign-off times the top with the bank's Liberty views: setup +7.4 ps at SS and +94.0 ps at FF, hold +23.3 ps at SS and +7.6 ps at FF.
+
+Hand-off views
+--------------
+
+``make top_views`` writes the top's views to ``build/top/handoff``: the routed
+database, the GDS with the banks' layouts merged, the abstract, the routed
+netlist with the banks as instances, SPEF and Liberty at SS, TT and FF (each
+corner's model in a session of its own, from constraints without the clock
+port's driving cell), the constraints of both modes and the pin table. The banks'
+views (``build/bank/handoff``) serve the top and the flat checks only. ``make
+top_models_check`` times the top's models at SS and FF in a wrapper of its ports
+against the flat routed layout (the top's and the banks' netlists and
+parasitics) with the same functional constraints: on the release run's views
+all 24 figures lay within 1.9 ps, on the pessimistic side. It was written after
+the release run and run on its views. The TT models were written but not
+compared.
+
+Scan
+----
+
+17 chains as in the block: chains 0 to 15 on ``clk``, 2,851 or 2,852 flip-flops long
+through the top's flip-flops and the banks' own chains, which end at the banks'
+ports, and chain 16 on ``hclk`` with 81. ``make top_scan_shift`` shifted two
+patterns through every chain of the placed netlists of both levels, flat, with
+no wrong bit.
+
+Not run and estimated
+---------------------
+
+- The items of the block's list above hold here too: the memories' single view,
+  one set of extraction rules, the estimated power, the DRC deck on a share of
+  the die, LVS without devices, no chip-level timing with these views.
+- The top has no sign-off power or drop figure (signoff/pending); its drop is
+  the project's own check.
+- The margins are thin: flat setup at SS +0.9 ps, the tunnel egress budget +3.7
+  ps at SS, flat hold at FF +3.9 ps.
+- The project's own equivalence proof of the top's netlists is not written; the
+  sign-off equiv and rtl checks cover the top's final netlist.

@@ -130,6 +130,131 @@ adjusted capacity, each within its free tracks.
      - the pair comparisons into plain registers and the pair's order picked
        after them: worse after routing, not kept
 
+Runs t23 to t33
+---------------
+
+Runs t23 to t33 closed the top's setup in the flow and brought its own drop
+check under the 1 % that the specification leaves the top. They ran as above,
+each from synthesis, the runs named here in folders of their own and runs t26,
+t27, t29 and t31 in clean clones of the commit named with the changes of the
+row on top, at four threads. Setup at SS in ps; the last column names the
+cause found in the run's failing paths (the router's report of them, read on
+its final database and SPEF) and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement
+     - after the tree
+     - global route, tracks over
+     - after routing
+     - after the ECO
+     - what the run showed, and the change that followed
+   * - t23, 317f2e5 with a useful-skew step
+     - -2.8
+     - -1.0
+     - -32.2, 28
+     - -30.8
+     - -12.3 (TNS -143.9)
+     - the step (a clock buffer in front of the pair-order registers' share of
+       each leaf) kept no register: all ended after the latest register; the
+       placement, the same as t21's, routed 17.6 ps worse, since the step's
+       buffers, put in and taken out again, changed the database
+   * - t24, step kept within 5 ps after the latest register
+     - -2.8
+     - -0.1
+     - -55.4, 27
+     - -18.0
+     - -18.5 (TNS -144.6)
+     - the pair-order registers captured 18 ps later and gained about 10 ps at
+       the tree; the worst paths moved to issued_valid and the issue bits
+       (internal, 18 to 20 gates); the router's repair on extracted wires took
+       this layout from -18.5 to -10.6 ps in a trial (tools/routed_repair.tcl)
+   * - t25, t24 with M5 straps every 2.7 um and the repair rounds
+     - 0.0
+     - -2.7
+     - -41.4, 74
+     - -32.8
+     - -25.9 (TNS -881.8)
+     - drop 0.76 % and 0.75 % by the corrected own check; the router's report of
+       its failing paths gave -25.1 ps of skew from slot_hot to issued_valid
+       at equal mid arrivals: the 5 % derates below a parting point high in the
+       tree; 455 ps of logic and 106 ps of wire where the best wires take 9
+   * - t26, 317f2e5 with the M5 straps alone
+     - 0.0
+     - 0.0
+     - -38.8, 70
+     - -32.6
+     - -16.4 (TNS -223.3)
+     - the straps alone: within the runs' spread of t21's -13.5 ps
+   * - t27, 317f2e5
+     - -2.8
+     - 0.0
+     - -15.1, 31
+     - -13.2
+     - -13.5 (TNS -82.1)
+     - a clean clone with the bank's views of build/bank: final DEF byte for
+       byte t21's
+   * - t29, t21's flow with the issue registers on a clock subtree of their own
+     - -2.8
+     - 0.0
+     - -46.1, 14
+     - -45.1
+     - -38.9 (TNS -334.3)
+     - the skew on the internal paths fell from -25.1 to -7.1 ps, but the
+       access ports' paths into the same registers lost the tree they had
+       shared with the register that their budget counts from: -48 ps of skew
+       there in place of -11
+   * - t30, a45a8e8's first version: the access requests registered at the
+       ports, the subtree, the straps, the repair rounds
+     - 0.0
+     - 0.0
+     - -56.3, 55
+     - -45.3
+     - -44.5 (TNS -614.5)
+     - no port path into the choice left; the worst path began at slot_hot,
+       whose banks' bits were ANDed into the same-bank terms of the age logic
+       ahead of 18 more gates (543 ps of logic)
+   * - t31, t30 without the subtree
+     - 0.0
+     - 0.0
+     - -97.7, 65
+     - -65.0
+     - -32.7 (TNS -735.8)
+     - kept for comparison; the subtree stays, since no port path ends in it
+       once the requests are registered
+   * - t32, a45a8e8 (the same-bank terms registered)
+     - 0.0
+     - 0.0
+     - -27.3, 85
+     - -7.7 (TNS -24.3)
+     - 0.0
+     - met in the flow, +2.6 ps flat; sign-off's timing found -3.0 ps on one
+       end: bank 3's reset copy to a counter snapshot register, where two long
+       buffer nets read 17 ps slower in sign-off than in the flow (+15.6 ps)
+   * - t33, t32 with the ECO's swaps to SLVT under 20 ps
+     - 0.0
+     - 0.0
+     - -27.3, 85
+     - -7.7 (TNS -24.3)
+     - 0.0
+     - the same placement and routes as t32 (5_route.odb byte for byte); the
+       ECO swapped 1,019 cells, and the snapshot path reads +51.2 ps in the
+       flow; flat SLVT 13.2 %
+
+Runs t23 and t24 used a useful-skew step at the tree stage, not kept: with
+the access requests registered, no port path ends at the pair-order
+registers. The variance between runs was large: the same layout rebuilt in a
+changed database (t23 against t21) routed 17.6 ps worse, and one flow with and
+without one change differed by up to 30 ps after routing.
+
+Run t33 is the layout of release 1.2: the release run of commit 786e7cc built
+both final DEFs byte for byte as run t33 and build/bank, and its sign-off timed
+the top with +7.4 ps of setup at SS and +7.6 ps of hold at FF
+(runs/signoff_release_1_2.rst, picture runs/release_1_2_top.png). The section
+below describes run t21, the layout of record before it.
+
 Run t21 is the top's layout of record. Its ECO stage ran with the trial step
 above; ``make top_views`` then ran the stage again with the committed script,
 which gave the ECO database and the final DEF byte for byte as before, and wrote
