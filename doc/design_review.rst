@@ -167,4 +167,4 @@ run of commit 786e7cc (runs/signoff_release_1_2.rst).
      - serious
      - Every RTL and flow change of the derivative acts only above four banks.
      - * the 4-bank synthesized netlist compared (cmp) with release 1.1's at every RTL commit of the derivative: identical
-       * the CI dry run of 7417b12 built both 4-bank revisions: final DEFs byte for byte release 1.1's (runs/trial_synthesis_8_banks.rst for the sums); the later commits touch only the derivative's make targets and checks: met
+       * the CI dry runs of 7417b12 and e05fef2 built both 4-bank revisions: final DEFs byte for byte release 1.1's (runs/trial_synthesis_8_banks.rst for the sums): met
