@@ -12,6 +12,7 @@ SYNTH_PARAMETERS ?=
 export FLOW_DIR THREADS NUM_BANKS SYNTH_PARAMETERS
 
 include tools/tools.mk
+include tools/equivalence_boxes.mk
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(addprefix constraints/atsss_,flow.sdc environment.sdc interfaces.sdc crossing.sdc) /opt/signoff/sdc.tcl

@@ -221,6 +221,67 @@ top_scan_shift: $(TOP_DIR)/3_place.odb
 	THREADS=$(THREADS) SCAN_WORK=$(TOP_SCAN_DIR)/run sh scripts/scan_shift_top.sh $(TOP_SCAN_DIR)/top.v \
 	  $(TOP_DIR)/reports/3_scan_chains.rpt $(TOP_SCAN_DIR)/bank.v $(BANK_DIR)/reports/3_scan_chains.rpt
 
+# equivalence of the top's netlists, each bank a black box compared at its pins.
+# The layout drives the banks' scan inputs from the top's chains, where the RTL
+# ties them low, so the copy of the netlist ties them low too. The bank's RTL
+# reads no scan input, and its own proofs hold scan_en low as these do, so with
+# scan_en low no bank register depends on them.
+TOP_EQUIV_TIE_PINS = $(TOP_BLOCK):scan_in
+TOP_EQUIV_SETTINGS = $(EQUIV_SETTINGS) "blocks=$(TOP_BLOCK)" "tied=$(TOP_EQUIV_TIE_PINS)"
+TOP_EQUIV_FILES = $(EQUIV_FILES) tools/equivalence_boxes.mk scripts/tie_block_pins.py
+$(TOP_DIR)/equiv/%: EQUIV_TOP = $(TOP_DESIGN)
+$(TOP_DIR)/equiv/%: export EQUIV_BLOCKS = $(TOP_BLOCK)
+
+.PHONY: top_equiv top_equiv_place top_equiv_route
+
+$(TOP_DIR)/equiv/synth.stamp: $(TOP_DIR)/1_synth.v force
+	$(call stamp,$(TOP_DIR)/1_synth.v $(RTL_FILES) $(TOP_EQUIV_FILES),$(TOP_EQUIV_SETTINGS))
+
+$(TOP_DIR)/equiv/place.stamp: $(TOP_DIR)/3_place.odb force
+	$(call stamp,$(TOP_DIR)/3_place.odb $(TOP_DIR)/1_synth.v $(RTL_FILES) $(TOP_EQUIV_FILES),$(TOP_EQUIV_SETTINGS) "layout=$(PNR_VERSION)")
+
+$(TOP_DIR)/equiv/route.stamp: $(TOP_DIR)/5_1_eco.odb force
+	$(call stamp,$(TOP_DIR)/5_1_eco.odb $(TOP_DIR)/1_synth.v $(RTL_FILES) $(TOP_EQUIV_FILES),$(TOP_EQUIV_SETTINGS) "layout=$(PNR_VERSION)")
+
+top_equiv: $(TOP_DIR)/equiv/synth.pass
+
+$(TOP_DIR)/equiv/synth.pass: $(TOP_DIR)/equiv/synth.stamp
+	@rm -f $@
+	$(call equivalence_boxes,$(TOP_DIR)/1_synth.v,$(TOP_DIR)/1_synth_stages,$(TOP_DIR)/equiv/synth,$(TOP_EQUIV_TIE_PINS))
+	@touch $@
+
+top_equiv_place: $(TOP_DIR)/equiv/place.pass
+
+$(TOP_DIR)/equiv/place.pass: $(TOP_DIR)/equiv/place.stamp
+	@rm -f $@
+	$(call PNR_NETLIST,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/3_place.v) > $(TOP_DIR)/reports/place_netlist.log 2>&1
+	$(call equivalence_boxes,$(TOP_DIR)/3_place.v,$(TOP_DIR)/1_synth_stages,$(TOP_DIR)/equiv/place,$(TOP_EQUIV_TIE_PINS))
+	@touch $@
+
+# the routed netlist is the ECO stage's, since finishing adds only fill
+top_equiv_route: $(TOP_DIR)/equiv/route.pass
+
+$(TOP_DIR)/equiv/route.pass: $(TOP_DIR)/equiv/route.stamp
+	@rm -f $@
+	$(call PNR_NETLIST,$(TOP_DIR)/5_1_eco.odb,$(TOP_DIR)/5_1_eco.v) > $(TOP_DIR)/reports/route_netlist.log 2>&1
+	$(call equivalence_boxes,$(TOP_DIR)/5_1_eco.v,$(TOP_DIR)/1_synth_stages,$(TOP_DIR)/equiv/route,$(TOP_EQUIV_TIE_PINS))
+	@touch $@
+
+# the top's equivalence on bad inputs
+TOP_EQUIV_CASE_NETLIST ?= $(TOP_DIR)/3_place.v
+TOP_EQUIV_CASE_DIR ?= $(TOP_DIR)/checks/equiv_case
+TOP_EQUIV_CASE_PINS ?=
+
+.PHONY: top_equiv_case top_equiv_self_test
+
+top_equiv_case: EQUIV_TOP = $(TOP_DESIGN)
+top_equiv_case: export EQUIV_BLOCKS = $(TOP_BLOCK)
+top_equiv_case: $(TOP_DIR)/1_synth.v
+	$(call equivalence_boxes,$(TOP_EQUIV_CASE_NETLIST),$(TOP_DIR)/1_synth_stages,$(TOP_EQUIV_CASE_DIR),$(TOP_EQUIV_CASE_PINS))
+
+top_equiv_self_test: $(TOP_DIR)/equiv/place.pass
+	TOP_DIR=$(TOP_DIR) THREADS=$(THREADS) sh tests/cases/top_equivalence.sh
+
 # the top's router result and its cells, by the block's own checks
 .PHONY: top_route_check top_cells_check
 
@@ -241,7 +302,7 @@ top_cells_check: $(TOP_DIR)/6_final.odb bank_cells_check
 DERIVATIVE_FIRST_STEPS = bank_gds bank_views top_gds top_views
 DERIVATIVE_SIGNOFF_STEPS = signoff_bank signoff_top
 DERIVATIVE_CHECK_STEPS = bank_floorplan_check bank_equiv_place bank_equiv_route bank_route_check bank_cells_check bank_ir \
-  top_route_check top_cells_check top_flat_timing top_clock_check top_ir top_scan_shift top_checks_self_test
+  top_equiv top_equiv_place top_equiv_route top_equiv_self_test top_route_check top_cells_check top_flat_timing top_clock_check top_ir top_scan_shift top_models_check top_models_self_test top_checks_self_test
 
 .PHONY: release_8_banks derivative_signoff_lane derivative_check_lane signoff_bank signoff_top
 
