@@ -487,9 +487,11 @@ steps. The bound ends 432 cycles after the expiry, before the 5-bit age wraps at
 492 cycles (6 epochs) and the slot would no longer read as expired.
 
 At the ports, the time from acceptance adds the descriptor's wait in its access
-buffer and the cycles from the release queue to ``n6_L_valid``. The testbench
-accepts a release from 2,048 to 2,604 cycles after acceptance, which allows 40
-cycles for both. Run ``+test=timeout_burst`` builds the latest case in four banks,
+lane, which section Register stages above four banks bounds for both bank
+counts, and the cycles from the release queue to ``n6_L_valid``, which are not
+derived and for which the testbench allows 40 cycles. The testbench accepts a
+release from 2,048 cycles after acceptance to 2,564 cycles plus both
+allowances. Run ``+test=timeout_burst`` builds the latest case in four banks,
 at four points of the epoch, checks the order of service, repeats it with three
 arrivals beyond the window offered just before the expiry, and adds a flow that
 parks every arrival beside a waiting timeout.
@@ -1619,16 +1621,100 @@ synthesized netlist is unchanged.
 
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
 the hold at U4 and does not change, since a bank still takes at most one arrival
-a cycle and only when it is free. At the ports an arrival can wait longer in its
-access lane: the request stage adds one cycle, a rejected issue costs the lane
-two cycles on that bank, an issue offered to a bank that has just turned busy
-costs the same, and an arrival that meets the other lane's pick waits a cycle.
-These waits come before the hold, and the testbench's allowance of 40 cycles for
-the access lane and the release path covers them; no bound for them is derived.
-At 8 banks the workload reaches 3.524 descriptors per cycle with the request
-stage (3.530 without it), against 3.630 with the single-cycle arbitration,
-because a lane issues one descriptor a cycle and cannot catch up after a cycle
-lost to a busy bank or to the other lane.
+a cycle and only when it is free. At 8 banks the workload reaches 3.524
+descriptors per cycle with the request stage (3.530 without it), against 3.630
+with the single-cycle arbitration, because a lane issues one descriptor a cycle
+and cannot catch up after a cycle lost to a busy bank or to the other lane.
+
+The wait in the access lanes comes before the hold. An uplink descriptor is held
+at U4 at the earliest 5 cycles after its acceptance at the access port, against
+4 at 4 banks, where it is written into a slot at acceptance and its bank can
+grant it in the same cycle. It waits longer while its bank is busy and while the
+bank takes other operations first. Provided that the N6 lanes take a descriptor
+from the bank in every cycle, as for the timeout bound, each busy period of a
+bank lasts at most as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - busy period
+     - cycles
+   * - timeouts with every context flushed once, from the expiry to the last flush step (section Timeout)
+     - 427
+   * - an arrival parked twice, two parks of 9 cycles and 16 flush steps in 21 cycles
+     - 39
+   * - a drain of 15 held descriptors, four steps in five cycles
+     - 19
+   * - a low release credit after the bank's own steps
+     - 3
+
+Above four banks the lanes see a bank's busy flag two cycles late, so their
+first issue reaches a bank two cycles after it turns free. An issue that reaches
+a bank as it turns busy is rejected, together with a follow-on behind it, and the
+slot is offered again two cycles after its issue. An arrival that meets the
+other lane's pick, or an arrival of its own flow on the other lane, waits a
+cycle. Each operation that a bank takes ahead of the descriptor therefore delays
+it by at most 44 cycles above four banks (one in the bank, 39 of busy period and
+4 to the next take) and by 40 at 4 banks, where the bank arbitrates against its
+own flag and grants in its first free cycle.
+
+At 4 banks the descriptor has a slot from its acceptance, behind at most two
+older slots of its lane for its bank. By the turn the other lane goes first at
+most once before each of the three, so at most 5 operations go ahead of it.
+Above four banks the request stage can accept it into its second register while
+the first register and the three slots are full, so two slots of its lane must
+leave before it has one. Each of them leaves after at most one run of its own
+bank's timeouts, and only then can the descriptor's bank start the run that it
+waits for. Four descriptors of its lane and itself are taken in order. The other
+lane goes first at most once before each of the five, and once more for each of
+the two arrivals that its lane writes while it waits, since arrivals of both
+lanes for one bank written at one edge flip that bank's turn. At most 11
+operations go ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part of the longest wait, from acceptance to the hold at U4
+     - 4 banks
+     - above four banks
+   * - request stage
+     - 0
+     - 1
+   * - timeouts of the banks of the slots ahead, until two slots have left
+     - 0
+     - 427
+   * - timeouts of its own bank
+     - 427
+     - 427
+   * - bank seen free after each run of timeouts
+     - 0
+     - 8
+   * - operations ahead, 5 of 40 cycles or 11 of 44
+     - 200
+     - 484
+   * - landing to the hold at U4
+     - 4
+     - 4
+   * - total
+     - 631
+     - 1,351
+
+The bound leaves out four things. A stalled N6 lane keeps the bank's release
+credit low, and the bank busy, for as long as it stalls. An arrival of the
+descriptor's own flow with a lower number on the other lane goes first by the
+order rule, one operation each. Each uplink table operation of the bank goes
+ahead of every arrival and costs up to 44 cycles. A context whose held slots
+expire in different epochs during the wait is flushed once for each, and every
+flush after the first adds its wait, its evaluation and its steps. The first
+three hold a descriptor without limit for as long as they go on.
+
+A descriptor that is released at its own decision, and not held, shows its wait
+at the ports. The testbench checks every such descriptor, from its acceptance to
+its transfer on its N6 lane, against the bound of the built size plus the
+allowance for the release path (section Timeout), when both N6 lanes have been
+ready throughout.
 
 Power and drop
 --------------

@@ -8,6 +8,9 @@ package atsss_model_pkg;
   localparam int WINDOW = 16;
   localparam int TIMEOUT_CYCLES = 2048;
   localparam int TIMEOUT_LIMIT = 2564;
+  localparam int ACCESS_WAIT_4_BANKS = 631;
+  localparam int ACCESS_WAIT_ABOVE_4_BANKS = 1351;
+  localparam int RELEASE_PATH = 40;
 
   typedef bit [127:0] descriptor_t;
   typedef bit [159:0] tunnel_descriptor_t;
@@ -261,6 +264,7 @@ package atsss_model_pkg;
     descriptor_t descriptor;
     longint not_before;
     longint not_after;
+    longint accepted;
   } release_t;
 
   typedef struct {
@@ -338,11 +342,13 @@ package atsss_model_pkg;
       return slot_valid[flow][sequence_number[3:0]] && uplink_sequence_of(slot_descriptor[flow][sequence_number[3:0]]) == sequence_number;
     endfunction
 
-    function void emit(descriptor_t descriptor, longint not_before, longint not_after);
+    // accepted: the acceptance cycle of a descriptor released at its own decision, else 0
+    function void emit(descriptor_t descriptor, longint not_before, longint not_after, longint accepted);
       release_t item;
       item.descriptor = descriptor;
       item.not_before = not_before;
       item.not_after = not_after;
+      item.accepted = accepted;
       releases[flow_of(descriptor)].push_back(item);
       lane_pending[bank_of(flow_of(descriptor)) % 2]++;
       released[bank_of(flow_of(descriptor))]++;
@@ -359,7 +365,7 @@ package atsss_model_pkg;
     function void release_slot(bit [11:0] flow, longint not_before, longint not_after);
       bit [3:0] slot;
       slot = expected[flow][3:0];
-      emit(slot_descriptor[flow][slot], not_before, not_after);
+      emit(slot_descriptor[flow][slot], not_before, not_after, 0);
       slot_valid[flow][slot] = 0;
       held_count[flow]--;
       expected[flow]++;
@@ -425,12 +431,12 @@ package atsss_model_pkg;
       end
 
       if (distance == 0) begin
-        emit(descriptor, 0, 0);
+        emit(descriptor, 0, 0, now);
         expected[flow]++;
         drain(flow);
       end else if (distance < WINDOW) begin
         if (!has_context[flow] && contexts_used[bank] >= CONTEXTS) begin
-          emit(descriptor, 0, 0);
+          emit(descriptor, 0, 0, now);
           skipped[bank]++;
           expected[flow] = sequence_number + 16'd1;
         end else if (slot_valid[flow][sequence_number[3:0]]) begin
@@ -452,7 +458,7 @@ package atsss_model_pkg;
           hold_log.push_back(record);
         end
       end else if (distance < 16'h8000) begin
-        emit(descriptor, 0, 0);
+        emit(descriptor, 0, 0, now);
         skipped[bank]++;
         expected[flow] = sequence_number + 16'd1;
       end else begin

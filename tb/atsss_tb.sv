@@ -212,7 +212,12 @@ module atsss_tb;
   longint n6_count [2] = '{0, 0};
   longint cls_accepted [2] = '{0, 0};
   longint acc_accepted [2] = '{0, 0};
-  int timeout_slack = 40;
+  // beyond the timeout window, the access wait bound of the built size and the release path
+  int access_wait_limit = ACCESS_WAIT_ABOVE_4_BANKS;
+  int timeout_slack = ACCESS_WAIT_ABOVE_4_BANKS + RELEASE_PATH;
+  int access_wait_worst = 0;
+  longint access_wait_checked = 0;
+  longint n6_stall_last = 0;
   bit [11:0] n6_flows [$];
   longint idle_offer [4] = '{0, 0, 0, 0};
 
@@ -289,6 +294,18 @@ module atsss_tb;
     if (item.not_after != 0 && cycle > item.not_after + timeout_slack)
       fail($sformatf("flow %0h sequence_number %0h released %0d cycles after its window", flow,
                      uplink_sequence_of(descriptor), cycle - item.not_after));
+    // a release at its own decision shows the access wait at the ports, while both N6 lanes stay ready
+    if (item.accepted != 0 && n6_stall_last < item.accepted) begin
+      int latency;
+      latency = int'(cycle - item.accepted);
+      access_wait_checked++;
+      if (latency > access_wait_worst)
+        access_wait_worst = latency;
+      if (latency > access_wait_limit + RELEASE_PATH)
+        fail($sformatf("flow %0h sequence_number %0h released %0d cycles after acceptance, above %0d (access wait %0d, release path %0d)",
+                       flow, uplink_sequence_of(descriptor), latency, access_wait_limit + RELEASE_PATH,
+                       access_wait_limit, RELEASE_PATH));
+    end
   endfunction
 
   function automatic void arrive_uplink(descriptor_t descriptor);
@@ -325,6 +342,8 @@ module atsss_tb;
     valid_settling = core_reset_cycles >= 4 && core_reset_cycles < 4 + reset_extra;
 
     uplink.tick(cycle);
+    if (n6_ready != 2'b11 || !rst_n)
+      n6_stall_last = cycle;
 
     if (core_judge) begin
       if ($isunknown({cls_ready, acc_ready, prb_ready}) || (!valid_settling && $isunknown({tun_valid, n6_valid})))
@@ -809,6 +828,8 @@ module atsss_tb;
     downlink.num_banks = num_banks;
     uplink.num_banks = num_banks;
     reset_extra = num_banks > 4 ? 1 : 0;
+    access_wait_limit = num_banks > 4 ? ACCESS_WAIT_ABOVE_4_BANKS : ACCESS_WAIT_4_BANKS;
+    timeout_slack = access_wait_limit + RELEASE_PATH;
     bus_expect(ADDRESS_STATUS, 32'd1, '1);
     wait_ready("power on");
   endtask
@@ -1014,6 +1035,8 @@ module atsss_tb;
     $display("summary: %0d cycles, classifier %0d %0d, tunnel %0d %0d, access %0d %0d, N6 %0d %0d", cycle,
              cls_accepted[0], cls_accepted[1], tunnel_count[0], tunnel_count[1], acc_accepted[0], acc_accepted[1],
              n6_count[0], n6_count[1]);
+    $display("access wait: worst release %0d cycles after acceptance over %0d releases at their decision, limit %0d",
+             access_wait_worst, access_wait_checked, access_wait_limit + RELEASE_PATH);
     if (errors == 0)
       $display("BENCH PASS");
     else

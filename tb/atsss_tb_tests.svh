@@ -139,6 +139,8 @@
     target = num_banks >= 8 ? 3.5 : 3.2;
     if (figure < target)
       fail($sformatf("throughput %0.3f descriptors per cycle below %0.1f at %0d banks", figure, target, num_banks));
+    if (access_wait_checked == 0)
+      fail("workload: no release at its decision was checked against the access wait bound");
     check_counters();
     for (int bank = 0; bank < num_banks; bank++) begin
       table_check(TABLE_CONFIG, flow_in(bank, 2));
@@ -2188,6 +2190,8 @@
     timeout_behind_parks(0);
     $display("timeout burst: worst release %0d cycles after acceptance, limit %0d", burst_worst,
              TIMEOUT_LIMIT + timeout_slack);
+    if (access_wait_checked == 0)
+      fail("timeout burst: no release at its decision was checked against the access wait bound");
     if (uplink.held_total() != 0)
       fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
     check_counters();
