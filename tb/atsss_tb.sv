@@ -1028,6 +1028,7 @@ module atsss_tb;
       "back_to_back": test_back_to_back();
       "counterexamples": test_counterexamples();
       "drain_beside_park": test_drain_beside_park();
+      "pair_beside_drain": test_pair_beside_drain();
       "timeout_burst": test_timeout_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

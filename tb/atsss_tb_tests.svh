@@ -596,6 +596,88 @@
       end
   endtask
 
+  // One flow arrives on both lanes in one cycle, the pair in each pair of slots, for a bank that is
+  // busy, with the slots below taken by arrivals for a second busy bank. Each lane then takes an
+  // arrival for a third bank with the same flow index, whose number orders it the other way
+  // against the slot of the other lane. The pair must still go lower number first when its bank
+  // frees. The higher number is 20 ahead, so the wrong order would drop the lower one as late.
+  // Both busy banks flush a parked context behind a stalled N6 lane, which keeps them busy
+  // without leaving arrivals of theirs in the slots.
+  task automatic pair_order_held();
+    int bank;
+    int blocked_bank;
+    int lower_lane;
+    int slot [2];
+    int others [$];
+    int busy_bank [2];
+    bit [11:0] flow;
+    bit [11:0] parking;
+    bit [11:0] stray [2];
+    bit [15:0] lower;
+    bit [15:0] stray_number [2];
+    for (int index = 0; index < num_banks; index++)
+      for (int offset = 0; offset < 4; offset++)
+        start_in_order(flow_in(index, 160 + offset), 16'($urandom));
+
+    for (int pair = 0; pair < 9; pair++) begin
+      bank = pair % num_banks;
+      blocked_bank = bank % 2 == 0 && bank + 1 < num_banks ? bank + 1 : bank - 1;
+      busy_bank[0] = bank;
+      busy_bank[1] = blocked_bank;
+      lower_lane = pair % 2;
+      slot[0] = pair / 3;
+      slot[1] = pair % 3;
+      others.delete();
+      for (int index = 0; index < num_banks; index++)
+        if (index != bank && index != blocked_bank)
+          others.push_back(index);
+      flow = flow_in(bank, 160);
+      lower = in_order_next[flow];
+      // the lane of the higher number takes one below the lower, the other one above the higher
+      stray_number[1 - lower_lane] = lower - 16'd100;
+      stray_number[lower_lane] = lower + 16'd120;
+      for (int lane = 0; lane < 2; lane++) begin
+        stray[lane] = flow_in(others[(pair + lane) % others.size()], 160);
+        start_in_order(stray[lane], stray_number[lane]);
+      end
+
+      // fifteen held in each busy bank, then an arrival beyond the window that flushes them
+      n6_ready_rate = '{0, 0};
+      wait_cycles(4);
+      for (int lane = 0; lane < 2; lane++) begin
+        parking = flow_in(busy_bank[lane], 161);
+        for (int step = 1; step < 16; step++)
+          send_uplink(lane, parking, in_order_next[parking] + 16'(step));
+      end
+      wait_cycles(30);
+      for (int lane = 0; lane < 2; lane++) begin
+        parking = flow_in(busy_bank[lane], 161);
+        send_uplink(lane, parking, in_order_next[parking] + 16'd40);
+        in_order_next[parking] += 16'd41;
+      end
+      wait_cycles(30);
+
+      for (int lane = 0; lane < 2; lane++)
+        send_in_order(lane, flow_in(blocked_bank, 162 + lane), slot[lane]);
+      wait_cycles(10);
+      if (acc_ready !== 2'b11)
+        fail($sformatf("pair order held: acc_ready %b before the pair in slots %0d and %0d", acc_ready, slot[0], slot[1]));
+      send_uplink_together(flow, lower_lane == 0 ? lower : lower + 16'd20, flow,
+                           lower_lane == 1 ? lower : lower + 16'd20);
+      in_order_next[flow] = lower + 16'd21;
+      wait_cycles(10);
+      for (int lane = 0; lane < 2; lane++) begin
+        send_in_order(lane, stray[lane], 1);
+        wait_cycles(3);
+      end
+      wait_cycles(20);
+      n6_ready_rate[bank % 2] = 100;
+      wait_cycles(100);
+      n6_ready_rate[blocked_bank % 2] = 100;
+      wait_quiet(2000, $sformatf("pair order held in slots %0d and %0d", slot[0], slot[1]));
+    end
+  endtask
+
   // Every context of one bank holds a chain of descriptors eight epochs apart, each behind a
   // gap that its own timeout gives up, so a later hold in the context must not renew the age
   // of an earlier slot. Eight epochs keep every hold clear of the timeout services.
@@ -929,6 +1011,7 @@
     n6_turns();
     slot_conflicts(0, num_banks - 1);
     lower_first_behind();
+    pair_order_held();
     check_counters();
 
     // timeouts of every context of bank 0, then an evaluation that finds nothing expired
@@ -1836,6 +1919,48 @@
     check_flows(flows);
   endtask
 
+  // One flow's numbers 20 apart, back to back on one lane: each gives up the gap before it and
+  // leaves at once, so an arrival that overtakes an older one of its lane leaves that one late
+  // and dropped. The bank's release credit runs out within each run, and an uplink table read of
+  // another flow of the bank lands among the arrivals over a range of offsets, so that issues
+  // are rejected beside it and the lane's next issue to the bank follows the rejected one.
+  task automatic leaps_beside_table(input int bank, input int lane, input int offsets);
+    bit [11:0] flow;
+    bit [11:0] quiet;
+    bit [15:0] number;
+    int leaps [$];
+    bus_result_t result;
+    bit [31:0] command;
+    flow = unused_flow(bank);
+    quiet = unused_flow(bank);
+    number = 16'($urandom);
+    uplink_setup(flow, number, 1'b0);
+    uplink_setup(quiet, 16'($urandom), 1'b0);
+    for (int leap = 0; leap < 8; leap++)
+      leaps.push_back(20 * leap);
+    for (int offset = 0; offset < offsets; offset++) begin
+      fork
+        begin
+          command = {16'd0, 1'b0, 3'(TABLE_UL_STATE), quiet};
+          bus_transfer(1'b1, {20'd0, ADDRESS_TABLE_CMD}, command, 3'd2, result);
+          if (result.error || result.aborted)
+            fail($sformatf("table read of %03h answered error %0d aborted %0d", quiet, result.error, result.aborted));
+          table_cmd_model = command;
+        end
+        begin
+          @(posedge hclk);
+          while (!(hsel && htrans == 2'b10 && haddr[11:0] == ADDRESS_TABLE_CMD))
+            @(posedge hclk);
+          repeat (offset) @(negedge clk);
+          send_run(lane, flow, number, leaps);
+          number += 16'd160;
+        end
+      join
+      wait_quiet(500, $sformatf("leaps on lane %0d of bank %0d beside a table read", lane, bank));
+    end
+    table_check(TABLE_UL_STATE, flow);
+  endtask
+
   task automatic test_back_to_back();
     power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
     foreach (flow_index_used[bank])
@@ -1848,6 +1973,9 @@
     contexts_exhausted(num_banks - 1);
     shuffled_windows(12, 6);
     table_behind_hold(1, 24);
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int lane = 0; lane < 2; lane++)
+        leaps_beside_table(bank, lane, 8);
     wait_quiet(3000, "back to back");
     if (uplink.held_total() != 0)
       fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
@@ -2009,6 +2137,44 @@
     drain_beside_park(1, 14);
     if (uplink.held_total() != 0)
       fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
+    check_counters();
+  endtask
+
+  // One flow arrives on both lanes in one cycle for a bank whose drain waits behind a stalled N6
+  // lane. Once the lane moves, the drain steps leave the bank free only in some cycles, so the
+  // issue of the lower number can meet a busy cycle and be rejected while the other lane's issue
+  // of the higher number meets a free one. The higher number is 20 ahead, so the wrong order
+  // drops the lower one as late. The 8-bank top fails this run, so it is not among the design
+  // files' runs (runs/mutant_survivors_top.rst).
+  task automatic test_pair_beside_drain();
+    bit [11:0] flow;
+    bit [11:0] draining;
+    bit [15:0] lower;
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    for (int round = 0; round < 2 * num_banks; round++) begin
+      flow = flow_in(round % num_banks, 170);
+      draining = flow_in(round % num_banks, 171);
+      if (round < num_banks) begin
+        start_in_order(flow, 16'($urandom));
+        start_in_order(draining, 16'($urandom));
+      end
+      for (int step = 1; step < 16; step++)
+        send_uplink(0, draining, in_order_next[draining] + 16'(step));
+      wait_quiet(500, "pair beside a drain setup");
+
+      n6_ready_rate[round % num_banks % 2] = 0;
+      wait_cycles(4);
+      send_in_order(0, draining, 1);
+      in_order_next[draining] += 16'd15;
+      wait_cycles(30);
+      lower = in_order_next[flow];
+      send_uplink_together(flow, round < num_banks ? lower : lower + 16'd20, flow,
+                           round < num_banks ? lower + 16'd20 : lower);
+      in_order_next[flow] = lower + 16'd21;
+      wait_cycles(20);
+      n6_ready_rate[round % num_banks % 2] = 100;
+      wait_quiet(600, $sformatf("pair beside a drain in bank %0d", round % num_banks));
+    end
     check_counters();
   endtask
 
