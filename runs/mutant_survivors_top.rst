@@ -163,9 +163,14 @@ runs/mutant_survivors.rst, and coverage stays at 98.28 % of lines and 97.74 % of
 branches. The longest 4-bank run is ``+test=timeout_burst`` at 1.0 s, and the 12 runs
 take 5.2 s together.
 
-Not done: the bank's own mutant check (``signoff/atsss_bank.toml``), which uses this
-bench, was not run again, nor gate-level runs, coverage of the top, or ``make
-bench_8_banks``. The fault of ``+test=pair_beside_drain`` stays open in the RTL, and
-the order of two arrivals of one flow taken by both lanes in different cycles is free
-by the specification, so no run checks it. The runs' index (runs/README.rst) has no
-row for this record yet.
+The bank's own mutant check, which mutates the bank where it stands in this bench
+(``signoff run signoff/atsss_bank.toml --only lock,design,bench,mutants -j 4``), still
+catches 26 of 30 and 19 of 20 in control, with the same survivors 12, 15, 24, 26 and 93
+(runs/mutant_survivors_bank.rst).
+
+Not done: gate-level runs, coverage of the top and ``make bench_8_banks`` were not run.
+The fault of ``+test=pair_beside_drain`` stays open in the RTL, and the order of two
+arrivals of one flow taken by both lanes in different cycles is free by the
+specification, so no run checks it. The runs' index (runs/README.rst) has no row for
+this record yet, and the README's list of the tests' weaknesses still names the four
+survivors.
