@@ -754,6 +754,68 @@
       fail($sformatf("empty evaluation: the model still holds %0d descriptors", uplink.held_total()));
   endtask
 
+  // Contexts 0, 14 and 15 of a bank expire in one epoch, the others being free by then. The
+  // gaps of 14 and 15 are filled before the timeout, with the N6 lane stalled one credit short,
+  // so the drain step of 15 waits until the lane moves again at the expiry. When the scanner reads
+  // 15 just before that step, the evaluation of 15 finds nothing expired, and context 0, flagged
+  // after 15 was chosen, must be served next. The scanner's phase at an expiry moves by two
+  // cycles with every epoch of 82 cycles, so the banks expire three epochs apart and between them
+  // meet eight phases, one of which falls in the three cycles that the case needs.
+  task automatic expiry_phases();
+    bit [11:0] flows [8][16];
+    bit [15:0] first [8][16];
+    bit [11:0] filler [8];
+    longint expiry [8];
+    int lane;
+    uplink_reset();
+
+    // an unsynchronized flow holds its first arrival, and the eight numbers below it let it go
+    for (int bank = 0; bank < num_banks; bank++) begin
+      filler[bank] = flow_in(bank, 176);
+      for (int index = 0; index < 16; index++) begin
+        flows[bank][index] = flow_in(bank, 160 + index);
+        first[bank][index] = 16'($urandom);
+      end
+      in_order_next[filler[bank]] = 16'($urandom);
+      send_uplink(bank % 2, filler[bank], in_order_next[filler[bank]] + 16'd8);
+      send_in_order(bank % 2, filler[bank], 8);
+      in_order_next[filler[bank]]++;
+    end
+    wait_quiet(500, "expiry phases setup");
+
+    // every context of a bank in one epoch, then contexts 1 to 13 freed
+    for (int bank = 0; bank < num_banks; bank++) begin
+      wait_epoch_phase(10);
+      wait_cycles((bank == 0 ? 1 : 2) * 82);
+      expiry[bank] = cycle - 10 + 26 * 82;
+      for (int index = 0; index < 16; index++)
+        send_uplink(0, flows[bank][index], first[bank][index]);
+      wait_cycles(30);
+      for (int index = 1; index < 16; index++)
+        for (int offset = 8; offset > (index >= 14 ? 1 : 0); offset--)
+          send_uplink(1, flows[bank][index], first[bank][index] - 16'(offset));
+    end
+
+    for (int bank = 0; bank < num_banks; bank++) begin
+      lane = bank % 2;
+      while (cycle < expiry[bank] - 130)
+        @(negedge clk);
+      n6_ready_rate[lane] = 0;
+      wait_cycles(4);
+      send_in_order(lane, filler[bank], release_capacity - 3);
+      wait_cycles(30);
+      send_uplink(lane, flows[bank][14], first[bank][14] - 16'd1);
+      send_uplink(lane, flows[bank][15], first[bank][15] - 16'd1);
+      while (cycle < expiry[bank])
+        @(negedge clk);
+      n6_ready_rate[lane] = 100;
+    end
+    wait_cycles(TIMEOUT_LIMIT - 26 * 82 + 100);
+    wait_quiet(3000, "expiry phases");
+    if (uplink.held_total() != 0)
+      fail($sformatf("expiry phases: the model still holds %0d descriptors", uplink.held_total()));
+  endtask
+
   bit skew_done;
 
   task automatic test_reorder();
@@ -1018,6 +1080,10 @@
     uplink_reset();
     hold_chains(0);
     empty_evaluation();
+    check_counters();
+
+    // the same evaluation at eight phases of the scanner, one expiry in each bank
+    expiry_phases();
     check_counters();
   endtask
 
