@@ -2,8 +2,8 @@
 set -eu
 
 cd "$(dirname "$0")/../.."
-# the three sequencer faults that the timeout fix removed, each in a copy of the sequencer
-# built under build/, on which the bank bench must fail
+# the three sequencer faults that the timeout fix removed, and one that the bank's mutant check
+# left alive, each in a copy of the sequencer built under build/, on which the bank bench must fail
 source=rtl/atsss_ul_sequencer.v
 work=build/tb/bank_timeout_faults
 rm -rf "$work"
@@ -34,8 +34,11 @@ fault skip 1 -e "s/if (!scan_borrowed) begin/if (1'b1) begin/"
 # a context is flagged again from a row read before its last flush step was applied
 fault reflag 1 -e 's/ || ((|flush_recent) \&\& stage_context == flushed_context);/;/'
 
+# the scan count moves on while the scanner reads a parked context
+fault park_skip 1 -e 's/wire scan_borrowed = (state_next == PARK_LOAD) || (state_next == TIMEOUT_WAIT);/wire scan_borrowed = (state_next == TIMEOUT_WAIT);/'
+
 status=0
-for name in idle skip reflag; do
+for name in idle skip reflag park_skip; do
   if SEQUENCER="$work/$name.v" WORK="$work/$name" PLUSARGS=+random_cycles=200000 \
       sh tb/bank_timeout.sh > "$work/$name.log" 2>&1; then
     echo "bank_timeout_faults: FAIL, the bench passed with the $name fault (see $work/$name.log)"
