@@ -129,10 +129,10 @@ foreach {check delay} {setup max hold min} {
   }
   result [expr {$worst >= 0.0}] [format "%s WNS %.1f ps, TNS %.1f ps" $check [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
 }
-set channel [open $report_file a]
-puts $channel [with_output_to_variable text [list report_checks -path_delay max -group_path_count $path_count -fields {fanout cap slew} -digits 1]]
-puts $channel [with_output_to_variable text [list report_checks -path_delay min -group_path_count $path_count -fields {fanout cap slew} -digits 1]]
-close $channel
+sta::redirect_file_append_begin $report_file
+report_checks -path_delay max -group_path_count $path_count -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count $path_count -fields {fanout cap slew} -digits 1
+sta::redirect_file_end
 
 # Port budgets. The constraints as the timer holds them are written out and
 # their largest delay on each interface compared with the budget, then every
