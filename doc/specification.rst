@@ -1550,8 +1550,19 @@ synthesized netlist is unchanged.
   never overtakes an older one. The two lanes first settle their kept slots: they
   never issue to one bank in one cycle, the lower sequence number of one flow
   goes first, otherwise the bank's turn decides, and the losing lane issues to
-  another bank. An arrival written at the edge is issued only when its lane
-  issues no kept slot and the other lane's kept pick leaves its bank free. Two
+  another bank. A slot also waits while the other lane's oldest slot for its
+  bank holds a lower number of its flow, including while that slot's issue is
+  in doubt. Without this, a rejected issue of the lower number let the other
+  lane issue the higher number in the next cycle, which the bank took once it
+  was free, and with the numbers 16 or more apart the lower one was then
+  dropped as late. The wait is registered with each slot's free flag, from the
+  slots after the edge, and a slot taken at the edge still counts for a cycle.
+  Two slots of one flow written at the same edge both wait for a cycle, since
+  their numbers are compared only into the pair's order. A slot written beside
+  an older slot of the other lane is not held back in its first cycle, as
+  arrivals of one flow in different cycles go in free order. An arrival written
+  at the edge is issued only when its lane issues no kept slot and the other
+  lane's kept pick leaves its bank free. Two
   arrivals for one bank go by the turn when their flows differ and both wait a
   cycle when the flow is the same, since their numbers are not compared yet.
   The choice keeps each slot's bank as one bit a built bank, written with the
@@ -1621,10 +1632,11 @@ synthesized netlist is unchanged.
 
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
 the hold at U4 and does not change, since a bank still takes at most one arrival
-a cycle and only when it is free. At 8 banks the workload reaches 3.524
-descriptors per cycle with the request stage (3.530 without it), against 3.630
-with the single-cycle arbitration, because a lane issues one descriptor a cycle
-and cannot catch up after a cycle lost to a busy bank or to the other lane.
+a cycle and only when it is free. At 8 banks the workload reaches 3.521
+descriptors per cycle, against 3.630 with the single-cycle arbitration, because
+a lane issues one descriptor a cycle and cannot catch up after a cycle lost to a
+busy bank or to the other lane. The request stage costs 0.006 and the wait of a
+slot behind the other lane's lower number of its flow 0.003.
 
 The wait in the access lanes comes before the hold. An uplink descriptor is held
 at U4 at the earliest 5 cycles after its acceptance at the access port, against

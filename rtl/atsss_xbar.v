@@ -508,6 +508,8 @@ module atsss_xbar #(
       wire [2*NUM_BANKS-1:0] pick_hot;
       wire [2*NUM_BANKS-1:0] other_hot;
       wire [2*NUM_BANKS-1:0] arrival_ready;
+      wire [5:0]   bank_free_next;
+      wire [5:0]   blocked_next;
       wire [1:0]   live;
       wire [255:0] lane_desc;
 
@@ -518,7 +520,8 @@ module atsss_xbar #(
         for (s = 0; s < 3; s = s + 1) begin : slot
           assign slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] = next_written[3*l+s] ?
                    arrival_hot[NUM_BANKS*l +: NUM_BANKS] : slot_hot[NUM_BANKS*(3*l+s) +: NUM_BANKS];
-          assign usable_next[3*l+s] = |(slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] & ~bank_ul_busy);
+          assign bank_free_next[3*l+s] = |(slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] & ~bank_ul_busy);
+          assign usable_next[3*l+s] = bank_free_next[3*l+s] & ~blocked_next[3*l+s];
         end
         // Whether two slots of the lane are for one bank is registered with
         // their banks: ANDed from the banks' bits after the edge, it began the
@@ -686,6 +689,67 @@ module atsss_xbar #(
           assign order_lane1_first[3*m+n] = pair_order[0];
         end
       end
+
+      // A slot is not usable while the other lane's oldest slot for its bank
+      // holds a lower number of its flow, also while that slot's issue is in
+      // doubt: a rejected issue had let the other lane's higher number in
+      // ahead of it when the bank freed a cycle later. It is registered with
+      // the slot's free flag, from the slots after the edge (a slot taken at
+      // it still counts), so the choice itself is unchanged.
+      wire [5:0] after = next_held | next_written;
+      wire [5:0] front_after;
+      wire [17:0] order_after;
+      wire [8:0] pair_bank_after;
+      wire [8:0] both_after;
+      wire       arrivals_same_flow = ul_arrival_flow_0 == ul_arrival_flow_1;
+
+      for (m = 0; m < 2; m = m + 1) begin : lane_after
+        wire [2:0] held_after = after[3*m +: 3];
+        wire [2:0] written = next_written[3*m +: 3];
+        wire [2:0] older_now = slot_older[3*m +: 3];
+        wire       same_0_1 = same_next[3*m];
+        wire       same_0_2 = same_next[3*m+1];
+        wire       same_1_2 = same_next[3*m+2];
+        // an arrival is younger than every slot it joins
+        wire       older_0_1 = written[1] | (~written[0] & older_now[0]);
+        wire       older_0_2 = written[2] | (~written[0] & older_now[1]);
+        wire       older_1_2 = written[2] | (~written[1] & older_now[2]);
+
+        assign front_after[3*m] = held_after[0] & ~(held_after[1] & same_0_1 & ~older_0_1) & ~(held_after[2] & same_0_2 & ~older_0_2);
+        assign front_after[3*m+1] = held_after[1] & ~(held_after[0] & same_0_1 & older_0_1) & ~(held_after[2] & same_1_2 & ~older_1_2);
+        assign front_after[3*m+2] = held_after[2] & ~(held_after[0] & same_0_2 & older_0_2) & ~(held_after[1] & same_1_2 & older_1_2);
+      end
+
+      for (m = 0; m < 3; m = m + 1) begin : pair_after_lane0
+        for (n = 0; n < 3; n = n + 1) begin : pair_after_lane1
+          // a pair written at this edge waits on both sides when its arrivals
+          // share the flow, and a pair with one side written is not held back
+          // in its first cycle, as arrivals in different cycles go in free
+          // order: the 16-bit comparison of the arrival's number stays out
+          assign order_after[2*(3*m+n) +: 2] = (next_written[m] | next_written[3+n]) ?
+                                               {next_written[m] & next_written[3+n] & arrivals_same_flow, 1'b0} :
+                                               {order_by_sequence[3*m+n], order_lane1_first[3*m+n]};
+          assign both_after[3*m+n] = next_written[m] & next_written[3+n];
+          assign pair_bank_after[3*m+n] = |(slot_hot_next[NUM_BANKS*m +: NUM_BANKS] & slot_hot_next[NUM_BANKS*(3+n) +: NUM_BANKS]);
+        end
+      end
+
+      wire [8:0] one_flow_after;
+      wire [8:0] lane1_first_after;
+      for (m = 0; m < 9; m = m + 1) begin : pair_flow_after
+        assign one_flow_after[m] = order_after[2*m+1] & pair_bank_after[m];
+        assign lane1_first_after[m] = order_after[2*m];
+      end
+
+      wire [8:0] lane0_ahead = one_flow_after & (~lane1_first_after | both_after) & {{3{front_after[2]}}, {3{front_after[1]}}, {3{front_after[0]}}};
+      wire [8:0] lane1_ahead = one_flow_after & (lane1_first_after | both_after) & {3{front_after[5:3]}};
+
+      assign blocked_next[0] = |lane1_ahead[2:0];
+      assign blocked_next[1] = |lane1_ahead[5:3];
+      assign blocked_next[2] = |lane1_ahead[8:6];
+      assign blocked_next[3] = lane0_ahead[0] | lane0_ahead[3] | lane0_ahead[6];
+      assign blocked_next[4] = lane0_ahead[1] | lane0_ahead[4] | lane0_ahead[7];
+      assign blocked_next[5] = lane0_ahead[2] | lane0_ahead[5] | lane0_ahead[8];
 
       wire [8:0] picked_pair = {{3{pick[2]}} & pick[5:3], {3{pick[1]}} & pick[5:3], {3{pick[0]}} & pick[5:3]};
       wire       by_sequence = |(order_by_sequence & picked_pair);

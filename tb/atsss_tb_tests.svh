@@ -2188,6 +2188,7 @@
     for (int round = 0; round < 6; round++)
       duplicate_at_timeout(round);
     drain_beside_park(0, 14);
+    pair_beside_drain();
     wait_quiet(3000, "counterexamples");
     if (uplink.held_total() != 0)
       fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
@@ -2210,13 +2211,16 @@
   // lane. Once the lane moves, the drain steps leave the bank free only in some cycles, so the
   // issue of the lower number can meet a busy cycle and be rejected while the other lane's issue
   // of the higher number meets a free one. The higher number is 20 ahead, so the wrong order
-  // drops the lower one as late. The 8-bank top fails this run, so it is not among the design
-  // files' runs (runs/mutant_survivors_top.rst).
+  // drops the lower one as late (runs/mutant_survivors_top.rst).
   task automatic test_pair_beside_drain();
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    pair_beside_drain();
+  endtask
+
+  task automatic pair_beside_drain();
     bit [11:0] flow;
     bit [11:0] draining;
     bit [15:0] lower;
-    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
     for (int round = 0; round < 2 * num_banks; round++) begin
       flow = flow_in(round % num_banks, 170);
       draining = flow_in(round % num_banks, 171);
