@@ -237,6 +237,48 @@ puts "eco: $clock_nets clock nets kept"
 # do, brought some 1,700 delay cells to a block that already met hold.
 set eco_hold_margin 3.0
 global_route -start_incremental
+
+# The buffer of each output port is fed from its register over a long wire. A
+# single-drive inverter or buffer there slews slowly (167 ps into 15.5 fF on a
+# tunnel output of run t36), and the flat timing of the top, whose port
+# reference is a register near the mean of both levels, read such a path up to
+# 20 ps later than this session does. Where the setting asks, these drivers
+# take the x3 cell of their function and threshold voltage.
+if {$eco_port_drivers} {
+  set sized 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach buffer_pin [$net getITerms] {
+      if {![$buffer_pin isOutputSignal]} {
+        continue
+      }
+      foreach input [[$buffer_pin getInst] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$input getNet] getITerms] {
+          set inst [$driver getInst]
+          if {![$driver isOutputSignal] || [$inst isDoNotTouch]} {
+            continue
+          }
+          if {![regexp {^(INV|BUF)x(1|2)_(ASAP7_75t_(SL|L|R))$} [[$inst getMaster] getName] -> function drive stem]} {
+            continue
+          }
+          set larger [[ord::get_db] findMaster ${function}x3_$stem]
+          if {$larger ne "NULL"} {
+            $inst swapMaster $larger
+            incr sized
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $sized drivers of output port buffers sized to x3"
+}
+
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves

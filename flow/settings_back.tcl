@@ -52,6 +52,7 @@ set cluster_tap_trials 16
 
 # timing repair
 set setup_margin 0.0
+set eco_port_drivers 0
 set hold_margin 10.0
 set hold_buffer_percent 30
 set hold_cells {HB*_ASAP7_75t_*}

@@ -52,3 +52,9 @@ set eco_routed_rounds 3
 # where the flow had +15.6 ps at SS. The ECO stage's swaps to SLVT take every
 # path under 20 ps.
 set eco_setup_margin 20.0
+# The flat timing across both levels times the port budgets from a register
+# near the mean of both levels, and on run t36 it read a tunnel output 17.5 ps
+# later than the flow's timing of the top (-8.0 ps flat against +9.5 ps), on a
+# single-drive inverter that fed the port's buffer over a long wire. The ECO
+# stage sizes such drivers up.
+set eco_port_drivers 1
