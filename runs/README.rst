@@ -288,7 +288,25 @@ hold, overflow and DRC are not measured there.
      -
      -
    * - `mutant_survivors_bank <mutant_survivors_bank.rst>`_
-     - bank mutants where the bank stands, 26 of 30 caught with a drain-beside-park case, 24 open
+     - bank mutants where the bank stands, 26 of 30 caught with a drain-beside-park case, then 27 of 30 with the expiry-phases case (24); 93 caught by the bank's timeout bench, 12 argued, 15 and 26 busy cycles only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `mutant_survivors_top <mutant_survivors_top.rst>`_
+     - 8-bank top's mutants 21, 90, 96 and 102 caught by new cases (30 of 30, 20 of 20); a pair of one flow released in the wrong order, fixed in the RTL (07eb56c)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `access_wait_bound <access_wait_bound.rst>`_
+     - derived bound on the uplink access wait (1,351 cycles above four banks, 631 at 4) and its bench check
      -
      -
      -

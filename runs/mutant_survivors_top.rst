@@ -113,8 +113,19 @@ lane. The 8-bank top fails it in every bank, and the 4-bank block passes::
 
   BENCH FAIL at cycle 621: n6_0 flow aa releases sequence_number f43f (5d2b953eb646930d162c3b704f43f0aa), expected f42b (ec894d895f28d5cce8818be09f42b0aa)
 
-The run stands in the bench but in no design file's runs, since the top would then fail
-its bench check. The RTL is unchanged.
+Commit 07eb56c fixed the RTL: a slot now waits while the other lane's oldest slot
+for its bank holds a lower number of its flow, also while that slot's issue is in
+doubt (doc/specification.rst, section Register stages above four banks; the
+layout runs t34 to t39 in runs/route_8_banks_closing.rst). The case's rounds were
+folded into ``+test=counterexamples`` (53,857 cycles of its watchdog's 60,000),
+which fails on the release 1.2 RTL of commit 786e7cc and passes on the fix::
+
+  BENCH FAIL at cycle 48561: n6_0 flow aa releases sequence_number 62d2 (2f8729e92c7360cb7c328b48162d20aa), expected 62be (f560876bf401758ac3b76b80462be0aa)
+
+``+test=pair_beside_drain`` runs the rounds alone. On the fixed RTL the top's
+mutant check gave 30 of 30 and 20 of 20 in control, with coverage passing
+(``--only lock,design,bench,mutants,coverage``, build/signoff/top_mutants_v4b),
+and the workload 3.521 descriptors per cycle.
 
 Result
 ------
@@ -168,9 +179,6 @@ The bank's own mutant check, which mutates the bank where it stands in this benc
 catches 26 of 30 and 19 of 20 in control, with the same survivors 12, 15, 24, 26 and 93
 (runs/mutant_survivors_bank.rst).
 
-Not done: gate-level runs, coverage of the top and ``make bench_8_banks`` were not run.
-The fault of ``+test=pair_beside_drain`` stays open in the RTL, and the order of two
-arrivals of one flow taken by both lanes in different cycles is free by the
-specification, so no run checks it. The runs' index (runs/README.rst) has no row for
-this record yet, and the README's list of the tests' weaknesses still names the four
-survivors.
+Not done: gate-level runs were not run on these cases outside sign-off. The order of
+two arrivals of one flow taken by both lanes in different cycles is free by the
+specification, so no run checks it.

@@ -249,6 +249,71 @@ registers. The variance between runs was large: the same layout rebuilt in a
 changed database (t23 against t21) routed 17.6 ps worse, and one flow with and
 without one change differed by up to 30 ps after routing.
 
+Closing after the pair-order fix
+--------------------------------
+
+A new bench case found the 8-bank top releasing the higher number of a pair
+of one flow taken in one cycle first (runs/mutant_survivors_top.rst), and
+commit 07eb56c changed the issue choice. Each version of the fix placed the top
+anew. Slacks are in ps at SS, in the flow's session; the last column gives the
+flat timing of ``make top_flat_timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route
+     - after routing
+     - after the ECO and its routed rounds
+     - flat
+     - what the run showed, and the change that followed
+   * - t34, a slot's issue held back inside the choice
+     - -53.4
+     - -48.5
+     - -41.7
+     - not run
+     - the issue choice's loop from issued_hot and live_before, 23 levels;
+       the workload fell to 3.514. The wait moved into the slot's registered
+       free flag, so the choice itself is unchanged
+   * - t35, the wait registered with the free flag
+     - -44.9
+     - -32.7
+     - -11.7
+     - not run
+     - a new path from the access request stage's keys through the 16-bit
+       order of a pair written at the edge into usable_seen (-6.9 ps). A pair
+       with one side written is no longer held in its first cycle, which the
+       specification allows, so the arrival's number stays out
+   * - t36, commit 07eb56c
+     - -41.8
+     - -6.5
+     - +0.5
+     - -8.0
+     - flat, tun_0_desc[18] at -8.0 ps: its register drives the port's
+       buffer over a long wire through an INVx1 that slews 167 ps into
+       15.5 fF, read +9.5 ps in the flow's session, whose port reference is a
+       register near the mean at both corners
+   * - t37, t36 with a setup margin of 15 ps in the ECO's repair
+     - as t36
+     - as t36
+     - +5.0
+     - -1.5
+     - the same inverter, untouched, since the flow read the path above the
+       margin; t38 with 30 ps gave +3.7 and -5.1 ps flat. Not kept
+   * - t39, commit 66db760: the ECO sizes the drivers of the output ports'
+       buffers to x3
+     - as t36
+     - as t36
+     - +1.5
+     - +1.5
+     - 442 drivers sized; flat setup +1.5 ps at SS, hold +1.0 ps at FF, tun_*
+       budget +9.0 ps; flat clock 303.4 ps and 55.8 ps of skew at SS. The
+       layout of the second release run
+
+Runs t36 to t39 share the placement and routes (3_place.def byte for byte),
+and differ only in the ECO stage. The workload reaches 3.521 descriptors per
+cycle with the fix.
+
 Run t33 is the layout of release 1.2: the release run of commit 786e7cc built
 both final DEFs byte for byte as run t33 and build/bank, and its sign-off timed
 the top with +7.4 ps of setup at SS and +7.6 ps of hold at FF
