@@ -18,18 +18,18 @@ atsss,wire_length_um,1.06012e+06
 atsss_8_banks,bench_descriptors_per_cycle,3.53
 atsss_8_banks,bench_downlink_latency_cycles,8
 atsss_8_banks,bench_uplink_held_fraction,0.228
-atsss_8_banks,cell_area_um2,8218.75
+atsss_8_banks,cell_area_um2,8395.46
 atsss_8_banks,core_area_um2,72260.8
 atsss_8_banks,die_area_um2,74742.9
 atsss_8_banks,excepted_endpoints,336
 atsss_8_banks,exceptions,10
-atsss_8_banks,hold_slack_ns,0.007627
+atsss_8_banks,hold_slack_ns,0.007263
 atsss_8_banks,max_delays_ns,13.2092
 atsss_8_banks,period_ns,0.70922
-atsss_8_banks,setup_slack_ns,0.007429
-atsss_8_banks,synth_cells,32382
+atsss_8_banks,setup_slack_ns,0.00817
+atsss_8_banks,synth_cells,32400
 atsss_8_banks,timed_endpoints,57078
-atsss_8_banks,wire_length_um,1.18051e+06
+atsss_8_banks,wire_length_um,1.22641e+06
 atsss_bank,bench_descriptors_per_cycle,3.53
 atsss_bank,bench_downlink_latency_cycles,8
 atsss_bank,bench_uplink_held_fraction,0.228
