@@ -128,7 +128,7 @@ Review of the 8-bank derivative
 
 The plan of the 8-bank derivative came with five findings. Each row gives the
 fix as built, the run or test that covers it, and its state in the release 1.2
-run of commit 786e7cc (runs/signoff_release_1_2.rst).
+run of commit c392da8 (runs/signoff_release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -143,28 +143,28 @@ run of commit 786e7cc (runs/signoff_release_1_2.rst).
      - A flat 8-bank level (146,408 synthesized cells, near 190,000 after layout) does not fit one sign-off level on this machine.
      - serious
      - Two levels: the bank hardened once as ``atsss_bank``, the top ``atsss_8_banks`` placing it eight times; flat timing and clock checks by the project's scripts; 1 % of static drop to each level.
-     - * bank SIGNOFF PASS in the release run, 27 checks, 13 min; top 26 checks passed, power and ir stopping on the limits for the top (signoff/pending) and record renewed after the run
-       * flat timing: setup +0.9 ps at SS and +103.0 ps at FF, hold +21.4 and +3.9 ps, every port budget met (``make top_flat_timing``)
-       * drop: bank 0.47 % (sign-off); top 0.78 % and 0.86 % (``make top_ir``): met where judged; the top's sign-off drop open
+     - * bank SIGNOFF PASS in the release run, 28 checks; top 27 checks passed, power and ir stopping on the limits for the top (signoff/pending)
+       * flat timing: setup +1.5 ps at SS and +107.2 ps at FF, hold +20.1 and +1.0 ps, every port budget met (``make top_flat_timing``)
+       * drop: bank 0.47 % (sign-off); top 0.80 % and 0.95 % (``make top_ir``): met where judged; the top's sign-off drop open
    * - D2
      - At a 38 um bank pitch the macro pin channels hold no row, and no driver, hold or clock buffer can stand by the pins.
      - serious
      - The bank floorplanned on its own with rows at each macro pin edge; the top's channels and the bank's outline from the area and track counts of the specification.
      - * the bank's floorplan check, which fails on a pin edge without rows (runs/signoff_bank_narrow.rst)
-       * global routing: bank none over the adjusted capacity; top 85 tracks over it, all within free tracks; 0 router violations at both levels (``make bank_route_check``, ``top_route_check``): met
+       * global routing: bank none over the adjusted capacity; top 355 tracks over it, all within free tracks; 0 router violations at both levels (``make bank_route_check``, ``top_route_check``): met
    * - D3
      - 56 memory clock pins, not 36; arrivals moved by up to 20 ps from the tree's estimate.
      - serious
      - The bank holds its six memory clock pins in its window; the top balances the eight bank clock pins, counted with their model's insertion, and the metrics memories against its registers, in the tree and the ECO stage.
-     - * ``make top_clock_check``, flat over 45,623 registers and 56 memory clock pins: insertion 313.0 ps at SS and 215.8 ps at FF, skew 45.7 and 39.5 ps against 60: met
+     - * ``make top_clock_check``, flat over 45,623 registers and 56 memory clock pins: insertion 303.4 ps at SS and 202.9 ps at FF, skew 55.8 and 46.6 ps against 60: met
    * - D4
      - The lock's ``cells`` figure read as a ceiling allowed 1.5 times the planned size.
      - minor
      - Each level's figure set so that 1.5 times it is twice its estimate.
-     - * sign-off's size check at both levels: pass (bank 15,951 cells, top 32,382): met
+     - * sign-off's size check at both levels: pass (bank 15,951 cells, top 32,400): met
    * - D5
      - A change for the derivative can rename the 4-bank block's cells and move its layout.
      - serious
      - Every RTL and flow change of the derivative acts only above four banks.
      - * the 4-bank synthesized netlist compared (cmp) with release 1.1's at every RTL commit of the derivative: identical
-       * the CI dry runs of 7417b12 and e05fef2 built both 4-bank revisions: final DEFs byte for byte release 1.1's (runs/trial_synthesis_8_banks.rst for the sums): met
+       * the CI dry runs of 7417b12, e05fef2 and 9b97037 built both 4-bank revisions: final DEFs byte for byte release 1.1's (runs/trial_synthesis_8_banks.rst for the sums): met

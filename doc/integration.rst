@@ -531,14 +531,17 @@ The 8-bank derivative
 =====================
 
 A chip that needs 2,048 flows takes the 8-bank derivative, ``atsss_8_banks``,
-released as release 1.2 (commit 786e7cc, runs/signoff_release_1_2.rst). It has
+released as release 1.2 (commit c392da8, runs/signoff_release_1_2.rst). It has
 the block's ports, clocks, resets, modes and budgets, with the classifier and N6
 ports held to 370 and 355 ps, and its behaviour at the ports is the block's
 (the interface specification), with one difference on the access lanes: above
 four banks each access request passes a register stage at its port, so a
 descriptor reaches its bank one cycle later than in the 4-bank block, and
 ``acc_L_ready`` still comes from a register and lets a request pass in every
-cycle (doc/specification.rst, section Register stages above four banks). The
+cycle (doc/specification.rst, section Register stages above four banks). An
+uplink descriptor waits in its access lane at most 1,351 cycles before its hold
+in the bank while the N6 lanes take a descriptor in every cycle, against 631 at
+4 banks, and the sustained workload reaches 3.521 descriptors per cycle. The
 4-bank block of release 1.1 is unchanged. Every figure below comes from the
 release 1.2 run unless it names another.
 
@@ -634,14 +637,14 @@ are its supply pins, meet the top's M6 straps where they cross. The chip connect
 from M8.
 
 Each level is held to 1 % of static drop. The top's own check (``make top_ir``)
-reads 0.78 % on ``VDD`` and 0.86 % on ``VSS`` from ideal supplies at the M7 pins,
+reads 0.80 % on ``VDD`` and 0.95 % on ``VSS`` from ideal supplies at the M7 pins,
 with each bank drawing the 42.7 mW that its own check reads at its M5 straps and
 the top's cells toggling in a fifth of the cycles; the bank's own check (``make
 bank_ir``) reads 0.69 % and 0.63 %, and its sign-off reads 0.47 % (3.27 mV). Sign-off's
 power and drop checks at the top stop on the specification's limits, which name
 the banks' memories as macros of the top (signoff/pending), so the top has no
 sign-off power figure. The bank's sign-off power under the top's workload is
-32.44 mW a bank. All of these rest on the memories' single timing view and
+32.43 mW a bank. All of these rest on the memories' single timing view and
 stated power and on activity from a simulation without delays, as for the block.
 
 Clocks and timing
@@ -651,15 +654,16 @@ Clocks and timing
 registers, the path-metrics memories and each bank's clock pin, and each bank's
 own tree its registers and memories. Counted flat from the top's ``clk`` pin to
 every one of 45,623 registers and all 56 memory clock pins, the insertion is at
-most 313.0 ps at SS and 215.8 ps at FF, and the skew 45.7 ps at SS and 39.5 ps at
+most 303.4 ps at SS and 202.9 ps at FF, and the skew 55.8 ps at SS and 46.6 ps at
 FF (``make top_clock_check``). The external delays count from the mean clock
 arrival at the port registers, as for the block.
 
 Flat timing across both levels, each mode and corner in a session of its own
-(``make top_flat_timing``), meets setup with +0.9 ps at SS and +103.0 ps at FF and
-hold with +21.4 ps at SS and +3.9 ps at FF; every port group meets its budget from
-the mean clock arrival, the tunnel egress with the least, +3.7 ps at SS.
-Sign-off times the top with the bank's Liberty views: setup +7.4 ps at SS and +94.0 ps at FF, hold +23.3 ps at SS and +7.6 ps at FF.
+(``make top_flat_timing``), meets setup with +1.5 ps at SS and +107.2 ps at FF and
+hold with +20.1 ps at SS and +1.0 ps at FF; every port group meets its budget from
+the mean clock arrival, the tunnel egress with the least, +9.0 ps at SS.
+Sign-off times the top with the bank's Liberty views: setup +8.2 ps at SS and
++99.7 ps at FF, hold +19.8 ps at SS and +7.3 ps at FF.
 
 Hand-off views
 --------------
@@ -673,9 +677,7 @@ views (``build/bank/handoff``) serve the top and the flat checks only. ``make
 top_models_check`` times the top's models at SS and FF in a wrapper of its ports
 against the flat routed layout (the top's and the banks' netlists and
 parasitics) with the same functional constraints: on the release run's views
-all 24 figures lay within 1.9 ps, on the pessimistic side. It was written after
-the release run and run on its views. The TT models were written but not
-compared.
+all 24 figures lay within 1.5 ps. The TT models were written but not compared.
 
 Scan
 ----
@@ -694,7 +696,5 @@ Not run and estimated
   the die, LVS without devices, no chip-level timing with these views.
 - The top has no sign-off power or drop figure (signoff/pending); its drop is
   the project's own check.
-- The margins are thin: flat setup at SS +0.9 ps, the tunnel egress budget +3.7
-  ps at SS, flat hold at FF +3.9 ps.
-- The project's own equivalence proof of the top's netlists is not written; the
-  sign-off equiv and rtl checks cover the top's final netlist.
+- The margins are thin: flat setup at SS +1.5 ps, flat hold at FF +1.0 ps, the
+  top's drop 0.95 % on VSS, the flat clock skew 55.8 ps at SS against 60.

@@ -314,11 +314,12 @@ Runs t36 to t39 share the placement and routes (3_place.def byte for byte),
 and differ only in the ECO stage. The workload reaches 3.521 descriptors per
 cycle with the fix.
 
-Run t33 is the layout of release 1.2: the release run of commit 786e7cc built
-both final DEFs byte for byte as run t33 and build/bank, and its sign-off timed
-the top with +7.4 ps of setup at SS and +7.6 ps of hold at FF
-(runs/signoff_release_1_2.rst, picture runs/release_1_2_top.png). The section
-below describes run t21, the layout of record before it.
+Run t33 was the layout of the first release run of commit 786e7cc, which built
+both final DEFs byte for byte as run t33 and build/bank, and whose sign-off timed
+the top with +7.4 ps of setup at SS and +7.6 ps of hold at FF. Run t39 above is
+the layout of release 1.2 (runs/signoff_release_1_2.rst, picture
+runs/release_1_2_top.png). The section below describes run t21, the layout of
+record before them.
 
 Run t21 is the top's layout of record. Its ECO stage ran with the trial step
 above; ``make top_views`` then ran the stage again with the committed script,
