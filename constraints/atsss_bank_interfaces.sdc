@@ -1,11 +1,16 @@
 # The bank's ports face the top level's crossbar. Each budget is the share of
 # the clk period that the top's own logic and wires take outside the bank.
 
-# Downlink requests and table operations leave registers at the top and pass the
-# crossbar multiplexers, which take at least 50 ps, so their hold is checked from
-# that bound and not from 0. The top's hold repair sees the bank's hold checks in
-# its timing model, and the flat timing check covers both levels.
-port_budget $clk_outside 420.0 {dl_valid dl_lane dl_flow* dl_length* dl_op dl_op_table* dl_op_write dl_op_data* sweep_address*} 50.0
+# The downlink requests pass the crossbar's lane multiplexers at the top, which
+# take at least 50 ps, so their hold is checked from that bound.
+port_budget $clk_outside 420.0 {dl_valid dl_lane dl_flow* dl_length*} 50.0
+
+# The table operation's flag, table, write bit and data and the sweep address
+# leave registers at the top with no gate between, and reach the memories'
+# pins through one gate here, so their hold is checked from 0. The top only
+# wires them, so they take the 320 ps of the uplink requests, which leaves
+# the bank room for the hold buffers in front of the memories.
+port_budget $clk_outside 320.0 {dl_op dl_op_table* dl_op_write dl_op_data* sweep_address*}
 
 # The bank's number is tied at the top and never switches. It is given 50 ps, so
 # that its path through the release descriptor to the outputs, which carry it as

@@ -12,10 +12,9 @@ source constraints/atsss_bank_environment.sdc
 # every port at half the shift period
 port_budget $clk_outside [expr {0.5 * $clk_period}] [concat {rst sweep_* dl_* ul_* release_* op_* count_* scan_en} $scan_ports]
 
-# The crossbar's registers and multiplexers at the top drive the downlink
-# requests and table operations in shift as well, so their hold is checked
-# from the same 50 ps as in the functional mode.
-port_budget $clk_outside [expr {0.5 * $clk_period}] {dl_valid dl_lane dl_flow* dl_length* dl_op dl_op_table* dl_op_write dl_op_data* sweep_address*} 50.0
+# the downlink requests keep their 50 ps hold bound in shift, and the table
+# operation and sweep address their bound of 0
+port_budget $clk_outside [expr {0.5 * $clk_period}] {dl_valid dl_lane dl_flow* dl_length*} 50.0
 
 # The bank's number is tied at the top. Its path through the release descriptor
 # to the outputs is timed with 50 ps outside, as in the functional mode, since

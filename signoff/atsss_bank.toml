@@ -50,9 +50,14 @@ reason = "behavioural model of a macro, kept as written for the same reason"
 # the bank's port budgets, split from the top's paths (the specification, 8-bank derivative)
 
 [[timing.port]]
-name = ["dl_valid", "dl_lane", "dl_flow*", "dl_length*", "dl_op", "dl_op_table*", "dl_op_write", "dl_op_data*", "sweep_address*"]
+name = ["dl_valid", "dl_lane", "dl_flow*", "dl_length*"]
 modes = ["func"]
 input_ns = [0.05, 0.420]
+
+[[timing.port]]
+name = ["dl_op", "dl_op_table*", "dl_op_write", "dl_op_data*", "sweep_address*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = ["bank_index*"]
@@ -90,10 +95,10 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# scan shift: every port against the 100 MHz shift clock, the request inputs keeping their 50 ps hold bound
+# scan shift: every port against the 100 MHz shift clock, the downlink requests keeping their 50 ps hold bound
 
 [[timing.port]]
-name = ["dl_valid", "dl_lane", "dl_flow*", "dl_length*", "dl_op", "dl_op_table*", "dl_op_write", "dl_op_data*", "sweep_address*"]
+name = ["dl_valid", "dl_lane", "dl_flow*", "dl_length*"]
 modes = ["shift"]
 input_ns = [0.05, 5.0]
 
