@@ -322,6 +322,11 @@ module atsss #(
   wire [3:0]   ul_arrival_bank_0;
   wire [7:0]   ul_arrival_flow_0;
   wire [15:0]  ul_arrival_sequence_0;
+  wire         ul_stage_main_0;
+  wire         ul_stage_spare_0;
+  wire         ul_stage_take_0;
+  wire [1:0]   ul_stage_count_next_0;
+  wire [11:0]  ul_spare_flow_0;
   wire         ul_unbuilt_0;
   wire [2:0]   ul_slot_valid_1;
   wire [11:0]  ul_slot_bank_1;
@@ -334,6 +339,11 @@ module atsss #(
   wire [3:0]   ul_arrival_bank_1;
   wire [7:0]   ul_arrival_flow_1;
   wire [15:0]  ul_arrival_sequence_1;
+  wire         ul_stage_main_1;
+  wire         ul_stage_spare_1;
+  wire         ul_stage_take_1;
+  wire [1:0]   ul_stage_count_next_1;
+  wire [11:0]  ul_spare_flow_1;
   wire         ul_unbuilt_1;
 
   atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_0 (
@@ -355,6 +365,11 @@ module atsss #(
     .arrival_bank (ul_arrival_bank_0),
     .arrival_flow (ul_arrival_flow_0),
     .arrival_sequence (ul_arrival_sequence_0),
+    .stage_main   (ul_stage_main_0),
+    .stage_spare  (ul_stage_spare_0),
+    .stage_take   (ul_stage_take_0),
+    .stage_count_next (ul_stage_count_next_0),
+    .spare_flow   (ul_spare_flow_0),
     .dropped      (ul_unbuilt_0)
   );
 
@@ -377,6 +392,11 @@ module atsss #(
     .arrival_bank (ul_arrival_bank_1),
     .arrival_flow (ul_arrival_flow_1),
     .arrival_sequence (ul_arrival_sequence_1),
+    .stage_main   (ul_stage_main_1),
+    .stage_spare  (ul_stage_spare_1),
+    .stage_take   (ul_stage_take_1),
+    .stage_count_next (ul_stage_count_next_1),
+    .spare_flow   (ul_spare_flow_1),
     .dropped      (ul_unbuilt_1)
   );
 
@@ -462,6 +482,11 @@ module atsss #(
     .ul_arrival_bank_0       (ul_arrival_bank_0),
     .ul_arrival_flow_0       (ul_arrival_flow_0),
     .ul_arrival_sequence_0   (ul_arrival_sequence_0),
+    .ul_stage_main_0         (ul_stage_main_0),
+    .ul_stage_spare_0        (ul_stage_spare_0),
+    .ul_stage_take_0         (ul_stage_take_0),
+    .ul_stage_count_next_0   (ul_stage_count_next_0),
+    .ul_spare_flow_0         (ul_spare_flow_0),
     .ul_slot_valid_1         (ul_slot_valid_1),
     .ul_slot_bank_1          (ul_slot_bank_1),
     .ul_slot_older_1         (ul_slot_older_1),
@@ -473,6 +498,11 @@ module atsss #(
     .ul_arrival_bank_1       (ul_arrival_bank_1),
     .ul_arrival_flow_1       (ul_arrival_flow_1),
     .ul_arrival_sequence_1   (ul_arrival_sequence_1),
+    .ul_stage_main_1         (ul_stage_main_1),
+    .ul_stage_spare_1        (ul_stage_spare_1),
+    .ul_stage_take_1         (ul_stage_take_1),
+    .ul_stage_count_next_1   (ul_stage_count_next_1),
+    .ul_spare_flow_1         (ul_spare_flow_1),
     .bank_ul_busy            (bank_ul_busy),
     .bank_ul_valid           (bank_ul_valid),
     .bank_ul_descriptor      (bank_ul_descriptor),

@@ -19,6 +19,11 @@ module atsss_acc_ingress #(
   output wire [3:0]   arrival_bank,
   output wire [7:0]   arrival_flow,
   output wire [15:0]  arrival_sequence,
+  output wire         stage_main,
+  output wire         stage_spare,
+  output wire         stage_take,
+  output wire [1:0]   stage_count_next,
+  output wire [11:0]  spare_flow,
   output wire         dropped
 );
 
@@ -73,10 +78,24 @@ module atsss_acc_ingress #(
       assign arrival_valid = main_valid;
       assign arrival_desc = main_desc;
       assign acc_ready = port_ready;
+
+      // the stage's requests, for the order between the lanes in the crossbar
+      wire main_next = spare_valid | take_in | (main_valid & ~take_out);
+
+      assign stage_main = main_valid;
+      assign stage_spare = spare_valid;
+      assign stage_take = take_in;
+      assign stage_count_next = {1'b0, main_next} + {1'b0, spare_next};
+      assign spare_flow = spare_desc[11:0];
     end else begin : direct
       assign arrival_valid = acc_valid;
       assign arrival_desc = acc_desc;
       assign acc_ready = ingress_ready;
+      assign stage_main = 1'b0;
+      assign stage_spare = 1'b0;
+      assign stage_take = 1'b0;
+      assign stage_count_next = 2'd0;
+      assign spare_flow = 12'd0;
     end
   endgenerate
 

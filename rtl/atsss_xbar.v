@@ -57,6 +57,11 @@ module atsss_xbar #(
   input  wire [3:0]               ul_arrival_bank_0,
   input  wire [7:0]               ul_arrival_flow_0,
   input  wire [15:0]              ul_arrival_sequence_0,
+  input  wire                     ul_stage_main_0,
+  input  wire                     ul_stage_spare_0,
+  input  wire                     ul_stage_take_0,
+  input  wire [1:0]               ul_stage_count_next_0,
+  input  wire [11:0]              ul_spare_flow_0,
   input  wire [2:0]               ul_slot_valid_1,
   input  wire [11:0]              ul_slot_bank_1,
   input  wire [2:0]               ul_slot_older_1,
@@ -68,6 +73,11 @@ module atsss_xbar #(
   input  wire [3:0]               ul_arrival_bank_1,
   input  wire [7:0]               ul_arrival_flow_1,
   input  wire [15:0]              ul_arrival_sequence_1,
+  input  wire                     ul_stage_main_1,
+  input  wire                     ul_stage_spare_1,
+  input  wire                     ul_stage_take_1,
+  input  wire [1:0]               ul_stage_count_next_1,
+  input  wire [11:0]              ul_spare_flow_1,
 
   // uplink requests to the banks
   input  wire [NUM_BANKS-1:0]     bank_ul_busy,
@@ -116,6 +126,23 @@ module atsss_xbar #(
       difference = key_0[23:8] - key_1[23:8];
       lower_1 = ~difference[15] & (difference != 16'd0);
       order = {(key_0[7:0] == key_1[7:0]) & (difference[15] | lower_1), lower_1};
+    end
+  endfunction
+
+  // state of a request: {ahead, earlier}, after the other lane's stage
+  // wrote the slots marked
+  function [4:0] follow;
+    input [4:0] state;
+    input [2:0] written;
+    reg         leads;
+    begin
+      leads = state[4:3] != 2'd0;
+      if (written != 3'b000) begin
+        follow[2:0] = (state[2:0] & ~written) | (written & {3{leads}});
+        follow[4:3] = state[4:3] - {1'b0, leads};
+      end else begin
+        follow = state;
+      end
     end
   endfunction
 
@@ -198,6 +225,78 @@ module atsss_xbar #(
   wire [NUM_BANKS-1:0] dl_grant_1_bank;
   wire [3*NUM_BANKS-1:0] ul_taken_bank_0;
   wire [3*NUM_BANKS-1:0] ul_taken_bank_1;
+
+  // registered grants back to the access lanes
+  reg [2:0] taken_0;
+  reg [2:0] taken_1;
+  integer t;
+  always @* begin
+    taken_0 = 3'b000;
+    taken_1 = 3'b000;
+    for (t = 0; t < NUM_BANKS; t = t + 1) begin
+      taken_0 = taken_0 | ul_taken_bank_0[3*t +: 3];
+      taken_1 = taken_1 | ul_taken_bank_1[3*t +: 3];
+    end
+  end
+
+  // At four banks one flow goes in the order its access ports took it: a
+  // lane's oldest slot for a bank is not offered while the other lane holds
+  // a lower number of its flow that its port took in the same cycle or
+  // earlier. Each slot keeps which slots of the other lane were taken no
+  // later than itself.
+  wire [2:0] ul_wait_0;
+  wire [2:0] ul_wait_1;
+
+  generate
+    if (!REQUEST_STAGE) begin : port_order
+      wire [2:0] after_0 = ul_next_held_0 | ul_next_written_0;
+      wire [2:0] after_1 = ul_next_held_1 | ul_next_written_1;
+      wire [2:0] present_0 = ul_slot_valid_0 & ~taken_0;
+      wire [2:0] present_1 = ul_slot_valid_1 & ~taken_1;
+      wire [8:0] one_flow;
+
+      for (i = 0; i < 3; i = i + 1) begin : pair_lane0
+        for (j = 0; j < 3; j = j + 1) begin : pair_lane1
+          assign one_flow[3*i+j] = pair_by_sequence[3*i+j] & (ul_slot_bank_0[4*i +: 4] == ul_slot_bank_1[4*j +: 4]);
+        end
+      end
+
+      for (i = 0; i < 3; i = i + 1) begin : slot_wait
+        reg  [2:0] earlier_0;
+        reg  [2:0] earlier_1;
+        wire [2:0] lower_1 = {one_flow[3*i+2] & pair_lane1_first[3*i+2],
+                              one_flow[3*i+1] & pair_lane1_first[3*i+1],
+                              one_flow[3*i] & pair_lane1_first[3*i]};
+        wire [2:0] lower_0 = {one_flow[6+i] & ~pair_lane1_first[6+i],
+                              one_flow[3+i] & ~pair_lane1_first[3+i],
+                              one_flow[i] & ~pair_lane1_first[i]};
+
+        always @(posedge clk) begin
+          if (rst) begin
+            earlier_0 <= 3'b000;
+            earlier_1 <= 3'b000;
+          end else begin
+            if (ul_next_written_0[i]) begin
+              earlier_0 <= after_1;
+            end else begin
+              earlier_0 <= earlier_0 & ~ul_next_written_1;
+            end
+            if (ul_next_written_1[i]) begin
+              earlier_1 <= after_0;
+            end else begin
+              earlier_1 <= earlier_1 & ~ul_next_written_0;
+            end
+          end
+        end
+
+        assign ul_wait_0[i] = |(lower_1 & earlier_0 & present_1);
+        assign ul_wait_1[i] = |(lower_0 & earlier_1 & present_0);
+      end
+    end else begin : no_port_order
+      assign ul_wait_0 = 3'b000;
+      assign ul_wait_1 = 3'b000;
+    end
+  endgenerate
 
   reg [NUM_BANKS-1:0] dl_priority;
   reg [NUM_BANKS-1:0] ul_priority;
@@ -367,8 +466,8 @@ module atsss_xbar #(
         assign ul_taken_seen_0 = ul_taken_0;
         assign ul_taken_seen_1 = ul_taken_1;
       end else begin : no_offer
-        assign ul_offer_0 = ul_first_0;
-        assign ul_offer_1 = ul_first_1;
+        assign ul_offer_0 = ul_first_0 & ~ul_wait_0;
+        assign ul_offer_1 = ul_first_1 & ~ul_wait_1;
         assign ul_offer_by_sequence = pair_by_sequence[ul_pair];
         assign ul_offer_lane1_first = pair_lane1_first[ul_pair];
         assign ul_taken_seen_0 = ul_taken_0;
@@ -437,18 +536,6 @@ module atsss_xbar #(
 
   assign dl_grant_0 = |dl_grant_0_bank;
   assign dl_grant_1 = |dl_grant_1_bank;
-  // registered grants back to the access lanes
-  reg [2:0] taken_0;
-  reg [2:0] taken_1;
-  integer t;
-  always @* begin
-    taken_0 = 3'b000;
-    taken_1 = 3'b000;
-    for (t = 0; t < NUM_BANKS; t = t + 1) begin
-      taken_0 = taken_0 | ul_taken_bank_0[3*t +: 3];
-      taken_1 = taken_1 | ul_taken_bank_1[3*t +: 3];
-    end
-  end
 
   // Above four banks each lane picks at the ingress, one edge ahead, its oldest
   // slot that is the oldest of its bank and whose bank showed itself free a
@@ -494,6 +581,8 @@ module atsss_xbar #(
       wire [5:0]   next_held = {ul_next_held_1, ul_next_held_0};
       wire [5:0]   next_written = {ul_next_written_1, ul_next_written_0};
       wire [7:0]   arrival_bank = {ul_arrival_bank_1, ul_arrival_bank_0};
+      wire [15:0]  arrival_flow = {ul_arrival_flow_1, ul_arrival_flow_0};
+      wire [23:0]  slot_bank = {ul_slot_bank_1, ul_slot_bank_0};
       wire [5:0]   slot_older = {ul_slot_older_1, ul_slot_older_0};
       wire [767:0] slot_desc = {ul_slot_desc_1, ul_slot_desc_0};
       wire [1:0]   accepted = {taken_1[0], taken_0[0]};
@@ -510,6 +599,7 @@ module atsss_xbar #(
       wire [2*NUM_BANKS-1:0] arrival_ready;
       wire [5:0]   bank_free_next;
       wire [5:0]   blocked_next;
+      wire [1:0]   arrival_wait;
       wire [1:0]   live;
       wire [255:0] lane_desc;
 
@@ -690,66 +780,113 @@ module atsss_xbar #(
         end
       end
 
-      // A slot is not usable while the other lane's oldest slot for its bank
-      // holds a lower number of its flow, also while that slot's issue is in
-      // doubt: a rejected issue had let the other lane's higher number in
-      // ahead of it when the bank freed a cycle later. It is registered with
-      // the slot's free flag, from the slots after the edge (a slot taken at
-      // it still counts), so the choice itself is unchanged.
-      wire [5:0] after = next_held | next_written;
-      wire [5:0] front_after;
-      wire [17:0] order_after;
-      wire [8:0] pair_bank_after;
-      wire [8:0] both_after;
-      wire       arrivals_same_flow = ul_arrival_flow_0 == ul_arrival_flow_1;
+      // One flow goes in the order its access ports took it. Each request
+      // carries, from the edge its port took it, which slots of the other
+      // lane hold requests taken no later (earlier) and how many requests of
+      // the other lane's stage were taken no later (ahead); both follow the
+      // other lane's stage into its slots. A slot is not usable while the
+      // other lane holds a lower number of its flow taken no later, also one
+      // whose issue is in doubt. The numbers of slots written before the edge
+      // are compared into the pair order registers, those of the arrivals
+      // here; against the other lane's second stage register a request of
+      // the flow is enough. The wait is registered with the slot's free flag,
+      // so the choice itself is unchanged, and an arrival goes at the edge it
+      // is written only without such a wait.
+      wire [5:0]  after = (next_held & ~{issue_taken_1, issue_taken_0}) | next_written;
+      wire [1:0]  stage_main = {ul_stage_main_1, ul_stage_main_0};
+      wire [1:0]  stage_spare = {ul_stage_spare_1, ul_stage_spare_0};
+      wire [1:0]  stage_take = {ul_stage_take_1, ul_stage_take_0};
+      wire [3:0]  stage_count_next = {ul_stage_count_next_1, ul_stage_count_next_0};
+      wire [23:0] arrival_flow_id = {ul_arrival_bank_1, ul_arrival_flow_1, ul_arrival_bank_0, ul_arrival_flow_0};
+      wire [23:0] spare_flow_id = {ul_spare_flow_1, ul_spare_flow_0};
+      wire [143:0] slot_keys = {ul_slot_keys_1, ul_slot_keys_0};
+      wire [8:0]  pair_bank_after;
 
-      for (m = 0; m < 2; m = m + 1) begin : lane_after
-        wire [2:0] held_after = after[3*m +: 3];
-        wire [2:0] written = next_written[3*m +: 3];
-        wire [2:0] older_now = slot_older[3*m +: 3];
-        wire       same_0_1 = same_next[3*m];
-        wire       same_0_2 = same_next[3*m+1];
-        wire       same_1_2 = same_next[3*m+2];
-        // an arrival is younger than every slot it joins
-        wire       older_0_1 = written[1] | (~written[0] & older_now[0]);
-        wire       older_0_2 = written[2] | (~written[0] & older_now[1]);
-        wire       older_1_2 = written[2] | (~written[1] & older_now[2]);
-
-        assign front_after[3*m] = held_after[0] & ~(held_after[1] & same_0_1 & ~older_0_1) & ~(held_after[2] & same_0_2 & ~older_0_2);
-        assign front_after[3*m+1] = held_after[1] & ~(held_after[0] & same_0_1 & older_0_1) & ~(held_after[2] & same_1_2 & ~older_1_2);
-        assign front_after[3*m+2] = held_after[2] & ~(held_after[0] & same_0_2 & older_0_2) & ~(held_after[1] & same_1_2 & older_1_2);
-      end
-
-      for (m = 0; m < 3; m = m + 1) begin : pair_after_lane0
-        for (n = 0; n < 3; n = n + 1) begin : pair_after_lane1
-          // a pair written at this edge waits on both sides when its arrivals
-          // share the flow, and a pair with one side written is not held back
-          // in its first cycle, as arrivals in different cycles go in free
-          // order: the 16-bit comparison of the arrival's number stays out
-          assign order_after[2*(3*m+n) +: 2] = (next_written[m] | next_written[3+n]) ?
-                                               {next_written[m] & next_written[3+n] & arrivals_same_flow, 1'b0} :
-                                               {order_by_sequence[3*m+n], order_lane1_first[3*m+n]};
-          assign both_after[3*m+n] = next_written[m] & next_written[3+n];
+      for (m = 0; m < 3; m = m + 1) begin : pair_bank_lane0
+        for (n = 0; n < 3; n = n + 1) begin : pair_bank_lane1
           assign pair_bank_after[3*m+n] = |(slot_hot_next[NUM_BANKS*m +: NUM_BANKS] & slot_hot_next[NUM_BANKS*(3+n) +: NUM_BANKS]);
         end
       end
 
-      wire [8:0] one_flow_after;
-      wire [8:0] lane1_first_after;
-      for (m = 0; m < 9; m = m + 1) begin : pair_flow_after
-        assign one_flow_after[m] = order_after[2*m+1] & pair_bank_after[m];
-        assign lane1_first_after[m] = order_after[2*m];
+      for (l = 0; l < 2; l = l + 1) begin : port_order
+        localparam integer O = 1 - l;
+
+        wire [2:0]  written = next_written[3*l +: 3];
+        wire [2:0]  other_written = next_written[3*O +: 3];
+        wire [2:0]  other_after = after[3*O +: 3];
+        wire        leave = written != 3'b000;
+        wire [4:0]  taken_state = {stage_count_next[2*O +: 2], other_after};
+        wire [11:0] arrival_id = arrival_flow_id[12*l +: 12];
+        wire [11:0] other_arrival_id = arrival_flow_id[12*O +: 12];
+        wire [11:0] other_spare_id = spare_flow_id[12*O +: 12];
+
+        reg  [4:0]  spare_state;
+        reg  [4:0]  main_state;
+        reg  [14:0] slot_state;
+
+        always @(posedge clk) begin
+          if (rst) begin
+            spare_state <= 5'd0;
+            main_state <= 5'd0;
+            slot_state <= 15'd0;
+          end else begin
+            if (stage_take[l] & stage_main[l] & ~leave) begin
+              spare_state <= taken_state;
+            end else begin
+              spare_state <= follow(spare_state, other_written);
+            end
+            if (stage_spare[l] & leave) begin
+              main_state <= follow(spare_state, other_written);
+            end else if (stage_take[l] & (~stage_main[l] | leave)) begin
+              main_state <= taken_state;
+            end else begin
+              main_state <= follow(main_state, other_written);
+            end
+            slot_state[4:0] <= follow(written[0] ? main_state : slot_state[4:0], other_written);
+            slot_state[9:5] <= follow(written[1] ? main_state : slot_state[9:5], other_written);
+            slot_state[14:10] <= follow(written[2] ? main_state : slot_state[14:10], other_written);
+          end
+        end
+
+        // the other lane's requests of a flow below the arrival's number
+        wire [2:0] arrival_meets;
+        wire [2:0] arrival_above;
+        for (n = 0; n < 3; n = n + 1) begin : arrival_slot
+          assign arrival_meets[n] = arrival_id == {slot_bank[4*(3*O+n) +: 4], slot_keys[24*(3*O+n) +: 8]};
+          assign arrival_above[n] = arrival_meets[n] & (l == 0 ? arrival_0_order[2*n+1] & arrival_0_order[2*n] :
+                                                                 arrival_1_order[2*n+1] & ~arrival_1_order[2*n]);
+        end
+        wire arrival_meets_main = stage_main[O] & (arrival_id == other_arrival_id);
+        wire arrival_above_main = arrival_meets_main & arrivals_order[1] & (l == 0 ? arrivals_order[0] : ~arrivals_order[0]);
+        wire arrival_meets_spare = stage_spare[O] & (arrival_id == other_spare_id);
+        wire arrival_leads = main_state[4:3] != 2'd0;
+
+        assign arrival_wait[l] = |(other_after & ~other_written & main_state[2:0] & arrival_above) |
+                                 (arrival_leads & (arrival_above_main | arrival_meets_spare));
+
+        for (m = 0; m < 3; m = m + 1) begin : slot
+          wire [4:0]  state = written[m] ? main_state : slot_state[5*m +: 5];
+          wire [11:0] id = {slot_bank[4*(3*l+m) +: 4], slot_keys[24*(3*l+m) +: 8]};
+          wire        meets_main = stage_main[O] & (id == other_arrival_id);
+          wire        above_main = meets_main & (l == 0 ? arrival_1_order[2*m+1] & arrival_1_order[2*m] :
+                                                          arrival_0_order[2*m+1] & ~arrival_0_order[2*m]);
+          wire        meets_spare = stage_spare[O] & (id == other_spare_id);
+          wire        leads = state[4:3] != 2'd0;
+          wire [2:0]  lower;
+
+          for (n = 0; n < 3; n = n + 1) begin : other_slot
+            localparam integer PAIR = l == 0 ? 3*m+n : 3*n+m;
+
+            wire other_lower = order_by_sequence[PAIR] & (l == 0 ? order_lane1_first[PAIR] : ~order_lane1_first[PAIR]) &
+                               pair_bank_after[PAIR];
+
+            assign lower[n] = ~other_written[n] & (written[m] ? arrival_above[n] : other_lower);
+          end
+
+          assign blocked_next[3*l+m] = |(other_after & state[2:0] & lower) |
+                                       (leads & (written[m] ? arrival_above_main | arrival_meets_spare : above_main | meets_spare));
+        end
       end
-
-      wire [8:0] lane0_ahead = one_flow_after & (~lane1_first_after | both_after) & {{3{front_after[2]}}, {3{front_after[1]}}, {3{front_after[0]}}};
-      wire [8:0] lane1_ahead = one_flow_after & (lane1_first_after | both_after) & {3{front_after[5:3]}};
-
-      assign blocked_next[0] = |lane1_ahead[2:0];
-      assign blocked_next[1] = |lane1_ahead[5:3];
-      assign blocked_next[2] = |lane1_ahead[8:6];
-      assign blocked_next[3] = lane0_ahead[0] | lane0_ahead[3] | lane0_ahead[6];
-      assign blocked_next[4] = lane0_ahead[1] | lane0_ahead[4] | lane0_ahead[7];
-      assign blocked_next[5] = lane0_ahead[2] | lane0_ahead[5] | lane0_ahead[8];
 
       wire [8:0] picked_pair = {{3{pick[2]}} & pick[5:3], {3{pick[1]}} & pick[5:3], {3{pick[0]}} & pick[5:3]};
       wire       by_sequence = |(order_by_sequence & picked_pair);
@@ -778,10 +915,10 @@ module atsss_xbar #(
 
       // An arrival goes when its lane issues no kept slot, and only to a bank
       // that the other lane leaves free, so the port signals pass a few gates
-      // after the kept choice. Two arrivals for one bank of different flows
-      // go by the turn. Of one flow both wait a cycle, because their sequence
-      // numbers are not compared yet. The turn flips on every such pair
-      // written, offered or not, to keep the port signals short.
+      // after the kept choice. Two arrivals for one bank go by the turn, and
+      // the turn flips on every pair of different flows written, offered or
+      // not, to keep the port signals short. Of one flow the arrival that
+      // must wait for the other does not go, whatever the turn.
       wire [NUM_BANKS-1:0] open_0 = arrival_ready[NUM_BANKS-1:0] & {NUM_BANKS{~kept_valid[0]}};
       wire [NUM_BANKS-1:0] open_1 = arrival_ready[2*NUM_BANKS-1:NUM_BANKS] & {NUM_BANKS{~kept_valid[1]}};
       wire [NUM_BANKS-1:0] meet = open_0 & open_1;
@@ -790,18 +927,17 @@ module atsss_xbar #(
       // one gate a bank after the flow comparison
       wire [NUM_BANKS-1:0] arrival_turn_change = {NUM_BANKS{(next_written[2:0] != 3'b000) & (next_written[5:3] != 3'b000)}} &
                                                  arrival_hot_0 & arrival_hot_1 & {NUM_BANKS{~arrivals_one_flow}};
-      // The comparison of the two arrivals' flows comes from the ports late,
-      // so it gates last: an arrival's bank is one bit, so each lane's go is
-      // its open bit less a meeting at that bank, and the flow comparison
-      // only removes a meeting's go (-31.8 ps at SS after routing, run t16).
+      // The comparisons of the arrivals with the other lane come from the
+      // ports late, so they gate last: an arrival's bank is one bit, so each
+      // lane's go is its open bit less a meeting at that bank, and the wait
+      // only removes the go (-31.8 ps at SS after routing, run t16, when the
+      // flow comparison stood before the meeting).
       wire [NUM_BANKS-1:0] free_0 = open_0 & ~kept_hot_1 & ~(meet & turn);
       wire [NUM_BANKS-1:0] free_1 = open_1 & ~kept_hot_0 & ~(meet & ~turn);
-      wire [NUM_BANKS-1:0] met_0 = meet & ~kept_hot_1;
-      wire [NUM_BANKS-1:0] met_1 = meet & ~kept_hot_0;
-      wire [NUM_BANKS-1:0] go_0 = free_0 & ~(met_0 & {NUM_BANKS{arrivals_one_flow}});
-      wire [NUM_BANKS-1:0] go_1 = free_1 & ~(met_1 & {NUM_BANKS{arrivals_one_flow}});
-      wire [1:0] arrival_go = {|free_1 & ~(arrivals_one_flow & |met_1),
-                               |free_0 & ~(arrivals_one_flow & |met_0)};
+      wire [NUM_BANKS-1:0] go_0 = free_0 & {NUM_BANKS{~arrival_wait[0]}};
+      wire [NUM_BANKS-1:0] go_1 = free_1 & {NUM_BANKS{~arrival_wait[1]}};
+      wire [1:0] arrival_go = {|free_1 & ~arrival_wait[1],
+                               |free_0 & ~arrival_wait[0]};
       // A lane's slot bits name its kept choice, or else the slot written at
       // the edge, whether the arrival goes or not: without an issue the issue
       // bits and the valid mask them, so the ports' choice stays out of the
