@@ -286,11 +286,11 @@ inputs at the transfer edge and does not rely on the sender holding them before 
    * - interface
      - timing
    * - classifier
-     - ``cls_L_ready`` is low in reset and during the sweep, and falls when the lane's skid buffer fills while it waits for one of its 10 egress credits, for its bank, or for lane 0's metrics port (lane 0 only). A descriptor of a built bank accepted at edge 0 is offered on ``tun_L`` (same L) from edge 8 when no other request delays it. Descriptors leave each tunnel lane in the order they were accepted on the classifier lane of the same number. A descriptor of a bank that is not built is accepted, dropped and counted in DL_UNBUILT, and produces no tunnel descriptor.
+     - ``cls_L_ready`` is low in reset and during the sweep, and falls when the lane's skid buffer fills while it waits for one of its 10 egress credits, for its bank, or for lane 0's metrics port (lane 0 only). The skid buffer holds one descriptor beside R0, so with its tunnel stalled a lane takes its credits plus two. A descriptor of a built bank accepted at edge 0 is offered on ``tun_L`` (same L) from edge 8 when no other request delays it. Descriptors leave each tunnel lane in the order they were accepted on the classifier lane of the same number. A descriptor of a bank that is not built is accepted, dropped and counted in DL_UNBUILT, and produces no tunnel descriptor.
    * - tunnel egress
      - ``tun_L_ready`` may be low in any cycle. It drives only the output register (R8) and the read side of the FIFO of 9 entries. No descriptor is lost or repeated while it is low, and the classifier lane stops once its 10 credits are spent. With ready held high a lane carries one descriptor per cycle.
    * - access lanes
-     - ``acc_L_ready`` is low in reset and during the sweep, and falls only when all three slots of the lane's buffer are full. A slot is free again two edges after its grant is decided. A descriptor of a bank that is not built is accepted, dropped when it is the lane's oldest slot, and counted in UL_UNBUILT.
+     - ``acc_L_ready`` is low in reset and during the sweep, and falls only when all three slots of the lane's buffer are full. Above four banks it falls only when the three slots and both registers of the request stage are full. A slot is free again two edges after its grant is decided. A descriptor of a bank that is not built is accepted, dropped when it is the lane's oldest slot, and counted in UL_UNBUILT.
    * - N6
      - A flow's descriptors leave on lane ``bank[0]`` of the flow, in sequence order and without duplicates. Descriptors of different flows interleave in any order. ``n6_L_ready`` drives only the output register and its two skid entries. It may be low in any cycle, and the banks behind it then stop releasing once their release queues fill.
    * - probe
@@ -329,20 +329,80 @@ data phase that follows.
    * - any other read or write
      - OKAY after wait states
 
-A register read is answered with its data after three core stages once the
-request is seen in the core, and a table operation when the bank or the metrics
-table signals completion. An ERROR takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp``
+An ERROR takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp``
 high with ``hreadyout`` high. The core reset, size and alignment errors are
 answered at once. The other errors are decided in the core and come after wait
 states. A transfer still waiting for the core when the core reset reaches the
 ``hclk`` side ends with ERROR. An OKAY ends with ``hreadyout`` high and ``hresp``
-low, and a read's ``hrdata`` is valid in that cycle only. A mapped access
-crosses to the core and back, so a transfer takes several wait states. Their
-number is not fixed, and a write of TABLE_CMD lasts until its table operation is
-done. Table operations take their bank ahead of the descriptors, so a
-transfer ends within a bounded time under any traffic. While ``hresetn`` is low
+low, and a read's ``hrdata`` is valid in that cycle only. While ``hresetn`` is low
 ``hreadyout`` is high and ``hresp`` low, and no transfer is sampled. A transfer
 in the first cycle after ``hresetn`` rises is taken.
+
+A mapped access crosses to the core and back, so a transfer takes wait states,
+and a write of TABLE_CMD lasts until its table operation is done. The slave
+toggles the request one ``hclk`` edge after the address phase. The core sees
+the toggle through a two-flop synchronizer and one register, takes the request
+into its decode stage at the next edge, and answers c ``clk`` cycles after that
+edge. The answer passes the slave's two-flop synchronizer, and ``hreadyout``
+rises, or the ERROR starts, at the next ``hclk`` edge. Each synchronizer takes a
+change at the first edge after it or, when it resolves late, at the second. At
+the periods of 709.22 ps and 2.5 ns a transfer that is decided in the core
+therefore has at most ceil((2.5 + 0.70922 (c + 5)) / 2.5) + 3 wait states
+(cycles of its data phase with ``hreadyout`` low before the response). A
+register access passes three core stages (decode, select and merge), and above
+four banks a fourth that gathers the counter words. A table operation is answered
+when its table signals completion (the specification, section Table operations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - transfer
+     - c, 4 banks
+     - c, above four banks
+     - wait states at most, 4 banks
+     - wait states at most, above four banks
+   * - register read or write, or an ERROR decided in the core
+     - 3
+     - 4
+     - 7
+     - 7
+   * - path-metrics operation (table 3)
+     - 5
+     - 6
+     - 7
+     - 8
+   * - configuration operation (table 0)
+     - 6
+     - 7
+     - 8
+     - 8
+   * - downlink live-state operation (table 1)
+     - 8
+     - 9
+     - 8
+     - 8
+   * - uplink flow-state operation (table 2), bank not busy and no drain of the flow pending
+     - 8
+     - 9
+     - 8
+     - 8
+   * - uplink flow-state operation (table 2), any traffic with the N6 lanes ready
+     - 665
+     - 666
+     - 195
+     - 195
+
+Downlink and path-metrics operations take their table ahead of every descriptor
+and probe, so their counts do not depend on traffic. An uplink flow-state
+operation takes its bank in the first cycle in which the bank is not busy, ahead
+of every arrival. Its bound, derived in the specification (section Table
+operations), holds while the N6 lanes take a descriptor from the bank in every
+cycle, and counts each context of the bank flushed once by its timeout. A
+stalled N6 lane keeps the bank busy, and the operation waiting, for as long as it
+stalls. These counts assume that the core is idle when the request arrives. The
+sweep, and an operation that the core accepted before ``hresetn`` fell, are
+waited for first (section Resets at the ports).
 
 Register map
 ============
@@ -350,7 +410,9 @@ Register map
 Registers are 32-bit words at ``haddr[11:0]``, little endian. Counters are 32
 bits and wrap. The reset values are those after the core reset. ``hresetn`` alone
 changes no register. A write of a read-only register is ignored and answered
-with OKAY. A read that ends with ERROR returns zero on ``hrdata``.
+with OKAY. ``hrdata`` is loaded only when a transfer ends with OKAY, with the
+read data or with zero after a write, and ``hresetn`` clears it. A read that ends
+with ERROR therefore leaves the last value on ``hrdata``.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +522,7 @@ returns the row.
      - {d, s} in ROW_LO, zero in ROW_HI
    * - 2
      - uplink flow state
-     - flow setup, which discards the held descriptors of the flow, frees its context, stops its timers and then sets e to ROW_LO[15:0] and the unsynchronized bit to ROW_LO[16] (other bits are ignored)
+     - flow setup, which discards the held descriptors of the flow, frees its context, stops its timers and then sets e to ROW_LO[15:0] and the unsynchronized bit to ROW_LO[16] (other bits are ignored). ROW_LO and ROW_HI keep the staged row.
      - the uplink flow state below in ROW_LO, zero in ROW_HI
    * - 3
      - path metrics

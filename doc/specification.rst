@@ -326,8 +326,9 @@ the design and is not part of the ordering rules.
 
 The uplink live-state row of a flow holds e in [15:0], the unsynchronized bit in
 [16], a context-held bit in [17] and the context number in [21:18], with [31:22]
-zero. A table read and the response to a flow setup report the state after the
-operation, with the number of held descriptors added in [26:22].
+zero. A table read reports the state after the operation, with the number of
+held descriptors added in [26:22]. A flow setup loads no row, so the staged row
+stays in ROW_LO and ROW_HI.
 
 Access lanes and bank arbitration
 ---------------------------------
@@ -337,7 +338,9 @@ was written to, and an age matrix keeps the order of arrival. Every full slot is
 offered to its bank at once. Each bank arbitrates beside itself against its own
 busy flag and registers its grant, and the slot is removed at the ingress one
 cycle later, so a slot is free again two edges after its grant is decided.
-``acc_L_ready`` falls only when all three slots are full.
+``acc_L_ready`` falls only when all three slots are full, and above four banks
+only when both registers of the request stage are full as well (section Register
+stages above four banks).
 
 Only a lane's oldest slot for a given bank may be granted, so the arrivals of
 one flow on one lane reach the bank in the order they were accepted. Arrivals of
@@ -438,16 +441,19 @@ held. A timeout starts only when U2 and U3 hold nothing but steps, so it never
 overtakes an arrival. A timeout whose descriptor has already left changes
 nothing.
 
-Flagged contexts are served one at a time, the lowest number first. When a context
-is flagged while the bank is idle, the operation in U1 still enters. After that the
-bank takes no new arrival or table operation until no context is flagged, because a
-flush, a replay, or an evaluation that finds nothing expired, is followed straight
-by the next flagged context. The scanner also reads the context that a park or a
-timeout evaluates, and its round resumes where it stopped, so every context is read
-once in every 16 free scanner cycles. When every context of a bank expires at once,
-all are therefore flagged before the first has been flushed, and the others follow it
-in context order. A flushed context is not flagged again until its last flush step
-has passed U3, because the row read before that still shows the slots being
+Flagged contexts are served one at a time, each time the lowest context then
+flagged. When a context is flagged while the bank is idle, the operation in U1
+still enters. After that the bank takes no new arrival or table operation until no
+context is flagged, because a flush, a replay, or an evaluation that finds nothing
+expired, is followed straight by the next flagged context. The scanner also reads
+the context that a park or a timeout evaluates, and its round resumes where it
+stopped, so every context is read once in every 16 free scanner cycles. When
+several contexts expire at once, the scanner flags them as it reaches them, and
+the order of their service is free. The scanner runs on during flush steps, so in
+the latest case below, where a flush of 16 steps lasts 21 cycles, every other
+expired context is flagged before the first flush ends, and the bank does not fall
+idle between them. A flushed context is not flagged again until its last flush
+step has passed U3, because the row read before that still shows the slots being
 released.
 
 A timed-out descriptor is released no earlier than 2,048 and no later than 2,564
@@ -510,7 +516,7 @@ arrive and leave in order before it, and s itself leaves at the latest at its
 timeout. A peer that kept counting through a core reset is thus picked up
 wherever its numbers stand (finding R11, and the review of the revised rules,
 case 1). When no context is free, the first arrival is released at once, e
-becomes s + 1 and one skip is counted.
+becomes s + 1, the bit clears and one skip is counted.
 
 Context exhaustion
 ------------------
@@ -641,10 +647,39 @@ before it is not fixed. The operation is registered for one cycle on the ingress
 side of the crossbar. A downlink operation then takes its bank in the next cycle,
 and an uplink operation waits until its bank is not busy. The bank answers with
 a single registered pulse: at edge 3 for a configuration operation and at edge 5
-for a downlink live-state operation, counted from the edge at which it lands. The
-register write that issues an operation completes only when the operation is
-done. The operations and their row formats are given
-in the interface specification.
+for a downlink live-state operation, counted from the edge at which it lands. An
+uplink operation lands at U1 and answers one edge after its decision at U4, at
+edge 5 when nothing holds it up. The register write that issues an operation
+completes only when the operation is done. The operations and their row formats
+are given in the interface specification, and the time of each transfer in its
+section AHB-Lite.
+
+An uplink operation takes its bank in the first cycle in which the bank is not
+busy, ahead of every arrival, and while a drain of its flow is pending it is
+parked until the drain has finished. Provided that the N6 lanes take a
+descriptor from the bank in every cycle, it answers at most 657 cycles later
+than at a free bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - part of the longest delay of an uplink operation
+     - cycles
+   * - timeouts of its bank, every context flushed once (section Timeout)
+     - 427
+   * - operations that the bank took before it, at most five (in U1 to U5, or in U1 and the replay buffer), one cycle and a busy period of 39 each (section Register stages above four banks)
+     - 200
+   * - its own park behind a drain of its flow, 2 cycles to load and evaluate the context, at most 16 flush steps in 21 cycles and up to 7 of replay
+     - 30
+   * - total
+     - 657
+
+The parks of the operations ahead are counted both in the timeouts and on their
+own, so the sum is not tight. As for the access wait bound, it leaves out a
+stalled N6 lane, which keeps the bank busy for as long as it stalls, and
+timeouts of more than one epoch within the wait, each of whose further flushes
+adds its wait, its evaluation and its steps.
 
 A probe accepted at edge p is registered once more beside each lane copy and
 writes both copies at edge p + 2, because the write port's select fans out to
@@ -652,8 +687,9 @@ writes both copies at edge p + 2, because the write port's select fans out to
 values. A metrics write takes the shared write port of both copies for one cycle
 ahead of a probe, which waits in its skid buffer. A metrics read takes lane 0's
 read port for one cycle, in which classifier lane 0 issues nothing. The order of
-these accesses against probes is free. For table 3 the session is index[7:0],
-and index[11:8] is ignored.
+these accesses against probes is free. The metrics table answers three edges
+after the operation is issued. For table 3 the session is index[7:0], and
+index[11:8] is ignored.
 
 Clocks, resets and initialization
 =================================
@@ -1188,10 +1224,12 @@ further (section Flow control by credits).
 Sustained throughput
 ====================
 
-Each bank takes one downlink request and one uplink operation per cycle, through
-separate pipelines and memories, so the two directions do not compete. The
-derivation assumes flows spread evenly over B banks, all four input ports offered
-every cycle and all outputs ready.
+Each bank takes at most one downlink request and one uplink operation per cycle,
+through separate pipelines and memories, so the two directions do not compete.
+The derivation assumes flows spread evenly over B banks, all four input ports
+offered every cycle and all outputs ready. The requirement gives figures at 4 and
+8 banks only, and at the other accepted counts no throughput is required or
+promised.
 
 On the downlink each lane issues in a cycle unless the other lane takes its bank.
 The two heads name the same bank with probability 1/B, and the loser's head and
@@ -1218,7 +1256,14 @@ the drains of one context come in runs, so the figure is a first-order estimate.
 Any busy cycle that the design spends per held descriptor beyond its drain step
 counts as extra h. The estimate also assumes that a bank's release-queue credit
 does not hold back an arrival, which holds while the N6 lanes are ready and the
-flows are spread over the banks.
+flows are spread over the banks. An arrival that is released counts against the
+credit for six cycles, from U1 until it leaves the head of the release queue, and
+the busy flag follows the credit one cycle later (section Busy and release
+credits). At 4 banks a bank offered such an arrival in every cycle, with its N6
+lane taking a descriptor from it in every cycle, therefore takes runs of six
+arrivals with three busy cycles after each, two arrivals in three cycles. Above
+four banks no rate is promised for one bank, because the lanes also see its busy
+flag two cycles late.
 
 .. list-table::
    :header-rows: 1
@@ -1246,15 +1291,29 @@ flows are spread over the banks.
      - 3.24
      - 3.19
 
-The requirement of 3.5 descriptors per cycle at 8 banks holds for h up to 0.66,
-and that of 3.2 at 4 banks for h up to 0.47, when each held descriptor costs one
-cycle.
+By the formula the requirement of 3.5 descriptors per cycle at 8 banks is met for
+h up to 0.66, and that of 3.2 at 4 banks for h up to 0.47, when each held
+descriptor costs one cycle.
 
-The sustained workload of the testbench (``+test=workload``) prints the measured
-throughput as ``descriptors_per_cycle`` and the held fraction as
-``uplink_held_fraction``. Built at 4 banks (the default) and at 8 banks (the
-bench's bank-count script), it gives the figures below, with h from 0.227 to
-0.231 in every run.
+The requirement's figures are claimed for the arrival pattern of the sustained
+workload of the testbench (``+test=workload``). Each access lane is offered a
+descriptor in every cycle. Its flow is drawn at random from eight uplink flows
+per bank (flows 128, 133 and so on to 163 of each bank), and any flow may go on
+either lane. When the drawn flow owes no number, its next number n is sent with
+probability 0.7. With probability 0.3, n + 1 is sent in its place and n is held
+back, and n is then sent as the flow's next descriptor, at its next draw on
+either lane, a random number of arrivals later. A flow that owes no number is
+sent only while its numbers sent run less than ten ahead of its expected number.
+The early descriptors are thus the n + 1 of the swapped pairs, and h is
+0.3 / 1.3 = 0.23. The throughput is counted over 12,000 cycles, from 400 cycles
+after the traffic starts. The formula is no bound for other patterns, because
+the busy cycles that a held descriptor costs depend on where its gap fills and
+not on h alone.
+
+The workload prints the measured throughput as ``descriptors_per_cycle`` and the
+held fraction as ``uplink_held_fraction``. Built at 4 banks (the default) and at 8
+banks (the bench's bank-count script), it gives the figures below, with h from
+0.227 to 0.231 in every run.
 
 .. list-table::
    :header-rows: 1
@@ -1620,9 +1679,9 @@ synthesized netlist is unchanged.
 - Counter reads. The counter snapshots stand beside their banks and take their
   bank's copy of the reset. A read registers its word select beside each bank,
   each channel ORs its two banks' words, and the register unit ORs the channels'
-  words one cycle after the select state, in a gather state of its own. A counter
-  read therefore takes one clk cycle more than at 4 banks, within the same AHB
-  handshake.
+  words one cycle after the select state, in a gather state of its own. Every
+  register access passes that state, so it takes one clk cycle more than at 4
+  banks, within the same AHB handshake.
 - Downlink results. Each bank's result, masked by its valid and lane, is ORed
   into a chain from bank 0 eastward to the egress, one 32-bit word a lane, so
   that one 64-bit bus crosses each bank in place of the results of every bank
@@ -1852,7 +1911,7 @@ Testbench runs
    * - ``+test=counterexamples``
      - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout
    * - ``+test=timeout_burst``
-     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with the contexts served in order, once more with three arrivals beyond the window offered just before the expiry, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
+     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with the contexts after the first served in context order, once more with three arrivals beyond the window offered just before the expiry, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
    * - ``+test=xcheck``
      - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 
