@@ -344,19 +344,32 @@ stages above four banks).
 
 Only a lane's oldest slot for a given bank may be granted, so the arrivals of
 one flow on one lane reach the bank in the order they were accepted. Arrivals of
-different flows on one lane can reach their banks out of order, and arrivals of
-one flow on both lanes in different cycles reach the bank in free order. A
-descriptor of a bank that is not built is dropped when it becomes the oldest slot
-of its lane.
+different flows on one lane can reach their banks out of order, and between the
+lanes arrivals of different flows go in free order. Between the lanes, an
+arrival of a flow is never taken by its bank ahead of a lower number of the same
+flow that the other lane took in the same cycle or earlier. A lower number that
+the other lane takes later may still be taken after it. Every descriptor that
+the reorder rules keep in the ports' order (the edge at which each access port
+took the descriptor, and within one edge the lower number first) is therefore
+released. A descriptor of a bank that is not built is dropped when it becomes
+the oldest slot of its lane.
+
+Each pair of slots of the two lanes has a registered bit that tells which of
+the two was written later, written whenever either slot is written. A lane's
+oldest slot for a bank is not offered to the bank while the other lane holds a
+slot of the same flow with a lower sequence number that was not written later.
+The numbers are compared on the slot registers, as for the order of a pair
+below. A slot thus waits only for slots taken before it, or at the same edge
+with a lower number, so the waits follow the ports' order and cannot deadlock.
 
 A bank takes a pending uplink table operation first, and only while it is not
-busy. When both lanes want the bank, and their candidate slots carry the same
-flow with different sequence numbers, the lower number goes first. Here a is
-lower than b when (b - a) mod 2^16 lies from 1 to 32,767, and a difference of
-exactly 32,768 sends lane 0 first. Such a conflict leaves the turn unchanged.
-Otherwise, and for equal numbers, the lanes take turns: the lane that lost the
-last conflict for that bank goes first, and lane 0 wins the first after the core
-reset. A table operation does not change the turn.
+busy. When both lanes offer the bank slots of the same flow with different
+sequence numbers, the lower number goes first. Here a is lower than b when (b - a)
+mod 2^16 lies from 1 to 32,767, and a difference of exactly 32,768 sends lane 0
+first. Such a conflict leaves the turn unchanged. Otherwise, and for equal
+numbers, the lanes take turns: the lane that lost the last conflict for that bank
+goes first, and lane 0 wins the first after the core reset. A table operation does
+not change the turn.
 
 Reorder rules
 -------------
@@ -1592,49 +1605,50 @@ synthesized netlist is unchanged.
   and a second register takes the request that arrives while the first one
   waits for the slots, so a request can pass in every cycle. The stage adds one
   cycle from the port to the slot.
-- Access lanes. The banks no longer see the access slots. Each lane issues at
-  most one descriptor a cycle on a bus of its own: the 128-bit descriptor and,
-  for each bank, one bit for a first issue and one for a follow-on, so a bank
-  ORs two bits and compares no bank number. Every bank reads both buses. The
-  issue is chosen at the access ingress one edge ahead, from the slots that stay
-  after the edge and the arrival written at it. A lane issues its oldest slot
-  that is the oldest of the lane's slots for its bank and whose bank showed a
-  clear busy flag in the cycle before, since the flags are registered at the
-  ingress. A bank that has just turned busy can therefore be offered one issue
-  more, which it rejects like any other. A bank takes an issue when it is free
-  and has no table operation pending, and the take is registered at the
-  ingress, which learns the outcome two cycles after the issue. Meanwhile the
-  lane may issue its next slot for the same bank (a follow-on), which the bank
-  rejects when it rejected the lane's issue before, so a younger slot of a lane
-  never overtakes an older one. The two lanes first settle their kept slots: they
-  never issue to one bank in one cycle, the lower sequence number of one flow
-  goes first, otherwise the bank's turn decides, and the losing lane issues to
-  another bank. A slot also waits while the other lane's oldest slot for its
-  bank holds a lower number of its flow, including while that slot's issue is
-  in doubt. Without this, a rejected issue of the lower number let the other
-  lane issue the higher number in the next cycle, which the bank took once it
-  was free, and with the numbers 16 or more apart the lower one was then
-  dropped as late. The wait is registered with each slot's free flag, from the
-  slots after the edge, and a slot taken at the edge still counts for a cycle.
-  Two slots of one flow written at the same edge both wait for a cycle, since
-  their numbers are compared only into the pair's order. A slot written beside
-  an older slot of the other lane is not held back in its first cycle, as
-  arrivals of one flow in different cycles go in free order. An arrival written
-  at the edge is issued only when its lane issues no kept slot and the other
-  lane's kept pick leaves its bank free. Two
-  arrivals for one bank go by the turn when their flows differ and both wait a
-  cycle when the flow is the same, since their numbers are not compared yet.
-  The choice keeps each slot's bank as one bit a built bank, written with the
-  slot, and each slot's free flag registered from the busy flags with the bank
-  of the slot after the edge. Each lane's picks are found for both answers of
-  the banks to its issue of two cycles before, and the answer, which crosses the
-  row late in the cycle, selects between them. The order of each pair of slots
-  of the two lanes is registered when either slot is written, from the
-  arrival's key. A lane's slot bits name its kept pick, or else the slot written
-  at the edge, since without an issue its issue bits and valid mask them, and
-  the descriptor multiplexer takes its select from four copies of them. Since
-  the lanes never issue to one bank in one cycle, a bank keeps no turn of its
-  own for the uplink.
+- Access lanes. The banks no longer see the access slots. Each lane issues at most
+  one descriptor a cycle on a bus of its own: the 128-bit descriptor and, for each
+  bank, one bit for a first issue and one for a follow-on, so a bank ORs two bits
+  and compares no bank number. Every bank reads both buses. The issue is chosen at
+  the access ingress one edge ahead, from the slots that stay after the edge and
+  the arrival written at it. A lane issues its oldest slot that is the oldest of
+  the lane's slots for its bank and whose bank showed a clear busy flag in the
+  cycle before, since the flags are registered at the ingress. A bank that has
+  just turned busy can therefore be offered one issue more, which it rejects like
+  any other. A bank takes an issue when it is free and has no table operation
+  pending, and the take is registered at the ingress, which learns the outcome two
+  cycles after the issue. Meanwhile the lane may issue its next slot for the same
+  bank (a follow-on), which the bank rejects when it rejected the lane's issue
+  before, so a younger slot of a lane never overtakes an older one. The two lanes
+  first settle their kept slots: they never issue to one bank in one cycle, the
+  lower sequence number of one flow goes first, otherwise the bank's turn decides,
+  and the losing lane issues to another bank. The rule between the lanes for one
+  flow (section Access lanes and bank arbitration) is kept by a wait. A slot is
+  not usable while the other lane holds any slot of its flow with a lower number
+  written no later, also one whose issue is in doubt or one taken at the edge.
+  Otherwise a rejected issue of the lower number would let the other lane's higher
+  number reach the bank first once it is free, and with the numbers 16 or more
+  apart the lower one would be dropped as late. The order of each pair of slots of
+  the two lanes is registered when either slot is written, by sequence number from
+  the arrival's key and by which of the two was written later. The wait is
+  registered with each slot's free flag, from the slots after the edge. In the
+  first cycle after a slot is written it also waits while the other lane holds any
+  slot of its flow, because its number is compared with the other lane's only into
+  the pair register. Two arrivals of one flow written at one edge therefore both
+  wait a cycle. An arrival written at the edge is issued only when its lane issues
+  no kept slot, the other lane's kept pick leaves its bank free and the other lane
+  holds no slot of its flow. Two arrivals for one bank of different flows go by
+  the turn. A slot waits only for slots taken before it, and for slots taken at
+  the same edge only in its first cycle or when they hold a lower number, so the
+  waits follow the ports' order and cannot deadlock. The choice keeps each slot's
+  bank as one bit a built bank, written with the slot, and each slot's free flag
+  registered from the busy flags with the bank of the slot after the edge. Each
+  lane's picks are found for both answers of the banks to its issue of two cycles
+  before, and the answer, which crosses the row late in the cycle, selects between
+  them. A lane's slot bits name its kept pick, or else the slot written at the
+  edge, since without an issue its issue bits and valid mask them, and the
+  descriptor multiplexer takes its select from four copies of them. Since the
+  lanes never issue to one bank in one cycle, a bank keeps no turn of its own for
+  the uplink.
 - Downlink requests. The grants to the two lanes are worked out in the west
   zone, beside the lanes. Each bank sets its own table operation flag in the
   cycle that the pending flag is set, and picks its valid, lane, flow and
@@ -1720,15 +1734,15 @@ bank lasts at most as follows.
    * - a low release credit after the bank's own steps
      - 3
 
-Above four banks the lanes see a bank's busy flag two cycles late, so their
-first issue reaches a bank two cycles after it turns free. An issue that reaches
-a bank as it turns busy is rejected, together with a follow-on behind it, and the
-slot is offered again two cycles after its issue. An arrival that meets the
-other lane's pick, or an arrival of its own flow on the other lane, waits a
-cycle. Each operation that a bank takes ahead of the descriptor therefore delays
-it by at most 44 cycles above four banks (one in the bank, 39 of busy period and
-4 to the next take) and by 40 at 4 banks, where the bank arbitrates against its
-own flag and grants in its first free cycle.
+Above four banks the lanes see a bank's busy flag two cycles late, so their first
+issue reaches a bank two cycles after it turns free. An issue that reaches a bank
+as it turns busy is rejected, together with a follow-on behind it, and the slot is
+offered again two cycles after its issue. An arrival that meets the other lane's
+pick, or finds its own flow on the other lane, waits a cycle. Each operation that
+a bank takes ahead of the descriptor therefore delays it by at most 44 cycles
+above four banks (one in the bank, 39 of busy period and 4 to the next take) and
+by 40 at 4 banks, where the bank arbitrates against its own flag and grants in its
+first free cycle.
 
 At 4 banks the descriptor has a slot from its acceptance, behind at most two
 older slots of its lane for its bank. By the turn the other lane goes first at
@@ -1773,13 +1787,13 @@ operations go ahead of it.
      - 1,351
 
 The bound leaves out four things. A stalled N6 lane keeps the bank's release
-credit low, and the bank busy, for as long as it stalls. An arrival of the
-descriptor's own flow with a lower number on the other lane goes first by the
-order rule, one operation each. Each uplink table operation of the bank goes
+credit low, and the bank busy, for as long as it stalls. The descriptor waits for
+every lower number of its flow that the other lane took no later (the wait between
+the lanes above), one operation each. Each uplink table operation of the bank goes
 ahead of every arrival and costs up to 44 cycles. A context whose held slots
 expire in different epochs during the wait is flushed once for each, and every
-flush after the first adds its wait, its evaluation and its steps. The first
-three hold a descriptor without limit for as long as they go on.
+flush after the first adds its wait, its evaluation and its steps. The first three
+hold a descriptor without limit for as long as they go on.
 
 A descriptor that is released at its own decision, and not held, shows its wait
 at the ports. The testbench checks every such descriptor, from its acceptance to
