@@ -541,7 +541,7 @@ descriptor reaches its bank one cycle later than in the 4-bank block, and
 cycle (doc/specification.rst, section Register stages above four banks). An
 uplink descriptor waits in its access lane at most 1,351 cycles before its hold
 in the bank while the N6 lanes take a descriptor in every cycle, against 631 at
-4 banks, and the sustained workload reaches 3.521 descriptors per cycle. The
+4 banks, and the sustained workload reaches 3.514 descriptors per cycle. The
 4-bank block of release 1.1 is unchanged. Every figure below comes from the
 release 1.2 run unless it names another.
 

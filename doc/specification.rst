@@ -354,13 +354,14 @@ took the descriptor, and within one edge the lower number first) is therefore
 released. A descriptor of a bank that is not built is dropped when it becomes
 the oldest slot of its lane.
 
-Each pair of slots of the two lanes has a registered bit that tells which of
-the two was written later, written whenever either slot is written. A lane's
-oldest slot for a bank is not offered to the bank while the other lane holds a
-slot of the same flow with a lower sequence number that was not written later.
-The numbers are compared on the slot registers, as for the order of a pair
-below. A slot thus waits only for slots taken before it, or at the same edge
-with a lower number, so the waits follow the ports' order and cannot deadlock.
+Each slot keeps, from the edge at which it is written, one bit for each slot of
+the other lane that holds a descriptor written no later; a later write of that
+slot clears the bit. A lane's oldest slot for a bank is not offered to the bank
+while the other lane holds, in a slot that its bank has not yet granted, a
+descriptor of the same flow with a lower sequence number and its bit set. The
+numbers are compared on the slot registers, as for the order of a pair below. A
+slot thus waits only for slots taken before it, or at the same edge with a lower
+number, so the waits follow the ports' order and cannot deadlock.
 
 A bank takes a pending uplink table operation first, and only while it is not
 busy. When both lanes offer the bank slots of the same flow with different
@@ -1622,24 +1623,28 @@ synthesized netlist is unchanged.
   first settle their kept slots: they never issue to one bank in one cycle, the
   lower sequence number of one flow goes first, otherwise the bank's turn decides,
   and the losing lane issues to another bank. The rule between the lanes for one
-  flow (section Access lanes and bank arbitration) is kept by a wait. A slot is
-  not usable while the other lane holds any slot of its flow with a lower number
-  written no later, also one whose issue is in doubt or one taken at the edge.
-  Otherwise a rejected issue of the lower number would let the other lane's higher
-  number reach the bank first once it is free, and with the numbers 16 or more
-  apart the lower one would be dropped as late. The order of each pair of slots of
-  the two lanes is registered when either slot is written, by sequence number from
-  the arrival's key and by which of the two was written later. The wait is
-  registered with each slot's free flag, from the slots after the edge. In the
-  first cycle after a slot is written it also waits while the other lane holds any
-  slot of its flow, because its number is compared with the other lane's only into
-  the pair register. Two arrivals of one flow written at one edge therefore both
-  wait a cycle. An arrival written at the edge is issued only when its lane issues
-  no kept slot, the other lane's kept pick leaves its bank free and the other lane
-  holds no slot of its flow. Two arrivals for one bank of different flows go by
-  the turn. A slot waits only for slots taken before it, and for slots taken at
-  the same edge only in its first cycle or when they hold a lower number, so the
-  waits follow the ports' order and cannot deadlock. The choice keeps each slot's
+  flow (section Access lanes and bank arbitration) is kept by a wait. Each
+  request carries, from the edge at which its port took it, one bit for each
+  slot of the other lane that holds a request taken no later, and the number of
+  requests in the other lane's request stage that were taken no later. Both
+  follow the other lane's stage as it writes its slots, so a request keeps them
+  through its own stage into its slot. A slot is not usable while the other lane
+  holds a lower number of its flow taken no later, in a slot (also one whose
+  issue is in doubt) or in the first register of its request stage, or any
+  request of its flow taken no later in the second register, whose number is not
+  compared. Otherwise a rejected issue of the lower number would let the other
+  lane's higher number reach the bank first once it is free, and with the numbers
+  16 or more apart the lower one would be dropped as late. The order of each pair
+  of slots of the two lanes by sequence number is registered when either slot is
+  written, from the arrival's key, and the arrivals' numbers are compared
+  directly. The wait is registered with each slot's free flag, from the slots
+  after the edge, and a slot taken at the edge no longer counts. An arrival
+  written at the edge is issued only when its lane issues no kept slot, the
+  other lane's kept pick leaves its bank free and the arrival has no such wait.
+  Two arrivals for one bank go by the turn, and of one flow the one that must
+  wait for the other does not go. A request waits only for requests taken before
+  it, or at the same edge with a lower number, so the waits follow the ports'
+  order and cannot deadlock. The choice keeps each slot's
   bank as one bit a built bank, written with the slot, and each slot's free flag
   registered from the busy flags with the bank of the slot after the edge. Each
   lane's picks are found for both answers of the banks to its issue of two cycles
@@ -1705,11 +1710,10 @@ synthesized netlist is unchanged.
 
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
 the hold at U4 and does not change, since a bank still takes at most one arrival
-a cycle and only when it is free. At 8 banks the workload reaches 3.521
+a cycle and only when it is free. At 8 banks the workload reaches 3.514
 descriptors per cycle, against 3.630 with the single-cycle arbitration, because
 a lane issues one descriptor a cycle and cannot catch up after a cycle lost to a
-busy bank or to the other lane. The request stage costs 0.006 and the wait of a
-slot behind the other lane's lower number of its flow 0.003.
+busy bank or to the other lane.
 
 The wait in the access lanes comes before the hold. An uplink descriptor is held
 at U4 at the earliest 5 cycles after its acceptance at the access port, against
@@ -1738,7 +1742,7 @@ Above four banks the lanes see a bank's busy flag two cycles late, so their firs
 issue reaches a bank two cycles after it turns free. An issue that reaches a bank
 as it turns busy is rejected, together with a follow-on behind it, and the slot is
 offered again two cycles after its issue. An arrival that meets the other lane's
-pick, or finds its own flow on the other lane, waits a cycle. Each operation that
+pick waits a cycle. Each operation that
 a bank takes ahead of the descriptor therefore delays it by at most 44 cycles
 above four banks (one in the bank, 39 of busy period and 4 to the next take) and
 by 40 at 4 banks, where the bank arbitrates against its own flag and grants in its
