@@ -79,7 +79,8 @@
       "+test=backpressure +seed=2",
       "+test=back_to_back",
       "+test=counterexamples",
-      "+test=timeout_burst"
+      "+test=timeout_burst",
+      "+test=lanes_one_flow"
     ],
     "timescale": "1ns/1ps"
   },

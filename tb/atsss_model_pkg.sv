@@ -273,7 +273,8 @@ package atsss_model_pkg;
     longint held_cycle;
   } hold_record_t;
 
-  // uplink reorder state, applied in the order the banks take arrivals
+  // uplink reorder state, applied in the order the access ports take arrivals, the lower
+  // number of one flow first within an edge
   class uplink_model;
     int num_banks;
     bit [15:0] expected [FLOWS];

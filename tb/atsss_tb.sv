@@ -268,12 +268,47 @@ module atsss_tb;
       fail("tunnel sequence_number numbers skipped");
   endfunction
 
+  // Flows judged by rounds: their releases are kept as they leave and compared with the
+  // model's at the end of the round, so that a descriptor the design loses fails its round
+  // once and the next round starts from a model that agrees again. A flow may be allowed
+  // to release more than the model, never less.
+  bit round_flow [FLOWS];
+  bit round_more_allowed [FLOWS];
+  bit [15:0] round_released [FLOWS][$];
+  descriptor_t round_released_descriptor [FLOWS][$];
+  int round_arrivals [FLOWS];
+  descriptor_t round_sent [bit [27:0]];
+  longint round_taken [bit [27:0]];
+  int round_spare [2] = '{0, 0};
+  longint n6_last_release = 0;
+  longint acc_last_taken = 0;
+
+  function automatic void take_round_release(int lane, descriptor_t descriptor);
+    bit [11:0] flow;
+    bit [15:0] number;
+    flow = flow_of(descriptor);
+    number = uplink_sequence_of(descriptor);
+    round_spare[lane]--;
+    if (round_released[flow].size() != 0 && !sequence_before(round_released[flow][$], number))
+      fail($sformatf("n6_%0d flow %0h releases sequence_number %0h after %0h", lane, flow, number,
+                     round_released[flow][$]));
+    round_released[flow].push_back(number);
+    round_released_descriptor[flow].push_back(descriptor);
+  endfunction
+
   function automatic void take_release(int lane, descriptor_t descriptor);
     bit [11:0] flow;
     release_t item;
     flow = flow_of(descriptor);
     if (bank_of(flow) % 2 != lane) begin
       fail($sformatf("n6_%0d carries flow %0h of bank %0d", lane, flow, bank_of(flow)));
+      return;
+    end
+    n6_last_release = cycle;
+    if (round_flow[flow]) begin
+      if (n6_flows.size() < 1024)
+        n6_flows.push_back(flow);
+      take_round_release(lane, descriptor);
       return;
     end
     if (uplink.releases[flow].size() == 0) begin
@@ -309,7 +344,76 @@ module atsss_tb;
   endfunction
 
   function automatic void arrive_uplink(descriptor_t descriptor);
+    bit [11:0] flow;
+    flow = flow_of(descriptor);
+    acc_last_taken = cycle;
+    if (round_flow[flow] && uplink.built(flow)) begin
+      round_spare[bank_of(flow) % 2]++;
+      round_arrivals[flow]++;
+      round_sent[{flow, uplink_sequence_of(descriptor)}] = descriptor;
+      round_taken[{flow, uplink_sequence_of(descriptor)}] = cycle;
+    end
     uplink.arrive(descriptor);
+  endfunction
+
+  // A flow's round ends. What the model released and the design did not is lost. A flow
+  // without the allowance must release exactly the model's numbers in the model's order.
+  function automatic void end_round_flow(bit [11:0] flow, output int lost_count, output bit differs,
+                                         output string lost, output string extra);
+    bit [15:0] expected [$];
+    descriptor_t expected_descriptor [$];
+    bit [15:0] released [$];
+    descriptor_t released_descriptor [$];
+    bit found;
+    int lane;
+    lane = bank_of(flow) % 2;
+    lost_count = 0;
+    lost = "";
+    extra = "";
+    for (int index = 0; index < uplink.releases[flow].size(); index++) begin
+      expected.push_back(uplink_sequence_of(uplink.releases[flow][index].descriptor));
+      expected_descriptor.push_back(uplink.releases[flow][index].descriptor);
+    end
+    released = round_released[flow];
+    released_descriptor = round_released_descriptor[flow];
+
+    foreach (expected[index]) begin
+      found = 0;
+      foreach (released[position])
+        if (released[position] == expected[index]) begin
+          found = 1;
+          if (released_descriptor[position] != expected_descriptor[index])
+            fail($sformatf("flow %0h sequence_number %0h released as %h, expected %h", flow, expected[index],
+                           released_descriptor[position], expected_descriptor[index]));
+        end
+      if (!found) begin
+        lost_count++;
+        lost = {lost, $sformatf(" %0h", expected[index])};
+      end
+    end
+    foreach (released[position]) begin
+      found = 0;
+      foreach (expected[index])
+        if (expected[index] == released[position])
+          found = 1;
+      if (!found) begin
+        extra = {extra, $sformatf(" %0h", released[position])};
+        if (!round_sent.exists({flow, released[position]}) || round_sent[{flow, released[position]}] != released_descriptor[position])
+          fail($sformatf("flow %0h sequence_number %0h released as %h, which was never sent", flow, released[position],
+                         released_descriptor[position]));
+      end
+    end
+    differs = lost_count != 0 || (!round_more_allowed[flow] && expected != released);
+
+    // the flow leaves the counts of due releases
+    uplink.lane_pending[lane] -= expected.size();
+    round_spare[lane] -= round_arrivals[flow] - released.size();
+    uplink.releases[flow].delete();
+    round_released[flow].delete();
+    round_released_descriptor[flow].delete();
+    round_arrivals[flow] = 0;
+    round_flow[flow] = 0;
+    round_more_allowed[flow] = 0;
   endfunction
 
   function automatic void flush_models();
@@ -319,6 +423,16 @@ module atsss_tb;
     tunnel_pending_accepted.delete();
     downlink.reset();
     uplink.reset();
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      round_flow[flow] = 0;
+      round_more_allowed[flow] = 0;
+      round_released[flow].delete();
+      round_released_descriptor[flow].delete();
+      round_arrivals[flow] = 0;
+    end
+    round_sent.delete();
+    round_taken.delete();
+    round_spare = '{0, 0};
   endfunction
 
   // core clock: judge outputs, record transfers, drive inputs
@@ -386,7 +500,8 @@ module atsss_tb;
           else if (n6_desc[lane] != n6_last[lane])
             fail($sformatf("n6_%0d_desc changed while stalled", lane));
         end
-        if (n6_valid[lane] && uplink.lane_pending[lane] == 0 && core_reset_cycles < 6 && !valid_settling)
+        if (n6_valid[lane] && uplink.lane_pending[lane] == 0 && round_spare[lane] == 0 && core_reset_cycles < 6
+            && !valid_settling)
           fail($sformatf("n6_%0d_valid high with nothing due", lane));
         if (n6_valid[lane] && n6_ready[lane] && !valid_settling) begin
           n6_count[lane]++;
@@ -1030,6 +1145,7 @@ module atsss_tb;
       "drain_beside_park": test_drain_beside_park();
       "pair_beside_drain": test_pair_beside_drain();
       "timeout_burst": test_timeout_burst();
+      "lanes_one_flow": test_lanes_one_flow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

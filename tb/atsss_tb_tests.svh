@@ -2432,3 +2432,355 @@
       fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
     check_counters();
   endtask
+
+  // one flow on both access lanes
+
+  bit [11:0] turn_flows [16][2];
+  bit turn_flows_set [16];
+
+  // The lane that lost the last conflict of two flows for a bank goes first at the next one.
+  // Two other flows of the bank meet on both lanes until the other lane has won, as seen from
+  // which of them leaves first.
+  task automatic give_turn(input int bank, input int lane);
+    int first;
+    if (!turn_flows_set[bank]) begin
+      turn_flows[bank][0] = unused_flow(bank);
+      turn_flows[bank][1] = unused_flow(bank);
+      start_in_order(turn_flows[bank][0], 16'($urandom));
+      start_in_order(turn_flows[bank][1], 16'($urandom));
+      turn_flows_set[bank] = 1;
+    end
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      n6_flows.delete();
+      send_uplink_together(turn_flows[bank][0], in_order_next[turn_flows[bank][0]], turn_flows[bank][1],
+                           in_order_next[turn_flows[bank][1]]);
+      in_order_next[turn_flows[bank][0]]++;
+      in_order_next[turn_flows[bank][1]]++;
+      wait_quiet(500, "turn of the access lanes");
+      first = -1;
+      foreach (n6_flows[position])
+        if (first < 0 && (n6_flows[position] == turn_flows[bank][0] || n6_flows[position] == turn_flows[bank][1]))
+          first = n6_flows[position] == turn_flows[bank][0] ? 0 : 1;
+      if (first == 1 - lane)
+        return;
+    end
+    fail($sformatf("bank %0d: two conflicts left the turn with lane %0d", bank, 1 - lane));
+  endtask
+
+  function automatic void watch_round(bit [11:0] flow, bit more_allowed);
+    round_flow[flow] = 1;
+    round_more_allowed[flow] = more_allowed;
+  endfunction
+
+  // every release the model made for the flows has left the design
+  function automatic bit round_complete(bit [11:0] flows [$]);
+    bit [15:0] released [$];
+    bit found;
+    foreach (flows[index]) begin
+      released = round_released[flows[index]];
+      for (int position = 0; position < uplink.releases[flows[index]].size(); position++) begin
+        found = 0;
+        foreach (released[step])
+          if (released[step] == uplink_sequence_of(uplink.releases[flows[index]][position].descriptor))
+            found = 1;
+        if (!found)
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // The round ends once its arrivals have left the ports and either every release that the
+  // model made has left the design or neither port has moved for 150 cycles. Returns whether
+  // a flow lost a release or, without the allowance, left the model's order.
+  task automatic end_round(input bit [11:0] flows [$], input string where, output int lost_total, output int expected_total,
+                           output bit differs);
+    int lost_count;
+    bit flow_differs;
+    string lost;
+    string extra;
+    string released;
+    string text;
+    bit more_allowed;
+    int waited;
+    waited = 0;
+    while (acc_queue[0].size() != 0 || acc_queue[1].size() != 0 || acc_valid != 2'b00
+           || (!round_complete(flows) && (cycle < acc_last_taken + 150 || cycle < n6_last_release + 150))) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s: arrivals still waiting at the ports after %0d cycles", where, waited));
+        break;
+      end
+    end
+    wait_cycles(30);
+    lost_total = 0;
+    expected_total = 0;
+    differs = 0;
+    foreach (flows[index]) begin
+      expected_total += uplink.releases[flows[index]].size();
+      released = "";
+      for (int position = 0; position < round_released[flows[index]].size(); position++)
+        released = {released, $sformatf(" %0h", round_released[flows[index]][position])};
+      if (released == "")
+        released = " nothing";
+      more_allowed = round_more_allowed[flows[index]];
+      end_round_flow(flows[index], lost_count, flow_differs, lost, extra);
+      lost_total += lost_count;
+      differs |= flow_differs;
+      if (flow_differs) begin
+        text = $sformatf("%s: flow %0h", where, flows[index]);
+        if (lost != "")
+          text = {text, " lost", lost};
+        if (extra != "")
+          text = {text, ", released beyond the model", extra};
+        if (!more_allowed)
+          text = {text, ", released", released};
+        $display("%s", text);
+      end
+    end
+  endtask
+
+  function automatic longint taken_at(bit [11:0] flow, bit [15:0] number);
+    return round_taken.exists({flow, number}) ? round_taken[{flow, number}] : -1;
+  endfunction
+
+  // the arrivals land on the edges the case names, else the case tests nothing
+  function automatic void check_edge(string where, bit [11:0] flow, bit [15:0] number, longint expected);
+    if (taken_at(flow, number) != expected)
+      fail($sformatf("%s: flow %0h sequence_number %0h taken at edge %0d, not %0d", where, flow, number,
+                     taken_at(flow, number), expected));
+  endfunction
+
+  // Flow h holds 1 to 12 on lane 1, and h:0 about 30 cycles later, at edge t, starts a drain of
+  // 12 that keeps the bank busy. Lane 0 then takes g:0 at t + start and f:E one edge later, in
+  // the edge in which lane 1 takes f:E+16. When the bank frees, lane 0's oldest slot for it is
+  // g:0, and the turn is lane 1's, yet f:E must be judged ahead of f:E+16 and released, and
+  // f:E+16 held at distance 15 until the gap is filled.
+  task automatic turn_behind_drain(input int round, input int start, input int turn, output bit lost);
+    bit [11:0] f;
+    bit [11:0] g;
+    bit [11:0] h;
+    bit [15:0] e;
+    int bank;
+    int lost_count;
+    int expected_count;
+    longint t;
+    string where;
+    bank = round % num_banks;
+    f = unused_flow(bank);
+    g = unused_flow(bank);
+    h = unused_flow(bank);
+    e = $urandom;
+    where = $sformatf("case 1 round %0d, turn %0d, g:0 at t+%0d (f %0h E %0h, g %0h, h %0h)", round, turn, start, f, e,
+                      g, h);
+    uplink_setup(f, e, 1'b0);
+    uplink_setup(g, 16'd0, 1'b0);
+    uplink_setup(h, 16'd0, 1'b0);
+    give_turn(bank, turn);
+    watch_round(f, 1'b0);
+    watch_round(g, 1'b0);
+    watch_round(h, 1'b0);
+
+    for (int number = 1; number <= 12; number++)
+      send_uplink(1, h, 16'(number));
+    wait_cycles(42);
+    send_uplink(1, h, 16'd0);
+    wait_cycles(start);
+    send_uplink(0, g, 16'd0);
+    send_uplink(0, f, e);
+    wait_cycles(1);
+    send_uplink(1, f, e + 16'd16);
+    wait_cycles(60);
+    for (int number = 1; number < 16; number++)
+      send_uplink(0, f, e + 16'(number));
+    wait_cycles(20);
+
+    t = taken_at(h, 16'd0);
+    check_edge(where, g, 16'd0, t + start);
+    check_edge(where, f, e, t + start + 1);
+    check_edge(where, f, e + 16'd16, t + start + 1);
+    end_round('{f, g, h}, where, lost_count, expected_count, lost);
+  endtask
+
+  // Bank idle: lane 0 takes g:0 at edge t and f:E at t+1, lane 1 takes f:E+16 at t+1.
+  task automatic pair_behind_other_flow(input int round, input int turn, output bit lost);
+    bit [11:0] f;
+    bit [11:0] g;
+    bit [15:0] e;
+    int bank;
+    int lost_count;
+    int expected_count;
+    longint t;
+    string where;
+    bank = round % num_banks;
+    f = unused_flow(bank);
+    g = unused_flow(bank);
+    e = $urandom;
+    where = $sformatf("case 2 round %0d, turn %0d (f %0h E %0h, g %0h)", round, turn, f, e, g);
+    uplink_setup(f, e, 1'b0);
+    uplink_setup(g, 16'd0, 1'b0);
+    give_turn(bank, turn);
+    watch_round(f, 1'b0);
+    watch_round(g, 1'b0);
+
+    send_uplink(0, g, 16'd0);
+    send_uplink(0, f, e);
+    wait_cycles(1);
+    send_uplink(1, f, e + 16'd16);
+    wait_cycles(60);
+    for (int number = 1; number < 16; number++)
+      send_uplink(0, f, e + 16'(number));
+    wait_cycles(20);
+
+    t = taken_at(g, 16'd0);
+    check_edge(where, f, e, t + 1);
+    check_edge(where, f, e + 16'd16, t + 1);
+    end_round('{f, g}, where, lost_count, expected_count, lost);
+  endtask
+
+  // As the first case without g: lane 0 takes f:E at t + start while h drains, and lane 1
+  // takes f:E+16 at t + start + behind.
+  task automatic pair_across_drain(input int round, input int start, input int behind, output bit lost);
+    bit [11:0] f;
+    bit [11:0] h;
+    bit [15:0] e;
+    int bank;
+    int lost_count;
+    int expected_count;
+    longint t;
+    string where;
+    bank = round % num_banks;
+    f = unused_flow(bank);
+    h = unused_flow(bank);
+    e = $urandom;
+    where = $sformatf("case 3 round %0d, f:E at t+%0d, f:E+16 at t+%0d (f %0h E %0h, h %0h)", round, start,
+                      start + behind, f, e, h);
+    uplink_setup(f, e, 1'b0);
+    uplink_setup(h, 16'd0, 1'b0);
+    watch_round(f, 1'b0);
+    watch_round(h, 1'b0);
+
+    for (int number = 1; number <= 12; number++)
+      send_uplink(1, h, 16'(number));
+    wait_cycles(42);
+    send_uplink(1, h, 16'd0);
+    wait_cycles(start);
+    send_uplink(0, f, e);
+    wait_cycles(behind);
+    send_uplink(1, f, e + 16'd16);
+    wait_cycles(60);
+    for (int number = 1; number < 16; number++)
+      send_uplink(0, f, e + 16'(number));
+    wait_cycles(20);
+
+    t = taken_at(h, 16'd0);
+    check_edge(where, f, e, t + start);
+    check_edge(where, f, e + 16'd16, t + start + behind);
+    end_round('{f, h}, where, lost_count, expected_count, lost);
+  endtask
+
+  // One flow, 64 numbers in four blocks of 16, each block permuted, every number on a lane
+  // chosen at random and both lanes offering one a cycle. Whatever the model releases from
+  // the arrivals in the ports' order the design must release too.
+  task automatic shuffled_lanes(input int index, output int lost_count, output int released_count);
+    bit [11:0] flow;
+    bit [15:0] base;
+    int order [$];
+    bit lost;
+    bit [11:0] flows [$];
+    flow = unused_flow(index % num_banks);
+    base = $urandom;
+    uplink_setup(flow, base, 1'b0);
+    wait_quiet(500, "shuffled lanes setup");
+    watch_round(flow, 1'b1);
+    for (int block = 0; block < 4; block++) begin
+      order.delete();
+      for (int offset = 0; offset < 16; offset++)
+        order.push_back(16 * block + offset);
+      order.shuffle();
+      foreach (order[position])
+        send_uplink($urandom_range(1, 0), flow, base + 16'(order[position]));
+    end
+    flows.push_back(flow);
+    end_round(flows, $sformatf("case 4 flow %0h from %0h", flow, base), lost_count, released_count, lost);
+  endtask
+
+  task automatic test_lanes_one_flow();
+    int rounds;
+    int failed;
+    int lost_count;
+    int lost_total;
+    int released_count;
+    int released_total;
+    bit lost;
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    foreach (flow_index_used[bank])
+      flow_index_used[bank] = 0;
+
+    // the turn is lane 1's, then lane 0's
+    rounds = 0;
+    failed = 0;
+    for (int turn = 1; turn >= 0; turn--)
+      for (int start = 4; start <= 11; start++) begin
+        turn_behind_drain(rounds, start, turn, lost);
+        failed += lost;
+        rounds++;
+      end
+    $display("lanes one flow, case 1: %0d of %0d rounds lost or misordered a release", failed, rounds);
+    if (failed != 0)
+      fail($sformatf("case 1: f:E behind g:0 on lane 0 and f:E+16 on lane 1, %0d of %0d rounds lost or misordered a release",
+                     failed, rounds));
+
+    rounds = 0;
+    failed = 0;
+    for (int round = 0; round < 8; round++) begin
+      pair_behind_other_flow(round, round % 2, lost);
+      failed += lost;
+      rounds++;
+    end
+    $display("lanes one flow, case 2: %0d of %0d rounds lost or misordered a release", failed, rounds);
+    if (failed != 0)
+      fail($sformatf("case 2: f:E behind g:0 on lane 0 and f:E+16 on lane 1 at an idle bank, %0d of %0d rounds lost or misordered a release",
+                     failed, rounds));
+
+    rounds = 0;
+    failed = 0;
+    for (int start = 2; start <= 7; start++)
+      for (int behind = 1; behind <= 7; behind++) begin
+        pair_across_drain(rounds, start, behind, lost);
+        failed += lost;
+        rounds++;
+      end
+    $display("lanes one flow, case 3: %0d of %0d rounds lost or misordered a release", failed, rounds);
+    if (failed != 0)
+      fail($sformatf("case 3: f:E on lane 0 during a drain and f:E+16 on lane 1 after it, %0d of %0d rounds lost or misordered a release",
+                     failed, rounds));
+
+    // the counters agree with the model only when every round did
+    wait_quiet(3000, "lanes one flow");
+    if (errors == 0)
+      check_counters();
+
+    // The design may release more than the ports' order here, so the counters are not compared.
+    // A flow that parks and flushes behind both full lanes keeps its bank busy for longer than
+    // the ready check at rest allows, so that check is off meanwhile.
+    lost_total = 0;
+    released_total = 0;
+    check_idle_ready = 0;
+    for (int index = 0; index < 6; index++) begin
+      shuffled_lanes(index, lost_count, released_count);
+      lost_total += lost_count;
+      released_total += released_count;
+    end
+    check_idle_ready = 1;
+    $display("lanes one flow, case 4: %0d of %0d descriptors that the ports' order releases were lost, %0d sent",
+             lost_total, released_total, 6 * 64);
+    if (lost_total != 0)
+      fail($sformatf("case 4: one flow shuffled over both lanes, %0d of %0d descriptors that the ports' order releases were lost",
+                     lost_total, released_total));
+    wait_quiet(3000, "lanes one flow");
+    if (uplink.held_total() != 0)
+      fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
+    $display("lanes one flow: %0d cycles", cycle);
+  endtask
