@@ -239,11 +239,11 @@ module atsss_xbar #(
     end
   end
 
-  // At four banks one flow goes in the order its access ports took it: a
-  // lane's oldest slot for a bank is not offered while the other lane holds
-  // a lower number of its flow that its port took in the same cycle or
-  // earlier. Each slot keeps which slots of the other lane were taken no
-  // later than itself.
+  // At four banks one flow goes from the lanes to its bank in the order its
+  // access ports took it, and at one edge the lower number first. Each slot
+  // keeps a bit for each slot of the other lane written no later than itself,
+  // and a lane's oldest slot for a bank is not offered while the other lane
+  // holds a request of its flow that must go before it.
   wire [2:0] ul_wait_0;
   wire [2:0] ul_wait_1;
 
@@ -254,43 +254,42 @@ module atsss_xbar #(
       wire [2:0] present_0 = ul_slot_valid_0 & ~taken_0;
       wire [2:0] present_1 = ul_slot_valid_1 & ~taken_1;
       wire [8:0] one_flow;
+      // earlier_0[3 * m + n]: lane 1's slot n written no later than lane 0's slot m
+      reg  [8:0] earlier_0;
+      reg  [8:0] earlier_1;
+      wire [8:0] earlier_0_next;
+      wire [8:0] earlier_1_next;
 
       for (i = 0; i < 3; i = i + 1) begin : pair_lane0
         for (j = 0; j < 3; j = j + 1) begin : pair_lane1
           assign one_flow[3*i+j] = pair_by_sequence[3*i+j] & (ul_slot_bank_0[4*i +: 4] == ul_slot_bank_1[4*j +: 4]);
+          assign earlier_0_next[3*i+j] = ul_next_written_0[i] ? after_1[j] : earlier_0[3*i+j] & ~ul_next_written_1[j];
+          assign earlier_1_next[3*j+i] = ul_next_written_1[j] ? after_0[i] : earlier_1[3*j+i] & ~ul_next_written_0[i];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          earlier_0 <= 9'd0;
+          earlier_1 <= 9'd0;
+        end else begin
+          earlier_0 <= earlier_0_next;
+          earlier_1 <= earlier_1_next;
         end
       end
 
       for (i = 0; i < 3; i = i + 1) begin : slot_wait
-        reg  [2:0] earlier_0;
-        reg  [2:0] earlier_1;
-        wire [2:0] lower_1 = {one_flow[3*i+2] & pair_lane1_first[3*i+2],
-                              one_flow[3*i+1] & pair_lane1_first[3*i+1],
-                              one_flow[3*i] & pair_lane1_first[3*i]};
-        wire [2:0] lower_0 = {one_flow[6+i] & ~pair_lane1_first[6+i],
-                              one_flow[3+i] & ~pair_lane1_first[3+i],
-                              one_flow[i] & ~pair_lane1_first[i]};
+        wire [2:0] before_0;
+        wire [2:0] before_1;
 
-        always @(posedge clk) begin
-          if (rst) begin
-            earlier_0 <= 3'b000;
-            earlier_1 <= 3'b000;
-          end else begin
-            if (ul_next_written_0[i]) begin
-              earlier_0 <= after_1;
-            end else begin
-              earlier_0 <= earlier_0 & ~ul_next_written_1;
-            end
-            if (ul_next_written_1[i]) begin
-              earlier_1 <= after_0;
-            end else begin
-              earlier_1 <= earlier_1 & ~ul_next_written_0;
-            end
-          end
+        for (j = 0; j < 3; j = j + 1) begin : other_slot
+          // lane 1's slot j before lane 0's slot i, and lane 0's slot j before lane 1's slot i
+          assign before_0[j] = one_flow[3*i+j] & earlier_0[3*i+j] & (~earlier_1[3*j+i] | pair_lane1_first[3*i+j]);
+          assign before_1[j] = one_flow[3*j+i] & earlier_1[3*i+j] & (~earlier_0[3*j+i] | ~pair_lane1_first[3*j+i]);
         end
 
-        assign ul_wait_0[i] = |(lower_1 & earlier_0 & present_1);
-        assign ul_wait_1[i] = |(lower_0 & earlier_1 & present_0);
+        assign ul_wait_0[i] = |(before_0 & present_1);
+        assign ul_wait_1[i] = |(before_1 & present_0);
       end
     end else begin : no_port_order
       assign ul_wait_0 = 3'b000;
@@ -780,18 +779,20 @@ module atsss_xbar #(
         end
       end
 
-      // One flow goes in the order its access ports took it. Each request
-      // carries, from the edge its port took it, which slots of the other
-      // lane hold requests taken no later (earlier) and how many requests of
-      // the other lane's stage were taken no later (ahead); both follow the
-      // other lane's stage into its slots. A slot is not usable while the
-      // other lane holds a lower number of its flow taken no later, also one
-      // whose issue is in doubt. The numbers of slots written before the edge
-      // are compared into the pair order registers, those of the arrivals
-      // here; against the other lane's second stage register a request of
-      // the flow is enough. The wait is registered with the slot's free flag,
-      // so the choice itself is unchanged, and an arrival goes at the edge it
-      // is written only without such a wait.
+      // One flow goes from the lanes to its bank in the order its access ports
+      // took it, and at one edge the lower number first. Each request carries,
+      // from the edge its port took it, a bit for each slot of the other lane
+      // holding a request taken no later (earlier), and how many requests of
+      // the other lane's stage were taken no later, counted from its head
+      // (ahead). Both follow the other lane's stage as it writes its slots, so
+      // a request keeps them through its stage into its slot. A slot is not
+      // usable, and an arrival does not go at the edge it is written, while
+      // the other lane holds a request of its flow that must go first, also
+      // one whose issue is in doubt. The numbers of slots written before the
+      // edge are compared into the pair order registers, those of the
+      // arrivals here; against the other lane's second stage register a
+      // request of the flow taken no later is enough. The wait is registered
+      // with the slot's free flag, so the choice itself is unchanged.
       wire [5:0]  after = (next_held & ~{issue_taken_1, issue_taken_0}) | next_written;
       wire [1:0]  stage_main = {ul_stage_main_1, ul_stage_main_0};
       wire [1:0]  stage_spare = {ul_stage_spare_1, ul_stage_spare_0};
@@ -808,6 +809,26 @@ module atsss_xbar #(
         end
       end
 
+      // each request's state, {ahead, earlier}, a lane at a time
+      reg  [9:0]  spare_state;
+      reg  [9:0]  main_state;
+      reg  [29:0] slot_state;
+      wire [9:0]  spare_state_next;
+      wire [9:0]  main_state_next;
+      wire [29:0] slot_state_next;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          spare_state <= 10'd0;
+          main_state <= 10'd0;
+          slot_state <= 30'd0;
+        end else begin
+          spare_state <= spare_state_next;
+          main_state <= main_state_next;
+          slot_state <= slot_state_next;
+        end
+      end
+
       for (l = 0; l < 2; l = l + 1) begin : port_order
         localparam integer O = 1 - l;
 
@@ -816,75 +837,60 @@ module atsss_xbar #(
         wire [2:0]  other_after = after[3*O +: 3];
         wire        leave = written != 3'b000;
         wire [4:0]  taken_state = {stage_count_next[2*O +: 2], other_after};
+        wire [4:0]  spare_now = spare_state[5*l +: 5];
+        wire [4:0]  main_now = main_state[5*l +: 5];
+        wire [4:0]  other_main = main_state[5*O +: 5];
+        wire [14:0] other_slots = slot_state[15*O +: 15];
         wire [11:0] arrival_id = arrival_flow_id[12*l +: 12];
         wire [11:0] other_arrival_id = arrival_flow_id[12*O +: 12];
         wire [11:0] other_spare_id = spare_flow_id[12*O +: 12];
 
-        reg  [4:0]  spare_state;
-        reg  [4:0]  main_state;
-        reg  [14:0] slot_state;
-
-        always @(posedge clk) begin
-          if (rst) begin
-            spare_state <= 5'd0;
-            main_state <= 5'd0;
-            slot_state <= 15'd0;
-          end else begin
-            if (stage_take[l] & stage_main[l] & ~leave) begin
-              spare_state <= taken_state;
-            end else begin
-              spare_state <= follow(spare_state, other_written);
-            end
-            if (stage_spare[l] & leave) begin
-              main_state <= follow(spare_state, other_written);
-            end else if (stage_take[l] & (~stage_main[l] | leave)) begin
-              main_state <= taken_state;
-            end else begin
-              main_state <= follow(main_state, other_written);
-            end
-            slot_state[4:0] <= follow(written[0] ? main_state : slot_state[4:0], other_written);
-            slot_state[9:5] <= follow(written[1] ? main_state : slot_state[9:5], other_written);
-            slot_state[14:10] <= follow(written[2] ? main_state : slot_state[14:10], other_written);
-          end
+        assign spare_state_next[5*l +: 5] = stage_take[l] & stage_main[l] & ~leave ? taken_state : follow(spare_now, other_written);
+        assign main_state_next[5*l +: 5] = stage_spare[l] & leave ? follow(spare_now, other_written) :
+                                           stage_take[l] & (~stage_main[l] | leave) ? taken_state : follow(main_now, other_written);
+        for (m = 0; m < 3; m = m + 1) begin : slot_state_lane
+          assign slot_state_next[15*l+5*m +: 5] = follow(written[m] ? main_now : slot_state[15*l+5*m +: 5], other_written);
         end
 
-        // the other lane's requests of a flow below the arrival's number
-        wire [2:0] arrival_meets;
-        wire [2:0] arrival_above;
+        // the arrival against the other lane's requests of its flow
+        wire [2:0] arrival_first;
         for (n = 0; n < 3; n = n + 1) begin : arrival_slot
-          assign arrival_meets[n] = arrival_id == {slot_bank[4*(3*O+n) +: 4], slot_keys[24*(3*O+n) +: 8]};
-          assign arrival_above[n] = arrival_meets[n] & (l == 0 ? arrival_0_order[2*n+1] & arrival_0_order[2*n] :
-                                                                 arrival_1_order[2*n+1] & ~arrival_1_order[2*n]);
+          wire meets = arrival_id == {slot_bank[4*(3*O+n) +: 4], slot_keys[24*(3*O+n) +: 8]};
+          wire above = l == 0 ? arrival_0_order[2*n+1] & arrival_0_order[2*n] : arrival_1_order[2*n+1] & ~arrival_1_order[2*n];
+          // the other lane's slot counts the arrival as no later when its stage count is not zero
+          wire knows = other_slots[5*n+3 +: 2] != 2'd0;
+
+          assign arrival_first[n] = meets & (~knows | above);
         end
         wire arrival_meets_main = stage_main[O] & (arrival_id == other_arrival_id);
-        wire arrival_above_main = arrival_meets_main & arrivals_order[1] & (l == 0 ? arrivals_order[0] : ~arrivals_order[0]);
+        wire arrival_above_main = arrivals_order[1] & (l == 0 ? arrivals_order[0] : ~arrivals_order[0]);
         wire arrival_meets_spare = stage_spare[O] & (arrival_id == other_spare_id);
-        wire arrival_leads = main_state[4:3] != 2'd0;
+        wire main_first = arrival_meets_main & (main_now[4:3] != 2'd0) & ((other_main[4:3] == 2'd0) | arrival_above_main);
+        wire spare_first = arrival_meets_spare & (main_now[4:3] == 2'd2);
 
-        assign arrival_wait[l] = |(other_after & ~other_written & main_state[2:0] & arrival_above) |
-                                 (arrival_leads & (arrival_above_main | arrival_meets_spare));
+        assign arrival_wait[l] = |(other_after & ~other_written & main_now[2:0] & arrival_first) | main_first | spare_first;
 
         for (m = 0; m < 3; m = m + 1) begin : slot
-          wire [4:0]  state = written[m] ? main_state : slot_state[5*m +: 5];
+          wire [4:0]  state = slot_state[15*l+5*m +: 5];
           wire [11:0] id = {slot_bank[4*(3*l+m) +: 4], slot_keys[24*(3*l+m) +: 8]};
-          wire        meets_main = stage_main[O] & (id == other_arrival_id);
-          wire        above_main = meets_main & (l == 0 ? arrival_1_order[2*m+1] & arrival_1_order[2*m] :
-                                                          arrival_0_order[2*m+1] & ~arrival_0_order[2*m]);
-          wire        meets_spare = stage_spare[O] & (id == other_spare_id);
-          wire        leads = state[4:3] != 2'd0;
-          wire [2:0]  lower;
+          wire        above_main = l == 0 ? arrival_1_order[2*m+1] & arrival_1_order[2*m] :
+                                            arrival_0_order[2*m+1] & ~arrival_0_order[2*m];
+          wire        slot_main_first = stage_main[O] & (id == other_arrival_id) & (state[4:3] != 2'd0) &
+                                        (~other_main[m] | above_main);
+          wire        slot_spare_first = stage_spare[O] & (id == other_spare_id) & (state[4:3] == 2'd2);
+          wire [2:0]  slot_first;
 
           for (n = 0; n < 3; n = n + 1) begin : other_slot
             localparam integer PAIR = l == 0 ? 3*m+n : 3*n+m;
 
-            wire other_lower = order_by_sequence[PAIR] & (l == 0 ? order_lane1_first[PAIR] : ~order_lane1_first[PAIR]) &
-                               pair_bank_after[PAIR];
+            wire other_lower = l == 0 ? order_lane1_first[PAIR] : ~order_lane1_first[PAIR];
 
-            assign lower[n] = ~other_written[n] & (written[m] ? arrival_above[n] : other_lower);
+            assign slot_first[n] = order_by_sequence[PAIR] & pair_bank_after[PAIR] & (~other_slots[5*n+m] | other_lower);
           end
 
-          assign blocked_next[3*l+m] = |(other_after & state[2:0] & lower) |
-                                       (leads & (written[m] ? arrival_above_main | arrival_meets_spare : above_main | meets_spare));
+          wire held_wait = |(other_after & ~other_written & state[2:0] & slot_first) | slot_main_first | slot_spare_first;
+
+          assign blocked_next[3*l+m] = written[m] ? arrival_wait[l] : held_wait;
         end
       end
 
