@@ -704,7 +704,7 @@ Requests that meet
    * - both access lanes carry one flow to one bank in one cycle
      - The lower sequence number goes first, where a is lower than b when (b - a) mod 2^16 is 1 to 32,767, and the turn is unchanged. A difference of exactly 32,768 sends lane 0 first, also without changing the turn. With equal numbers the turn decides, as for different flows, and the first is judged as usual and the second is dropped as a duplicate or as late.
    * - both access lanes carry one flow in different cycles
-     - Arrivals of one flow on one lane reach the bank in their acceptance order. Between the lanes an arrival is never judged ahead of a lower number of its flow (lower as in the row above) that the other lane took in the same cycle or earlier, and a lower number that the other lane takes in a later cycle may be judged before or after it. Every descriptor that the reorder rules keep when the arrivals are judged in the ports' order (by the edge at which each access port took it, and within one edge the lower number first) is therefore released. Each arrival is judged against the state left by the operations taken before it. No rate is promised for one flow carried on both lanes. Between the lanes, arrivals of different flows go in free order.
+     - Arrivals of one flow on one lane reach the bank in their acceptance order. Between the lanes one flow is judged in the ports' order: by the edge at which each access port took the descriptor, and within one edge the lower number first (lower as in the row above). An arrival is therefore never judged ahead of a descriptor of its flow with another number that the other lane took in an earlier cycle, nor ahead of a lower number taken in the same cycle, so the bank judges the flow's numbers as the reorder rules would in the ports' order. Each arrival is judged against the state left by the operations taken before it. No rate is promised for one flow carried on both lanes. Between the lanes, arrivals of different flows go in free order.
    * - arrivals of different flows on one access lane
      - They can reach their banks out of order, because every slot is offered at once and each bank grants its own.
    * - drain step against an arrival

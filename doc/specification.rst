@@ -345,23 +345,24 @@ stages above four banks).
 Only a lane's oldest slot for a given bank may be granted, so the arrivals of
 one flow on one lane reach the bank in the order they were accepted. Arrivals of
 different flows on one lane can reach their banks out of order, and between the
-lanes arrivals of different flows go in free order. Between the lanes, an
-arrival of a flow is never taken by its bank ahead of a lower number of the same
-flow that the other lane took in the same cycle or earlier. A lower number that
-the other lane takes later may still be taken after it. Every descriptor that
-the reorder rules keep in the ports' order (the edge at which each access port
-took the descriptor, and within one edge the lower number first) is therefore
-released. A descriptor of a bank that is not built is dropped when it becomes
+lanes arrivals of different flows go in free order. Between the lanes, one
+flow reaches its bank in the ports' order: the order of the edges at which the
+access ports took its descriptors, and within one edge the lower number first.
+An arrival of a flow is therefore never taken by its bank ahead of a descriptor
+of the same flow with another number that the other lane took in an earlier
+cycle, nor ahead of a lower number taken in the same cycle, and the bank judges
+the flow's numbers as the reorder rules would in the ports' order. A descriptor of a bank that is not built is dropped when it becomes
 the oldest slot of its lane.
 
 Each slot keeps, from the edge at which it is written, one bit for each slot of
 the other lane that holds a descriptor written no later; a later write of that
-slot clears the bit. A lane's oldest slot for a bank is not offered to the bank
+slot clears the bit. Both slots of a pair have the bit set when they were written
+at the same edge. A lane's oldest slot for a bank is not offered to the bank
 while the other lane holds, in a slot that its bank has not yet granted, a
-descriptor of the same flow with a lower sequence number and its bit set. The
-numbers are compared on the slot registers, as for the order of a pair below. A
-slot thus waits only for slots taken before it, or at the same edge with a lower
-number, so the waits follow the ports' order and cannot deadlock.
+descriptor of the same flow with a different number that was written earlier, or
+at the same edge with a lower number. The numbers are compared on the slot
+registers, as for the order of a pair below. A slot thus waits only for slots
+ahead of it in the ports' order, so the waits cannot deadlock.
 
 A bank takes a pending uplink table operation first, and only while it is not
 busy. When both lanes offer the bank slots of the same flow with different
@@ -1628,8 +1629,9 @@ synthesized netlist is unchanged.
   slot of the other lane that holds a request taken no later, and the number of
   requests in the other lane's request stage that were taken no later. Both
   follow the other lane's stage as it writes its slots, so a request keeps them
-  through its own stage into its slot. A slot is not usable while the other lane
-  holds a lower number of its flow taken no later, in a slot (also one whose
+  through its own stage into its slot, and two requests taken at the same edge
+  each count the other. A slot is not usable while the other lane holds a
+  request of its flow ahead of it in the ports' order, in a slot (also one whose
   issue is in doubt) or in the first register of its request stage, or any
   request of its flow taken no later in the second register, whose number is not
   compared. Otherwise a rejected issue of the lower number would let the other
@@ -1644,8 +1646,7 @@ synthesized netlist is unchanged.
   Two arrivals for one bank go by the turn, and of one flow the one that must
   wait for the other does not go. A request waits only for requests taken before
   it, or at the same edge with a lower number, so the waits follow the ports'
-  order and cannot deadlock. The choice keeps each slot's
-  bank as one bit a built bank, written with the slot, and each slot's free flag
+  order and cannot deadlock. The choice keeps each slot's bank as one bit a built bank, written with the slot, and each slot's free flag
   registered from the busy flags with the bank of the slot after the edge. Each
   lane's picks are found for both answers of the banks to its issue of two cycles
   before, and the answer, which crosses the row late in the cycle, selects between
