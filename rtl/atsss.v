@@ -327,6 +327,7 @@ module atsss #(
   wire         ul_stage_take_0;
   wire [1:0]   ul_stage_count_next_0;
   wire [11:0]  ul_spare_flow_0;
+  wire [15:0]  ul_take_sequence_0;
   wire         ul_unbuilt_0;
   wire [2:0]   ul_slot_valid_1;
   wire [11:0]  ul_slot_bank_1;
@@ -344,6 +345,7 @@ module atsss #(
   wire         ul_stage_take_1;
   wire [1:0]   ul_stage_count_next_1;
   wire [11:0]  ul_spare_flow_1;
+  wire [15:0]  ul_take_sequence_1;
   wire         ul_unbuilt_1;
 
   atsss_acc_ingress #(.NUM_BANKS(NUM_BANKS)) acc_ingress_0 (
@@ -370,6 +372,7 @@ module atsss #(
     .stage_take   (ul_stage_take_0),
     .stage_count_next (ul_stage_count_next_0),
     .spare_flow   (ul_spare_flow_0),
+    .take_sequence (ul_take_sequence_0),
     .dropped      (ul_unbuilt_0)
   );
 
@@ -397,6 +400,7 @@ module atsss #(
     .stage_take   (ul_stage_take_1),
     .stage_count_next (ul_stage_count_next_1),
     .spare_flow   (ul_spare_flow_1),
+    .take_sequence (ul_take_sequence_1),
     .dropped      (ul_unbuilt_1)
   );
 
@@ -487,6 +491,7 @@ module atsss #(
     .ul_stage_take_0         (ul_stage_take_0),
     .ul_stage_count_next_0   (ul_stage_count_next_0),
     .ul_spare_flow_0         (ul_spare_flow_0),
+    .ul_take_sequence_0      (ul_take_sequence_0),
     .ul_slot_valid_1         (ul_slot_valid_1),
     .ul_slot_bank_1          (ul_slot_bank_1),
     .ul_slot_older_1         (ul_slot_older_1),
@@ -503,6 +508,7 @@ module atsss #(
     .ul_stage_take_1         (ul_stage_take_1),
     .ul_stage_count_next_1   (ul_stage_count_next_1),
     .ul_spare_flow_1         (ul_spare_flow_1),
+    .ul_take_sequence_1      (ul_take_sequence_1),
     .bank_ul_busy            (bank_ul_busy),
     .bank_ul_valid           (bank_ul_valid),
     .bank_ul_descriptor      (bank_ul_descriptor),

@@ -24,6 +24,7 @@ module atsss_acc_ingress #(
   output wire         stage_take,
   output wire [1:0]   stage_count_next,
   output wire [11:0]  spare_flow,
+  output wire [15:0]  take_sequence,
   output wire         dropped
 );
 
@@ -87,6 +88,7 @@ module atsss_acc_ingress #(
       assign stage_take = take_in;
       assign stage_count_next = {1'b0, main_next} + {1'b0, spare_next};
       assign spare_flow = spare_desc[11:0];
+      assign take_sequence = acc_desc[27:12];
     end else begin : direct
       assign arrival_valid = acc_valid;
       assign arrival_desc = acc_desc;
@@ -96,6 +98,7 @@ module atsss_acc_ingress #(
       assign stage_take = 1'b0;
       assign stage_count_next = 2'd0;
       assign spare_flow = 12'd0;
+      assign take_sequence = 16'd0;
     end
   endgenerate
 

@@ -62,6 +62,7 @@ module atsss_xbar #(
   input  wire                     ul_stage_take_0,
   input  wire [1:0]               ul_stage_count_next_0,
   input  wire [11:0]              ul_spare_flow_0,
+  input  wire [15:0]              ul_take_sequence_0,
   input  wire [2:0]               ul_slot_valid_1,
   input  wire [11:0]              ul_slot_bank_1,
   input  wire [2:0]               ul_slot_older_1,
@@ -78,6 +79,7 @@ module atsss_xbar #(
   input  wire                     ul_stage_take_1,
   input  wire [1:0]               ul_stage_count_next_1,
   input  wire [11:0]              ul_spare_flow_1,
+  input  wire [15:0]              ul_take_sequence_1,
 
   // uplink requests to the banks
   input  wire [NUM_BANKS-1:0]     bank_ul_busy,
@@ -129,19 +131,20 @@ module atsss_xbar #(
     end
   endfunction
 
-  // state of a request: {ahead, earlier}, after the other lane's stage
+  // state of a request: {partner lower, ahead, earlier}, after the other lane's stage
   // wrote the slots marked
-  function [4:0] follow;
-    input [4:0] state;
+  function [5:0] follow;
+    input [5:0] state;
     input [2:0] written;
     reg         leads;
     begin
       leads = state[4:3] != 2'd0;
+      follow[5] = state[5];
       if (written != 3'b000) begin
         follow[2:0] = (state[2:0] & ~written) | (written & {3{leads}});
         follow[4:3] = state[4:3] - {1'b0, leads};
       end else begin
-        follow = state;
+        follow[4:0] = state[4:0];
       end
     end
   endfunction
@@ -789,10 +792,11 @@ module atsss_xbar #(
       // usable, and an arrival does not go at the edge it is written, while
       // the other lane holds a request of its flow that must go first, also
       // one whose issue is in doubt. The numbers of slots written before the
-      // edge are compared into the pair order registers, those of the
-      // arrivals here; against the other lane's second stage register a
-      // request of the flow taken no later is enough. The wait is registered
-      // with the slot's free flag, so the choice itself is unchanged.
+      // edge are compared into the pair order registers, those of two
+      // requests taken at one edge at the ports; against the other lane's
+      // second stage register a request of the flow taken no later is
+      // enough. The wait is registered with the slot's free flag, so the
+      // choice itself is unchanged.
       wire [5:0]  after = (next_held & ~{issue_taken_1, issue_taken_0}) | next_written;
       wire [1:0]  stage_main = {ul_stage_main_1, ul_stage_main_0};
       wire [1:0]  stage_spare = {ul_stage_spare_1, ul_stage_spare_0};
@@ -809,19 +813,25 @@ module atsss_xbar #(
         end
       end
 
-      // each request's state, {ahead, earlier}, a lane at a time
-      reg  [9:0]  spare_state;
-      reg  [9:0]  main_state;
-      reg  [29:0] slot_state;
-      wire [9:0]  spare_state_next;
-      wire [9:0]  main_state_next;
-      wire [29:0] slot_state_next;
+      // two requests taken at one edge, lower number first, and lane 0 first
+      // at a difference of 32,768
+      wire [15:0] take_difference = ul_take_sequence_0 - ul_take_sequence_1;
+      wire [1:0]  partner_lower = {take_difference[15] & stage_take[0],
+                                   ~take_difference[15] & (take_difference != 16'd0) & stage_take[1]};
+
+      // each request's state, {partner lower, ahead, earlier}, a lane at a time
+      reg  [11:0] spare_state;
+      reg  [11:0] main_state;
+      reg  [35:0] slot_state;
+      wire [11:0] spare_state_next;
+      wire [11:0] main_state_next;
+      wire [35:0] slot_state_next;
 
       always @(posedge clk) begin
         if (rst) begin
-          spare_state <= 10'd0;
-          main_state <= 10'd0;
-          slot_state <= 30'd0;
+          spare_state <= 12'd0;
+          main_state <= 12'd0;
+          slot_state <= 36'd0;
         end else begin
           spare_state <= spare_state_next;
           main_state <= main_state_next;
@@ -836,47 +846,47 @@ module atsss_xbar #(
         wire [2:0]  other_written = next_written[3*O +: 3];
         wire [2:0]  other_after = after[3*O +: 3];
         wire        leave = written != 3'b000;
-        wire [4:0]  taken_state = {stage_count_next[2*O +: 2], other_after};
-        wire [4:0]  spare_now = spare_state[5*l +: 5];
-        wire [4:0]  main_now = main_state[5*l +: 5];
-        wire [4:0]  other_main = main_state[5*O +: 5];
-        wire [14:0] other_slots = slot_state[15*O +: 15];
+        wire [5:0]  taken_state = {partner_lower[l], stage_count_next[2*O +: 2], other_after};
+        wire [5:0]  spare_now = spare_state[6*l +: 6];
+        wire [5:0]  main_now = main_state[6*l +: 6];
+        wire [5:0]  other_main = main_state[6*O +: 6];
+        wire [17:0] other_slots = slot_state[18*O +: 18];
         wire [11:0] arrival_id = arrival_flow_id[12*l +: 12];
         wire [11:0] other_arrival_id = arrival_flow_id[12*O +: 12];
         wire [11:0] other_spare_id = spare_flow_id[12*O +: 12];
 
-        assign spare_state_next[5*l +: 5] = stage_take[l] & stage_main[l] & ~leave ? taken_state : follow(spare_now, other_written);
-        assign main_state_next[5*l +: 5] = stage_spare[l] & leave ? follow(spare_now, other_written) :
+        assign spare_state_next[6*l +: 6] = stage_take[l] & stage_main[l] & ~leave ? taken_state : follow(spare_now, other_written);
+        assign main_state_next[6*l +: 6] = stage_spare[l] & leave ? follow(spare_now, other_written) :
                                            stage_take[l] & (~stage_main[l] | leave) ? taken_state : follow(main_now, other_written);
         for (m = 0; m < 3; m = m + 1) begin : slot_state_lane
-          assign slot_state_next[15*l+5*m +: 5] = follow(written[m] ? main_now : slot_state[15*l+5*m +: 5], other_written);
+          assign slot_state_next[18*l+6*m +: 6] = follow(written[m] ? main_now : slot_state[18*l+6*m +: 6], other_written);
         end
 
-        // the arrival against the other lane's requests of its flow
+        // The arrival waits for every request of its flow on the other lane
+        // taken before it, and for one taken at the same edge, which counts
+        // it too, when that one's number is lower. The numbers of two requests
+        // taken at one edge are compared at the ports and kept with each
+        // (partner lower), since a comparison of the stage registers here,
+        // where the go is decided late in the cycle, missed by 13.7 ps at SS
+        // after the ECO (run t40).
         wire [2:0] arrival_first;
         for (n = 0; n < 3; n = n + 1) begin : arrival_slot
           wire meets = arrival_id == {slot_bank[4*(3*O+n) +: 4], slot_keys[24*(3*O+n) +: 8]};
-          wire above = l == 0 ? arrival_0_order[2*n+1] & arrival_0_order[2*n] : arrival_1_order[2*n+1] & ~arrival_1_order[2*n];
-          // the other lane's slot counts the arrival as no later when its stage count is not zero
-          wire knows = other_slots[5*n+3 +: 2] != 2'd0;
+          wire knows = other_slots[6*n+3 +: 2] != 2'd0;
 
-          assign arrival_first[n] = meets & (~knows | above);
+          assign arrival_first[n] = meets & (~knows | main_now[5]);
         end
-        wire arrival_meets_main = stage_main[O] & (arrival_id == other_arrival_id);
-        wire arrival_above_main = arrivals_order[1] & (l == 0 ? arrivals_order[0] : ~arrivals_order[0]);
-        wire arrival_meets_spare = stage_spare[O] & (arrival_id == other_spare_id);
-        wire main_first = arrival_meets_main & (main_now[4:3] != 2'd0) & ((other_main[4:3] == 2'd0) | arrival_above_main);
-        wire spare_first = arrival_meets_spare & (main_now[4:3] == 2'd2);
+        wire main_first = stage_main[O] & (arrival_id == other_arrival_id) & (main_now[4:3] != 2'd0) &
+                          ((other_main[4:3] == 2'd0) | main_now[5]);
+        wire spare_first = stage_spare[O] & (arrival_id == other_spare_id) & (main_now[4:3] == 2'd2);
 
         assign arrival_wait[l] = |(other_after & ~other_written & main_now[2:0] & arrival_first) | main_first | spare_first;
 
         for (m = 0; m < 3; m = m + 1) begin : slot
-          wire [4:0]  state = slot_state[15*l+5*m +: 5];
+          wire [5:0]  state = slot_state[18*l+6*m +: 6];
           wire [11:0] id = {slot_bank[4*(3*l+m) +: 4], slot_keys[24*(3*l+m) +: 8]};
-          wire        above_main = l == 0 ? arrival_1_order[2*m+1] & arrival_1_order[2*m] :
-                                            arrival_0_order[2*m+1] & ~arrival_0_order[2*m];
           wire        slot_main_first = stage_main[O] & (id == other_arrival_id) & (state[4:3] != 2'd0) &
-                                        (~other_main[m] | above_main);
+                                        (~other_main[m] | state[5]);
           wire        slot_spare_first = stage_spare[O] & (id == other_spare_id) & (state[4:3] == 2'd2);
           wire [2:0]  slot_first;
 
@@ -885,7 +895,7 @@ module atsss_xbar #(
 
             wire other_lower = l == 0 ? order_lane1_first[PAIR] : ~order_lane1_first[PAIR];
 
-            assign slot_first[n] = order_by_sequence[PAIR] & pair_bank_after[PAIR] & (~other_slots[5*n+m] | other_lower);
+            assign slot_first[n] = order_by_sequence[PAIR] & pair_bank_after[PAIR] & (~other_slots[6*n+m] | other_lower);
           end
 
           wire held_wait = |(other_after & ~other_written & state[2:0] & slot_first) | slot_main_first | slot_spare_first;
