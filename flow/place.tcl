@@ -217,6 +217,17 @@ if {$design eq "atsss_8_banks"} {
 }
 detailed_placement
 check_placement
+
+# Legalization can move the repair's buffers well away from where they were
+# timed: at the 4-bank block it took bank 3's downlink state path from +11.7 to
+# -37.6 ps (first layout of commit 241c5d3). One more repair round on the legal
+# placement mends that.
+estimate_parasitics -placement
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+  repair_timing -setup -skip_pin_swap
+  detailed_placement
+  check_placement
+}
 global_connect
 if {[report_port_buffers $block $report_dir/3_place_ports.rpt placement] > 0} {
   error "ports without a buffer after placement, see $report_dir/3_place_ports.rpt"
