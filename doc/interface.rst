@@ -286,9 +286,9 @@ inputs at the transfer edge and does not rely on the sender holding them before 
    * - interface
      - timing
    * - classifier
-     - ``cls_L_ready`` is low in reset and during the sweep, and falls when the lane's skid buffer fills while it waits for one of its 10 egress credits, for its bank, or for lane 0's metrics port (lane 0 only). The skid buffer holds one descriptor beside R0, so with its tunnel stalled a lane takes its credits plus two. A descriptor of a built bank accepted at edge 0 is offered on ``tun_L`` (same L) from edge 8 when no other request delays it. Descriptors leave each tunnel lane in the order they were accepted on the classifier lane of the same number. A descriptor of a bank that is not built is accepted, dropped and counted in DL_UNBUILT, and produces no tunnel descriptor.
+     - ``cls_L_ready`` is low in reset and during the sweep, and falls when the lane's skid buffer fills while it waits for one of its egress credits (10, and 11 above four banks), for its bank, or for lane 0's metrics port (lane 0 only). The skid buffer holds one descriptor beside R0, so with its tunnel stalled a lane takes its credits plus two. A descriptor of a built bank accepted at edge 0 is offered on ``tun_L`` (same L) from edge 8 when no other request delays it. Descriptors leave each tunnel lane in the order they were accepted on the classifier lane of the same number. A descriptor of a bank that is not built is accepted, dropped and counted in DL_UNBUILT, and produces no tunnel descriptor.
    * - tunnel egress
-     - ``tun_L_ready`` may be low in any cycle. It drives only the output register (R8) and the read side of the FIFO of 9 entries. No descriptor is lost or repeated while it is low, and the classifier lane stops once its 10 credits are spent. With ready held high a lane carries one descriptor per cycle.
+     - ``tun_L_ready`` may be low in any cycle. It drives only the output register (R8) and the read side of the FIFO of 9 entries (10 above four banks). No descriptor is lost or repeated while it is low, and the classifier lane stops once its credits are spent. With ready held high a lane carries one descriptor per cycle.
    * - access lanes
      - ``acc_L_ready`` is low in reset and during the sweep, and falls only when all three slots of the lane's buffer are full. Above four banks it falls only when the three slots and both registers of the request stage are full. A slot is free again two edges after its grant is decided. A descriptor of a bank that is not built is accepted, dropped when it is the lane's oldest slot, and counted in UL_UNBUILT.
    * - N6

@@ -1448,10 +1448,14 @@ no wires) plus about 30%, and gives the rest to the top.
      - budget (ps)
      - bank depth at synthesis (ps)
      - path at the top
-   * - ``dl_valid``, ``dl_lane``, ``dl_flow``, ``dl_length``, ``dl_op*``, ``sweep_address``
+   * - ``dl_valid``, ``dl_lane``, ``dl_flow``, ``dl_length``
      - 420
      - 157
      - R1 crossbar request, from the ingress registers to the configuration macro's address
+   * - ``dl_op*``, ``sweep_address``
+     - 320
+     - 157
+     - table operation and sweep address, wired from registers at the top to the macros' address and data
    * - ``dl_metrics_0``, ``dl_metrics_1``
      - 220
      - 437
@@ -1485,12 +1489,19 @@ no wires) plus about 30%, and gives the rest to the top.
      -
      - as the block's scan ports
 
-The downlink request and table-operation inputs leave registers at the top and
-pass the crossbar multiplexers, so their hold is checked from a minimum outside
-delay of 50 ps, which spares the hold buffers that a bound of 0 puts in front of
-the configuration macro. The top's hold repair sees the bank's hold checks in its
-timing model, and the flat timing check covers both levels. In the shift mode
-every port has half the 10 ns period, these inputs keeping the same 50 ps bound.
+The downlink request inputs leave registers at the top and pass the crossbar
+multiplexers, so their hold is checked from a minimum outside delay of 50 ps.
+The table operation's flag, table, write bit and data and the sweep address
+leave registers at the top (the crossbar's operation registers, the held
+register of the operation above four banks and the reset unit's sweep address
+or its eastern copy) with no gate between, and reach the macros' address, data
+and write pins through one gate in the bank, so their hold is checked from 0
+and the bank's hold repair puts its buffers in front of those pins. The top
+only wires these inputs, so they take 320 ps outside, the figure of the access
+requests, which leaves the bank the room for those buffers. The top's hold
+repair sees the bank's hold checks in its timing model, and the flat timing
+check covers both levels. In the shift mode every port has half the 10 ns
+period, the downlink request inputs keeping their 50 ps bound.
 
 ``release_valid`` leaves a register, passes the merge buffer beside the bank and
 returns as ``release_pop`` into the release queue's head in the same cycle, so the
@@ -1793,8 +1804,9 @@ operations go ahead of it.
 
 The bound leaves out four things. A stalled N6 lane keeps the bank's release
 credit low, and the bank busy, for as long as it stalls. The descriptor waits for
-every lower number of its flow that the other lane took no later (the wait between
-the lanes above), one operation each. Each uplink table operation of the bank goes
+every descriptor of its flow that the other lane took before it, and for a lower
+number taken at the same edge (the wait between the lanes above), one operation
+each. Each uplink table operation of the bank goes
 ahead of every arrival and costs up to 44 cycles. A context whose held slots
 expire in different epochs during the wait is flushed once for each, and every
 flush after the first adds its wait, its evaluation and its steps. The first three
