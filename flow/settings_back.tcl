@@ -63,8 +63,10 @@ set hold_cells {HB*_ASAP7_75t_*}
 set eco_setup_margin 8.0
 
 # rounds of repair on the extracted wires at the end of the ECO stage, each
-# routed and extracted again (none in the block or the bank)
-set eco_routed_rounds 0
+# routed and extracted again: one in the block, where the ECO's own repair left
+# a clock gate's enable in bank 2 at -0.3 ps at SS (layout of commit e89b9c1),
+# none in the bank
+set eco_routed_rounds [expr {$design eq "atsss" ? 1 : 0}]
 
 # routing
 set route_adjustment 0.25
