@@ -79,8 +79,7 @@
       "+test=backpressure +seed=2",
       "+test=back_to_back",
       "+test=counterexamples",
-      "+test=timeout_burst",
-      "+test=lanes_one_flow"
+      "+test=timeout_burst"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1940,11 +1940,11 @@ Testbench runs
    * - ``+test=back_to_back``
      - one flow's arrivals on consecutive cycles and on both lanes while its context is allocated, filled, drained and freed, two flows of a bank interleaved cycle by cycle, all 16 contexts in use, and flow setups and reads at every offset behind a hold
    * - ``+test=counterexamples``
-     - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout
+     - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout, and then the cases of ``+test=lanes_one_flow``
    * - ``+test=timeout_burst``
      - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with the contexts after the first served in context order, once more with three arrivals beyond the window offered just before the expiry, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
    * - ``+test=lanes_one_flow``
-     - one flow on both access lanes: a pair taken in one edge behind another flow's slot of its lane, at a draining bank with either lane's turn and at an idle bank, a pair one to seven edges apart while the bank drains, and 64 numbers of a flow in permuted blocks of 16 on lanes chosen at random, where the design must release every descriptor that the reorder rules release when applied in the order the access ports took the arrivals
+     - run at the end of ``+test=counterexamples`` and on its own, one flow on both access lanes: a pair taken in one edge behind another flow's slot of its lane, at a draining bank with either lane's turn and at an idle bank, a pair one to seven edges apart while the bank drains, and 64 numbers of a flow in permuted blocks of 16 on lanes chosen at random, where the design must release every descriptor that the reorder rules release when applied in the order the access ports took the arrivals
    * - ``+test=xcheck``
      - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 

@@ -1108,7 +1108,7 @@ module atsss_tb;
   // watchdog
   initial begin
     longint limit;
-    limit = 60000;
+    limit = 100000;
     void'($value$plusargs("cycles=%d", limit));
     while (cycle <= limit)
       @(posedge clk);

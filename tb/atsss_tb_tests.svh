@@ -2194,6 +2194,8 @@
       fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
     check_counters();
     $display("counterexamples: %0d released, %0d arrivals in the model", uplink_released_total(), uplink.arrivals);
+    // one flow on both access lanes, against the ports' order
+    lanes_one_flow();
   endtask
 
   task automatic test_drain_beside_park();
@@ -2707,6 +2709,13 @@
   endtask
 
   task automatic test_lanes_one_flow();
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    foreach (flow_index_used[bank])
+      flow_index_used[bank] = 0;
+    lanes_one_flow();
+  endtask
+
+  task automatic lanes_one_flow();
     int rounds;
     int failed;
     int lost_count;
@@ -2714,9 +2723,6 @@
     int released_count;
     int released_total;
     bit lost;
-    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
-    foreach (flow_index_used[bank])
-      flow_index_used[bank] = 0;
 
     // the turn is lane 1's, then lane 0's
     rounds = 0;
