@@ -362,24 +362,27 @@ puts "eco: [llength $swapped] cells on setup paths swapped to SLVT: $swapped"
 
 puts "eco: [mend_port_buffers $block $port_buffer_cell] port buffers put back"
 
-# Only new and resized cells are placed; every other cell is locked.
+# Only new and resized cells are placed; every other cell is locked. Only the
+# cells locked here are released after: the taps come locked from the tree
+# stage, and released they were moved by the repair on the extracted wires
+# below, 9.5 um off their rows' ends in the block (layout of commit 12c6ecf).
 set after [cell_state $block]
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   } else {
     lappend changed $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement
 global_connect

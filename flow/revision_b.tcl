@@ -154,6 +154,7 @@ proc count_violations {file} {
 # net they touch. Unchanged cells, taps among them, stay locked while the
 # others are legalized.
 proc legalize_changed {block before} {
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -161,13 +162,12 @@ proc legalize_changed {block before} {
       || [lrange [dict get $before $name] 0 1] ne [list [$master getName] [$inst getLocation]])}]
     if {!$changed && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
 proc destroy_touched {block before extra_nets} {
