@@ -11,6 +11,16 @@ source constraints/atsss_environment.sdc
 source constraints/atsss_interfaces.sdc
 source constraints/atsss_8_banks_crossing.sdc
 
+# The banks' registers, about three quarters of all, sit later in the tree than
+# the top's, so the mean clock arrival that the port budgets count from lies
+# about 24 ps later across both levels than among the top's own registers (297
+# against 273 ps at SS in run t42). The flow times the clk inputs with that much
+# more outside; the outputs gain as much flat and keep their budgets.
+set flat_mean_offset 24.0
+foreach {ports budget} {cls_* 370.0 tun_* 460.0 acc_* 320.0 n6_* 355.0 prb_* 320.0} {
+  set_input_delay {*}$clk_outside -max [expr {$budget + $flat_mean_offset}] [get_ports -filter "direction == input" $ports]
+}
+
 # scan enable is left free, so that placement and repair also see the shift paths and the flops behind clock gates
 set_input_delay {*}$hclk_outside -max [expr {0.5 * $hclk_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]

@@ -52,6 +52,10 @@ set eco_routed_rounds 3
 # where the flow had +15.6 ps at SS. The ECO stage's swaps to SLVT take every
 # path under 20 ps.
 set eco_setup_margin 20.0
+# The same long nets made sign-off read the release credit path from the N6
+# merge to bank 7 at -14.0 ps on run t42, where the flow had it above +4 ps.
+# Every setup repair of the top aims at 15 ps in hand.
+set setup_margin 15.0
 # The flat timing across both levels times the port budgets from a register
 # near the mean of both levels, and on run t36 it read a tunnel output 17.5 ps
 # later than the flow's timing of the top (-8.0 ps flat against +9.5 ps), on a
