@@ -14,7 +14,31 @@ release 1.0 gives the figures of the release 1.1 run (runs/signoff_release_1_1.r
 release 1.1 is commit 850a5c6, signed off on both revisions by that run.
 The other sections give those of the release 1.0 run (runs/signoff_release.rst)
 where the changes section does not replace them. The last section describes the
-8-bank derivative, release 1.2. The README gives the sign-off state.
+8-bank derivative, release 1.2. Section Changes since release 1.2 gives what
+changed after it. The README gives the sign-off state.
+
+Changes since release 1.2
+=========================
+
+Commits after release 1.2 change the behaviour at the access lanes and the
+bank's constraints, so both sizes were laid out again; no release is declared
+for them yet (the README gives their sign-off state and runs/signoff_port_order.rst
+their figures). The ports, the pin maps, the budgets, the outlines and the
+macros are unchanged, but every view must be taken anew from a build of the
+commit that the README names.
+
+- One flow carried on both access lanes now reaches its bank in the order the
+  access ports took it, and within one edge the lower number first (the
+  interface specification, section Requests that meet). Releases 1.1 and 1.2
+  could drop a lower number of such a flow as late when the other lane's higher
+  number reached the bank first (runs/lanes_port_order.rst). The sustained
+  workload gives 3.269 descriptors per cycle at 4 banks and 3.503 at 8.
+- In the 8-bank derivative the bank's table operation and sweep address inputs
+  are held to a hold bound of 0 and 320 ps outside (the specification, section
+  8-bank derivative), so the bank's views changed with its layout.
+- The 4-bank block's sign-off gives +8.0 ps of setup at SS and +6.1 ps of hold
+  at FF, its static drop is 1.97 % on VDD, and global routing leaves 147 tracks
+  over the router's adjusted capacity, which detailed routing clears.
 
 Changes since release 1.0
 =========================
@@ -541,7 +565,7 @@ descriptor reaches its bank one cycle later than in the 4-bank block, and
 cycle (doc/specification.rst, section Register stages above four banks). An
 uplink descriptor waits in its access lane at most 1,351 cycles before its hold
 in the bank while the N6 lanes take a descriptor in every cycle, against 631 at
-4 banks, and the sustained workload reaches 3.514 descriptors per cycle. The
+4 banks, and the sustained workload reaches 3.521 descriptors per cycle. The
 4-bank block of release 1.1 is unchanged. Every figure below comes from the
 release 1.2 run unless it names another.
 

@@ -1327,8 +1327,8 @@ not on h alone.
 
 The workload prints the measured throughput as ``descriptors_per_cycle`` and the
 held fraction as ``uplink_held_fraction``. Built at 4 banks (the default) and at 8
-banks (the bench's bank-count script), it gives the figures below, with h from
-0.227 to 0.231 in every run.
+banks (the bench's bank-count script), it gives the figures below, with h of
+0.228 at 4 banks and 0.226 at 8 (runs/signoff_port_order.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1343,12 +1343,12 @@ banks (the bench's bank-count script), it gives the figures below, with h from
      - 3.2
      - 3.34
      - 3.21
-     - 3.267
+     - 3.269
    * - 8
      - 3.5
      - 3.65
      - 3.57
-     - 3.630
+     - 3.503
 
 The measurement lies below the first-order estimate, because the uplink bank is
 busy for about two cycles per held descriptor and not one. Charged with two
@@ -1722,7 +1722,7 @@ synthesized netlist is unchanged.
 
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
 the hold at U4 and does not change, since a bank still takes at most one arrival
-a cycle and only when it is free. At 8 banks the workload reaches 3.514
+a cycle and only when it is free. At 8 banks the workload reaches 3.503
 descriptors per cycle, against 3.630 with the single-cycle arbitration, because
 a lane issues one descriptor a cycle and cannot catch up after a cycle lost to a
 busy bank or to the other lane.
@@ -2001,14 +2001,14 @@ others from the release 1.0 run of runs/signoff_release.rst.
      - source
      - value
    * - sustained throughput at 4 banks
-     - ``+test=workload`` in the release run signoff_release
-     - 3.267
+     - ``+test=workload`` in sign-off's bench, runs/signoff_port_order.rst
+     - 3.269
    * - sustained throughput at 8 banks
-     - ``+test=workload`` built at 8 banks, release run
-     - 3.630
+     - ``+test=workload`` built at 8 banks (``make bench_8_banks``), runs/signoff_port_order.rst
+     - 3.503
    * - held fraction h of the workload
-     - ``+test=workload``, release run
-     - 0.231 at 4 banks, 0.227 at 8
+     - ``+test=workload``, runs/signoff_port_order.rst
+     - 0.228 at 4 banks, 0.226 at 8
    * - downlink latency without contention
      - ``+test=workload``, release run
      - 8 cycles
