@@ -377,3 +377,48 @@ hold, overflow and DRC are not measured there.
      - 0 (routing check; sign-off's deck on 87 of 435 windows)
      - 17,086 cells
      - 108,508 placed
+   * - `lanes_port_order <lanes_port_order.rst>`_
+     - RTL and bench: one flow on both access lanes in the ports' order; ``+test=lanes_one_flow`` fails on the old RTL at 4, 8 and 10 banks and passes on the new; workload 3.269 at 4 banks and 3.503 at 8
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `route_port_order <route_port_order.rst>`_, block, commit 65bebd6
+     - GDS and revision B; placement repair round, one routed repair round, taps kept by the ECO stage
+     - +1.6 (flow); +8.0 (sign-off)
+     - 0
+     - +6.8 (FF, flow); +6.1 (FF, sign-off)
+     - 147
+     - 0 router violations
+     - 16,953 cells
+     - 108,599 placed
+   * - `route_port_order <route_port_order.rst>`_, bank
+     - GDS and views; hold from 0 on the table operation and sweep inputs, 320 ps outside
+     - +9.8 (flow)
+     - 0
+     - +11.4 (FF, flow)
+     - 1
+     - 0 router violations
+     - 2,734.5 cells
+     - 19,165 placed
+   * - `route_port_order <route_port_order.rst>`_, 8-bank top, runs t40 to t44
+     - GDS and views; t44: flow inputs against the mean of both levels, 15 ps repair margin
+     - +0.6 (flat, t44); +11.4 (sign-off, --only slack)
+     - 0
+     - +3.8 (FF, flat)
+     - 708
+     - 0 router violations
+     -
+     - 57,225 placed (top)
+   * - `signoff_port_order <signoff_port_order.rst>`_
+     - whole sign-off runs with --record of the block's revisions, the bank and the top of commit 44d0199, in the build folder
+     - +8.0 (block, both revisions); +15.2 (bank); +11.4 (top)
+     - 0
+     - +6.1 (block, FF); +10.2 (bank); +4.3 (top)
+     -
+     - 0
+     -
+     -
