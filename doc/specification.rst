@@ -513,9 +513,10 @@ counts, and the cycles from the release queue to ``n6_L_valid``, which are not
 derived and for which the testbench allows 40 cycles. The testbench accepts a
 release from 2,048 cycles after acceptance to 2,564 cycles plus both
 allowances. Run ``+test=timeout_burst`` builds the latest case in four banks,
-at four points of the epoch, checks the order of service, repeats it with three
-arrivals beyond the window offered just before the expiry, and adds a flow that
-parks every arrival beside a waiting timeout.
+at four points of the epoch, checks that every context is served whole within
+the timeout window, in free order, repeats it with three arrivals beyond the
+window offered just before the expiry, and adds a flow that parks every arrival
+beside a waiting timeout.
 
 A steady skew between the accesses below 2,048 cycles does not time out a
 descriptor (the design review, finding R3), and descriptors held together all
@@ -1942,7 +1943,7 @@ Testbench runs
    * - ``+test=counterexamples``
      - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout, and then the cases of ``+test=lanes_one_flow``
    * - ``+test=timeout_burst``
-     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with the contexts after the first served in context order, once more with three arrivals beyond the window offered just before the expiry, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
+     - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with every context served whole within the timeout window, in free order, once more with three arrivals beyond the window offered just before the expiry, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
    * - ``+test=lanes_one_flow``
      - run at the end of ``+test=counterexamples`` and on its own, one flow on both access lanes: a pair taken in one edge behind another flow's slot of its lane, at a draining bank with either lane's turn and at an idle bank, a pair one to seven edges apart while the bank drains, and 64 numbers of a flow in permuted blocks of 16 on lanes chosen at random, where the design must release every descriptor that the reorder rules release when applied in the order the access ports took the arrivals
    * - ``+test=xcheck``
