@@ -1,4 +1,4 @@
-include = "signoff/atsss.limits.toml"
+include = "signoff/atsss_revision_b.limits.toml"
 name = "atsss_revision_b"
 design = "design.json"
 
@@ -19,20 +19,6 @@ sdc = ["constraints/atsss_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/atsss_shift.sdc"]
-
-# revision B's budgets at the classifier and N6 ports, tighter than revision A's
-
-[[timing.port]]
-name = ["cls_*"]
-modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
-
-[[timing.port]]
-name = ["n6_*"]
-modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
 
 [[macro]]
 name = "fakeregfile_128x64"
