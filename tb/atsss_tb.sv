@@ -282,6 +282,10 @@ module atsss_tb;
   int round_spare [2] = '{0, 0};
   longint n6_last_release = 0;
   longint acc_last_taken = 0;
+  // The turn decides a pair of one flow with equal numbers taken in one cycle, and the bench
+  // does not follow the turn, so the model judges lane 0's copy first unless a case that knows
+  // the turn names the other lane.
+  int equal_pair_first = 0;
 
   function automatic void take_round_release(int lane, descriptor_t descriptor);
     bit [11:0] flow;
@@ -556,9 +560,11 @@ module atsss_tb;
     acc_taken[1] = acc_valid[1] && acc_ready[1] === 1'b1;
     acc_accepted[0] += acc_taken[0];
     acc_accepted[1] += acc_taken[1];
-    // one flow on both lanes in one cycle: the lower number first
+    // one flow on both lanes in one cycle: the lower number first, and at equal numbers the
+    // lane that a case names
     if (acc_taken == 2'b11 && flow_of(acc_desc[0]) == flow_of(acc_desc[1])
-        && sequence_before(uplink_sequence_of(acc_desc[1]), uplink_sequence_of(acc_desc[0]))) begin
+        && (sequence_before(uplink_sequence_of(acc_desc[1]), uplink_sequence_of(acc_desc[0]))
+            || (uplink_sequence_of(acc_desc[1]) == uplink_sequence_of(acc_desc[0]) && equal_pair_first == 1))) begin
       arrive_uplink(acc_desc[1]);
       arrive_uplink(acc_desc[0]);
     end else begin
@@ -1146,6 +1152,7 @@ module atsss_tb;
       "pair_beside_drain": test_pair_beside_drain();
       "timeout_burst": test_timeout_burst();
       "lanes_one_flow": test_lanes_one_flow();
+      "lane_turns": test_lane_turns();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

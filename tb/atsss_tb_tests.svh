@@ -2196,6 +2196,9 @@
     $display("counterexamples: %0d released, %0d arrivals in the model", uplink_released_total(), uplink.arrivals);
     // one flow on both access lanes, against the ports' order
     lanes_one_flow();
+    // the turn of the access lanes after an equal pair of one flow and behind a kept slot
+    equal_pair_turn();
+    turn_behind_kept_slot();
   endtask
 
   task automatic test_drain_beside_park();
@@ -2789,4 +2792,196 @@
     if (uplink.held_total() != 0)
       fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
     $display("lanes one flow: %0d cycles", cycle);
+  endtask
+
+  // both access lanes take a descriptor at one edge, once neither holds another one
+  task automatic offer_pair(input descriptor_t lane_0, input descriptor_t lane_1, input string where);
+    longint accepted_before [2];
+    int waited;
+    while (acc_queue[0].size() != 0 || acc_queue[1].size() != 0 || acc_valid !== 2'b00 || acc_ready !== 2'b11)
+      @(negedge clk);
+    accepted_before = acc_accepted;
+    acc_queue[0].push_back(lane_0);
+    acc_queue[1].push_back(lane_1);
+    waited = 0;
+    while (acc_accepted[0] == accepted_before[0] && acc_accepted[1] == accepted_before[1] && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (acc_accepted[0] != accepted_before[0] + 1 || acc_accepted[1] != accepted_before[1] + 1)
+      fail($sformatf("%s: the pair was not taken at one edge", where));
+  endtask
+
+  // After a core reset the first and the last bank each take, a step at a time and idle
+  // between the steps: f:E on both lanes at one edge, three pairs of g on lane 0 and h on
+  // lane 1 at one edge, f on both lanes twice, and g and h once more. The turn settles every
+  // pair and flips, so the winners alternate from lane 0. An equal pair's winner is the lane
+  // whose copy of f is released. Only two banks take part, so that +test=counterexamples
+  // stays inside its watchdog at 10 banks.
+  task automatic equal_pair_turn();
+    int banks [2];
+    bit [11:0] f [2];
+    bit [11:0] g [2];
+    bit [11:0] h [2];
+    bit [11:0] watched [$];
+    descriptor_t copies [2][2];
+    descriptor_t released;
+    bit equal;
+    string kind;
+    int first;
+    int waited;
+    int wrong;
+    int pairs;
+    int lost_total;
+    int expected_total;
+    bit differs;
+    string where;
+
+    uplink_reset();
+    banks = '{0, num_banks - 1};
+    foreach (banks[index]) begin
+      f[index] = unused_flow(banks[index]);
+      g[index] = unused_flow(banks[index]);
+      h[index] = unused_flow(banks[index]);
+      start_in_order(f[index], 16'($urandom));
+      start_in_order(g[index], 16'($urandom));
+      start_in_order(h[index], 16'($urandom));
+    end
+
+    wrong = 0;
+    pairs = 0;
+    for (int step = 0; step < 7; step++) begin
+      equal = step == 0 || step == 4 || step == 5;
+      equal_pair_first = step % 2;
+      n6_flows.delete();
+      watched.delete();
+      foreach (banks[index]) begin
+        where = $sformatf("turn after an equal pair, step %0d, bank %0d", step, banks[index]);
+        if (equal) begin
+          watch_round(f[index], 1'b0);
+          watched.push_back(f[index]);
+          copies[index][0] = make_uplink(f[index], in_order_next[f[index]], opaque100());
+          copies[index][1] = make_uplink(f[index], in_order_next[f[index]], opaque100());
+          offer_pair(copies[index][0], copies[index][1], where);
+          in_order_next[f[index]]++;
+        end else begin
+          offer_pair(make_uplink(g[index], in_order_next[g[index]], opaque100()),
+                     make_uplink(h[index], in_order_next[h[index]], opaque100()), where);
+          in_order_next[g[index]]++;
+          in_order_next[h[index]]++;
+        end
+        wait_cycles(4);
+      end
+
+      if (equal) begin
+        waited = 0;
+        while (!round_complete(watched) && waited < 500) begin
+          @(negedge clk);
+          waited++;
+        end
+      end else begin
+        wait_quiet(500, $sformatf("turn after an equal pair, step %0d", step));
+      end
+
+      foreach (banks[index]) begin
+        first = -1;
+        if (equal) begin
+          if (round_released_descriptor[f[index]].size() != 0) begin
+            released = round_released_descriptor[f[index]][0];
+            if (released == copies[index][0])
+              first = 0;
+            else if (released == copies[index][1])
+              first = 1;
+          end
+        end else begin
+          foreach (n6_flows[position])
+            if (first < 0 && (n6_flows[position] == g[index] || n6_flows[position] == h[index]))
+              first = n6_flows[position] == g[index] ? 0 : 1;
+        end
+        pairs++;
+        if (first != step % 2) begin
+          wrong++;
+          kind = equal ? "f on both lanes" : "g and h";
+          $display("turn after an equal pair, step %0d, bank %0d: %s (f %0h, g %0h, h %0h), lane %0d went first, lane %0d should win",
+                   step, banks[index], kind, f[index], g[index], h[index], first, step % 2);
+        end
+      end
+      if (equal)
+        end_round(watched, $sformatf("turn after an equal pair, step %0d", step), lost_total, expected_total, differs);
+      wait_cycles(40);
+    end
+    equal_pair_first = 0;
+
+    $display("turn after an equal pair: %0d of %0d pairs went against the turn", wrong, pairs);
+    if (wrong != 0)
+      fail($sformatf("turn after an equal pair: %0d of %0d pairs went against the turn", wrong, pairs));
+    wait_quiet(1000, "turn after an equal pair");
+    check_counters();
+  endtask
+
+  task automatic test_lane_turns();
+    power_on(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    foreach (flow_index_used[bank])
+      flow_index_used[bank] = 0;
+    equal_pair_turn();
+    turn_behind_kept_slot();
+  endtask
+
+  // Lane L loses bank c at edge t - 1 (x on lane 0, y on lane 1), and at edge t g (lane 0)
+  // and h (lane 1) for bank b are written. Above four banks lane L then issues its slot ahead
+  // of its arrival, so the other lane's arrival goes first; at 4 banks the two meet at bank b.
+  // Either way the next pair of g and h at bank b must be won by the lane that went second.
+  task automatic turn_behind_kept_slot();
+    int bank;
+    int other;
+    bit [11:0] x;
+    bit [11:0] y;
+    bit [11:0] g;
+    bit [11:0] h;
+    int first [2];
+    int wrong;
+
+    // the flows that give_turn kept were set up before the last core reset
+    foreach (turn_flows_set[index])
+      turn_flows_set[index] = 0;
+    bank = 0;
+    other = num_banks - 1;
+    x = unused_flow(other);
+    y = unused_flow(other);
+    g = unused_flow(bank);
+    h = unused_flow(bank);
+    start_in_order(x, 16'($urandom));
+    start_in_order(y, 16'($urandom));
+    start_in_order(g, 16'($urandom));
+    start_in_order(h, 16'($urandom));
+    wrong = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      give_turn(bank, lane);
+      give_turn(other, 1 - lane);
+      wait_cycles(40);
+      for (int pair = 0; pair < 2; pair++) begin
+        n6_flows.delete();
+        while (acc_queue[0].size() != 0 || acc_queue[1].size() != 0 || acc_valid !== 2'b00 || acc_ready !== 2'b11)
+          @(negedge clk);
+        if (pair == 0) begin
+          send_in_order(0, x, 1);
+          send_in_order(1, y, 1);
+        end
+        send_in_order(0, g, 1);
+        send_in_order(1, h, 1);
+        wait_quiet(500, "turn behind a kept slot");
+        first[pair] = -1;
+        foreach (n6_flows[position])
+          if (first[pair] < 0 && (n6_flows[position] == g || n6_flows[position] == h))
+            first[pair] = n6_flows[position] == g ? 0 : 1;
+        wait_cycles(40);
+      end
+      $display("turn behind a kept slot, lane %0d behind x: g and h went lane %0d first, then lane %0d first",
+               lane, first[0], first[1]);
+      if (first[0] < 0 || first[1] != 1 - first[0])
+        wrong++;
+    end
+    if (wrong != 0)
+      fail($sformatf("turn behind a kept slot: %0d of 2 pairs at bank %0d were not won by the lane that went second before",
+                     wrong, bank));
   endtask
