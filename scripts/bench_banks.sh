@@ -75,25 +75,89 @@ if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -
   exit 1
 fi
 
-"$work/obj/atsss_tb" +test=workload +period_ns=0.70922 > "$work/run.log" 2>&1 || true
-grep -E "^(FIGURE|workload)" "$work/run.log" || true
-figure=$(sed -n 's/^FIGURE descriptors_per_cycle \([0-9.]*\)$/\1/p' "$work/run.log")
-if [ -z "$figure" ]; then
-  echo "bench_banks: FAIL, no throughput figure (see $work/run.log)"
+# The checks of one workload run. A failure prints its reason and returns non-zero.
+judge() {
+  log=$1
+  figure=$(sed -n 's/^FIGURE descriptors_per_cycle \([0-9.]*\)$/\1/p' "$log")
+  if [ -z "$figure" ]; then
+    echo "no throughput figure (see $log)"
+    return 1
+  fi
+  # the simulator's own report lines start with a dash and follow the bench's last line
+  if ! grep -v "^- " "$log" | tail -1 | grep -q "^BENCH PASS" || grep -q "BENCH FAIL" "$log"; then
+    cause=$(sed -n 's/^BENCH FAIL at cycle [0-9]*: //p' "$log" | head -1)
+    echo "the workload run failed at $banks banks${cause:+, $cause} (see $log)"
+    return 1
+  fi
+  built=$(sed -n 's/^workload window: .*, \([0-9]*\) banks, .*/\1/p' "$log")
+  if [ "$built" != "$banks" ]; then
+    echo "the workload ran at ${built:-an unknown number of} banks from $design, not $banks"
+    return 1
+  fi
+  if awk -v value="$figure" -v target="$target" 'BEGIN { exit !(value < target) }'; then
+    echo "$figure descriptors per cycle at $banks banks, below $target"
+    return 1
+  fi
+}
+
+if [ "$banks" -lt 8 ]; then
+  "$work/obj/atsss_tb" +test=workload +period_ns=0.70922 > "$work/run.log" 2>&1 || true
+  grep -E "^(FIGURE|workload)" "$work/run.log" || true
+  if ! reason=$(judge "$work/run.log"); then
+    echo "bench_banks: FAIL, $reason"
+    exit 1
+  fi
+  figure=$(sed -n 's/^FIGURE descriptors_per_cycle \([0-9.]*\)$/\1/p' "$work/run.log")
+  echo "bench_banks: PASS, $figure descriptors per cycle at $banks banks, from $design"
+  exit 0
+fi
+
+# From 8 banks the figure moves by about 0.02 with the seed, close to the target, so the
+# workload runs with seeds 1 to 8, four runs at a time. +test=counterexamples runs beside
+# them, since CI runs the bench at this count only here.
+seeds="1 2 3 4 5 6 7 8"
+count=0
+for run in $seeds counterexamples; do
+  if [ "$run" = counterexamples ]; then
+    "$work/obj/atsss_tb" +test=counterexamples +period_ns=0.70922 > "$work/counterexamples.log" 2>&1 &
+  else
+    "$work/obj/atsss_tb" +test=workload +period_ns=0.70922 +seed="$run" > "$work/run_seed$run.log" 2>&1 &
+  fi
+  count=$((count + 1))
+  if [ $((count % 4)) -eq 0 ]; then
+    wait
+  fi
+done
+wait
+
+failed=
+lowest=
+for seed in $seeds; do
+  log=$work/run_seed$seed.log
+  figure=$(sed -n 's/^FIGURE descriptors_per_cycle \([0-9.]*\)$/\1/p' "$log")
+  held=$(sed -n 's/^FIGURE uplink_held_fraction \([0-9.]*\)$/\1/p' "$log")
+  echo "bench_banks: seed $seed, ${figure:-no} descriptors per cycle, held fraction ${held:-unknown}"
+  if ! reason=$(judge "$log"); then
+    echo "bench_banks: seed $seed FAIL, $reason"
+    failed="$failed $seed"
+  fi
+  if [ -n "$figure" ] && { [ -z "$lowest" ] || awk -v value="$figure" -v low="$lowest" 'BEGIN { exit !(value < low) }'; }; then
+    lowest=$figure
+  fi
+done
+
+status=0
+if [ -n "$failed" ]; then
+  echo "bench_banks: FAIL, the workload failed or fell below $target at $banks banks with seeds$failed"
+  status=1
+fi
+if ! grep -v "^- " "$work/counterexamples.log" | tail -1 | grep -q "^BENCH PASS" ||
+    grep -q "BENCH FAIL" "$work/counterexamples.log"; then
+  grep "BENCH FAIL" "$work/counterexamples.log" | head -5 || true
+  echo "bench_banks: FAIL, +test=counterexamples failed at $banks banks (see $work/counterexamples.log)"
+  status=1
+fi
+if [ "$status" -ne 0 ]; then
   exit 1
 fi
-# the simulator's own report lines start with a dash and follow the bench's last line
-if ! grep -v "^- " "$work/run.log" | tail -1 | grep -q "^BENCH PASS" || grep -q "BENCH FAIL" "$work/run.log"; then
-  echo "bench_banks: FAIL, the workload run failed at $banks banks (see $work/run.log)"
-  exit 1
-fi
-built=$(sed -n 's/^workload window: .*, \([0-9]*\) banks, .*/\1/p' "$work/run.log")
-if [ "$built" != "$banks" ]; then
-  echo "bench_banks: FAIL, the workload ran at ${built:-an unknown number of} banks from $design, not $banks"
-  exit 1
-fi
-if awk -v value="$figure" -v target="$target" 'BEGIN { exit !(value < target) }'; then
-  echo "bench_banks: FAIL, $figure descriptors per cycle at $banks banks, below $target"
-  exit 1
-fi
-echo "bench_banks: PASS, $figure descriptors per cycle at $banks banks, from $design"
+echo "bench_banks: PASS, seeds 1 to 8 at $banks banks, lowest $lowest descriptors per cycle, and +test=counterexamples, from $design"
