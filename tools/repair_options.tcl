@@ -6,3 +6,11 @@
 if {[info exists repair_noise_cures] && !$repair_noise_cures} {
   set_signoff_parts -noise_cures 0
 }
+
+# Setup repair stops where a step's area is worth more than its slack, at a
+# price in area per period that laypnr sets by itself (RSZ-9933). A design
+# whose cells are a small share of its die may raise that price
+# (set_opt_config -area_per_period).
+if {[info exists repair_area_per_period]} {
+  set_opt_config -area_per_period $repair_area_per_period
+}
