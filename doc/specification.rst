@@ -1625,10 +1625,13 @@ synthesized netlist is unchanged.
   and compares no bank number. Every bank reads both buses. The issue is chosen at
   the access ingress one edge ahead, from the slots that stay after the edge and
   the arrival written at it. A lane issues its oldest slot that is the oldest of
-  the lane's slots for its bank and whose bank showed a clear busy flag in the
-  cycle before, since the flags are registered at the ingress. A bank that has
-  just turned busy can therefore be offered one issue more, which it rejects like
-  any other. A bank takes an issue when it is free and has no table operation
+  the lane's slots for its bank and whose bank's busy flag had not stood for two
+  cycles in the cycle before, since the flags are registered at the ingress. An
+  issue chosen on a flag reaches the bank two cycles later, when a busy spell of
+  one cycle, such as a drain step, is over, so a lane avoids a bank only from the
+  second cycle of a busy period. A bank that has turned busy can therefore be
+  offered issues in the first three cycles of its busy period, which it rejects
+  like any other. A bank takes an issue when it is free and has no table operation
   pending, and the take is registered at the ingress, which learns the outcome two
   cycles after the issue. Meanwhile the lane may issue its next slot for the same
   bank (a follow-on), which the bank rejects when it rejected the lane's issue
@@ -1655,8 +1658,9 @@ synthesized netlist is unchanged.
   after the edge, and a slot taken at the edge no longer counts. An arrival
   written at the edge is issued only when its lane issues no kept slot, the
   other lane's kept pick leaves its bank free and the arrival has no such wait.
-  Two arrivals for one bank go by the turn, and of one flow the one that must
-  wait for the other does not go. A request waits only for requests taken before
+  Two arrivals offered to one bank go by the turn, which then flips, also for
+  equal numbers of one flow, and of one flow the one that must wait for the other
+  does not go, which leaves the turn unchanged. A request waits only for requests taken before
   it, or at the same edge with a lower number, so the waits follow the ports'
   order and cannot deadlock. The choice keeps each slot's bank as one bit a built bank, written with the slot, and each slot's free flag
   registered from the busy flags with the bank of the slot after the edge. Each
@@ -1753,8 +1757,9 @@ bank lasts at most as follows.
 
 Above four banks the lanes see a bank's busy flag two cycles late, so their first
 issue reaches a bank two cycles after it turns free. An issue that reaches a bank
-as it turns busy is rejected, together with a follow-on behind it, and the slot is
-offered again two cycles after its issue. An arrival that meets the other lane's
+in the first three cycles of its busy period, or in a busy spell of one cycle, is
+rejected, together with a follow-on behind it, and the slot is offered again two
+cycles after its issue. An arrival that meets the other lane's
 pick waits a cycle. Each operation that
 a bank takes ahead of the descriptor therefore delays it by at most 44 cycles
 above four banks (one in the bank, 39 of busy period and 4 to the next take) and
@@ -1770,9 +1775,9 @@ leave before it has one. Each of them leaves after at most one run of its own
 bank's timeouts, and only then can the descriptor's bank start the run that it
 waits for. Four descriptors of its lane and itself are taken in order. The other
 lane goes first at most once before each of the five, and once more for each of
-the two arrivals that its lane writes while it waits, since arrivals of both
-lanes for one bank written at one edge flip that bank's turn. At most 11
-operations go ahead of it.
+the two arrivals that its lane writes while it waits, since the other lane's
+kept pick goes ahead of an arrival without the turn. At most 11 operations go
+ahead of it.
 
 .. list-table::
    :header-rows: 1

@@ -574,6 +574,7 @@ module atsss_xbar #(
       reg [1:0]           resolving_valid;
       reg [5:0]           resolving_slot;
       reg [NUM_BANKS-1:0] busy_seen;
+      reg [NUM_BANKS-1:0] busy_before;
       reg [6*NUM_BANKS-1:0] slot_hot;
       reg [5:0]           same_seen;
       reg [5:0]           usable_seen;
@@ -588,6 +589,13 @@ module atsss_xbar #(
       wire [5:0]   slot_older = {ul_slot_older_1, ul_slot_older_0};
       wire [767:0] slot_desc = {ul_slot_desc_1, ul_slot_desc_0};
       wire [1:0]   accepted = {taken_1[0], taken_0[0]};
+      // A bank is avoided only while its busy flag has stood for two cycles.
+      // The lanes see the flag two cycles late, so a short busy spell, such
+      // as a drain step, is over when an issue chosen on it reaches the bank;
+      // avoiding it cost more issue cycles than the rejections that it saves
+      // (runs/lanes_turn_busy.rst). A longer busy period is avoided from its
+      // second cycle, and a bank is seen free as soon as its flag falls.
+      wire [NUM_BANKS-1:0] busy_long = bank_ul_busy & busy_before;
 
       wire [2*NUM_BANKS-1:0] arrival_hot = {bank_hot(arrival_bank[7:4]), bank_hot(arrival_bank[3:0])};
       wire [6*NUM_BANKS-1:0] slot_hot_next;
@@ -612,7 +620,7 @@ module atsss_xbar #(
         for (s = 0; s < 3; s = s + 1) begin : slot
           assign slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] = next_written[3*l+s] ?
                    arrival_hot[NUM_BANKS*l +: NUM_BANKS] : slot_hot[NUM_BANKS*(3*l+s) +: NUM_BANKS];
-          assign bank_free_next[3*l+s] = |(slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] & ~bank_ul_busy);
+          assign bank_free_next[3*l+s] = |(slot_hot_next[NUM_BANKS*(3*l+s) +: NUM_BANKS] & ~busy_long);
           assign usable_next[3*l+s] = bank_free_next[3*l+s] & ~blocked_next[3*l+s];
         end
         // Whether two slots of the lane are for one bank is registered with
@@ -906,7 +914,16 @@ module atsss_xbar #(
 
       wire [8:0] picked_pair = {{3{pick[2]}} & pick[5:3], {3{pick[1]}} & pick[5:3], {3{pick[0]}} & pick[5:3]};
       wire       by_sequence = |(order_by_sequence & picked_pair);
-      wire       lane1_wins = by_sequence ? |(order_lane1_first & picked_pair) : |(turn & pick_hot_0);
+      // The turn flips where it settled two arrivals a cycle after, from the
+      // registered terms of that meeting, and the choice reads it with that
+      // flip applied: the flip taken from the meeting itself ended the
+      // choice's longest path, 77.3 ps short at SS (run t45).
+      reg  [NUM_BANKS-1:0] pair_seen;
+      reg  [1:0]           wait_seen;
+      reg  [1:0]           kept_seen;
+      wire [NUM_BANKS-1:0] arrival_turn_change = pair_seen & {NUM_BANKS{~wait_seen[0] & ~wait_seen[1] & ~kept_seen[0] & ~kept_seen[1]}};
+      wire [NUM_BANKS-1:0] turn_now = turn ^ arrival_turn_change;
+      wire       lane1_wins = by_sequence ? |(order_lane1_first & picked_pair) : |(turn_now & pick_hot_0);
       wire       turn_change = conflict & ~by_sequence;
 
       reg [5:0] kept_chosen;
@@ -931,25 +948,20 @@ module atsss_xbar #(
 
       // An arrival goes when its lane issues no kept slot, and only to a bank
       // that the other lane leaves free, so the port signals pass a few gates
-      // after the kept choice. Two arrivals for one bank go by the turn, and
-      // the turn flips on every pair of different flows written, offered or
-      // not, to keep the port signals short. Of one flow the arrival that
-      // must wait for the other does not go, whatever the turn.
+      // after the kept choice. Two arrivals offered to one bank go by the
+      // turn, which then flips, unless either waits: of one flow the arrival
+      // that must wait for the other does not go, whatever the turn, and
+      // equal numbers go by the turn.
       wire [NUM_BANKS-1:0] open_0 = arrival_ready[NUM_BANKS-1:0] & {NUM_BANKS{~kept_valid[0]}};
       wire [NUM_BANKS-1:0] open_1 = arrival_ready[2*NUM_BANKS-1:NUM_BANKS] & {NUM_BANKS{~kept_valid[1]}};
       wire [NUM_BANKS-1:0] meet = open_0 & open_1;
-      wire       arrivals_one_flow = ul_arrival_flow_0 == ul_arrival_flow_1;
-      // each bank's turn flips on a pair of arrivals of different flows for it,
-      // one gate a bank after the flow comparison
-      wire [NUM_BANKS-1:0] arrival_turn_change = {NUM_BANKS{(next_written[2:0] != 3'b000) & (next_written[5:3] != 3'b000)}} &
-                                                 arrival_hot_0 & arrival_hot_1 & {NUM_BANKS{~arrivals_one_flow}};
       // The comparisons of the arrivals with the other lane come from the
       // ports late, so they gate last: an arrival's bank is one bit, so each
       // lane's go is its open bit less a meeting at that bank, and the wait
       // only removes the go (-31.8 ps at SS after routing, run t16, when the
       // flow comparison stood before the meeting).
-      wire [NUM_BANKS-1:0] free_0 = open_0 & ~kept_hot_1 & ~(meet & turn);
-      wire [NUM_BANKS-1:0] free_1 = open_1 & ~kept_hot_0 & ~(meet & ~turn);
+      wire [NUM_BANKS-1:0] free_0 = open_0 & ~kept_hot_1 & ~(meet & turn_now);
+      wire [NUM_BANKS-1:0] free_1 = open_1 & ~kept_hot_0 & ~(meet & ~turn_now);
       wire [NUM_BANKS-1:0] go_0 = free_0 & {NUM_BANKS{~arrival_wait[0]}};
       wire [NUM_BANKS-1:0] go_1 = free_1 & {NUM_BANKS{~arrival_wait[1]}};
       wire [1:0] arrival_go = {|free_1 & ~arrival_wait[1],
@@ -972,17 +984,22 @@ module atsss_xbar #(
       always @(posedge clk) begin
         if (rst) begin
           turn <= {NUM_BANKS{1'b0}};
+          pair_seen <= {NUM_BANKS{1'b0}};
           issued_valid <= 2'b00;
           resolving_valid <= 2'b00;
           busy_seen <= {NUM_BANKS{1'b1}};
+          busy_before <= {NUM_BANKS{1'b1}};
           usable_seen <= 6'b000000;
           issued_lead <= {(2*NUM_BANKS){1'b0}};
           issued_follow <= {(2*NUM_BANKS){1'b0}};
         end else begin
-          turn <= turn ^ ({NUM_BANKS{turn_change}} & pick_hot_0) ^ arrival_turn_change;
+          turn <= turn_now ^ ({NUM_BANKS{turn_change}} & pick_hot_0);
+          // two arrivals that meet offered to one bank, without the lanes' kept picks
+          pair_seen <= arrival_ready[NUM_BANKS-1:0] & arrival_ready[2*NUM_BANKS-1:NUM_BANKS];
           issued_valid <= chosen_valid;
           resolving_valid <= issued_valid;
-          busy_seen <= bank_ul_busy;
+          busy_seen <= busy_long;
+          busy_before <= bank_ul_busy;
           usable_seen <= usable_next;
           issued_lead <= chosen_lead;
           issued_follow <= chosen_follow;
@@ -991,6 +1008,8 @@ module atsss_xbar #(
 
       always @(posedge clk) begin
         issued_slot <= chosen;
+        wait_seen <= arrival_wait;
+        kept_seen <= kept_valid;
         sent_slot <= {4{chosen}};
         issued_hot <= chosen_hot;
         live_before <= live_hot;
