@@ -116,6 +116,11 @@ set even_spread_margin 3.0
 # neighbours, which no limit asks for: at global routing it buffered 13,632
 # nets, filled the rows and overflowed the routes.
 set repair_noise_cures 0
+# The top's own cells take about a ninth of its core, the rest being the banks,
+# so setup repair may spend area more freely than the block's. At its default
+# price it stopped with the issue choice 77.5 ps short after routing and left
+# the ECO stage no step worth its area (run t46).
+set repair_area_per_period 20
 set rc_script flow/rc_8_banks.tcl
 # Repair puts the buffers of a port stage's long wires into its strip, and the
 # east zone's strips are narrow, so every strip starts deeper than the block's.
