@@ -2028,26 +2028,28 @@
   endtask
 
   // Bank b drains 12 held of h from edge t, and a drain step rejects an issue that meets it.
-  // Lane 0 takes g:0 for bank c at t + start and f:E for b at the next edge, so f:E is written
-  // to slot 1 while g still holds slot 0, and lane 1 takes f:E+16 one edge after f:E. When a
-  // drain step rejects f:E, f:E+16 must still be judged after it.
-  task automatic behind_second_slot(input int round, input int start, output bit lost);
+  // Lane near takes g:0 for bank c at t + start and f:E for b at the next edge, so f:E is
+  // written to slot 1 while g still holds slot 0, and the other lane takes f:E+16 one edge
+  // after f:E. When a drain step rejects f:E, f:E+16 must still be judged after it.
+  task automatic behind_second_slot(input int round, input int start, input int near, output bit lost);
     bit [11:0] f;
     bit [11:0] g;
     bit [11:0] h;
     bit [15:0] e;
     int bank;
+    int far;
     int lost_count;
     int expected_count;
     longint t;
     string where;
+    far = 1 - near;
     bank = (2 * round) % num_banks;
     f = unused_flow(bank);
     h = unused_flow(bank);
     g = unused_flow(bank + 1);
     e = $urandom;
-    where = $sformatf("f behind slot 1, round %0d, g:0 at t+%0d (f %0h E %0h, g %0h, h %0h)", round, start, f, e, g,
-                      h);
+    where = $sformatf("f behind slot 1 of lane %0d, round %0d, g:0 at t+%0d (f %0h E %0h, g %0h, h %0h)", near, round,
+                      start, f, e, g, h);
     uplink_setup(f, e, 1'b0);
     uplink_setup(g, 16'd0, 1'b0);
     uplink_setup(h, 16'd0, 1'b0);
@@ -2056,17 +2058,17 @@
     watch_round(h, 1'b0);
 
     for (int number = 1; number <= 12; number++)
-      send_uplink(1, h, 16'(number));
+      send_uplink(far, h, 16'(number));
     wait_cycles(42);
-    send_uplink(1, h, 16'd0);
+    send_uplink(far, h, 16'd0);
     wait_cycles(start);
-    send_uplink(0, g, 16'd0);
-    send_uplink(0, f, e);
+    send_uplink(near, g, 16'd0);
+    send_uplink(near, f, e);
     wait_cycles(2);
-    send_uplink(1, f, e + 16'd16);
+    send_uplink(far, f, e + 16'd16);
     wait_cycles(60);
     for (int number = 1; number < 16; number++)
-      send_uplink(0, f, e + 16'(number));
+      send_uplink(near, f, e + 16'(number));
     wait_cycles(20);
 
     t = taken_at(h, 16'd0);
@@ -2094,15 +2096,16 @@
       for (int lane = 0; lane < 2; lane++)
         leaps_beside_table(bank, lane, 8);
 
-    // above four banks f:E meets a drain step at every third start
+    // above four banks f:E meets a drain step at every third start, with f:E in either lane
     failed = 0;
-    for (int start = 4; start <= 9; start++) begin
-      behind_second_slot(start - 4, start, lost);
-      failed += lost;
-    end
-    $display("back to back, f behind slot 1 of the other lane: %0d of 6 rounds lost or misordered a release", failed);
+    for (int near = 0; near < 2; near++)
+      for (int start = 4; start <= 9; start++) begin
+        behind_second_slot(6 * near + start - 4, start, near, lost);
+        failed += lost;
+      end
+    $display("back to back, f behind slot 1 of the other lane: %0d of 12 rounds lost or misordered a release", failed);
     if (failed != 0)
-      fail($sformatf("f:E+16 behind f:E in slot 1 of the other lane, %0d of 6 rounds lost or misordered a release", failed));
+      fail($sformatf("f:E+16 behind f:E in slot 1 of the other lane, %0d of 12 rounds lost or misordered a release", failed));
     wait_quiet(3000, "back to back");
     if (uplink.held_total() != 0)
       fail($sformatf("the model still holds %0d descriptors", uplink.held_total()));
