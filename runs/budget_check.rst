@@ -224,3 +224,31 @@ reading from the mean and its input slacks about 17 ps below, so the pending row
 ``signoff_output_reference`` stays, with these figures, and the budget check
 still stands in for the classifier and N6 ports. Both timers passed every check
 of the run (sign-off: 8 of 8 timing checks, PARTIAL since only timing ran).
+
+Sign-off 1.6d, tried again at commit 6142f04
+--------------------------------------------
+
+The command is still 1.6d. Revision B's whole sign-off at commit 6142f04
+(runs/signoff_lanes_turn_busy.rst) wrote its per-port slacks at SS
+(timing/func/SS/sta.tsv), and a scratch copy of the budget check that times
+only these ports, from the mean, read the same routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, setup at SS
+     - sign-off 1.6d, revision B, ps
+     - budget check (mean 274.4 ps), revision B / A, ps
+   * - ``n6_egress_1.out_valid`` to ``n6_1_valid``
+     - +138.6
+     - +114.9 / +114.9
+   * - ``cls_0_desc[102]`` to ``dl_ingress_0.r0_desc[102]``
+     - +38.5
+     - +56.9 / +57.0
+
+Sign-off's reference register is now ``dl_ingress_1.delay[1].stage_desc[103]``.
+Its output slack stands 23.7 ps above the reading from the mean and its input
+slack 18.4 ps below, as before, so the pending row stays with these figures and
+the budget check still stands in for the classifier and N6 ports. Revision B's
+own sdc check now holds these ports to 370 and 355 ps
+(runs/signoff_lanes_turn_busy.rst).
