@@ -422,3 +422,21 @@ hold, overflow and DRC are not measured there.
      - 0
      -
      -
+   * - `lanes_turn_busy <lanes_turn_busy.rst>`_, 8-bank top, runs t45 to t47
+     - RTL above four banks: the turn flips on every pair it settles, a bank avoided once busy for two cycles; workload 3.537 to 3.555 at 8 banks over seeds 1 to 8; top laid out again, t47 with setup repair at 20 in area per period
+     - +0.3 (flat, t47); +11.1 (sign-off)
+     - 0
+     - +2.2 (FF, flat); +5.1 (FF, sign-off)
+     - 110
+     - 0 router violations
+     - 8,444.3 cells (top)
+     - 54,064 placed (top)
+   * - `signoff_lanes_turn_busy <signoff_lanes_turn_busy.rst>`_
+     - whole sign-off runs with --record of the block's revisions, the bank and the top of commit 6142f04; revision B with its own limits file, its sdc check failing on budgets of 285 ps
+     - +8.0 (block, both revisions); +15.2 (bank); +11.1 (top)
+     - 0
+     - +6.1 (block, FF); +10.2 (bank); +5.1 (top)
+     -
+     - 0
+     -
+     -

@@ -15,24 +15,24 @@ atsss,setup_slack_ns,0.007989
 atsss,synth_cells,84118
 atsss,timed_endpoints,109820
 atsss,wire_length_um,1.06882e+06
-atsss_8_banks,bench_descriptors_per_cycle,3.503
+atsss_8_banks,bench_descriptors_per_cycle,3.545
 atsss_8_banks,bench_downlink_latency_cycles,8
-atsss_8_banks,bench_uplink_held_fraction,0.226
-atsss_8_banks,cell_area_um2,8516.48
+atsss_8_banks,bench_uplink_held_fraction,0.231
+atsss_8_banks,cell_area_um2,8444.33
 atsss_8_banks,core_area_um2,72260.8
 atsss_8_banks,die_area_um2,74742.9
 atsss_8_banks,excepted_endpoints,336
 atsss_8_banks,exceptions,10
-atsss_8_banks,hold_slack_ns,0.00431
+atsss_8_banks,hold_slack_ns,0.005144
 atsss_8_banks,max_delays_ns,13.2092
 atsss_8_banks,period_ns,0.70922
-atsss_8_banks,setup_slack_ns,0.011395
-atsss_8_banks,synth_cells,33185
-atsss_8_banks,timed_endpoints,57318
-atsss_8_banks,wire_length_um,1.22371e+06
-atsss_bank,bench_descriptors_per_cycle,3.503
+atsss_8_banks,setup_slack_ns,0.011061
+atsss_8_banks,synth_cells,33033
+atsss_8_banks,timed_endpoints,57398
+atsss_8_banks,wire_length_um,1.20443e+06
+atsss_bank,bench_descriptors_per_cycle,3.545
 atsss_bank,bench_downlink_latency_cycles,8
-atsss_bank,bench_uplink_held_fraction,0.226
+atsss_bank,bench_uplink_held_fraction,0.231
 atsss_bank,cell_area_um2,2903.45
 atsss_bank,core_area_um2,6897.62
 atsss_bank,die_area_um2,6897.62
@@ -40,7 +40,7 @@ atsss_bank,excepted_endpoints,0
 atsss_bank,exceptions,2
 atsss_bank,hold_slack_ns,0.010249
 atsss_bank,period_ns,0.70922
-atsss_bank,power_mw,32.6432
+atsss_bank,power_mw,32.6775
 atsss_bank,setup_slack_ns,0.015225
 atsss_bank,synth_cells,15951
 atsss_bank,timed_endpoints,18486
