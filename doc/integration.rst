@@ -23,7 +23,7 @@ Changes since release 1.2
 Commits after release 1.2 change the behaviour at the access lanes and the
 bank's constraints, so both sizes were laid out again; no release is declared
 for them yet (the README gives their sign-off state and runs/signoff_port_order.rst
-their figures). The ports, the pin maps, the budgets, the outlines and the
+and runs/signoff_lanes_turn_busy.rst their figures). The ports, the pin maps, the budgets, the outlines and the
 macros are unchanged, but every view must be taken anew from a build of the
 commit that the README names.
 
@@ -31,8 +31,15 @@ commit that the README names.
   access ports took it, and within one edge the lower number first (the
   interface specification, section Requests that meet). Releases 1.1 and 1.2
   could drop a lower number of such a flow as late when the other lane's higher
-  number reached the bank first (runs/lanes_port_order.rst). The sustained
-  workload gives 3.269 descriptors per cycle at 4 banks and 3.503 at 8.
+  number reached the bank first (runs/lanes_port_order.rst).
+- Above four banks the access lanes' turn for a bank now flips on every pair of
+  arrivals that it settles, equal numbers of one flow included, and only then,
+  and a lane avoids a bank only once its busy flag has stood for two cycles
+  (runs/lanes_turn_busy.rst). The 8-bank top was laid out again; the 4-bank
+  netlist and the bank are unchanged. The sustained workload gives 3.269
+  descriptors per cycle at 4 banks and 3.537 to 3.555 at 8 over seeds 1 to 8.
+- Revision B's sign-off holds the classifier ports to 370 ps and the N6 ports to
+  355 ps through its own limits file, which the specification provides.
 - In the 8-bank derivative the bank's table operation and sweep address inputs
   are held to a hold bound of 0 and 320 ps outside (the specification, section
   8-bank derivative), so the bank's views changed with its layout.

@@ -1328,8 +1328,9 @@ not on h alone.
 
 The workload prints the measured throughput as ``descriptors_per_cycle`` and the
 held fraction as ``uplink_held_fraction``. Built at 4 banks (the default) and at 8
-banks (the bench's bank-count script), it gives the figures below, with h of
-0.228 at 4 banks and 0.226 at 8 (runs/signoff_port_order.rst).
+banks (the bench's bank-count script, which runs seeds 1 to 8 there), it gives
+the figures below, with h of 0.228 at 4 banks and 0.229 to 0.231 at 8
+(runs/signoff_lanes_turn_busy.rst, runs/lanes_turn_busy.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1349,15 +1350,18 @@ banks (the bench's bank-count script), it gives the figures below, with h of
      - 3.5
      - 3.65
      - 3.57
-     - 3.503
+     - 3.545 at seed 1, 3.537 to 3.555 over seeds 1 to 8
 
 The measurement lies below the first-order estimate, because the uplink bank is
-busy for about two cycles per held descriptor and not one. Charged with two
-cycles (h doubled), the formula falls below the measurement. The difference is
-attributed to the access lanes' three slots: a lane offers all of them at once,
-so a slot for another bank can go while one bank is busy, which the formula's
-single head per lane does not allow. Both
-requirements are met, with a margin of 0.067 at 4 banks and 0.130 at 8.
+busy for about two cycles per held descriptor and not one. At 4 banks, charged
+with two cycles (h doubled), the formula falls below the measurement. The
+difference is attributed to the access lanes' three slots: a lane offers all of
+them at once, so a slot for another bank can go while one bank is busy, which
+the formula's single head per lane does not allow. Above four banks a lane
+issues one descriptor a cycle and loses the cycles named in section Register
+stages above four banks, so at 8 banks the measurement lies below both
+figures. Both requirements are met, with a margin of 0.069 at 4 banks and 0.037
+at 8 by the lowest of the eight seeds.
 
 N6 cap at odd bank counts
 -------------------------
@@ -1660,7 +1664,9 @@ synthesized netlist is unchanged.
   other lane's kept pick leaves its bank free and the arrival has no such wait.
   Two arrivals offered to one bank go by the turn, which then flips, also for
   equal numbers of one flow, and of one flow the one that must wait for the other
-  does not go, which leaves the turn unchanged. A request waits only for requests taken before
+  does not go, which leaves the turn unchanged. That flip is taken a cycle later
+  from registered terms of the meeting, and the next choice reads the turn with
+  it applied, so the turn behaves as if it had flipped at the edge. A request waits only for requests taken before
   it, or at the same edge with a lower number, so the waits follow the ports'
   order and cannot deadlock. The choice keeps each slot's bank as one bit a built bank, written with the slot, and each slot's free flag
   registered from the busy flags with the bank of the slot after the edge. Each
@@ -1727,8 +1733,9 @@ synthesized netlist is unchanged.
 
 The uplink timeout bound of 2,048 to 2,564 cycles is counted in the bank from
 the hold at U4 and does not change, since a bank still takes at most one arrival
-a cycle and only when it is free. At 8 banks the workload reaches 3.503
-descriptors per cycle, against 3.630 with the single-cycle arbitration, because
+a cycle and only when it is free. At 8 banks the workload reaches 3.537 to 3.555
+descriptors per cycle over seeds 1 to 8, against 3.630 with the single-cycle
+arbitration, because
 a lane issues one descriptor a cycle and cannot catch up after a cycle lost to a
 busy bank or to the other lane.
 
@@ -1944,13 +1951,15 @@ Testbench runs
    * - ``+test=backpressure``
      - random ready on the tunnel and N6 ports, credit and FIFO limits, run with seeds 1 and 2
    * - ``+test=back_to_back``
-     - one flow's arrivals on consecutive cycles and on both lanes while its context is allocated, filled, drained and freed, two flows of a bank interleaved cycle by cycle, all 16 contexts in use, and flow setups and reads at every offset behind a hold
+     - one flow's arrivals on consecutive cycles and on both lanes while its context is allocated, filled, drained and freed, two flows of a bank interleaved cycle by cycle, all 16 contexts in use, flow setups and reads at every offset behind a hold, and f:E+16 on one access lane one edge after f:E was written to the other lane's second slot while a drain step rejects f:E's issue, with either lane holding f:E, where f:E must still go first
    * - ``+test=counterexamples``
-     - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout, and then the cases of ``+test=lanes_one_flow``
+     - the two counterexamples of the Murphi models: the replay depth (e held back, e+20, e, e+2, e+3 on consecutive cycles) and duplicates of a held number around its timeout, then the cases of ``+test=lanes_one_flow`` and those of ``+test=lane_turns``
    * - ``+test=timeout_burst``
      - all 16 contexts of a bank timing out in one epoch with 15 held descriptors each and both access lanes offering, in four banks at four points of the epoch, with every context served whole within the timeout window, in free order, once more with three arrivals beyond the window offered just before the expiry, and a timeout beside a flow whose every arrival is parked, each release checked against the timeout window
    * - ``+test=lanes_one_flow``
      - run at the end of ``+test=counterexamples`` and on its own, one flow on both access lanes: a pair taken in one edge behind another flow's slot of its lane, at a draining bank with either lane's turn and at an idle bank, a pair one to seven edges apart while the bank drains, and 64 numbers of a flow in permuted blocks of 16 on lanes chosen at random, where the design must release every descriptor that the reorder rules release when applied in the order the access ports took the arrivals
+   * - ``+test=lane_turns``
+     - run at the end of ``+test=counterexamples`` and on its own, the access lanes' turn at the first and the last bank after a core reset: an equal pair of one flow, pairs of different flows and two more equal pairs at one edge, whose winners must alternate from lane 0, and a pair written while one lane issues an older slot for another bank, after which the lane that went second must win
    * - ``+test=xcheck``
      - a four-state run, started by the project's four-state script, in which no control output is unknown after reset
 
@@ -2010,11 +2019,11 @@ others from the release 1.0 run of runs/signoff_release.rst.
      - ``+test=workload`` in sign-off's bench, runs/signoff_port_order.rst
      - 3.269
    * - sustained throughput at 8 banks
-     - ``+test=workload`` built at 8 banks (``make bench_8_banks``), runs/signoff_port_order.rst
-     - 3.503
+     - ``+test=workload`` built at 8 banks (``make bench_8_banks``), runs/lanes_turn_busy.rst
+     - 3.545 at seed 1, 3.537 to 3.555 over seeds 1 to 8
    * - held fraction h of the workload
-     - ``+test=workload``, runs/signoff_port_order.rst
-     - 0.228 at 4 banks, 0.226 at 8
+     - ``+test=workload``, runs/signoff_lanes_turn_busy.rst, runs/lanes_turn_busy.rst
+     - 0.228 at 4 banks, 0.231 at 8 (seed 1)
    * - downlink latency without contention
      - ``+test=workload``, release run
      - 8 cycles
